@@ -1,0 +1,81 @@
+# core clock
+create_clock -name core_clk -period 7.299 [get_ports core_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# register port clock
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+
+# Outside test mode the clock mux passes reg_clk and both reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+# Scan is off, so the scan muxes and the clock gates' test enables pass no data.
+set_case_analysis 0 [get_ports scan_en]
+
+# BIST run flag
+set bist_run_flag [get_cells -quiet -regexp {u_mbist[./]running(_reg)?(\[0\])?(_reg)?(\$.*)?}]
+if {[llength $bist_run_flag] != 1} {
+  error "mbist.sdc: expected one BIST run flag register in u_mbist, found [llength $bist_run_flag]"
+}
+# In memory BIST mode the controller runs and drives the macros through their BIST ports.
+set_case_analysis 1 [get_pins "[get_full_name $bist_run_flag]/Q"]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# input stream and credits
+set core_outside [at_mean_arrival core_clk]
+set stream_inputs [get_ports {in_valid in_data[*] in_sof in_eol out*_credit}]
+set_input_delay {*}$core_outside -max 2.9 $stream_inputs
+set_input_delay {*}$core_outside -min 0.0 $stream_inputs
+
+# output streams
+set stream_outputs [get_ports {in_ready out*_valid out*_data[*] out*_last}]
+set_output_delay {*}$core_outside -max 3.3 $stream_outputs
+set_output_delay {*}$core_outside -min 0.0 $stream_outputs
+
+# register port
+set reg_outside [at_mean_arrival reg_clk]
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -max 20.0 $reg_inputs
+set_input_delay {*}$reg_outside -min 0.0 $reg_inputs
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -max 20.0 $reg_outputs
+set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
+
+# scan ports
+set_input_delay {*}$core_outside -max 2.9 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 3.3 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# resets
+set_input_delay {*}$core_outside -max 2.9 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$reg_outside -max 20.0 [get_ports reg_rst_n]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
+# The resets are asserted asynchronously and released through a synchronizer of their own domain, so only
+# the delay to the synchronizer is bounded, to one period of its clock, and hold does not apply.
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# register port crossings
+# A request is held in the reg_clk capture registers until its acknowledge returns, and the core reads it only
+# after the request flag has passed a two-flop synchronizer, so the data paths are bounded to one core period.
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Read data is held in the core until the acknowledge has passed the reg_clk synchronizer, so the same bound holds.
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

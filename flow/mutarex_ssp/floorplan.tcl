@@ -1,0 +1,150 @@
+source flow/mutarex_ssp/setup.tcl
+
+read_verilog $build_dir/synth/$design.v
+link_design $design
+set block [ord::get_db_block]
+
+# cell and macro area
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+
+# core size
+# Placement repair, the clock tree and hold and timing repair add about this share to the cell area of the scan
+# netlist. The core holds the result and the macros at the target utilization and aspect.
+set cell_growth 0.15
+set site_width 0.48
+set row_height 3.78
+set planned_area [expr {(($cell_area + $scan_area) * (1 + $cell_growth) + $macro_area) / $utilization_target}]
+set core_rows [expr {round(sqrt($planned_area / $core_aspect) / $row_height)}]
+
+# macro stack
+set macro_width 784.48
+set macro_height 118.78
+set north_margin 10.0
+set logic_channel 235.0
+set back_gap 30.0
+set centre_channel 80.0
+set stack_height [expr {$north_margin + 6 * $macro_height + 3 * $logic_channel + 2 * $back_gap}]
+set least_rows [expr {int(ceil(($stack_height + $macro_halo) / $row_height))}]
+if {$core_rows < $least_rows} {
+  puts "floorplan: a core of [format %.0f $planned_area] um2 would meet the utilization target but cannot hold the\
+    macro stack, so the core is made $least_rows rows high and utilization will be below the target"
+  set core_rows $least_rows
+}
+set core_height [expr {$core_rows * $row_height}]
+set core_sites [expr {round($core_aspect * $core_height / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+
+# The margins keep the die at the core's aspect too.
+set margin_y [expr {2 * $row_height}]
+set margin_x [expr {24 * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, planned utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100 * (($cell_area + $scan_area) * (1 + $cell_growth) + $macro_area) / ($core_width * $core_height)}]]
+
+# tracks
+# Metal1 to Metal5 follow the cells' own grid, which the kit's default tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# macro columns
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_top [microns [$core yMax]]
+set strip_width [expr {($core_width - 2 * $macro_width - $centre_channel) / 2}]
+set west_column [expr {$core_left + $site_width * round($strip_width / $site_width)}]
+set east_column [expr {$west_column + $site_width * ceil(($macro_width + $centre_channel) / $site_width)}]
+
+# Rows are counted north to south. Each pair has its upper macro in R0, pins down, and its lower macro in MX,
+# pins up, so that both face the logic channel between them.
+set row_bottom {}
+set edge [expr {$core_top - $north_margin}]
+for {set row 0} {$row < 6} {incr row} {
+  lappend row_bottom [expr {0.005 * round(($edge - $macro_height) / 0.005)}]
+  set edge [expr {[lindex $row_bottom end] - ($row % 2 == 0 ? $logic_channel : $back_gap)}]
+}
+
+# Display of the macro in each row, west column then east column. Banks of a display fill its places in order.
+set column_displays {
+  west {0 0 1 2 2 3}
+  east {0 1 1 2 3 3}
+}
+set places {}
+foreach column {west east} {
+  set row 0
+  foreach display [dict get $column_displays $column] {
+    dict lappend places $display [list $column $row]
+    incr row
+  }
+}
+
+foreach macro [lsort -index 2 -integer [lsort -index 1 -integer [sram_instances]]] {
+  lassign $macro inst display bank
+  lassign [lindex [dict get $places $display] $bank] column row
+  set x [expr {$column eq "west" ? $west_column : $east_column}]
+  set orientation [expr {$row % 2 == 0 ? "R0" : "MX"}]
+  place_macro -macro_name [$inst getName] -location [list $x [lindex $row_bottom $row]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set halo [dbu $macro_halo]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  puts "floorplan: display $display bank $bank in the $column column, row $row, $orientation"
+}
+
+# No cell row comes within the halo of a macro.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+set die [$block getDieArea]
+set die_middle [expr {[microns [$die yMax]] / 2}]
+
+place_pin_group [port_names {core_clk core_rst_n}] north Metal4 \
+  [expr {$west_column + $macro_width + $centre_channel / 2}] 10.0
+
+set register_ports [port_names {reg_*}]
+set register_pitch [expr {floor(10 * ($strip_width - 20) / [llength $register_ports]) / 10}]
+place_pin_group $register_ports north Metal4 [expr {$core_left + $strip_width / 2}] $register_pitch
+
+set test_ports [port_names {test_mode scan_en scan_in* scan_out*}]
+place_pin_group $test_ports north Metal4 [expr {$core_left + $core_width - $strip_width / 2}] 8.4
+
+place_pin_group [port_names {in_*}] west Metal3 $die_middle 4.2
+
+# Each display's output group is centred on the mean height of its macros' pin edges, which is the band that
+# its packetizer serves.
+for {set display 0} {$display < 4} {incr display} {
+  set heights {}
+  foreach macro [sram_instances] {
+    lassign $macro inst macro_display
+    if {$macro_display != $display} continue
+    set box [$inst getBBox]
+    lappend heights [microns [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]]
+  }
+  set band [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  place_pin_group [port_names [list out${display}_*]] east Metal3 $band 4.2
+}
+
+set_routing_layers -signal $signal_layers
+
+save_stage floorplan

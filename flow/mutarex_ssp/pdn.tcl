@@ -1,0 +1,95 @@
+source flow/mutarex_ssp/setup.tcl
+
+load_stage scan
+set block [ord::get_db_block]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+set core [$block getCoreArea]
+set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
+set strap_width 2.2
+set strap_pitch 75.6
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 13.6
+
+# An edge strap of each rail runs along the north and south edges of the core, and the taps stand on them.
+# Wide TopMetal2 needs 5 um of spacing, which also keeps the core straps clear of the edge pairs.
+set edge_width 8.0
+set edge_spacing 5.0
+set edge_pair [expr {2 * $edge_width + $edge_spacing}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spacing -pitch $core_height \
+  -offset [expr {$edge_width / 2}] -number_of_straps 1 -starts_with GROUND
+add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spacing -pitch $core_height \
+  -offset [expr {$core_height - $edge_pair}] -number_of_straps 1 -starts_with POWER
+
+set strap_room [expr {$core_height - 2 * ($edge_pair + $edge_spacing + $strap_width)}]
+set strap_sets [expr {int(floor(($strap_room - $strap_pitch / 2) / $strap_pitch)) + 1}]
+set strap_offset [expr {($core_height - ($strap_sets - 1) * $strap_pitch - $strap_pitch / 2) / 2}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+  -number_of_straps $strap_sets
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# macro grid
+# The macros' supply pins run upright on Metal4, so Metal5 straps cross them and carry the supply to TopMetal1.
+define_pdn_grid -name sram -macro -cells $sram_master -halo $macro_halo -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# taps
+# Five block pins a rail on TopMetal2, alternating along each edge: VDD three on the north and two on the south,
+# VSS two on the north and three on the south. Each stands on its rail's edge strap.
+proc edge_strap {net edge} {
+  set found {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+      if {$found eq "" || ($edge eq "north" ? [$box yMax] > [$found yMax] : [$box yMin] < [$found yMin])} {
+        set found $box
+      }
+    }
+  }
+  return $found
+}
+
+set tap_length 20.0
+set core_left [microns [$core xMin]]
+set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
+set tap_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+foreach {net use} {VDD POWER VSS GROUND} {
+  set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  $bterm setSigType $use
+  $bterm setIoType INOUT
+}
+
+set tap_order {
+  north {VDD VSS VDD VSS VDD}
+  south {VSS VDD VSS VDD VSS}
+}
+foreach {edge order} $tap_order {
+  set position 0
+  foreach net $order {
+    incr position
+    set centre [expr {$core_left + $core_width * $position / 6.0}]
+    set strap [edge_strap $net $edge]
+    set pin [odb::dbBPin_create [$block findBTerm $net]]
+    odb::dbBox_create $pin $tap_layer [dbu [expr {$centre - $tap_length / 2}]] [$strap yMin] \
+      [dbu [expr {$centre + $tap_length / 2}]] [$strap yMax]
+    $pin setPlacementStatus FIRM
+  }
+}
+
+save_stage pdn

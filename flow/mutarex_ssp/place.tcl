@@ -1,0 +1,28 @@
+source flow/mutarex_ssp/setup.tcl
+
+set step $::env(STAGE)
+load_stage [expr {$step eq "place_global" ? "pdn" : "place_global"}]
+read_sdc constraints/flow.sdc
+source $::env(RC_SETTINGS)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+if {$step eq "place_global"} {
+  # Each macro output drives its capture register with no cell between, because the read path has no time to
+  # spare. The kit's Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, which no load meets, and repair would
+  # otherwise buffer all 768 of these nets.
+  set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == output"]
+  set_dont_touch [get_nets -of_objects $sram_outputs]
+
+  buffer_ports
+  global_placement -timing_driven -density 0.60
+  save_stage place_global
+} else {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  check_placement -verbose
+  report_design_area
+  report_worst_slack -max
+  save_stage place
+}

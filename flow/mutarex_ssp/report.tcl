@@ -1,0 +1,44 @@
+source flow/mutarex_ssp/setup.tcl
+
+set stage $::env(STAGE)
+load_stage $stage
+read_sdc constraints/func.sdc
+source $::env(RC_SETTINGS)
+estimate_parasitics -placement
+
+# cells and area
+set block [ord::get_db_block]
+set cells 0
+set buffers 0
+set cell_area 0.0
+set macros 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr macros
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } elseif {![$master isFiller]} {
+    incr cells
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[string match sg13g2_buf_* [$master getName]]} { incr buffers }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+set report [open $build_dir/reports/$stage.rpt w]
+puts $report "stage                    $stage"
+puts $report "placed cells             $cells"
+puts $report "placed cells, no buffers [expr {$cells - $buffers}]"
+puts $report [format "cell area                %.0f um2" $cell_area]
+puts $report "macros                   $macros"
+puts $report [format "macro area               %.0f um2" $macro_area]
+puts $report [format "core area                %.0f um2" $core_area]
+puts $report [format "utilization              %.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "worst setup slack        %.3f ns (func, slow)" [worst_slack -max]]
+puts $report [format "total negative slack     %.3f ns" [total_negative_slack -max]]
+close $report
+
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/${stage}_endpoints.rpt
+report_checks -path_delay max -fields {slew cap fanout} > $build_dir/reports/${stage}_worst_path.rpt

@@ -1,0 +1,305 @@
+# The core is sized for the target utilization after the tree and repair, which add their share after
+# placement, so the bound below the target is the wider one.
+set targets {
+  utilization 0.53
+  utilization_below 0.025
+  utilization_above 0.010
+  aspect 1.5
+  aspect_tolerance 0.005
+  macro_count 12
+  halo 10.0
+  north_margin 10.0
+  logic_channel 235.0
+  back_gap 30.0
+  centre_channel 80.0
+  gap_tolerance 1.0
+  top_signal_layer Metal5
+  grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+  taps_north {VDD VSS VDD VSS VDD}
+  taps_south {VSS VDD VSS VDD VSS}
+}
+set column_displays {
+  west {0 0 1 2 2 3}
+  east {0 1 1 2 3 3}
+}
+
+set failures {}
+set passed 0
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    incr ::passed
+  } else {
+    lappend ::failures [uplevel 1 [list subst $message]]
+  }
+}
+
+proc target {name} { dict get $::targets $name }
+
+proc run_checks {} {
+  global targets column_displays
+  foreach name {TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW BUILD DEF} {
+    if {![info exists ::env($name)]} { error "$name is not set" }
+  }
+  if {![file readable $::env(DEF)]} { error "cannot read $::env(DEF)" }
+  source flow/mutarex_ssp/setup.tcl
+  read_def $::env(DEF)
+
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$tech getManufacturingGrid]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set core_left [microns [$core xMin]]
+  set core_right [microns [$core xMax]]
+  set core_top [microns [$core yMax]]
+
+  # flow settings
+  check {abs($utilization_target - [target utilization]) < 1e-6} \
+    {flow utilization target is $utilization_target, not [target utilization]}
+  check {abs($core_aspect - [target aspect]) < 1e-6} {flow core aspect is $core_aspect, not [target aspect]}
+  check {abs($macro_halo - [target halo]) < 1e-6} {flow macro halo is $macro_halo um, not [target halo]}
+  lassign [split $signal_layers -] bottom_layer top_layer
+  check {[[$tech findLayer $top_layer] getRoutingLevel] <= [[$tech findLayer [target top_signal_layer]] getRoutingLevel]} \
+    {flow signal layers $signal_layers reach above [target top_signal_layer]}
+  check {[[$tech findLayer $bottom_layer] getRoutingLevel] >= 1} {flow signal layers $signal_layers start below Metal1}
+
+  # outline
+  set die_aspect [expr {double([$die dx]) / [$die dy]}]
+  set core_aspect_found [expr {double([$core dx]) / [$core dy]}]
+  check {abs($die_aspect / [target aspect] - 1) <= [target aspect_tolerance]} \
+    {die aspect is [format %.4f $die_aspect], not 3:2}
+  check {abs($core_aspect_found / [target aspect] - 1) <= [target aspect_tolerance]} \
+    {core aspect is [format %.4f $core_aspect_found], not 3:2}
+
+  # utilization, and no cell inside a halo
+  set cell_area 0.0
+  set macro_area 0.0
+  set macros {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+      lappend macros $inst
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + [master_area $master]}]
+      lappend cells $inst
+    }
+  }
+  set utilization [expr {($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
+  check {$utilization >= [target utilization] - [target utilization_below] && $utilization <= [target utilization] + [target utilization_above]} \
+    {utilization is [format %.1f [expr {100 * $utilization}]]%, outside [format %.1f [expr {100 * ([target utilization] - [target utilization_below])}]] to [format %.1f [expr {100 * ([target utilization] + [target utilization_above])}]]%}
+  puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+
+  # macros
+  check {[llength $macros] == [target macro_count]} {[llength $macros] macros, not [target macro_count]}
+  set halo [dbu [target halo]]
+  set keepouts {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    check {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0} {macro $name is off the manufacturing grid}
+    check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
+      {macro $name lies outside the core}
+    check {[$inst isFixed]} {macro $name is not fixed}
+    set keepout [$inst getHalo]
+    check {$keepout ne "NULL" && [$keepout xMin] >= $halo && [$keepout yMin] >= $halo && [$keepout xMax] >= $halo && [$keepout yMax] >= $halo} \
+      {macro $name has no halo of [target halo] um}
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $name]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach keepout $keepouts {
+      lassign $keepout x1 y1 x2 y2 name
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        lappend ::failures "row [$row getName] reaches into the halo of $name"
+      }
+    }
+  }
+
+  # Cells are held to the halos once they are legalized, which global placement alone does not do.
+  set row_heights [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
+  set legal [expr {[llength $cells] > 0}]
+  foreach inst $cells {
+    if {[lsearch -sorted -integer $row_heights [lindex [$inst getLocation] 1]] < 0} { set legal 0; break }
+  }
+  if {$legal} {
+    set intruders 0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      foreach keepout $keepouts {
+        lassign $keepout x1 y1 x2 y2 name
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          if {[incr intruders] <= 3} { lappend ::failures "cell [$inst getName] lies in the halo of $name" }
+        }
+      }
+    }
+    check {$intruders == 0} {$intruders cells lie in macro halos}
+  } else {
+    puts "cells are not legalized, so only the rows are held to the halos"
+  }
+
+  # columns, rows, orientation and display order
+  set columns [lsort -integer -unique [lmap inst $macros { [$inst getBBox] xMin }]]
+  check {[llength $columns] == 2} {macros stand in [llength $columns] columns, not 2}
+  if {[llength $columns] == 2} {
+    lassign $columns west east
+    set macro_width [[[lindex $macros 0] getBBox] getDX]
+    check {abs([microns [expr {$east - $west - $macro_width}]] - [target centre_channel]) <= [target gap_tolerance]} \
+      {centre channel is [format %.2f [microns [expr {$east - $west - $macro_width}]]] um}
+    set west_strip [microns [expr {$west - [$core xMin]}]]
+    set east_strip [microns [expr {[$core xMax] - $east - $macro_width}]]
+    check {abs($west_strip - $east_strip) <= 1.0} {strips differ: west [format %.1f $west_strip] um, east [format %.1f $east_strip] um}
+    foreach column {west east} x [list $west $east] {
+      set stack [lsort -integer -decreasing -index 0 [lmap inst $macros {
+        if {[[$inst getBBox] xMin] != $x} continue
+        list [[$inst getBBox] yMax] $inst
+      }]]
+      check {[llength $stack] == 6} {$column column holds [llength $stack] macros, not 6}
+      set previous_bottom [$core yMax]
+      set row 0
+      foreach entry $stack {
+        set inst [lindex $entry 1]
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set gap [microns [expr {$previous_bottom - [$box yMax]}]]
+        set expected [expr {$row == 0 ? [target north_margin] : ($row % 2 == 1 ? [target logic_channel] : [target back_gap])}]
+        check {abs($gap - $expected) <= [target gap_tolerance]} \
+          {$column row $row ($name) stands [format %.2f $gap] um below its neighbour, not $expected}
+        set orientation [expr {$row % 2 == 0 ? "R0" : "MX"}]
+        check {[$inst getOrient] eq $orientation} {$column row $row ($name) is [$inst getOrient], not $orientation}
+        set display [lindex [dict get $column_displays $column] $row]
+        check {[regexp "u_buffer_${display}\\W" $name]} {$column row $row holds $name, not a macro of display $display}
+        set previous_bottom [$box yMin]
+        incr row
+      }
+    }
+  }
+
+  # pins
+  set pin_sides {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { lappend ::failures "port $name has no pin"; continue }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+    check {[[$tech findLayer $layer] getRoutingLevel] <= [[$tech findLayer [target top_signal_layer]] getRoutingLevel]} \
+      {port $name is on $layer}
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set side [expr {[$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : [$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : "inside"}]
+    dict set pin_sides $name [list $side $x $y]
+  }
+  if {[llength $columns] == 2} {
+    set west_strip_end [microns $west]
+    set channel_left [microns [expr {$west + $macro_width}]]
+    set channel_right [microns $east]
+    set east_strip_start [microns [expr {$east + $macro_width}]]
+  }
+  set band_tops {}
+  dict for {name place} $pin_sides {
+    lassign $place side x y
+    switch -glob $name {
+      core_clk - core_rst_n {
+        check {$side eq "north" && $x > $channel_left && $x < $channel_right} {$name is not on the north edge over the centre channel}
+      }
+      in_* {
+        check {$side eq "west"} {$name is on the $side edge, not west}
+      }
+      out* {
+        check {$side eq "east"} {$name is on the $side edge, not east}
+        regexp {^out(\d)_} $name -> display
+        dict lappend band_tops $display $y
+      }
+      reg_* {
+        check {$side eq "north" && $x >= $core_left && $x < $west_strip_end} {$name is not on the north edge over the west strip}
+      }
+      test_mode - scan_en - scan_in* - scan_out* {
+        check {$side eq "north" && $x > $east_strip_start && $x <= $core_right} {$name is not on the north edge over the east strip}
+      }
+      default {
+        lappend ::failures "port $name is not in the port table"
+      }
+    }
+  }
+  set inputs [lmap {name place} $pin_sides { if {![string match in_* $name]} continue; lindex $place 2 }]
+  set input_centre [expr {[tcl::mathop::+ {*}$inputs] / [llength $inputs]}]
+  set die_middle [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+  check {abs($input_centre - $die_middle) <= 0.05 * [microns [$die dy]]} \
+    {input stream pins are centred at [format %.0f $input_centre] um, not near [format %.0f $die_middle] um}
+  for {set display 0} {$display < 3} {incr display} {
+    set lowest [tcl::mathfunc::min {*}[dict get $band_tops $display]]
+    set next_highest [tcl::mathfunc::max {*}[dict get $band_tops [expr {$display + 1}]]]
+    check {$lowest > $next_highest} {output pins of display $display are not all north of display [expr {$display + 1}]}
+  }
+
+  # Each output group stands within the band of its display's macros, between the northmost and the southmost
+  # of their pin edges, widened by half a logic channel.
+  for {set display 0} {$display < 4} {incr display} {
+    set edges {}
+    foreach inst $macros {
+      if {![regexp "u_buffer_${display}\\W" [$inst getName]]} continue
+      set box [$inst getBBox]
+      lappend edges [microns [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]]
+    }
+    set reach [expr {[target logic_channel] / 2}]
+    set top [expr {[tcl::mathfunc::max {*}$edges] + $reach}]
+    set bottom [expr {[tcl::mathfunc::min {*}$edges] - $reach}]
+    foreach y [dict get $band_tops $display] {
+      if {$y > $top || $y < $bottom} {
+        lappend ::failures "an output pin of display $display stands at [format %.1f $y] um, outside its band"
+        break
+      }
+    }
+  }
+
+  # supply grid and taps
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    check {$net ne "NULL"} {no $net_name net}
+    if {$net eq "NULL"} continue
+    set stray {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni [target grid_layers] && $layer ni $stray} { lappend stray $layer }
+      }
+    }
+    check {![llength $stray]} {$net_name grid has wires on $stray}
+  }
+  foreach edge {north south} {
+    set taps {}
+    foreach net_name {VDD VSS} {
+      set bterm [$block findBTerm $net_name]
+      if {$bterm eq "NULL"} continue
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          set on_edge [expr {$edge eq "north" ? $centre_y > ([$core yMin] + [$core yMax]) / 2 : $centre_y < ([$core yMin] + [$core yMax]) / 2}]
+          if {$layer eq "TopMetal2" && $on_edge} { lappend taps [list [$box xMin] $net_name] }
+        }
+      }
+    }
+    set order [lmap tap [lsort -integer -index 0 $taps] { lindex $tap 1 }]
+    check {$order eq [target taps_$edge]} {taps along the $edge edge are {$order}, not {[target taps_$edge]}}
+  }
+}
+
+# A check that cannot run fails too.
+if {[catch run_checks message]} {
+  puts "check_floorplan: cannot run: $message"
+  exit 2
+}
+foreach failure $failures {
+  puts "check_floorplan: FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "check_floorplan: $passed passed, [llength $failures] failed"
+  exit 1
+}
+puts "check_floorplan: $passed passed, 0 failed"
+exit 0
