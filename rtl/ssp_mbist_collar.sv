@@ -1,0 +1,80 @@
+module ssp_mbist_collar (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        bist_select,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_check,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+
+  input  logic [63:0] capture,
+
+  output logic        sram_bist_enable,
+  output logic        sram_bist_memory_enable,
+  output logic        sram_bist_write,
+  output logic        sram_bist_read,
+  output logic [7:0]  sram_bist_addr,
+  output logic [63:0] sram_bist_data,
+
+  output logic        busy,
+  output logic        fail
+);
+
+  logic       pattern;
+  logic [2:0] check_delay;
+  logic [2:0] expect_delay;
+  logic       mismatch;
+
+  // operation register at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_bist_enable        <= 1'b0;
+      sram_bist_memory_enable <= 1'b0;
+      sram_bist_write         <= 1'b0;
+      sram_bist_read          <= 1'b0;
+      sram_bist_addr          <= 8'd0;
+      pattern                 <= 1'b0;
+    end else begin
+      sram_bist_enable        <= bist_select;
+      sram_bist_memory_enable <= bist_access & (bist_write | bist_read);
+      sram_bist_write         <= bist_write;
+      sram_bist_read          <= bist_read;
+      sram_bist_addr          <= bist_addr;
+      pattern                 <= bist_data;
+    end
+  end
+
+  assign sram_bist_data = {64{pattern}};
+
+  // expected value, aligned with the capture register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_delay  <= 3'b000;
+      expect_delay <= 3'b000;
+    end else begin
+      check_delay  <= {check_delay[1:0], bist_access & bist_check};
+      expect_delay <= {expect_delay[1:0], bist_expect};
+    end
+  end
+
+  assign mismatch = |(capture ^ {64{expect_delay[2]}});
+
+  // sticky fail flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (bist_clear) begin
+      fail <= 1'b0;
+    end else if (check_delay[2] && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+  assign busy = sram_bist_enable | sram_bist_memory_enable | (|check_delay);
+
+endmodule

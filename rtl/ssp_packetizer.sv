@@ -1,0 +1,386 @@
+module ssp_packetizer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [11:0] chunk_size,
+  input  logic [2:0]  slices,
+  input  logic [9:0]  line_words,
+  input  logic [15:0] line_bytes,
+
+  input  logic [9:0]  ring_words,
+  input  logic [2:0]  busy_banks,
+  input  logic        pps_ready,
+
+  output logic        read_valid,
+  output logic [1:0]  read_bank,
+  output logic [7:0]  read_row,
+  input  logic [63:0] capture_0,
+  input  logic [63:0] capture_1,
+  input  logic [63:0] capture_2,
+
+  output logic [2:0]  drain_slice_a,
+  output logic [3:0]  drain_bytes_a,
+  output logic [2:0]  drain_slice_b,
+  output logic [3:0]  drain_bytes_b,
+
+  output logic        idle,
+  output logic        pps_pending,
+  output logic        credit_overflow,
+  output logic [7:0]  credit_count,
+
+  input  logic        out_credit,
+  output logic        out_valid,
+  output logic [31:0] out_data,
+  output logic        out_last
+);
+
+  localparam logic [1:0]  PACKET_IDLE    = 2'd0;
+  localparam logic [1:0]  PACKET_PAYLOAD = 2'd1;
+  localparam logic [1:0]  PACKET_CRC     = 2'd2;
+  localparam logic [7:0]  LAST_RING_ROW  = 8'd249;
+  localparam logic [7:0]  FIRST_PPS_ROW  = 8'd250;
+  localparam logic [9:0]  PPS_READS      = 10'd16;
+  localparam logic [31:0] PPS_HEADER     = {4'd1, 4'd0, 8'd0, 16'd128};
+
+  function automatic logic [9:0] next_position(input logic [1:0] bank, input logic [7:0] row);
+    logic [9:0] position;
+    if (bank != 2'd2) begin
+      position = {bank + 2'd1, row};
+    end else if (row == LAST_RING_ROW) begin
+      position = {2'd0, 8'd0};
+    end else begin
+      position = {2'd0, row + 8'd1};
+    end
+    return position;
+  endfunction
+
+  logic        gated_clk;
+  logic        gate_enable;
+
+  logic [1:0]  packet_state;
+  logic        packet_pps;
+  logic [9:0]  reads_left;
+  logic [1:0]  ring_bank;
+  logic [7:0]  ring_row;
+  logic [9:0]  read_count;
+  logic [9:0]  pps_mark;
+  logic [2:0]  slice_index;
+  logic [11:0] chunk_left;
+
+  logic        slot_free;
+  logic        data_ready;
+  logic        pps_due;
+  logic        start_pps;
+  logic        start_line;
+  logic        last_read;
+  logic [3:0]  pps_index;
+  logic [1:0]  pps_bank;
+  logic [7:0]  pps_row;
+  logic [1:0]  next_bank;
+  logic [7:0]  next_row;
+  logic [3:0]  busy_lookup;
+  logic        bank_free;
+  logic        word_credit;
+  logic        read_credit;
+  logic        issue_header;
+  logic        issue_read;
+  logic        issue_crc;
+  logic        issue_line_read;
+  logic [1:0]  step_bank;
+  logic [7:0]  step_row;
+
+  logic        chunk_over;
+  logic [11:0] chunk_after;
+  logic [11:0] chunk_next;
+  logic [3:0]  bytes_a;
+  logic        more_slices;
+  logic [3:0]  bytes_b;
+
+  logic [3:1]      read_stage;
+  logic [3:0]      pps_header_stage;
+  logic [3:0]      line_header_stage;
+  logic [3:0]      crc_stage;
+  logic [2:1][1:0] bank_stage;
+  logic            pipeline_busy;
+  logic [63:0]     transfer;
+  logic            high_pending;
+  logic [7:0]      line_number;
+  logic [31:0]     header_word;
+  logic [31:0]     payload_word;
+  logic [31:0]     output_word;
+  logic [31:0]     crc;
+
+  logic        credit_input;
+  logic [1:0]  credit_used;
+  logic        credit_drop;
+
+  // packetizer clock
+  assign pipeline_busy = read_valid | (|read_stage) | (|pps_header_stage) | (|line_header_stage) | (|crc_stage) | high_pending;
+  assign gate_enable   = pps_ready | pps_pending | (packet_state != PACKET_IDLE) | data_ready | pipeline_busy;
+
+  ssp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // issue decision
+  // a read fills two output cycles, so nothing is issued in the cycle after it
+  assign slot_free   = ~read_valid;
+  assign data_ready  = read_count != ring_words;
+  assign pps_due     = pps_pending & (read_count == pps_mark);
+  assign start_pps   = (packet_state == PACKET_IDLE) & pps_due;
+  assign start_line  = (packet_state == PACKET_IDLE) & ~pps_due & data_ready;
+  assign last_read   = reads_left == 10'd1;
+  assign word_credit = credit_count != 8'd0;
+  assign read_credit = credit_count[7:1] != 7'd0;
+
+  // reads_left counts the 16 pps reads down, so its negation is the pps word index
+  assign pps_index = 4'd0 - reads_left[3:0];
+  assign pps_bank  = 2'(pps_index % 4'd3);
+  assign pps_row   = FIRST_PPS_ROW + 8'(pps_index / 4'd3);
+
+  assign next_bank   = packet_pps ? pps_bank : ring_bank;
+  assign next_row    = packet_pps ? pps_row : ring_row;
+  assign busy_lookup = {1'b0, busy_banks};
+  assign bank_free   = ~busy_lookup[next_bank];
+
+  assign issue_header    = (start_pps | start_line) & slot_free & word_credit;
+  assign issue_read      = (packet_state == PACKET_PAYLOAD) & slot_free & read_credit & bank_free & (packet_pps | data_ready);
+  assign issue_crc       = (packet_state == PACKET_CRC) & slot_free & word_credit;
+  assign issue_line_read = issue_read & ~packet_pps;
+
+  assign {step_bank, step_row} = next_position(ring_bank, ring_row);
+
+  // packet sequence
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_state <= PACKET_IDLE;
+      packet_pps   <= 1'b0;
+      reads_left   <= 10'd0;
+    end else begin
+      case (packet_state)
+        PACKET_IDLE: begin
+          if (issue_header) begin
+            packet_state <= PACKET_PAYLOAD;
+            packet_pps   <= start_pps;
+            reads_left   <= start_pps ? PPS_READS : line_words;
+          end
+        end
+        PACKET_PAYLOAD: begin
+          if (issue_read) begin
+            reads_left <= reads_left - 10'd1;
+            if (last_read) begin
+              packet_state <= PACKET_CRC;
+            end
+          end
+        end
+        PACKET_CRC: begin
+          if (issue_crc) begin
+            packet_state <= PACKET_IDLE;
+          end
+        end
+        default: begin
+          packet_state <= PACKET_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ring read pointer
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_bank  <= 2'd0;
+      ring_row   <= 8'd0;
+      read_count <= 10'd0;
+    end else if (issue_line_read) begin
+      ring_bank  <= step_bank;
+      ring_row   <= step_row;
+      read_count <= read_count + 10'd1;
+    end
+  end
+
+  // pps hand-over
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pps_pending <= 1'b0;
+      pps_mark    <= 10'd0;
+    end else begin
+      if (issue_read & packet_pps & last_read) begin
+        pps_pending <= 1'b0;
+      end else if (pps_ready && slices != 3'd0) begin
+        pps_pending <= 1'b1;
+      end
+      if (pps_ready) begin
+        pps_mark <= ring_words;
+      end
+    end
+  end
+
+  // drained bytes per local slice
+  assign chunk_over  = chunk_left > 12'd8;
+  assign chunk_after = chunk_left - 12'd8;
+  assign chunk_next  = chunk_over ? chunk_after : chunk_size + chunk_after;
+  assign bytes_a     = (chunk_left < 12'd8) ? {1'b0, chunk_left[2:0]} : 4'd8;
+  assign more_slices = {1'b0, slice_index} + 4'd1 < {1'b0, slices};
+  assign bytes_b     = (chunk_left < 12'd8 && more_slices) ? 4'd8 - bytes_a : 4'd0;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_index <= 3'd0;
+      chunk_left  <= 12'd0;
+    end else if (issue_header) begin
+      slice_index <= 3'd0;
+      chunk_left  <= chunk_size;
+    end else if (issue_line_read) begin
+      slice_index <= chunk_over ? slice_index : slice_index + 3'd1;
+      chunk_left  <= chunk_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_slice_a <= 3'd0;
+      drain_bytes_a <= 4'd0;
+      drain_slice_b <= 3'd0;
+      drain_bytes_b <= 4'd0;
+    end else if (issue_line_read) begin
+      drain_slice_a <= slice_index;
+      drain_bytes_a <= bytes_a;
+      drain_slice_b <= slice_index + 3'd1;
+      drain_bytes_b <= bytes_b;
+    end else begin
+      drain_slice_a <= 3'd0;
+      drain_bytes_a <= 4'd0;
+      drain_slice_b <= 3'd0;
+      drain_bytes_b <= 4'd0;
+    end
+  end
+
+  // request register and word order
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid        <= 1'b0;
+      read_bank         <= 2'd0;
+      read_row          <= 8'd0;
+      read_stage        <= 3'b000;
+      pps_header_stage  <= 4'b0000;
+      line_header_stage <= 4'b0000;
+      crc_stage         <= 4'b0000;
+      bank_stage        <= '0;
+    end else begin
+      read_valid        <= issue_read;
+      if (issue_read) begin
+        read_bank <= next_bank;
+        read_row  <= next_row;
+      end
+      read_stage        <= {read_stage[2:1], read_valid};
+      pps_header_stage  <= {pps_header_stage[2:0], issue_header & start_pps};
+      line_header_stage <= {line_header_stage[2:0], issue_header & start_line};
+      crc_stage         <= {crc_stage[2:0], issue_crc};
+      bank_stage[1]     <= read_bank;
+      bank_stage[2]     <= bank_stage[1];
+    end
+  end
+
+  // transfer register
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transfer <= 64'd0;
+    end else if (read_stage[2]) begin
+      case (bank_stage[2])
+        2'd0: transfer <= capture_0;
+        2'd1: transfer <= capture_1;
+        default: transfer <= capture_2;
+      endcase
+    end
+  end
+
+  // output register
+  assign header_word = pps_header_stage[3] ? PPS_HEADER : {4'd2, 4'd0, line_number, line_bytes};
+
+  assign payload_word = high_pending ? transfer[63:32] : transfer[31:0];
+
+  always_comb begin
+    if (high_pending | read_stage[3]) begin
+      output_word = payload_word;
+    end else if (crc_stage[3]) begin
+      output_word = crc;
+    end else begin
+      output_word = header_word;
+    end
+  end
+
+  ssp_crc32 u_crc (
+    .clk    (gated_clk),
+    .rst_n  (rst_n),
+    .start  (pps_header_stage[3] | line_header_stage[3]),
+    .update (high_pending | read_stage[3]),
+    .data   (payload_word),
+    .crc    (crc)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_pending <= 1'b0;
+      out_data     <= 32'd0;
+      line_number  <= 8'd0;
+    end else begin
+      high_pending <= read_stage[3];
+      out_data     <= output_word;
+      if (pps_header_stage[3]) begin
+        line_number <= 8'd0;
+      end else if (line_header_stage[3]) begin
+        line_number <= line_number + 8'd1;
+      end
+    end
+  end
+
+  // output control, ungated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
+    end else begin
+      out_valid <= high_pending | read_stage[3] | crc_stage[3] | pps_header_stage[3] | line_header_stage[3];
+      out_last  <= crc_stage[3];
+    end
+  end
+
+  // credits, ungated
+  assign credit_used = {issue_read, issue_header | issue_crc};
+  assign credit_drop = credit_input & (credit_count == 8'd255) & (credit_used == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_input    <= 1'b0;
+      credit_count    <= 8'd0;
+      credit_overflow <= 1'b0;
+    end else begin
+      credit_input    <= out_credit;
+      credit_count    <= credit_count - {6'd0, credit_used} + {7'd0, credit_input & ~credit_drop};
+      credit_overflow <= credit_drop;
+    end
+  end
+
+  // idle flag, ungated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (packet_state == PACKET_IDLE) & ~pps_pending & ~pps_ready & ~data_ready & ~pipeline_busy;
+    end
+  end
+
+  // both words of a read reach the port within five cycles, once five cycles have passed since reset
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 5) !== 1'b1 || $past(read_valid, 4) !== 1'b1 || (out_valid && !out_last));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 5) !== 1'b1 || $past(read_valid, 5) !== 1'b1 || (out_valid && !out_last));
+
+  assert property (@(posedge clk) disable iff (!rst_n) credit_count >= {6'd0, credit_used});
+
+endmodule
