@@ -1,7 +1,7 @@
 Mutarex-SSP interface
 =====================
 
-Mutarex-SSP receives one DSC 1.2 super-frame on a 64-bit valid/ready stream and sends each display's share of it on one of four 32-bit credit-based streams. This document specifies everything that is visible at the block's ports and registers. NUM_SLICES is the synthesis parameter that sets the number of slice columns tracked (8, 12, 16, 20 or 24; 16 in the delivered block). All ports are synchronous to core_clk except the register port, which is synchronous to reg_clk.
+Mutarex-SSP receives one DSC 1.2 super-frame on a 64-bit valid/ready stream and sends each display's share of it on one of four 32-bit credit-based streams. This document specifies everything that is visible at the block's ports and registers. NUM_SLICES is the synthesis parameter that sets the number of slice columns tracked (8, 12, 16, 20 or 24; 16 is planned). All ports are synchronous to core_clk except the register port, which is synchronous to reg_clk.
 
 Ports
 -----

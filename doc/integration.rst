@@ -1,0 +1,150 @@
+Mutarex-SSP integration notes
+=============================
+
+Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, about 2,250 um x 1,500 um of core in a 3:2 outline (an estimate until the layout is final), and contains twelve SRAM macros. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget at the block's pins
+   * - in_valid, in_data[63:0], in_sof, in_eol
+     - West, centred
+     - core_clk
+     - Input delay at most 2.9 ns, at least 0 ns
+   * - in_ready
+     - West, centred
+     - core_clk
+     - Output delay at most 3.3 ns, at least 0 ns
+   * - outD_credit (D = 0 to 3)
+     - East, display 0 northmost
+     - core_clk
+     - Input delay at most 2.9 ns, at least 0 ns
+   * - outD_valid, outD_data[31:0], outD_last
+     - East, display 0 northmost
+     - core_clk
+     - Output delay at most 3.3 ns, at least 0 ns
+   * - reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0]
+     - North, over the west strip
+     - reg_clk
+     - Input delay at most 20 ns, at least 0 ns
+   * - reg_ack, reg_rdata[31:0]
+     - North, over the west strip
+     - reg_clk
+     - Output delay at most 20 ns, at least 0 ns
+   * - scan_in[7:0], scan_en
+     - North, over the east strip
+     - core_clk
+     - Input delay at most 20 ns in shift mode (scan_in 2.9 ns in functional mode)
+   * - scan_out[7:0]
+     - North, over the east strip
+     - core_clk
+     - Output delay at most 20 ns in shift mode (3.3 ns in functional mode)
+   * - core_clk, core_rst_n
+     - North, over the centre channel
+     -
+     - See Clocks and Resets
+   * - reg_clk, reg_rst_n, test_mode
+     - North
+     -
+     - See Clocks, Resets and Test
+
+An input delay is the time from the mean clock arrival at the block's registers to the arrival of the data at the pin. An output delay is the time that the outside needs after the pin, including its setup and its clock skew. Each output of the block is driven straight from a register, and each stream input goes straight to one. The block is timed with an sg13g2_buf_4 driving each input and a load of 10 fF on each output. A weaker driver or a heavier load must be covered by timing at chip level with the block's Liberty view.
+
+The east pins of each display are grouped at the height of that display's macros, in display order from the north. The exact pin positions will be given by the LEF.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Use
+   * - core_clk
+     - 137 MHz (7.299 ns)
+     - Functional and memory BIST operation, and the stream ports
+   * - core_clk
+     - 25 MHz (40 ns)
+     - Scan shift and capture
+   * - reg_clk
+     - 25 MHz (40 ns), asynchronous to core_clk
+     - Register port. Held low while test_mode is 1
+
+The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, which must cover the jitter of the chip's clock sources. reg_clk and core_clk need no phase relation, because the register port crosses between them through synchronizers.
+
+The port budgets count from the mean arrival of core_clk at the block's registers, measured from the core_clk pin. The block is built to an insertion delay of about 2.4 ns, at most 3.0 ns at any flop or macro pin, with skew within 0.6 ns. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival time of the block's core_clk pin plus the block's mean insertion, so that both sides keep their budgets. The measured mean insertion will be given with the Liberty views, once the clock tree is built (not built yet). Until then, 2.4 ns is the figure to plan for. The register port's budgets count from the mean arrival of reg_clk at the register port's flops in the same way, and that figure will also come with the Liberty views.
+
+Resets
+------
+
+core_rst_n and reg_rst_n are active low, asserted asynchronously and released inside the block through a synchronizer on the clock they reset. Either can be asserted alone, with the results given in the interface specification, section Resets.
+
+The link layer's credit state for all four displays must be reset by core_rst_n. After core_rst_n rises, the link layer must not pulse any outD_credit before the ninth rising edge of core_clk, because a credit that arrives earlier is lost. It then grants at least 16 credits to each display, as the interface specification, section Credits, requires. At full load a display uses about half its port's word rate, so the grant must cover the credit round trip at that rate. The round trip is the link layer's delay in returning a credit plus the block's five-cycle read latency and its credit input flop.
+
+Supply and layers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - North edge
+     - South edge
+   * - VDD
+     - 3 taps
+     - 2 taps
+   * - VSS
+     - 2 taps
+     - 3 taps
+
+All ten taps are on TopMetal2, and the rails alternate along each edge. The floorplan places them at sixths of the core width, VDD, VSS, VDD, VSS, VDD from west to east on the north edge and VSS, VDD, VSS, VDD, VSS on the south edge (planned, to be confirmed by the LEF). The chip's grid must connect to every tap.
+
+The block's static drop is held to 1.6% of the supply at full load, so that 1.25 times full load stays within 2%. The drop of the chip's grid up to the taps adds to it and must be budgeted at chip level.
+
+Signals inside the block use Metal1 to Metal5. The block's grid uses Metal5, TopMetal1 and TopMetal2. Signal pins are on Metal3 on the east and west edges and on Metal4 on the north edge (planned).
+
+Test
+----
+
+In functional use test_mode and scan_en must be 0.
+
+For scan test, test_mode is held at 1 throughout. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly and must stay high while patterns are shifted and captured. reg_clk must be held low. scan_en is 1 for shift and 0 for capture, and core_clk runs at 40 ns for both, because capture paths are timed only at that period. The block has eight chains from scan_in[7:0] to scan_out[7:0], balanced to within one flop and stitched by location. Their length will be about 540 flops each by estimate, and the final netlist will hold the stitched chains. In the RTL, scan_out is tied to 0.
+
+Memory BIST runs at 137 MHz with test_mode and scan_en at 0, and it is controlled from the register port. With CTRL.ENABLE at 0 and STATE.IDLE at 1, a write of 1 to BIST_CTRL.START begins the run. STATUS.BIST_DONE marks its end, and BIST_RESULT and STATE.BIST_PASS give the result. A run takes about 76 us at 137 MHz. The rules and the run length in cycles are in the interface specification, section Enable and memory BIST.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - State
+   * - GDS
+     - The block's layout merged with the macros' layout
+     - Not built yet
+   * - LEF
+     - Abstract with outline, pins, supply taps and routing obstructions
+     - Not built yet
+   * - Liberty
+     - Timing views at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V) corners
+     - Not built yet
+   * - Netlist
+     - Final netlist with the scan chains stitched
+     - Not built yet
+   * - SPEF
+     - Parasitics of the routed block
+     - Not built yet
+   * - SDC
+     - Constraints for the func, shift and mbist modes
+     - Written for the block, hand-off copies not built yet
+
+The Makefile will build these views from the final routed database. The power reports for the full-load, one-display and idle workloads will be delivered with them and have not been run yet.

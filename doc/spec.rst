@@ -1,0 +1,571 @@
+Mutarex-SSP specification
+=========================
+
+Mutarex-SSP splits one DSC 1.2 super-frame into four display streams for a four-display automotive serializer. The head unit sends a super-frame whose slices tile up to four displays side by side. The block copies the chunks of each slice, without decoding them, into the chunk buffer of the display that the slice-to-display map names. Each display's packetizer then sends a picture parameter set (PPS) carrying that display's picture width, followed by one packet per line with a CRC-32. Input is one 64-bit valid/ready stream, and each display has a 32-bit credit-based output stream to the serializer's link layer.
+
+The block is implemented flat in IHP SG13G2 at 137 MHz (7.299 ns at the slow corner, 1.08 V and 125 °C). It contains twelve RM_IHPSG13_1P_256x64_c2_bm_bist single-port SRAM macros and about 32,000 standard cells. Its ports, packet formats, registers and reset behaviour are specified in the Mutarex-SSP interface specification and are not repeated here.
+
+Units and hierarchy
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - u_core_reset_sync
+     - ssp_reset_sync
+     - Releases core_rst_n synchronously to core_clk
+   * - u_reg_clock_mux
+     - ssp_clock_mux
+     - Passes reg_clk to the register port, or core_clk in test mode
+   * - u_reg_reset_sync
+     - ssp_reset_sync
+     - Releases reg_rst_n synchronously to the register port clock
+   * - u_reg_port
+     - ssp_reg_port
+     - Four-phase handshake on reg_clk and its crossing to core_clk
+   * - u_regs
+     - ssp_regs
+     - Register map, status, and the enable and BIST start rules
+   * - u_parser
+     - ssp_parser
+     - Input capture, PPS fields, frame checks, and the split of each line word among the displays
+   * - u_parser/u_rate_model
+     - ssp_rate_model
+     - One fullness counter per slice column, and the stall flag behind in_ready
+   * - u_parser/u_reencoder
+     - ssp_reencoder
+     - Each display's PPS copy with its pic_width, and each display's line sizes
+   * - u_buffer_0 to u_buffer_3
+     - ssp_chunk_buffer
+     - One display's chunk buffer, with its three capture registers
+   * - u_buffer_D/u_writer
+     - ssp_chunk_writer
+     - Byte aligner, bank announce register and write register
+   * - u_buffer_D/u_bank_0 to u_bank_2
+     - ssp_sram
+     - One macro each (instance u_macro) with its tied pins
+   * - u_buffer_D/u_collar_0 to u_collar_2
+     - ssp_mbist_collar
+     - BIST bus register, pattern expansion and compare at one macro
+   * - u_packetizer_0 to u_packetizer_3
+     - ssp_packetizer
+     - Read scheduling against credits, packet framing, CRC-32 (ssp_crc32) and output register
+   * - u_mbist
+     - ssp_mbist
+     - March C- controller
+
+Clock gates (ssp_clock_gate) and synchronizers (ssp_sync) are instantiated inside the units through their wrappers. The layout scripts find units and macros by these instance names.
+
+The sizing parameter NUM_SLICES is the number of slice columns that the rate model tracks. It may be 8, 12, 16 (the planned value), 20 or 24. A display carries at most NUM_SLICES/4 slices in a line, so a display's slice count fits in 3 bits. NUM_SLICES moves the cell count more than any other choice, mainly through the rate model. It is confirmed at the first placement by comparing the placed cell count of each value tried with the estimate of 32,000 cells.
+
+Data flow
+---------
+
+Data flows from west to east. Input words enter on the west edge, where the parser splits each word among the displays. Each display's writer stores its bytes in a ring held in its three macros, and the display's packetizer reads the ring and sends packets from the east edge. The packetizers report the bytes they read back to the rate model, which holds in_ready low before the buffered share of any slice could overflow. This report is the only path from east to west.
+
+Parser
+~~~~~~
+
+The input word and its markers are captured in an ungated register at the west pins. PPS words 0 to 15 start with the in_sof word. The parser takes pic_height from word 0 and pic_width, slice_width and chunk_size from word 1. It computes S = pic_width / slice_width with a small sequential divider during words 2 to 14, and samples CTRL.ENABLE and the map when the in_sof word is accepted. The frame checks of the Mutarex-SSP interface specification, section Frame acceptance, are evaluated in their order by PPS word 15.
+
+A line word holds bytes of at most two slices, because chunk_size is at least 8. The parser tracks its position with a slice index and a count of the bytes left in the current chunk, so no division is needed. For each display it drives write_valid, write_first and write_count, which select a run of contiguous byte lanes of write_data, and write_line_end, which marks the display's last bytes of the line. When both slices of a word belong to one display, that display receives both as one run. Padding bytes at the end of a line go to no display, and a display without slices receives no writes.
+
+A line that ends early is completed with zero bytes. This happens for an in_sof inside a line, an in_eol before the line's last word, and ENABLE cleared inside a line. in_ready is held low while the parser generates the missing words, one per cycle, for the displays that have slices. The rate model counts these bytes like accepted ones, so a completion can also wait for capacity. The status bits of each case are listed in the interface specification, section Input errors.
+
+The active configuration is chunk_size and, for each display, its slice count n (display_slices), its line length in ring words ceil(n x chunk_size / 8) (display_line_words), its line length in bytes n x chunk_size (display_line_bytes), and the display and local rank of each slice. The writers, the packetizers and the rate model all use it. When an accepted frame's S, chunk_size, slice_width or map of slices 0 to S-1 differs from the active configuration, in_ready is held low after PPS word 15 until the datapath is idle. The new configuration is then applied in all units in the same cycle, so the previous frame's buffered lines leave with the sizes they were written with. A frame with an unchanged configuration does not wait, which the sustained rate across back-to-back frames depends on. The datapath is idle (datapath_idle) when, for two consecutive cycles, the parser is neither inside a line nor completing one and all writers and packetizers report idle.
+
+An in_sof word that is accepted while a display still has its previous PPS packet to read (pps_pending) is held, with in_ready low, until all pps_pending bits are low. The new PPS would otherwise overwrite the rows that packet is read from.
+
+While BIST runs, the parser treats ENABLE as 0.
+
+Rate-buffer model
+~~~~~~~~~~~~~~~~~
+
+The model keeps one fullness counter per slice column, 13 bits wide to hold up to 2 x 3,000 bytes. Each slice of the active configuration has a capacity of 2 x chunk_size bytes. Written bytes are counted when a word is accepted or a completion word is generated. Drained bytes arrive from the drain registers of the four packetizers as local slice indices and byte counts, and the model maps them to slice columns through the active configuration.
+
+The acceptance of the next word depends on the stall flag, so the bytes written and drained in one cycle must reach the flag at the next edge. The next fullness of each slice is therefore computed twice from registered state, once as if the current word is accepted and once as if it is not. Each result is compared with the capacity less eight bytes, and the flags of all slices are ORed for each case. in_valid selects between the two ORed flags at the stall flop. The flag rises when any slice could not take eight more bytes, so the word accepted in the cycle in which it rises still fits. in_ready is the inverted stall flop, placed at the west pins. It is also held low during reset and for the parser's holds described above.
+
+Two assertions in the RTL check the loop. Each slice's fullness at t+1 equals its fullness at t plus the bytes written at t less the bytes drained at t, and no slice's fullness exceeds its capacity.
+
+Re-encoder
+~~~~~~~~~~
+
+The re-encoder forwards PPS words 0 and 2 to 15 to the writers of all displays as they arrive (pps_write, pps_index, pps_data). It keeps word 1 and writes it last, in the cycle in which word 15 is processed, and only for an accepted frame and to the displays that have slices. In that word, PPS bytes 8 and 9 (pic_width) are replaced by n x slice_width (pps_width), which is formed by shifts and adds. Words 15 and 1 lie in banks 0 and 1, so a writer takes both in one cycle. The re-encoder also computes the slice count, line words, line bytes and local slice ranks of each display from S and the sampled map, in time for the checks at word 15.
+
+Chunk writer
+~~~~~~~~~~~~
+
+Each display's writer (u_writer) has three stages: a byte aligner, an announce register (P) and a write register (W) that drives the macro pins. The aligner holds a partial word of up to seven bytes and appends the display's new bytes. At a line end it flushes the partial word padded with zero bytes, so each display line starts on a ring word boundary. At a line end, seven held bytes and eight new bytes fill two ring words in one cycle. Consecutive ring words lie in different banks, so both are written in the same cycle and the writer never holds back the parser.
+
+P holds up to two line words and one PPS word, each with its bank and row. The banks held in P during cycle k-1 are sent to the packetizer as busy_banks, and they are the banks written in cycle k. Three writes in one cycle would need PPS word 1 to coincide with a two-word line end. The parser does not produce that case, and an assertion checks it.
+
+ring_words counts the line words written since reset, modulo 1024. It steps at the edge at which the macro samples the write, so a word can be read from the cycle in which ring_words first counts it. pps_ready pulses for one cycle after PPS word 1 has been written. In that cycle ring_words counts all line words of earlier frames and none of the new frame, and the packetizer uses this count to place the PPS packet in the stream. writer_idle is high when the aligner holds no bytes, P and W are empty and no write arrives.
+
+Chunk buffer
+~~~~~~~~~~~~
+
+Each display's ring is spread over its three macros of 256 words of 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Bank
+     - Row
+   * - Ring word w (0 to 749)
+     - w mod 3
+     - w div 3 (0 to 249)
+   * - PPS word j (0 to 15)
+     - j mod 3
+     - 250 + j div 3 (250 to 255)
+
+The ring pointer is kept as a bank and row pair. The bank steps 0, 1, 2, then the row steps, and the row wraps from 249 to 0, so no division is needed.
+
+A_MEN is high only in a cycle that reads or writes that bank, and the same holds for A_BIST_MEN. A_ADDR carries the write row in a write cycle and the read row in a read cycle. A_BM and A_BIST_BM are tied to all ones and A_DLY to 1, as the macro's datasheet recommends. A_CLK and A_BIST_CLK of a macro are one net, because the macro's Liberty times A_DOUT from A_CLK only.
+
+Each bank has a 64-bit capture register (capture_0 to capture_2) at the macro's pin edge. It loads A_DOUT at the edge that ends the cycle after a read of that bank, functional or BIST, and holds otherwise. No logic sits between A_DOUT and the capture register (see SRAM read path).
+
+Packetizer
+~~~~~~~~~~
+
+Each packetizer sends its display's packets in the formats of the interface specification, section Output streams. The PPS packet of a frame starts when pps_ready has been seen, the read pointer has reached the ring_words count marked with it, and no packet is open. Its 32 payload words are read from the PPS rows. Line packets follow back to back. A line packet's header carries type 2, the line number since the PPS packet modulo 256 and the length line_bytes. It is followed by 2 x line_words payload words read from the ring in order, and by the CRC word with outD_last. A line packet starts as soon as its first ring word has been written, and a payload read of ring word w is issued only when ring_words counts w. A display without slices sends nothing.
+
+A read request loads the request register (read_valid, read_bank, read_row) only with a bank that busy_banks shows free in the cycle of the read. A request is not held once loaded, so no read waits for a bank. Each read delivers two 32-bit output words. Header and CRC words pass a delay that matches the read path, so words leave in order. An assertion checks for each request that both its words reach the port within five cycles.
+
+An input flop samples outD_credit. The credit counter holds up to 255, and a credit beyond that is dropped with a pulse on credit_overflow. Each word takes one credit when it is issued, so a read takes two, and no word is issued without a credit. The credit flop, the counter and the outD_valid and outD_last flops are ungated, so a credit that arrives after a packet has ended is not lost. The link layer's side of the protocol is in the interface specification, section Credits.
+
+ssp_crc32 computes the CRC-32 of IEEE 802.3 over the payload bytes in stream order, with the parameters given in the interface specification, section Output streams.
+
+When a payload read request of a line packet loads, the same edge loads the drain register with the bytes of that ring word for each local slice. drain_slice_a and drain_bytes_a describe the first slice in the word, and drain_slice_b and drain_bytes_b a second slice whose chunk starts inside the word. Padding bytes count for no slice, and a byte count of 0 means no report. The packetizer tracks chunk boundaries with a local slice index and a count of the bytes left in the chunk. PPS reads report nothing.
+
+pps_pending is high from pps_ready until the last PPS payload read request has loaded. The packetizer's idle output is high when no packet is open, nothing is pending, the read pointer equals ring_words and the read pipeline is empty.
+
+Register port
+~~~~~~~~~~~~~
+
+u_reg_port has a reg_clk side and a core side. On the reg_clk side, capture flops for reg_we, reg_addr and reg_wdata load when a new request is taken. They have no reset, so a register-port reset cannot alter a request that the core side has already taken. A request level flop passes through a synchronizer (ssp_sync) to the core side. On its rising edge the core side pulses access_valid for one cycle, with access_write, access_addr and access_wdata taken from the capture flops, which are stable while the synchronized level is high. u_regs returns access_rdata in the next cycle into a held response register, and the core side raises a done level that returns through a second synchronizer. The reg_clk side then loads reg_rdata and raises reg_ack. When reg_req falls, the request level falls, the core side lowers done, and reg_ack falls once the synchronized done is low.
+
+The reg_clk side takes a new request only while its synchronized done is low. After a register-port reset it therefore waits until the core side has finished the request it had taken. A core reset alone clears the core side, so reg_ack falls, or does not rise, until the core is out of reset, and a request that is still held high is then completed. An assertion checks that the capture flops do not change while the synchronized request is high on the core side.
+
+u_regs holds the registers of the interface specification, section Registers, in the core domain, and applies the rules of its section Enable and memory BIST.
+
+Memory BIST
+~~~~~~~~~~~
+
+u_mbist runs March C- at the core clock, one operation per cycle, on one display's three macros together, starting with display 0. The sequence over rows 0 to 255 is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is ten operations per row and 2,560 cycles per display.
+
+The controller drives a bus shared by the four chunk buffers, with bist_select (the A_BIST_EN level) and bist_access (A_BIST_MEN for the current operation) for each display. Each collar registers the bus once beside its macro and expands the pattern bit to the 64 bits of A_BIST_DIN. Three cycles after the controller issues a read, the collar compares the functional capture register with the expected bit, delayed to match, and a mismatch sets its sticky fail flag. bist_clear clears the flags at the start of a run, and the controller samples a display's flags at least four cycles after its last read. Comparing the capture register rather than A_DOUT keeps logic off the read path, and only a few wires cross the die.
+
+Neither A_MEN nor A_BIST_MEN may be high in the cycle before or after A_BIST_EN changes. The controller therefore leaves at least two idle cycles after raising bist_select and after the last access before lowering it, and raises the bist_select of one display at a time. An assertion checks this at the controller's outputs. The run flag is a single flop named running whose output drives the selects of the BIST paths, because the mbist mode holds that output at 1 by case analysis. At the end of a run the controller pulses done and leaves each macro's fail flag (bit 3D + B for bank B of display D) and the pass bit for BIST_RESULT and STATE.BIST_PASS. The buffers hold no valid data after a run.
+
+Sizes and margins
+-----------------
+
+Ring capacity
+~~~~~~~~~~~~~
+
+Rows 0 to 249 of the three banks hold 3 x 250 = 750 ring words, or 6,000 bytes, per display. Rows 250 to 255 hold 18 words, of which the PPS takes 16 (128 bytes).
+
+Slice capacity
+~~~~~~~~~~~~~~
+
+Each slice may hold 2 x chunk_size bytes that have been accepted and not yet read. A display's lines are written and read in the same order, so its unread words form one run in the ring. A run of more than two lines of data would hold more than 2 x chunk_size bytes of some slice, so the run holds at most 2 x n x chunk_size data bytes for a display with n slices. Counting the padded words of such a run, which can start part way into one line and end part way into the line after next, gives at most 2 x ceil(n x chunk_size / 8) ring words. Frame check 6 keeps that figure at or below 750, so an accepted frame cannot overflow the ring at any credit rate.
+
+The largest chunk_size that passes check 6 follows from the slice count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slices on the display (n)
+     - Largest chunk_size (bytes)
+     - Ring words per line
+   * - 1
+     - 3,000
+     - 375
+   * - 2
+     - 1,500
+     - 375
+   * - 3
+     - 1,000
+     - 375
+   * - 4
+     - 750
+     - 375
+   * - 5 (NUM_SLICES 20 or 24)
+     - 600
+     - 375
+   * - 6 (NUM_SLICES 24)
+     - 500
+     - 375
+
+Full load uses 16 slices, four on each display, at chunk_size 750. Each display's line is then 3,000 bytes or 375 ring words, and two lines fill the ring.
+
+Read latency
+~~~~~~~~~~~~
+
+A packetizer's read request must reach the output port within five cycles, because the link layer's credit loop counts on it. The latency is counted for each 32-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - k
+     - The request register holds bank and row
+   * - k+1
+     - The macro has sampled the request, and A_DOUT settles
+   * - k+2
+     - Capture register beside the macro
+   * - k+3
+     - Transfer register in the east strip, with the bank select
+   * - k+4
+     - Output register drives the low 32 bits on outD_data
+   * - k+5
+     - Output register drives the high 32 bits
+
+The high half reaches the port in the fifth cycle, so there is no spare cycle. No stage may be added to this path, and a request may not wait for a bank. The writer announces its banks for cycle k during cycle k-1, which lets the packetizer choose a free bank before it loads the request.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner, clock to A_DOUT is up to 5.3 ns for the loads and clock slews of this design, and 5.6 ns with the 5% late derate. The 7.299 ns cycle less 5.6 ns and the 0.22 ns setup uncertainty leaves about 1.5 ns. The derate on the clock branches below their common point takes about 0.1 ns of it, so about 1.4 ns remain for the wire, the skew and the capture flop's setup, which is about 0.3 ns for a scan flop. A_DOUT therefore feeds a capture register at the macro's pin edge with no logic between, and a macro's clock pin must not arrive later than its capture flops. The early clock of the macro pins (see Clock structure) adds about 0.3 ns to this margin.
+
+The capture register leaves a whole cycle for the transfer to the east strip. The farthest transfer, from a west-column macro, is about 2.1 mm long and takes about 2.2 ns by estimate.
+
+Rate loop timing
+~~~~~~~~~~~~~~~~
+
+in_valid arrives 2.9 ns after the mean clock arrival. With the 0.22 ns setup uncertainty, about 4.2 ns remain for its path to the stall flop and to the fullness registers, less their setup. On that path in_valid crosses one multiplexer and one OR gate, and it fans out to the NUM_SLICES fullness registers through a buffer tree. The written bytes of the next word come from the parser's registered position and stay in the west strip.
+
+The drain registers sit in the east strip, and their outputs enter the fullness adders in the west strip directly, about 2 mm away. About 4 ns of the cycle is allowed for that wire by estimate, which leaves about 3 ns for the adders, the compare, the OR of the flags and the multiplexer.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Figure
+   * - Input
+     - One 64-bit word per cycle, 8.77 Gbit/s
+   * - Capacity of one output port
+     - One 32-bit word per cycle, 4.38 Gbit/s
+   * - Input line at full load
+     - 16 x 750 bytes = 12,000 bytes = 1,500 words
+   * - One display's line at full load
+     - 3,000 bytes = 750 payload words, plus header and CRC
+   * - Output port use at full load
+     - 752 words in 1,500 cycles, about 50%
+
+Input is accepted at one word per cycle, sustained, as long as no slice reaches its capacity and the configuration does not change between frames. At full load each display carries a quarter of the input, so its port runs at about half its capacity, which leaves room for the credit loop. The sign-off figure bench_input_words_per_cycle is measured by the testbench's workload run and must be at least 1.0.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget at the slow corner
+   * - Pin to rib tap, about 2 mm of buffered wire
+     - 1.0 ns
+   * - Clock gate
+     - 0.4 ns
+   * - Below the gate
+     - 0.8 ns
+   * - Balancing
+     - 0.2 ns
+   * - Insertion at any flop or macro pin
+     - 2.4 ns, against the 3.0 ns limit
+   * - Skew among the flops
+     - 0.4 ns, against the 0.6 ns limit
+
+The macro clock pins are scheduled about 0.3 ns ahead of the mean flop arrival. Measured over all flops and macro pins, the skew is then about 0.5 ns (the upper half of the flop spread plus the offset), which leaves about 0.1 ns of the 0.6 ns limit for the spread among the macro pins. These are budgets, and the measured figures come from the clock tree.
+
+Power budget
+~~~~~~~~~~~~
+
+The idle and one-display limits are ratios of standard-cell power to full-load standard-cell power, so they depend on the clock gates rather than on a low full-load figure. Full load is all four displays at the highest bit rate, as in the testbench's workload run.
+
+Let B be the power that remains with all gates closed: the clock tree up to the gates, the ungated flops and leakage. With the link up and no video, all gates are closed and the block draws B, which is under 10% of full load by estimate, against the limit of 15%.
+
+The one-display workload is one display at its full-load bit rate. At full load each display receives a quarter of the input words, so this display receives one input word in four cycles, and the other displays have no slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Full load
+     - One display
+   * - Clock tree up to the gates, ungated flops, leakage
+     - B
+     - B
+   * - Parser, rate model and re-encoder
+     - One word per cycle
+     - One word in four cycles
+   * - The active display's buffer and packetizer
+     - A quarter of the words
+     - The same words
+   * - The other three displays
+     - A quarter of the words each
+     - Gated off
+
+The work per input word is the same in both cases. If each gate closes in the cycles between words, the gated power falls to a quarter, and one-display power is B + (P - B) / 4 for full-load power P. With B under 10% of P this is under 32.5% of full load, against the limit of 40%. The shared units and the active display's write side must therefore close their gates between words. Left open for the whole line, they would be clocked four times as often as they work, and most of their clock power would be added back.
+
+No macro is enabled in a cycle without an access, so SRAM power also follows the words. Memory BIST runs one display's three macros at a time, which draws about 23 mW of SRAM power by estimate. That is below full-load power, so the grid sized for full load also serves BIST.
+
+IR drop
+~~~~~~~
+
+Static drop is proportional to the current drawn. A drop of at most 1.6% of the supply at full load (17 mV at 1.08 V) therefore gives at most 2.0% at 1.25 times full load, which is the limit. The figure applies to each rail, VDD and VSS. The drop of a chip-level grid adds to it.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells
+   * - Parser and re-encoder
+     - 500
+     - 3,700
+   * - Rate model (16 slices)
+     - 330
+     - 2,600
+   * - Chunk buffers, four
+     - 1,900
+     - 9,300
+   * - Packetizers, four
+     - 1,000
+     - 8,000
+   * - Register block
+     - 300
+     - 2,500
+   * - Memory BIST and collars
+     - 300
+     - 2,900
+   * - Hold delay cells at the macro inputs
+     - 0
+     - 1,000
+   * - Total
+     - 4,300
+     - 30,000
+
+These are estimates. The placed cell count is compared with 32,000 at the first placement, which also settles NUM_SLICES. The ceiling on synthesized cells is twice the estimate, because synthesis settings alone can move the count by half.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Macros, 12 x 784.48 um x 118.78 um (93,180 um2 each)
+     - 1.118 mm2
+   * - Scan flops, 4,300 x 66 um2
+     - 0.284 mm2
+   * - Other cells, 25,700 x 11 um2
+     - 0.283 mm2
+   * - Clock tree and repair, 20% of the cells
+     - 0.113 mm2
+   * - Standard cells in all
+     - 0.68 mm2
+   * - Core at 53% utilization
+     - 3.39 mm2
+
+The cell figures come from the size estimate above. A 3:2 core of 3.39 mm2 is about 2,255 um x 1,503 um. The floorplan's columns sum to 2,249 um, so the core is about 2,250 um x 1,500 um, and the layout sizes it from the synthesized cell area so that utilization is 53% at the final placement.
+
+Floorplan
+---------
+
+The core is divided into five columns from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width
+     - Contents
+   * - West strip
+     - 300 um
+     - Parser, rate model and re-encoder at mid-height behind the input pins, the four writers, the register block at the north end
+   * - West macro column
+     - 784.5 um
+     - Six macros
+   * - Centre channel
+     - 80 um
+     - Clock spine and BIST controller
+   * - East macro column
+     - 784.5 um
+     - Six macros
+   * - East strip
+     - 300 um
+     - Transfer registers and the four packetizers in display order
+
+Each macro column holds six macros in three facing pairs, starting about 10 um below the north core edge. The upper macro of a pair is placed in R0 with its pins down and the lower one in MX with its pins up, and the 235 um between them is a logic channel that runs across the full width of the core. The backs of adjacent pairs are 30 um apart. The stack is 10 + 3 x (2 x 118.78 + 235) + 2 x 30 = 1,488 um high. Every macro has a 10 um placement halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Orientation
+     - West column (display, bank)
+     - East column (display, bank)
+   * - 0
+     - R0
+     - 0, 0
+     - 0, 2
+   * - 1
+     - MX
+     - 0, 1
+     - 1, 1
+   * - 2
+     - R0
+     - 1, 0
+     - 1, 2
+   * - 3
+     - MX
+     - 2, 0
+     - 2, 2
+   * - 4
+     - R0
+     - 2, 1
+     - 3, 1
+   * - 5
+     - MX
+     - 3, 0
+     - 3, 2
+
+Rows 0 and 1 face logic channel 0, rows 2 and 3 channel 1, and rows 4 and 5 channel 2. A display's banks are numbered in the order of its places, west column first and north to south. Display 0 thus lies in channel 0, displays 1 and 2 each span two channels, and display 3 lies in channel 2, which follows the order of the output pins.
+
+Each display's writer sits in the west strip at the height of its macros. Capture registers and BIST collars sit along each macro's pin edge in the logic channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - core_clk, core_rst_n
+     - North
+     - Over the centre channel
+   * - reg_*
+     - North
+     - Over the west strip
+   * - test_mode, scan_en, scan_in, scan_out
+     - North
+     - Over the east strip
+   * - in_*
+     - West
+     - Centred
+   * - outD_* (D = 0 to 3)
+     - East
+     - Display 0 northmost, each group at the mean height of its display's macro pin edges
+
+The top macros reach within 10 um of the north edge, so north pins stand only over the strips and the centre channel.
+
+The power grid uses Metal5, TopMetal1 and TopMetal2 and the Metal1 rails of the cell rows. Signals are routed on Metal1 to Metal5. Metal5 straps cross the macros' Metal4 supply pins and the cell rows. TopMetal1 straps run vertically and carry current between the north and south edges. TopMetal2 carries an edge strap of each rail along the north and south edges, under the taps, and horizontal straps across the core. Each rail has five taps on TopMetal2. VDD has three on the north edge and two on the south, VSS two on the north and three on the south, and the rails alternate along each edge.
+
+Clock structure
+---------------
+
+core_clk enters at the north edge over the centre channel. A spine runs down the centre channel, with ribs along the three logic channels and the two strips, and the tree builder works below the rib taps. A path from the pin to a sink crosses at most one clock gate. The insertion budget is derived under Sizes and margins, section Clock insertion.
+
+The macro clock pins are scheduled about 0.3 ns ahead of the mean flop arrival. This helps the read path, and the macro inputs need it, because their hold time at the slow corner is up to 1.05 ns on A_DIN and A_BM and 0.85 ns on A_ADDR. About 1,000 delay cells for the remaining hold repair are included in the size estimate.
+
+The gates are instantiated in the RTL through ssp_clock_gate, one for each of these domains:
+
+* the parser, the rate model and the re-encoder, one each
+* each display's write side
+* each display's buffer and read side, which also clocks its macros and is enabled during BIST
+* each packetizer
+* the register block
+* the BIST logic
+
+A gate may be cloned for each placement region with the same enable. Synthesis infers no further gates. A gate's enable is computed from registered state or early inputs, and it must be true in each cycle in which any register behind the gate loads. The input capture register, the stall flop, the credit flops and counters, the output valid and last flops, the synchronizers and the enable logic are ungated, and they stay under 5% of all flops. Each gate takes scan_en as its test enable.
+
+reg_clk passes through u_reg_clock_mux to the register port's reg_clk flops at the north end of the west strip.
+
+Resets and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - core_clk
+     - reg_clk
+     - test_mode
+     - scan_en
+     - BIST run flag
+   * - func
+     - 7.299 ns
+     - 40 ns, asynchronous
+     - 0
+     - 0
+     - Not fixed
+   * - mbist
+     - 7.299 ns
+     - 40 ns, asynchronous
+     - 0
+     - 0
+     - 1
+   * - shift
+     - 40 ns
+     - Held low, the register port runs on core_clk
+     - 1
+     - Not fixed, so shift and capture paths are both timed
+     - Not fixed
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in each mode, with 5% derates early and late on cells and nets. Timing is checked at the slow and fast corners.
+
+All registers are in the core domain except the register port's capture, synchronizer and response flops, which run on reg_clk. Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain (u_core_reset_sync, u_reg_reset_sync). All flops have an asynchronous reset except the register port's capture flops. What a reset of one domain alone does is specified in the interface specification, section Resets.
+
+test_mode switches the register port flops to core_clk through u_reg_clock_mux and bypasses both reset synchronizers, so that scan controls the resets directly.
+
+Test
+----
+
+All flops are scan flops, swapped in after the floorplan. They form eight chains whose lengths differ by at most one flop (about 540 flops each by estimate), stitched by location after the first global placement. The scan ports are declared in the RTL, with scan_out tied low until the chains are stitched. scan_en is driven by a separate buffer tree. No chain ends on the first stage of a synchronizer, because a chain's last flop drives scan_out and a synchronizer's first stage may drive nothing but its second stage. Shift runs at 25 MHz on core_clk, and capture is timed at the same 40 ns period.
+
+Memory BIST is started from the register port and runs at 137 MHz on one display's three macros at a time. Testing all twelve macros at once would draw about 93 mW of SRAM power by estimate, about three times full load, which the grid is not sized for. BIST starts only while the datapath is disabled and idle, and the interface specification, section Enable and memory BIST, gives the rules and the run length.
+
+Scan shift through each chain and a complete BIST run must pass in simulation on the final netlist.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers, so the registers on port paths are clocked close to the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside budget
+     - Left inside the block
+   * - in_valid, in_data, in_sof, in_eol, outD_credit
+     - core_clk
+     - Input delay 2.9 ns
+     - 4.2 ns to the first register, less its setup
+   * - in_ready, outD_valid, outD_data, outD_last
+     - core_clk
+     - Output delay 3.3 ns
+     - 3.8 ns from the clock at the output register to the pin
+   * - reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - reg_clk
+     - 20 ns each way
+     - 19.8 ns
+   * - All ports in shift mode
+     - core_clk at 40 ns
+     - 20 ns each way
+     - 19.8 ns
+
+Each figure left inside is the period less the outside budget and the 0.22 ns setup uncertainty. Minimum input and output delays are 0 ns. Each stream input therefore goes straight to a register at its pins, except in_valid, which takes the rate loop path above. Each stream output comes straight from a register at its pins (the stall flop for in_ready, the output register for outD_*).
