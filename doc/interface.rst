@@ -251,7 +251,7 @@ A display sends one word for each credit. After a core reset it holds no credits
 Register port
 -------------
 
-The register port is a four-phase handshake on reg_clk. The master raises reg_req with reg_we, reg_addr and reg_wdata, and holds all four until reg_ack is high. The block performs the access and raises reg_ack, and for a read drives reg_rdata, which stays valid while reg_ack is high. The master then lowers reg_req, and the block lowers reg_ack. The master raises reg_req again only after reg_ack is low. An access takes about six reg_clk cycles and up to eight core_clk cycles.
+The register port is a four-phase handshake on reg_clk. The master raises reg_req with reg_we, reg_addr and reg_wdata, and holds all four until reg_ack is high. The block performs the access and raises reg_ack, and for a read drives reg_rdata, which stays valid while reg_ack is high. The master then lowers reg_req, and the block lowers reg_ack. The master raises reg_req again only after reg_ack is low. reg_ack rises about four reg_clk cycles after reg_req rises and falls about four reg_clk cycles after reg_req falls. The core side finishes within four core_clk cycles of each level change.
 
 Registers
 ~~~~~~~~~
@@ -279,17 +279,17 @@ Addresses are register numbers. Addresses not listed read 0 and ignore writes. W
    * - 0x02
      - STATUS
      - RW1C
-     - Sticky event bits, cleared by writing 1: bit 0 FRAME_REJECTED, bit 1 SOF_EARLY, bit 2 EOL_ERROR, bit 3 EXTRA_WORDS, bit 4 FRAME_SHORT, bit 5 ENABLE_REFUSED, bit 6 BIST_REFUSED, bit 7 BIST_DONE, bits 11:8 CREDIT_OVERFLOW of displays 3 to 0 (bit 8 is display 0)
+     - Sticky event bits, cleared by writing 1 (an event in the same cycle as the clear wins): bit 0 FRAME_REJECTED, bit 1 SOF_EARLY, bit 2 EOL_ERROR, bit 3 EXTRA_WORDS, bit 4 FRAME_SHORT, bit 5 ENABLE_REFUSED, bit 6 BIST_REFUSED, bit 7 BIST_DONE, bits 11:8 CREDIT_OVERFLOW of displays 3 to 0 (bit 8 is display 0)
      - 0
    * - 0x03
      - STATE
      - R
-     - Bit 0 ENABLE as in effect, bit 1 IDLE, bit 2 BIST_RUNNING, bit 3 IN_FRAME, bits 7:4 REJECT_CAUSE of the last rejected frame, bit 8 BIST_PASS of the last run
+     - Bit 0 ENABLE (the value of CTRL.ENABLE), bit 1 IDLE, bit 2 BIST_RUNNING, bit 3 IN_FRAME, bits 7:4 REJECT_CAUSE of the last rejected frame, bit 8 BIST_PASS of the last run
      - 0x002 after the reset has ended
    * - 0x04
      - MAP_LO
      - RW
-     - Bits 2i+1:2i give the display of slice i, for slices 0 to 15
+     - Bits 2i+1:2i give the display of slice i, for slices 0 to 15. Bits of slices NUM_SLICES and above read 0
      - Slice i on display i div (NUM_SLICES/4)
    * - 0x05
      - MAP_HI
