@@ -1,0 +1,91 @@
+package require json
+
+set check_name [file tail $::argv0]
+set repository [file normalize [file join [file dirname [info script]] ..]]
+
+proc fail {message} {
+  puts stderr "$::check_name: FAIL: $message"
+  exit 1
+}
+
+proc setting {variable} {
+  if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
+    fail "$variable is not set (the make targets set it from tools/checks.mk)"
+  }
+  return $::env($variable)
+}
+
+# a command line from the environment, whose program must be installed
+proc tool {variable} {
+  set words [setting $variable]
+  if {[auto_execok [lindex $words 0]] eq ""} {
+    fail "[lindex $words 0], named by $variable, is not installed"
+  }
+  return $words
+}
+
+proc cell_models {} {
+  set words [setting CHECK_CELL_MODELS]
+  foreach word $words {
+    if {[string match *.v $word] && ![file isfile $word]} {
+      fail "cell model $word is missing"
+    }
+  }
+  return $words
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    fail "$path is missing"
+  }
+  return [file normalize $path]
+}
+
+proc design_entry {args} {
+  set file [open [file join $::repository design.json]]
+  set design [json::json2dict [read $file]]
+  close $file
+  if {![dict exists $design {*}$args]} {
+    fail "design.json has no entry [join $args .]"
+  }
+  return [dict get $design {*}$args]
+}
+
+proc show_tail {log {count 12}} {
+  set file [open $log]
+  set lines [split [string trimright [read $file]] \n]
+  close $file
+  foreach line [lrange $lines end-[expr {$count - 1}] end] {
+    puts stderr "  $line"
+  }
+}
+
+# Runs a command in the current folder under a time limit, with its output in log, and returns its exit
+# code. A time-out or a crash fails the check at once.
+proc run {seconds log args} {
+  set program [file tail [lindex $args 0]]
+  if {![catch {exec timeout $seconds {*}$args >& $log} message options]} {
+    return 0
+  }
+  set code [dict get $options -errorcode]
+  switch [lindex $code 0] {
+    CHILDSTATUS {
+      set status [lindex $code 2]
+      if {$status == 124} {
+        fail "$program timed out after $seconds s (log [file normalize $log])"
+      }
+      if {$status > 128} {
+        show_tail $log
+        fail "$program crashed with signal [expr {$status - 128}] (log [file normalize $log])"
+      }
+      return $status
+    }
+    CHILDKILLED {
+      show_tail $log
+      fail "$program was killed by [lindex $code 2] (log [file normalize $log])"
+    }
+    default {
+      fail "$program could not be started: $message"
+    }
+  }
+}
