@@ -1,0 +1,61 @@
+# testbench builds and runs
+BENCH_DIR ?= build/tb
+BENCH_TOP := mutarex_ssp_tb
+BENCH_THREADS ?= 4
+BENCH_DESIGN ?= design.json
+BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+
+# kit models, with the SRAM's behavioural view
+BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_PRIMITIVES := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_CELLS := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_MACROS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Verilator ignores specify blocks, which leaves the cells' delayed_* nets undriven and every
+# flop in reset. A copy of the cell models outside the repository ties each to its pin.
+BENCH_TWO_STATE_CELLS := $(BENCH_DIR)/two_state/cells/sg13g2_stdcell.v
+
+$(BENCH_TWO_STATE_CELLS): $(BENCH_CELLS)
+	@mkdir -p $(@D)
+	perl -pe 'if (/^\s*wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;/) { $$_ = join("", map { (my $$p = $$_) =~ s/^delayed_//; "\twire $$_ = $$p;\n" } split(/\s*,\s*/, $$1)); }' \
+	  $< > $@
+
+# two-state, Verilator, built once for every run
+VERILATOR := verilator
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --output-split-cfuncs 1000 --build-jobs $(BENCH_THREADS) \
+  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 --top-module $(BENCH_TOP)
+BENCH_TWO_STATE := $(BENCH_DIR)/two_state/V$(BENCH_TOP)
+
+$(BENCH_TWO_STATE): $(BENCH_PRIMITIVES) $(BENCH_TWO_STATE_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D)/obj -o ../V$(BENCH_TOP) $^ > $(@D)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+
+bench-build-two-state: $(BENCH_TWO_STATE)
+
+# PLUSARGS holds the run's plusargs
+bench-run-two-state: $(BENCH_TWO_STATE)
+	$(BENCH_TWO_STATE) $(PLUSARGS)
+
+# four-state, Poppy, which compiles at each run and keeps its work in a cache
+POPPY := poppy
+BENCH_FOUR_STATE_LIST := $(BENCH_DIR)/four_state/bench.f
+
+$(BENCH_FOUR_STATE_LIST): $(BENCH_RTL) $(BENCH_FILES) $(MAKEFILE_LIST)
+	@mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(BENCH_PRIMITIVES) -v $(BENCH_CELLS) \
+	  $(BENCH_MACROS:%=-v %) $(BENCH_RTL) $(BENCH_FILES) > $@
+
+bench-build-four-state: $(BENCH_FOUR_STATE_LIST)
+
+# SEED seeds the simulator as well as the bench
+SEED ?= 1
+
+bench-run-four-state: $(BENCH_FOUR_STATE_LIST)
+	$(POPPY) sim -f $< --top $(BENCH_TOP) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/four_state/cache \
+	  --seed $(SEED) $(PLUSARGS)
+
+.PHONY: bench-build-two-state bench-run-two-state bench-build-four-state bench-run-four-state
