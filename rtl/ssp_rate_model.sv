@@ -1,0 +1,147 @@
+module ssp_rate_model #(
+  parameter int DISPLAY_LIMIT = 4,
+  parameter int RANK_BITS     = 2
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 in_valid,
+  output logic                 in_ready,
+  output logic                 capacity_full,
+
+  input  logic                 hold_if_accepted,
+  input  logic                 hold_if_idle,
+  input  logic                 write_if_accepted,
+  input  logic                 write_if_idle,
+  input  logic                 write_now,
+  input  logic [1:0]           write_display_first,
+  input  logic [RANK_BITS-1:0] write_rank_first,
+  input  logic [3:0]           write_bytes_first,
+  input  logic [1:0]           write_display_second,
+  input  logic [RANK_BITS-1:0] write_rank_second,
+  input  logic [3:0]           write_bytes_second,
+
+  input  logic [11:0]          chunk_size,
+  input  logic [3:0][2:0]      display_slices,
+  input  logic                 config_load,
+  input  logic [11:0]          load_chunk_size,
+
+  input  logic [3:0][2:0]      drain_slice_a,
+  input  logic [3:0][3:0]      drain_bytes_a,
+  input  logic [3:0][2:0]      drain_slice_b,
+  input  logic [3:0][3:0]      drain_bytes_b
+);
+
+  logic                                        model_clk;
+  logic                                        model_enable;
+  logic                                        drain_any;
+  logic [3:0][DISPLAY_LIMIT-1:0][12:0]         room;
+  logic [3:0][DISPLAY_LIMIT-1:0][3:0]          written;
+  logic [3:0][DISPLAY_LIMIT-1:0][4:0]          drained;
+  logic [3:0][DISPLAY_LIMIT-1:0]               short_if_written;
+  logic [3:0][DISPLAY_LIMIT-1:0]               short_if_held;
+  logic                                        writes_if_accepted;
+  logic                                        full_if_accepted;
+  logic                                        full_if_idle;
+  logic                                        stall_if_accepted;
+  logic                                        stall_if_idle;
+
+  // clock gate
+  assign drain_any = |{drain_bytes_a, drain_bytes_b};
+  assign model_enable = in_valid | write_if_idle | drain_any | config_load;
+
+  ssp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (model_enable),
+    .test_enable (scan_en),
+    .gated_clk   (model_clk)
+  );
+
+  // bytes written and drained per slice, by display and local rank
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      for (int r = 0; r < DISPLAY_LIMIT; r++) begin
+        logic hit_first;
+        logic hit_second;
+        logic hit_a;
+        logic hit_b;
+        hit_first = write_display_first == 2'(d) && write_rank_first == RANK_BITS'(r);
+        hit_second = write_display_second == 2'(d) && write_rank_second == RANK_BITS'(r);
+        written[d][r] = (hit_first ? write_bytes_first : 4'd0) | (hit_second ? write_bytes_second : 4'd0);
+        hit_a = drain_slice_a[d] == 3'(r);
+        hit_b = drain_slice_b[d] == 3'(r);
+        drained[d][r] = (hit_a ? {1'b0, drain_bytes_a[d]} : 5'd0) + (hit_b ? {1'b0, drain_bytes_b[d]} : 5'd0);
+      end
+    end
+  end
+
+  // stall flags, room left below one word
+  // The late drain counts meet only a short compare, because room below
+  // 16 bytes is decided from the registered count alone.
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      for (int r = 0; r < DISPLAY_LIMIT; r++) begin
+        logic              active;
+        logic              low;
+        logic signed [6:0] need_written;
+        logic signed [6:0] need_held;
+        active = 3'(r) < display_slices[d];
+        low = room[d][r][12:4] == 9'd0;
+        need_written = 7'sd8 + $signed({3'b0, written[d][r]}) - $signed({2'b0, drained[d][r]});
+        need_held = 7'sd8 - $signed({2'b0, drained[d][r]});
+        short_if_written[d][r] = active & low & ($signed({3'b0, room[d][r][3:0]}) < need_written);
+        short_if_held[d][r] = active & low & ($signed({3'b0, room[d][r][3:0]}) < need_held);
+      end
+    end
+  end
+
+  assign writes_if_accepted = write_if_idle | (in_ready & write_if_accepted);
+  assign full_if_accepted = writes_if_accepted ? |short_if_written : |short_if_held;
+  assign full_if_idle = write_if_idle ? |short_if_written : |short_if_held;
+  assign stall_if_accepted = full_if_accepted | (in_ready ? hold_if_accepted : hold_if_idle);
+  assign stall_if_idle = full_if_idle | hold_if_idle;
+
+  // stall flop, ungated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+      capacity_full <= 1'b0;
+    end else begin
+      in_ready <= ~(in_valid ? stall_if_accepted : stall_if_idle);
+      capacity_full <= in_valid ? full_if_accepted : full_if_idle;
+    end
+  end
+
+  // room counters, reloaded to 2 x chunk_size when a new configuration is applied
+  always_ff @(posedge model_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= '0;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        for (int r = 0; r < DISPLAY_LIMIT; r++) begin
+          if (config_load) begin
+            room[d][r] <= {load_chunk_size, 1'b0};
+          end else begin
+            room[d][r] <= room[d][r] - (write_now ? 13'(written[d][r]) : 13'd0) + 13'(drained[d][r]);
+          end
+        end
+      end
+    end
+  end
+
+  // fullness follows written and drained bytes, and stays within capacity
+  for (genvar d = 0; d < 4; d++) begin : g_display_checks
+    for (genvar r = 0; r < DISPLAY_LIMIT; r++) begin : g_slice_checks
+      logic [12:0] fullness;
+      assign fullness = {chunk_size, 1'b0} - room[d][r];
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !$past(rst_n) || fullness == $past(fullness + (write_now ? 13'(written[d][r]) : 13'd0) - 13'(drained[d][r])));
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+        room[d][r] <= {chunk_size, 1'b0});
+    end
+  end
+
+endmodule
