@@ -21,16 +21,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.299, "target_ns": 7.299},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mutarex_ssp_tb",
-    "files": ["model/ssp_model.sv", "tb/mutarex_ssp_tb.sv"],
+    "files": [
+      "model/ssp_model.sv",
+      "tb/ssp_bench_pkg.sv",
+      "tb/ssp_link_model.sv",
+      "tb/mutarex_ssp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,9 +71,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/ssp_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/mutarex_ssp/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_input_words_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mutarex_ssp/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_input_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

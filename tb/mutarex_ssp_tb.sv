@@ -1,0 +1,1180 @@
+module mutarex_ssp_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ssp_model_pkg::*;
+  import ssp_bench_pkg::*;
+
+  localparam real REG_PERIOD = 40.0;
+
+  // An in_sof is presented only this many core cycles after the last CTRL or MAP write
+  // was acknowledged, and no such write starts while an in_sof waits, so that every
+  // frame sees a defined map and ENABLE.
+  localparam int SOF_WINDOW = 12;
+
+  // clocks and resets
+  real core_period = 7.299;
+  logic core_clk = 0;
+  logic reg_clk = 0;
+  logic core_rst_n = 0;
+  logic reg_rst_n = 0;
+
+  // input stream
+  logic in_valid = 0;
+  logic [63:0] in_data = 0;
+  logic in_sof = 0;
+  logic in_eol = 0;
+  logic in_ready;
+
+  // output streams
+  logic out_credit [DISPLAYS];
+  logic out_valid [DISPLAYS];
+  logic [31:0] out_data [DISPLAYS];
+  logic out_last [DISPLAYS];
+
+  // register port
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [7:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic [7:0] scan_out;
+
+  mutarex_ssp dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_sof(in_sof),
+    .in_eol(in_eol),
+    .in_ready(in_ready),
+    .out0_credit(out_credit[0]),
+    .out0_valid(out_valid[0]),
+    .out0_data(out_data[0]),
+    .out0_last(out_last[0]),
+    .out1_credit(out_credit[1]),
+    .out1_valid(out_valid[1]),
+    .out1_data(out_data[1]),
+    .out1_last(out_last[1]),
+    .out2_credit(out_credit[2]),
+    .out2_valid(out_valid[2]),
+    .out2_data(out_data[2]),
+    .out2_last(out_last[2]),
+    .out3_credit(out_credit[3]),
+    .out3_valid(out_valid[3]),
+    .out3_data(out_data[3]),
+    .out3_last(out_last[3]),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // link layer, one per display
+  int link_delay_min [DISPLAYS] = '{default: 4};
+  int link_delay_max [DISPLAYS] = '{default: 4};
+  logic link_hold [DISPLAYS] = '{default: 0};
+  int link_extra [DISPLAYS] = '{default: 0};
+  int link_granted [DISPLAYS];
+  int link_received [DISPLAYS];
+  int link_dropped [DISPLAYS];
+  int link_pending [DISPLAYS];
+
+  for (genvar d = 0; d < DISPLAYS; d++) begin : links
+    ssp_link_model #(.DISPLAY(d)) link (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .valid(out_valid[d] === 1'b1),
+      .credit(out_credit[d]),
+      .delay_min(link_delay_min[d]),
+      .delay_max(link_delay_max[d]),
+      .hold(link_hold[d]),
+      .extra_requested(link_extra[d]),
+      .granted(link_granted[d]),
+      .received(link_received[d]),
+      .dropped(link_dropped[d]),
+      .pending(link_pending[d])
+    );
+  end
+
+  ssp_model model = new();
+  string test_name = "workload";
+  int seed = 1;
+  int num_slices = 16;
+  longint watchdog_cycles = 400000;
+
+  // clocks
+  initial begin
+    longint high_ps;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.299;
+    high_ps = longint'(core_period * 500.0);
+    forever begin
+      #(core_period - real'(high_ps) / 1000.0);
+      core_clk = 1;
+      #(real'(high_ps) / 1000.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      reg_clk = 1;
+      #(REG_PERIOD / 2);
+      reg_clk = 0;
+      #(REG_PERIOD / 2);
+    end
+  end
+
+  // core-side monitor
+  longint cycle = 0;
+  int release_edges = 0;
+  bit core_reset_applied = 0;
+  bit word_taken = 0;
+  bit measuring = 0;
+  longint measured_words = 0;
+  longint first_word_cycle = -1;
+  longint last_word_cycle = -1;
+  longint words_accepted = 0;
+  int stall_cycles = 0;
+  bit [32:0] received_words [DISPLAYS][$];
+  longint received_cycle [DISPLAYS][$];
+  int packet_count [DISPLAYS] = '{default: 0};
+  int word_count [DISPLAYS] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (core_rst_n) release_edges++;
+    else release_edges = 0;
+    if (cycle > watchdog_cycles)
+      bench_fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+  end
+
+  function automatic void compare_outputs(int d);
+    while (model.expected[d].size() != 0 && received_words[d].size() != 0) begin
+      bit [32:0] expected_word = model.expected[d].pop_front();
+      bit [32:0] received_word = received_words[d].pop_front();
+      longint seen = received_cycle[d].pop_front();
+      if (received_word !== expected_word)
+        bench_fail({$sformatf("display %0d packet %0d word %0d at cycle %0d: ", d, packet_count[d],
+                              word_count[d], seen),
+                    $sformatf("received %08h last %0b, expected %08h last %0b", received_word[31:0],
+                              received_word[32], expected_word[31:0], expected_word[32])});
+      if (received_word[32]) begin
+        packet_count[d]++;
+        word_count[d] = 0;
+      end else begin
+        word_count[d]++;
+      end
+    end
+    if (received_words[d].size() != 0 && cycle - received_cycle[d][0] > 2000)
+      bench_fail($sformatf("display %0d: word %08h at cycle %0d was never expected", d,
+                           received_words[d][0][31:0], received_cycle[d][0]));
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) core_reset_applied = 1;
+
+    if (core_reset_applied) begin
+      if ($isunknown(in_ready)) bench_fail($sformatf("in_ready unknown at cycle %0d", cycle));
+      for (int d = 0; d < DISPLAYS; d++)
+        if ($isunknown(out_valid[d]) || $isunknown(out_last[d]))
+          bench_fail($sformatf("out%0d_valid or out%0d_last unknown at cycle %0d", d, d, cycle));
+      if (!core_rst_n || release_edges < 2) begin
+        if (in_ready) bench_fail($sformatf("in_ready high during core reset at cycle %0d", cycle));
+        for (int d = 0; d < DISPLAYS; d++)
+          if (out_valid[d] || out_last[d])
+            bench_fail($sformatf("out%0d_valid or out%0d_last high during core reset at cycle %0d",
+                                 d, d, cycle));
+      end
+    end
+
+    word_taken = core_rst_n && in_valid && in_ready === 1'b1;
+    if (measuring && core_rst_n && in_valid && !word_taken && first_word_cycle >= 0) begin
+      stall_cycles++;
+      if (stall_cycles <= 8)
+        $display("%s: in_ready low at cycle %0d, before word %0d", test_name, cycle, measured_words);
+    end
+    if (word_taken) begin
+      model.accept_word(in_data, in_sof, in_eol);
+      words_accepted++;
+      if (measuring) begin
+        if (first_word_cycle < 0) first_word_cycle = cycle;
+        last_word_cycle = cycle;
+        measured_words++;
+      end
+    end
+
+    for (int d = 0; d < DISPLAYS; d++) begin
+      if (core_rst_n && out_valid[d] === 1'b1) begin
+        if ($isunknown(out_data[d]))
+          bench_fail($sformatf("out%0d_data unknown while valid at cycle %0d", d, cycle));
+        received_words[d].push_back({out_last[d], out_data[d]});
+        received_cycle[d].push_back(cycle);
+      end
+      compare_outputs(d);
+    end
+  end
+
+  // register-port monitor
+  bit reg_reset_applied = 0;
+  bit reg_ack_seen = 0;
+  bit [31:0] reg_rdata_seen = 0;
+  bit ack_previous = 0;
+  bit [31:0] rdata_previous = 0;
+  bit reset_since_ack = 0;
+
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) reg_reset_applied = 1;
+    if (reg_reset_applied && core_reset_applied) begin
+      if ($isunknown(reg_ack)) bench_fail("reg_ack unknown");
+      if (!reg_rst_n && reg_ack) bench_fail("reg_ack high during register-port reset");
+      if (!core_rst_n && reg_ack) bench_fail("reg_ack high during core reset");
+      if (reg_ack && !ack_previous && !reg_req)
+        bench_fail($sformatf("reg_ack rose with no request (address 0x%02h)", reg_addr));
+      if (reg_ack && ack_previous && !reg_we && reg_rdata !== rdata_previous)
+        bench_fail($sformatf("reg_rdata changed while reg_ack was high (address 0x%02h)", reg_addr));
+      if (!reg_ack && ack_previous && reg_req && !reset_since_ack)
+        bench_fail($sformatf("reg_ack fell while reg_req was high (address 0x%02h)", reg_addr));
+    end
+    if (reg_ack === 1'b1 && !ack_previous) reset_since_ack = 0;
+    if (!core_rst_n || !reg_rst_n) reset_since_ack = 1;
+    ack_previous = reg_ack === 1'b1;
+    rdata_previous = reg_rdata;
+    reg_ack_seen = reg_ack === 1'b1;
+    reg_rdata_seen = reg_rdata;
+  end
+
+  // input driver
+  bit sof_waiting = 0;
+  bit control_busy = 0;
+  longint control_cycle = -1000;
+  bit abort_input = 0;
+  int gap_percent = 0;
+  int gap_min = 1;
+  int gap_max = 1;
+
+  task automatic core_tick();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic idle_input();
+    in_valid = 0;
+    in_data = {$urandom, $urandom};
+    in_sof = $urandom_range(1, 0);
+    in_eol = $urandom_range(1, 0);
+  endtask
+
+  task automatic send_words(word_queue_t words, bit align = 1);
+    if (align) core_tick();
+    foreach (words[i]) begin
+      if (abort_input) break;
+      if (gap_percent != 0 && $urandom_range(99, 0) < gap_percent) begin
+        idle_input();
+        repeat ($urandom_range(gap_max, gap_min)) core_tick();
+      end
+      if (words[i].sof) begin
+        sof_waiting = 1;
+        if (control_busy || cycle - control_cycle < SOF_WINDOW) begin
+          idle_input();
+          while (control_busy || cycle - control_cycle < SOF_WINDOW) core_tick();
+        end
+      end
+      in_valid = 1;
+      in_data = words[i].data;
+      in_sof = words[i].sof;
+      in_eol = words[i].eol;
+      do core_tick(); while (!word_taken && !abort_input);
+      sof_waiting = 0;
+    end
+    in_valid = 0;
+    in_sof = 0;
+    in_eol = 0;
+  endtask
+
+  task automatic send_frame(frame_setup_t setup, int lines = -1);
+    word_queue_t words;
+    append_frame(setup, words, lines);
+    send_words(words);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) core_tick();
+  endtask
+
+  // register master
+  task automatic reg_tick();
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic reg_start(bit write, bit [7:0] address, bit [31:0] data);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+  endtask
+
+  task automatic reg_finish(output bit [31:0] rdata, input bit update_model = 1);
+    int waited = 0;
+    do begin
+      reg_tick();
+      if (++waited > 400)
+        bench_fail($sformatf("no reg_ack for address 0x%02h", reg_addr));
+    end while (!reg_ack_seen);
+    rdata = reg_rdata_seen;
+    if (reg_we && update_model) model.write_register(reg_addr, reg_wdata);
+    reg_req = 0;
+    waited = 0;
+    do begin
+      reg_tick();
+      if (++waited > 400)
+        bench_fail($sformatf("reg_ack stuck high for address 0x%02h", reg_addr));
+    end while (reg_ack_seen);
+  endtask
+
+  function automatic bit control_address(bit [7:0] address);
+    return address == REG_CTRL || address == REG_MAP_LO || address == REG_MAP_HI;
+  endfunction
+
+  task automatic reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata,
+                            input bit update_model = 1);
+    bit control = write && control_address(address);
+    reg_tick();
+    if (control) begin
+      while (sof_waiting) reg_tick();
+      control_busy = 1;
+    end
+    reg_start(write, address, data);
+    reg_finish(rdata, update_model);
+    if (control) begin
+      control_cycle = cycle;
+      control_busy = 0;
+    end
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(1, address, data, unused);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    reg_access(0, address, 0, data);
+  endtask
+
+  function automatic bit [31:0] link_credits();
+    bit [31:0] value = 0;
+    for (int d = 0; d < DISPLAYS; d++) value[8*d +: 8] = 8'(link_granted[d] - link_received[d]);
+    return value;
+  endfunction
+
+  task automatic reg_check(bit [7:0] address, bit settled = 1);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    reg_read(address, value);
+    model.expected_register(address, settled, expected, mask);
+    if (address == REG_CREDITS && settled) begin
+      expected = link_credits();
+      mask = 32'hFFFFFFFF;
+    end
+    if (((value ^ expected) & mask) != 0)
+      bench_fail($sformatf("%s: register 0x%02h read %08h, expected %08h under mask %08h",
+                           test_name, address, value, expected, mask));
+  endtask
+
+  task automatic check_registers(bit [7:0] addresses[]);
+    foreach (addresses[i]) reg_check(addresses[i]);
+  endtask
+
+  task automatic check_all_registers();
+    for (int address = 0; address <= 12; address++) reg_check(8'(address));
+    reg_check(8'h3F);
+    reg_check(8'hFF);
+  endtask
+
+  // traffic helpers
+
+  // Every display has sent what the model expects, or is stopped with no credit left,
+  // and no credit return is pending on a display that is not held.
+  function automatic bit outputs_settled();
+    for (int d = 0; d < DISPLAYS; d++) begin
+      bit empty = model.expected[d].size() == 0 && received_words[d].size() == 0;
+      if (!empty && !(link_hold[d] && link_granted[d] == link_received[d])) return 0;
+      if (!link_hold[d] && link_pending[d] != 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_settled(int limit = 200000);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 40) begin
+      core_tick();
+      quiet = outputs_settled() ? quiet + 1 : 0;
+      if (++waited > limit) begin
+        for (int d = 0; d < DISPLAYS; d++)
+          if (model.expected[d].size() != 0)
+            bench_fail($sformatf("%s: display %0d still expects %0d words, next %08h", test_name, d,
+                                 model.expected[d].size(), model.expected[d][0][31:0]));
+        bench_fail($sformatf("%s: outputs did not settle", test_name));
+      end
+    end
+  endtask
+
+  task automatic clear_status();
+    reg_write(REG_STATUS, 32'hFFF);
+  endtask
+
+  task automatic expect_status(bit [11:0] bits);
+    if (model.status != bits)
+      bench_fail($sformatf("%s: model status %03h, bench expected %03h", test_name, model.status, bits));
+    reg_check(REG_STATUS);
+  endtask
+
+  function automatic int default_display(int slice);
+    return slice / (num_slices / 4);
+  endfunction
+
+  task automatic write_map(int display[]);
+    bit [63:0] value = pack_map(display);
+    reg_write(REG_MAP_LO, value[31:0]);
+    reg_write(REG_MAP_HI, value[63:32]);
+  endtask
+
+  task automatic write_default_map();
+    int display[] = new[num_slices];
+    foreach (display[i]) display[i] = default_display(i);
+    write_map(display);
+  endtask
+
+  // Random map of the first slices within the per-display limit; returns the largest count.
+  function automatic int random_map(int slices, ref int display[]);
+    int counts[DISPLAYS] = '{default: 0};
+    int largest = 0;
+    display = new[num_slices];
+    foreach (display[i]) begin
+      if (i < slices) begin
+        do display[i] = $urandom_range(DISPLAYS - 1, 0);
+        while (counts[display[i]] >= num_slices / 4);
+        counts[display[i]]++;
+        if (counts[display[i]] > largest) largest = counts[display[i]];
+      end else begin
+        display[i] = $urandom_range(DISPLAYS - 1, 0);
+      end
+    end
+    return largest;
+  endfunction
+
+  task automatic wait_received(int display, int count, int limit = 100000);
+    int waited = 0;
+    while (link_received[display] < count) begin
+      core_tick();
+      if (++waited > limit)
+        bench_fail($sformatf("%s: display %0d received %0d of %0d words", test_name, display,
+                             link_received[display], count));
+    end
+  endtask
+
+  task automatic wait_frames(int accepted, int limit = 100000);
+    int waited = 0;
+    while (model.accepted_frames < accepted) begin
+      core_tick();
+      if (++waited > limit)
+        bench_fail($sformatf("%s: frame %0d not accepted", test_name, accepted));
+    end
+  endtask
+
+  task automatic set_links(int delay_min, int delay_max);
+    for (int d = 0; d < DISPLAYS; d++) begin
+      link_delay_min[d] = delay_min;
+      link_delay_max[d] = delay_max;
+    end
+  endtask
+
+  task automatic flush_outputs();
+    for (int d = 0; d < DISPLAYS; d++) begin
+      received_words[d].delete();
+      received_cycle[d].delete();
+      word_count[d] = 0;
+    end
+  endtask
+
+  // resets
+
+  task automatic wait_link_grants();
+    while (release_edges < 8 + 16 + 2) core_tick();
+  endtask
+
+  task automatic start_up();
+    bit [31:0] value;
+
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    repeat (3) @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_rst_n = 1;
+    core_tick();
+    core_rst_n = 1;
+    wait_link_grants();
+
+    reg_read(REG_FRAME_SLICES, value);
+    num_slices = value[31:24];
+    if (!(num_slices inside {8, 12, 16, 20, 24}))
+      bench_fail($sformatf("FRAME_SLICES reports NUM_SLICES = %0d", num_slices));
+    model.set_num_slices(num_slices);
+  endtask
+
+  // Core reset asserted at an arbitrary point inside a cycle, released after an edge.
+  task automatic core_reset_assert();
+    #($urandom_range(6000, 500) / 1000.0);
+    core_rst_n = 0;
+    abort_input = 1;
+    model.reset();
+    flush_outputs();
+  endtask
+
+  task automatic core_reset_release(int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 1;
+    abort_input = 0;
+    sof_waiting = 0;
+  endtask
+
+  task automatic enable_input();
+    reg_write(REG_CTRL, 1);
+  endtask
+
+  task automatic finish_run();
+    wait_settled();
+    wait_cycles(200);
+    for (int d = 0; d < DISPLAYS; d++)
+      if (received_words[d].size() != 0 || model.expected[d].size() != 0)
+        bench_fail($sformatf("%s: display %0d ends with %0d extra and %0d missing words", test_name,
+                             d, received_words[d].size(), model.expected[d].size()));
+    $display("%s: %0d input words, packets %0d %0d %0d %0d", test_name, words_accepted,
+             packet_count[0], packet_count[1], packet_count[2], packet_count[3]);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // full load: 16 slices, four a display, chunk_size 750, in_valid never low
+  task automatic test_workload();
+    word_queue_t words;
+    frame_setup_t setup = make_setup(16, 750, 4);
+    real figure;
+
+    watchdog_cycles = 60000;
+    set_links(4, 4);
+    enable_input();
+    write_default_map();
+
+    append_frame(setup, words);
+    for (int w = 0; w < PPS_WORDS; w++) words.push_back(words[w]);
+    for (int l = 0; l < setup.pic_height; l++) append_line(16, 750, words);
+
+    measuring = 1;
+    send_words(words);
+    measuring = 0;
+    wait_settled();
+
+    figure = real'(measured_words) / real'(last_word_cycle - first_word_cycle + 1);
+    $display("workload: %0d words accepted in %0d cycles", measured_words,
+             last_word_cycle - first_word_cycle + 1);
+    $display("FIGURE input_words_per_cycle %0.4f", figure);
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SLICES});
+  endtask
+
+  // display 0 alone at its full-load rate, one word in four cycles
+  task automatic test_one_display();
+    watchdog_cycles = 60000;
+    set_links(4, 4);
+    enable_input();
+    gap_percent = 100;
+    gap_min = 3;
+    gap_max = 3;
+    send_frame(make_setup(num_slices / 4, 750, 4));
+    gap_percent = 0;
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_SLICES});
+  endtask
+
+  // link up and ENABLE set with no video
+  task automatic test_idle();
+    watchdog_cycles = 20000;
+    enable_input();
+    wait_cycles(4000);
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+    for (int d = 0; d < DISPLAYS; d++)
+      if (link_received[d] != 0) bench_fail($sformatf("idle: display %0d sent words", d));
+  endtask
+
+  // random credit delays, input gaps, maps and sizes
+  task automatic test_backpressure();
+    watchdog_cycles = 300000;
+    enable_input();
+    gap_percent = 30;
+    gap_min = 1;
+    gap_max = 4;
+
+    for (int frame = 0; frame < 8; frame++) begin
+      int display[];
+      int slices = $urandom_range(num_slices, 1);
+      int largest = random_map(slices, display);
+      int chunk_limit = 3000 / largest;
+      int chunk_size = $urandom_range(frame == 0 ? chunk_limit : (chunk_limit < 160 ? chunk_limit : 160), 8);
+      frame_setup_t setup = make_setup(slices, chunk_size, $urandom_range(3, 1), $urandom_range(400, 1));
+
+      for (int d = 0; d < DISPLAYS; d++) begin
+        link_delay_min[d] = $urandom_range(3, 1);
+        link_delay_max[d] = link_delay_min[d] + $urandom_range(40, 0);
+      end
+      write_map(display);
+      fork
+        send_frame(setup);
+        if ($urandom_range(1, 0)) begin
+          int victim = $urandom_range(DISPLAYS - 1, 0);
+          wait_cycles($urandom_range(600, 50));
+          link_hold[victim] = 1;
+          wait_cycles($urandom_range(1500, 100));
+          link_hold[victim] = 0;
+        end
+      join
+      $display("backpressure: frame %0d, %0d slices, chunk_size %0d, %0d lines", frame, slices,
+               chunk_size, setup.pic_height);
+    end
+    gap_percent = 0;
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE,
+                      REG_FRAME_PICTURE, REG_FRAME_SLICES});
+  endtask
+
+  // A good frame after each error, with the status and counters checked.
+  task automatic good_frame(bit [11:0] status_bits);
+    send_frame(make_setup(num_slices / 2, 24, 2));
+    wait_settled();
+    expect_status(status_bits);
+    check_registers('{REG_STATE, REG_FRAME_COUNT, REG_FRAME_SIZE, REG_FRAME_SLICES});
+    clear_status();
+  endtask
+
+  task automatic rejected_frame(frame_setup_t setup, int cause, int line_slices = 4,
+                                int line_chunk = 8);
+    word_queue_t words;
+    append_pps(setup, words);
+    for (int l = 0; l < 2; l++) append_line(line_slices, line_chunk, words);
+    send_words(words);
+    if (model.reject_cause != cause)
+      bench_fail($sformatf("errors: model gives cause %0d, bench expected %0d", model.reject_cause, cause));
+    good_frame(12'h001);
+  endtask
+
+  task automatic test_errors();
+    word_queue_t words;
+    frame_setup_t setup;
+    int display[];
+    int first;
+    int count;
+
+    watchdog_cycles = 200000;
+    set_links(2, 12);
+    enable_input();
+
+    // words before the first in_sof are dropped silently
+    append_random_words(6, words);
+    send_words(words);
+    good_frame(12'h000);
+
+    // frame checks
+    rejected_frame(make_setup(4, 3, 2), 1);
+    rejected_frame(make_setup(4, 5, 2), 1);
+    rejected_frame(make_setup(4, 7, 2), 1);
+    setup = make_setup(4, 16, 2);
+    setup.slice_width = 0;
+    rejected_frame(setup, 2);
+    setup = make_setup(4, 16, 2);
+    setup.pic_width = setup.pic_width + 1;
+    rejected_frame(setup, 2);
+    setup = make_setup(4, 16, 2);
+    setup.pic_width = 0;
+    rejected_frame(setup, 2);
+    rejected_frame(make_setup(num_slices + 1, 8, 2), 3);
+    rejected_frame(make_setup(4, 16, 0), 4);
+
+    display = new[num_slices];
+    foreach (display[i]) display[i] = i <= num_slices / 4 ? 0 : 1 + i % 3;
+    write_map(display);
+    rejected_frame(make_setup(num_slices, 8, 2), 5);
+    write_default_map();
+    rejected_frame(make_setup(num_slices, 751, 2), 6);
+    rejected_frame(make_setup(1, 3001, 2), 6);
+
+    // in_sof inside a line
+    words.delete();
+    append_frame(make_setup(num_slices / 2, 24, 3), words, 2);
+    first = PPS_WORDS + line_length(num_slices / 2, 24);
+    words = words[0 : first + 4];
+    send_words(words);
+    good_frame(12'h002);
+
+    // in_sof inside the PPS
+    words.delete();
+    append_pps(make_setup(num_slices / 2, 24, 3), words);
+    words = words[0:5];
+    send_words(words);
+    good_frame(12'h002);
+
+    // in_sof on a line's first word before the last line
+    send_frame(make_setup(num_slices / 2, 24, 3), 1);
+    good_frame(12'h010);
+
+    // in_eol early, the rest of the line is left out
+    words.delete();
+    setup = make_setup(num_slices / 2, 24, 3);
+    append_frame(setup, words);
+    count = line_length(num_slices / 2, 24);
+    first = PPS_WORDS + count;
+    words[first + 6].eol = 1;
+    words = {words[0 : first + 6], words[first + count : $]};
+    send_words(words);
+    good_frame(12'h004);
+
+    // in_eol missing, and in_eol on a PPS word, which is ignored
+    words.delete();
+    append_frame(setup, words);
+    words[3].eol = 1;
+    words[PPS_WORDS + count - 1].eol = 0;
+    send_words(words);
+    good_frame(12'h004);
+
+    // words after the last line
+    words.delete();
+    append_frame(make_setup(num_slices / 2, 24, 1), words);
+    append_random_words(5, words);
+    send_words(words);
+    good_frame(12'h008);
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    bit [31:0] old_map;
+    int display[];
+    frame_setup_t setup = make_setup(num_slices, 48, 6);
+
+    watchdog_cycles = 200000;
+    set_links(3, 9);
+    enable_input();
+    display = new[num_slices];
+    foreach (display[i]) display[i] = (default_display(i) + 1) % DISPLAYS;
+    write_map(display);
+    old_map = model.map_lo;
+
+    // reset with a read in flight, which completes after the reset
+    fork
+      send_frame(setup);
+      begin
+        wait_received(0, 60);
+        reg_tick();
+        reg_start(0, REG_MAP_LO, 0);
+        reg_tick();
+        core_reset_assert();
+        core_reset_release(6);
+      end
+    join
+    reg_finish(value);
+    if (value != old_map && value != model.map_lo)
+      bench_fail($sformatf("core_reset: MAP_LO read %08h across the reset", value));
+
+    // after the reset: the link grants again from the ninth edge
+    wait_link_grants();
+    wait_settled();
+    check_all_registers();
+    enable_input();
+    send_frame(setup);
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+
+    // reset with a request abandoned, then an input word and an access in the first cycle after
+    write_map(display);
+    fork
+      send_frame(setup);
+      begin
+        wait_received(2, 80);
+        reg_tick();
+        reg_start(0, REG_STATUS, 0);
+        reg_tick();
+        core_reset_assert();
+        reg_tick();
+        reg_req = 0;
+        core_reset_release(4);
+      end
+    join
+    fork
+      begin
+        word_queue_t words;
+        append_frame(make_setup(4, 16, 1), words);
+        in_valid = 1;
+        in_data = words[0].data;
+        in_sof = 1;
+        in_eol = 0;
+        send_words(words, 0);
+      end
+      begin
+        @(posedge reg_clk);
+        #(DRIVE_DELAY);
+        reg_start(0, REG_MAP_LO, 0);
+        reg_finish(value);
+        if (value != model.default_map(0))
+          bench_fail($sformatf("core_reset: MAP_LO read %08h after the reset", value));
+      end
+    join
+
+    wait_link_grants();
+    wait_settled();
+    check_registers('{REG_CREDITS, REG_STATE, REG_STATUS, REG_FRAME_COUNT});
+    enable_input();
+    set_links(1, 30);
+    send_frame(setup);
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+  endtask
+
+  // register-port reset inside a MAP write, at each step of the handshake
+  task automatic test_reg_reset();
+    bit [31:0] value;
+    frame_setup_t setup = make_setup(num_slices, 32, 20);
+
+    watchdog_cycles = 200000;
+    set_links(2, 10);
+    enable_input();
+    fork
+      send_frame(setup);
+      begin
+        wait_frames(1);
+        for (int step = 0; step < 8; step++) begin
+          bit [31:0] old_map = model.map_lo;
+          bit [31:0] new_map = ~old_map & model.map_mask(0);
+          bit write = step != 3;
+
+          reg_tick();
+          control_busy = 1;
+          reg_start(write, write ? REG_MAP_LO : REG_STATUS, new_map);
+          repeat (step) reg_tick();
+          #($urandom_range(35000, 1000) / 1000.0);
+          reg_rst_n = 0;
+          reg_req = 0;
+          repeat (3) @(posedge reg_clk);
+          #(DRIVE_DELAY);
+          reg_rst_n = 1;
+          reg_start(0, REG_MAP_LO, 0);
+          reg_finish(value);
+          control_cycle = cycle;
+          control_busy = 0;
+          if (value != old_map && value != new_map)
+            bench_fail($sformatf("reg_reset: step %0d, MAP_LO %08h is neither %08h nor %08h", step,
+                                 value, old_map, new_map));
+          model.map_lo = value;
+          $display("reg_reset: step %0d, MAP_LO %s", step, value == old_map ? "old" : "new");
+        end
+      end
+    join
+    wait_settled();
+    check_registers('{REG_CTRL, REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_MAP_LO});
+
+    // the map that survived is used by the next frame
+    send_frame(make_setup(num_slices, 16, 2));
+    wait_settled();
+    check_registers('{REG_STATUS, REG_FRAME_COUNT, REG_FRAME_SLICES});
+  endtask
+
+  task automatic test_registers();
+    bit [7:0] read_only[] = '{REG_STATE, REG_BIST_RESULT, REG_CREDITS, REG_FRAME_SIZE,
+                              REG_FRAME_PICTURE, REG_FRAME_SLICES, REG_FRAME_COUNT, 8'h0C, 8'hFF};
+    word_queue_t words;
+    int display[];
+    frame_setup_t setup;
+    int count;
+
+    watchdog_cycles = 200000;
+    set_links(2, 8);
+
+    // reset values, then writes that must change nothing
+    wait_settled();
+    check_all_registers();
+    foreach (read_only[i]) reg_write(read_only[i], 32'hFFFFFFFF);
+    reg_write(REG_BIST_CTRL, 32'hFFFFFFFE);
+    reg_write(REG_STATUS, 32'hFFFFFFFF);
+    reg_write(REG_CTRL, 32'hFFFFFFFE);
+    reg_write(REG_MAP_HI, 32'hFFFFFFFF);
+    check_all_registers();
+
+    // ENABLE set during a frame that arrived while it was 0
+    setup = make_setup(num_slices, 40, 3);
+    fork
+      send_frame(setup);
+      begin
+        wait_cycles(60);
+        enable_input();
+      end
+    join
+    if (model.accepted_frames != 0) bench_fail("registers: frame accepted while ENABLE was 0");
+    send_frame(setup);
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT, REG_FRAME_SIZE, REG_FRAME_PICTURE,
+                      REG_FRAME_SLICES});
+
+    // MAP written during a frame applies from the next in_sof
+    fork
+      send_frame(setup);
+      begin
+        wait_frames(2);
+        wait_cycles(40);
+        void'(random_map(num_slices, display));
+        write_map(display);
+      end
+    join
+    send_frame(make_setup(num_slices, 24, 2));
+    wait_settled();
+    check_registers('{REG_MAP_LO, REG_MAP_HI, REG_FRAME_SLICES, REG_FRAME_COUNT});
+
+    // STATE with a line half received
+    words.delete();
+    setup = make_setup(num_slices, 24, 2);
+    append_frame(setup, words);
+    count = PPS_WORDS + line_length(num_slices, 24) / 2;
+    send_words(words[0 : count - 1]);
+    wait_cycles(100);
+    reg_check(REG_STATE, 0);
+    send_words(words[count : $]);
+    wait_settled();
+    check_registers('{REG_STATE, REG_CREDITS, REG_FRAME_SIZE, REG_FRAME_PICTURE, REG_FRAME_SLICES,
+                      REG_FRAME_COUNT});
+
+    // STATUS clears only the bits written with 1
+    words.delete();
+    append_frame(setup, words);
+    words[$].eol = 0;
+    append_random_words(3, words);
+    send_words(words);
+    wait_settled();
+    expect_status(12'h00C);
+    reg_write(REG_STATUS, 32'h008);
+    expect_status(12'h004);
+    reg_write(REG_STATUS, 32'h000);
+    expect_status(12'h004);
+    clear_status();
+    expect_status(12'h000);
+
+    // a credit past 255 is dropped and flagged
+    link_extra[2] = link_extra[2] + 250;
+    wait_cycles(300);
+    wait_settled();
+    if (link_dropped[2] == 0) bench_fail("registers: the link model dropped no credit");
+    model.status[CREDIT_OVERFLOW + 2] = 1;
+    check_registers('{REG_STATUS, REG_CREDITS});
+    clear_status();
+
+    // R2-1: a new configuration while display 0 still holds the previous frame's line
+    set_links(2, 8);
+    write_default_map();
+    fork
+      send_frame(make_setup(num_slices, 32, 1));
+      begin
+        int frames = model.accepted_frames;
+        wait_received(0, link_received[0] + PPS_WORDS * 2 + 2 + 6);
+        link_hold[0] = 1;
+        wait_frames(frames + 1);
+      end
+    join
+    foreach (display[i]) display[i] = (default_display(i) + 1) % DISPLAYS;
+    write_map(display);
+    fork
+      send_frame(make_setup(num_slices, 40, 2));
+      begin
+        longint accepted;
+        wait_frames(model.accepted_frames + 1, 5000);
+        accepted = words_accepted;
+        wait_cycles(1500);
+        if (words_accepted != accepted)
+          bench_fail("registers: lines of a changed frame accepted while display 0 still drains");
+        link_hold[0] = 0;
+      end
+    join
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
+  endtask
+
+  task automatic bist_wait(output longint finished);
+    bit [31:0] value;
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (!value[BIST_DONE]);
+    finished = cycle;
+    model.bist_finished(12'h000);
+  endtask
+
+  task automatic test_mbist();
+    bit [31:0] value;
+    word_queue_t words;
+    frame_setup_t setup = make_setup(num_slices, 16, 3);
+    longint started;
+    longint finished;
+    longint duration;
+    bit done_seen = 0;
+    int count;
+
+    watchdog_cycles = 120000;
+    set_links(2, 6);
+
+    // refused while ENABLE is 1
+    $display("mbist: start with ENABLE set");
+    enable_input();
+    reg_write(REG_BIST_CTRL, 1);
+    expect_status(12'h040);
+    reg_check(REG_STATE);
+    clear_status();
+
+    // ENABLE cleared inside a line while display 2 is short of credits
+    $display("mbist: ENABLE cleared inside a line");
+    append_frame(setup, words);
+    count = PPS_WORDS + line_length(num_slices, 16) + line_length(num_slices, 16) / 4;
+    fork
+      send_words(words[0 : count - 1]);
+      begin
+        wait_received(2, 2 * PPS_WORDS + 2);
+        link_hold[2] = 1;
+      end
+    join
+    wait_cycles(20);
+    reg_write(REG_CTRL, 0);
+    send_words(words[count : $]);
+    wait_cycles(100);
+    if (model.expected[2].size() == 0) bench_fail("mbist: display 2 is not draining");
+    reg_write(REG_BIST_CTRL, 1);
+    expect_status(12'h040);
+    clear_status();
+    link_hold[2] = 0;
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS});
+
+    // a full run, with ENABLE and a second start refused while it runs
+    $display("mbist: first run");
+    reg_write(REG_BIST_CTRL, 1);
+    started = cycle;
+    reg_check(REG_STATE);
+    reg_write(REG_CTRL, 1);
+    reg_write(REG_BIST_CTRL, 1);
+    expect_status(12'h060);
+    reg_check(REG_CTRL);
+    clear_status();
+    bist_wait(finished);
+    $display("mbist: run seen done %0d cycles after its start", finished - started);
+    expect_status(12'h080);
+    check_registers('{REG_BIST_RESULT, REG_STATE, REG_CTRL});
+    clear_status();
+
+    // A second run with ENABLE written as it ends. The write is either refused or takes
+    // effect after the run, never during it.
+    duration = finished - started;
+    $display("mbist: second run, ENABLE written as it ends");
+    reg_write(REG_BIST_CTRL, 1);
+    started = cycle;
+    while (cycle < started + duration - 80) core_tick();
+    forever begin
+      bit [31:0] status;
+      bit [31:0] control;
+      reg_access(1, REG_CTRL, 1, value, 0);
+      reg_read(REG_CTRL, control);
+      reg_read(REG_STATUS, status);
+      if (status[BIST_DONE] && !done_seen) begin
+        done_seen = 1;
+        model.bist_finished(12'h000);
+      end
+      if (control[0]) begin
+        if (!done_seen) bench_fail("mbist: ENABLE took effect before the run ended");
+        model.enable = 1;
+        break;
+      end
+      if (!status[ENABLE_REFUSED]) bench_fail("mbist: ENABLE write neither refused nor in effect");
+      model.status[ENABLE_REFUSED] = 1;
+      clear_status();
+    end
+    $display("mbist: ENABLE accepted %0d cycles after the second start", cycle - started);
+    check_registers('{REG_BIST_RESULT, REG_STATE});
+    clear_status();
+
+    // traffic after the run
+    send_frame(setup);
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+  endtask
+
+  task automatic test_limits();
+    int display[];
+
+    watchdog_cycles = 200000;
+    set_links(1, 6);
+    enable_input();
+
+    // NUM_SLICES/4 slices on display 3 at the largest chunk_size
+    display = new[num_slices];
+    foreach (display[i]) display[i] = i < num_slices / 4 ? 3 : default_display(i);
+    write_map(display);
+    send_frame(make_setup(num_slices / 4, 750, 3));
+
+    // smallest chunk_size, every slice used
+    write_default_map();
+    send_frame(make_setup(num_slices, 8, 4));
+
+    // one-word lines, and line numbers past 255
+    send_frame(make_setup(1, 8, 260));
+
+    // chunks that straddle words, and the widest slices
+    send_frame(make_setup(3, 9, 2, 1));
+    foreach (display[i]) display[i] = i % DISPLAYS;
+    write_map(display);
+    send_frame(make_setup(num_slices, 13, 2, 65535 / num_slices));
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE,
+                      REG_FRAME_PICTURE, REG_FRAME_SLICES});
+  endtask
+
+  initial begin
+    if (crc32_string("123456789") != 32'hCBF43926) bench_fail("model CRC-32 is wrong");
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("%s: seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "one_display": test_one_display();
+      "idle": test_idle();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "registers": test_registers();
+      "mbist": test_mbist();
+      "limits": test_limits();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
