@@ -24,8 +24,8 @@ $(BENCH_TWO_STATE_CELLS): $(BENCH_CELLS)
 
 # two-state, Verilator, built once for every run
 VERILATOR := verilator
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique --output-split-cfuncs 1000 --build-jobs $(BENCH_THREADS) \
+VERILATOR_FLAGS := --cc --main --exe --build --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --output-split-cfuncs 1000 --output-groups 4 --build-jobs $(BENCH_THREADS) \
   -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 --top-module $(BENCH_TOP)
 BENCH_TWO_STATE := $(BENCH_DIR)/two_state/V$(BENCH_TOP)
 

@@ -17,6 +17,10 @@ set parameters {}
 foreach assignment $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $assignment }
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 
+# Logic is optimised across module borders and then grouped back into the modules, whose paths begin the cell
+# names of the flat netlist. The layout finds each unit's cells by that prefix.
+set_keep_hierarchy -all -across
+
 # Registers keep their names, places and polarity, so that the netlist can be compared with the RTL register by
 # register. This costs about 5% of cells against free register optimisation.
 set_register_policy keep
@@ -29,7 +33,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set kit_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"]
 if {[llength $kit_cells]} { set_dont_touch $kit_cells }
 
-synthesize
+# The inner stages guide the equivalence check.
+synthesize -content_names -stages $out_dir/stages
 
 write_netlist -flat $out_dir/$top.v
 report_cell_usage > $out_dir/cells.rpt
