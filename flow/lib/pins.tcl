@@ -32,3 +32,14 @@ proc place_pin_group {names edge layer centre pitch} {
   set start [expr {$edge in {north south} ? $centre - $span / 2.0 : $centre + $span / 2.0}]
   place_pin_row $names $edge $layer $start $pitch
 }
+
+# Mean height (um) of the pins of the named ports.
+proc ports_height {names} {
+  set heights {}
+  foreach name $names {
+    set pin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    lappend heights [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}
+}

@@ -22,31 +22,34 @@ foreach inst [$block getInsts] {
 }
 
 # core size
-# Placement repair, the clock tree and hold and timing repair add about this share to the cell area of the scan
-# netlist. The core holds the result and the macros at the target utilization and aspect.
-set cell_growth 0.15
+# The final cell area is the synthesized area with scan twins, grown by placement and by the tree and repair
+# after it. The core holds it with the macros at the target utilization, 3:2, in whole rows and sites.
 set site_width 0.48
 set row_height 3.78
-set planned_area [expr {(($cell_area + $scan_area) * (1 + $cell_growth) + $macro_area) / $utilization_target}]
+set final_cell_area [expr {($cell_area + $scan_area) * (1 + $placement_growth) * (1 + $final_growth)}]
+set planned_area [expr {($final_cell_area + $macro_area) / $utilization_target}]
 set core_rows [expr {round(sqrt($planned_area / $core_aspect) / $row_height)}]
-
-# macro stack
-set macro_width 784.48
-set macro_height 118.78
-set north_margin 10.0
-set logic_channel 235.0
-set back_gap 30.0
-set centre_channel 80.0
-set stack_height [expr {$north_margin + 6 * $macro_height + 3 * $logic_channel + 2 * $back_gap}]
-set least_rows [expr {int(ceil(($stack_height + $macro_halo) / $row_height))}]
-if {$core_rows < $least_rows} {
-  puts "floorplan: a core of [format %.0f $planned_area] um2 would meet the utilization target but cannot hold the\
-    macro stack, so the core is made $least_rows rows high and utilization will be below the target"
-  set core_rows $least_rows
-}
 set core_height [expr {$core_rows * $row_height}]
 set core_sites [expr {round($core_aspect * $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
+
+# macro stack
+# Each column holds three facing pairs, 10 um below the north edge and 10 um above the south edge, with 30 um
+# between the backs of neighbouring pairs. The three logic channels share the rest of the height, and the two
+# strips share the width that the columns and the 80 um centre channel leave.
+set macro_width 784.48
+set macro_height 118.78
+set north_margin 10.0
+set south_margin 10.0
+set back_gap 30.0
+set centre_channel 80.0
+set logic_channel [expr {0.01 * floor(100 * ($core_height - $north_margin - $south_margin - 6 * $macro_height \
+  - 2 * $back_gap) / 3)}]
+set strip_width [expr {($core_width - 2 * $macro_width - $centre_channel) / 2}]
+if {$logic_channel < 4 * $macro_halo || $strip_width < 4 * $macro_halo} {
+  error "floorplan: a core of [format %.0f $planned_area] um2 leaves logic channels of $logic_channel um and\
+    strips of [format %.1f $strip_width] um"
+}
 
 # The margins keep the die at the core's aspect too.
 set margin_y [expr {2 * $row_height}]
@@ -56,9 +59,13 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, planned utilization %.1f%%" \
+puts [format "floorplan: cells %.0f um2 synthesized, %.0f um2 with scan, %.0f um2 final; macros %.0f um2" \
+  $cell_area [expr {$cell_area + $scan_area}] $final_cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, final utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \
-  [expr {100 * (($cell_area + $scan_area) * (1 + $cell_growth) + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: strips %.2f um, logic channels %.2f um, back gaps %.1f um, centre channel %.1f um" \
+  $strip_width $logic_channel $back_gap $centre_channel]
 
 # tracks
 # Metal1 to Metal5 follow the cells' own grid, which the kit's default tracks miss.
@@ -72,7 +79,6 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_top [microns [$core yMax]]
-set strip_width [expr {($core_width - 2 * $macro_width - $centre_channel) / 2}]
 set west_column [expr {$core_left + $site_width * round($strip_width / $site_width)}]
 set east_column [expr {$west_column + $site_width * ceil(($macro_width + $centre_channel) / $site_width)}]
 

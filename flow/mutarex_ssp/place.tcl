@@ -15,14 +15,21 @@ if {$step eq "place_global"} {
   set_dont_touch [get_nets -of_objects $sram_outputs]
 
   buffer_ports
+  source flow/mutarex_ssp/regions.tcl
   global_placement -timing_driven -density 0.60
+  source flow/mutarex_ssp/stitch.tcl
+  source flow/mutarex_ssp/scan_tree.tcl
+  global_connect
   save_stage place_global
 } else {
   estimate_parasitics -placement
   repair_design
+  repair_timing -setup
+  settle_regions
   detailed_placement
   check_placement -verbose
   report_design_area
   report_worst_slack -max
+  global_connect
   save_stage place
 }

@@ -42,3 +42,25 @@ close $report
 
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/${stage}_endpoints.rpt
 report_checks -path_delay max -fields {slew cap fanout} > $build_dir/reports/${stage}_worst_path.rpt
+
+# named paths
+proc report_named_path {file title args} {
+  set report [open $file a]
+  puts $report "== $title\n"
+  close $report
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3 {*}$args >> $file
+}
+
+set paths_report $build_dir/reports/${stage}_paths.rpt
+file delete $paths_report
+set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"]
+set capture_registers [get_cells u_buffer_*.capture_*]
+set drain_registers [get_cells u_packetizer_*.drain_*]
+report_named_path $paths_report "SRAM read, macro output to capture register" \
+  -through $macro_outputs -to $capture_registers
+report_named_path $paths_report "far transfer, capture register to transfer register" \
+  -from $capture_registers -to [get_cells u_packetizer_*.transfer*]
+report_named_path $paths_report "drain, drain register to stall flop" \
+  -from $drain_registers -to [get_cells u_parser.u_rate_model.in_ready*]
+report_named_path $paths_report "drain, drain register to any rate model register" \
+  -from $drain_registers -to [get_cells u_parser.u_rate_model.*]

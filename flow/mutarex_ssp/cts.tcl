@@ -1,0 +1,190 @@
+source flow/mutarex_ssp/setup.tcl
+define_timing_scenes
+
+load_stage place
+read_sdc $::env(FLOW_SDC)
+source $::env(RC_SETTINGS)
+set_dont_use $dont_use_cells
+set_routing_resources
+set block [ord::get_db_block]
+
+# columns and channels
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set die_middle [microns [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
+
+set west_rows {}
+set column_west $core_right
+set column_east $core_left
+set centre_west $core_left
+set centre_east $core_right
+foreach macro [sram_instances] {
+  set box [[lindex $macro 0] getBBox]
+  set x_min [microns [$box xMin]]
+  set x_max [microns [$box xMax]]
+  if {$x_min < $die_middle} {
+    lappend west_rows [list [microns [$box yMin]] [microns [$box yMax]]]
+    set column_west [expr {min($column_west, $x_min)}]
+    set centre_west [expr {max($centre_west, $x_max)}]
+  } else {
+    set column_east [expr {max($column_east, $x_max)}]
+    set centre_east [expr {min($centre_east, $x_min)}]
+  }
+}
+set spine_x [expr {($centre_west + $centre_east) / 2}]
+
+# A logic channel is a gap between macro rows that is wider than the gap between macro backs.
+set channels {}
+set rows [lsort -real -decreasing -index 0 $west_rows]
+foreach upper [lrange $rows 0 end-1] lower [lrange $rows 1 end] {
+  if {[lindex $upper 0] - [lindex $lower 1] > 4 * $macro_halo} {
+    lappend channels [expr {([lindex $upper 0] + [lindex $lower 1]) / 2}]
+  }
+}
+set hub_y [lindex $channels [expr {[llength $channels] / 2}]]
+set strips [list west [expr {($core_left + $column_west) / 2}] east [expr {($column_east + $core_right) / 2}]]
+puts [format "cts: spine at x %.1f, channels at y %s" $spine_x [lmap y $channels { format %.1f $y }]]
+
+# tap points
+# A rib carries at most seven taps of each kind, one at the spine and three on each side, which keeps its
+# drivers within the fanout limit of 8.
+set taps {}
+set channel 0
+set column_pitch [expr {($centre_west - $column_west) / 3}]
+foreach y $channels {
+  lappend taps [list channel_$channel $spine_x $y]
+  for {set tap 0} {$tap < 3} {incr tap} {
+    set offset [expr {($tap + 0.5) * $column_pitch}]
+    lappend taps [list channel_$channel [expr {$centre_west - $offset}] $y]
+    lappend taps [list channel_$channel [expr {$centre_east + $offset}] $y]
+  }
+  incr channel
+}
+set strip_pitch [expr {($core_top - $core_bottom) / 6}]
+foreach {strip x} $strips {
+  for {set tap 0} {$tap < 6} {incr tap} {
+    lappend taps [list strip_$strip $x [expr {$core_bottom + ($tap + 0.5) * $strip_pitch}]]
+  }
+}
+
+# sinks to taps
+# Clock gates and flops go to separate taps, so that the flops that no gate serves can be delayed to meet the
+# gated ones without delaying the gates too.
+set clock_net [[$block findBTerm core_clk] getNet]
+set tap_loads {}
+foreach iterm [input_iterms $clock_net] {
+  lassign [inst_centre [$iterm getInst]] x y
+  set nearest ""
+  foreach tap $taps {
+    set distance [expr {abs($x - [lindex $tap 1]) + abs($y - [lindex $tap 2])}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $tap
+      set best $distance
+    }
+  }
+  set kind [expr {[get_property [sta::db_to_sta_pin $iterm] is_register_clock] ? "flops" : "gates"}]
+  dict lappend tap_loads [list $kind {*}$nearest] $iterm
+}
+
+# taps and ribs
+set tap_cell sg13g2_buf_8
+set spine_cell sg13g2_buf_16
+set branch_loads {}
+set tap_nets {}
+set count 0
+dict for {tap loads} $tap_loads {
+  lassign $tap kind rib x y
+  set buffer [drive_loads clock_tap_[incr count] $tap_cell $loads [list $x $y]]
+  lappend tap_nets [[output_iterm $buffer] getNet]
+  dict lappend branch_loads [list $rib $kind] [input_iterm $buffer]
+}
+
+set rib_loads {}
+dict for {branch loads} $branch_loads {
+  lassign $branch rib kind
+  if {[regexp {^channel_(\d+)$} $rib -> channel]} {
+    set root [list $spine_x [lindex $channels $channel]]
+  } else {
+    set root [list [dict get $strips [string range $rib 6 end]] $hub_y]
+  }
+  set driver [drive_loads clock_${rib}_$kind $spine_cell $loads $root]
+  dict lappend rib_loads $rib [input_iterm $driver]
+}
+
+# Each rib is fed from a driver of its own at the hub, which keeps the long wires off the hub's net.
+set rib_inputs {}
+dict for {rib loads} $rib_loads {
+  lappend rib_inputs [input_iterm [drive_loads clock_$rib $spine_cell $loads [list $spine_x $hub_y]]]
+}
+
+# hub and trunk
+set spine_reach 1000.0
+set hub [drive_loads clock_hub $spine_cell $rib_inputs [list $spine_x $hub_y]]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_point [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [microns [$pin_box yMin]]]
+set trunk_stages [expr {int(ceil(abs([lindex $pin_point 1] - $hub_y) / $spine_reach))}]
+repeater_run clock_trunk $spine_cell $hub $pin_point $trunk_stages
+puts "cts: [llength $tap_nets] taps on [dict size $rib_loads] ribs, $trunk_stages trunk stages"
+
+# macro clock buffers
+# Each macro gets a buffer of its own beside its clock gate, left off the gated net while the tree is built, so
+# that the macro can be clocked ahead of the flops behind the same gate.
+set macro_buffers {}
+foreach macro [sram_instances] {
+  set inst [lindex $macro 0]
+  set clock_pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
+  set gated_net [[lindex $clock_pins 0] getNet]
+  set gate [[$gated_net getFirstOutput] getInst]
+  set buffer [drive_loads clock_[$inst getName] $tap_cell $clock_pins [inst_centre $gate]]
+  set input [input_iterm $buffer]
+  $input disconnect
+  lappend macro_buffers $input $gated_net
+}
+
+# trees below the taps
+# The gated nets and the register port clock need their own trees, which are built only when listed.
+set tree_nets $tap_nets
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set reg_clock_mux [[lindex [input_iterms [[$block findBTerm reg_clk] getNet]] 0] getInst]
+lappend tree_nets [[output_iterm $reg_clock_mux] getNet]
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size 8 -max_skew 0.1
+foreach {input net} $macro_buffers {
+  $input connect $net
+}
+puts "cts: [limit_clock_fanout $clock_net 8] buffers added on clock nets over the fanout limit"
+
+# balance
+# Estimates from the placement missed the routed clock arrivals by up to 0.4 ns, and those from global routes by
+# under 0.1 ns, so the tree is balanced on a global route.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+balance_clock $clock_net
+detailed_placement
+global_connect
+
+# timing repair
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+# Hold into the macros at the slow corner needs the margin.
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_clock_arrivals cts $clock_net
+report_scenes cts
+report_design_area
+save_stage cts

@@ -1,0 +1,50 @@
+source flow/mutarex_ssp/setup.tcl
+define_timing_scenes
+
+load_stage cts
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(RC_SETTINGS)
+set_dont_use $dont_use_cells
+set_routing_resources
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+file mkdir $build_dir/reports
+
+# global route
+set congestion_report $build_dir/reports/congestion.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+set file [open $congestion_report]
+set congested [regexp -all {violation type} [read $file]]
+close $file
+if {$congested} {
+  error "route: global route leaves overflow on $congested gcell edges, see $congestion_report"
+}
+
+estimate_parasitics -global_routing
+report_clock_arrivals global_route $clock_net
+report_scenes global_route
+
+# repair on the global routes
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_arrivals global_route $clock_net
+report_scenes global_route
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $build_dir/reports/antenna_global_route.rpt
+
+# detailed route
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/antenna_route.rpt
+save_stage route
+
+extract_scenes route
+report_clock_arrivals route $clock_net
+report_scenes route
+report_checks -path_delay max -scenes slow -format end -group_path_count 10 > $build_dir/reports/route_setup.rpt
+report_checks -path_delay min -scenes fast -format end -group_path_count 10 > $build_dir/reports/route_hold.rpt
