@@ -1,5 +1,5 @@
 # clock tree, routing, ECO and finishing
-BACKEND_THREADS := 6
+BACKEND_THREADS := $(THREADS)
 BACKEND_FLAGS := -threads $(BACKEND_THREADS) -no_splash -exit
 
 $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb: $(BUILD)/%.odb: $(BUILD)/%.sig
