@@ -1,5 +1,5 @@
 DESIGN := mutarex_ssp
-THREADS := 4
+THREADS := 8
 BUILD := build/$(DESIGN)
 RUNS := runs
 
@@ -21,7 +21,7 @@ export BUILD
 
 # design
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-RTL_PARAMETERS ?= NUM_SLICES=16
+RTL_PARAMETERS ?= NUM_SLICES=20
 FLOW_SDC := constraints/flow.sdc
 FLOW_COMMON := flow/$(DESIGN)/setup.tcl $(wildcard flow/lib/*.tcl) tools/tools.mk $(KIT_FILES)
 LAYOUT_STAGES := floorplan scan pdn place_global place
