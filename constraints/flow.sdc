@@ -44,6 +44,9 @@ set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 2.9 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+# scan_en has the 40 ns shift period for its setup, which the shift mode checks. Timed here at the functional
+# rate, its buffer tree was the worst path and stopped setup repair short of the functional paths.
+set_false_path -setup -from [get_ports scan_en]
 set_output_delay {*}$core_outside -max 3.3 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
@@ -52,9 +55,11 @@ set_input_delay {*}$core_outside -max 2.9 [get_ports {core_rst_n test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n test_mode}]
 set_input_delay {*}$reg_outside -max 20.0 [get_ports reg_rst_n]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
-# The resets are asserted asynchronously and released through synchronizers, and test_mode is static, so their
-# delay is bounded to one period of the clock they reach and hold does not apply.
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports {core_rst_n test_mode}]
+# The resets are asserted asynchronously and released through synchronizers, and test_mode is static, so hold
+# does not apply. With test_mode free the reset bypass reaches every register, which the shift mode bounds to
+# its 40 ns period. Outside test mode core_rst_n reaches only its synchronizer, which keeps the functional bound.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n test_mode}]
+set_max_delay 7.299 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.u_sync.u_stage_*/RESET_B]
 set_false_path -hold -from [get_ports {core_rst_n test_mode}]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
