@@ -79,7 +79,10 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_top [microns [$core yMax]]
-set west_column [expr {$core_left + $site_width * round($strip_width / $site_width)}]
+# The west column stands on a line of the global routing grid (15 Metal2 pitches), since a gcell that the
+# column's outer edge cuts keeps only a few tracks, and global routing overflowed in such a gcell at a channel.
+set gcell 7.2
+set west_column [expr {$gcell * round(($core_left + $strip_width) / $gcell)}]
 set east_column [expr {$west_column + $site_width * ceil(($macro_width + $centre_channel) / $site_width)}]
 
 # Rows are counted north to south. Each pair has its upper macro in R0, pins down, and its lower macro in MX,
@@ -120,6 +123,33 @@ foreach macro [lsort -index 2 -integer [lsort -index 1 -integer [sram_instances]
 
 # No cell row comes within the halo of a macro.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Beside the macros the centre channel is left without rows, for the wires that pass between the logic
+# channels, and the grid puts no straps over it. Rows there, with the via stacks down to them, left global
+# routing overflowed at the mouths of the logic channels.
+set centre_left [dbu [expr {$west_column + $macro_width}]]
+set centre_right [dbu $east_column]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $centre_left && [$box xMax] <= $centre_right} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: $removed rows taken out of the centre channel beside the macros"
+
+# The halos of facing macros are carried across the centre channel, so that no cell stands in the mouths
+# where the wires from the logic channels turn into it.
+set mouths 0
+for {set row 0} {$row < 6} {incr row} {
+  set bottom [lindex $row_bottom $row]
+  set edge [expr {$row % 2 == 0 ? $bottom : $bottom + $macro_height}]
+  set y1 [expr {$row % 2 == 0 ? $edge - $macro_halo : $edge}]
+  odb::dbBlockage_create $block $centre_left [dbu $y1] $centre_right [dbu [expr {$y1 + $macro_halo}]]
+  incr mouths
+}
+puts "floorplan: $mouths placement blockages at the mouths of the logic channels"
 
 # pins
 set die [$block getDieArea]

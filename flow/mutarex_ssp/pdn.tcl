@@ -19,7 +19,21 @@ set strap_width 2.2
 set strap_pitch 75.6
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 13.6
+
+# The TopMetal1 straps leave out the centre channel between the macro columns, which has rows only where the
+# logic channels cross it, and those are fed from both sides. The offset keeps the straps, and the via stacks
+# under them, out of the lane that the regions leave along the east edge of the west strip.
+set column_offset 32.5
+set core_left [microns [$core xMin]]
+set columns [lsort -real -unique [lmap macro [sram_instances] { microns [[[lindex $macro 0] getBBox] xMin] }]]
+set channel_left [expr {[lindex $columns 0] + [microns [[[lindex [sram_instances] 0 0] getMaster] getWidth]] - $core_left}]
+set channel_right [expr {[lindex $columns 1] - $core_left}]
+set west_straps [expr {int(floor(($channel_left - $column_offset - $strap_pitch / 2 - $strap_width) / $strap_pitch)) + 1}]
+set east_first [expr {int(ceil(($channel_right + $strap_width - $column_offset) / $strap_pitch))}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $column_offset \
+  -number_of_straps $west_straps
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$column_offset + $east_first * $strap_pitch}]
 
 # An edge strap of each rail runs along the north and south edges of the core, and the taps stand on them.
 # Wide TopMetal2 needs 5 um of spacing, which also keeps the core straps clear of the edge pairs.
@@ -37,7 +51,10 @@ set strap_offset [expr {($core_height - ($strap_sets - 1) * $strap_pitch - $stra
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -number_of_straps $strap_sets
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each via stack from a rail carries the current of a few cells only. One cut a layer keeps its footprint on
+# the signal layers to about one track. Across the full width of the strap the stacks took a third of the
+# vertical tracks of their gcells, and global routing overflowed along the straps in the logic channels.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # macro grid
