@@ -17,8 +17,9 @@ proc cells_area {insts} {
   return $area
 }
 
-# Holds the cells inside a region of boxes {x1 y1 x2 y2} in microns. The region is inclusive, so other cells may
-# be placed in it too. Each box is widened to whole rows, since the legalizer uses only rows that lie wholly inside.
+# Holds the cells inside a region of boxes {x1 y1 x2 y2} in microns. Each box is moved to the nearest row
+# boundaries, since the legalizer uses only rows that lie wholly inside, and boxes that meet then share one
+# boundary instead of overlapping by a row.
 proc create_region {name insts boxes} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -28,8 +29,8 @@ proc create_region {name insts boxes} {
   set area 0.0
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
-    set bottom [expr {[$core yMin] + $row_height * int(floor(([dbu $y1] - [$core yMin]) / double($row_height)))}]
-    set top [expr {[$core yMin] + $row_height * int(ceil(([dbu $y2] - [$core yMin]) / double($row_height)))}]
+    set bottom [expr {[$core yMin] + $row_height * int(round(([dbu $y1] - [$core yMin]) / double($row_height)))}]
+    set top [expr {[$core yMin] + $row_height * int(round(([dbu $y2] - [$core yMin]) / double($row_height)))}]
     odb::dbBox_create $region [dbu $x1] $bottom [dbu $x2] $top
     set area [expr {$area + ($x2 - $x1) * [microns [expr {$top - $bottom}]]}]
   }

@@ -6,6 +6,7 @@ read_sdc constraints/flow.sdc
 source $::env(RC_SETTINGS)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
 
 if {$step eq "place_global"} {
   # Each macro output drives its capture register with no cell between, because the read path has no time to
@@ -16,9 +17,13 @@ if {$step eq "place_global"} {
 
   buffer_ports
   source flow/mutarex_ssp/regions.tcl
-  global_placement -timing_driven -density 0.60
+  global_placement -timing_driven -routability_driven -density 0.45
   source flow/mutarex_ssp/stitch.tcl
   source flow/mutarex_ssp/scan_tree.tcl
+  source flow/mutarex_ssp/capture.tcl
+
+  source flow/mutarex_ssp/ports.tcl
+
   global_connect
   save_stage place_global
 } else {
@@ -28,6 +33,13 @@ if {$step eq "place_global"} {
   settle_regions
   detailed_placement
   check_placement -verbose
+
+  # The regions have done their work once the cells are legal. Kept, they would push the clock tree and repair
+  # buffers of later stages out to their edges, far from the loads.
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+  }
   report_design_area
   report_worst_slack -max
   global_connect

@@ -54,57 +54,136 @@ set height [expr {[cells_area $cells] / ($region_density * ($west_strip_right - 
 set registers_box [list $core_left [expr {$core_top - $height}] $west_strip_right $core_top]
 create_region registers $cells [list $registers_box]
 
-# writers, in the west strip at the height of their display's band
-set writer_boxes {}
-for {set display 0} {$display < 4} {incr display} {
-  set cells [unit_cells [list u_buffer_${display}.u_writer.*]]
-  set box [strip_box $cells $core_left $west_strip_right [dict get $bands $display]]
-  if {[lindex $box 3] > [lindex $registers_box 1]} {
-    set box [strip_box $cells $core_left $west_strip_right \
-      [expr {[lindex $registers_box 1] - ([lindex $box 3] - [lindex $box 1]) / 2}]]
-  }
-  dict set writer_boxes $display $box
-  create_region writer_$display $cells [list $box]
-}
-
-# The parser fills the west strip between the writers of displays 1 and 2, behind the input pins, and the west
-# end of the logic channel at that height takes the rest of its cells.
-set cells [unit_cells {u_parser.*}]
-set strip_part [list $core_left [lindex [dict get $writer_boxes 2] 3] $west_strip_right \
-  [lindex [dict get $writer_boxes 1] 1]]
-set input_centre [ports_height [port_names {in_*}]]
-foreach channel $channels {
-  lassign $channel channel_bottom channel_top
-  if {$input_centre >= $channel_bottom && $input_centre <= $channel_top} break
-}
-set channel_bottom [expr {$channel_bottom + $macro_halo}]
-set channel_top [expr {$channel_top - $macro_halo}]
-set strip_room [expr {($west_strip_right - $core_left) * ([lindex $strip_part 3] - [lindex $strip_part 1])}]
-set mouth [expr {max(0.0, ([cells_area $cells] / $region_density - $strip_room) / ($channel_top - $channel_bottom))}]
-set parser_boxes [list $strip_part]
-if {$mouth > 0} {
-  lappend parser_boxes [list $west_strip_right $channel_bottom [expr {$west_column + $mouth}] $channel_top]
-}
-create_region parser $cells $parser_boxes
-
 # Capture registers, collars and tie-offs of each bank lie along its macro's pin edge, outside the halo.
-foreach macro $macros {
-  lassign $macro inst display bank
-  set cells [unit_cells [list u_buffer_${display}.capture_${bank}* u_buffer_${display}.u_collar_${bank}.* \
-    u_buffer_${display}.u_bank_${bank}.*]]
+proc pin_edge_box {inst depth {offset 0.0}} {
   set box [$inst getBBox]
   set left [microns [$box xMin]]
   set right [microns [$box xMax]]
-  set depth [expr {max(12.0, [cells_area $cells] / ($region_density * ($right - $left)))}]
   if {[$inst getOrient] eq "R0"} {
-    set edge [expr {[microns [$box yMin]] - $macro_halo}]
-    set pin_box [list $left [expr {$edge - $depth}] $right $edge]
-  } else {
-    set edge [expr {[microns [$box yMax]] + $macro_halo}]
-    set pin_box [list $left $edge $right [expr {$edge + $depth}]]
+    set edge [expr {[microns [$box yMin]] - $::macro_halo - $offset}]
+    return [list $left [expr {$edge - $depth}] $right $edge]
   }
-  create_region capture_${display}_${bank} $cells [list $pin_box]
+  set edge [expr {[microns [$box yMax]] + $::macro_halo + $offset}]
+  list $left $edge $right [expr {$edge + $depth}]
 }
+
+proc macro_channel {inst} {
+  set box [$inst getBBox]
+  set edge [microns [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]]
+  set index 0
+  foreach channel $::channels {
+    if {$edge >= [lindex $channel 0] - 1.0 && $edge <= [lindex $channel 1] + 1.0} { return $index }
+    incr index
+  }
+  return -1
+}
+
+# A bank alone in its channel in the east column is written from the far side of the centre channel. Its input
+# cells stand with the bank of the same display and column in the other channel, so that the 64 macro inputs
+# cross between the channels instead of both write words, and they can do so through the east strip too.
+set input_hosts {}
+foreach macro $macros {
+  lassign $macro inst display bank
+  if {[microns [[$inst getBBox] xMin]] != $east_column} continue
+  set others [lmap other $macros {
+    lassign $other other_inst other_display
+    if {$other_display != $display || $other_inst eq $inst} continue
+    set other_inst
+  }]
+  if {[lsearch [lmap other $others { macro_channel $other }] [macro_channel $inst]] >= 0} continue
+  foreach other $others {
+    if {[microns [[$other getBBox] xMin]] == $east_column} { dict set input_hosts $inst $other }
+  }
+}
+
+set edge_depths {}
+foreach macro $macros {
+  lassign $macro inst display bank
+  set patterns [list u_buffer_${display}.capture_${bank}* u_buffer_${display}.u_collar_${bank}.*]
+  if {![dict exists $input_hosts $inst]} { lappend patterns u_buffer_${display}.u_bank_${bank}.* }
+  set cells [unit_cells $patterns]
+  set width [microns [[$inst getBBox] getDX]]
+  set depth [expr {max(12.0, [cells_area $cells] / ($region_density * $width))}]
+  dict set edge_depths $inst $depth
+  create_region capture_${display}_${bank} $cells [list [pin_edge_box $inst $depth]]
+}
+# The input cells take the east third of the host's pin edge, so that their wires to the bank cross between
+# the channels in the east strip rather than in the centre channel.
+dict for {inst host} $input_hosts {
+  regexp {u_buffer_(\d+)\W+u_bank_(\d+)} [$inst getName] -> display bank
+  set cells [unit_cells [list u_buffer_${display}.u_bank_${bank}.*]]
+  set width [expr {[microns [[$inst getBBox] getDX]] / 3}]
+  set depth [expr {max(6.0, [cells_area $cells] / ($region_density * $width))}]
+  set box [pin_edge_box $host $depth [dict get $edge_depths $host]]
+  create_region inputs_${display}_${bank} $cells [list [lreplace $box 0 0 [expr {[lindex $box 2] - $width}]]]
+  dict set edge_depths $host [expr {[dict get $edge_depths $host] + $depth}]
+}
+
+# The west strip is too narrow to hold the writers beside the parser and the register block, so the writers
+# stand at the west end of the logic channels, between the rows along the macros' pin edges, next to the banks
+# that they write. A writer whose band lies in a channel (displays 0 and 3) takes that channel's end. The
+# writers of displays 1 and 2, whose bands lie on either side of channel 1, take its upper and lower half.
+proc channel_at {y} {
+  foreach channel $::channels {
+    lassign $channel bottom top
+    if {$y >= $bottom && $y <= $top} { return $channel }
+  }
+  return {}
+}
+
+# Free span of a channel's west end, between the rows along the pin edges of the west column's macros.
+proc channel_span {channel} {
+  lassign $channel bottom top
+  foreach macro $::macros {
+    set inst [lindex $macro 0]
+    if {[microns [[$inst getBBox] xMin]] != $::west_column} continue
+    set box [pin_edge_box $inst [dict get $::edge_depths $inst]]
+    if {[$inst getOrient] eq "R0" && abs([lindex $box 3] + $::macro_halo - $top) < 1.0} {
+      set top [lindex $box 1]
+    } elseif {[$inst getOrient] eq "MX" && abs([lindex $box 1] - $::macro_halo - $bottom) < 1.0} {
+      set bottom [lindex $box 3]
+    }
+  }
+  list $bottom $top
+}
+
+proc channel_end_box {cells bottom top} {
+  set length [expr {[cells_area $cells] / ($::region_density * ($top - $bottom))}]
+  list $::west_strip_right $bottom [expr {$::west_column + $length}] $top
+}
+
+for {set display 0} {$display < 4} {incr display} {
+  set cells [unit_cells [list u_buffer_${display}.u_writer.*]]
+  set band [dict get $bands $display]
+  set channel [channel_at $band]
+  if {[llength $channel]} {
+    set box [channel_end_box $cells {*}[channel_span $channel]]
+  } else {
+    set nearest ""
+    foreach candidate $channels {
+      set distance [expr {min(abs($band - [lindex $candidate 0]), abs($band - [lindex $candidate 1]))}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $candidate
+        set best $distance
+      }
+    }
+    lassign [channel_span $nearest] bottom top
+    set middle [expr {($bottom + $top) / 2}]
+    set box [channel_end_box $cells {*}[expr {$band > $middle ? [list $middle $top] : [list $bottom $middle]}]]
+  }
+  create_region writer_$display $cells [list $box]
+}
+
+# The parser fills the west strip behind the input pins, below the register block. It leaves a lane along the
+# east edge of the strip, where the wires from the logic channels turn north and south.
+set cells [unit_cells {u_parser.*}]
+set parser_lane 25.0
+set box [strip_box $cells $core_left [expr {$west_strip_right - $parser_lane}] [ports_height [port_names {in_*}]]]
+if {[lindex $box 3] > [lindex $registers_box 1]} {
+  set shift [expr {[lindex $box 3] - [lindex $registers_box 1]}]
+  set box [list [lindex $box 0] [expr {[lindex $box 1] - $shift}] [lindex $box 2] [lindex $registers_box 1]]
+}
+create_region parser $cells [list $box]
 
 # BIST controller, in the centre channel at mid-height
 set cells [unit_cells {u_mbist.*}]
@@ -117,3 +196,25 @@ for {set display 0} {$display < 4} {incr display} {
   set centre [ports_height [port_names [list out${display}_*]]]
   create_region packetizer_$display $cells [list [strip_box $cells $east_strip_left $core_right $centre]]
 }
+
+# Synthesis moved some logic out of the modules into the top level, where no name ties it to a unit. Each such
+# cell joins the region of the cells it is wired to most. Left free, the logic between the parser and the writers
+# stood at the mouth of channel 1, and its wires to the north writers crowded the corner there.
+set glue 0
+foreach inst [$block getInsts] {
+  if {![regexp {^_\d+_$} [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL" && [$other getInst] ne $inst} { dict incr votes [$group getName] }
+    }
+  }
+  if {![dict size $votes]} continue
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  [$block findGroup $best] addInst $inst
+  incr glue
+}
+puts "regions: $glue top-level cells joined the region of the cells they are wired to"
