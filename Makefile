@@ -15,14 +15,22 @@ export CELL_LEF := $(KIT)/lef/sg13g2_stdcell.lef
 export SRAM_LEF := $(KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 export CELL_LIB_SLOW := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LIB_SLOW := $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export CELL_LIB_TYPICAL := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIB_TYPICAL := $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+export CELL_LIB_FAST := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_FAST := $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 export RC_SETTINGS := $(KIT)/setRC.tcl
-KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(RC_SETTINGS)
+export RC_RULES := $(KIT)/IHP_rcx_patterns.rules
+CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) \
+  $(RC_SETTINGS) $(RC_RULES)
 export BUILD
 
 # design
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL_PARAMETERS ?= NUM_SLICES=20
-FLOW_SDC := constraints/flow.sdc
+export FLOW_SDC := constraints/flow.sdc
 FLOW_COMMON := flow/$(DESIGN)/setup.tcl $(wildcard flow/lib/*.tcl) tools/tools.mk $(KIT_FILES)
 LAYOUT_STAGES := floorplan scan pdn place_global place
 REPORTS := place
@@ -62,7 +70,7 @@ floorplan: $(BUILD)/pdn.odb
 # placement
 STAGE_SCRIPT_place_global := flow/$(DESIGN)/place.tcl
 STAGE_SCRIPT_place := flow/$(DESIGN)/place.tcl
-PLACE_GLOBAL_SCRIPTS := $(addprefix flow/$(DESIGN)/,regions.tcl stitch.tcl scan_tree.tcl)
+PLACE_GLOBAL_SCRIPTS := $(addprefix flow/$(DESIGN)/,regions.tcl stitch.tcl scan_tree.tcl capture.tcl ports.tcl)
 INPUTS_place_global := $(BUILD)/pdn.odb $(STAGE_SCRIPT_place_global) $(PLACE_GLOBAL_SCRIPTS) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_place := $(BUILD)/place_global.odb $(STAGE_SCRIPT_place) $(FLOW_SDC) $(FLOW_COMMON)
 
@@ -73,7 +81,36 @@ place: $(BUILD)/place.odb $(BUILD)/reports/place.rpt
 REPORT_SCRIPT := flow/$(DESIGN)/report.tcl
 INPUTS_report_place := $(BUILD)/place.odb $(REPORT_SCRIPT) constraints/func.sdc $(FLOW_COMMON)
 
-$(patsubst %,$(BUILD)/%.sig,$(LAYOUT_STAGES) $(REPORTS:%=report_%)): $(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
+# clock tree, routing, ECO and finishing
+BACKEND_STAGES := cts route eco finish
+STAGE_SCRIPT_cts := flow/$(DESIGN)/cts.tcl
+STAGE_SCRIPT_route := flow/$(DESIGN)/route.tcl
+STAGE_SCRIPT_eco := flow/$(DESIGN)/eco.tcl
+STAGE_SCRIPT_finish := flow/$(DESIGN)/finish.tcl
+INPUTS_cts := $(BUILD)/place.odb $(STAGE_SCRIPT_cts) $(FLOW_SDC) $(FLOW_COMMON)
+INPUTS_route := $(BUILD)/cts.odb $(STAGE_SCRIPT_route) $(FLOW_SDC) $(FLOW_COMMON)
+INPUTS_eco := $(BUILD)/route.odb $(STAGE_SCRIPT_eco) $(FLOW_SDC) $(FLOW_COMMON)
+INPUTS_finish := $(BUILD)/eco.odb $(STAGE_SCRIPT_finish) $(FLOW_SDC) $(FLOW_COMMON)
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final/$(DESIGN).def
+
+include tools/backend.mk
+
+# GDS, the routed DEF merged with the layouts of the cells and macros
+FINAL := $(BUILD)/final/$(DESIGN)
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FINAL).def flow/$(DESIGN)/gds.py $(CELL_GDS) $(SRAM_GDS)
+	klayout -zz -r flow/$(DESIGN)/gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@grep -h "^gds:" $(BUILD)/logs/gds.log
+
+$(patsubst %,$(BUILD)/%.sig,$(LAYOUT_STAGES) $(BACKEND_STAGES) $(REPORTS:%=report_%)): $(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
 	$(call sign)
 
 # checks and pictures
@@ -91,4 +128,4 @@ $(RUNS)/$(DESIGN)_placed.png: $(BUILD)/place.odb flow/$(DESIGN)/picture.tcl
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan place-global place check-floorplan picture clean
+.PHONY: synth floorplan place-global place cts route eco finish gds check-floorplan picture clean

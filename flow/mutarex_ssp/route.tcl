@@ -12,15 +12,7 @@ set clock_net [[$block findBTerm core_clk] getNet]
 file mkdir $build_dir/reports
 
 # global route
-set congestion_report $build_dir/reports/congestion.rpt
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-set file [open $congestion_report]
-set congested [regexp -all {violation type} [read $file]]
-close $file
-if {$congested} {
-  error "route: global route leaves overflow on $congested gcell edges, see $congestion_report"
-}
-
+global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
 report_clock_arrivals global_route $clock_net
 report_scenes global_route
@@ -37,6 +29,22 @@ report_scenes global_route
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_antennas -report_file $build_dir/reports/antenna_global_route.rpt
+
+# Detailed routing starts only from a global route without overflow. The router writes its congestion report
+# only when there is overflow, so an old one is deleted first.
+set congestion_report $build_dir/reports/congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+set congested 0
+if {[file exists $congestion_report]} {
+  set file [open $congestion_report]
+  set congested [regexp -all {violation type} [read $file]]
+  close $file
+}
+puts "route: overflow on $congested gcell edges"
+if {$congested} {
+  error "route: global route leaves overflow on $congested gcell edges, see $congestion_report"
+}
 
 # detailed route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
