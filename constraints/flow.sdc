@@ -17,6 +17,9 @@ set_timing_derate -late 1.05 -net_delay
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# The macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, where
+# 64 fF is meant. The capture register beside each output pin keeps the load under it.
+set_max_capacitance 0.064 [get_pins u_buffer_*.u_bank_*.u_macro/A_DOUT*]
 
 source /opt/signoff/sdc.tcl
 
@@ -59,10 +62,11 @@ set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
 # does not apply. With test_mode free the reset bypass reaches every register, which the shift mode bounds to
 # its 40 ns period. Outside test mode core_rst_n reaches only its synchronizer, which keeps the functional bound.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n test_mode}]
+# functional bound to the core reset synchronizer
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.u_sync.u_stage_*/RESET_B]
-set_false_path -hold -from [get_ports {core_rst_n test_mode}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n test_mode}] ;# asynchronous assertion and a static mode pin
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n] ;# bound to one reg_clk period
+set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous assertion has no hold check
 
 # test mode paths of the register port
 # With test_mode free the clock mux also passes core_clk to the register port flops. The reg_* ports reach core_clk
@@ -74,7 +78,7 @@ set_false_path -from [get_clocks core_clk] -to [get_ports {reg_ack reg_rdata[*]}
 # A request is held in the reg_clk capture registers until its acknowledge returns, and the core reads it only
 # after the request flag has passed a two-flop synchronizer, so the data paths are bounded to one core period.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk] ;# data stable before the synchronized request
 # Read data is held in the core until the acknowledge has passed the reg_clk synchronizer, so the same bound holds.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk] ;# data stable before the synchronized acknowledge

@@ -30,6 +30,9 @@ set_timing_derate -late 1.05 -net_delay
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# The macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, where
+# 64 fF is meant. The capture register beside each output pin keeps the load under it.
+set_max_capacitance 0.064 [get_pins u_buffer_*.u_bank_*.u_macro/A_DOUT*]
 
 source /opt/signoff/sdc.tcl
 
@@ -67,15 +70,15 @@ set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
 # The resets are asserted asynchronously and released through a synchronizer of their own domain, so only
 # the delay to the synchronizer is bounded, to one period of its clock, and hold does not apply.
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous assertion has no hold check
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n] ;# bound to one reg_clk period
+set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous assertion has no hold check
 
 # register port crossings
 # A request is held in the reg_clk capture registers until its acknowledge returns, and the core reads it only
 # after the request flag has passed a two-flop synchronizer, so the data paths are bounded to one core period.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk] ;# data stable before the synchronized request
 # Read data is held in the core until the acknowledge has passed the reg_clk synchronizer, so the same bound holds.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk] ;# data stable before the synchronized acknowledge

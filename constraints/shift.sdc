@@ -18,6 +18,9 @@ set_timing_derate -late 1.05 -net_delay
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# The macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, where
+# 64 fF is meant. The capture register beside each output pin keeps the load under it.
+set_max_capacitance 0.064 [get_pins u_buffer_*.u_bank_*.u_macro/A_DOUT*]
 
 source /opt/signoff/sdc.tcl
 
@@ -36,4 +39,4 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n reg_rst_n}]
 # In test mode both resets reach every register of their domain directly, asynchronously to the shift clock.
 # They change only while the clock is stopped, so the delay is bounded to one shift period without a hold check.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}] ;# resets change only while the clock is stopped
