@@ -9,14 +9,17 @@ set targets {
   macro_count 12
   halo 10.0
   north_margin 10.0
-  logic_channel 235.0
+  south_margin 10.0
   back_gap 30.0
   centre_channel 80.0
   gap_tolerance 1.0
+  strip_tolerance 7.2
   top_signal_layer Metal5
   grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
   taps_north {VDD VSS VDD VSS VDD}
   taps_south {VSS VDD VSS VDD VSS}
+  chains 8
+  chain_spread 1
 }
 set column_displays {
   west {0 0 1 2 2 3}
@@ -34,6 +37,40 @@ proc check {condition message} {
 }
 
 proc target {name} { dict get $::targets $name }
+
+# Next scan steps after a net: the flops whose SCD it reaches and the scan_out ports, through buffers, delay
+# cells and the inverter pairs of timing repair, each with the count of inversions on the way.
+proc chain_next {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inversions
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} {
+        set step [string match sg13g2_inv_* $master]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [list [$output getNet] [expr {$inversions + $step}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 
 proc run_checks {} {
   global targets column_displays
@@ -139,6 +176,11 @@ proc run_checks {} {
     puts "cells are not legalized, so only the rows are held to the halos"
   }
 
+  # The logic channels share the height that the macros, margins and back gaps leave.
+  set macro_height [microns [[[lindex $macros 0] getBBox] getDY]]
+  set logic_channel [expr {([microns [$core dy]] - [target north_margin] - [target south_margin] - 6 * $macro_height - 2 * [target back_gap]) / 3}]
+  check {$logic_channel >= 4 * [target halo]} {logic channels of [format %.1f $logic_channel] um leave no room beside the halos}
+
   # columns, rows, orientation and display order
   set columns [lsort -integer -unique [lmap inst $macros { [$inst getBBox] xMin }]]
   check {[llength $columns] == 2} {macros stand in [llength $columns] columns, not 2}
@@ -149,7 +191,8 @@ proc run_checks {} {
       {centre channel is [format %.2f [microns [expr {$east - $west - $macro_width}]]] um}
     set west_strip [microns [expr {$west - [$core xMin]}]]
     set east_strip [microns [expr {[$core xMax] - $east - $macro_width}]]
-    check {abs($west_strip - $east_strip) <= 1.0} {strips differ: west [format %.1f $west_strip] um, east [format %.1f $east_strip] um}
+    # The west column stands on the global routing grid, so the strips may differ by up to one gcell.
+    check {abs($west_strip - $east_strip) <= [target strip_tolerance]} {strips differ: west [format %.1f $west_strip] um, east [format %.1f $east_strip] um}
     foreach column {west east} x [list $west $east] {
       set stack [lsort -integer -decreasing -index 0 [lmap inst $macros {
         if {[[$inst getBBox] xMin] != $x} continue
@@ -163,7 +206,7 @@ proc run_checks {} {
         set name [$inst getName]
         set box [$inst getBBox]
         set gap [microns [expr {$previous_bottom - [$box yMax]}]]
-        set expected [expr {$row == 0 ? [target north_margin] : ($row % 2 == 1 ? [target logic_channel] : [target back_gap])}]
+        set expected [expr {$row == 0 ? [target north_margin] : ($row % 2 == 1 ? $logic_channel : [target back_gap])}]
         check {abs($gap - $expected) <= [target gap_tolerance]} \
           {$column row $row ($name) stands [format %.2f $gap] um below its neighbour, not $expected}
         set orientation [expr {$row % 2 == 0 ? "R0" : "MX"}]
@@ -244,7 +287,7 @@ proc run_checks {} {
       set box [$inst getBBox]
       lappend edges [microns [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]]
     }
-    set reach [expr {[target logic_channel] / 2}]
+    set reach [expr {$logic_channel / 2}]
     set top [expr {[tcl::mathfunc::max {*}$edges] + $reach}]
     set bottom [expr {[tcl::mathfunc::min {*}$edges] - $reach}]
     foreach y [dict get $band_tops $display] {
@@ -255,6 +298,60 @@ proc run_checks {} {
     }
   }
 
+  # scan chains
+  # Each chain runs from scan_in[i] to scan_out[i] through the SCD and Q pins of its flops, with buffers and
+  # delay cells of the port and hold repairs between them.
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+  }
+  set lengths {}
+  set chained 0
+  for {set chain 0} {$chain < [target chains]} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend ::failures "scan_in\[$chain\] is missing or unconnected"
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set end ""
+    while {$end eq ""} {
+      set found [chain_next $net]
+      if {[llength $found] != 1} {
+        lappend ::failures "chain $chain splits or stops after [expr {$last eq "" ? "scan_in" : $last}]: [llength $found] next steps"
+        set end broken
+        break
+      }
+      lassign [lindex $found 0] kind object inversions
+      check {$inversions % 2 == 0} {chain $chain inverts its data before [expr {$kind eq "port" ? $object : [$object getName]}]}
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      incr length
+      set last [$object getName]
+      if {$length > $scan_flops} {
+        lappend ::failures "chain $chain loops"
+        set end broken
+        break
+      }
+      set net [[$object findITerm Q] getNet]
+    }
+    if {$end eq "broken"} continue
+    check {$end eq "scan_out\[$chain\]"} {chain $chain ends at $end, not scan_out\[$chain\]}
+    check {![string match *sync*u_stage_1 $last]} {chain $chain ends on the synchronizer first stage $last}
+    lappend lengths $length
+    incr chained $length
+  }
+  check {$chained == $scan_flops} {the chains hold $chained of $scan_flops scan flops}
+  if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    check {$spread <= [target chain_spread]} {chain lengths $lengths differ by $spread}
+    puts "scan chains: [llength $lengths], lengths $lengths"
+  }
+
   # supply grid and taps
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -263,7 +360,9 @@ proc run_checks {} {
     set stray {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia]} continue
+        # Patches under single-cut vias, which keep each layer of a via stack to its least area, belong to the
+        # stack and are not part of the grid.
+        if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} continue
         set layer [[$box getTechLayer] getName]
         if {$layer ni [target grid_layers] && $layer ni $stray} { lappend stray $layer }
       }
