@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
-# buffer_ports leaves out reg_rst_n, whose loads include kit cells under dont_touch, and the scan outputs are
-# wired to their last flops only now. Every signal port other than a clock gets a buffer of its own, kept
-# under dont_touch because timing repair takes out buffers that it finds idle.
+# Every signal port other than a clock keeps a buffer of its own. buffer_ports gave most of them one, and the
+# scan outputs are wired to their last flops only now. All of them are kept under dont_touch, because timing
+# repair took out the buffer of reg_rst_n, whose path has time to spare.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set added 0
 foreach bterm [$block getBTerms] {
@@ -13,10 +13,16 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      [[lindex $loads 0] getInst] setDoNotTouch 1
+      continue
+    }
   } else {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] setDoNotTouch 1
+      continue
+    }
   }
   set name port_buffer_$added
   set buffer [odb::dbInst_create $block $port_buffer $name]
@@ -24,7 +30,7 @@ foreach bterm [$block getBTerms] {
   set box [$pin getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block $name]
+  set new_net [odb::dbNet_create $block port_net_$added]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm $loads {
       $iterm disconnect

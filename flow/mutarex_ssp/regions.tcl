@@ -107,16 +107,19 @@ foreach macro $macros {
   dict set edge_depths $inst $depth
   create_region capture_${display}_${bank} $cells [list [pin_edge_box $inst $depth]]
 }
-# The input cells take the east third of the host's pin edge, so that their wires to the bank cross between
-# the channels in the east strip rather than in the centre channel.
+# The input cells take the east third of the host's channel, at mid-height, so that their wires to the bank
+# cross between the channels in the east strip rather than in the centre channel, and the write buses reach
+# them away from the crowded pin edges.
 dict for {inst host} $input_hosts {
   regexp {u_buffer_(\d+)\W+u_bank_(\d+)} [$inst getName] -> display bank
   set cells [unit_cells [list u_buffer_${display}.u_bank_${bank}.*]]
   set width [expr {[microns [[$inst getBBox] getDX]] / 3}]
   set depth [expr {max(6.0, [cells_area $cells] / ($region_density * $width))}]
-  set box [pin_edge_box $host $depth [dict get $edge_depths $host]]
-  create_region inputs_${display}_${bank} $cells [list [lreplace $box 0 0 [expr {[lindex $box 2] - $width}]]]
-  dict set edge_depths $host [expr {[dict get $edge_depths $host] + $depth}]
+  lassign [lindex $channels [macro_channel $host]] bottom top
+  set right [microns [[$host getBBox] xMax]]
+  set middle [expr {($bottom + $top) / 2}]
+  create_region inputs_${display}_${bank} $cells [list [list [expr {$right - $width}] [expr {$middle - $depth / 2}] \
+    $right [expr {$middle + $depth / 2}]]]
 }
 
 # The west strip is too narrow to hold the writers beside the parser and the register block, so the writers
