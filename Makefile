@@ -97,8 +97,6 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final/$(DESIGN).def
 
-include tools/backend.mk
-
 # GDS, the routed DEF merged with the layouts of the cells and macros
 FINAL := $(BUILD)/final/$(DESIGN)
 
@@ -109,6 +107,28 @@ $(FINAL).gds: $(FINAL).def flow/$(DESIGN)/gds.py $(CELL_GDS) $(SRAM_GDS)
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
 	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@grep -h "^gds:" $(BUILD)/logs/gds.log
+
+# hand-off views: abstract, timing views at three corners, netlist, parasitics and the constraints of each mode
+VIEWS := $(BUILD)/views
+VIEW_SCRIPT := flow/$(DESIGN)/views.tcl
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift mbist
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+
+views: $(VIEW_FILES) $(FINAL).gds
+lef: $(VIEWS)/$(DESIGN).lef
+liberty: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+netlist: $(VIEWS)/$(DESIGN).v
+spef: $(VIEWS)/$(DESIGN).spef
+sdc: $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+
+# The timing views are timed without the driving cells, which name a cell of the slow library.
+$(VIEWS)/func.nodrive.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+include tools/backend.mk
 
 $(patsubst %,$(BUILD)/%.sig,$(LAYOUT_STAGES) $(BACKEND_STAGES) $(REPORTS:%=report_%)): $(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
 	$(call sign)
@@ -128,4 +148,4 @@ $(RUNS)/$(DESIGN)_placed.png: $(BUILD)/place.odb flow/$(DESIGN)/picture.tcl
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan place-global place cts route eco finish gds check-floorplan picture clean
+.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan picture clean
