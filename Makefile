@@ -139,13 +139,21 @@ CHECK_STAGE ?= place
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	DEF=$(BUILD)/$(CHECK_STAGE).def openroad -no_splash -exit scripts/check_floorplan.tcl
 
-picture: $(RUNS)/$(DESIGN)_placed.png
+# insertion and skew at every flop and macro pin, on the slow corner's parasitics of the timing view
+check-clock-tree: $(VIEWS)/$(DESIGN)_slow.lib
+	DEF=$(FINAL).def SPEF=$(VIEWS)/$(DESIGN)_slow.spef openroad -no_splash -exit scripts/check_clock_tree.tcl
+
+pictures: $(RUNS)/$(DESIGN)_placed.png $(RUNS)/$(DESIGN)_routed.png
 
 $(RUNS)/$(DESIGN)_placed.png: $(BUILD)/place.odb flow/$(DESIGN)/picture.tcl
 	@mkdir -p $(@D)
-	DEF=$(BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(DESIGN)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	DEF=$(BUILD)/place.def IMAGE=$@ RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(DESIGN)/picture.tcl > $(BUILD)/logs/picture_placed.log 2>&1
+
+$(RUNS)/$(DESIGN)_routed.png: $(FINAL).def flow/$(DESIGN)/picture.tcl
+	@mkdir -p $(@D)
+	DEF=$(FINAL).def IMAGE=$@ RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(DESIGN)/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan picture clean
+.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree pictures clean

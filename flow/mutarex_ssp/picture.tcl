@@ -9,4 +9,4 @@ foreach net [[ord::get_db_block] getNets] {
   foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
 }
 
-save_image -resolution 2.0 $::env(IMAGE)
+save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
