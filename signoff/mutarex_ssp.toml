@@ -81,3 +81,6 @@ reason = "in test mode both resets reach their registers directly and stay high 
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test_mode is held for a whole test, and scan_en changes only between shift and capture with the clock stopped"
+
+[decks]
+extra_rules = false
