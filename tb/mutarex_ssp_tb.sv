@@ -17,8 +17,8 @@ module mutarex_ssp_tb;
   real core_period = 7.299;
   logic core_clk = 0;
   logic reg_clk = 0;
-  logic core_rst_n = 0;
-  logic reg_rst_n = 0;
+  logic core_rst_n = 1;
+  logic reg_rst_n = 1;
 
   // input stream
   logic in_valid = 0;
@@ -521,6 +521,10 @@ module mutarex_ssp_tb;
   task automatic start_up();
     bit [31:0] value;
 
+    // Both resets start high and fall before the first clock edge, because a reset that is
+    // low from time zero gives no falling edge, and the simulator then skips the asynchronous
+    // reset of flops behind a closed clock gate.
+    #1;
     core_rst_n = 0;
     reg_rst_n = 0;
     repeat (3) @(posedge reg_clk);
@@ -1030,7 +1034,9 @@ module mutarex_ssp_tb;
   task automatic test_mbist();
     bit [31:0] value;
     word_queue_t words;
+    word_queue_t second;
     frame_setup_t setup = make_setup(num_slices, 16, 3);
+    int frames;
     longint started;
     longint finished;
     longint duration;
@@ -1048,28 +1054,37 @@ module mutarex_ssp_tb;
     reg_check(REG_STATE);
     clear_status();
 
-    // ENABLE cleared inside a line while display 2 is short of credits
+    // A frame cut inside a line by the next in_sof, then ENABLE cleared inside a line of
+    // that frame while display 2 is short of credits. Both lines are completed with zeros.
     $display("mbist: ENABLE cleared inside a line");
+    frames = model.accepted_frames;
     append_frame(setup, words);
+    count = PPS_WORDS + line_length(num_slices, 16) + line_length(num_slices, 16) / 2;
+    words = words[0 : count - 1];
+    append_frame(setup, second);
     count = PPS_WORDS + line_length(num_slices, 16) + line_length(num_slices, 16) / 4;
+    words = {words, second[0 : count - 1]};
     fork
-      send_words(words[0 : count - 1]);
+      send_words(words);
       begin
-        wait_received(2, 2 * PPS_WORDS + 2);
+        wait_frames(frames + 2);
         link_hold[2] = 1;
       end
     join
     wait_cycles(20);
     reg_write(REG_CTRL, 0);
-    send_words(words[count : $]);
     wait_cycles(100);
     if (model.expected[2].size() == 0) bench_fail("mbist: display 2 is not draining");
     reg_write(REG_BIST_CTRL, 1);
-    expect_status(12'h040);
+    expect_status(12'h042);
     clear_status();
+
+    // The zero fill of the cut line counts against display 2's slices, so it can wait for
+    // that display's credits. The rest of the line is sent only after the link resumes.
     link_hold[2] = 0;
+    send_words(second[count : $]);
     wait_settled();
-    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS});
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
 
     // a full run, with ENABLE and a second start refused while it runs
     $display("mbist: first run");
