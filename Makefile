@@ -92,3 +92,9 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan place-global place check-floorplan picture clean
+
+# continuous integration
+ci:
+	scripts/ci
+
+.PHONY: ci
