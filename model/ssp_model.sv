@@ -7,6 +7,7 @@ package ssp_model_pkg;
   localparam int RING_WORDS = 750;
   localparam int PPS_BYTES = 128;
   localparam int PPS_WORDS = 16;
+  localparam int MAX_SLICES = 32;
 
   // register addresses
   localparam bit [7:0] REG_CTRL = 8'h00;
@@ -55,6 +56,14 @@ package ssp_model_pkg;
     for (int i = 0; i < text.len(); i++) crc = crc32_byte(crc, text[i]);
     return crc ^ 32'hFFFFFFFF;
   endfunction
+
+  // bytes of up to two slices in one output word, slice -1 for none
+  typedef struct {
+    int slice_a;
+    int bytes_a;
+    int slice_b;
+    int bytes_b;
+  } word_slices_t;
 
   typedef enum int {
     WAIT_SOF,
@@ -108,7 +117,14 @@ package ssp_model_pkg;
 
     // expected output words, bit 32 is outD_last
     bit [32:0] expected[DISPLAYS][$];
+    word_slices_t expected_slices[DISPLAYS][$];
     int packets_expected[DISPLAYS];
+
+    // Bytes of each slice column written into the buffers, zero fill included, and sent on
+    // the outputs. Their difference bounds what the rate model may hold.
+    longint written_bytes[MAX_SLICES];
+    longint sent_bytes[MAX_SLICES];
+    bit line_filled;
 
     function new(int num_slices = 16);
       this.num_slices = num_slices;
@@ -155,9 +171,16 @@ package ssp_model_pkg;
       line_bytes.delete();
       for (int d = 0; d < DISPLAYS; d++) begin
         expected[d].delete();
+        expected_slices[d].delete();
         display_slices[d].delete();
         packets_expected[d] = 0;
       end
+      foreach (written_bytes[s]) begin
+        written_bytes[s] = 0;
+        sent_bytes[s] = 0;
+      end
+      slices = 0;
+      line_filled = 0;
     endfunction
 
     function int slice_display(int slice);
@@ -175,9 +198,32 @@ package ssp_model_pkg;
       return !line_open();
     endfunction
 
-    function void push_word(int display, bit [31:0] data, bit last);
+    function void push_word(int display, bit [31:0] data, bit last,
+                            word_slices_t tag = '{-1, 0, -1, 0});
       expected[display].push_back({last, data});
+      expected_slices[display].push_back(tag);
       if (last) packets_expected[display]++;
+    endfunction
+
+    // the next expected word of a display has been received
+    function bit [32:0] take_expected(int display);
+      word_slices_t tag = expected_slices[display].pop_front();
+      if (tag.slice_a >= 0) sent_bytes[tag.slice_a] += tag.bytes_a;
+      if (tag.slice_b >= 0) sent_bytes[tag.slice_b] += tag.bytes_b;
+      return expected[display].pop_front();
+    endfunction
+
+    function void count_written(int first, int last);
+      for (int position = first; position < last && position < slices * chunk_size; position++)
+        written_bytes[position / chunk_size]++;
+    endfunction
+
+    // Slice column whose buffered bytes exceed 2 x chunk_size by more than the display's
+    // slack, or -1. Slack covers payload read from the ring but not yet at the port.
+    function int slice_over_capacity(int slack[DISPLAYS]);
+      for (int s = 0; s < slices; s++)
+        if (written_bytes[s] - sent_bytes[s] - slack[slice_display(s)] > 2 * chunk_size) return s;
+      return -1;
     endfunction
 
     // input words
@@ -213,6 +259,8 @@ package ssp_model_pkg;
         end
         IN_LINES: begin
           if (line_word == 0) begin_line();
+          line_filled = 0;
+          count_written(8 * line_word, 8 * line_word + 8);
           for (int b = 0; b < 8; b++) line_bytes.push_back(data[8*b +: 8]);
           line_word++;
           for (int d = 0; d < DISPLAYS; d++) emit_ready(d);
@@ -321,11 +369,14 @@ package ssp_model_pkg;
     endfunction
 
     // Payload words go out as soon as their bytes are known, so that a wrong word is
-    // reported in the cycle it appears rather than at the end of the line.
+    // reported in the cycle it appears rather than at the end of the line. The CRC follows
+    // the display's last payload word, since a display can close its packet while the input
+    // line still carries other displays' slices.
     function void emit_ready(int display);
       if (payload_bytes[display] == 0) return;
       while (sent_words[display] < payload_words[display]) begin
         bit [31:0] word;
+        word_slices_t tag = '{-1, 0, -1, 0};
         for (int b = 0; b < 4; b++) begin
           int position = 4 * sent_words[display] + b;
           bit [7:0] value = 0;
@@ -334,22 +385,31 @@ package ssp_model_pkg;
             int index = slice * chunk_size + position % chunk_size;
             if (index >= line_bytes.size()) return;
             value = line_bytes[index];
+            if (tag.slice_a < 0 || tag.slice_a == slice) begin
+              tag.slice_a = slice;
+              tag.bytes_a++;
+            end else begin
+              tag.slice_b = slice;
+              tag.bytes_b++;
+            end
           end
           word[8*b +: 8] = value;
         end
         for (int b = 0; b < 4; b++) line_crc[display] = crc32_byte(line_crc[display], word[8*b +: 8]);
-        push_word(display, word, 0);
+        push_word(display, word, 0, tag);
+        sent_words[display]++;
+      end
+      if (sent_words[display] == payload_words[display]) begin
+        push_word(display, line_crc[display] ^ 32'hFFFFFFFF, 1);
         sent_words[display]++;
       end
     endfunction
 
     function void complete_line();
+      if (line_bytes.size() < 8 * line_words) line_filled = 1;
+      count_written(line_bytes.size(), 8 * line_words);
       while (line_bytes.size() < 8 * line_words) line_bytes.push_back(8'h00);
-      for (int d = 0; d < DISPLAYS; d++) begin
-        if (payload_bytes[d] == 0) continue;
-        emit_ready(d);
-        push_word(d, line_crc[d] ^ 32'hFFFFFFFF, 1);
-      end
+      for (int d = 0; d < DISPLAYS; d++) emit_ready(d);
       line_bytes.delete();
       line_word = 0;
       line_number++;

@@ -41,6 +41,7 @@ module mutarex_ssp_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
+  logic test_mode = 0;
   logic [7:0] scan_out;
 
   mutarex_ssp dut (
@@ -75,7 +76,7 @@ module mutarex_ssp_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -142,12 +143,15 @@ module mutarex_ssp_tb;
   int release_edges = 0;
   bit core_reset_applied = 0;
   bit word_taken = 0;
+  bit line_taken = 0;
   bit measuring = 0;
   longint measured_words = 0;
   longint first_word_cycle = -1;
   longint last_word_cycle = -1;
   longint words_accepted = 0;
   int stall_cycles = 0;
+  longint sustained_from = -1;
+  int late_stalls = 0;
   bit [32:0] received_words [DISPLAYS][$];
   longint received_cycle [DISPLAYS][$];
   int packet_count [DISPLAYS] = '{default: 0};
@@ -163,7 +167,7 @@ module mutarex_ssp_tb;
 
   function automatic void compare_outputs(int d);
     while (model.expected[d].size() != 0 && received_words[d].size() != 0) begin
-      bit [32:0] expected_word = model.expected[d].pop_front();
+      bit [32:0] expected_word = model.take_expected(d);
       bit [32:0] received_word = received_words[d].pop_front();
       longint seen = received_cycle[d].pop_front();
       if (received_word !== expected_word)
@@ -201,8 +205,10 @@ module mutarex_ssp_tb;
     end
 
     word_taken = core_rst_n && in_valid && in_ready === 1'b1;
+    line_taken = word_taken && !in_sof && model.state == IN_LINES;
     if (measuring && core_rst_n && in_valid && !word_taken && first_word_cycle >= 0) begin
       stall_cycles++;
+      if (sustained_from >= 0 && measured_words >= sustained_from) late_stalls++;
       if (stall_cycles <= 8)
         $display("%s: in_ready low at cycle %0d, before word %0d", test_name, cycle, measured_words);
     end
@@ -224,6 +230,21 @@ module mutarex_ssp_tb;
         received_cycle[d].push_back(cycle);
       end
       compare_outputs(d);
+    end
+
+    // rate rule: no slice holds more than 2 x chunk_size bytes once a line word is in
+    if (line_taken && !model.line_filled) begin
+      int slack[DISPLAYS];
+      int slice;
+      for (int d = 0; d < DISPLAYS; d++) begin
+        slack[d] = link_granted[d] - link_received[d];
+        slack[d] = 4 * (slack[d] < 6 ? slack[d] : 6);
+      end
+      slice = model.slice_over_capacity(slack);
+      if (slice >= 0)
+        bench_fail($sformatf("%s: slice %0d holds %0d bytes at cycle %0d, capacity %0d", test_name, slice,
+                             model.written_bytes[slice] - model.sent_bytes[slice], cycle,
+                             2 * model.chunk_size));
     end
   end
 
@@ -592,6 +613,7 @@ module mutarex_ssp_tb;
     for (int l = 0; l < setup.pic_height; l++) append_line(16, 750, words);
 
     measuring = 1;
+    sustained_from = PPS_WORDS + 1;
     send_words(words);
     measuring = 0;
     wait_settled();
@@ -600,20 +622,32 @@ module mutarex_ssp_tb;
     $display("workload: %0d words accepted in %0d cycles", measured_words,
              last_word_cycle - first_word_cycle + 1);
     $display("FIGURE input_words_per_cycle %0.4f", figure);
+    if (late_stalls != 0)
+      bench_fail($sformatf("workload: in_ready low for %0d cycles after the first line word", late_stalls));
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SLICES});
   endtask
 
   // display 0 alone at its full-load rate, one word in four cycles
   task automatic test_one_display();
+    word_queue_t words;
+
     watchdog_cycles = 60000;
     set_links(4, 4);
     enable_input();
     gap_percent = 100;
     gap_min = 3;
     gap_max = 3;
-    send_frame(make_setup(num_slices / 4, 750, 4));
+    append_frame(make_setup(num_slices / 4, 750, 4), words);
+    send_words(words[0 : PPS_WORDS - 1]);
+    measuring = 1;
+    send_words(words[PPS_WORDS : $]);
+    measuring = 0;
     gap_percent = 0;
     wait_settled();
+    $display("one_display: %0d line words accepted in %0d cycles, in_ready low for %0d", measured_words,
+             last_word_cycle - first_word_cycle + 1, stall_cycles);
+    if (stall_cycles != 0 || 4 * (measured_words - 1) != last_word_cycle - first_word_cycle)
+      bench_fail("one_display: input is not one word in four cycles");
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_SLICES});
   endtask
 
@@ -893,6 +927,12 @@ module mutarex_ssp_tb;
                                  value, old_map, new_map));
           model.map_lo = value;
           $display("reg_reset: step %0d, MAP_LO %s", step, value == old_map ? "old" : "new");
+
+          // a write that reached another register would show here
+          control_busy = 1;
+          check_registers('{REG_CTRL, REG_STATUS, REG_MAP_HI});
+          control_cycle = cycle;
+          control_busy = 0;
         end
       end
     join
@@ -903,6 +943,15 @@ module mutarex_ssp_tb;
     send_frame(make_setup(num_slices, 16, 2));
     wait_settled();
     check_registers('{REG_STATUS, REG_FRAME_COUNT, REG_FRAME_SLICES});
+
+    // with test_mode high and scan_en low the register port runs on core_clk
+    test_mode = 1;
+    wait_cycles(4);
+    check_registers('{REG_MAP_LO, REG_FRAME_COUNT, REG_CTRL});
+    wait_cycles(4);
+    test_mode = 0;
+    wait_cycles(4);
+    check_registers('{REG_MAP_LO});
   endtask
 
   task automatic test_registers();
@@ -983,43 +1032,67 @@ module mutarex_ssp_tb;
     clear_status();
     expect_status(12'h000);
 
-    // a credit past 255 is dropped and flagged
-    link_extra[2] = link_extra[2] + 250;
+    // a new configuration while display 0 still holds the previous frame's line
+    set_links(2, 8);
+    foreach (display[i]) display[i] = (default_display(i) + 1) % DISPLAYS;
+    changed_frame(make_setup(num_slices, 32, 1), make_setup(num_slices, 40, 2), display);
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
+
+    // the map alone changes, and with it display 0's line length
+    foreach (display[i]) display[i] = i == 2 || i == 3 ? 2 : default_display(i);
+    changed_frame(make_setup(8, 32, 1), make_setup(8, 32, 2), display);
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SLICES});
+
+    // a credit past 255 is dropped and flagged, on every display
+    for (int d = 0; d < DISPLAYS; d++) link_extra[d] = link_extra[d] + 250;
     wait_cycles(300);
     wait_settled();
-    if (link_dropped[2] == 0) bench_fail("registers: the link model dropped no credit");
-    model.status[CREDIT_OVERFLOW + 2] = 1;
+    for (int d = 0; d < DISPLAYS; d++) begin
+      if (link_dropped[d] == 0) bench_fail($sformatf("registers: the link model dropped no credit of display %0d", d));
+      model.status[CREDIT_OVERFLOW + d] = 1;
+    end
     check_registers('{REG_STATUS, REG_CREDITS});
     clear_status();
+    send_frame(make_setup(num_slices, 16, 1));
+    wait_settled();
+    check_registers('{REG_STATUS, REG_CREDITS, REG_FRAME_COUNT});
+  endtask
 
-    // R2-1: a new configuration while display 0 still holds the previous frame's line
-    set_links(2, 8);
+  // The old frame goes out on the default map, and display 0 is stopped inside its line.
+  // The new frame's lines must wait until every display has sent all of the old frame.
+  task automatic changed_frame(frame_setup_t old_setup, frame_setup_t new_setup, int new_map[]);
+    int old_words[DISPLAYS];
+    longint accepted;
+
     write_default_map();
     fork
-      send_frame(make_setup(num_slices, 32, 1));
+      send_frame(old_setup);
       begin
-        int frames = model.accepted_frames;
         wait_received(0, link_received[0] + PPS_WORDS * 2 + 2 + 6);
         link_hold[0] = 1;
-        wait_frames(frames + 1);
       end
     join
-    foreach (display[i]) display[i] = (default_display(i) + 1) % DISPLAYS;
-    write_map(display);
+    write_map(new_map);
     fork
-      send_frame(make_setup(num_slices, 40, 2));
+      send_frame(new_setup);
       begin
-        longint accepted;
         wait_frames(model.accepted_frames + 1, 5000);
         accepted = words_accepted;
+        for (int d = 0; d < DISPLAYS; d++)
+          old_words[d] = link_received[d] + model.expected[d].size()
+                       - (model.payload_bytes[d] != 0 ? 2 * PPS_WORDS + 2 : 0);
         wait_cycles(1500);
         if (words_accepted != accepted)
           bench_fail("registers: lines of a changed frame accepted while display 0 still drains");
         link_hold[0] = 0;
+        while (words_accepted == accepted) core_tick();
+        for (int d = 0; d < DISPLAYS; d++)
+          if (link_received[d] < old_words[d])
+            bench_fail($sformatf("registers: changed frame's first line word taken with %0d of %0d old words sent on display %0d",
+                                 link_received[d], old_words[d], d));
       end
     join
     wait_settled();
-    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
   endtask
 
   task automatic bist_wait(output longint finished);
@@ -1166,6 +1239,47 @@ module mutarex_ssp_tb;
     wait_settled();
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE,
                       REG_FRAME_PICTURE, REG_FRAME_SLICES});
+
+    // Each display in turn holds slice 1, which starts one byte into a word, and the
+    // other display drains slice 0.
+    for (int d = 0; d < DISPLAYS; d++) begin
+      foreach (display[i]) display[i] = i == 1 ? d : (d + 1) % DISPLAYS;
+      write_map(display);
+      held_slice(d, 1, make_setup(2, 65, 3));
+    end
+
+    // a chunk that ends on a word boundary, so the word that fills the slice is followed by
+    // another of the same slice
+    write_default_map();
+    held_slice(0, 0, make_setup(1, 64, 3));
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+  endtask
+
+  // The display is stopped inside its PPS packet, so the slice fills and the input must wait
+  // until the link resumes. The stall must come only once the slice cannot take a whole word.
+  task automatic held_slice(int display, int slice, frame_setup_t setup);
+    word_queue_t words;
+
+    append_frame(setup, words);
+    link_hold[display] = 1;
+    fork
+      send_words(words);
+      begin
+        longint last = words_accepted;
+        int quiet = 0;
+        while (quiet < 200) begin
+          core_tick();
+          quiet = words_accepted == last ? quiet + 1 : 0;
+          last = words_accepted;
+        end
+        if (model.written_bytes[slice] - model.sent_bytes[slice] <= 2 * setup.chunk_size - 8)
+          bench_fail($sformatf("limits: input stopped with %0d bytes in slice %0d, capacity %0d",
+                               model.written_bytes[slice] - model.sent_bytes[slice], slice,
+                               2 * setup.chunk_size));
+        link_hold[display] = 0;
+      end
+    join
+    wait_settled();
   endtask
 
   initial begin
