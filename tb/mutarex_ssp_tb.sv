@@ -539,13 +539,49 @@ module mutarex_ssp_tb;
     while (release_edges < 8 + 16 + 2) core_tick();
   endtask
 
-  task automatic start_up();
+  task automatic start_up(bit test_reset);
     bit [31:0] value;
 
-    // Both resets start high and fall before the first clock edge, because a reset that is
-    // low from time zero gives no falling edge, and the simulator then skips the asynchronous
-    // reset of flops behind a closed clock gate.
+    // The simulator runs the asynchronous reset of a flop behind a closed clock gate only on
+    // a falling edge of its reset, and a synchronized reset that starts low never falls. Both
+    // resets are therefore pulsed, released for two edges so that the synchronizers put out
+    // 1, and asserted again, whatever state the flops start in.
     #1;
+
+    // In test mode both resets bypass their synchronizers, so a pulse that ends before the
+    // first clock edge must set every register to its reset value by itself.
+    if (test_reset) begin
+      test_mode = 1;
+      #1;
+      core_rst_n = 0;
+      reg_rst_n = 0;
+      #1;
+      core_rst_n = 1;
+      reg_rst_n = 1;
+      wait_cycles(4);
+      check_registers('{REG_STATUS, REG_STATE, REG_CTRL, REG_FRAME_COUNT});
+      test_mode = 0;
+      wait_cycles(4);
+    end else begin
+      core_rst_n = 0;
+      reg_rst_n = 0;
+      #1;
+      core_rst_n = 1;
+      reg_rst_n = 1;
+      fork
+        begin
+          repeat (2) @(posedge core_clk);
+          #(DRIVE_DELAY);
+          core_rst_n = 0;
+        end
+        begin
+          repeat (2) @(posedge reg_clk);
+          #(DRIVE_DELAY);
+          reg_rst_n = 0;
+        end
+      join
+    end
+
     core_rst_n = 0;
     reg_rst_n = 0;
     repeat (3) @(posedge reg_clk);
@@ -757,6 +793,9 @@ module mutarex_ssp_tb;
     foreach (display[i]) display[i] = i <= num_slices / 4 ? 0 : 1 + i % 3;
     write_map(display);
     rejected_frame(make_setup(num_slices, 8, 2), 5);
+    foreach (display[i]) display[i] = 1;
+    write_map(display);
+    rejected_frame(make_setup(num_slices, 8, 2), 5);
     write_default_map();
     rejected_frame(make_setup(num_slices, 751, 2), 6);
     rejected_frame(make_setup(1, 3001, 2), 6);
@@ -788,6 +827,15 @@ module mutarex_ssp_tb;
     first = PPS_WORDS + count;
     words[first + 6].eol = 1;
     words = {words[0 : first + 6], words[first + count : $]};
+    send_words(words);
+    good_frame(12'h004);
+
+    // in_eol early on the last line, which ends the frame
+    words.delete();
+    append_frame(setup, words);
+    first = PPS_WORDS + 2 * count;
+    words[first + 3].eol = 1;
+    words = words[0 : first + 3];
     send_words(words);
     good_frame(12'h004);
 
@@ -1043,6 +1091,65 @@ module mutarex_ssp_tb;
     changed_frame(make_setup(8, 32, 1), make_setup(8, 32, 2), display);
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SLICES});
 
+    // An in_sof while display 1 is stopped inside the previous frame's PPS packet. The new
+    // PPS must wait, because it is written to the rows that packet is read from.
+    write_default_map();
+    wait_settled();
+    link_hold[1] = 1;
+    send_frame(make_setup(num_slices, 16, 1));
+    fork
+      send_frame(make_setup(num_slices, 16, 1));
+      begin
+        longint accepted = words_accepted;
+        while (words_accepted == accepted) core_tick();
+        wait_cycles(500);
+        if (words_accepted != accepted + 1)
+          bench_fail("registers: PPS words taken while display 1 still reads the previous PPS");
+        link_hold[1] = 0;
+      end
+    join
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT});
+
+    // ENABLE cleared inside a PPS, then between two lines
+    words.delete();
+    append_frame(make_setup(num_slices, 16, 3), words);
+    send_words(words[0 : 7]);
+    reg_write(REG_CTRL, 0);
+    send_words(words[8 : $]);
+    enable_input();
+    words.delete();
+    append_frame(make_setup(num_slices, 16, 3), words);
+    count = PPS_WORDS + line_length(num_slices, 16);
+    send_words(words[0 : count - 1]);
+    reg_write(REG_CTRL, 0);
+    send_words(words[count : $]);
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT});
+    enable_input();
+
+    // ENABLE cleared while a changed frame waits for the datapath. Its PPS packets still go
+    // out once the datapath is idle, and its lines are discarded.
+    fork
+      send_frame(make_setup(num_slices, 32, 1));
+      begin
+        wait_received(0, link_received[0] + PPS_WORDS * 2 + 2 + 6);
+        link_hold[0] = 1;
+      end
+    join
+    fork
+      send_frame(make_setup(num_slices, 24, 2));
+      begin
+        wait_frames(model.accepted_frames + 1, 5000);
+        wait_cycles(200);
+        reg_write(REG_CTRL, 0);
+        link_hold[0] = 0;
+      end
+    join
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT, REG_FRAME_SIZE});
+    enable_input();
+
     // a credit past 255 is dropped and flagged, on every display
     for (int d = 0; d < DISPLAYS; d++) link_extra[d] = link_extra[d] + 250;
     wait_cycles(300);
@@ -1289,7 +1396,7 @@ module mutarex_ssp_tb;
     void'($urandom(seed));
     $display("%s: seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
 
-    start_up();
+    start_up(test_name == "core_reset");
     case (test_name)
       "workload": test_workload();
       "one_display": test_one_display();

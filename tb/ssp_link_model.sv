@@ -39,12 +39,15 @@ module ssp_link_model #(
     pending = 0;
   end
 
-  // words received, each returns its credit after a delay
+  // words received, each returns its credit after a delay, counted from the first reset on
+  bit reset_seen = 0;
+
   always @(negedge clk) begin
     longint due;
     if (!rst_n) begin
+      reset_seen = 1;
       received = 0;
-    end else if (valid) begin
+    end else if (valid && reset_seen) begin
       due = cycle + 1 + longint'($urandom_range(delay_max, delay_min));
       received++;
       if (received > granted)
