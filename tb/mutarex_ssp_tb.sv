@@ -977,10 +977,7 @@ module mutarex_ssp_tb;
           $display("reg_reset: step %0d, MAP_LO %s", step, value == old_map ? "old" : "new");
 
           // a write that reached another register would show here
-          control_busy = 1;
           check_registers('{REG_CTRL, REG_STATUS, REG_MAP_HI});
-          control_cycle = cycle;
-          control_busy = 0;
         end
       end
     join
@@ -1110,6 +1107,21 @@ module mutarex_ssp_tb;
     join
     wait_settled();
     check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT});
+
+    // the same with ENABLE cleared, where the held frame is then discarded
+    link_hold[1] = 1;
+    send_frame(make_setup(num_slices, 16, 1));
+    reg_write(REG_CTRL, 0);
+    fork
+      send_frame(make_setup(num_slices, 16, 1));
+      begin
+        wait_cycles(300);
+        link_hold[1] = 0;
+      end
+    join
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT});
+    enable_input();
 
     // ENABLE cleared inside a PPS, then between two lines
     words.delete();
