@@ -101,10 +101,10 @@ module ssp_parser #(
   logic [4:0]                           next_index;
   logic [4:0]                           advance_index;
   logic [11:0]                          advance_left;
-  logic [3:0][RANK_BITS-1:0]            advance_rank;
+  logic [3:0][2:0]                      advance_rank;
   logic [1:0]                           display_first;
   logic [1:0]                           display_second;
-  logic [3:0][RANK_BITS-1:0]            display_rank;
+  logic [3:0][2:0]                      display_rank;
   logic [RANK_BITS-1:0]                 rank_first;
   logic [RANK_BITS-1:0]                 rank_second;
   logic                                 last_of_display;
@@ -118,6 +118,7 @@ module ssp_parser #(
   logic                                 line_word;
   logic                                 write_now;
   logic                                 line_done;
+  logic                                 frame_ends;
   logic                                 frame_done;
   logic                                 sof_word;
   logic                                 sof_in_line;
@@ -131,6 +132,8 @@ module ssp_parser #(
   logic                                 eol_missing;
   logic                                 hold_if_accepted;
   logic                                 hold_if_idle;
+  logic                                 lines_if_accepted;
+  logic                                 lines_if_idle;
 
   // pps fields and setup
   logic [15:0]                          new_pic_height;
@@ -226,7 +229,7 @@ module ssp_parser #(
     if (line_ends) begin
       advance_rank = '0;
     end else if (chunk_ends) begin
-      advance_rank[display_first] = display_rank[display_first] + 1'b1;
+      advance_rank[display_first] = display_rank[display_first] + 3'd1;
     end
   end
 
@@ -251,9 +254,10 @@ module ssp_parser #(
   end
 
   // local rank of the slices in this word, counted along the line
-  assign rank_first = display_rank[display_first];
-  assign rank_second = display_rank[display_second] + RANK_BITS'(display_first == display_second);
-  assign last_of_display = 3'(rank_first) + 3'd1 == display_slices[display_first];
+  // display_rank counts each display's slices passed in this line, up to all of them
+  assign rank_first = RANK_BITS'(display_rank[display_first]);
+  assign rank_second = RANK_BITS'(display_rank[display_second] + 3'(display_first == display_second));
+  assign last_of_display = display_rank[display_first] + 3'd1 == display_slices[display_first];
 
   // decisions for this edge
   assign line_state = state == LINES;
@@ -262,7 +266,8 @@ module ssp_parser #(
   assign line_word = accept & ~in_sof & expect_line;
   assign write_now = line_word | generating;
   assign line_done = write_now & line_ends;
-  assign frame_done = line_done & (line_count + 16'd1 == frame_pic_height);
+  assign frame_ends = line_ends & (line_count + 16'd1 == frame_pic_height);
+  assign frame_done = write_now & frame_ends;
   assign sof_word = accept & in_sof;
   assign sof_in_line = sof_word & line_state & line_open;
   assign frame_start = sof_word & ~sof_in_line;
@@ -287,6 +292,17 @@ module ssp_parser #(
   assign hold_if_accepted = in_sof ? (line_state & line_open) | pps_busy
                           : (state == PPS && enable_active && pps_count == 4'd15 && checks_pass && check_differs)
                           | (expect_line & ~line_ends & (in_eol | ~enable_active));
+
+  // whether the word after this edge can write slice bytes, so that capacity matters
+  assign lines_if_idle = (completing & ~(generating & line_ends))
+                       | (completing & generating & line_ends & ~completion_for_sof & enable_active & ~frame_ends)
+                       | expect_line
+                       | (state == APPLY_WAIT);
+
+  assign lines_if_accepted = in_sof ? line_state & line_open
+                           : (state == PPS && enable_active && pps_count == 4'd15 && checks_pass)
+                           | (expect_line & ~frame_ends & (enable_active | ~line_ends))
+                           | completing;
 
   // frame sequencing
   always_ff @(posedge parser_clk or negedge rst_n) begin
@@ -613,6 +629,8 @@ module ssp_parser #(
     .capacity_full        (capacity_full),
     .hold_if_accepted     (hold_if_accepted),
     .hold_if_idle         (hold_if_idle),
+    .lines_if_accepted    (lines_if_accepted),
+    .lines_if_idle        (lines_if_idle),
     .write_if_accepted    (expect_line),
     .write_if_idle        (generating),
     .write_now            (write_now),
@@ -622,6 +640,8 @@ module ssp_parser #(
     .write_display_second (display_second),
     .write_rank_second    (rank_second),
     .write_bytes_second   (bytes_second),
+    .passed_if_written    (advance_rank),
+    .passed_if_held       (display_rank),
     .chunk_size           (chunk_size),
     .display_slices       (display_slices),
     .config_load          (state == APPLY_WAIT && datapath_idle),

@@ -12,6 +12,8 @@ module ssp_rate_model #(
 
   input  logic                 hold_if_accepted,
   input  logic                 hold_if_idle,
+  input  logic                 lines_if_accepted,
+  input  logic                 lines_if_idle,
   input  logic                 write_if_accepted,
   input  logic                 write_if_idle,
   input  logic                 write_now,
@@ -21,6 +23,8 @@ module ssp_rate_model #(
   input  logic [1:0]           write_display_second,
   input  logic [RANK_BITS-1:0] write_rank_second,
   input  logic [3:0]           write_bytes_second,
+  input  logic [3:0][2:0]      passed_if_written,
+  input  logic [3:0][2:0]      passed_if_held,
 
   input  logic [11:0]          chunk_size,
   input  logic [3:0][2:0]      display_slices,
@@ -44,6 +48,7 @@ module ssp_rate_model #(
   logic                                        writes_if_accepted;
   logic                                        full_if_accepted;
   logic                                        full_if_idle;
+  logic                                        lines_if_valid;
   logic                                        stall_if_accepted;
   logic                                        stall_if_idle;
 
@@ -78,7 +83,9 @@ module ssp_rate_model #(
 
   // stall flags, room left below one word
   // The late drain counts meet only a short compare, because room below
-  // 16 bytes is decided from the registered count alone.
+  // 16 bytes is decided from the registered count alone. A slice that the
+  // line has already passed takes no bytes before the next line, so it
+  // does not stall the words of the slices after it.
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       for (int r = 0; r < DISPLAY_LIMIT; r++) begin
@@ -90,8 +97,10 @@ module ssp_rate_model #(
         low = room[d][r][12:4] == 9'd0;
         need_written = 7'sd8 + $signed({3'b0, written[d][r]}) - $signed({2'b0, drained[d][r]});
         need_held = 7'sd8 - $signed({2'b0, drained[d][r]});
-        short_if_written[d][r] = active & low & ($signed({3'b0, room[d][r][3:0]}) < need_written);
-        short_if_held[d][r] = active & low & ($signed({3'b0, room[d][r][3:0]}) < need_held);
+        short_if_written[d][r] = active & low & (3'(r) >= passed_if_written[d])
+                               & ($signed({3'b0, room[d][r][3:0]}) < need_written);
+        short_if_held[d][r] = active & low & (3'(r) >= passed_if_held[d])
+                            & ($signed({3'b0, room[d][r][3:0]}) < need_held);
       end
     end
   end
@@ -99,8 +108,9 @@ module ssp_rate_model #(
   assign writes_if_accepted = write_if_idle | (in_ready & write_if_accepted);
   assign full_if_accepted = writes_if_accepted ? |short_if_written : |short_if_held;
   assign full_if_idle = write_if_idle ? |short_if_written : |short_if_held;
-  assign stall_if_accepted = full_if_accepted | (in_ready ? hold_if_accepted : hold_if_idle);
-  assign stall_if_idle = full_if_idle | hold_if_idle;
+  assign lines_if_valid = in_ready ? lines_if_accepted : lines_if_idle;
+  assign stall_if_accepted = (full_if_accepted & lines_if_valid) | (in_ready ? hold_if_accepted : hold_if_idle);
+  assign stall_if_idle = (full_if_idle & lines_if_idle) | hold_if_idle;
 
   // stall flop, ungated
   always_ff @(posedge clk or negedge rst_n) begin
