@@ -134,6 +134,8 @@ module ssp_parser #(
   logic                                 hold_if_idle;
   logic                                 lines_if_accepted;
   logic                                 lines_if_idle;
+  logic                                 wait_for_idle;
+  logic                                 config_load;
 
   // pps fields and setup
   logic [15:0]                          new_pic_height;
@@ -153,6 +155,7 @@ module ssp_parser #(
   logic                                 differs;
   logic [3:0]                           check_cause;
   logic                                 check_differs;
+  logic                                 config_valid;
   logic                                 pps_strobe;
   logic [3:0]                           pps_strobe_index;
   logic                                 map_sample;
@@ -275,7 +278,12 @@ module ssp_parser #(
   assign pps_word = accept && !in_sof && state == PPS && enable_active;
   assign pps_last = pps_word && pps_count == 4'd15;
   assign checks_pass = check_cause == 4'd0;
-  assign apply_now = (pps_last & checks_pass & ~check_differs) | (state == APPLY_WAIT && datapath_idle);
+
+  // the first frame after reset has nothing buffered before it, so it is applied at once
+  assign wait_for_idle = check_differs & config_valid;
+  assign apply_now = (pps_last & checks_pass & ~wait_for_idle) | (state == APPLY_WAIT && datapath_idle);
+  assign config_load = apply_now & check_differs;
+
   assign eol_early = line_word & in_eol & ~line_ends;
   assign eol_missing = line_word & ~in_eol & line_ends;
   assign map_sample = sof_word & enable_active;
@@ -290,7 +298,7 @@ module ssp_parser #(
                       | (line_state & ~completing & line_open & ~enable_active);
 
   assign hold_if_accepted = in_sof ? (line_state & line_open) | pps_busy
-                          : (state == PPS && enable_active && pps_count == 4'd15 && checks_pass && check_differs)
+                          : (state == PPS && enable_active && pps_count == 4'd15 && checks_pass && wait_for_idle)
                           | (expect_line & ~line_ends & (in_eol | ~enable_active));
 
   // whether the word after this edge can write slice bytes, so that capacity matters
@@ -366,7 +374,7 @@ module ssp_parser #(
             end else if (accept) begin
               pps_count <= pps_count + 4'd1;
               if (pps_last) begin
-                state <= !checks_pass ? DISCARD : check_differs ? APPLY_WAIT : LINES;
+                state <= !checks_pass ? DISCARD : wait_for_idle ? APPLY_WAIT : LINES;
               end
             end
           end
@@ -558,7 +566,9 @@ module ssp_parser #(
       frame_slices <= 5'd0;
       display_slices <= '0;
       slice_display <= '0;
+      config_valid <= 1'b0;
     end else if (apply_now) begin
+        config_valid <= 1'b1;
         frame_chunk_size <= new_chunk_size;
         frame_slice_width <= new_slice_width;
         frame_pic_width <= new_pic_width;
@@ -644,7 +654,7 @@ module ssp_parser #(
     .passed_if_held       (display_rank),
     .chunk_size           (chunk_size),
     .display_slices       (display_slices),
-    .config_load          (state == APPLY_WAIT && datapath_idle),
+    .config_load          (config_load),
     .load_chunk_size      (new_chunk_size[11:0]),
     .drain_slice_a        (drain_slice_a),
     .drain_bytes_a        (drain_bytes_a),
