@@ -3,8 +3,9 @@
 # it is reset or loaded. FUNCTIONAL selects the SRAM model's behavioural view. Netlists are not run in Verilator
 # 5.046, which leaves the kit flops' delayed_RESET_B undriven where $recrem would drive it.
 CHECK_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export CHECK_SIMULATE := poppy sim --threads $(THREADS) --seed 1 -nospecify -DFUNCTIONAL
+export CHECK_SIMULATE := poppy sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 -nospecify -DFUNCTIONAL
 export CHECK_TOP := --top
+export CHECK_DEFINE := -D
 export CHECK_CELL_MODELS := $(CHECK_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(CHECK_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   -v $(CHECK_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
