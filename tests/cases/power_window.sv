@@ -1,3 +1,7 @@
+`ifndef POWER_DUT
+`define POWER_DUT mutarex_ssp_tb.dut
+`endif
+
 module power_window;
 
   timeunit 1ps;
@@ -11,19 +15,25 @@ module power_window;
   longint bist_start = -1;
   longint bist_end = -1;
   int released_cycles = 0;
+  bit bist_last_seen = 0;
 
   // marks, sampled at the falling edge between the testbench's drive and the next rising edge
-  always @(negedge mutarex_ssp_tb.dut.core_clk) begin
-    if (mutarex_ssp_tb.dut.in_valid === 1'b1 && mutarex_ssp_tb.dut.in_ready === 1'b1) begin
+  always @(negedge `POWER_DUT.core_clk) begin
+    if (`POWER_DUT.in_valid === 1'b1 && `POWER_DUT.in_ready === 1'b1) begin
       if (first_word < 0) first_word = $time;
       last_word = $time;
     end
-    released_cycles = mutarex_ssp_tb.dut.core_rst_n === 1'b1 ? released_cycles + 1 : 0;
+    released_cycles = `POWER_DUT.core_rst_n === 1'b1 ? released_cycles + 1 : 0;
     if (settled < 0 && released_cycles == SETTLE_CYCLES) settled = $time;
-    if (mutarex_ssp_tb.dut.\u_mbist.running  === 1'b1) begin
-      if (bist_start < 0) bist_start = $time;
-    end else if (bist_start >= 0 && bist_end < 0) begin
-      bist_end = $time;
+    // The BIST window follows the macros' A_BIST_EN pins, because the controller's run flag has no stable net
+    // name in a netlist. Display 0 is tested first and display 3 last.
+    if (bist_start < 0 && `POWER_DUT.\u_buffer_0.u_bank_0.u_macro .A_BIST_EN === 1'b1) begin
+      bist_start = $time;
+      bist_last_seen = 0;
+    end
+    if (bist_start >= 0 && bist_end < 0) begin
+      if (`POWER_DUT.\u_buffer_3.u_bank_0.u_macro .A_BIST_EN === 1'b1) bist_last_seen = 1;
+      else if (bist_last_seen) bist_end = $time;
     end
   end
 
@@ -38,7 +48,7 @@ module power_window;
         $fatal(1, "power_window: +power_begin and +power_end must give a window");
       #(begin_time);
       $dumpfile(dump_file);
-      $dumpvars(2, mutarex_ssp_tb.dut);
+      $dumpvars(2, `POWER_DUT);
       #(end_time - begin_time);
       $dumpoff;
     end
