@@ -1,0 +1,60 @@
+# own checks, for the targets that sign-off does not measure
+CHECK_DIR ?= build/checks
+THREADS ?= 4
+NETLIST_STAGE ?= synth
+POWER_STAGE ?= $(if $(wildcard $(BUILD)/route.odb),route,place)
+POWER_SDC := constraints/func.sdc
+
+# ports that the layout adds or rewires, held or left out when the netlist is compared with the RTL
+export EQUIV_HOLD := scan_en=0
+export EQUIV_ADDED_OUTPUTS := scan_out
+export RTL_PARAMETERS
+
+include tools/checks.mk
+include tools/equiv.mk
+
+# A stage's netlist is the synthesis output, the finishing stage's netlist, or one written from the stage's database.
+stage_netlist = $(strip $(if $(filter synth,$1),$(BUILD)/synth/$(DESIGN).v, \
+  $(if $(filter final,$1),$(BUILD)/final/$(DESIGN).v,$(CHECK_DIR)/$1.v)))
+stage_database = $(if $(filter final,$1),$(BUILD)/final/$(DESIGN).odb,$(BUILD)/$1.odb)
+stage_parasitics = $(if $(filter route eco final,$1),$(BUILD)/parasitics/$1_slow.spef)
+
+CHECK_NETLIST := $(call stage_netlist,$(NETLIST_STAGE))
+CHECK_WORK := $(CHECK_DIR)/$(NETLIST_STAGE)
+
+scan-shift: $(CHECK_NETLIST)
+	scripts/scan_shift $< $(CHECK_WORK)/scan_shift
+
+reset-xcheck: $(CHECK_NETLIST) $(RTL_FILES)
+	scripts/reset_xcheck $< $(CHECK_WORK)/reset_xcheck
+
+mbist-netlist: $(CHECK_NETLIST)
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_netlist
+
+equiv: $(CHECK_NETLIST) $(BUILD)/synth/$(DESIGN).v $(RTL_FILES)
+	$(CHECK_EQUIV) $< $(CHECK_WORK)/equiv
+
+POWER_DATABASE := $(call stage_database,$(POWER_STAGE))
+POWER_NETLIST := $(call stage_netlist,$(POWER_STAGE))
+POWER_PARASITICS := $(call stage_parasitics,$(POWER_STAGE))
+
+power-ratios: $(POWER_DATABASE) $(POWER_NETLIST) $(POWER_SDC) $(POWER_PARASITICS)
+	scripts/power_ratios $(CHECK_DIR)/$(POWER_STAGE)/power_ratios $(POWER_DATABASE) $(POWER_NETLIST) $(POWER_SDC) \
+	  $(POWER_PARASITICS)
+
+# Checks on the synthesized netlist, or on another stage's with NETLIST_STAGE. Scan shift fails until the chains
+# are stitched after the first global placement.
+FRONT_CHECKS ?= equiv reset-xcheck scan-shift mbist-netlist
+
+checks-front: $(CHECK_NETLIST)
+	scripts/run_checks $(CHECK_WORK)/summary.txt $(MAKE) -f $(firstword $(MAKEFILE_LIST)) \
+	  NETLIST_STAGE=$(NETLIST_STAGE) -- $(FRONT_CHECKS)
+
+# Every check must fail on its bad input from tests/cases. SELFTEST_CASES picks some of them.
+SELFTEST_CASES ?=
+
+checks-selftest: $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v $(POWER_SDC)
+	scripts/selftest $(CHECK_DIR)/selftest $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v \
+	  $(POWER_SDC) $(SELFTEST_CASES)
+
+.PHONY: scan-shift reset-xcheck mbist-netlist equiv power-ratios checks-front checks-selftest
