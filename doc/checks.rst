@@ -1,10 +1,17 @@
 Mutarex-SSP checks
 ==================
 
-Mutarex-SSP is signed off by the sign-off command, which does not measure three of the block's targets: scan
-shift through the eight chains of the final netlist, known control outputs after reset, and the standard-cell
-power of the idle and one-display workloads against full load. Each of them is checked by a script of the
-project, run by a make target.
+Mutarex-SSP is signed off by the sign-off command, which does not measure some of the block's targets. The
+project checks these with scripts of its own: the synthesized and later netlists proved equal to the RTL, known
+control outputs after reset, scan shift through the eight chains, a memory BIST run through the register port,
+and the standard-cell power of the idle and one-display workloads against full load. Each check is a make target
+of checks.mk, which the Makefile includes after its design variables. The commands of the simulator, the router
+and the equivalence checker are kept in tools/checks.mk, tools/equiv.mk and tools/equiv.tcl.
+
+Every check prints exactly one line that starts with its name and PASS or FAIL, and exits with 0 only on PASS.
+
+Running the checks
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -12,32 +19,117 @@ project, run by a make target.
    * - Target
      - Script
      - Reads
-   * - make scan-shift
-     - scripts/scan_shift
-     - The netlist of the checked stage, the slow cell Liberty
+     - Run time
+   * - make equiv
+     - tools/equiv.tcl
+     - The RTL files listed in design.json, the netlist of NETLIST_STAGE, the synthesis stages
+     - 7 s
    * - make reset-xcheck
      - scripts/reset_xcheck
-     - The RTL files listed in design.json, the netlist of the checked stage
+     - The RTL files listed in design.json, the netlist of NETLIST_STAGE
+     - 1 s
+   * - make scan-shift
+     - scripts/scan_shift
+     - The netlist of NETLIST_STAGE, the slow cell Liberty
+     - 10 s
+   * - make mbist-netlist
+     - scripts/mbist_netlist
+     - The netlist of NETLIST_STAGE
+     - 2 s
    * - make power-ratios
      - scripts/power_ratios
-     - The database and netlist of the power stage, its parasitics, the functional constraints, the testbench
+     - The database and netlist of POWER_STAGE, its parasitics, the functional constraints, the testbench
+     - 60 s
+   * - make checks-front
+     - scripts/run_checks
+     - The four checks above power-ratios, one after another
+     - 20 s
+   * - make checks-selftest
+     - scripts/selftest
+     - The synthesized netlist, the placed database and its netlist, the bad inputs in tests/cases
+     - 3 min
 
-The netlist of a stage is written from its layout database (build/mutarex_ssp/STAGE.odb) into
-build/checks/STAGE.v. The checked stage is CHECK_STAGE, place by default, because the chains are stitched after
-the first global placement. The power stage is route when a routed database exists, and place otherwise. The
-command lines of the simulator and the router are in tools/checks.mk, and every script runs with four threads.
+The run times were measured with four threads on the netlist of the first global placement, about 29,000
+cells, and the power check on the placed database. The synthesized netlist is built by make synth, and a layout
+stage by its own target (make place-global, make place).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - NETLIST_STAGE
+     - synth
+     - The netlist checked: synth (build/mutarex_ssp/synth/mutarex_ssp.v), final (the finishing stage's netlist),
+       or a layout stage such as place_global, place, cts, route or eco, whose netlist is written from its
+       database into build/checks/STAGE.v
+   * - POWER_STAGE
+     - route if a routed database exists, else place
+     - The database analysed for power, with its netlist
+   * - CHECK_DIR
+     - build/checks
+     - Netlists and work folders, one for each stage and check (build/checks/STAGE/CHECK)
+   * - FRONT_CHECKS
+     - equiv reset-xcheck scan-shift mbist-netlist
+     - The checks that checks-front runs
+   * - SELFTEST_CASES
+     - every case
+     - The cases that checks-selftest runs
+
+checks-front runs its checks in turn on the netlist of NETLIST_STAGE, prints each result with its run time, and
+writes the table to build/checks/STAGE/summary.txt and each log to build/checks/STAGE/logs. It fails if any check
+fails. On the synthesized netlist scan shift fails, because the chains are stitched after the first global
+placement. From that stage on all four checks can pass, so CI runs them with NETLIST_STAGE=place_global.
 
 Every simulation is four-state. Kit cells run from the PDK's Verilog models with their specify blocks off, and
 the SRAM macros from the PDK's functional model, so every register starts at X until it is reset or loaded.
+Netlists are not simulated in two-state simulators, which do not drive the kit flops' delayed reset nets.
+
+Equivalence
+-----------
+
+The netlist is proved equal to the RTL of design.json, built with RTL_PARAMETERS. The RTL is written as a flat
+reference in which the SRAM macros are boxes, and the macros are compared at their pins. Both clocks (core_clk
+and reg_clk) are listed. The rule against new pulses on clocks and resets is off, because the two clocks are
+asynchronous to each other. Registers need not pair one to one, and every power-up state of the netlist must act
+like one of the RTL's.
+
+The layout stitches the scan chains, so scan_en is held at 0 and scan_out is left out of both designs. test_mode
+stays free. The stages of synthesis guide the proof, for later netlists too. The proof has a budget of 1,800 s.
+Only a completed proof passes. A difference, a proof left undecided, a refused input or a crash fails, and a
+difference is reported with the first output that differs and the cell that the checker suspects.
+
+Not covered: glitches and clock-domain crossings (sign-off's crossing check), timing, and the netlist with
+scan_en at 1.
+
+Reset check
+-----------
+
+The RTL and the netlist are each simulated with the testbench tests/cases/reset_xcheck_tb.sv. core_rst_n and
+reg_rst_n are low from the start, while every register is unknown. core_rst_n is released after three reg_clk
+cycles and reg_rst_n two reg_clk cycles later. The check starts 10 core_clk cycles after the second release.
+The functional inputs, test_mode and scan_en stay at 0 and no credit is granted.
+
+After 400 idle core_clk cycles the testbench makes these register accesses: write CTRL to 1, read CTRL, STATE,
+write MAP_LO, read MAP_LO, STATUS and CREDITS, and write CTRL to 0. A further 100 idle cycles follow.
+
+At every falling edge of core_clk during the check, in_ready, every outD_valid and outD_last, reg_ack and
+scan_out must be 0 or 1. The read data must also be known while reg_ack is high after a read. A register access
+whose reg_ack does not change within 64 reg_clk cycles ends the simulation. A failed assertion of the RTL gives
+a non-zero exit, which also fails the check. The script reports the first unknown values that it finds.
+
+Not covered: the data outputs, a reset in mid-traffic and a reset of one domain alone, which the testbench runs.
 
 Scan shift
 ----------
 
 The script traces each chain from scan_in[k] through the scan flops, which are the flip-flops with SCD and SCE
 pins in the Liberty, to scan_out[k]. A chain passes from a flop's Q (or Q_N) to the next flop's SCD, and it may
-pass through buffers and inverters on the way, whose inversions are counted. The trace fails when a chain is
-missing, stops, forks, loops, joins another chain or ends at another scan output. It also fails when a
-flip-flop is on no chain, or when the chain lengths differ by more than one.
+pass through buffers and inverters on the way, whose inversions are counted. Buffers and inverters are the cells
+with one input whose Liberty function is that input or its inverse. The trace fails when the netlist has no scan
+flop, and when a chain is missing, stops, forks, loops, joins another chain or ends at another scan output. It
+also fails when a flip-flop is on no chain, or when the chain lengths differ by more than one.
 
 The netlist is then simulated in shift mode with the testbench tests/cases/scan_shift_tb.sv:
 
@@ -62,33 +154,60 @@ chain's scan output at falling edge n + L, where L is the traced length. Every b
 and a wrong or unknown bit fails the chain. The script prints each chain's length, its inversion and its
 result.
 
-Reset check
+Not covered: capture, the timing of shift and of the scan_en tree, and fault coverage.
+
+Memory BIST
 -----------
 
-The RTL and the netlist are each simulated with the testbench tests/cases/reset_xcheck_tb.sv. core_rst_n and
-reg_rst_n are low from the start, while every register is unknown. core_rst_n is released after three reg_clk
-cycles and reg_rst_n two reg_clk cycles later. The check starts 10 core_clk cycles after the second release.
-The functional inputs, test_mode and scan_en stay at 0 and no credit is granted.
+The netlist is simulated with the testbench tests/cases/mbist_netlist_tb.sv, which uses the register port
+only. The resets are released as in the reset check. The testbench reads STATE, clears STATUS, writes CTRL to 0
+and writes BIST_CTRL.START. It then reads STATUS until BIST_DONE is set, at most 40,000 core_clk cycles, and
+reads STATUS, STATE and BIST_RESULT. Register fields are those of the Mutarex-SSP interface specification,
+section Registers.
 
-After 400 idle core_clk cycles the testbench makes these register accesses: write CTRL to 1, read CTRL, STATE,
-write MAP_LO, read MAP_LO, STATUS and CREDITS, and write CTRL to 0. A further 100 idle cycles follow.
+A probe is bound to every macro and counts, at each rising edge of A_CLK while A_BIST_EN is high, the BIST
+writes and reads and the rows that they reach. It also counts cycles in which A_MEN is not low and cycles with
+an unknown BIST control. The check passes when all of these hold:
 
-At every falling edge of core_clk during the check, in_ready, every outD_valid and outD_last, reg_ack and
-scan_out must be 0 or 1. The read data must also be known while reg_ack is high after a read. A register access
-whose reg_ack does not change within 64 reg_clk cycles ends the simulation. A failed assertion of the RTL gives
-a non-zero exit, which also fails the check. The script reports the first unknown values that it finds.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+   * - STATE before the run
+     - IDLE 1, ENABLE 0
+   * - STATUS after the run
+     - BIST_DONE 1, BIST_REFUSED 0
+   * - STATE after the run
+     - BIST_PASS 1, BIST_RUNNING 0
+   * - BIST_RESULT
+     - 0
+   * - Writes and reads of each of the 12 macros
+     - 1,280 each (five of each for every row in March C-)
+   * - Rows written and read in each macro
+     - All 256
+   * - Cycles with A_MEN high, or with an unknown BIST control
+     - 0
+
+A register value with unknown bits fails the check. The access counts keep a run that reports a pass without
+reaching the macros from passing. A failing macro is reported by its display and bank, from bit 3D + B of
+BIST_RESULT.
+
+Not covered: the macro's own faults, since the model is behavioural, the timing of BIST at 137 MHz, and the
+rules that refuse a start or an enable, which the testbench's mbist run checks on the RTL.
 
 Power ratios
 ------------
 
-Activity comes from the testbench (the bench entry of design.json, with its plusargs) run on the netlist of the
-power stage, together with the module tests/cases/power_window.sv. Four runs are made:
+Activity for full load, one display and idle comes from the testbench (the bench entry of design.json, with its
+plusargs), and activity for BIST from the BIST check's testbench, which runs BIST alone. Each is run on the
+netlist of the power stage together with the module tests/cases/power_window.sv:
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
-     - Bench run
+     - Run
      - Window of the activity
    * - Full load
      - +test=workload
@@ -100,13 +219,13 @@ power stage, together with the module tests/cases/power_window.sv. Four runs are
      - +test=idle
      - 16 core_clk cycles after the core reset ends, to the end of the run
    * - Memory BIST
-     - +test=mbist
-     - First memory BIST run, while u_mbist.running is high
+     - tests/cases/mbist_netlist_tb.sv
+     - From the rise of A_BIST_EN at display 0, bank 0 to its fall at display 3, bank 0
 
 Each run is simulated twice. The first run finds the window and must pass. The second writes a value change
 dump of every cell pin of the design in that window. The dump is read into the router's power analysis with the
 database, the slow Liberty files and the functional constraints. A routed database is analysed with its
-extracted parasitics of the slow corner (build/mutarex_ssp/parasitics/route_slow.spef) and propagated clocks.
+extracted parasitics of the slow corner (build/mutarex_ssp/parasitics/STAGE_slow.spef) and propagated clocks.
 A placed database is analysed with the placement estimate and ideal clocks, and the script says which it used.
 At least 99% of the pins must take their activity from the dump. The dumps are deleted once they are read,
 because the full-load dump is close to a gigabyte.
@@ -126,20 +245,61 @@ clock-tree cells. The macros' power is left out of the ratios and included in th
    * - Memory BIST total power, macros included
      - Below full-load total power
 
-The script prints each workload's window, standard-cell, macro and total power, and the three ratios.
+The script prints each workload's window, standard-cell, macro and total power, and the three ratios. Figures of
+a placed database are estimates, because its clocks are ideal and its wires are estimated. The SRAM power rests
+on the macro's Liberty and is an estimate too.
 
 Failures
 --------
 
 A check fails, with a non-zero exit and a line that starts with FAIL, when its target is missed and when it
-cannot be run:
+cannot run:
 
-* a tool named in tools/checks.mk is not installed, or a make variable that it needs is not set
+* a tool named in tools/checks.mk, tools/equiv.mk or tools/equiv.tcl is not installed, or a make variable that it needs is not
+  set
 * an input file is missing, or design.json lacks an entry that the check reads
 * a netlist statement, a simulation line or a power report line cannot be parsed, or a report section is
   missing
-* a simulation or the power analysis exits with an error, crashes, or runs longer than 15 minutes (30 minutes
-  for the power runs)
-* a testbench run prints BENCH FAIL or no result
+* a simulation, the power analysis or the proof exits with an error, crashes, or runs past its time limit (15
+  minutes for a simulation, 30 minutes for the power runs, the proof's budget and 5 minutes more)
+* a testbench run prints BENCH FAIL or no result, or the proof ends undecided
+
+make checks-selftest runs each check on a bad input and passes only if every check fails with the expected
+message. The bad netlists are made from the synthesized or placed netlist by scripts/edit_netlist, which
+reconnects pins as a fault file in tests/cases says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Failure seen
+   * - equiv
+     - enable_stuck.fault: the data input of the CTRL.ENABLE flop tied to its own output
+     - Not equal, at a macro address pin of display 0, with u_regs.cfg_enable as the suspect cell
+   * - equiv-undecided
+     - A proof budget of 1 s
+     - Undecided, the budget ran out
+   * - reset-xcheck
+     - packetizer_2_unreset.fault: every register of display 2's packetizer without its reset
+     - out2_valid unknown from 255.5 ns on
+   * - reset-xcheck-no-simulator
+     - A simulator command that is not installed
+     - The simulator is not installed
+   * - scan-shift-unstitched
+     - The synthesized netlist
+     - No scan chains
+   * - scan-shift
+     - scan_enable_cut.fault: SCE of the CTRL.ENABLE flop tied low, in the placed netlist
+     - Chain 4 unknown from its first compared bit
+   * - scan-shift-no-netlist
+     - A netlist that does not exist
+     - The netlist is missing
+   * - mbist-netlist
+     - mbist_stuck_bit.sv: bit 37 of A_DOUT of display 2, bank 1 forced to 1
+     - BIST_RESULT 0x080, display 2, bank 1
+   * - power-ratios
+     - clock_gates_open.fault: the enable of every clock gate tied high, in the placed netlist
+     - Idle standard-cell power 62% of full load
 
 Results are recorded in runs/.
