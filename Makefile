@@ -93,6 +93,9 @@ clean:
 
 .PHONY: synth floorplan place-global place check-floorplan picture clean
 
+# own checks
+include checks.mk
+
 # continuous integration
 ci:
 	scripts/ci
