@@ -150,8 +150,6 @@ module mutarex_ssp_tb;
   longint last_word_cycle = -1;
   longint words_accepted = 0;
   int stall_cycles = 0;
-  longint sustained_from = -1;
-  int late_stalls = 0;
   bit [32:0] received_words [DISPLAYS][$];
   longint received_cycle [DISPLAYS][$];
   int packet_count [DISPLAYS] = '{default: 0};
@@ -208,7 +206,6 @@ module mutarex_ssp_tb;
     line_taken = word_taken && !in_sof && model.state == IN_LINES;
     if (measuring && core_rst_n && in_valid && !word_taken && first_word_cycle >= 0) begin
       stall_cycles++;
-      if (sustained_from >= 0 && measured_words >= sustained_from) late_stalls++;
       if (stall_cycles <= 8)
         $display("%s: in_ready low at cycle %0d, before word %0d", test_name, cycle, measured_words);
     end
@@ -649,7 +646,6 @@ module mutarex_ssp_tb;
     for (int l = 0; l < setup.pic_height; l++) append_line(16, 750, words);
 
     measuring = 1;
-    sustained_from = PPS_WORDS + 1;
     send_words(words);
     measuring = 0;
     wait_settled();
@@ -658,8 +654,8 @@ module mutarex_ssp_tb;
     $display("workload: %0d words accepted in %0d cycles", measured_words,
              last_word_cycle - first_word_cycle + 1);
     $display("FIGURE input_words_per_cycle %0.4f", figure);
-    if (late_stalls != 0)
-      bench_fail($sformatf("workload: in_ready low for %0d cycles after the first line word", late_stalls));
+    if (stall_cycles != 0)
+      bench_fail($sformatf("workload: in_ready low for %0d cycles with in_valid high", stall_cycles));
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SLICES});
   endtask
 
