@@ -1328,6 +1328,9 @@ module mutarex_ssp_tb;
 
   task automatic test_limits();
     int display[];
+    word_queue_t words;
+    frame_setup_t setup;
+    int count;
 
     watchdog_cycles = 200000;
     set_links(1, 6);
@@ -1368,6 +1371,24 @@ module mutarex_ssp_tb;
     write_default_map();
     held_slice(0, 0, make_setup(1, 64, 3));
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+
+    // An early in_eol in the second line while display 0 holds the first, so the zero fill
+    // of its slice must wait for the link.
+    foreach (display[i]) display[i] = i == 1 ? 0 : 1;
+    write_map(display);
+    setup = make_setup(2, 65, 2);
+    append_frame(setup, words);
+    count = PPS_WORDS + line_length(2, 65);
+    words[count + 2].eol = 1;
+    words = words[0 : count + 2];
+    link_hold[0] = 1;
+    send_words(words);
+    wait_cycles(300);
+    reg_check(REG_STATE, 0);
+    link_hold[0] = 0;
+    wait_settled();
+    expect_status(12'h004);
+    clear_status();
   endtask
 
   // The display is stopped inside its PPS packet, so the slice fills and the input must wait
