@@ -1163,7 +1163,8 @@ module mutarex_ssp_tb;
     wait_cycles(300);
     wait_settled();
     for (int d = 0; d < DISPLAYS; d++) begin
-      if (link_dropped[d] == 0) bench_fail($sformatf("registers: the link model dropped no credit of display %0d", d));
+      if (link_dropped[d] == 0)
+        bench_fail($sformatf("registers: the link model dropped no credit of display %0d", d));
       model.status[CREDIT_OVERFLOW + d] = 1;
     end
     check_registers('{REG_STATUS, REG_CREDITS});
@@ -1203,7 +1204,7 @@ module mutarex_ssp_tb;
         while (words_accepted == accepted) core_tick();
         for (int d = 0; d < DISPLAYS; d++)
           if (link_received[d] < old_words[d])
-            bench_fail($sformatf("registers: changed frame's first line word taken with %0d of %0d old words sent on display %0d",
+            bench_fail($sformatf("registers: changed frame taken with %0d of %0d old words sent on display %0d",
                                  link_received[d], old_words[d], d));
       end
     join
