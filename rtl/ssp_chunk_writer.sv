@@ -93,8 +93,8 @@ module ssp_chunk_writer (
   logic [2:0]       second_hit;
   logic [9:0]       ring_words_step;
 
-  // write side clock
-  assign gate_enable = write_valid | pps_write | partial_count[3] | (|announce_valid) | (|macro_valid) | pps_ready;
+  // write side clock, also open in reset
+  assign gate_enable = !rst_n | write_valid | pps_write | partial_count[3] | (|announce_valid) | (|macro_valid) | pps_ready;
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),

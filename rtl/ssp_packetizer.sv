@@ -115,9 +115,10 @@ module ssp_packetizer (
   logic [1:0]  credit_used;
   logic        credit_drop;
 
-  // packetizer clock
+  // packetizer clock, open for an issue, a pps hand-over, the read pipeline, and in reset
+  // An open packet that waits for data or credits loads nothing, so it keeps the gate closed.
   assign pipeline_busy = read_valid | (|read_stage) | (|pps_header_stage) | (|line_header_stage) | (|crc_stage) | high_pending;
-  assign gate_enable   = pps_ready | pps_pending | (packet_state != PACKET_IDLE) | data_ready | pipeline_busy;
+  assign gate_enable   = !rst_n | issue_header | issue_read | issue_crc | pps_ready | pipeline_busy;
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),

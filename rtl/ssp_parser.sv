@@ -193,10 +193,13 @@ module ssp_parser #(
   assign accept = in_valid & in_ready;
   assign enable_active = cfg_enable & ~bist_running;
 
-  // clock gate
-  assign parser_enable = accept | completing | (setup_step != STEP_IDLE && setup_step != STEP_READY)
-                       | (state == HOLD && !pps_busy) | (state == APPLY_WAIT && datapath_idle)
-                       | ((state == PPS || state == LINES) && !enable_active);
+  // clock gate, open for the edges at which a register below loads
+  // It also opens in reset, because a simulation that starts in reset must still load the reset values.
+  assign parser_enable = !rst_n | sof_word | pps_word | write_now | release_hold
+                       | (setup_step != STEP_IDLE && setup_step != STEP_READY)
+                       | (state == PPS && !enable_active)
+                       | (state == APPLY_WAIT && datapath_idle)
+                       | (line_state & ~completing & ~enable_active);
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),
@@ -430,11 +433,13 @@ module ssp_parser #(
       write_fill <= 1'b0;
       reject_cause <= 4'd0;
     end else begin
-      for (int d = 0; d < 4; d++) begin
-        write_first[d] <= first_hit[d] ? 3'd0 : bytes_left[2:0];
-        write_count[d] <= (first_hit[d] ? bytes_first : 4'd0) + (second_hit[d] ? bytes_second : 4'd0);
+      if (write_now) begin
+        for (int d = 0; d < 4; d++) begin
+          write_first[d] <= first_hit[d] ? 3'd0 : bytes_left[2:0];
+          write_count[d] <= (first_hit[d] ? bytes_first : 4'd0) + (second_hit[d] ? bytes_second : 4'd0);
+        end
+        write_fill <= generating;
       end
-      write_fill <= generating;
       if (pps_last && !checks_pass) begin
         reject_cause <= check_cause;
       end

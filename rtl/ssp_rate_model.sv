@@ -52,9 +52,9 @@ module ssp_rate_model #(
   logic                                        stall_if_accepted;
   logic                                        stall_if_idle;
 
-  // clock gate
+  // clock gate, open when a room counter changes, and in reset
   assign drain_any = |{drain_bytes_a, drain_bytes_b};
-  assign model_enable = in_valid | write_if_idle | drain_any | config_load;
+  assign model_enable = !rst_n | write_now | drain_any | config_load;
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),

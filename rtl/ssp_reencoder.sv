@@ -42,8 +42,8 @@ module ssp_reencoder #(
           + (count[2] ? {value[13:0], 2'b0} : 16'd0);
   endfunction
 
-  // clock gate
-  assign reencoder_enable = pps_strobe | map_sample | count_load | config_apply
+  // clock gate, also open in reset
+  assign reencoder_enable = !rst_n | pps_strobe | map_sample | count_load | config_apply
                           | word_1_pending;
 
   ssp_clock_gate u_clock_gate (
