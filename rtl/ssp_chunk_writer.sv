@@ -85,16 +85,14 @@ module ssp_chunk_writer (
   logic [1:0][63:0] announce_data;
 
   logic [1:0]       macro_valid;
-  logic             macro_pps;
-  logic             macro_pps_last;
   logic [1:0][1:0]  macro_bank;
   logic [1:0][7:0]  macro_row;
   logic [1:0][63:0] macro_data;
   logic [2:0]       second_hit;
   logic [9:0]       ring_words_step;
 
-  // write side clock, also open in reset
-  assign gate_enable = !rst_n | write_valid | pps_write | partial_count[3] | (|announce_valid) | (|macro_valid) | pps_ready;
+  // write side clock, open for the aligner and announce loads, the write register load, and in reset
+  assign gate_enable = !rst_n | write_valid | pps_write | partial_count[3] | (|announce_valid) | pps_ready;
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),
@@ -187,42 +185,58 @@ module ssp_chunk_writer (
     end
   end
 
+  // stage valid bits and busy banks, ungated
+  // Only the data of a stage is gated, so the gate opens for the two edges that move a word and
+  // stays closed while a valid bit clears.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      announce_valid <= 2'b00;
+      busy_banks     <= 3'b000;
+      macro_valid    <= 2'b00;
+    end else begin
+      announce_valid <= slot_valid;
+      busy_banks     <= slot_banks;
+      macro_valid    <= announce_valid;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      announce_valid    <= 2'b00;
       announce_pps      <= 1'b0;
       announce_pps_last <= 1'b0;
       announce_bank     <= '0;
       announce_row      <= '0;
       announce_data     <= '0;
-      busy_banks        <= 3'b000;
     end else begin
-      announce_valid    <= slot_valid;
-      announce_pps      <= ~emit_first;
-      announce_pps_last <= ~emit_first & pps_write & (pps_index == 4'd1);
-      announce_bank     <= slot_bank;
-      announce_row      <= slot_row;
-      announce_data     <= slot_data;
-      busy_banks        <= slot_banks;
+      if (slot_valid[0]) begin
+        announce_pps      <= ~emit_first;
+        announce_pps_last <= ~emit_first & (pps_index == 4'd1);
+        announce_bank[0]  <= slot_bank[0];
+        announce_row[0]   <= slot_row[0];
+        announce_data[0]  <= slot_data[0];
+      end
+      if (slot_valid[1]) begin
+        announce_bank[1]  <= slot_bank[1];
+        announce_row[1]   <= slot_row[1];
+        announce_data[1]  <= slot_data[1];
+      end
     end
   end
 
   // write register at the macro pins
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      macro_valid    <= 2'b00;
-      macro_pps      <= 1'b0;
-      macro_pps_last <= 1'b0;
-      macro_bank     <= '0;
-      macro_row      <= '0;
-      macro_data     <= '0;
+      macro_bank <= '0;
+      macro_row  <= '0;
+      macro_data <= '0;
     end else begin
-      macro_valid    <= announce_valid;
-      macro_pps      <= announce_pps;
-      macro_pps_last <= announce_pps_last;
-      macro_bank     <= announce_bank;
-      macro_row      <= announce_row;
-      macro_data     <= announce_data;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (announce_valid[slot]) begin
+          macro_bank[slot] <= announce_bank[slot];
+          macro_row[slot]  <= announce_row[slot];
+          macro_data[slot] <= announce_data[slot];
+        end
+      end
     end
   end
 
@@ -237,7 +251,10 @@ module ssp_chunk_writer (
   end
 
   // ring count and pps hand-over
-  assign ring_words_step = {9'd0, macro_valid[1]} + {9'd0, macro_valid[0] & ~macro_pps};
+  // Both step as the write register loads, a cycle before the macro samples the write. A read issued
+  // on the new count loads its request at the next edge, so the macro reads the word a cycle after
+  // writing it.
+  assign ring_words_step = {9'd0, announce_valid[1]} + {9'd0, announce_valid[0] & ~announce_pps};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,7 +262,7 @@ module ssp_chunk_writer (
       pps_ready  <= 1'b0;
     end else begin
       ring_words <= ring_words + ring_words_step;
-      pps_ready  <= macro_valid[0] & macro_pps_last;
+      pps_ready  <= announce_valid[0] & announce_pps_last;
     end
   end
 
