@@ -102,7 +102,8 @@ module ssp_packetizer (
   logic [3:0]      line_header_stage;
   logic [3:0]      crc_stage;
   logic [2:1][1:0] bank_stage;
-  logic            pipeline_busy;
+  logic            header_busy;
+  logic            output_load;
   logic [63:0]     transfer;
   logic            high_pending;
   logic [7:0]      line_number;
@@ -115,10 +116,14 @@ module ssp_packetizer (
   logic [1:0]  credit_used;
   logic        credit_drop;
 
-  // packetizer clock, open for an issue, a pps hand-over, the read pipeline, and in reset
-  // An open packet that waits for data or credits loads nothing, so it keeps the gate closed.
-  assign pipeline_busy = read_valid | (|read_stage) | (|pps_header_stage) | (|line_header_stage) | (|crc_stage) | high_pending;
-  assign gate_enable   = !rst_n | issue_header | issue_read | issue_crc | pps_ready | pipeline_busy;
+  // packetizer clock, open for an issue, a pps hand-over, each load of the read pipeline, and in reset
+  // An open packet that waits for data or credits loads nothing, so it keeps the gate closed. The read
+  // pipeline's own valid bits are ungated, so that a read opens the gate only for the edges that clear
+  // its drain report, load the transfer register and load the output register.
+  assign header_busy = (|pps_header_stage) | (|line_header_stage) | (|crc_stage);
+  assign output_load = high_pending | read_stage[3] | crc_stage[3] | pps_header_stage[3] | line_header_stage[3];
+  assign gate_enable = !rst_n | issue_header | issue_read | issue_crc | pps_ready | read_valid | read_stage[2]
+                     | output_load | header_busy;
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),
@@ -263,26 +268,35 @@ module ssp_packetizer (
   // request register and word order
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid        <= 1'b0;
       read_bank         <= 2'd0;
       read_row          <= 8'd0;
-      read_stage        <= 3'b000;
       pps_header_stage  <= 4'b0000;
       line_header_stage <= 4'b0000;
       crc_stage         <= 4'b0000;
-      bank_stage        <= '0;
     end else begin
-      read_valid        <= issue_read;
       if (issue_read) begin
         read_bank <= next_bank;
         read_row  <= next_row;
       end
-      read_stage        <= {read_stage[2:1], read_valid};
       pps_header_stage  <= {pps_header_stage[2:0], issue_header & start_pps};
       line_header_stage <= {line_header_stage[2:0], issue_header & start_line};
       crc_stage         <= {crc_stage[2:0], issue_crc};
-      bank_stage[1]     <= read_bank;
-      bank_stage[2]     <= bank_stage[1];
+    end
+  end
+
+  // read pipeline valid bits, ungated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid    <= 1'b0;
+      read_stage    <= 3'b000;
+      bank_stage    <= '0;
+      high_pending  <= 1'b0;
+    end else begin
+      read_valid    <= issue_read;
+      read_stage    <= {read_stage[2:1], read_valid};
+      bank_stage[1] <= read_bank;
+      bank_stage[2] <= bank_stage[1];
+      high_pending  <= read_stage[3];
     end
   end
 
@@ -325,12 +339,12 @@ module ssp_packetizer (
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_pending <= 1'b0;
-      out_data     <= 32'd0;
-      line_number  <= 8'd0;
+      out_data    <= 32'd0;
+      line_number <= 8'd0;
     end else begin
-      high_pending <= read_stage[3];
-      out_data     <= output_word;
+      if (output_load) begin
+        out_data <= output_word;
+      end
       if (pps_header_stage[3]) begin
         line_number <= 8'd0;
       end else if (line_header_stage[3]) begin
@@ -371,7 +385,8 @@ module ssp_packetizer (
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= (packet_state == PACKET_IDLE) & ~pps_pending & ~pps_ready & ~data_ready & ~pipeline_busy;
+      idle <= (packet_state == PACKET_IDLE) & ~pps_pending & ~pps_ready & ~data_ready & ~read_valid & ~(|read_stage)
+            & ~high_pending & ~header_busy;
     end
   end
 
