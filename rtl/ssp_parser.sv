@@ -208,8 +208,10 @@ module ssp_parser #(
     .gated_clk   (parser_clk)
   );
 
-  // input capture, ungated
-  always_ff @(posedge clk or negedge rst_n) begin
+  // input capture
+  // It sits behind the parser's gate, which opens for every word that is used, so a discarded word
+  // does not clock its 64 flops.
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= 64'd0;
     end else if (accept) begin
