@@ -102,6 +102,7 @@ module ssp_packetizer (
   logic [3:0]      line_header_stage;
   logic [3:0]      crc_stage;
   logic [2:1][1:0] bank_stage;
+  logic            drain_report;
   logic            header_busy;
   logic            output_load;
   logic [63:0]     transfer;
@@ -120,10 +121,11 @@ module ssp_packetizer (
   // An open packet that waits for data or credits loads nothing, so it keeps the gate closed. The read
   // pipeline's own valid bits are ungated, so that a read opens the gate only for the edges that clear
   // its drain report, load the transfer register and load the output register.
-  assign header_busy = (|pps_header_stage) | (|line_header_stage) | (|crc_stage);
-  assign output_load = high_pending | read_stage[3] | crc_stage[3] | pps_header_stage[3] | line_header_stage[3];
-  assign gate_enable = !rst_n | issue_header | issue_read | issue_crc | pps_ready | read_valid | read_stage[2]
-                     | output_load | header_busy;
+  assign drain_report = (|drain_bytes_a) | (|drain_bytes_b);
+  assign header_busy  = (|pps_header_stage) | (|line_header_stage) | (|crc_stage);
+  assign output_load  = high_pending | read_stage[3] | crc_stage[3] | pps_header_stage[3] | line_header_stage[3];
+  assign gate_enable  = !rst_n | issue_header | issue_read | issue_crc | pps_ready | drain_report | read_stage[2]
+                      | output_load | header_busy;
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),
