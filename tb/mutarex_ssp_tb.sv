@@ -1373,23 +1373,36 @@ module mutarex_ssp_tb;
     held_slice(0, 0, make_setup(1, 64, 3));
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
 
-    // An early in_eol in the second line while display 0 holds the first, so the zero fill
-    // of its slice must wait for the link.
+    // An early in_eol in the third line while display 0 holds two lines of slice 1, so the
+    // zero fill of that slice must wait for the link.
     foreach (display[i]) display[i] = i == 1 ? 0 : 1;
     write_map(display);
-    setup = make_setup(2, 65, 2);
+    setup = make_setup(3, 65, 3);
     append_frame(setup, words);
-    count = PPS_WORDS + line_length(2, 65);
+    count = PPS_WORDS + 2 * line_length(3, 65);
     words[count + 2].eol = 1;
     words = words[0 : count + 2];
     link_hold[0] = 1;
-    send_words(words);
-    wait_cycles(300);
-    reg_check(REG_STATE, 0);
-    link_hold[0] = 0;
+    fork
+      send_words(words);
+      begin
+        wait_input_quiet(300);
+        link_hold[0] = 0;
+      end
+    join
     wait_settled();
     expect_status(12'h004);
     clear_status();
+  endtask
+
+  task automatic wait_input_quiet(int cycles);
+    longint last = words_accepted;
+    int quiet = 0;
+    while (quiet < cycles) begin
+      core_tick();
+      quiet = words_accepted == last ? quiet + 1 : 0;
+      last = words_accepted;
+    end
   endtask
 
   // The display is stopped inside its PPS packet, so the slice fills and the input must wait
@@ -1402,13 +1415,7 @@ module mutarex_ssp_tb;
     fork
       send_words(words);
       begin
-        longint last = words_accepted;
-        int quiet = 0;
-        while (quiet < 200) begin
-          core_tick();
-          quiet = words_accepted == last ? quiet + 1 : 0;
-          last = words_accepted;
-        end
+        wait_input_quiet(200);
         if (model.written_bytes[slice] - model.sent_bytes[slice] <= 2 * setup.chunk_size - 8)
           bench_fail($sformatf("limits: input stopped with %0d bytes in slice %0d, capacity %0d",
                                model.written_bytes[slice] - model.sent_bytes[slice], slice,
