@@ -1373,8 +1373,10 @@ module mutarex_ssp_tb;
     held_slice(0, 0, make_setup(1, 64, 3));
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
 
-    // An early in_eol in the third line while display 0 holds two lines of slice 1, so the
-    // zero fill of that slice must wait for the link.
+    // An early in_eol in the third line while display 0 is stopped early in the first, so
+    // the zero fill of slice 1 must wait for the link. With the fixed credit delay the
+    // display reads at least one and at most seven words of that line before it stops.
+    set_links(4, 4);
     foreach (display[i]) display[i] = i == 1 ? 0 : 1;
     write_map(display);
     setup = make_setup(3, 65, 3);
@@ -1382,10 +1384,11 @@ module mutarex_ssp_tb;
     count = PPS_WORDS + 2 * line_length(3, 65);
     words[count + 2].eol = 1;
     words = words[0 : count + 2];
-    link_hold[0] = 1;
     fork
       send_words(words);
       begin
+        wait_received(0, link_received[0] + 2 * PPS_WORDS + 2 + 3);
+        link_hold[0] = 1;
         wait_input_quiet(300);
         link_hold[0] = 0;
       end
