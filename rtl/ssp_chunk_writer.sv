@@ -224,19 +224,17 @@ module ssp_chunk_writer (
   end
 
   // write register at the macro pins
+  // It loads at every open edge, and because the announce register holds its last word, a load at an
+  // edge that moves no word leaves it unchanged.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_bank <= '0;
       macro_row  <= '0;
       macro_data <= '0;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (announce_valid[slot]) begin
-          macro_bank[slot] <= announce_bank[slot];
-          macro_row[slot]  <= announce_row[slot];
-          macro_data[slot] <= announce_data[slot];
-        end
-      end
+      macro_bank <= announce_bank;
+      macro_row  <= announce_row;
+      macro_data <= announce_data;
     end
   end
 
