@@ -79,7 +79,7 @@ module ssp_chunk_buffer (
     .writer_idle    (writer_idle)
   );
 
-  // buffer and read side clock, also open in reset
+  // buffer and read side clock
   assign gate_enable = !rst_n | (|bank_write) | read_valid | capture_pending | bist_select | bist_clear | (|collar_busy);
 
   ssp_clock_gate u_clock_gate (

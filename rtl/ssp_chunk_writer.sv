@@ -91,7 +91,7 @@ module ssp_chunk_writer (
   logic [2:0]       second_hit;
   logic [9:0]       ring_words_step;
 
-  // write side clock, open for the aligner and announce loads, the write register load, and in reset
+  // write side clock
   assign gate_enable = !rst_n | write_valid | pps_write | partial_count[3] | (|announce_valid) | pps_ready;
 
   ssp_clock_gate u_clock_gate (

@@ -117,7 +117,7 @@ module ssp_packetizer (
   logic [1:0]  credit_used;
   logic        credit_drop;
 
-  // packetizer clock, open for an issue, a pps hand-over, each load of the read pipeline, and in reset
+  // packetizer clock
   // An open packet that waits for data or credits loads nothing, so it keeps the gate closed. The read
   // pipeline's own valid bits are ungated, so that a read opens the gate only for the edges that clear
   // its drain report, load the transfer register and load the output register.

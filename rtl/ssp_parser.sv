@@ -193,7 +193,7 @@ module ssp_parser #(
   assign accept = in_valid & in_ready;
   assign enable_active = cfg_enable & ~bist_running;
 
-  // clock gate, open for the edges at which a register below loads
+  // clock gate
   // It also opens in reset, because a simulation that starts in reset must still load the reset values.
   assign parser_enable = !rst_n | sof_word | pps_word | write_now | release_hold
                        | (setup_step != STEP_IDLE && setup_step != STEP_READY)
@@ -262,7 +262,7 @@ module ssp_parser #(
   end
 
   // local rank of the slices in this word, counted along the line
-  // display_rank counts each display's slices passed in this line, up to all of them
+  // The rank has three bits, so that it can count all of a display's slices as passed.
   assign rank_first = RANK_BITS'(display_rank[display_first]);
   assign rank_second = RANK_BITS'(display_rank[display_second] + 3'(display_first == display_second));
   assign last_of_display = display_rank[display_first] + 3'd1 == display_slices[display_first];
@@ -284,7 +284,7 @@ module ssp_parser #(
   assign pps_last = pps_word && pps_count == 4'd15;
   assign checks_pass = check_cause == 4'd0;
 
-  // the first frame after reset has nothing buffered before it, so it is applied at once
+  // The first frame after reset has nothing buffered before it, so it is applied at once.
   assign wait_for_idle = check_differs & config_valid;
   assign apply_now = (pps_last & checks_pass & ~wait_for_idle) | (state == APPLY_WAIT && datapath_idle);
   assign config_load = apply_now & check_differs;
@@ -306,7 +306,7 @@ module ssp_parser #(
                           : (state == PPS && enable_active && pps_count == 4'd15 && checks_pass && wait_for_idle)
                           | (expect_line & ~line_ends & (in_eol | ~enable_active));
 
-  // whether the word after this edge can write slice bytes, so that capacity matters
+  // next word can write slice bytes
   assign lines_if_idle = (completing & ~(generating & line_ends))
                        | (completing & generating & line_ends & ~completion_for_sof & enable_active & ~frame_ends)
                        | expect_line

@@ -52,7 +52,7 @@ module ssp_rate_model #(
   logic                                        stall_if_accepted;
   logic                                        stall_if_idle;
 
-  // clock gate, open when a room counter changes, and in reset
+  // clock gate
   assign drain_any = |{drain_bytes_a, drain_bytes_b};
   assign model_enable = !rst_n | write_now | drain_any | config_load;
 
@@ -108,6 +108,9 @@ module ssp_rate_model #(
   assign writes_if_accepted = write_if_idle | (in_ready & write_if_accepted);
   assign full_if_accepted = writes_if_accepted ? |short_if_written : |short_if_held;
   assign full_if_idle = write_if_idle ? |short_if_written : |short_if_held;
+
+  // Capacity counts only when the word after the edge can write slice bytes, so discarded words and
+  // the PPS words after the in_sof word are never held for it.
   assign lines_if_valid = in_ready ? lines_if_accepted : lines_if_idle;
   assign stall_if_accepted = (full_if_accepted & lines_if_valid) | (in_ready ? hold_if_accepted : hold_if_idle);
   assign stall_if_idle = (full_if_idle & lines_if_idle) | hold_if_idle;

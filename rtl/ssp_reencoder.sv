@@ -42,7 +42,7 @@ module ssp_reencoder #(
           + (count[2] ? {value[13:0], 2'b0} : 16'd0);
   endfunction
 
-  // clock gate, also open in reset
+  // clock gate
   assign reencoder_enable = !rst_n | pps_strobe | map_sample | count_load | config_apply
                           | word_1_pending;
 
