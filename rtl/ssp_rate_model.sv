@@ -41,6 +41,8 @@ module ssp_rate_model #(
   logic                                        model_enable;
   logic                                        drain_any;
   logic [3:0][DISPLAY_LIMIT-1:0][12:0]         room;
+  logic [3:0][DISPLAY_LIMIT-1:0][12:0]         room_if_written;
+  logic [3:0][DISPLAY_LIMIT-1:0][12:0]         room_if_held;
   logic [3:0][DISPLAY_LIMIT-1:0][3:0]          written;
   logic [3:0][DISPLAY_LIMIT-1:0][4:0]          drained;
   logic [3:0][DISPLAY_LIMIT-1:0]               short_if_written;
@@ -76,7 +78,7 @@ module ssp_rate_model #(
         written[d][r] = (hit_first ? write_bytes_first : 4'd0) | (hit_second ? write_bytes_second : 4'd0);
         hit_a = drain_slice_a[d] == 3'(r);
         hit_b = drain_slice_b[d] == 3'(r);
-        drained[d][r] = (hit_a ? {1'b0, drain_bytes_a[d]} : 5'd0) + (hit_b ? {1'b0, drain_bytes_b[d]} : 5'd0);
+        drained[d][r] = {1'b0, (hit_a ? drain_bytes_a[d] : 4'd0) | (hit_b ? drain_bytes_b[d] : 4'd0)};
       end
     end
   end
@@ -127,6 +129,34 @@ module ssp_rate_model #(
   end
 
   // room counters, reloaded to 2 x chunk_size when a new configuration is applied
+  // Both next values are formed from registered state and the drains, so that write_now, which
+  // carries in_valid, only selects between them at the register. The late byte counts pass a
+  // five-bit add, whose carry or borrow selects the upper bits stepped from the register.
+  function automatic logic [12:0] step_room(input logic [12:0] value, input logic signed [5:0] change);
+    logic signed [5:0] low;
+    low = $signed({2'b00, value[3:0]}) + change;
+    if (low[5]) begin
+      step_room = {value[12:4] - 9'd1, low[3:0]};
+    end else if (low[4]) begin
+      step_room = {value[12:4] + 9'd1, low[3:0]};
+    end else begin
+      step_room = {value[12:4], low[3:0]};
+    end
+  endfunction
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      for (int r = 0; r < DISPLAY_LIMIT; r++) begin
+        logic signed [5:0] written_change;
+        logic signed [5:0] held_change;
+        written_change = $signed({1'b0, drained[d][r]}) - $signed({2'b00, written[d][r]});
+        held_change = $signed({1'b0, drained[d][r]});
+        room_if_written[d][r] = step_room(room[d][r], written_change);
+        room_if_held[d][r] = step_room(room[d][r], held_change);
+      end
+    end
+  end
+
   always_ff @(posedge model_clk or negedge rst_n) begin
     if (!rst_n) begin
       room <= '0;
@@ -135,8 +165,10 @@ module ssp_rate_model #(
         for (int r = 0; r < DISPLAY_LIMIT; r++) begin
           if (config_load) begin
             room[d][r] <= {load_chunk_size, 1'b0};
+          end else if (write_now) begin
+            room[d][r] <= room_if_written[d][r];
           end else begin
-            room[d][r] <= room[d][r] - (write_now ? 13'(written[d][r]) : 13'd0) + 13'(drained[d][r]);
+            room[d][r] <= room_if_held[d][r];
           end
         end
       end
