@@ -178,6 +178,15 @@ module ssp_parser #(
           + (count[2] ? {value[13:0], 2'b0} : 16'd0);
   endfunction
 
+  function automatic logic [1:0] slice_owner(input logic [NUM_SLICES-1:0][1:0] map, input logic [4:0] index);
+    slice_owner = 2'd0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (index == 5'(s)) begin
+        slice_owner = map[s];
+      end
+    end
+  endfunction
+
   // largest chunk_size for n slices with 2 x ceil(n x chunk_size / 8) <= 750
   function automatic logic [11:0] chunk_limit(input logic [4:0] count);
     case (count)
@@ -220,9 +229,7 @@ module ssp_parser #(
   end
 
   // position in the line
-  assign chunk_ends = bytes_left <= 12'd8;
   assign next_index = slice_index + 5'd1;
-  assign last_slice = next_index == frame_slices;
   assign line_ends = chunk_ends & last_slice;
   assign has_second = chunk_ends & ~bytes_left[3] & ~last_slice;
   assign bytes_first = chunk_ends ? bytes_left[3:0] : 4'd8;
@@ -248,16 +255,26 @@ module ssp_parser #(
     end
   end
 
-  always_comb begin
-    display_first = 2'd0;
-    display_second = 2'd0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (slice_index == 5'(s)) begin
-        display_first = slice_display[s];
-      end
-      if (next_index == 5'(s)) begin
-        display_second = slice_display[s];
-      end
+  // decoded position, loaded with the position itself
+  // The displays of the two slices in the word and the chunk and line ends come from registers,
+  // because they start the written-byte decode that the stall flag waits for. A new configuration
+  // starts at slice 0.
+  always_ff @(posedge parser_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      display_first <= 2'd0;
+      display_second <= 2'd0;
+      chunk_ends <= 1'b1;
+      last_slice <= 1'b0;
+    end else if (apply_now) begin
+      display_first <= new_map[0];
+      display_second <= new_map[1];
+      chunk_ends <= new_chunk_size[11:0] <= 12'd8;
+      last_slice <= quotient[4:0] == 5'd1;
+    end else if (write_now) begin
+      display_first <= slice_owner(slice_display, advance_index);
+      display_second <= slice_owner(slice_display, advance_index + 5'd1);
+      chunk_ends <= advance_left <= 12'd8;
+      last_slice <= advance_index + 5'd1 == frame_slices;
     end
   end
 
@@ -697,6 +714,11 @@ module ssp_parser #(
     .new_map            (new_map),
     .new_display_slices (new_display_slices)
   );
+
+  // the decoded position follows the position registers
+  assert property (@(posedge clk) disable iff (!rst_n)
+    display_first == slice_owner(slice_display, slice_index) && display_second == slice_owner(slice_display, next_index)
+    && chunk_ends == (bytes_left <= 12'd8) && last_slice == (next_index == frame_slices));
 
   // checks are ready before the last pps word, and a frame is applied only when idle or unchanged
   assert property (@(posedge clk) disable iff (!rst_n) !pps_last || setup_step == STEP_READY);
