@@ -43,6 +43,7 @@ module mutarex_ssp #(
 );
 
   localparam int MAP_BITS = 2 * NUM_SLICES;
+  localparam int DISPLAY_LIMIT = NUM_SLICES / 4;
 
   // clocks and resets
   logic core_rst_sync_n;
@@ -114,10 +115,7 @@ module mutarex_ssp #(
   logic [3:0][15:0]    pps_width;
 
   // rate model and idle
-  logic [3:0][2:0]     drain_slice_a;
-  logic [3:0][3:0]     drain_bytes_a;
-  logic [3:0][2:0]     drain_slice_b;
-  logic [3:0][3:0]     drain_bytes_b;
+  logic [3:0][DISPLAY_LIMIT-1:0][3:0] drain_bytes;
   logic [3:0]          writer_idle;
   logic [3:0]          packetizer_idle;
   logic [3:0]          pps_pending;
@@ -235,10 +233,7 @@ module mutarex_ssp #(
     .pps_index          (pps_index),
     .pps_data           (pps_data),
     .pps_width          (pps_width),
-    .drain_slice_a      (drain_slice_a),
-    .drain_bytes_a      (drain_bytes_a),
-    .drain_slice_b      (drain_slice_b),
-    .drain_bytes_b      (drain_bytes_b),
+    .drain_bytes        (drain_bytes),
     .writer_idle        (writer_idle),
     .packetizer_idle    (packetizer_idle),
     .pps_pending        (pps_pending),
@@ -302,7 +297,9 @@ module mutarex_ssp #(
     .bist_fail      (bist_fail[0])
   );
 
-  ssp_packetizer u_packetizer_0 (
+  ssp_packetizer #(
+    .DISPLAY_LIMIT (DISPLAY_LIMIT)
+  ) u_packetizer_0 (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
@@ -319,10 +316,7 @@ module mutarex_ssp #(
     .capture_0       (capture_0[0]),
     .capture_1       (capture_1[0]),
     .capture_2       (capture_2[0]),
-    .drain_slice_a   (drain_slice_a[0]),
-    .drain_bytes_a   (drain_bytes_a[0]),
-    .drain_slice_b   (drain_slice_b[0]),
-    .drain_bytes_b   (drain_bytes_b[0]),
+    .drain_bytes     (drain_bytes[0]),
     .idle            (packetizer_idle[0]),
     .pps_pending     (pps_pending[0]),
     .credit_overflow (credit_overflow[0]),
@@ -369,7 +363,9 @@ module mutarex_ssp #(
     .bist_fail      (bist_fail[1])
   );
 
-  ssp_packetizer u_packetizer_1 (
+  ssp_packetizer #(
+    .DISPLAY_LIMIT (DISPLAY_LIMIT)
+  ) u_packetizer_1 (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
@@ -386,10 +382,7 @@ module mutarex_ssp #(
     .capture_0       (capture_0[1]),
     .capture_1       (capture_1[1]),
     .capture_2       (capture_2[1]),
-    .drain_slice_a   (drain_slice_a[1]),
-    .drain_bytes_a   (drain_bytes_a[1]),
-    .drain_slice_b   (drain_slice_b[1]),
-    .drain_bytes_b   (drain_bytes_b[1]),
+    .drain_bytes     (drain_bytes[1]),
     .idle            (packetizer_idle[1]),
     .pps_pending     (pps_pending[1]),
     .credit_overflow (credit_overflow[1]),
@@ -436,7 +429,9 @@ module mutarex_ssp #(
     .bist_fail      (bist_fail[2])
   );
 
-  ssp_packetizer u_packetizer_2 (
+  ssp_packetizer #(
+    .DISPLAY_LIMIT (DISPLAY_LIMIT)
+  ) u_packetizer_2 (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
@@ -453,10 +448,7 @@ module mutarex_ssp #(
     .capture_0       (capture_0[2]),
     .capture_1       (capture_1[2]),
     .capture_2       (capture_2[2]),
-    .drain_slice_a   (drain_slice_a[2]),
-    .drain_bytes_a   (drain_bytes_a[2]),
-    .drain_slice_b   (drain_slice_b[2]),
-    .drain_bytes_b   (drain_bytes_b[2]),
+    .drain_bytes     (drain_bytes[2]),
     .idle            (packetizer_idle[2]),
     .pps_pending     (pps_pending[2]),
     .credit_overflow (credit_overflow[2]),
@@ -503,7 +495,9 @@ module mutarex_ssp #(
     .bist_fail      (bist_fail[3])
   );
 
-  ssp_packetizer u_packetizer_3 (
+  ssp_packetizer #(
+    .DISPLAY_LIMIT (DISPLAY_LIMIT)
+  ) u_packetizer_3 (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
@@ -520,10 +514,7 @@ module mutarex_ssp #(
     .capture_0       (capture_0[3]),
     .capture_1       (capture_1[3]),
     .capture_2       (capture_2[3]),
-    .drain_slice_a   (drain_slice_a[3]),
-    .drain_bytes_a   (drain_bytes_a[3]),
-    .drain_slice_b   (drain_slice_b[3]),
-    .drain_bytes_b   (drain_bytes_b[3]),
+    .drain_bytes     (drain_bytes[3]),
     .idle            (packetizer_idle[3]),
     .pps_pending     (pps_pending[3]),
     .credit_overflow (credit_overflow[3]),

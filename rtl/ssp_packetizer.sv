@@ -1,4 +1,6 @@
-module ssp_packetizer (
+module ssp_packetizer #(
+  parameter int DISPLAY_LIMIT = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -19,10 +21,7 @@ module ssp_packetizer (
   input  logic [63:0] capture_1,
   input  logic [63:0] capture_2,
 
-  output logic [2:0]  drain_slice_a,
-  output logic [3:0]  drain_bytes_a,
-  output logic [2:0]  drain_slice_b,
-  output logic [3:0]  drain_bytes_b,
+  output logic [DISPLAY_LIMIT-1:0][3:0] drain_bytes,
 
   output logic        idle,
   output logic        pps_pending,
@@ -121,7 +120,7 @@ module ssp_packetizer (
   // An open packet that waits for data or credits loads nothing, so it keeps the gate closed. The read
   // pipeline's own valid bits are ungated, so that a read opens the gate only for the edges that clear
   // its drain report, load the transfer register and load the output register.
-  assign drain_report = (|drain_bytes_a) | (|drain_bytes_b);
+  assign drain_report = |drain_bytes;
   assign header_busy  = (|pps_header_stage) | (|line_header_stage) | (|crc_stage);
   assign output_load  = high_pending | read_stage[3] | crc_stage[3] | pps_header_stage[3] | line_header_stage[3];
   assign gate_enable  = !rst_n | issue_header | issue_read | issue_crc | pps_ready | drain_report | read_stage[2]
@@ -248,22 +247,22 @@ module ssp_packetizer (
     end
   end
 
+  // drain report, one byte count for each local slice
+  // It is decoded here, before the register, so that the counts enter the rate model's adders
+  // with no slice compare after the long wire.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_slice_a <= 3'd0;
-      drain_bytes_a <= 4'd0;
-      drain_slice_b <= 3'd0;
-      drain_bytes_b <= 4'd0;
-    end else if (issue_line_read) begin
-      drain_slice_a <= slice_index;
-      drain_bytes_a <= bytes_a;
-      drain_slice_b <= slice_index + 3'd1;
-      drain_bytes_b <= bytes_b;
+      drain_bytes <= '0;
     end else begin
-      drain_slice_a <= 3'd0;
-      drain_bytes_a <= 4'd0;
-      drain_slice_b <= 3'd0;
-      drain_bytes_b <= 4'd0;
+      for (int r = 0; r < DISPLAY_LIMIT; r++) begin
+        if (issue_line_read && slice_index == 3'(r)) begin
+          drain_bytes[r] <= bytes_a;
+        end else if (issue_line_read && slice_index + 3'd1 == 3'(r)) begin
+          drain_bytes[r] <= bytes_b;
+        end else begin
+          drain_bytes[r] <= 4'd0;
+        end
+      end
     end
   end
 

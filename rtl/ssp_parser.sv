@@ -39,10 +39,7 @@ module ssp_parser #(
   output logic [63:0]             pps_data,
   output logic [3:0][15:0]        pps_width,
 
-  input  logic [3:0][2:0]         drain_slice_a,
-  input  logic [3:0][3:0]         drain_bytes_a,
-  input  logic [3:0][2:0]         drain_slice_b,
-  input  logic [3:0][3:0]         drain_bytes_b,
+  input  logic [3:0][NUM_SLICES/4-1:0][3:0] drain_bytes,
   input  logic [3:0]              writer_idle,
   input  logic [3:0]              packetizer_idle,
   input  logic [3:0]              pps_pending,
@@ -680,10 +677,7 @@ module ssp_parser #(
     .display_slices       (display_slices),
     .config_load          (config_load),
     .load_chunk_size      (new_chunk_size[11:0]),
-    .drain_slice_a        (drain_slice_a),
-    .drain_bytes_a        (drain_bytes_a),
-    .drain_slice_b        (drain_slice_b),
-    .drain_bytes_b        (drain_bytes_b)
+    .drain_bytes          (drain_bytes)
   );
 
   ssp_reencoder #(

@@ -31,10 +31,7 @@ module ssp_rate_model #(
   input  logic                 config_load,
   input  logic [11:0]          load_chunk_size,
 
-  input  logic [3:0][2:0]      drain_slice_a,
-  input  logic [3:0][3:0]      drain_bytes_a,
-  input  logic [3:0][2:0]      drain_slice_b,
-  input  logic [3:0][3:0]      drain_bytes_b
+  input  logic [3:0][DISPLAY_LIMIT-1:0][3:0] drain_bytes
 );
 
   logic                                        model_clk;
@@ -55,7 +52,7 @@ module ssp_rate_model #(
   logic                                        stall_if_idle;
 
   // clock gate
-  assign drain_any = |{drain_bytes_a, drain_bytes_b};
+  assign drain_any = |drain_bytes;
   assign model_enable = !rst_n | write_now | drain_any | config_load;
 
   ssp_clock_gate u_clock_gate (
@@ -71,14 +68,10 @@ module ssp_rate_model #(
       for (int r = 0; r < DISPLAY_LIMIT; r++) begin
         logic hit_first;
         logic hit_second;
-        logic hit_a;
-        logic hit_b;
         hit_first = write_display_first == 2'(d) && write_rank_first == RANK_BITS'(r);
         hit_second = write_display_second == 2'(d) && write_rank_second == RANK_BITS'(r);
         written[d][r] = (hit_first ? write_bytes_first : 4'd0) | (hit_second ? write_bytes_second : 4'd0);
-        hit_a = drain_slice_a[d] == 3'(r);
-        hit_b = drain_slice_b[d] == 3'(r);
-        drained[d][r] = {1'b0, (hit_a ? drain_bytes_a[d] : 4'd0) | (hit_b ? drain_bytes_b[d] : 4'd0)};
+        drained[d][r] = {1'b0, drain_bytes[d][r]};
       end
     end
   end
