@@ -157,3 +157,12 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree pictures clean
+
+# own checks
+include checks.mk
+
+# continuous integration
+ci:
+	scripts/ci
+
+.PHONY: ci

@@ -1,4 +1,6 @@
-module ssp_packetizer (
+module ssp_packetizer #(
+  parameter int DISPLAY_LIMIT = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -19,10 +21,7 @@ module ssp_packetizer (
   input  logic [63:0] capture_1,
   input  logic [63:0] capture_2,
 
-  output logic [2:0]  drain_slice_a,
-  output logic [3:0]  drain_bytes_a,
-  output logic [2:0]  drain_slice_b,
-  output logic [3:0]  drain_bytes_b,
+  output logic [DISPLAY_LIMIT-1:0][3:0] drain_bytes,
 
   output logic        idle,
   output logic        pps_pending,
@@ -102,7 +101,9 @@ module ssp_packetizer (
   logic [3:0]      line_header_stage;
   logic [3:0]      crc_stage;
   logic [2:1][1:0] bank_stage;
-  logic            pipeline_busy;
+  logic            drain_report;
+  logic            header_busy;
+  logic            output_load;
   logic [63:0]     transfer;
   logic            high_pending;
   logic [7:0]      line_number;
@@ -116,8 +117,14 @@ module ssp_packetizer (
   logic        credit_drop;
 
   // packetizer clock
-  assign pipeline_busy = read_valid | (|read_stage) | (|pps_header_stage) | (|line_header_stage) | (|crc_stage) | high_pending;
-  assign gate_enable   = pps_ready | pps_pending | (packet_state != PACKET_IDLE) | data_ready | pipeline_busy;
+  // An open packet that waits for data or credits loads nothing, so it keeps the gate closed. The read
+  // pipeline's own valid bits are ungated, so that a read opens the gate only for the edges that clear
+  // its drain report, load the transfer register and load the output register.
+  assign drain_report = |drain_bytes;
+  assign header_busy  = (|pps_header_stage) | (|line_header_stage) | (|crc_stage);
+  assign output_load  = high_pending | read_stage[3] | crc_stage[3] | pps_header_stage[3] | line_header_stage[3];
+  assign gate_enable  = !rst_n | issue_header | issue_read | issue_crc | pps_ready | drain_report | read_stage[2]
+                      | output_load | header_busy;
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),
@@ -240,48 +247,57 @@ module ssp_packetizer (
     end
   end
 
+  // drain report, one byte count for each local slice
+  // It is decoded here, before the register, so that the counts enter the rate model's adders
+  // with no slice compare after the long wire.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_slice_a <= 3'd0;
-      drain_bytes_a <= 4'd0;
-      drain_slice_b <= 3'd0;
-      drain_bytes_b <= 4'd0;
-    end else if (issue_line_read) begin
-      drain_slice_a <= slice_index;
-      drain_bytes_a <= bytes_a;
-      drain_slice_b <= slice_index + 3'd1;
-      drain_bytes_b <= bytes_b;
+      drain_bytes <= '0;
     end else begin
-      drain_slice_a <= 3'd0;
-      drain_bytes_a <= 4'd0;
-      drain_slice_b <= 3'd0;
-      drain_bytes_b <= 4'd0;
+      for (int r = 0; r < DISPLAY_LIMIT; r++) begin
+        if (issue_line_read && slice_index == 3'(r)) begin
+          drain_bytes[r] <= bytes_a;
+        end else if (issue_line_read && slice_index + 3'd1 == 3'(r)) begin
+          drain_bytes[r] <= bytes_b;
+        end else begin
+          drain_bytes[r] <= 4'd0;
+        end
+      end
     end
   end
 
   // request register and word order
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid        <= 1'b0;
       read_bank         <= 2'd0;
       read_row          <= 8'd0;
-      read_stage        <= 3'b000;
       pps_header_stage  <= 4'b0000;
       line_header_stage <= 4'b0000;
       crc_stage         <= 4'b0000;
-      bank_stage        <= '0;
     end else begin
-      read_valid        <= issue_read;
       if (issue_read) begin
         read_bank <= next_bank;
         read_row  <= next_row;
       end
-      read_stage        <= {read_stage[2:1], read_valid};
       pps_header_stage  <= {pps_header_stage[2:0], issue_header & start_pps};
       line_header_stage <= {line_header_stage[2:0], issue_header & start_line};
       crc_stage         <= {crc_stage[2:0], issue_crc};
-      bank_stage[1]     <= read_bank;
-      bank_stage[2]     <= bank_stage[1];
+    end
+  end
+
+  // read pipeline valid bits, ungated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid    <= 1'b0;
+      read_stage    <= 3'b000;
+      bank_stage    <= '0;
+      high_pending  <= 1'b0;
+    end else begin
+      read_valid    <= issue_read;
+      read_stage    <= {read_stage[2:1], read_valid};
+      bank_stage[1] <= read_bank;
+      bank_stage[2] <= bank_stage[1];
+      high_pending  <= read_stage[3];
     end
   end
 
@@ -324,12 +340,12 @@ module ssp_packetizer (
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_pending <= 1'b0;
-      out_data     <= 32'd0;
-      line_number  <= 8'd0;
+      out_data    <= 32'd0;
+      line_number <= 8'd0;
     end else begin
-      high_pending <= read_stage[3];
-      out_data     <= output_word;
+      if (output_load) begin
+        out_data <= output_word;
+      end
       if (pps_header_stage[3]) begin
         line_number <= 8'd0;
       end else if (line_header_stage[3]) begin
@@ -370,7 +386,8 @@ module ssp_packetizer (
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= (packet_state == PACKET_IDLE) & ~pps_pending & ~pps_ready & ~data_ready & ~pipeline_busy;
+      idle <= (packet_state == PACKET_IDLE) & ~pps_pending & ~pps_ready & ~data_ready & ~read_valid & ~(|read_stage)
+            & ~high_pending & ~header_busy;
     end
   end
 

@@ -39,10 +39,7 @@ module ssp_parser #(
   output logic [63:0]             pps_data,
   output logic [3:0][15:0]        pps_width,
 
-  input  logic [3:0][2:0]         drain_slice_a,
-  input  logic [3:0][3:0]         drain_bytes_a,
-  input  logic [3:0][2:0]         drain_slice_b,
-  input  logic [3:0][3:0]         drain_bytes_b,
+  input  logic [3:0][NUM_SLICES/4-1:0][3:0] drain_bytes,
   input  logic [3:0]              writer_idle,
   input  logic [3:0]              packetizer_idle,
   input  logic [3:0]              pps_pending,
@@ -101,10 +98,10 @@ module ssp_parser #(
   logic [4:0]                           next_index;
   logic [4:0]                           advance_index;
   logic [11:0]                          advance_left;
-  logic [3:0][RANK_BITS-1:0]            advance_rank;
+  logic [3:0][2:0]                      advance_rank;
   logic [1:0]                           display_first;
   logic [1:0]                           display_second;
-  logic [3:0][RANK_BITS-1:0]            display_rank;
+  logic [3:0][2:0]                      display_rank;
   logic [RANK_BITS-1:0]                 rank_first;
   logic [RANK_BITS-1:0]                 rank_second;
   logic                                 last_of_display;
@@ -118,6 +115,7 @@ module ssp_parser #(
   logic                                 line_word;
   logic                                 write_now;
   logic                                 line_done;
+  logic                                 frame_ends;
   logic                                 frame_done;
   logic                                 sof_word;
   logic                                 sof_in_line;
@@ -131,6 +129,10 @@ module ssp_parser #(
   logic                                 eol_missing;
   logic                                 hold_if_accepted;
   logic                                 hold_if_idle;
+  logic                                 lines_if_accepted;
+  logic                                 lines_if_idle;
+  logic                                 wait_for_idle;
+  logic                                 config_load;
 
   // pps fields and setup
   logic [15:0]                          new_pic_height;
@@ -150,6 +152,7 @@ module ssp_parser #(
   logic                                 differs;
   logic [3:0]                           check_cause;
   logic                                 check_differs;
+  logic                                 config_valid;
   logic                                 pps_strobe;
   logic [3:0]                           pps_strobe_index;
   logic                                 map_sample;
@@ -172,6 +175,15 @@ module ssp_parser #(
           + (count[2] ? {value[13:0], 2'b0} : 16'd0);
   endfunction
 
+  function automatic logic [1:0] slice_owner(input logic [NUM_SLICES-1:0][1:0] map, input logic [4:0] index);
+    slice_owner = 2'd0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (index == 5'(s)) begin
+        slice_owner = map[s];
+      end
+    end
+  endfunction
+
   // largest chunk_size for n slices with 2 x ceil(n x chunk_size / 8) <= 750
   function automatic logic [11:0] chunk_limit(input logic [4:0] count);
     case (count)
@@ -188,9 +200,12 @@ module ssp_parser #(
   assign enable_active = cfg_enable & ~bist_running;
 
   // clock gate
-  assign parser_enable = accept | completing | (setup_step != STEP_IDLE && setup_step != STEP_READY)
-                       | (state == HOLD && !pps_busy) | (state == APPLY_WAIT && datapath_idle)
-                       | ((state == PPS || state == LINES) && !enable_active);
+  // It also opens in reset, because a simulation that starts in reset must still load the reset values.
+  assign parser_enable = !rst_n | sof_word | pps_word | write_now | release_hold
+                       | (setup_step != STEP_IDLE && setup_step != STEP_READY)
+                       | (state == PPS && !enable_active)
+                       | (state == APPLY_WAIT && datapath_idle)
+                       | (line_state & ~completing & ~enable_active);
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),
@@ -199,8 +214,10 @@ module ssp_parser #(
     .gated_clk   (parser_clk)
   );
 
-  // input capture, ungated
-  always_ff @(posedge clk or negedge rst_n) begin
+  // input capture
+  // It sits behind the parser's gate, which opens for every word that is used, so a discarded word
+  // does not clock its 64 flops.
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= 64'd0;
     end else if (accept) begin
@@ -209,9 +226,7 @@ module ssp_parser #(
   end
 
   // position in the line
-  assign chunk_ends = bytes_left <= 12'd8;
   assign next_index = slice_index + 5'd1;
-  assign last_slice = next_index == frame_slices;
   assign line_ends = chunk_ends & last_slice;
   assign has_second = chunk_ends & ~bytes_left[3] & ~last_slice;
   assign bytes_first = chunk_ends ? bytes_left[3:0] : 4'd8;
@@ -226,7 +241,7 @@ module ssp_parser #(
     if (line_ends) begin
       advance_rank = '0;
     end else if (chunk_ends) begin
-      advance_rank[display_first] = display_rank[display_first] + 1'b1;
+      advance_rank[display_first] = display_rank[display_first] + 3'd1;
     end
   end
 
@@ -237,23 +252,34 @@ module ssp_parser #(
     end
   end
 
-  always_comb begin
-    display_first = 2'd0;
-    display_second = 2'd0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (slice_index == 5'(s)) begin
-        display_first = slice_display[s];
-      end
-      if (next_index == 5'(s)) begin
-        display_second = slice_display[s];
-      end
+  // decoded position, loaded with the position itself
+  // The displays of the two slices in the word and the chunk and line ends come from registers,
+  // because they start the written-byte decode that the stall flag waits for. A new configuration
+  // starts at slice 0.
+  always_ff @(posedge parser_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      display_first <= 2'd0;
+      display_second <= 2'd0;
+      chunk_ends <= 1'b1;
+      last_slice <= 1'b0;
+    end else if (apply_now) begin
+      display_first <= new_map[0];
+      display_second <= new_map[1];
+      chunk_ends <= new_chunk_size[11:0] <= 12'd8;
+      last_slice <= quotient[4:0] == 5'd1;
+    end else if (write_now) begin
+      display_first <= slice_owner(slice_display, advance_index);
+      display_second <= slice_owner(slice_display, advance_index + 5'd1);
+      chunk_ends <= advance_left <= 12'd8;
+      last_slice <= advance_index + 5'd1 == frame_slices;
     end
   end
 
   // local rank of the slices in this word, counted along the line
-  assign rank_first = display_rank[display_first];
-  assign rank_second = display_rank[display_second] + RANK_BITS'(display_first == display_second);
-  assign last_of_display = 3'(rank_first) + 3'd1 == display_slices[display_first];
+  // The rank has three bits, so that it can count all of a display's slices as passed.
+  assign rank_first = RANK_BITS'(display_rank[display_first]);
+  assign rank_second = RANK_BITS'(display_rank[display_second] + 3'(display_first == display_second));
+  assign last_of_display = display_rank[display_first] + 3'd1 == display_slices[display_first];
 
   // decisions for this edge
   assign line_state = state == LINES;
@@ -262,7 +288,8 @@ module ssp_parser #(
   assign line_word = accept & ~in_sof & expect_line;
   assign write_now = line_word | generating;
   assign line_done = write_now & line_ends;
-  assign frame_done = line_done & (line_count + 16'd1 == frame_pic_height);
+  assign frame_ends = line_ends & (line_count + 16'd1 == frame_pic_height);
+  assign frame_done = write_now & frame_ends;
   assign sof_word = accept & in_sof;
   assign sof_in_line = sof_word & line_state & line_open;
   assign frame_start = sof_word & ~sof_in_line;
@@ -270,7 +297,12 @@ module ssp_parser #(
   assign pps_word = accept && !in_sof && state == PPS && enable_active;
   assign pps_last = pps_word && pps_count == 4'd15;
   assign checks_pass = check_cause == 4'd0;
-  assign apply_now = (pps_last & checks_pass & ~check_differs) | (state == APPLY_WAIT && datapath_idle);
+
+  // The first frame after reset has nothing buffered before it, so it is applied at once.
+  assign wait_for_idle = check_differs & config_valid;
+  assign apply_now = (pps_last & checks_pass & ~wait_for_idle) | (state == APPLY_WAIT && datapath_idle);
+  assign config_load = apply_now & check_differs;
+
   assign eol_early = line_word & in_eol & ~line_ends;
   assign eol_missing = line_word & ~in_eol & line_ends;
   assign map_sample = sof_word & enable_active;
@@ -285,8 +317,19 @@ module ssp_parser #(
                       | (line_state & ~completing & line_open & ~enable_active);
 
   assign hold_if_accepted = in_sof ? (line_state & line_open) | pps_busy
-                          : (state == PPS && enable_active && pps_count == 4'd15 && checks_pass && check_differs)
+                          : (state == PPS && enable_active && pps_count == 4'd15 && checks_pass && wait_for_idle)
                           | (expect_line & ~line_ends & (in_eol | ~enable_active));
+
+  // next word can write slice bytes
+  assign lines_if_idle = (completing & ~(generating & line_ends))
+                       | (completing & generating & line_ends & ~completion_for_sof & enable_active & ~frame_ends)
+                       | expect_line
+                       | (state == APPLY_WAIT);
+
+  assign lines_if_accepted = in_sof ? line_state & line_open
+                           : (state == PPS && enable_active && pps_count == 4'd15 && checks_pass)
+                           | (expect_line & ~frame_ends & (enable_active | ~line_ends))
+                           | completing;
 
   // frame sequencing
   always_ff @(posedge parser_clk or negedge rst_n) begin
@@ -350,7 +393,7 @@ module ssp_parser #(
             end else if (accept) begin
               pps_count <= pps_count + 4'd1;
               if (pps_last) begin
-                state <= !checks_pass ? DISCARD : check_differs ? APPLY_WAIT : LINES;
+                state <= !checks_pass ? DISCARD : wait_for_idle ? APPLY_WAIT : LINES;
               end
             end
           end
@@ -406,11 +449,13 @@ module ssp_parser #(
       write_fill <= 1'b0;
       reject_cause <= 4'd0;
     end else begin
-      for (int d = 0; d < 4; d++) begin
-        write_first[d] <= first_hit[d] ? 3'd0 : bytes_left[2:0];
-        write_count[d] <= (first_hit[d] ? bytes_first : 4'd0) + (second_hit[d] ? bytes_second : 4'd0);
+      if (write_now) begin
+        for (int d = 0; d < 4; d++) begin
+          write_first[d] <= first_hit[d] ? 3'd0 : bytes_left[2:0];
+          write_count[d] <= (first_hit[d] ? bytes_first : 4'd0) + (second_hit[d] ? bytes_second : 4'd0);
+        end
+        write_fill <= generating;
       end
-      write_fill <= generating;
       if (pps_last && !checks_pass) begin
         reject_cause <= check_cause;
       end
@@ -542,7 +587,9 @@ module ssp_parser #(
       frame_slices <= 5'd0;
       display_slices <= '0;
       slice_display <= '0;
+      config_valid <= 1'b0;
     end else if (apply_now) begin
+        config_valid <= 1'b1;
         frame_chunk_size <= new_chunk_size;
         frame_slice_width <= new_slice_width;
         frame_pic_width <= new_pic_width;
@@ -613,6 +660,8 @@ module ssp_parser #(
     .capacity_full        (capacity_full),
     .hold_if_accepted     (hold_if_accepted),
     .hold_if_idle         (hold_if_idle),
+    .lines_if_accepted    (lines_if_accepted),
+    .lines_if_idle        (lines_if_idle),
     .write_if_accepted    (expect_line),
     .write_if_idle        (generating),
     .write_now            (write_now),
@@ -622,14 +671,13 @@ module ssp_parser #(
     .write_display_second (display_second),
     .write_rank_second    (rank_second),
     .write_bytes_second   (bytes_second),
+    .passed_if_written    (advance_rank),
+    .passed_if_held       (display_rank),
     .chunk_size           (chunk_size),
     .display_slices       (display_slices),
-    .config_load          (state == APPLY_WAIT && datapath_idle),
+    .config_load          (config_load),
     .load_chunk_size      (new_chunk_size[11:0]),
-    .drain_slice_a        (drain_slice_a),
-    .drain_bytes_a        (drain_bytes_a),
-    .drain_slice_b        (drain_slice_b),
-    .drain_bytes_b        (drain_bytes_b)
+    .drain_bytes          (drain_bytes)
   );
 
   ssp_reencoder #(
@@ -660,6 +708,11 @@ module ssp_parser #(
     .new_map            (new_map),
     .new_display_slices (new_display_slices)
   );
+
+  // the decoded position follows the position registers
+  assert property (@(posedge clk) disable iff (!rst_n)
+    display_first == slice_owner(slice_display, slice_index) && display_second == slice_owner(slice_display, next_index)
+    && chunk_ends == (bytes_left <= 12'd8) && last_slice == (next_index == frame_slices));
 
   // checks are ready before the last pps word, and a frame is applied only when idle or unchanged
   assert property (@(posedge clk) disable iff (!rst_n) !pps_last || setup_step == STEP_READY);

@@ -43,7 +43,7 @@ module ssp_reencoder #(
   endfunction
 
   // clock gate
-  assign reencoder_enable = pps_strobe | map_sample | count_load | config_apply
+  assign reencoder_enable = !rst_n | pps_strobe | map_sample | count_load | config_apply
                           | word_1_pending;
 
   ssp_clock_gate u_clock_gate (

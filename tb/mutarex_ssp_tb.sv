@@ -17,8 +17,8 @@ module mutarex_ssp_tb;
   real core_period = 7.299;
   logic core_clk = 0;
   logic reg_clk = 0;
-  logic core_rst_n = 0;
-  logic reg_rst_n = 0;
+  logic core_rst_n = 1;
+  logic reg_rst_n = 1;
 
   // input stream
   logic in_valid = 0;
@@ -41,6 +41,7 @@ module mutarex_ssp_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
+  logic test_mode = 0;
   logic [7:0] scan_out;
 
   mutarex_ssp dut (
@@ -75,7 +76,7 @@ module mutarex_ssp_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -142,6 +143,7 @@ module mutarex_ssp_tb;
   int release_edges = 0;
   bit core_reset_applied = 0;
   bit word_taken = 0;
+  bit line_taken = 0;
   bit measuring = 0;
   longint measured_words = 0;
   longint first_word_cycle = -1;
@@ -163,7 +165,7 @@ module mutarex_ssp_tb;
 
   function automatic void compare_outputs(int d);
     while (model.expected[d].size() != 0 && received_words[d].size() != 0) begin
-      bit [32:0] expected_word = model.expected[d].pop_front();
+      bit [32:0] expected_word = model.take_expected(d);
       bit [32:0] received_word = received_words[d].pop_front();
       longint seen = received_cycle[d].pop_front();
       if (received_word !== expected_word)
@@ -201,6 +203,7 @@ module mutarex_ssp_tb;
     end
 
     word_taken = core_rst_n && in_valid && in_ready === 1'b1;
+    line_taken = word_taken && !in_sof && model.state == IN_LINES;
     if (measuring && core_rst_n && in_valid && !word_taken && first_word_cycle >= 0) begin
       stall_cycles++;
       if (stall_cycles <= 8)
@@ -224,6 +227,21 @@ module mutarex_ssp_tb;
         received_cycle[d].push_back(cycle);
       end
       compare_outputs(d);
+    end
+
+    // rate rule: no slice holds more than 2 x chunk_size bytes once a line word is in
+    if (line_taken && !model.line_filled) begin
+      int slack[DISPLAYS];
+      int slice;
+      for (int d = 0; d < DISPLAYS; d++) begin
+        slack[d] = link_granted[d] - link_received[d];
+        slack[d] = 4 * (slack[d] < 6 ? slack[d] : 6);
+      end
+      slice = model.slice_over_capacity(slack);
+      if (slice >= 0)
+        bench_fail($sformatf("%s: slice %0d holds %0d bytes at cycle %0d, capacity %0d", test_name, slice,
+                             model.written_bytes[slice] - model.sent_bytes[slice], cycle,
+                             2 * model.chunk_size));
     end
   end
 
@@ -518,8 +536,48 @@ module mutarex_ssp_tb;
     while (release_edges < 8 + 16 + 2) core_tick();
   endtask
 
-  task automatic start_up();
+  task automatic start_up(bit test_reset);
     bit [31:0] value;
+
+    // The simulator runs the asynchronous reset of a flop behind a closed clock gate only on
+    // a falling edge of its reset, and a synchronized reset that starts low never falls. Both
+    // resets are therefore pulsed, released for two edges so that the synchronizers put out
+    // 1, and asserted again, whatever state the flops start in.
+    #1;
+
+    // In test mode both resets bypass their synchronizers, so a pulse that ends before the
+    // first clock edge must set every register to its reset value by itself.
+    if (test_reset) begin
+      test_mode = 1;
+      #1;
+      core_rst_n = 0;
+      reg_rst_n = 0;
+      #1;
+      core_rst_n = 1;
+      reg_rst_n = 1;
+      wait_cycles(4);
+      check_registers('{REG_STATUS, REG_STATE, REG_CTRL, REG_FRAME_COUNT});
+      test_mode = 0;
+      wait_cycles(4);
+    end else begin
+      core_rst_n = 0;
+      reg_rst_n = 0;
+      #1;
+      core_rst_n = 1;
+      reg_rst_n = 1;
+      fork
+        begin
+          repeat (2) @(posedge core_clk);
+          #(DRIVE_DELAY);
+          core_rst_n = 0;
+        end
+        begin
+          repeat (2) @(posedge reg_clk);
+          #(DRIVE_DELAY);
+          reg_rst_n = 0;
+        end
+      join
+    end
 
     core_rst_n = 0;
     reg_rst_n = 0;
@@ -596,20 +654,32 @@ module mutarex_ssp_tb;
     $display("workload: %0d words accepted in %0d cycles", measured_words,
              last_word_cycle - first_word_cycle + 1);
     $display("FIGURE input_words_per_cycle %0.4f", figure);
+    if (stall_cycles != 0)
+      bench_fail($sformatf("workload: in_ready low for %0d cycles with in_valid high", stall_cycles));
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SLICES});
   endtask
 
   // display 0 alone at its full-load rate, one word in four cycles
   task automatic test_one_display();
+    word_queue_t words;
+
     watchdog_cycles = 60000;
     set_links(4, 4);
     enable_input();
     gap_percent = 100;
     gap_min = 3;
     gap_max = 3;
-    send_frame(make_setup(num_slices / 4, 750, 4));
+    append_frame(make_setup(num_slices / 4, 750, 4), words);
+    send_words(words[0 : PPS_WORDS - 1]);
+    measuring = 1;
+    send_words(words[PPS_WORDS : $]);
+    measuring = 0;
     gap_percent = 0;
     wait_settled();
+    $display("one_display: %0d line words accepted in %0d cycles, in_ready low for %0d", measured_words,
+             last_word_cycle - first_word_cycle + 1, stall_cycles);
+    if (stall_cycles != 0 || 4 * (measured_words - 1) != last_word_cycle - first_word_cycle)
+      bench_fail("one_display: input is not one word in four cycles");
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_SLICES});
   endtask
 
@@ -719,6 +789,9 @@ module mutarex_ssp_tb;
     foreach (display[i]) display[i] = i <= num_slices / 4 ? 0 : 1 + i % 3;
     write_map(display);
     rejected_frame(make_setup(num_slices, 8, 2), 5);
+    foreach (display[i]) display[i] = 1;
+    write_map(display);
+    rejected_frame(make_setup(num_slices, 8, 2), 5);
     write_default_map();
     rejected_frame(make_setup(num_slices, 751, 2), 6);
     rejected_frame(make_setup(1, 3001, 2), 6);
@@ -750,6 +823,15 @@ module mutarex_ssp_tb;
     first = PPS_WORDS + count;
     words[first + 6].eol = 1;
     words = {words[0 : first + 6], words[first + count : $]};
+    send_words(words);
+    good_frame(12'h004);
+
+    // in_eol early on the last line, which ends the frame
+    words.delete();
+    append_frame(setup, words);
+    first = PPS_WORDS + 2 * count;
+    words[first + 3].eol = 1;
+    words = words[0 : first + 3];
     send_words(words);
     good_frame(12'h004);
 
@@ -889,6 +971,9 @@ module mutarex_ssp_tb;
                                  value, old_map, new_map));
           model.map_lo = value;
           $display("reg_reset: step %0d, MAP_LO %s", step, value == old_map ? "old" : "new");
+
+          // a write that reached another register would show here
+          check_registers('{REG_CTRL, REG_STATUS, REG_MAP_HI});
         end
       end
     join
@@ -899,6 +984,15 @@ module mutarex_ssp_tb;
     send_frame(make_setup(num_slices, 16, 2));
     wait_settled();
     check_registers('{REG_STATUS, REG_FRAME_COUNT, REG_FRAME_SLICES});
+
+    // with test_mode high and scan_en low the register port runs on core_clk
+    test_mode = 1;
+    wait_cycles(4);
+    check_registers('{REG_MAP_LO, REG_FRAME_COUNT, REG_CTRL});
+    wait_cycles(4);
+    test_mode = 0;
+    wait_cycles(4);
+    check_registers('{REG_MAP_LO});
   endtask
 
   task automatic test_registers();
@@ -979,43 +1073,142 @@ module mutarex_ssp_tb;
     clear_status();
     expect_status(12'h000);
 
-    // a credit past 255 is dropped and flagged
-    link_extra[2] = link_extra[2] + 250;
-    wait_cycles(300);
-    wait_settled();
-    if (link_dropped[2] == 0) bench_fail("registers: the link model dropped no credit");
-    model.status[CREDIT_OVERFLOW + 2] = 1;
-    check_registers('{REG_STATUS, REG_CREDITS});
-    clear_status();
-
-    // R2-1: a new configuration while display 0 still holds the previous frame's line
+    // a new configuration while display 0 still holds the previous frame's line
     set_links(2, 8);
+    foreach (display[i]) display[i] = (default_display(i) + 1) % DISPLAYS;
+    changed_frame(make_setup(num_slices, 32, 1), make_setup(num_slices, 40, 2), display);
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
+
+    // the map alone changes, and with it display 0's line length
+    foreach (display[i]) display[i] = i == 2 || i == 3 ? 2 : default_display(i);
+    changed_frame(make_setup(8, 32, 1), make_setup(8, 32, 2), display);
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SLICES});
+
+    // An in_sof while display 1 is stopped inside the previous frame's PPS packet. The new
+    // PPS must wait, because it is written to the rows that packet is read from.
     write_default_map();
+    wait_settled();
+    link_hold[1] = 1;
+    send_frame(make_setup(num_slices, 16, 1));
+    fork
+      send_frame(make_setup(num_slices, 16, 1));
+      begin
+        longint accepted = words_accepted;
+        while (words_accepted == accepted) core_tick();
+        wait_cycles(500);
+        if (words_accepted != accepted + 1)
+          bench_fail("registers: PPS words taken while display 1 still reads the previous PPS");
+        link_hold[1] = 0;
+      end
+    join
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT});
+
+    // the same with ENABLE cleared, where the held frame is then discarded
+    link_hold[1] = 1;
+    send_frame(make_setup(num_slices, 16, 1));
+    reg_write(REG_CTRL, 0);
+    fork
+      send_frame(make_setup(num_slices, 16, 1));
+      begin
+        wait_cycles(300);
+        link_hold[1] = 0;
+      end
+    join
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT});
+    enable_input();
+
+    // ENABLE cleared inside a PPS, then between two lines
+    words.delete();
+    append_frame(make_setup(num_slices, 16, 3), words);
+    send_words(words[0 : 7]);
+    reg_write(REG_CTRL, 0);
+    send_words(words[8 : $]);
+    enable_input();
+    words.delete();
+    append_frame(make_setup(num_slices, 16, 3), words);
+    count = PPS_WORDS + line_length(num_slices, 16);
+    send_words(words[0 : count - 1]);
+    reg_write(REG_CTRL, 0);
+    send_words(words[count : $]);
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT});
+    enable_input();
+
+    // ENABLE cleared while a changed frame waits for the datapath. Its PPS packets still go
+    // out once the datapath is idle, and its lines are discarded.
     fork
       send_frame(make_setup(num_slices, 32, 1));
       begin
-        int frames = model.accepted_frames;
         wait_received(0, link_received[0] + PPS_WORDS * 2 + 2 + 6);
         link_hold[0] = 1;
-        wait_frames(frames + 1);
       end
     join
-    foreach (display[i]) display[i] = (default_display(i) + 1) % DISPLAYS;
-    write_map(display);
     fork
-      send_frame(make_setup(num_slices, 40, 2));
+      send_frame(make_setup(num_slices, 24, 2));
       begin
-        longint accepted;
         wait_frames(model.accepted_frames + 1, 5000);
-        accepted = words_accepted;
-        wait_cycles(1500);
-        if (words_accepted != accepted)
-          bench_fail("registers: lines of a changed frame accepted while display 0 still drains");
+        wait_cycles(200);
+        reg_write(REG_CTRL, 0);
         link_hold[0] = 0;
       end
     join
     wait_settled();
-    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
+    check_registers('{REG_STATUS, REG_STATE, REG_FRAME_COUNT, REG_FRAME_SIZE});
+    enable_input();
+
+    // a credit past 255 is dropped and flagged, on every display
+    for (int d = 0; d < DISPLAYS; d++) link_extra[d] = link_extra[d] + 250;
+    wait_cycles(300);
+    wait_settled();
+    for (int d = 0; d < DISPLAYS; d++) begin
+      if (link_dropped[d] == 0)
+        bench_fail($sformatf("registers: the link model dropped no credit of display %0d", d));
+      model.status[CREDIT_OVERFLOW + d] = 1;
+    end
+    check_registers('{REG_STATUS, REG_CREDITS});
+    clear_status();
+    send_frame(make_setup(num_slices, 16, 1));
+    wait_settled();
+    check_registers('{REG_STATUS, REG_CREDITS, REG_FRAME_COUNT});
+  endtask
+
+  // The old frame goes out on the default map, and display 0 is stopped inside its line.
+  // The new frame's lines must wait until every display has sent all of the old frame.
+  task automatic changed_frame(frame_setup_t old_setup, frame_setup_t new_setup, int new_map[]);
+    int old_words[DISPLAYS];
+    longint accepted;
+
+    write_default_map();
+    fork
+      send_frame(old_setup);
+      begin
+        wait_received(0, link_received[0] + PPS_WORDS * 2 + 2 + 6);
+        link_hold[0] = 1;
+      end
+    join
+    write_map(new_map);
+    fork
+      send_frame(new_setup);
+      begin
+        wait_frames(model.accepted_frames + 1, 5000);
+        accepted = words_accepted;
+        for (int d = 0; d < DISPLAYS; d++)
+          old_words[d] = link_received[d] + model.expected[d].size()
+                       - (model.payload_bytes[d] != 0 ? 2 * PPS_WORDS + 2 : 0);
+        wait_cycles(1500);
+        if (words_accepted != accepted)
+          bench_fail("registers: lines of a changed frame accepted while display 0 still drains");
+        link_hold[0] = 0;
+        while (words_accepted == accepted) core_tick();
+        for (int d = 0; d < DISPLAYS; d++)
+          if (link_received[d] < old_words[d])
+            bench_fail($sformatf("registers: changed frame taken with %0d of %0d old words sent on display %0d",
+                                 link_received[d], old_words[d], d));
+      end
+    join
+    wait_settled();
   endtask
 
   task automatic bist_wait(output longint finished);
@@ -1030,7 +1223,9 @@ module mutarex_ssp_tb;
   task automatic test_mbist();
     bit [31:0] value;
     word_queue_t words;
+    word_queue_t second;
     frame_setup_t setup = make_setup(num_slices, 16, 3);
+    int frames;
     longint started;
     longint finished;
     longint duration;
@@ -1048,28 +1243,37 @@ module mutarex_ssp_tb;
     reg_check(REG_STATE);
     clear_status();
 
-    // ENABLE cleared inside a line while display 2 is short of credits
+    // A frame cut inside a line by the next in_sof, then ENABLE cleared inside a line of
+    // that frame while display 2 is short of credits. Both lines are completed with zeros.
     $display("mbist: ENABLE cleared inside a line");
+    frames = model.accepted_frames;
     append_frame(setup, words);
+    count = PPS_WORDS + line_length(num_slices, 16) + line_length(num_slices, 16) / 2;
+    words = words[0 : count - 1];
+    append_frame(setup, second);
     count = PPS_WORDS + line_length(num_slices, 16) + line_length(num_slices, 16) / 4;
+    words = {words, second[0 : count - 1]};
     fork
-      send_words(words[0 : count - 1]);
+      send_words(words);
       begin
-        wait_received(2, 2 * PPS_WORDS + 2);
+        wait_frames(frames + 2);
         link_hold[2] = 1;
       end
     join
     wait_cycles(20);
     reg_write(REG_CTRL, 0);
-    send_words(words[count : $]);
     wait_cycles(100);
     if (model.expected[2].size() == 0) bench_fail("mbist: display 2 is not draining");
     reg_write(REG_BIST_CTRL, 1);
-    expect_status(12'h040);
+    expect_status(12'h042);
     clear_status();
+
+    // The zero fill of the cut line counts against display 2's slices, so it can wait for
+    // that display's credits. The rest of the line is sent only after the link resumes.
     link_hold[2] = 0;
+    send_words(second[count : $]);
     wait_settled();
-    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS});
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
 
     // a full run, with ENABLE and a second start refused while it runs
     $display("mbist: first run");
@@ -1125,6 +1329,9 @@ module mutarex_ssp_tb;
 
   task automatic test_limits();
     int display[];
+    word_queue_t words;
+    frame_setup_t setup;
+    int count;
 
     watchdog_cycles = 200000;
     set_links(1, 6);
@@ -1151,6 +1358,75 @@ module mutarex_ssp_tb;
     wait_settled();
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE,
                       REG_FRAME_PICTURE, REG_FRAME_SLICES});
+
+    // Each display in turn holds slice 1, which starts one byte into a word, and the
+    // other display drains slice 0.
+    for (int d = 0; d < DISPLAYS; d++) begin
+      foreach (display[i]) display[i] = i == 1 ? d : (d + 1) % DISPLAYS;
+      write_map(display);
+      held_slice(d, 1, make_setup(2, 65, 3));
+    end
+
+    // a chunk that ends on a word boundary, so the word that fills the slice is followed by
+    // another of the same slice
+    write_default_map();
+    held_slice(0, 0, make_setup(1, 64, 3));
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+
+    // An early in_eol in the third line while display 0 is stopped early in the first, so
+    // the zero fill of slice 1 must wait for the link. With the fixed credit delay the
+    // display reads at least one and at most seven words of that line before it stops.
+    set_links(4, 4);
+    foreach (display[i]) display[i] = i == 1 ? 0 : 1;
+    write_map(display);
+    setup = make_setup(3, 65, 3);
+    append_frame(setup, words);
+    count = PPS_WORDS + 2 * line_length(3, 65);
+    words[count + 2].eol = 1;
+    words = words[0 : count + 2];
+    fork
+      send_words(words);
+      begin
+        wait_received(0, link_received[0] + 2 * PPS_WORDS + 2 + 3);
+        link_hold[0] = 1;
+        wait_input_quiet(300);
+        link_hold[0] = 0;
+      end
+    join
+    wait_settled();
+    expect_status(12'h004);
+    clear_status();
+  endtask
+
+  task automatic wait_input_quiet(int cycles);
+    longint last = words_accepted;
+    int quiet = 0;
+    while (quiet < cycles) begin
+      core_tick();
+      quiet = words_accepted == last ? quiet + 1 : 0;
+      last = words_accepted;
+    end
+  endtask
+
+  // The display is stopped inside its PPS packet, so the slice fills and the input must wait
+  // until the link resumes. The stall must come only once the slice cannot take a whole word.
+  task automatic held_slice(int display, int slice, frame_setup_t setup);
+    word_queue_t words;
+
+    append_frame(setup, words);
+    link_hold[display] = 1;
+    fork
+      send_words(words);
+      begin
+        wait_input_quiet(200);
+        if (model.written_bytes[slice] - model.sent_bytes[slice] <= 2 * setup.chunk_size - 8)
+          bench_fail($sformatf("limits: input stopped with %0d bytes in slice %0d, capacity %0d",
+                               model.written_bytes[slice] - model.sent_bytes[slice], slice,
+                               2 * setup.chunk_size));
+        link_hold[display] = 0;
+      end
+    join
+    wait_settled();
   endtask
 
   initial begin
@@ -1160,7 +1436,7 @@ module mutarex_ssp_tb;
     void'($urandom(seed));
     $display("%s: seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
 
-    start_up();
+    start_up(test_name == "core_reset");
     case (test_name)
       "workload": test_workload();
       "one_display": test_one_display();
