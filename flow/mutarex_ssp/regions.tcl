@@ -67,6 +67,10 @@ proc pin_edge_box {inst depth {offset 0.0}} {
   list $left $edge $right [expr {$edge + $depth}]
 }
 
+proc column_of {inst} {
+  expr {[microns [[$inst getBBox] xMin]] == $::west_column ? "west" : "east"}
+}
+
 proc macro_channel {inst} {
   set box [$inst getBBox]
   set edge [microns [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]]
@@ -78,13 +82,15 @@ proc macro_channel {inst} {
   return -1
 }
 
-# A bank alone in its channel in the east column is written from the far side of the centre channel. Its input
-# cells stand with the bank of the same display and column in the other channel, so that the 64 macro inputs
-# cross between the channels instead of both write words, and they can do so through the east strip too.
+# A bank alone in its channel in the east column is written through the centre channel, which has room for
+# few wires. Its input cells stand with the bank of the same display and column in the other channel, so that
+# only the 64 macro inputs and the address cross between the channels, instead of both write words, and they
+# cross in the east strip. A lone bank in the west column is written across the west strip, where the writer's
+# buses turn anyway.
 set input_hosts {}
 foreach macro $macros {
   lassign $macro inst display bank
-  if {[microns [[$inst getBBox] xMin]] != $east_column} continue
+  if {[column_of $inst] ne "east"} continue
   set others [lmap other $macros {
     lassign $other other_inst other_display
     if {$other_display != $display || $other_inst eq $inst} continue
@@ -92,7 +98,7 @@ foreach macro $macros {
   }]
   if {[lsearch [lmap other $others { macro_channel $other }] [macro_channel $inst]] >= 0} continue
   foreach other $others {
-    if {[microns [[$other getBBox] xMin]] == $east_column} { dict set input_hosts $inst $other }
+    if {[column_of $other] eq "east"} { dict set input_hosts $inst $other }
   }
 }
 
@@ -107,9 +113,8 @@ foreach macro $macros {
   dict set edge_depths $inst $depth
   create_region capture_${display}_${bank} $cells [list [pin_edge_box $inst $depth]]
 }
-# The input cells take the east third of the host's channel, at mid-height, so that their wires to the bank
-# cross between the channels in the east strip rather than in the centre channel, and the write buses reach
-# them away from the crowded pin edges.
+# The input cells take the east third of the host's channel, at mid-height, where the write buses reach them
+# away from the crowded pin edges.
 dict for {inst host} $input_hosts {
   regexp {u_buffer_(\d+)\W+u_bank_(\d+)} [$inst getName] -> display bank
   set cells [unit_cells [list u_buffer_${display}.u_bank_${bank}.*]]
@@ -180,7 +185,7 @@ for {set display 0} {$display < 4} {incr display} {
 # The parser fills the west strip behind the input pins, below the register block. It leaves a lane along the
 # east edge of the strip, where the wires from the logic channels turn north and south.
 set cells [unit_cells {u_parser.*}]
-set parser_lane 25.0
+set parser_lane 40.0
 set box [strip_box $cells $core_left [expr {$west_strip_right - $parser_lane}] [ports_height [port_names {in_*}]]]
 if {[lindex $box 3] > [lindex $registers_box 1]} {
   set shift [expr {[lindex $box 3] - [lindex $registers_box 1]}]
