@@ -1,0 +1,83 @@
+Layout runs
+===========
+
+Each row is one layout of Mutarex-SSP that decided something. Slacks are at the slow corner for setup and at the
+fast corner for hold. Rows marked sign-off come from ``signoff run``, the others from the flow's own reports at
+the stage reached. Overflow counts the gcell edges over capacity in the last global route, and DRC counts the
+markers of the kit's deck, or the router's checker where the deck did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - Earlier trial, 16 slices
+     - routing
+     - -0.097 ns at placement
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - 49.8% at placement
+     -
+   * - 20 slices, scan_en timed for setup
+     - placement
+     - -0.386 ns
+     - -2.572 ns
+     - not run
+     - not run
+     - not run
+     - 51.2%
+     - sizing, clock_tree
+   * - Tree on the unit regions
+     - clock tree
+     - -1.580 ns
+     - -5,164 ns
+     - +0.086 ns
+     - not run
+     - not run
+     - not measured
+     - clock_tree
+   * - Core sized from the measured growth
+     - GDS
+     - +0.029 ns
+     - 0
+     - +0.100 ns
+     - 6 (not checked)
+     - 0 (router)
+     - 53.1%
+     - congestion
+   * - Capture registers in line with A_DOUT
+     - GDS, sign-off of timing
+     - +0.297 ns (sign-off)
+     - 0
+     - +0.021 ns (sign-off)
+     - 0
+     - 0 (router)
+     - 53.1%
+     - congestion
+   * - Port buffers under dont_touch, lone-bank inputs at mid-height
+     - GDS, sign-off of timing, layout and decks
+     - +0.185 ns (sign-off)
+     - 0
+     - +0.089 ns (sign-off)
+     - 0
+     - 0 (deck)
+     - 53.3%
+     - congestion
+   * - Merged RTL, final flow
+     - GDS, whole sign-off
+     - +0.475 ns (sign-off)
+     - 0
+     - +0.103 ns (sign-off)
+     - 0
+     - see final
+     - 53.1%
+     - final
