@@ -45,9 +45,14 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spa
 add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spacing -pitch $core_height \
   -offset [expr {$core_height - $edge_pair}] -number_of_straps 1 -starts_with POWER
 
-set strap_room [expr {$core_height - 2 * ($edge_pair + $edge_spacing + $strap_width)}]
+# The core straps are centred in the room between the pairs. An offset places the centre of a pair's first
+# strap, so the south pair takes 0 to 21 um and the north pair starts 25 um below the top. Sized as if both
+# took 21 um, the last core strap stood 4.1 um from the north pair, where DRC (TM2.bR) wants 5 um.
+set room_bottom [expr {$edge_pair + $edge_spacing + $strap_width / 2}]
+set room_top [expr {$core_height - $edge_pair - $edge_width / 2 - $edge_spacing - $strap_width / 2}]
+set strap_room [expr {$room_top - $room_bottom}]
 set strap_sets [expr {int(floor(($strap_room - $strap_pitch / 2) / $strap_pitch)) + 1}]
-set strap_offset [expr {($core_height - ($strap_sets - 1) * $strap_pitch - $strap_pitch / 2) / 2}]
+set strap_offset [expr {$room_bottom + ($strap_room - ($strap_sets - 1) * $strap_pitch - $strap_pitch / 2) / 2}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -number_of_straps $strap_sets
 
