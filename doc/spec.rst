@@ -69,13 +69,15 @@ Data flows from west to east. Input words enter on the west edge, where the pars
 Parser
 ~~~~~~
 
-The input word and its markers are captured in an ungated register at the west pins. PPS words 0 to 15 start with the in_sof word. The parser takes pic_height from word 0 and pic_width, slice_width and chunk_size from word 1. It computes S = pic_width / slice_width with a small sequential divider during words 2 to 14, and samples CTRL.ENABLE and the map when the in_sof word is accepted. The frame checks of the Mutarex-SSP interface specification, section Frame acceptance, are evaluated in their order by PPS word 15.
+An accepted word is loaded into the 64-bit input capture register, which sits behind the parser's clock gate. The gate opens for every word that is used (the in_sof word, PPS words and line words), so a discarded word does not clock it. PPS words 0 to 15 start with the in_sof word. The parser takes pic_height from word 0 and pic_width, slice_width and chunk_size from word 1. It computes S = pic_width / slice_width with a small sequential divider during words 2 to 14, and samples CTRL.ENABLE and the map when the in_sof word is accepted. The frame checks of the Mutarex-SSP interface specification, section Frame acceptance, are evaluated in their order by PPS word 15.
 
-A line word holds bytes of at most two slices, because chunk_size is at least 8. The parser tracks its position with a slice index and a count of the bytes left in the current chunk, so no division is needed. For each display it drives write_valid, write_first and write_count, which select a run of contiguous byte lanes of write_data, and write_line_end, which marks the display's last bytes of the line. When both slices of a word belong to one display, that display receives both as one run. Padding bytes at the end of a line go to no display, and a display without slices receives no writes.
+A line word holds bytes of at most two slices, because chunk_size is at least 8. The parser tracks its position with a slice index and a count of the bytes left in the current chunk, so no division is needed. The displays of the two slices in the word and the chunk and line ends are held in registers of their own (the decoded position), because the written-byte decode that the stall flag waits for starts from them. They are loaded from the map at slice 0 when a configuration is applied, and from the advanced position when a word is written or generated, and an assertion checks in every cycle that they equal the decode of the slice index and byte count. For each display the parser drives write_valid, write_first and write_count, which select a run of contiguous byte lanes of write_data, and write_line_end, which marks the display's last bytes of the line. When both slices of a word belong to one display, that display receives both as one run. Padding bytes at the end of a line go to no display, and a display without slices receives no writes.
 
-A line that ends early is completed with zero bytes. This happens for an in_sof inside a line, an in_eol before the line's last word, and ENABLE cleared inside a line. in_ready is held low while the parser generates the missing words, one per cycle, for the displays that have slices. The rate model counts these bytes like accepted ones, so a completion can also wait for capacity. The status bits of each case are listed in the interface specification, section Input errors.
+The parser also counts, for each display, the slices of the current line that it has passed, up to all of them (three bits). These counts, for the case in which the next word is written and the case in which it is not, go to the rate model with the local ranks of the slices in the word.
 
-The active configuration is chunk_size and, for each display, its slice count n (display_slices), its line length in ring words ceil(n x chunk_size / 8) (display_line_words), its line length in bytes n x chunk_size (display_line_bytes), and the display and local rank of each slice. The writers, the packetizers and the rate model all use it. When an accepted frame's S, chunk_size, slice_width or map of slices 0 to S-1 differs from the active configuration, in_ready is held low after PPS word 15 until the datapath is idle. The new configuration is then applied in all units in the same cycle, so the previous frame's buffered lines leave with the sizes they were written with. A frame with an unchanged configuration does not wait, which the sustained rate across back-to-back frames depends on. The datapath is idle (datapath_idle) when, for two consecutive cycles, the parser is neither inside a line nor completing one and all writers and packetizers report idle.
+A line that ends early is completed with zero bytes. This happens for an in_sof inside a line, an in_eol before the line's last word, and ENABLE cleared inside a line. in_ready is held low while the parser generates the missing words, one per cycle, for the displays that have slices. The rate model counts these bytes like accepted ones, so a completion word waits while a slice that the rest of the line still has to write is short of room (see Rate-buffer model). The status bits of each case are listed in the interface specification, section Input errors.
+
+The active configuration is chunk_size and, for each display, its slice count n (display_slices), its line length in ring words ceil(n x chunk_size / 8) (display_line_words), its line length in bytes n x chunk_size (display_line_bytes), and the display and local rank of each slice. The writers, the packetizers and the rate model all use it. A configuration-valid flag records that a frame has been applied since the core reset. The first accepted frame after reset is applied at PPS word 15, like an unchanged one, because nothing can be buffered before it. When a later accepted frame's S, chunk_size, slice_width or map of slices 0 to S-1 differs from the active configuration, in_ready is held low after PPS word 15 until the datapath is idle. The new configuration is then applied in all units in the same cycle, so the previous frame's buffered lines leave with the sizes they were written with. A frame with an unchanged configuration does not wait, which the sustained rate across back-to-back frames depends on. The rate model reloads its room counters only when the configuration changes, including the first frame after reset. The datapath is idle (datapath_idle) when, for two consecutive cycles, the parser is neither inside a line nor completing one and all writers and packetizers report idle.
 
 An in_sof word that is accepted while a display still has its previous PPS packet to read (pps_pending) is held, with in_ready low, until all pps_pending bits are low. The new PPS would otherwise overwrite the rows that packet is read from.
 
@@ -84,25 +86,33 @@ While BIST runs, the parser treats ENABLE as 0.
 Rate-buffer model
 ~~~~~~~~~~~~~~~~~
 
-The model keeps one fullness counter per slice column, 13 bits wide to hold up to 2 x 3,000 bytes. Each slice of the active configuration has a capacity of 2 x chunk_size bytes. Written bytes are counted when a word is accepted or a completion word is generated. Drained bytes arrive from the drain registers of the four packetizers as local slice indices and byte counts, and the model maps them to slice columns through the active configuration.
+The model keeps one 13-bit room counter for each slice, indexed by display and local rank (NUM_SLICES counters in all). A counter is loaded with 2 x chunk_size, up to 6,000 bytes, when a changed configuration is applied, falls by the bytes written to its slice and rises by the bytes drained from it. Written bytes are counted when a word is accepted or a completion word is generated. Drained bytes arrive from the drain registers of the four packetizers as one byte count for each local slice, so they enter the counters with no slice lookup.
 
-The acceptance of the next word depends on the stall flag, so the bytes written and drained in one cycle must reach the flag at the next edge. The next fullness of each slice is therefore computed twice from registered state, once as if the current word is accepted and once as if it is not. Each result is compared with the capacity less eight bytes, and the flags of all slices are ORed for each case. in_valid selects between the two ORed flags at the stall flop. The flag rises when any slice could not take eight more bytes, so the word accepted in the cycle in which it rises still fits. in_ready is the inverted stall flop, placed at the west pins. It is also held low during reset and for the parser's holds described above.
+The acceptance of the next word depends on the stall flag, so the bytes written and drained in one cycle must reach the flag at the next edge. For each slice the model therefore computes, from registered state and the drain counts, the room after the edge once as if the current word is written and once as if it is not, and flags a slice whose room would fall below eight bytes. Room of 16 bytes or more is decided from the registered count alone, so the late drain counts meet only a short compare. A slice is left out of the flags while the line has already passed it, because it takes no bytes before the next line and must not hold the words of the slices after it. The flags of the remaining active slices are ORed for each case.
 
-Two assertions in the RTL check the loop. Each slice's fullness at t+1 equals its fullness at t plus the bytes written at t less the bytes drained at t, and no slice's fullness exceeds its capacity.
+Capacity counts only when the word after the edge can write slice bytes: a line word of an accepted frame, the first line word after PPS word 15, or a completion word. The parser reports this for both cases, so discarded words and the PPS words after the in_sof word are never held for capacity. in_valid selects between the two stall terms at the stall flop, which also takes the parser's holds described above. The flag rises when a slice that the next word can reach could not take eight more bytes, so the word accepted in the cycle in which it rises still fits. in_ready is the inverted stall flop, placed at the west pins, and it is low during reset.
+
+The room counters are updated in the same way. Both next values are formed from registered state and the drain counts, and write_now, which carries in_valid, selects between them at the register. A change of -8 to +8 bytes passes a five-bit add, whose carry or borrow selects the upper bits stepped from the register.
+
+A completion word is generated only while the registered capacity flag is low, so it waits while any slice that the rest of the line still has to write has room for fewer than eight bytes. Such a slice holds more than 2 x chunk_size - 8 bytes, which is at least chunk_size, so a completion can wait only while that slice's display still holds more than one line of the slice.
+
+Two assertions in the RTL check the loop. Each slice's fullness at t+1 equals its fullness at t plus the bytes written at t less the bytes drained at t, and no slice's room exceeds 2 x chunk_size.
 
 Re-encoder
 ~~~~~~~~~~
 
-The re-encoder forwards PPS words 0 and 2 to 15 to the writers of all displays as they arrive (pps_write, pps_index, pps_data). It keeps word 1 and writes it last, in the cycle in which word 15 is processed, and only for an accepted frame and to the displays that have slices. In that word, PPS bytes 8 and 9 (pic_width) are replaced by n x slice_width (pps_width), which is formed by shifts and adds. Words 15 and 1 lie in banks 0 and 1, so a writer takes both in one cycle. The re-encoder also computes the slice count, line words, line bytes and local slice ranks of each display from S and the sampled map, in time for the checks at word 15.
+The re-encoder forwards PPS words 0 and 2 to 15 to the writers of all displays as they arrive (pps_write, pps_index, pps_data). It keeps word 1 and writes it last, in the cycle after word 15 is written when the frame is applied at word 15, and only for an accepted frame and to the displays that have slices. A frame that waits for idle has its word 1 written once it is applied. In that word, PPS bytes 8 and 9 (pic_width) are replaced by n x slice_width (pps_width), which is formed by shifts and adds. The re-encoder also computes the slice count, line words, line bytes and local slice ranks of each display from S and the sampled map, in time for the checks at word 15.
 
 Chunk writer
 ~~~~~~~~~~~~
 
 Each display's writer (u_writer) has three stages: a byte aligner, an announce register (P) and a write register (W) that drives the macro pins. The aligner holds a partial word of up to seven bytes and appends the display's new bytes. At a line end it flushes the partial word padded with zero bytes, so each display line starts on a ring word boundary. At a line end, seven held bytes and eight new bytes fill two ring words in one cycle. Consecutive ring words lie in different banks, so both are written in the same cycle and the writer never holds back the parser.
 
-P holds up to two line words and one PPS word, each with its bank and row. The banks held in P during cycle k-1 are sent to the packetizer as busy_banks, and they are the banks written in cycle k. Three writes in one cycle would need PPS word 1 to coincide with a two-word line end. The parser does not produce that case, and an assertion checks it.
+P holds either up to two line words or one PPS word, each with its bank and row. PPS word 1 can arrive in the same cycle as the first line word of its frame, so a PPS write holds the line bytes of that cycle in the aligner for one cycle. An assertion checks that a PPS write never meets a forced flush or more than eight held and new bytes. The banks held in P during cycle k-1 are sent to the packetizer as busy_banks, and they are the banks written in cycle k.
 
-ring_words counts the line words written since reset, modulo 1024. It steps at the edge at which the macro samples the write, so a word can be read from the cycle in which ring_words first counts it. pps_ready pulses for one cycle after PPS word 1 has been written. In that cycle ring_words counts all line words of earlier frames and none of the new frame, and the packetizer uses this count to place the PPS packet in the stream. writer_idle is high when the aligner holds no bytes, P and W are empty and no write arrives.
+The valid bits of P and W and busy_banks are on the ungated clock, and only the stage data are gated. The data of P load only with a valid word, and W has no load enable. It loads at every open edge, and because P holds its last word, an open edge that moves no word leaves W unchanged. A word therefore moves through the writer on two gated edges, one into P and one into W, and the macro write pins do not toggle between words.
+
+ring_words counts the line words written since reset, modulo 1024. It steps as W loads, one cycle before the macro samples the write. A read issued on the new count loads its request register at the edge at which the macro samples the write, so the macro reads the word one cycle after writing it. pps_ready pulses for one cycle as PPS word 1 is written. In that cycle ring_words counts all line words of earlier frames and none of the new frame, and the packetizer uses this count to place the PPS packet in the stream. writer_idle is high when the aligner holds no bytes, P and W are empty and no write arrives.
 
 Chunk buffer
 ~~~~~~~~~~~~
@@ -135,11 +145,13 @@ Each packetizer sends its display's packets in the formats of the interface spec
 
 A read request loads the request register (read_valid, read_bank, read_row) only with a bank that busy_banks shows free in the cycle of the read. A request is not held once loaded, so no read waits for a bank. Each read delivers two 32-bit output words. Header and CRC words pass a delay that matches the read path, so words leave in order. An assertion checks for each request that both its words reach the port within five cycles.
 
-An input flop samples outD_credit. The credit counter holds up to 255, and a credit beyond that is dropped with a pulse on credit_overflow. Each word takes one credit when it is issued, so a read takes two, and no word is issued without a credit. The credit flop, the counter and the outD_valid and outD_last flops are ungated, so a credit that arrives after a packet has ended is not lost. The link layer's side of the protocol is in the interface specification, section Credits.
+read_valid, the read stage bits, the bank stage and the high-word flag are on the ungated clock, beside the outD_valid and outD_last flops that they feed. The gate opens only for edges at which a register behind it loads: a header, read or CRC issue, a PPS hand-over, the clear of a loaded drain report, the transfer load, the two output loads, and the header and CRC stages. An open packet that waits for data or credits keeps the gate closed. The output register loads only for a word that leaves, so outD_data holds its last word between words.
+
+An input flop samples outD_credit. The credit counter holds up to 255, and a credit beyond that is dropped with a pulse on credit_overflow. Each word takes one credit when it is issued, so a read takes two, and no word is issued without a credit. The credit flop and the counter are ungated like the output valid and last flops, so a credit that arrives after a packet has ended is not lost. The link layer's side of the protocol is in the interface specification, section Credits.
 
 ssp_crc32 computes the CRC-32 of IEEE 802.3 over the payload bytes in stream order, with the parameters given in the interface specification, section Output streams.
 
-When a payload read request of a line packet loads, the same edge loads the drain register with the bytes of that ring word for each local slice. drain_slice_a and drain_bytes_a describe the first slice in the word, and drain_slice_b and drain_bytes_b a second slice whose chunk starts inside the word. Padding bytes count for no slice, and a byte count of 0 means no report. The packetizer tracks chunk boundaries with a local slice index and a count of the bytes left in the chunk. PPS reads report nothing.
+When a payload read request of a line packet loads, the same edge loads the drain register (drain_bytes) with a 4-bit byte count for each local slice, NUM_SLICES/4 counts in all. At most two counts are nonzero, for the slice the word starts in and for a second slice whose chunk starts inside the word. The report is decoded before the register, so the counts enter the rate model's adders after the long wire with no slice compare. Padding bytes count for no slice, and the register clears at the next edge. The packetizer tracks chunk boundaries with a local slice index and a count of the bytes left in the chunk. PPS reads report nothing.
 
 pps_pending is high from pps_ready until the last PPS payload read request has loaded. The packetizer's idle output is high when no packet is open, nothing is pending, the read pointer equals ring_words and the read pipeline is empty.
 
@@ -238,9 +250,11 @@ The capture register leaves a whole cycle for the transfer to the east strip. Th
 Rate loop timing
 ~~~~~~~~~~~~~~~~
 
-in_valid arrives 2.9 ns after the mean clock arrival. With the 0.22 ns setup uncertainty, about 4.2 ns remain for its path to the stall flop and to the fullness registers, less their setup. On that path in_valid crosses one multiplexer and one OR gate, and it fans out to the NUM_SLICES fullness registers through a buffer tree. The written bytes of the next word come from the parser's registered position and stay in the west strip.
+in_valid arrives 2.9 ns after the mean clock arrival. With the 0.22 ns setup uncertainty, about 4.2 ns remain for its path to the stall flop, the room registers and the clock gate enables of the parser and the rate model, less their setup. On that path in_valid only selects between values formed from registered state: one multiplexer at the stall flop, and through write_now one multiplexer at each of the NUM_SLICES room registers, which it reaches through a buffer tree. The written bytes of the next word come from the parser's registered decoded position and stay in the west strip.
 
-The drain registers sit in the east strip, and their outputs enter the fullness adders in the west strip directly, about 2 mm away. About 4 ns of the cycle is allowed for that wire by estimate, which leaves about 3 ns for the adders, the compare, the OR of the flags and the multiplexer.
+The drain registers sit in the east strip, and their per-slice counts enter the rate model in the west strip directly, about 2 mm away. About 4 ns of the cycle is allowed for that wire by estimate, which leaves about 3 ns for the five-bit add of each room counter, the short compare of each flag, the OR of the flags and the multiplexer.
+
+At the first placement with ideal clocks, at the slow corner, the worst setup slack was -0.013 ns, on a drain wire to a room register. The drain register to the stall flop had +0.028 ns, in_valid to any register +0.20 ns, and the decoded position to the stall flop +0.14 ns. The drain wires are buffered only lightly before repair.
 
 Throughput
 ~~~~~~~~~~
@@ -489,7 +503,9 @@ The gates are instantiated in the RTL through ssp_clock_gate, one for each of th
 * the register block
 * the BIST logic
 
-A gate may be cloned for each placement region with the same enable. Synthesis infers no further gates. A gate's enable is computed from registered state or early inputs, and it must be true in each cycle in which any register behind the gate loads. The input capture register, the stall flop, the credit flops and counters, the output valid and last flops, the synchronizers and the enable logic are ungated, and they stay under 5% of all flops. Each gate takes scan_en as its test enable.
+A gate may be cloned for each placement region with the same enable. Synthesis infers no further gates. A gate's enable is computed from registered state or early inputs. It is true in each cycle in which any register behind the gate loads, and only in such cycles, so a register that loads at every open edge must hold its value in every open cycle in which it has nothing new. Every gate also opens while the core is in reset, so that each register behind it takes its reset value in simulation.
+
+The flops that must see every edge are ungated: the stall flop, the credit flops and counters, the output valid and last flops, the packetizer's read pipeline valid bits, the writer's stage valid bits and busy_banks, the parser's write pulses and PPS hand-over flags, the idle flags, the synchronizers and the enable logic. In the RTL at NUM_SLICES 16 they are 155 of the 4,534 core flops (3.4%), and they must stay under 5%. Each gate takes scan_en as its test enable.
 
 reg_clk passes through u_reg_clock_mux to the register port's reg_clk flops at the north end of the west strip.
 
@@ -568,4 +584,4 @@ Port budgets count from the mean clock arrival at the block's registers, so the 
      - 20 ns each way
      - 19.8 ns
 
-Each figure left inside is the period less the outside budget and the 0.22 ns setup uncertainty. Minimum input and output delays are 0 ns. Each stream input therefore goes straight to a register at its pins, except in_valid, which takes the rate loop path above. Each stream output comes straight from a register at its pins (the stall flop for in_ready, the output register for outD_*).
+Each figure left inside is the period less the outside budget and the 0.22 ns setup uncertainty. Minimum input and output delays are 0 ns. in_data and outD_credit therefore go to registers at the pins through at most a load multiplexer. in_valid takes the rate loop path above, and in_sof and in_eol enter the parser's decisions for the stall flop and its clock gate enable within the same 4.2 ns. Each stream output comes straight from a register at its pins (the stall flop for in_ready, the output register for outD_*).
