@@ -144,9 +144,11 @@ proc balance_branches {net target steps} {
   foreach stage $stages {
     set branch [[output_iterm $stage] getNet]
     set room [room_below $branch $target]
-    # A branch gets a driver of its own only where it has more room than that driver takes.
+    # A branch gets a driver of its own only where it has more room than that driver takes. The driver only
+    # separates the branch for its delay cells, so a small one serves. At buf_16 the drivers of one layout drew
+    # a fifth of the block's power, every cycle, gated or not.
     if {$room ne "" && $room > 0.12} {
-      set driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm [input_iterms $branch] { sta::db_to_sta_pin $iterm }] \
+      set driver [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm [input_iterms $branch] { sta::db_to_sta_pin $iterm }] \
         -location [inst_centre $stage] -buffer_name clock_branch -net_name clock_branch]
       set room [room_below $branch $target]
       if {$room < -0.03} {

@@ -90,7 +90,9 @@ foreach iterm [input_iterms $clock_net] {
 }
 
 # taps and ribs
-set tap_cell sg13g2_buf_8
+# The taps and the ribs run at the full clock rate whatever the gates do. Each tap drives a few nearby loads,
+# so it is a buf_4, and only the rib drivers, with a millimetre of wire each, are large.
+set tap_cell sg13g2_buf_4
 set spine_cell sg13g2_buf_16
 set branch_loads {}
 set tap_nets {}
