@@ -1,5 +1,5 @@
 module mutarex_ssp #(
-  parameter int NUM_SLICES = 16
+  parameter int NUM_SLICES = 20
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,5 +1,5 @@
 module ssp_regs #(
-  parameter int NUM_SLICES = 16
+  parameter int NUM_SLICES = 20
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
