@@ -466,6 +466,12 @@ module mutarex_ssp_tb;
     return slice / (num_slices / 4);
   endfunction
 
+  // Largest chunk_size at which two lines of a display with this many slices fill at most its
+  // ring, which is the last frame check.
+  function automatic int largest_chunk(int slices);
+    return RING_WORDS / 2 * 8 / slices;
+  endfunction
+
   task automatic write_map(int display[]);
     bit [63:0] value = pack_map(display);
     reg_write(REG_MAP_LO, value[31:0]);
@@ -630,10 +636,11 @@ module mutarex_ssp_tb;
     $finish;
   endtask
 
-  // full load: 16 slices, four a display, chunk_size 750, in_valid never low
+  // full load: every slice, NUM_SLICES/4 a display at the largest chunk_size, in_valid never low
   task automatic test_workload();
     word_queue_t words;
-    frame_setup_t setup = make_setup(16, 750, 4);
+    int chunk_size = largest_chunk(num_slices / 4);
+    frame_setup_t setup = make_setup(num_slices, chunk_size, 4);
     real figure;
 
     watchdog_cycles = 60000;
@@ -643,7 +650,7 @@ module mutarex_ssp_tb;
 
     append_frame(setup, words);
     for (int w = 0; w < PPS_WORDS; w++) words.push_back(words[w]);
-    for (int l = 0; l < setup.pic_height; l++) append_line(16, 750, words);
+    for (int l = 0; l < setup.pic_height; l++) append_line(num_slices, chunk_size, words);
 
     measuring = 1;
     send_words(words);
@@ -656,6 +663,7 @@ module mutarex_ssp_tb;
     $display("FIGURE input_words_per_cycle %0.4f", figure);
     if (stall_cycles != 0)
       bench_fail($sformatf("workload: in_ready low for %0d cycles with in_valid high", stall_cycles));
+    expect_status(12'h000);
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SLICES});
   endtask
 
@@ -669,7 +677,7 @@ module mutarex_ssp_tb;
     gap_percent = 100;
     gap_min = 3;
     gap_max = 3;
-    append_frame(make_setup(num_slices / 4, 750, 4), words);
+    append_frame(make_setup(num_slices / 4, largest_chunk(num_slices / 4), 4), words);
     send_words(words[0 : PPS_WORDS - 1]);
     measuring = 1;
     send_words(words[PPS_WORDS : $]);
@@ -680,6 +688,7 @@ module mutarex_ssp_tb;
              last_word_cycle - first_word_cycle + 1, stall_cycles);
     if (stall_cycles != 0 || 4 * (measured_words - 1) != last_word_cycle - first_word_cycle)
       bench_fail("one_display: input is not one word in four cycles");
+    expect_status(12'h000);
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_SLICES});
   endtask
 
@@ -705,7 +714,7 @@ module mutarex_ssp_tb;
       int display[];
       int slices = $urandom_range(num_slices, 1);
       int largest = random_map(slices, display);
-      int chunk_limit = 3000 / largest;
+      int chunk_limit = largest_chunk(largest);
       int chunk_size = $urandom_range(frame == 0 ? chunk_limit : (chunk_limit < 160 ? chunk_limit : 160), 8);
       frame_setup_t setup = make_setup(slices, chunk_size, $urandom_range(3, 1), $urandom_range(400, 1));
 
@@ -793,7 +802,7 @@ module mutarex_ssp_tb;
     write_map(display);
     rejected_frame(make_setup(num_slices, 8, 2), 5);
     write_default_map();
-    rejected_frame(make_setup(num_slices, 751, 2), 6);
+    rejected_frame(make_setup(num_slices, largest_chunk(num_slices / 4) + 1, 2), 6);
     rejected_frame(make_setup(1, 3001, 2), 6);
 
     // in_sof inside a line
@@ -1341,7 +1350,7 @@ module mutarex_ssp_tb;
     display = new[num_slices];
     foreach (display[i]) display[i] = i < num_slices / 4 ? 3 : default_display(i);
     write_map(display);
-    send_frame(make_setup(num_slices / 4, 750, 3));
+    send_frame(make_setup(num_slices / 4, largest_chunk(num_slices / 4), 3));
 
     // smallest chunk_size, every slice used
     write_default_map();
