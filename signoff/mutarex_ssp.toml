@@ -83,4 +83,4 @@ from = ["test_mode", "scan_en"]
 reason = "test_mode is held for a whole test, and scan_en changes only between shift and capture with the clock stopped"
 
 [decks]
-extra_rules = false
+extra_rules = true
