@@ -1,7 +1,7 @@
 Mutarex-SSP design review
 =========================
 
-Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, and rows R2-1 to R2-6 from a second reading of it. A covering test or run is marked planned until it exists and passes, and the table is updated as tests land. Runs are those of the top-level testbench.
+Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, and rows R2-1 to R2-6 from a second reading of it. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -16,84 +16,84 @@ Each row is a fault shown with a concrete case, with the change made to the desi
      - A core reset alone in mid-traffic while a display holds credits. A counter cleared to 0 waits for credits that the link layer does not resend, a counter restored to the grant overruns the link buffer by the words still unconsumed, and a packet cut by the reset never gets outD_last.
      - Serious
      - The link layer's credit state is reset with core_rst_n. A packetizer starts with no credits, and the link layer grants at least 16 after reset.
-     - core_reset run, with the link model reset together with the core, an access in the first cycle after, and a whole frame with credit accounting (planned)
+     - core_reset run, with the link model reset together with the core, an access in the first cycle after, and a whole frame with credit accounting
    * - DR-2
      - chunk_size 3 gives each slice a capacity of 6 bytes, so in_ready falls and does not rise again. chunk_size 5 puts three slices in one word and misroutes bytes under a valid CRC. S above NUM_SLICES, or more than NUM_SLICES/4 slices on a display, is accepted.
      - Serious
      - The PPS and map are checked at PPS word 15. A failing frame is discarded with in_ready high up to the next in_sof, and FRAME_REJECTED and REJECT_CAUSE are set.
-     - errors run with chunk_size 3, 5 and 7, S = NUM_SLICES + 1, NUM_SLICES/4 + 1 slices on one display and a ring overflow, each followed by a good frame (planned)
+     - errors run with chunk_size 3, 5 and 7, S = NUM_SLICES + 1, NUM_SLICES/4 + 1 slices on one display and a ring overflow, each followed by a good frame
    * - DR-3
      - ENABLE written during BIST lets the writers drive A_MEN while A_BIST_EN is high and sends BIST patterns as chunks with a valid CRC. BIST started just after ENABLE is cleared cuts the reads of a display that is still draining.
      - Serious
      - BIST starts only while ENABLE is 0 and the datapath is idle. ENABLE is refused while BIST runs and in the cycle after. Each refusal sets a status bit.
-     - mbist run, with ENABLE written during BIST and BIST started while a display drains (planned)
+     - mbist run, with ENABLE written during BIST and BIST started while a display drains
    * - DR-4
      - BIST reads are launched by A_BIST_CLK, but the macro's Liberty times A_DOUT from A_CLK only, so a late A_BIST_CLK branch goes untimed. A compare on A_DOUT takes about 1.3 ns, which with the flop's setup exceeds the 1.4 ns left after the derated access.
      - Serious
      - A_CLK and A_BIST_CLK of a macro are one net. The collar compares the capture register one cycle after the read.
-     - mbist-mode timing at the slow corner, and the mbist run on the final netlist (planned)
+     - mbist-mode timing at the slow and fast corners in the whole sign-off run, and the memory BIST check on the final netlist
    * - DR-5
      - The packetizer's gate closes one cycle after the CRC word, so credits returned four or five cycles later are lost, two a line with a grant of 8. Display 0 stops after line 4, its slices fill, the stall flag rises and all four displays stop. outD_valid can also stay high with its clock stopped.
      - Serious
      - The credit input flops, the credit counters and the outD_valid and outD_last flops are ungated. A gate's enable is true in each cycle in which a register behind it loads.
-     - workload run with credits returned after a fixed delay, on the RTL and on the synthesized and final netlists (planned)
+     - workload run with credits returned after a fixed delay, on the RTL, and the own checks on the synthesized and final netlists
    * - DR-6
      - The high 32 bits of a 64-bit read reach the port at k+5, so there is no spare cycle. An added transfer stage, or a request held one cycle for a bank conflict, moves that half to k+6, beyond the five cycles that the link layer counts on.
      - Serious
      - Latency is counted per 32-bit word, and no stage may be added. The writer announces its banks during k-1, and a request is not held once loaded.
-     - Assertion that both words of each read reach the port within five cycles, in the workload and backpressure runs, and placed timing of the farthest transfer path (planned)
+     - assertion in the packetizer that both words of each read reach the port within five cycles, in every bench run, and sign-off timing of the routed layout
    * - DR-7
      - Drains returned through pipeline registers reach the stall flag three or more cycles late, while the acceptance of the next word depends on them within one cycle.
      - Serious
      - A drain is registered once at the packetizer and enters the fullness adders directly, with about 4 ns for the 2 mm path.
-     - Assertion that each slice's fullness follows the bytes written and drained cycle by cycle, and placed timing of the drain path (planned)
+     - assertion in the rate model that each slice's fullness follows the bytes written and drained cycle by cycle, in every bench run, and sign-off timing of the routed layout
    * - DR-8
      - A workload that returns a credit in every cycle gives each display about 747 unearned credits a line, so a counter sized to the link buffer wraps, or hides the credit loop if it saturates.
      - Minor
      - The link model grants 16 credits and returns one for each word received, after a fixed delay.
-     - workload run, which checks that credits never exceed the grant (planned)
+     - workload run, in which the link model checks that credits never exceed the grant
    * - DR-9
      - March C- on all twelve macros at once draws about 93 mW of SRAM power, about three times full load, and the grid sized for 2% at 1.25 times full load would drop 4 to 6%.
      - Serious
      - BIST tests one display's three macros at a time, about 23 mW.
-     - Power report of the mbist run, below full-load power (planned)
+     - memory BIST power of the own power check on the final netlist, below full load
    * - DR-10
      - SRAM input hold at the slow corner is up to 1.05 ns on A_DIN and A_BM and 0.85 ns on A_ADDR. A west-column pin 10 um from its writer sees about 0.34 ns of data delay, about -0.8 ns of slack, on 600 to 1,000 pins.
      - Minor
      - The macro clock pins are scheduled about 0.3 ns ahead of the mean flop arrival, and about 1,000 delay cells for the rest are in the size estimate.
-     - Hold at the slow and fast corners after the clock tree, and the insertion and skew report at each flop and macro pin (planned)
+     - hold at the slow and fast corners in the whole sign-off run, and the clock tree check at every flop and macro pin
    * - DR-11
      - The locked ceiling of 64,000 cells is twice the required 32,000, so the size check alone passes a netlist far larger than required.
      - Minor
      - None. The ceiling bounds synthesized cells and is twice the estimate because synthesis settings alone move the count by half. The 32,000 is compared with the placed cell count, and NUM_SLICES is set to come nearest to it.
-     - First synthesis and placement, with the placed cell count for each NUM_SLICES tried (planned)
+     - sizing record, with the synthesized and placed cell count for each NUM_SLICES tried
    * - R2-1
      - A new frame whose PPS or map differs arrives while the previous frame's lines are still buffered because a display is short of credits. The new sizes could overflow the ring and give the old packets the new length.
      - Serious
      - When S, chunk_size, slice_width or the map of slices 0 to S-1 differs, in_ready is held low after PPS word 15 until the datapath is idle. The new configuration then switches in all units at once.
-     - registers run (planned)
+     - registers run, with a new configuration while display 0 still holds the previous frame's line
    * - R2-2
      - A frame that ends inside a line (early in_sof), or ENABLE cleared inside a line, leaves the parser and the packetizer disagreeing on the line length, or keeps the datapath from becoming idle so that BIST is always refused.
      - Serious
      - The unfinished line is completed with zero bytes for each display that has slices, while in_ready is low. An input error also sets its status bit (SOF_EARLY or EOL_ERROR).
-     - errors and mbist runs (planned)
+     - errors and mbist runs, with lines cut by an early in_sof and by ENABLE cleared and then BIST started
    * - R2-3
      - A register-port reset during a write tears the core's view of address and data.
      - Serious
      - The capture flops have no reset, the core completes any request it has synchronized, and the port takes no new request until the core side is idle.
-     - reg_reset run (planned)
+     - reg_reset run, with a register-port reset at each step of a MAP write
    * - R2-4
      - If the shift constraints fix scan_en, the capture paths between the register port's flops and the core are timed in no mode.
      - Serious
      - The shift constraints hold test_mode at 1 and leave scan_en free, so shift and capture paths are both timed at 40 ns.
-     - Shift-mode timing at the slow and fast corners (planned)
+     - shift-mode timing at the slow and fast corners in the whole sign-off run
    * - R2-5
      - A credit pulse that arrives while the packetizer is still in reset is lost.
      - Minor
      - The link layer must not send a credit before the ninth core_clk edge after core_rst_n rises, as the Mutarex-SSP integration notes, section Resets, require.
-     - core_reset run, with a credit in the first permitted cycle (planned)
+     - core_reset run, with a credit at the ninth edge after core_rst_n rises
    * - R2-6
      - A one-display workload in which the shared units are busy half the time gives about 50% of full-load power, over the 40% limit.
      - Serious
-     - The one-display workload is one display at its full-load bit rate, one input word in four cycles, and every gate, those of the shared units included, closes between words.
-     - One-display power report (planned, not run yet)
+     - The one-display workload is one display at its full-load bit rate, one input word in four cycles, and every gate, those of the shared units included, closes between words. The clock tree's taps and branch drivers, which toggle at every edge whatever the gates do, are kept small.
+     - one-display power of the own power check on the final netlist with extracted parasitics
