@@ -78,6 +78,15 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0
      - +0.103 ns (sign-off)
      - 0
-     - see final
+     - TopMetal2 spacing markers (TM2.bR), since fixed
      - 53.1%
+     -
+   * - 20 slices, small clock tree drivers
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.610 ns (sign-off)
+     - 0
+     - +0.083 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.0%
      - final
