@@ -59,7 +59,7 @@ Units and hierarchy
 
 Clock gates (ssp_clock_gate) and synchronizers (ssp_sync) are instantiated inside the units through their wrappers. The layout scripts find units and macros by these instance names.
 
-The sizing parameter NUM_SLICES is the number of slice columns that the rate model tracks. It may be 8, 12, 16 (the planned value), 20 or 24. A display carries at most NUM_SLICES/4 slices in a line, so a display's slice count fits in 3 bits. NUM_SLICES moves the cell count more than any other choice, mainly through the rate model. It is confirmed at the first placement by comparing the placed cell count of each value tried with the estimate of 32,000 cells.
+The sizing parameter NUM_SLICES is the number of slice columns that the rate model tracks. It may be 8, 12, 16, 20 or 24, and its default is 20. A display carries at most NUM_SLICES/4 slices in a line (five at the default), so a display's slice count fits in 3 bits. NUM_SLICES moves the cell count more than any other choice, mainly through the rate model. The default is the value whose placed cell count came nearest to the estimate of 32,000 cells, as the run record Sizing by slice columns shows.
 
 Data flow
 ---------
@@ -86,7 +86,7 @@ While BIST runs, the parser treats ENABLE as 0.
 Rate-buffer model
 ~~~~~~~~~~~~~~~~~
 
-The model keeps one 13-bit room counter for each slice, indexed by display and local rank (NUM_SLICES counters in all). A counter is loaded with 2 x chunk_size, up to 6,000 bytes, when a changed configuration is applied, falls by the bytes written to its slice and rises by the bytes drained from it. Written bytes are counted when a word is accepted or a completion word is generated. Drained bytes arrive from the drain registers of the four packetizers as one byte count for each local slice, so they enter the counters with no slice lookup.
+The model keeps one 13-bit room counter for each slice, indexed by display and local rank (NUM_SLICES counters in all, 20 at the default). A counter is loaded with 2 x chunk_size, up to 6,000 bytes, when a changed configuration is applied, falls by the bytes written to its slice and rises by the bytes drained from it. Written bytes are counted when a word is accepted or a completion word is generated. Drained bytes arrive from the drain registers of the four packetizers as one byte count for each local slice, so they enter the counters with no slice lookup.
 
 The acceptance of the next word depends on the stall flag, so the bytes written and drained in one cycle must reach the flag at the next edge. For each slice the model therefore computes, from registered state and the drain counts, the room after the edge once as if the current word is written and once as if it is not, and flags a slice whose room would fall below eight bytes. Room of 16 bytes or more is decided from the registered count alone, so the late drain counts meet only a short compare. A slice is left out of the flags while the line has already passed it, because it takes no bytes before the next line and must not hold the words of the slices after it. The flags of the remaining active slices are ORed for each case.
 
@@ -151,7 +151,7 @@ An input flop samples outD_credit. The credit counter holds up to 255, and a cre
 
 ssp_crc32 computes the CRC-32 of IEEE 802.3 over the payload bytes in stream order, with the parameters given in the interface specification, section Output streams.
 
-When a payload read request of a line packet loads, the same edge loads the drain register (drain_bytes) with a 4-bit byte count for each local slice, NUM_SLICES/4 counts in all. At most two counts are nonzero, for the slice the word starts in and for a second slice whose chunk starts inside the word. The report is decoded before the register, so the counts enter the rate model's adders after the long wire with no slice compare. Padding bytes count for no slice, and the register clears at the next edge. The packetizer tracks chunk boundaries with a local slice index and a count of the bytes left in the chunk. PPS reads report nothing.
+When a payload read request of a line packet loads, the same edge loads the drain register (drain_bytes) with a 4-bit byte count for each local slice, NUM_SLICES/4 counts in all (five at the default). At most two counts are nonzero, for the slice the word starts in and for a second slice whose chunk starts inside the word. The report is decoded before the register, so the counts enter the rate model's adders after the long wire with no slice compare. Padding bytes count for no slice, and the register clears at the next edge. The packetizer tracks chunk boundaries with a local slice index and a count of the bytes left in the chunk. PPS reads report nothing.
 
 pps_pending is high from pps_ready until the last PPS payload read request has loaded. The packetizer's idle output is high when no packet is open, nothing is pending, the read pointer equals ring_words and the read pipeline is empty.
 
@@ -186,7 +186,7 @@ Slice capacity
 
 Each slice may hold 2 x chunk_size bytes that have been accepted and not yet read. A display's lines are written and read in the same order, so its unread words form one run in the ring. A run of more than two lines of data would hold more than 2 x chunk_size bytes of some slice, so the run holds at most 2 x n x chunk_size data bytes for a display with n slices. Counting the padded words of such a run, which can start part way into one line and end part way into the line after next, gives at most 2 x ceil(n x chunk_size / 8) ring words. Frame check 6 keeps that figure at or below 750, so an accepted frame cannot overflow the ring at any credit rate.
 
-The largest chunk_size that passes check 6 follows from the slice count:
+Check 6 holds exactly when n x chunk_size is at most 375 x 8 = 3,000 bytes, so the largest chunk_size for a display with n slices is 3,000 / n, rounded down:
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ The largest chunk_size that passes check 6 follows from the slice count:
      - 500
      - 375
 
-Full load uses 16 slices, four on each display, at chunk_size 750. Each display's line is then 3,000 bytes or 375 ring words, and two lines fill the ring.
+Full load uses all 20 slices of the default, five on each display, at the largest chunk_size of 3,000 / 5 = 600 bytes. Each display's line is then 3,000 bytes or 375 ring words, and two lines fill the ring.
 
 Read latency
 ~~~~~~~~~~~~
@@ -269,7 +269,7 @@ Throughput
    * - Capacity of one output port
      - One 32-bit word per cycle, 4.38 Gbit/s
    * - Input line at full load
-     - 16 x 750 bytes = 12,000 bytes = 1,500 words
+     - 20 x 600 bytes = 12,000 bytes = 1,500 words
    * - One display's line at full load
      - 3,000 bytes = 750 payload words, plus header and CRC
    * - Output port use at full load
@@ -344,34 +344,34 @@ Size
    :header-rows: 1
 
    * - Unit
-     - Flops
-     - Cells
+     - Flops in the RTL
+     - Cells by estimate
    * - Parser and re-encoder
-     - 500
+     - 496
      - 3,700
-   * - Rate model (16 slices)
-     - 330
-     - 2,600
+   * - Rate model (20 slices)
+     - 262
+     - 3,300
    * - Chunk buffers, four
-     - 1,900
+     - 2,352
      - 9,300
    * - Packetizers, four
-     - 1,000
+     - 1,036
      - 8,000
-   * - Register block
-     - 300
+   * - Register block, register port and reset synchronizers
+     - 208
      - 2,500
    * - Memory BIST and collars
-     - 300
+     - 272
      - 2,900
    * - Hold delay cells at the macro inputs
      - 0
      - 1,000
    * - Total
-     - 4,300
-     - 30,000
+     - 4,626
+     - 30,700
 
-These are estimates. The placed cell count is compared with 32,000 at the first placement, which also settles NUM_SLICES. The ceiling on synthesized cells is twice the estimate, because synthesis settings alone can move the count by half.
+The flop counts follow from the register widths of the RTL at NUM_SLICES 20. Five groups of registers depend on NUM_SLICES: the room counters (13 bits per slice), the drain registers (4 bits per local slice of each packetizer), and the map copies in the register block, the re-encoder and the parser (2 bits per slice each). Each step of 4 slices therefore changes the count by 92 flops. The rate model's cell estimate is scaled from 16 to 20 slices, and the other cell figures are estimates. The ceiling on synthesized cells is twice the estimate, because synthesis settings alone can move the count by half.
 
 Outline
 ~~~~~~~
@@ -394,7 +394,7 @@ Outline
    * - Core at 53% utilization
      - 3.39 mm2
 
-The cell figures come from the size estimate above. A 3:2 core of 3.39 mm2 is about 2,255 um x 1,503 um. The floorplan's columns sum to 2,249 um, so the core is about 2,250 um x 1,500 um, and the layout sizes it from the synthesized cell area so that utilization is 53% at the final placement.
+The outline was planned from an earlier estimate of 4,300 flops and 30,000 cells. The 4,626 flops of the RTL and the larger rate model of the size table add about 0.03 mm2 of cells, which at 53% needs about 0.06 mm2 (2%) more core. A 3:2 core of 3.39 mm2 is about 2,255 um x 1,503 um. The floorplan's columns sum to 2,249 um, so the core is about 2,250 um x 1,500 um, and the layout sizes it from the synthesized cell area so that utilization is 53% at the final placement.
 
 Floorplan
 ---------
@@ -505,7 +505,7 @@ The gates are instantiated in the RTL through ssp_clock_gate, one for each of th
 
 A gate may be cloned for each placement region with the same enable. Synthesis infers no further gates. A gate's enable is computed from registered state or early inputs. It is true in each cycle in which any register behind the gate loads, and only in such cycles, so a register that loads at every open edge must hold its value in every open cycle in which it has nothing new. Every gate also opens while the core is in reset, so that each register behind it takes its reset value in simulation.
 
-The flops that must see every edge are ungated: the stall flop, the credit flops and counters, the output valid and last flops, the packetizer's read pipeline valid bits, the writer's stage valid bits and busy_banks, the parser's write pulses and PPS hand-over flags, the idle flags, the synchronizers and the enable logic. In the RTL at NUM_SLICES 16 they are 155 of the 4,534 core flops (3.4%), and they must stay under 5%. Each gate takes scan_en as its test enable.
+The flops that must see every edge are ungated: the stall flop, the credit flops and counters, the output valid and last flops, the packetizer's read pipeline valid bits, the writer's stage valid bits and busy_banks, the parser's write pulses and PPS hand-over flags, the idle flags, the synchronizers and the enable logic. In the RTL at NUM_SLICES 20 they are 155 of its 4,626 flops (3.4%), and they must stay under 5%. Their number does not depend on NUM_SLICES. Each gate takes scan_en as its test enable.
 
 reg_clk passes through u_reg_clock_mux to the register port's reg_clk flops at the north end of the west strip.
 
@@ -549,7 +549,7 @@ test_mode switches the register port flops to core_clk through u_reg_clock_mux a
 Test
 ----
 
-All flops are scan flops, swapped in after the floorplan. They form eight chains whose lengths differ by at most one flop (about 540 flops each by estimate), stitched by location after the first global placement. The scan ports are declared in the RTL, with scan_out tied low until the chains are stitched. scan_en is driven by a separate buffer tree. No chain ends on the first stage of a synchronizer, because a chain's last flop drives scan_out and a synchronizer's first stage may drive nothing but its second stage. Shift runs at 25 MHz on core_clk, and capture is timed at the same 40 ns period.
+All flops are scan flops, swapped in after the floorplan. They form eight chains whose lengths differ by at most one flop (about 580 flops each for the 4,626 flops of the RTL), stitched by location after the first global placement. The scan ports are declared in the RTL, with scan_out tied low until the chains are stitched. scan_en is driven by a separate buffer tree. No chain ends on the first stage of a synchronizer, because a chain's last flop drives scan_out and a synchronizer's first stage may drive nothing but its second stage. Shift runs at 25 MHz on core_clk, and capture is timed at the same 40 ns period.
 
 Memory BIST is started from the register port and runs at 137 MHz on one display's three macros at a time. Testing all twelve macros at once would draw about 93 mW of SRAM power by estimate, about three times full load, which the grid is not sized for. BIST starts only while the datapath is disabled and idle, and the interface specification, section Enable and memory BIST, gives the rules and the run length.
 
