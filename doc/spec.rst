@@ -303,32 +303,51 @@ The macro clock pins are scheduled about 0.3 ns ahead of the mean flop arrival. 
 Power budget
 ~~~~~~~~~~~~
 
-The idle and one-display limits are ratios of standard-cell power to full-load standard-cell power, so they depend on the clock gates rather than on a low full-load figure. Full load is all four displays at the highest bit rate, as in the testbench's workload run.
+Standard-cell power must be at most 15% of full load when idle and at most 40% of full load in the one-display workload. Full load is the testbench's workload run, in which all 20 slices arrive at chunk_size 600 and one input word per cycle. Because the limits are ratios, they are met through the clock gates rather than through a low full-load figure.
 
-Let B be the power that remains with all gates closed: the clock tree up to the gates, the ungated flops and leakage. With the link up and no video, all gates are closed and the block draws B, which is under 10% of full load by estimate, against the limit of 15%.
+Let B be the power that remains with all gates closed, which is the clock tree up to the gates, the 155 ungated flops and leakage. With the link up and no video every gate is closed, so the block draws B, which is under 10% of full load by estimate.
 
-The one-display workload is one display at its full-load bit rate. At full load each display receives a quarter of the input words, so this display receives one input word in four cycles, and the other displays have no slices.
+The one-display workload is the testbench's one_display run. Display 0 receives NUM_SLICES/4 = 5 slices at chunk_size 600 through the reset map, so its line is 3,000 bytes, as at full load. Input words arrive at one in four cycles, with three idle cycles between words, which is the rate at which each display receives its words at full load. Displays 1 to 3 have no slices, and their writers, buffers and packetizers keep their gates closed.
+
+The clock power behind a gate is proportional to its flops and to the fraction of cycles in which it is open:
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Full load
-     - One display
-   * - Clock tree up to the gates, ungated flops, leakage
-     - B
-     - B
-   * - Parser, rate model and re-encoder
-     - One word per cycle
-     - One word in four cycles
-   * - The active display's buffer and packetizer
-     - A quarter of the words
-     - The same words
-   * - The other three displays
-     - A quarter of the words each
-     - Gated off
+   * - Gate
+     - Flops behind it
+     - Open at full load
+     - Open in one_display
+   * - Parser
+     - 338
+     - about 1
+     - 0.251
+   * - Rate model
+     - 260
+     - about 1
+     - 0.249
+   * - Re-encoder
+     - 130
+     - about 0
+     - 0.003
+   * - Chunk writer, each display
+     - 387
+     - about 0.25
+     - 0.500 for display 0, else 0
+   * - Chunk buffer, each display
+     - 253
+     - about 0.5
+     - 0.747 for display 0, else 0
+   * - Packetizer, each display
+     - 237
+     - about 0.5
+     - 0.747 for display 0, else 0
 
-The work per input word is the same in both cases. If each gate closes in the cycles between words, the gated power falls to a quarter, and one-display power is B + (P - B) / 4 for full-load power P. With B under 10% of P this is under 32.5% of full load, against the limit of 40%. The shared units and the active display's write side must therefore close their gates between words. Left open for the whole line, they would be clocked four times as often as they work, and most of their clock power would be added back.
+The fractions follow from the schedule of each unit. The parser loads once for each word, which is every cycle at full load and one cycle in four in one_display. The rate model loads for each word and for each drain report, and in one_display the reports fall in the cycles of the words. The re-encoder loads only for PPS words. A display's writer loads its announce register and its write register on two consecutive edges for each word. At full load its words come in one run of 375 cycles, a quarter of the line, so the two loads of successive words share edges. In one_display they do not, so the writer is open in two cycles of four. The buffer opens for a write, a read and the capture after a read, and the packetizer for a request, the drain report, the transfer load and the two output loads of each read. At full load the 375 reads of a display's line come every other cycle and keep both gates open for about 750 of the 1,500 cycles. In one_display they come every fourth cycle, and their loads fall on three cycles of four.
+
+Summed over the gates, about 710 flops are clocked per cycle in one_display and about 1,970 at full load, a ratio of 0.36. The spreading of the same words over four times the cycles, which keeps the active display's gates open longer, is the reason that this ratio is above a quarter. The data power follows the words instead. The shared units see a quarter of the full-load words and the active display sees the same words as at full load, so data power falls to a quarter of its full-load value.
+
+For a full-load power P, the one-display power is therefore B + (P - B) x (0.36 c + 0.25 (1 - c)), where c is the share of the gated clock in P - B. With B under 10% of P, this is at most 42.5% of full load when c is 1 and at most 40% when c is 0.75 or less, so the limit holds unless the clock below the gates dominates the dynamic power. The measured idle, one-display and full-load figures are given in the run records.
 
 No macro is enabled in a cycle without an access, so SRAM power also follows the words. Memory BIST runs one display's three macros at a time, which draws about 23 mW of SRAM power by estimate. That is below full-load power, so the grid sized for full load also serves BIST.
 
