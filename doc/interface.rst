@@ -1,7 +1,7 @@
 Mutarex-SSP interface
 =====================
 
-Mutarex-SSP receives one DSC 1.2 super-frame on a 64-bit valid/ready stream and sends each display's share of it on one of four 32-bit credit-based streams. This document specifies everything that is visible at the block's ports and registers. NUM_SLICES is the synthesis parameter that sets the number of slice columns tracked (8, 12, 16, 20 or 24; 16 is planned). All ports are synchronous to core_clk except the register port, which is synchronous to reg_clk.
+Mutarex-SSP receives one DSC 1.2 super-frame on a 64-bit valid/ready stream and sends each display's share of it on one of four 32-bit credit-based streams. This document specifies everything that is visible at the block's ports and registers. NUM_SLICES is the synthesis parameter that sets the number of slice columns tracked (8, 12, 16, 20 or 24, with 20 as the default). All ports are synchronous to core_clk except the register port, which is synchronous to reg_clk.
 
 Ports
 -----
@@ -188,12 +188,21 @@ A frame is processed only if CTRL.ENABLE is 1 when its in_sof word is accepted. 
 
 A rejected frame sets STATUS.FRAME_REJECTED. Its words are discarded, with in_ready high, up to the next in_sof, and no display sends anything for it. A display with no slices sends nothing for an accepted frame, not even the PPS packet.
 
-The ring of each display holds 750 words of 8 bytes, so the last check keeps two lines of every display in its ring. The rate-buffer model gives each slice a capacity of 2 x chunk_size bytes and holds in_ready low while the accepted bytes of any slice could exceed it.
+The ring of each display holds 750 words of 8 bytes, so the last check keeps two lines of every display in its ring. For a display with n slices it allows a chunk_size of at most 3,000 / n bytes, which is 600 bytes at five slices.
+
+Slice capacity
+--------------
+
+Each slice of an accepted frame has a capacity of 2 x chunk_size bytes that have been accepted and not yet sent. in_ready is low in a cycle in which a line word is due and a slice that the current line has not yet passed has fewer than 8 bytes of room. A word that is accepted therefore always fits.
+
+Only line words are held back for capacity. Discarded words and PPS words 1 to 15 never are. A slice that the current line has passed takes no more bytes before the next line, so it does not hold the later words of the line, even while it is full. A line that is being completed with zero bytes waits only while a slice that it still has to write has fewer than 8 bytes of room.
+
+For each slice, the bytes accepted, including the zero bytes of completed lines, less the payload bytes of that slice sent on its display's port are at most 2 x chunk_size + 24. The 24 bytes are the payload of up to three reads, whose bytes leave the slice's share when the read is issued and reach the port up to five cycles later. Beyond 2 x chunk_size, the difference is also at most 4 bytes for each credit that the display has been granted and not yet used for a word that has been sent.
 
 Input errors
 ------------
 
-Every error keeps the word stream aligned to lines, so the packets sent stay well formed. A line that is cut short is completed with zero bytes: the block holds in_ready low while it writes the missing bytes of the line to every display, one word per cycle.
+Every error keeps the word stream aligned to lines, so the packets sent stay well formed. A line that is cut short is completed with zero bytes. The block holds in_ready low while it writes the missing bytes of the line to every display that has slices, one word per cycle except while it waits for room, as described in Slice capacity.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +251,8 @@ Each display D sends packets on outD_valid, outD_data and outD_last, one word pe
 The payload of a PPS packet is the frame's PPS with bytes 8 and 9 (pic_width) replaced by n x slice_width, big-endian. Every other PPS byte is sent unchanged. The payload of a line packet is the display's chunks of that line, in slice order, each chunk_size bytes long, followed by the zero padding.
 
 The CRC is the CRC-32 of IEEE 802.3: polynomial 0x04C11DB7 in reflected form (0xEDB88320), initial value 0xFFFFFFFF, input and output reflected, final XOR 0xFFFFFFFF. It covers every payload byte, padding included, in stream order, and not the header. The CRC of the nine ASCII bytes "123456789" is 0xCBF43926. The CRC word carries bits 7:0 of the CRC in byte 0.
+
+outD_data changes only in a cycle in which outD_valid is high. Between words it holds the last word sent, and it is 0 after a core reset until the first word.
 
 Credits
 -------
@@ -351,7 +362,9 @@ Requests that meet
    * - ENABLE cleared inside a line
      - The line is completed with zero bytes before words are discarded
    * - A frame whose S, chunk_size, slice_width or map of slices 0 to S-1 differs from the previous accepted frame's
-     - in_ready is held low after PPS word 15 until STATE.IDLE is 1, so that the previous frame's lines are sent with their own sizes. Output data are the same as with no wait
+     - in_ready is held low after PPS word 15 until STATE.IDLE is 1, so that the previous frame's lines are sent with their own sizes. Output data are the same as with no wait. A change of pic_height or of any other PPS byte causes no wait
+   * - The first accepted frame after a core reset
+     - No wait for a configuration change, because nothing is buffered before it. The frame is applied at PPS word 15
    * - An in_sof while a display has not yet sent the previous frame's PPS packet
      - in_ready is held low after the in_sof word until that packet has been read
    * - BIST start and ENABLE
