@@ -1,7 +1,7 @@
 Mutarex-SSP integration notes
 =============================
 
-Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, about 2,250 um x 1,500 um of core in a 3:2 outline (an estimate until the layout is final), and contains twelve SRAM macros. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
+Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, about 2,250 um x 1,500 um of core in a 3:2 outline (an estimate until the layout is final), and contains twelve SRAM macros. It is built with NUM_SLICES at its default of 20, so a super-frame may have up to 20 slices and each display up to five, and FRAME_SLICES reports the value. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
 
 Ports and budgets
 -----------------
@@ -79,7 +79,7 @@ Clocks
 
 The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, which must cover the jitter of the chip's clock sources. reg_clk and core_clk need no phase relation, because the register port crosses between them through synchronizers.
 
-The port budgets count from the mean arrival of core_clk at the block's registers, measured from the core_clk pin. The block is built to an insertion delay of about 2.4 ns, at most 3.0 ns at any flop or macro pin, with skew within 0.6 ns. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival time of the block's core_clk pin plus the block's mean insertion, so that both sides keep their budgets. The measured mean insertion will be given with the Liberty views, once the clock tree is built (not built yet). Until then, 2.4 ns is the figure to plan for. The register port's budgets count from the mean arrival of reg_clk at the register port's flops in the same way, and that figure will also come with the Liberty views.
+The port budgets count from the mean arrival of core_clk at the block's registers, measured from the core_clk pin. The block is built to an insertion delay of about 2.4 ns, at most 3.0 ns at any flop or macro pin, with skew within 0.6 ns. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival time of the block's core_clk pin plus the block's mean insertion, so that both sides keep their budgets. The measured mean insertion will be given with the Liberty views. Until they are delivered, 2.4 ns is the figure to plan for. The register port's budgets count from the mean arrival of reg_clk at the register port's flops in the same way, and that figure will also come with the Liberty views.
 
 Resets
 ------
@@ -87,6 +87,11 @@ Resets
 core_rst_n and reg_rst_n are active low, asserted asynchronously and released inside the block through a synchronizer on the clock they reset. Either can be asserted alone, with the results given in the interface specification, section Resets.
 
 The link layer's credit state for all four displays must be reset by core_rst_n. After core_rst_n rises, the link layer must not pulse any outD_credit before the ninth rising edge of core_clk, because a credit that arrives earlier is lost. It then grants at least 16 credits to each display, as the interface specification, section Credits, requires. At full load a display uses about half its port's word rate, so the grant must cover the credit round trip at that rate. The round trip is the link layer's delay in returning a credit plus the block's five-cycle read latency and its credit input flop.
+
+Register port
+-------------
+
+The control block must act as the master of the four-phase handshake given in the interface specification, section Register port, on reg_clk at 25 MHz. Each access crosses to core_clk and back through synchronizers, so one access takes about eight reg_clk cycles (320 ns) from the rise of reg_req to the fall of reg_ack. A register-port reset alone does not abandon an access that the core side has already taken. The core completes it without an acknowledgement, as the interface specification, section Resets, describes, so the master should be reset with reg_rst_n.
 
 Supply and layers
 -----------------
@@ -108,6 +113,8 @@ All ten taps are on TopMetal2, and the rails alternate along each edge. The floo
 
 The block's static drop is held to 1.6% of the supply at full load, so that 1.25 times full load stays within 2%. The drop of the chip's grid up to the taps adds to it and must be budgeted at chip level.
 
+The block's standard-cell power is budgeted at no more than 15% of full load with the link up and no video, and no more than 40% with one display at its full-load rate. The power reports listed under Hand-off views give the measured figures. Memory BIST runs one display's three macros at a time, so it draws less than full load and needs no more of the grid.
+
 Signals inside the block use Metal1 to Metal5. The block's grid uses Metal5, TopMetal1 and TopMetal2. Signal pins are on Metal3 on the east and west edges and on Metal4 on the north edge (planned).
 
 Test
@@ -115,7 +122,7 @@ Test
 
 In functional use test_mode and scan_en must be 0.
 
-For scan test, test_mode is held at 1 throughout. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly and must stay high while patterns are shifted and captured. reg_clk must be held low. scan_en is 1 for shift and 0 for capture, and core_clk runs at 40 ns for both, because capture paths are timed only at that period. The block has eight chains from scan_in[7:0] to scan_out[7:0], balanced to within one flop and stitched by location. Their length will be about 540 flops each by estimate, and the final netlist will hold the stitched chains. In the RTL, scan_out is tied to 0.
+For scan test, test_mode is held at 1 throughout. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly and must stay high while patterns are shifted and captured. reg_clk must be held low. scan_en is 1 for shift and 0 for capture, and core_clk runs at 40 ns for both, because capture paths are timed only at that period. The block has eight chains from scan_in[7:0] to scan_out[7:0], balanced to within one flop and stitched by location. Each chain holds about 580 flops, an eighth of the 4,626 flops of the RTL, and the final netlist holds the stitched chains. In the RTL, scan_out is tied to 0.
 
 Memory BIST runs at 137 MHz with test_mode and scan_en at 0, and it is controlled from the register port. With CTRL.ENABLE at 0 and STATE.IDLE at 1, a write of 1 to BIST_CTRL.START begins the run. STATUS.BIST_DONE marks its end, and BIST_RESULT and STATE.BIST_PASS give the result. A run takes about 76 us at 137 MHz. The rules and the run length in cycles are in the interface specification, section Enable and memory BIST.
 
@@ -147,4 +154,4 @@ Hand-off views
      - Constraints for the func, shift and mbist modes
      - Written for the block, hand-off copies not built yet
 
-The Makefile will build these views from the final routed database. The power reports for the full-load, one-display and idle workloads will be delivered with them and have not been run yet.
+The Makefile builds these views from the final routed database. The power reports for the full-load, one-display and idle workloads will be delivered with them and have not been run yet.
