@@ -54,3 +54,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_input_words_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: 2,211.84 x 1,474.20 um (3:2) at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3270000
