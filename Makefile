@@ -136,8 +136,10 @@ $(patsubst %,$(BUILD)/%.sig,$(LAYOUT_STAGES) $(BACKEND_STAGES) $(REPORTS:%=repor
 # checks and pictures
 CHECK_STAGE ?= place
 
-check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
-	DEF=$(BUILD)/$(CHECK_STAGE).def openroad -no_splash -exit scripts/check_floorplan.tcl
+CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(FINAL).def,$(BUILD)/$(CHECK_STAGE).def)
+
+check-floorplan: $(if $(filter final,$(CHECK_STAGE)),$(FINAL).def,$(BUILD)/$(CHECK_STAGE).odb)
+	DEF=$(CHECK_DEF) STAGE=$(CHECK_STAGE) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # insertion and skew at every flop and macro pin, on the slow corner's parasitics of the timing view
 check-clock-tree: $(VIEWS)/$(DESIGN)_slow.lib

@@ -1,9 +1,10 @@
-# The core is sized for the target utilization after the tree and repair, which add their share after
-# placement, so the bound below the target is the wider one.
+# The outline is frozen, so the utilization follows from the cells. The tree and repair still add cells after
+# placement, so a stage before the final one can only be held to the upper bound.
 set targets {
-  utilization 0.53
-  utilization_below 0.025
-  utilization_above 0.010
+  die {0 0 2211.84 1474.20}
+  core {11.52 7.56 2200.32 1466.64}
+  utilization_min 0.525
+  utilization_max 0.535
   aspect 1.5
   aspect_tolerance 0.005
   macro_count 12
@@ -74,7 +75,7 @@ proc chain_next {net} {
 
 proc run_checks {} {
   global targets column_displays
-  foreach name {TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW BUILD DEF} {
+  foreach name {TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW BUILD DEF STAGE} {
     if {![info exists ::env($name)]} { error "$name is not set" }
   }
   if {![file readable $::env(DEF)]} { error "cannot read $::env(DEF)" }
@@ -91,9 +92,6 @@ proc run_checks {} {
   set core_top [microns [$core yMax]]
 
   # flow settings
-  check {abs($utilization_target - [target utilization]) < 1e-6} \
-    {flow utilization target is $utilization_target, not [target utilization]}
-  check {abs($core_aspect - [target aspect]) < 1e-6} {flow core aspect is $core_aspect, not [target aspect]}
   check {abs($macro_halo - [target halo]) < 1e-6} {flow macro halo is $macro_halo um, not [target halo]}
   lassign [split $signal_layers -] bottom_layer top_layer
   check {[[$tech findLayer $top_layer] getRoutingLevel] <= [[$tech findLayer [target top_signal_layer]] getRoutingLevel]} \
@@ -101,6 +99,10 @@ proc run_checks {} {
   check {[[$tech findLayer $bottom_layer] getRoutingLevel] >= 1} {flow signal layers $signal_layers start below Metal1}
 
   # outline
+  set die_found [lmap corner {xMin yMin xMax yMax} { format %.2f [microns [$die $corner]] }]
+  set core_found [lmap corner {xMin yMin xMax yMax} { format %.2f [microns [$core $corner]] }]
+  check {$die_found eq [lmap value [target die] { format %.2f $value }]} {die is {$die_found}, not {[target die]}}
+  check {$core_found eq [lmap value [target core] { format %.2f $value }]} {core is {$core_found}, not {[target core]}}
   set die_aspect [expr {double([$die dx]) / [$die dy]}]
   set core_aspect_found [expr {double([$core dx]) / [$core dy]}]
   check {abs($die_aspect / [target aspect] - 1) <= [target aspect_tolerance]} \
@@ -123,10 +125,19 @@ proc run_checks {} {
       lappend cells $inst
     }
   }
-  set utilization [expr {($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
-  check {$utilization >= [target utilization] - [target utilization_below] && $utilization <= [target utilization] + [target utilization_above]} \
-    {utilization is [format %.1f [expr {100 * $utilization}]]%, outside [format %.1f [expr {100 * ([target utilization] - [target utilization_below])}]] to [format %.1f [expr {100 * ([target utilization] + [target utilization_above])}]]%}
-  puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  if {$::env(STAGE) eq "final"} {
+    check {$utilization >= [target utilization_min] && $utilization <= [target utilization_max]} \
+      {final utilization is [format %.2f [expr {100 * $utilization}]]%, outside\
+        [format %.1f [expr {100 * [target utilization_min]}]] to [format %.1f [expr {100 * [target utilization_max]}]]%}
+  } else {
+    check {$utilization <= [target utilization_max]} \
+      {utilization is [format %.2f [expr {100 * $utilization}]]% at $::env(STAGE), over the final\
+        [format %.1f [expr {100 * [target utilization_max]}]]% already}
+  }
+  puts [format "utilization %.2f%% at %s (cells %.0f um2, macros %.0f um2)" \
+    [expr {100 * $utilization}] $::env(STAGE) $cell_area $macro_area]
 
   # macros
   check {[llength $macros] == [target macro_count]} {[llength $macros] macros, not [target macro_count]}

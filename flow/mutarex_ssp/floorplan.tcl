@@ -23,14 +23,11 @@ foreach inst [$block getInsts] {
 
 # core size
 # The final cell area is the synthesized area with scan twins, grown by placement and by the tree and repair
-# after it. The core holds it with the macros at the target utilization, 3:2, in whole rows and sites.
+# after it. It only predicts the utilization in the frozen core.
 set site_width 0.48
 set row_height 3.78
 set final_cell_area [expr {($cell_area + $scan_area) * (1 + $placement_growth) * (1 + $final_growth)}]
-set planned_area [expr {($final_cell_area + $macro_area) / $utilization_target}]
-set core_rows [expr {round(sqrt($planned_area / $core_aspect) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {round($core_aspect * $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
 
 # macro stack
@@ -47,13 +44,11 @@ set logic_channel [expr {0.01 * floor(100 * ($core_height - $north_margin - $sou
   - 2 * $back_gap) / 3)}]
 set strip_width [expr {($core_width - 2 * $macro_width - $centre_channel) / 2}]
 if {$logic_channel < 4 * $macro_halo || $strip_width < 4 * $macro_halo} {
-  error "floorplan: a core of [format %.0f $planned_area] um2 leaves logic channels of $logic_channel um and\
-    strips of [format %.1f $strip_width] um"
+  error "floorplan: the core leaves logic channels of $logic_channel um and strips of [format %.1f $strip_width] um"
 }
 
-# The margins keep the die at the core's aspect too.
-set margin_y [expr {2 * $row_height}]
-set margin_x [expr {24 * $site_width}]
+set margin_y [expr {$core_margin_rows * $row_height}]
+set margin_x [expr {$core_margin_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
@@ -61,7 +56,7 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts [format "floorplan: cells %.0f um2 synthesized, %.0f um2 with scan, %.0f um2 final; macros %.0f um2" \
   $cell_area [expr {$cell_area + $scan_area}] $final_cell_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, final utilization %.1f%%" \
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, expected final utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \
   [expr {100 * ($final_cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: strips %.2f um, logic channels %.2f um, back gaps %.1f um, centre channel %.1f um" \

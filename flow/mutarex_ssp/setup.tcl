@@ -14,15 +14,19 @@ foreach library [lsort [glob flow/lib/*.tcl]] {
 
 # floorplan targets
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set utilization_target 0.53
-set core_aspect 1.5
 set macro_halo 10.0
 set signal_layers Metal2-Metal5
 
+# frozen outline
+# The die and core were sized once for 53% utilization at RTL freeze and no longer follow the cell count.
+set core_sites 4560
+set core_rows 386
+set core_margin_sites 24
+set core_margin_rows 2
+
 # cell area growth over the synthesized scan netlist
 # Measured on the first routed run: port buffers, the scan enable tree and repair added 12% by the end of
-# placement, and the clock tree, hold buffers and the later repairs 3% more. The core is sized for the cell
-# area after both.
+# placement, and the clock tree, hold buffers and the later repairs 3% more.
 set placement_growth 0.12
 set final_growth 0.03
 
