@@ -163,8 +163,11 @@ clean:
 # own checks
 include checks.mk
 
-# continuous integration
+# continuous integration, and the whole rebuild with sign-off and the own checks on the final data
 ci:
 	scripts/ci
 
-.PHONY: ci
+signoff:
+	scripts/signoff_flow $(THREADS)
+
+.PHONY: ci signoff
