@@ -65,8 +65,8 @@ Each row is a fault shown with a concrete case, with the change made to the desi
    * - DR-11
      - The locked ceiling of 64,000 cells is twice the required 32,000, so the size check alone passes a netlist far larger than required.
      - Minor
-     - None. The ceiling bounds synthesized cells and is twice the estimate because synthesis settings alone move the count by half. The 32,000 is compared with the placed cell count, and NUM_SLICES is set to come nearest to it.
-     - sizing record, with the synthesized and placed cell count for each NUM_SLICES tried
+     - None, and no miss. The ceiling bounds synthesized cells and is twice the estimate because synthesis settings alone move the count by half. The estimate of about 32,000 is compared with the placed cell count, and NUM_SLICES is set to come nearest to it (32,003 placed at 20 slices).
+     - sizing record, with the synthesized and placed cell count for each NUM_SLICES tried, and the size check of the whole sign-off run
    * - R2-1
      - A new frame whose PPS or map differs arrives while the previous frame's lines are still buffered because a display is short of credits. The new sizes could overflow the ring and give the old packets the new length.
      - Serious
