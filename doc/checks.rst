@@ -40,6 +40,14 @@ Running the checks
      - scripts/power_ratios
      - The database and netlist of POWER_STAGE, its parasitics, the functional constraints, the testbench
      - 60 s
+   * - make check-floorplan
+     - scripts/check_floorplan.tcl
+     - The DEF of CHECK_STAGE (final for the finished layout)
+     - 5 s
+   * - make check-clock-tree
+     - scripts/check_clock_tree.tcl
+     - The final DEF and the slow-corner parasitics of the hand-off views
+     - 20 s
    * - make checks-front
      - scripts/run_checks
      - The four checks above power-ratios, one after another
@@ -301,5 +309,15 @@ reconnects pins as a fault file in tests/cases says.
    * - power-ratios
      - clock_gates_open.fault: the enable of every clock gate tied high, in the placed netlist
      - Idle standard-cell power 62% of full load
+   * - floorplan-utilization
+     - The placed DEF judged as the final layout
+     - Final utilization 52.06%, outside 52.5% to 53.5%
+
+The floorplan check holds the outline frozen at RTL freeze (Mutarex-SSP specification, section Outline), the macro places, halos and channels, the port edges, the supply taps and the scan chains. The final layout must lie between 52.5% and 53.5% utilization, and an earlier stage only below 53.5%, because the tree and repair still add cells.
+
+Whole run
+---------
+
+make signoff rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off, and runs the floorplan, clock tree, equivalence, reset, scan shift, memory BIST and power checks on the final layout and netlist. The sign-off runs on THREADS threads beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. Logs are written to build/signoff_flow/.
 
 Results are recorded in runs/.

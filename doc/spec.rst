@@ -395,25 +395,25 @@ The flop counts follow from the register widths of the RTL at NUM_SLICES 20. Fiv
 Outline
 ~~~~~~~
 
+The outline was frozen at RTL freeze, from the cell area of the routed layout at 20 slices, and no longer follows the cell count. The chip team plans around it.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area
-   * - Macros, 12 x 784.48 um x 118.78 um (93,180 um2 each)
-     - 1.118 mm2
-   * - Scan flops, 4,300 x 66 um2
-     - 0.284 mm2
-   * - Other cells, 25,700 x 11 um2
-     - 0.283 mm2
-   * - Clock tree and repair, 20% of the cells
-     - 0.113 mm2
-   * - Standard cells in all
-     - 0.68 mm2
-   * - Core at 53% utilization
-     - 3.39 mm2
+     - Area or size
+   * - Macros, 12 x 784.48 um x 118.78 um
+     - 1,118,166 um2
+   * - Standard cells of the final layout at RTL freeze
+     - 574,800 um2
+   * - Core for 53% utilization
+     - 3,194,275 um2
+   * - Core, 386 rows of 3.78 um by 4,560 sites of 0.48 um
+     - 2,188.80 um x 1,459.08 um (3,193,634 um2)
+   * - Die, with 11.52 um (24 sites) at the west and east and 7.56 um (2 rows) at the north and south
+     - 2,211.84 um x 1,474.20 um (3,260,693 um2)
 
-The outline was planned from an earlier estimate of 4,300 flops and 30,000 cells. The 4,626 flops of the RTL and the larger rate model of the size table add about 0.03 mm2 of cells, which at 53% needs about 0.06 mm2 (2%) more core. A 3:2 core of 3.39 mm2 is about 2,255 um x 1,503 um. The floorplan's columns sum to 2,249 um, so the core is about 2,250 um x 1,500 um, and the layout sizes it from the synthesized cell area so that utilization is 53% at the final placement.
+The core is 3:2 in whole rows and sites, and the die keeps that aspect. The utilization that follows is 53.0%. The final layout must stay between 52.5% and 53.5%, which allows standard cells of 558,500 um2 to 590,400 um2, about 3% either way. A larger change of the RTL needs a new outline, and the die area goal of 3,270,000 um2 leaves room for only 0.3% more die.
 
 Floorplan
 ---------
