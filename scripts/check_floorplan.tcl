@@ -390,7 +390,11 @@ proc run_checks {} {
           set layer [[$box getTechLayer] getName]
           set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
           set on_edge [expr {$edge eq "north" ? $centre_y > ([$core yMin] + [$core yMax]) / 2 : $centre_y < ([$core yMin] + [$core yMax]) / 2}]
-          if {$layer eq "TopMetal2" && $on_edge} { lappend taps [list [$box xMin] $net_name] }
+          if {$layer eq "TopMetal2" && $on_edge} {
+            lappend taps [list [$box xMin] $net_name]
+            set reaches [expr {$edge eq "north" ? [$box yMax] >= [$die yMax] : [$box yMin] <= [$die yMin]}]
+            check {$reaches} {$net_name tap at x [format %.2f [microns [$box xMin]]] um stops short of the $edge die edge}
+          }
         }
       }
     }

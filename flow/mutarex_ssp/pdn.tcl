@@ -73,7 +73,9 @@ pdngen
 
 # taps
 # Five block pins a rail on TopMetal2, alternating along each edge: VDD three on the north and two on the south,
-# VSS two on the north and three on the south. Each stands on its rail's edge strap.
+# VSS two on the north and three on the south. Each runs from its rail's edge strap out to the die edge, so that
+# the chip's TopMetal2 meets it by abutment. The outer strap of each edge is VSS, and it is cut where a VDD tap
+# crosses it, with the wide-metal spacing on both sides.
 proc edge_strap {net edge} {
   set found {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -88,8 +90,10 @@ proc edge_strap {net edge} {
 }
 
 set tap_length 20.0
+set tap_clearance 6.0
 set core_left [microns [$core xMin]]
 set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
+set die [$block getDieArea]
 set tap_layer [[[ord::get_db] getTech] findLayer TopMetal2]
 foreach {net use} {VDD POWER VSS GROUND} {
   set bterm [odb::dbBTerm_create [$block findNet $net] $net]
@@ -102,16 +106,59 @@ set tap_order {
   south {VSS VDD VSS VDD VSS}
 }
 foreach {edge order} $tap_order {
+  set outer [edge_strap VSS $edge]
+  set outer_wire [$outer getSWire]
+  set gaps {}
   set position 0
   foreach net $order {
     incr position
     set centre [expr {$core_left + $core_width * $position / 6.0}]
+    set left [dbu [expr {$centre - $tap_length / 2}]]
+    set right [dbu [expr {$centre + $tap_length / 2}]]
     set strap [edge_strap $net $edge]
+    if {$edge eq "north"} {
+      set bottom [$strap yMin]
+      set top [$die yMax]
+    } else {
+      set bottom [$die yMin]
+      set top [$strap yMax]
+    }
+    odb::dbSBox_create [$strap getSWire] $tap_layer $left $bottom $right $top STRIPE
     set pin [odb::dbBPin_create [$block findBTerm $net]]
-    odb::dbBox_create $pin $tap_layer [dbu [expr {$centre - $tap_length / 2}]] [$strap yMin] \
-      [dbu [expr {$centre + $tap_length / 2}]] [$strap yMax]
+    odb::dbBox_create $pin $tap_layer $left $bottom $right $top
     $pin setPlacementStatus FIRM
+    if {$net ne "VSS"} {
+      lappend gaps [list [expr {$left - [dbu $tap_clearance]}] [expr {$right + [dbu $tap_clearance]}]]
+    }
   }
+
+  # outer strap cut at the VDD taps, with the vias that stood in the gaps
+  set start [$outer xMin]
+  set strap_bottom [$outer yMin]
+  set strap_top [$outer yMax]
+  set strap_end [$outer xMax]
+  set removed 0
+  foreach box [$outer_wire getWires] {
+    if {![$box isVia]} continue
+    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+    if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $strap_bottom || $y > $strap_top} continue
+    foreach gap $gaps {
+      if {[$box xMax] > [lindex $gap 0] && [$box xMin] < [lindex $gap 1]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+  odb::dbSBox_destroy $outer
+  foreach gap [lsort -integer -index 0 $gaps] {
+    odb::dbSBox_create $outer_wire $tap_layer $start $strap_bottom [lindex $gap 0] $strap_top STRIPE
+    set start [lindex $gap 1]
+  }
+  odb::dbSBox_create $outer_wire $tap_layer $start $strap_bottom $strap_end $strap_top STRIPE
+  puts "pdn: $edge edge, VSS strap cut at [llength $gaps] VDD taps, $removed vias removed from the gaps"
 }
 
 save_stage pdn
