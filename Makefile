@@ -139,9 +139,12 @@ CHECK_STAGE ?= place
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	DEF=$(BUILD)/$(CHECK_STAGE).def openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# insertion and skew at every flop and macro pin, on the slow corner's parasitics of the timing view
-check-clock-tree: $(VIEWS)/$(DESIGN)_slow.lib
-	DEF=$(FINAL).def SPEF=$(VIEWS)/$(DESIGN)_slow.spef openroad -no_splash -exit scripts/check_clock_tree.tcl
+# insertion and skew at every flop and macro pin, on one corner's parasitics of the timing view
+CLOCK_CORNER ?= slow
+
+check-clock-tree: $(VIEWS)/$(DESIGN)_$(CLOCK_CORNER).lib
+	CORNER=$(CLOCK_CORNER) DEF=$(FINAL).def SPEF=$(VIEWS)/$(DESIGN)_$(CLOCK_CORNER).spef \
+	  openroad -no_splash -exit scripts/check_clock_tree.tcl
 
 pictures: $(RUNS)/$(DESIGN)_placed.png $(RUNS)/$(DESIGN)_routed.png
 

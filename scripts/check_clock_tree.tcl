@@ -9,9 +9,10 @@ proc fail {message} {
 
 set insertion_limit [setting INSERTION_LIMIT 3.0]
 set skew_limit [setting SKEW_LIMIT 0.6]
+set corner [string toupper [setting CORNER slow]]
 
 if {[catch {
-  foreach variable {TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW DEF SPEF} {
+  foreach variable [list TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_$corner SRAM_LIB_$corner DEF SPEF] {
     if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
       error "$variable does not name a readable file"
     }
@@ -19,8 +20,8 @@ if {[catch {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   read_lef $::env(SRAM_LEF)
-  read_liberty $::env(CELL_LIB_SLOW)
-  read_liberty $::env(SRAM_LIB_SLOW)
+  read_liberty $::env(CELL_LIB_$corner)
+  read_liberty $::env(SRAM_LIB_$corner)
   read_def $::env(DEF)
   set ::clock_tree_built 1
   read_sdc [setting SDC constraints/func.sdc]
@@ -29,9 +30,10 @@ if {[catch {
   fail "cannot run: $message"
 }
 
-# Arrivals are the late ones at the slow corner, derate included, so the figures are on the safe side of the
-# sign-off measure, which takes the midpoint of early and late.
+# The limits are checked on the late arrivals, derate included, which is the safe side of the sign-off measure.
+# The mean is also given at the midpoint of early and late, from which the port budgets count.
 set arrivals {}
+set midpoints {}
 foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {[llength $clocks] != 1} {
@@ -43,6 +45,8 @@ foreach pin [all_registers -clock_pins] {
   }
   set kind [expr {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] ? "macros" : "flops"}]
   dict lappend arrivals [lindex $clocks 0] $kind $arrival
+  set early [get_property $pin arrival_min_rise]
+  dict lappend midpoints [lindex $clocks 0] $kind [expr {($early + $arrival) / 2}]
 }
 
 set failures 0
@@ -56,16 +60,25 @@ foreach clock {core_clk reg_clk} {
     lappend $kind $arrival
   }
 
+  set middle_flops {}
+  set middle_macros {}
+  foreach {kind arrival} [dict get $midpoints $clock] {
+    lappend middle_$kind $arrival
+  }
+
   set all [concat $flops $macros]
   set earliest [tcl::mathfunc::min {*}$all]
   set latest [tcl::mathfunc::max {*}$all]
   set skew [expr {$latest - $earliest}]
-  puts [format "%-8s insertion %.3f to %.3f ns, skew %.3f ns over %d pins" $clock $earliest $latest $skew [llength $all]]
+  puts [format "%-8s %s corner, insertion %.3f to %.3f ns, skew %.3f ns over %d pins" $clock [string tolower $corner] \
+    $earliest $latest $skew [llength $all]]
   foreach kind {flops macros} {
     set values [set $kind]
     if {![llength $values]} continue
-    puts [format "%-8s %5d %-6s %.3f to %.3f ns, mean %.3f ns" $clock [llength $values] $kind \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    set middle [set middle_$kind]
+    puts [format "%-8s %5d %-6s %.3f to %.3f ns, mean %.3f ns late, %.3f ns midway" $clock [llength $values] $kind \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]]
   }
 
   if {$latest > $insertion_limit} {
