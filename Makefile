@@ -146,6 +146,12 @@ check-clock-tree: $(VIEWS)/$(DESIGN)_$(CLOCK_CORNER).lib
 	CORNER=$(CLOCK_CORNER) DEF=$(FINAL).def SPEF=$(VIEWS)/$(DESIGN)_$(CLOCK_CORNER).spef \
 	  openroad -no_splash -exit scripts/check_clock_tree.tcl
 
+# current of each supply tap, from the ir folder of a sign-off run with the ir check
+IR_RUN ?= build/signoff/ir_power
+
+tap-currents: $(FINAL).def
+	scripts/tap_currents $(FINAL).def $(IR_RUN)/ir
+
 pictures: $(RUNS)/$(DESIGN)_placed.png $(RUNS)/$(DESIGN)_routed.png
 
 $(RUNS)/$(DESIGN)_placed.png: $(BUILD)/place.odb flow/$(DESIGN)/picture.tcl
@@ -159,7 +165,7 @@ $(RUNS)/$(DESIGN)_routed.png: $(FINAL).def flow/$(DESIGN)/picture.tcl
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree pictures clean
+.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree tap-currents pictures clean
 
 # own checks
 include checks.mk
