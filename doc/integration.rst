@@ -1,62 +1,96 @@
 Mutarex-SSP integration notes
 =============================
 
-Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, about 2,250 um x 1,500 um of core in a 3:2 outline (an estimate until the layout is final), and contains twelve SRAM macros. It is built with NUM_SLICES at its default of 20, so a super-frame may have up to 20 slices and each display up to five, and FRAME_SLICES reports the value. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
+Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, with a die of 2,211.84 x 1,474.20 um (3:2) and a core of 2,188.80 x 1,459.08 um inset by 11.52 um on the east and west and 7.56 um on the north and south. It contains twelve SRAM macros and is built with NUM_SLICES at its default of 20, so a super-frame may have up to 20 slices and each display up to five, and FRAME_SLICES reports the value. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
 
-Ports and budgets
------------------
+The figures below were measured on the final layout built from commit 9440421, unless a figure names another source. That layout is the one that passed the whole sign-off on commit 6934ce3, since no flow input has changed since, and its flow reports are the same as those in the run record Final layout and whole sign-off. Coordinates are in um from the south-west corner of the die.
+
+Ports
+-----
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
+     - Edge and place
+     - Layer
      - Clock
-     - Budget at the block's pins
-   * - in_valid, in_data[63:0], in_sof, in_eol
-     - West, centred
+   * - in_valid, in_data[63:0], in_sof, in_eol, in_ready
+     - West, y 596.40 to 877.80
+     - Metal3
      - core_clk
-     - Input delay at most 2.9 ns, at least 0 ns
-   * - in_ready
-     - West, centred
+   * - out0_* (valid, data[31:0], last, credit)
+     - East, y 1,192.38 to 1,335.18
+     - Metal3
      - core_clk
-     - Output delay at most 3.3 ns, at least 0 ns
-   * - outD_credit (D = 0 to 3)
-     - East, display 0 northmost
+   * - out1_*
+     - East, y 866.04 to 1,008.84
+     - Metal3
      - core_clk
-     - Input delay at most 2.9 ns, at least 0 ns
-   * - outD_valid, outD_data[31:0], outD_last
-     - East, display 0 northmost
+   * - out2_*
+     - East, y 465.36 to 608.16
+     - Metal3
      - core_clk
-     - Output delay at most 3.3 ns, at least 0 ns
-   * - reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0]
-     - North, over the west strip
-     - reg_clk
-     - Input delay at most 20 ns, at least 0 ns
-   * - reg_ack, reg_rdata[31:0]
-     - North, over the west strip
-     - reg_clk
-     - Output delay at most 20 ns, at least 0 ns
-   * - scan_in[7:0], scan_en
-     - North, over the east strip
+   * - out3_*
+     - East, y 139.02 to 281.82
+     - Metal3
      - core_clk
-     - Input delay at most 20 ns in shift mode (scan_in 2.9 ns in functional mode)
-   * - scan_out[7:0]
-     - North, over the east strip
-     - core_clk
-     - Output delay at most 20 ns in shift mode (3.3 ns in functional mode)
    * - core_clk, core_rst_n
-     - North, over the centre channel
+     - North, x 1,100.16 and 1,110.24, over the centre channel
+     - Metal4
      -
-     - See Clocks and Resets
-   * - reg_clk, reg_rst_n, test_mode
-     - North
-     -
-     - See Clocks, Resets and Test
+   * - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
+     - North, x 24.96 to 268.32, over the west strip (reg_clk at 53.76, reg_rst_n at 162.72)
+     - Metal4
+     - reg_clk
+   * - scan_en, scan_in[7:0], scan_out[7:0], test_mode
+     - North, x 1,993.92 to 2,136.96, over the east strip
+     - Metal4
+     - core_clk
 
-An input delay is the time from the mean clock arrival at the block's registers to the arrival of the data at the pin. An output delay is the time that the outside needs after the pin, including its setup and its clock skew. Each output of the block is driven straight from a register, and each stream input goes straight to one. The block is timed with an sg13g2_buf_4 driving each input and a load of 10 fF on each output. A weaker driver or a heavier load must be covered by timing at chip level with the block's Liberty view.
+The exact pin shapes are those of the LEF. Each display's east pins are grouped at the height of that display's macros, with display 0 northmost. Every signal port other than the two clocks has a buffer of its own (sg13g2_buf_4) beside its pin.
 
-The east pins of each display are grouped at the height of that display's macros, in display order from the north. The exact pin positions will be given by the LEF.
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func and mbist modes
+     - shift mode
+   * - in_valid, in_data, in_sof, in_eol, outD_credit
+     - Input delay 0 to 2.9 ns, core_clk
+     - Input delay 0 to 20 ns, core_clk
+   * - in_ready, outD_valid, outD_data, outD_last
+     - Output delay 0 to 3.3 ns, core_clk
+     - Output delay 0 to 20 ns, core_clk
+   * - reg_req, reg_we, reg_addr, reg_wdata
+     - Input delay 0 to 20 ns, reg_clk
+     - Input delay 0 to 20 ns, core_clk
+   * - reg_ack, reg_rdata
+     - Output delay 0 to 20 ns, reg_clk
+     - Output delay 0 to 20 ns, core_clk
+   * - scan_in[7:0]
+     - Input delay 0 to 2.9 ns, core_clk
+     - Input delay 0 to 20 ns, core_clk
+   * - scan_out[7:0]
+     - Output delay 0 to 3.3 ns, core_clk
+     - Output delay 0 to 20 ns, core_clk
+   * - scan_en
+     - Held at 0
+     - Input delay 0 to 20 ns, core_clk
+   * - test_mode
+     - Held at 0
+     - Held at 1
+   * - core_rst_n
+     - Input delay 0 to 2.9 ns, core_clk, to the core reset synchronizer only, within 7.299 ns
+     - Input delay 0 to 20 ns, core_clk, to every core register within 40 ns
+   * - reg_rst_n
+     - Input delay 0 to 20 ns, reg_clk, to the register port reset synchronizer within 40 ns
+     - Input delay 0 to 20 ns, core_clk, to every register port register within 40 ns
+
+The budgets are those of the block's constraints for each mode, at the block's pins. An input delay is the time from the mean clock arrival at the block's registers to the arrival of the data at the pin, and its lower bound is the hold budget. An output delay is the time that the outside needs after the pin, including its setup and its clock skew. The block is timed with an sg13g2_buf_4 driving each input and a load of 10 fF on each output. A weaker driver or a heavier load must be covered by timing at chip level with the block's Liberty view. In the mbist mode the BIST controller runs and every port keeps its functional budget.
 
 Clocks
 ------
