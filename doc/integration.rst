@@ -99,21 +99,53 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - Pin
+     - Period
      - Use
    * - core_clk
-     - 137 MHz (7.299 ns)
-     - Functional and memory BIST operation, and the stream ports
+     - North, x 1,100.16
+     - 7.299 ns (137 MHz)
+     - Functional operation, memory BIST and the stream ports
    * - core_clk
-     - 25 MHz (40 ns)
+     - North, x 1,100.16
+     - 40 ns (25 MHz)
      - Scan shift and capture
    * - reg_clk
-     - 25 MHz (40 ns), asynchronous to core_clk
+     - North, x 53.76
+     - 40 ns (25 MHz), asynchronous to core_clk
      - Register port. Held low while test_mode is 1
 
-The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, which must cover the jitter of the chip's clock sources. reg_clk and core_clk need no phase relation, because the register port crosses between them through synchronizers.
+The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, which must cover the jitter of the chip's clock sources. reg_clk and core_clk need no phase relation. reg_clk clocks only the 81 flops of the register port, and each request and acknowledge crosses to core_clk and back through a two-flop synchronizer, with the data paths between the domains bounded to one core_clk period. In test mode the register port's flops take core_clk through the block's clock mux, and reg_clk must be held low.
 
-The port budgets count from the mean arrival of core_clk at the block's registers, measured from the core_clk pin. The block is built to an insertion delay of about 2.4 ns, at most 3.0 ns at any flop or macro pin, with skew within 0.6 ns. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival time of the block's core_clk pin plus the block's mean insertion, so that both sides keep their budgets. The measured mean insertion will be given with the Liberty views. Until they are delivered, 2.4 ns is the figure to plan for. The register port's budgets count from the mean arrival of reg_clk at the register port's flops in the same way, and that figure will also come with the Liberty views.
+The port budgets count from the mean arrival of the port's clock at the block's flops, measured from its pin. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival of core_clk at the block's pin plus the mean insertion at the flops below, and the control block's register port registers likewise for reg_clk, so that both sides keep their budgets.
+
+.. list-table:: Clock insertion, final layout on commit 9440421, functional constraints
+   :header-rows: 1
+
+   * - Corner
+     - core_clk, mean at the flops
+     - core_clk, mean at the macros
+     - core_clk, skew over flops and macros
+     - reg_clk, mean at the flops
+   * - Slow (1.08 V, 125 °C)
+     - 2.014 ns
+     - 1.668 ns
+     - 0.487 ns
+     - 0.526 ns
+   * - Typical (1.20 V, 25 °C)
+     - 1.264 ns
+     - 1.043 ns
+     - 0.324 ns
+     - 0.330 ns
+   * - Fast (1.32 V, -40 °C)
+     - 0.843 ns
+     - 0.691 ns
+     - 0.231 ns
+     - 0.218 ns
+
+Each corner was measured in a session of its own by the clock tree check (``make check-clock-tree CLOCK_CORNER=slow``, ``typical`` or ``fast``), on the parasitics of that corner's timing view, with core_clk and reg_clk driven by an sg13g2_buf_4 as in the constraints. A mean lies midway between the early and late arrivals of the 5% derates, which is how the port budgets count. Skew is taken on the late arrivals. The 4,545 core_clk flops and the 81 reg_clk flops are all 4,626 registers of the block. The macros are clocked about 0.35 ns ahead of the flops at the slow corner, on purpose, and no port is timed from a macro. reg_clk reaches its 81 flops within 0.006 ns of one another.
+
+The sign-off's clocks check, which extracts the layout afresh, puts the mean at the core_clk flops 0.04 to 0.05 ns later (2.054, 1.309 and 0.892 ns) and at the reg_clk flops 0.01 to 0.02 ns later, and finds every port register of the func mode within 0.076 ns of that mean. The Liberty views are timed without the driving cell, so that they take the chip's own clock slew at the pin. With an ideal edge at core_clk their mean flop arrival is 1.932, 1.217 and 0.816 ns.
 
 Resets
 ------
