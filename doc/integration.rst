@@ -150,9 +150,16 @@ The sign-off's clocks check, which extracts the layout afresh, puts the mean at 
 Resets
 ------
 
-core_rst_n and reg_rst_n are active low, asserted asynchronously and released inside the block through a synchronizer on the clock they reset. Either can be asserted alone, with the results given in the interface specification, section Resets.
+core_rst_n and reg_rst_n are active low. Each is asserted asynchronously and released inside the block through a two-stage synchronizer on the clock that it resets. Either can be asserted alone, with the results given in the interface specification, section Resets. At power-up the chip must bring them out of reset in this order:
 
-The link layer's credit state for all four displays must be reset by core_rst_n. After core_rst_n rises, the link layer must not pulse any outD_credit before the ninth rising edge of core_clk, because a credit that arrives earlier is lost. It then grants at least 16 credits to each display, as the interface specification, section Credits, requires. At full load a display uses about half its port's word rate, so the grant must cover the credit round trip at that rate. The round trip is the link layer's delay in returning a credit plus the block's five-cycle read latency and its credit input flop.
+1. Hold core_rst_n and reg_rst_n low, and the link layer's credit state for all four displays in reset with core_rst_n, until core_clk and reg_clk run.
+2. Release core_rst_n, then reg_rst_n. The block's own checks release reg_rst_n two reg_clk cycles after core_rst_n, and either order works.
+3. The link layer must not pulse any outD_credit before the ninth rising edge of core_clk at the block's pin after core_rst_n rises. From that edge on it grants at least 16 credits to each display, as the interface specification, section Credits, requires.
+4. The control block programs MAP_LO and MAP_HI if the reset map does not suit, then sets CTRL.ENABLE. The first frame starts at the next word that carries in_sof.
+
+A credit pulsed before the core has left reset is lost. The core reset synchronizer has two stages, so the core leaves reset after the second rising edge of core_clk that follows the rise of core_rst_n, or after the third when the rise comes too close to an edge. The credit input flops can therefore count a credit from the third or fourth edge on. The rule of the ninth edge is a margin of several cycles over that release, which lets the link layer's reset be released without timing it against the block's synchronizer.
+
+At full load a display uses about half its port's word rate, so the 16 or more credits must cover the credit round trip at that rate. The round trip is the link layer's delay in returning a credit plus the block's five-cycle read latency and its credit input flop.
 
 Register port
 -------------
