@@ -193,11 +193,87 @@ Signals inside the block use Metal1 to Metal5. The block's grid uses Metal5, Top
 Test
 ----
 
-In functional use test_mode and scan_en must be 0.
+.. list-table::
+   :header-rows: 1
 
-For scan test, test_mode is held at 1 throughout. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly and must stay high while patterns are shifted and captured. reg_clk must be held low. scan_en is 1 for shift and 0 for capture, and core_clk runs at 40 ns for both, because capture paths are timed only at that period. The block has eight chains from scan_in[7:0] to scan_out[7:0], balanced to within one flop and stitched by location. Each chain holds about 580 flops, an eighth of the 4,626 flops of the RTL, and the final netlist holds the stitched chains. In the RTL, scan_out is tied to 0.
+   * - Use
+     - test_mode
+     - scan_en
+     - core_clk
+     - reg_clk
+     - core_rst_n, reg_rst_n
+   * - Functional and memory BIST
+     - 0
+     - 0
+     - 7.299 ns
+     - 40 ns
+     - As under Resets
+   * - Scan shift
+     - 1
+     - 1
+     - 40 ns or slower
+     - Held low
+     - Held high
+   * - Scan capture
+     - 1
+     - 0
+     - 40 ns or slower
+     - Held low
+     - Held high
 
-Memory BIST runs at 137 MHz with test_mode and scan_en at 0, and it is controlled from the register port. With CTRL.ENABLE at 0 and STATE.IDLE at 1, a write of 1 to BIST_CTRL.START begins the run. STATUS.BIST_DONE marks its end, and BIST_RESULT and STATE.BIST_PASS give the result. A run takes about 76 us at 137 MHz. The rules and the run length in cycles are in the interface specification, section Enable and memory BIST.
+test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off on commit 6934ce3 found 12.33 ns of setup slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
+
+The eight chains hold every one of the 4,626 flops, are stitched by location and do not invert. The scan shift check traced them on the final netlist of commit 9440421 and shifted patterns through them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain k
+     - Input
+     - Output
+     - Flops
+   * - 0, 1
+     - scan_in[k]
+     - scan_out[k]
+     - 579
+   * - 2 to 7
+     - scan_in[k]
+     - scan_out[k]
+     - 578
+
+A load therefore takes 579 shift cycles, 23.2 us at 40 ns. In the RTL scan_out is tied to 0, so patterns must be generated from the final netlist.
+
+Memory BIST runs at 137 MHz in functional mode and is controlled through the register port, with the registers of the interface specification, section Registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+   * - 1
+     - Write CTRL (0x00)
+     - 0, so that traffic stops at the next word boundary
+   * - 2
+     - Read STATE (0x03) until IDLE
+     - Bit 1 IDLE is 1 and bit 2 BIST_RUNNING is 0
+   * - 3
+     - Write STATUS (0x02)
+     - 0x0C0, which clears BIST_DONE and BIST_REFUSED
+   * - 4
+     - Write BIST_CTRL (0x01)
+     - 1 (START)
+   * - 5
+     - Read STATUS (0x02) until BIST_DONE
+     - Bit 7 BIST_DONE is 1. Bit 6 BIST_REFUSED at 1 means that the start was refused and no run took place
+   * - 6
+     - Read BIST_RESULT (0x06)
+     - 0 if all twelve macros pass. Bit 3D + B is set for a failing bank B of display D
+   * - 7
+     - Read STATE (0x03)
+     - Bit 8 BIST_PASS is 1 if all twelve macros pass
+
+The controller runs March C- on one display's three macros at a time, 2,560 core_clk cycles for each display and 7 idle cycles around each change of display, so a run lasts about 10,270 core_clk cycles (75 us at 137 MHz). The memory BIST check on the final netlist of commit 9440421 counted 10,356 core_clk cycles from the write of step 4 to the end of the read that first returned BIST_DONE, which includes the register port's accesses. The buffers hold no valid data after a run, and traffic restarts at the next in_sof once CTRL.ENABLE is set again.
 
 Hand-off views
 --------------
