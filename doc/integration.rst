@@ -166,29 +166,117 @@ Register port
 
 The control block must act as the master of the four-phase handshake given in the interface specification, section Register port, on reg_clk at 25 MHz. Each access crosses to core_clk and back through synchronizers, so one access takes about eight reg_clk cycles (320 ns) from the rise of reg_req to the fall of reg_ack. A register-port reset alone does not abandon an access that the core side has already taken. The core completes it without an acknowledgement, as the interface specification, section Resets, describes, so the master should be reset with reg_rst_n.
 
-Supply and layers
------------------
+Supply
+------
 
-.. list-table::
+The block has ten supply taps on TopMetal2, five on the north edge and five on the south, each 20 x 8 um and centred at a sixth of the core width. The rails alternate along each edge. Each tap stands on one of the edge straps that run along the north and south edges of the core, with VSS on the outer strap and VDD on the inner one at both edges. The chip's grid must connect to every tap.
+
+.. list-table:: Supply taps, final DEF and LEF of commit 9440421, with the current at full load
    :header-rows: 1
 
    * - Rail
-     - North edge
-     - South edge
+     - Edge
+     - Centre x
+     - y
+     - Current
    * - VDD
-     - 3 taps
-     - 2 taps
+     - North
+     - 376.32
+     - 1,441.64 to 1,449.64
+     - 5.11 mA
    * - VSS
-     - 2 taps
-     - 3 taps
+     - North
+     - 741.12
+     - 1,454.64 to 1,462.64
+     - 6.07 mA
+   * - VDD
+     - North
+     - 1,105.92
+     - 1,441.64 to 1,449.64
+     - 3.31 mA
+   * - VSS
+     - North
+     - 1,470.72
+     - 1,454.64 to 1,462.64
+     - 5.77 mA
+   * - VDD
+     - North
+     - 1,835.52
+     - 1,441.64 to 1,449.64
+     - 4.94 mA
+   * - VSS
+     - South
+     - 376.32
+     - 7.56 to 15.56
+     - 4.95 mA
+   * - VDD
+     - South
+     - 741.12
+     - 20.56 to 28.56
+     - 5.87 mA
+   * - VSS
+     - South
+     - 1,105.92
+     - 7.56 to 15.56
+     - 3.42 mA
+   * - VDD
+     - South
+     - 1,470.72
+     - 20.56 to 28.56
+     - 5.71 mA
+   * - VSS
+     - South
+     - 1,835.52
+     - 7.56 to 15.56
+     - 4.73 mA
 
-All ten taps are on TopMetal2, and the rails alternate along each edge. The floorplan places them at sixths of the core width, VDD, VSS, VDD, VSS, VDD from west to east on the north edge and VSS, VDD, VSS, VDD, VSS on the south edge (planned, to be confirmed by the LEF). The chip's grid must connect to every tap.
+Full load is the testbench's workload run, with all 20 slices at chunk_size 600 and one input word per cycle. The sign-off's power check on this layout gives 29.94 mW for it at the typical corner (1.20 V, 25 °C) in the func mode, which is 24.95 mA on each rail. The currents above divide that total as the sign-off's static IR analysis divides it with every tap held at the ideal supply (``make tap-currents``). The middle taps carry less, because no TopMetal1 strap runs below them over the centre channel. The sign-off analyses power only at the typical corner, so the current at the fast corner (1.32 V), which is expected to be higher, has not been measured.
 
-The block's static drop is held to 1.6% of the supply at full load, so that 1.25 times full load stays within 2%. The drop of the chip's grid up to the taps adds to it and must be budgeted at chip level.
+.. list-table:: Static IR drop, sign-off on the final layout of commit 9440421, typical corner
+   :header-rows: 1
 
-The block's standard-cell power is budgeted at no more than 15% of full load with the link up and no video, and no more than 40% with one display at its full-load rate. The power reports listed under Hand-off views give the measured figures. Memory BIST runs one display's three macros at a time, so it draws less than full load and needs no more of the grid.
+   * - Rail
+     - At full load (sign-off)
+     - At 1.25 times full load
+   * - VDD
+     - 0.59% (7.12 mV)
+     - 0.74% (8.90 mV)
+   * - VSS
+     - 0.57% (6.90 mV)
+     - 0.72% (8.62 mV)
 
-Signals inside the block use Metal1 to Metal5. The block's grid uses Metal5, TopMetal1 and TopMetal2. Signal pins are on Metal3 on the east and west edges and on Metal4 on the north edge (planned).
+The chip's IR budget is 2% of the supply at 1.25 times full load, and the drop of the block's own grid and the chip's grid up to the taps add up against it. The sign-off analyses the block at full load, so its drop was scaled by 1.25, since static drop is proportional to current. The block takes at most 0.75% of the budget on each rail, and the chip's grid gets the remaining 1.25% (15 mV at 1.20 V) from its supply to the taps.
+
+The own power checks on the final netlist of commit 6934ce3, with slow-corner parasitics, put the standard-cell power at 10.1% of full load with the link up and no video and 39.6% with one display at its full-load rate, against budgets of 15% and 40%. Memory BIST draws 23.2% of full-load power, macros included, so it needs no more of the grid.
+
+The VDD taps cannot be reached from outside the block on TopMetal2, which is the top metal of the process. At both edges the 8 um VSS edge strap runs between the VDD taps and the die edge on the same layer, from x 42.92 to 2,161.92. A connection to them must pass under that strap on TopMetal1 and rise to the tap through TopVia2 inside the outline, where the abstract obstructs TopMetal1. This is open. Until the grid or the abstract is changed, the chip team must draw the five VDD connections through the obstruction and check them with the chip's DRC and LVS.
+
+Layers
+------
+
+Signals inside the block use Metal1 to Metal5, and signal pins are on Metal3 on the east and west edges and on Metal4 on the north edge. The block's grid uses the Metal1 rails, Metal5 straps over the macros (2.0 um wide every 20 um), TopMetal1 and TopMetal2:
+
+.. list-table:: Top metal straps, final DEF of commit 9440421
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Pitch
+   * - TopMetal1
+     - North to south over the height of the core, 27 of each rail, none over the centre channel between x 990 and 1,177
+     - 2.2 um
+     - 75.6 um for each rail, VSS 37.8 um west of VDD
+   * - TopMetal2
+     - East to west over the core, 19 of each rail, VSS from x 42.92 to 2,161.92 and VDD from 80.72 to 2,199.72
+     - 2.2 um
+     - 75.6 um for each rail, VSS 37.8 um south of VDD
+   * - TopMetal2
+     - One edge strap of each rail along the north and south edges of the core, under the taps
+     - 8.0 um, 5.0 um apart
+     - One pair at each edge
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip may route nothing over the block, signal or supply, and its grid meets the block only at the taps. The straps leave 35.6 um between neighbours on both top layers, which an abstract with openings could offer to the chip later.
 
 Test
 ----
