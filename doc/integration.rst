@@ -366,29 +366,24 @@ The controller runs March C- on one display's three macros at a time, 2,560 core
 Hand-off views
 --------------
 
+``make views`` builds the views from the final routed database, in about two minutes with four threads. They are generated files and are delivered from the build, not kept in the repository. The views of commit 9440421 were built and read back for these notes.
+
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - State
    * - GDS
-     - The block's layout merged with the macros' layout
-     - Not built yet
+     - The block's layout merged with the macros' layout. Fill is left to the chip, and density rules were not checked
    * - LEF
-     - Abstract with outline, pins, supply taps and routing obstructions
-     - Not built yet
+     - Abstract with outline, 305 signal pins, the ten supply taps, and obstructions from Metal1 to TopMetal2 over the whole outline
    * - Liberty
-     - Timing views at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V) corners
-     - Not built yet
+     - Timing models of the func mode at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C) corners, written without driving cells
    * - Netlist
-     - Final netlist with the scan chains stitched
-     - Not built yet
+     - Final netlist with the scan chains stitched, without fill cells
    * - SPEF
-     - Parasitics of the routed block
-     - Not built yet
+     - Parasitics of the routed block, nominal and for each corner
    * - SDC
-     - Constraints for the func, shift and mbist modes
-     - Written for the block, hand-off copies not built yet
+     - Constraints of the func, shift and mbist modes, written for the final netlist
 
-The Makefile builds these views from the final routed database. The power reports for the full-load, one-display and idle workloads will be delivered with them and have not been run yet.
+The fast Liberty view uses the macro's fast library, which the PDK gives at -55 °C, beside the cells' at -40 °C.
