@@ -38,7 +38,7 @@ Ports
    * - core_clk, core_rst_n
      - North, x 1,100.16 and 1,110.24, over the centre channel
      - Metal4
-     -
+     - core_rst_n is asynchronous
    * - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
      - North, x 24.96 to 268.32, over the west strip (reg_clk at 53.76, reg_rst_n at 162.72)
      - Metal4
@@ -247,7 +247,7 @@ Full load is the testbench's workload run, with all 20 slices at chunk_size 600 
 
 The chip's IR budget is 2% of the supply at 1.25 times full load, and the drop of the block's own grid and the chip's grid up to the taps add up against it. The sign-off analyses the block at full load, so its drop was scaled by 1.25, since static drop is proportional to current. The block takes at most 0.75% of the budget on each rail, and the chip's grid gets the remaining 1.25% (15 mV at 1.20 V) from its supply to the taps.
 
-The own power checks on the final netlist of commit 6934ce3, with slow-corner parasitics, put the standard-cell power at 10.1% of full load with the link up and no video and 39.6% with one display at its full-load rate, against budgets of 15% and 40%. Memory BIST draws 23.2% of full-load power, macros included, so it needs no more of the grid.
+The project's own power checks on the final netlist of commit 6934ce3, with slow-corner parasitics, put the standard-cell power at 10.1% of full load with the link up and no video and 39.6% with one display at its full-load rate, against budgets of 15% and 40%. Memory BIST draws 23.2% of full-load power, macros included, so it needs no more of the grid.
 
 The VDD taps cannot be reached from outside the block on TopMetal2, which is the top metal of the process. At both edges the 8 um VSS edge strap runs between the VDD taps and the die edge on the same layer, from x 42.92 to 2,161.92. A connection to them must pass under that strap on TopMetal1 and rise to the tap through TopVia2 inside the outline, where the abstract obstructs TopMetal1. This is open. Until the grid or the abstract is changed, the chip team must draw the five VDD connections through the obstruction and check them with the chip's DRC and LVS.
 
@@ -276,7 +276,7 @@ Signals inside the block use Metal1 to Metal5, and signal pins are on Metal3 on 
      - 8.0 um, 5.0 um apart
      - One pair at each edge
 
-The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip may route nothing over the block, signal or supply, and its grid meets the block only at the taps. The straps leave 35.6 um between neighbours on both top layers, which an abstract with openings could offer to the chip later.
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip may route nothing over the block, and its grid meets the block only at the taps, with the VDD taps reached as described under Supply. The straps leave 35.6 um between neighbours on both top layers, which an abstract with openings could offer to the chip later.
 
 Test
 ----
