@@ -141,9 +141,18 @@ CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(FINAL).def,$(BUILD)/$(CHECK_ST
 check-floorplan: $(if $(filter final,$(CHECK_STAGE)),$(FINAL).def,$(BUILD)/$(CHECK_STAGE).odb)
 	DEF=$(CHECK_DEF) STAGE=$(CHECK_STAGE) openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# insertion and skew at every flop and macro pin, on the slow corner's parasitics of the timing view
-check-clock-tree: $(VIEWS)/$(DESIGN)_slow.lib
-	DEF=$(FINAL).def SPEF=$(VIEWS)/$(DESIGN)_slow.spef openroad -no_splash -exit scripts/check_clock_tree.tcl
+# insertion and skew at every flop and macro pin, on one corner's parasitics of the timing view
+CLOCK_CORNER ?= slow
+
+check-clock-tree: $(VIEWS)/$(DESIGN)_$(CLOCK_CORNER).lib
+	CORNER=$(CLOCK_CORNER) DEF=$(FINAL).def SPEF=$(VIEWS)/$(DESIGN)_$(CLOCK_CORNER).spef \
+	  openroad -no_splash -exit scripts/check_clock_tree.tcl
+
+# current of each supply tap, from the ir folder of a sign-off run with the ir check
+IR_RUN ?= build/signoff/ir_power
+
+tap-currents: $(FINAL).def
+	scripts/tap_currents $(FINAL).def $(IR_RUN)/ir
 
 pictures: $(RUNS)/$(DESIGN)_placed.png $(RUNS)/$(DESIGN)_routed.png
 
@@ -158,7 +167,7 @@ $(RUNS)/$(DESIGN)_routed.png: $(FINAL).def flow/$(DESIGN)/picture.tcl
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree pictures clean
+.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree tap-currents pictures clean
 
 # own checks
 include checks.mk

@@ -1,62 +1,96 @@
 Mutarex-SSP integration notes
 =============================
 
-Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, about 2,250 um x 1,500 um of core in a 3:2 outline (an estimate until the layout is final), and contains twelve SRAM macros. It is built with NUM_SLICES at its default of 20, so a super-frame may have up to 20 slices and each display up to five, and FRAME_SLICES reports the value. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
+Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, with a die of 2,211.84 x 1,474.20 um (3:2) and a core of 2,188.80 x 1,459.08 um inset by 11.52 um on the east and west and 7.56 um on the north and south. It contains twelve SRAM macros and is built with NUM_SLICES at its default of 20, so a super-frame may have up to 20 slices and each display up to five, and FRAME_SLICES reports the value. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
 
-Ports and budgets
------------------
+The figures below were measured on the final layout built from commit 9440421, unless a figure names another source. That layout is the one that passed the whole sign-off on commit 6934ce3, since no flow input has changed since, and its flow reports are the same as those in the run record Final layout and whole sign-off. Coordinates are in um from the south-west corner of the die.
+
+Ports
+-----
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
+     - Edge and place
+     - Layer
      - Clock
-     - Budget at the block's pins
-   * - in_valid, in_data[63:0], in_sof, in_eol
-     - West, centred
+   * - in_valid, in_data[63:0], in_sof, in_eol, in_ready
+     - West, y 596.40 to 877.80
+     - Metal3
      - core_clk
-     - Input delay at most 2.9 ns, at least 0 ns
-   * - in_ready
-     - West, centred
+   * - out0_* (valid, data[31:0], last, credit)
+     - East, y 1,192.38 to 1,335.18
+     - Metal3
      - core_clk
-     - Output delay at most 3.3 ns, at least 0 ns
-   * - outD_credit (D = 0 to 3)
-     - East, display 0 northmost
+   * - out1_*
+     - East, y 866.04 to 1,008.84
+     - Metal3
      - core_clk
-     - Input delay at most 2.9 ns, at least 0 ns
-   * - outD_valid, outD_data[31:0], outD_last
-     - East, display 0 northmost
+   * - out2_*
+     - East, y 465.36 to 608.16
+     - Metal3
      - core_clk
-     - Output delay at most 3.3 ns, at least 0 ns
-   * - reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0]
-     - North, over the west strip
-     - reg_clk
-     - Input delay at most 20 ns, at least 0 ns
-   * - reg_ack, reg_rdata[31:0]
-     - North, over the west strip
-     - reg_clk
-     - Output delay at most 20 ns, at least 0 ns
-   * - scan_in[7:0], scan_en
-     - North, over the east strip
+   * - out3_*
+     - East, y 139.02 to 281.82
+     - Metal3
      - core_clk
-     - Input delay at most 20 ns in shift mode (scan_in 2.9 ns in functional mode)
-   * - scan_out[7:0]
-     - North, over the east strip
-     - core_clk
-     - Output delay at most 20 ns in shift mode (3.3 ns in functional mode)
    * - core_clk, core_rst_n
-     - North, over the centre channel
-     -
-     - See Clocks and Resets
-   * - reg_clk, reg_rst_n, test_mode
-     - North
-     -
-     - See Clocks, Resets and Test
+     - North, x 1,100.16 and 1,110.24, over the centre channel
+     - Metal4
+     - core_rst_n is asynchronous
+   * - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
+     - North, x 24.96 to 268.32, over the west strip (reg_clk at 53.76, reg_rst_n at 162.72)
+     - Metal4
+     - reg_clk
+   * - scan_en, scan_in[7:0], scan_out[7:0], test_mode
+     - North, x 1,993.92 to 2,136.96, over the east strip
+     - Metal4
+     - core_clk
 
-An input delay is the time from the mean clock arrival at the block's registers to the arrival of the data at the pin. An output delay is the time that the outside needs after the pin, including its setup and its clock skew. Each output of the block is driven straight from a register, and each stream input goes straight to one. The block is timed with an sg13g2_buf_4 driving each input and a load of 10 fF on each output. A weaker driver or a heavier load must be covered by timing at chip level with the block's Liberty view.
+The exact pin shapes are those of the LEF. Each display's east pins are grouped at the height of that display's macros, with display 0 northmost. Every signal port other than the two clocks has a buffer of its own (sg13g2_buf_4) beside its pin.
 
-The east pins of each display are grouped at the height of that display's macros, in display order from the north. The exact pin positions will be given by the LEF.
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func and mbist modes
+     - shift mode
+   * - in_valid, in_data, in_sof, in_eol, outD_credit
+     - Input delay 0 to 2.9 ns, core_clk
+     - Input delay 0 to 20 ns, core_clk
+   * - in_ready, outD_valid, outD_data, outD_last
+     - Output delay 0 to 3.3 ns, core_clk
+     - Output delay 0 to 20 ns, core_clk
+   * - reg_req, reg_we, reg_addr, reg_wdata
+     - Input delay 0 to 20 ns, reg_clk
+     - Input delay 0 to 20 ns, core_clk
+   * - reg_ack, reg_rdata
+     - Output delay 0 to 20 ns, reg_clk
+     - Output delay 0 to 20 ns, core_clk
+   * - scan_in[7:0]
+     - Input delay 0 to 2.9 ns, core_clk
+     - Input delay 0 to 20 ns, core_clk
+   * - scan_out[7:0]
+     - Output delay 0 to 3.3 ns, core_clk
+     - Output delay 0 to 20 ns, core_clk
+   * - scan_en
+     - Held at 0
+     - Input delay 0 to 20 ns, core_clk
+   * - test_mode
+     - Held at 0
+     - Held at 1
+   * - core_rst_n
+     - Input delay 0 to 2.9 ns, core_clk, to the core reset synchronizer only, within 7.299 ns
+     - Input delay 0 to 20 ns, core_clk, to every core register within 40 ns
+   * - reg_rst_n
+     - Input delay 0 to 20 ns, reg_clk, to the register port reset synchronizer within 40 ns
+     - Input delay 0 to 20 ns, core_clk, to every register port register within 40 ns
+
+The budgets are those of the block's constraints for each mode, at the block's pins. An input delay is the time from the mean clock arrival at the block's registers to the arrival of the data at the pin, and its lower bound is the hold budget. An output delay is the time that the outside needs after the pin, including its setup and its clock skew. The block is timed with an sg13g2_buf_4 driving each input and a load of 10 fF on each output. A weaker driver or a heavier load must be covered by timing at chip level with the block's Liberty view. In the mbist mode the BIST controller runs and every port keeps its functional budget.
 
 Clocks
 ------
@@ -65,93 +99,291 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - Pin
+     - Period
      - Use
    * - core_clk
-     - 137 MHz (7.299 ns)
-     - Functional and memory BIST operation, and the stream ports
+     - North, x 1,100.16
+     - 7.299 ns (137 MHz)
+     - Functional operation, memory BIST and the stream ports
    * - core_clk
-     - 25 MHz (40 ns)
+     - North, x 1,100.16
+     - 40 ns (25 MHz)
      - Scan shift and capture
    * - reg_clk
-     - 25 MHz (40 ns), asynchronous to core_clk
+     - North, x 53.76
+     - 40 ns (25 MHz), asynchronous to core_clk
      - Register port. Held low while test_mode is 1
 
-The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, which must cover the jitter of the chip's clock sources. reg_clk and core_clk need no phase relation, because the register port crosses between them through synchronizers.
+The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, which must cover the jitter of the chip's clock sources. reg_clk and core_clk need no phase relation. reg_clk clocks only the 81 flops of the register port, and each request and acknowledge crosses to core_clk and back through a two-flop synchronizer, with the data paths between the domains bounded to one core_clk period. In test mode the register port's flops take core_clk through the block's clock mux, and reg_clk must be held low.
 
-The port budgets count from the mean arrival of core_clk at the block's registers, measured from the core_clk pin. The block is built to an insertion delay of about 2.4 ns, at most 3.0 ns at any flop or macro pin, with skew within 0.6 ns. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival time of the block's core_clk pin plus the block's mean insertion, so that both sides keep their budgets. The measured mean insertion will be given with the Liberty views. Until they are delivered, 2.4 ns is the figure to plan for. The register port's budgets count from the mean arrival of reg_clk at the register port's flops in the same way, and that figure will also come with the Liberty views.
+The port budgets count from the mean arrival of the port's clock at the block's flops, measured from its pin. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival of core_clk at the block's pin plus the mean insertion at the flops below, and the control block's register port registers likewise for reg_clk, so that both sides keep their budgets.
+
+.. list-table:: Clock insertion, final layout on commit 9440421, functional constraints
+   :header-rows: 1
+
+   * - Corner
+     - core_clk, mean at the flops
+     - core_clk, mean at the macros
+     - core_clk, skew over flops and macros
+     - reg_clk, mean at the flops
+   * - Slow (1.08 V, 125 °C)
+     - 2.014 ns
+     - 1.668 ns
+     - 0.487 ns
+     - 0.526 ns
+   * - Typical (1.20 V, 25 °C)
+     - 1.264 ns
+     - 1.043 ns
+     - 0.324 ns
+     - 0.330 ns
+   * - Fast (1.32 V, -40 °C)
+     - 0.843 ns
+     - 0.691 ns
+     - 0.231 ns
+     - 0.218 ns
+
+Each corner was measured in a session of its own by the clock tree check (``make check-clock-tree CLOCK_CORNER=slow``, ``typical`` or ``fast``), on the parasitics of that corner's timing view, with core_clk and reg_clk driven by an sg13g2_buf_4 as in the constraints. A mean lies midway between the early and late arrivals of the 5% derates, which is how the port budgets count. Skew is taken on the late arrivals. The 4,545 core_clk flops and the 81 reg_clk flops are all 4,626 registers of the block. The macros are clocked about 0.35 ns ahead of the flops at the slow corner, on purpose, and no port is timed from a macro. reg_clk reaches its 81 flops within 0.006 ns of one another.
+
+The sign-off's clocks check, which extracts the layout afresh, puts the mean at the core_clk flops 0.04 to 0.05 ns later (2.054, 1.309 and 0.892 ns) and at the reg_clk flops 0.01 to 0.02 ns later, and finds every port register of the func mode within 0.076 ns of that mean. The Liberty views are timed without the driving cell, so that they take the chip's own clock slew at the pin. With an ideal edge at core_clk their mean flop arrival is 1.932, 1.217 and 0.816 ns.
 
 Resets
 ------
 
-core_rst_n and reg_rst_n are active low, asserted asynchronously and released inside the block through a synchronizer on the clock they reset. Either can be asserted alone, with the results given in the interface specification, section Resets.
+core_rst_n and reg_rst_n are active low. Each is asserted asynchronously and released inside the block through a two-stage synchronizer on the clock that it resets. Either can be asserted alone, with the results given in the interface specification, section Resets. At power-up the chip must bring them out of reset in this order:
 
-The link layer's credit state for all four displays must be reset by core_rst_n. After core_rst_n rises, the link layer must not pulse any outD_credit before the ninth rising edge of core_clk, because a credit that arrives earlier is lost. It then grants at least 16 credits to each display, as the interface specification, section Credits, requires. At full load a display uses about half its port's word rate, so the grant must cover the credit round trip at that rate. The round trip is the link layer's delay in returning a credit plus the block's five-cycle read latency and its credit input flop.
+1. Hold core_rst_n and reg_rst_n low, and the link layer's credit state for all four displays in reset with core_rst_n, until core_clk and reg_clk run.
+2. Release core_rst_n, then reg_rst_n. The block's own checks release reg_rst_n two reg_clk cycles after core_rst_n, and either order works.
+3. The link layer must not pulse any outD_credit before the ninth rising edge of core_clk at the block's pin after core_rst_n rises. From that edge on it grants at least 16 credits to each display, as the interface specification, section Credits, requires.
+4. The control block programs MAP_LO and MAP_HI if the reset map does not suit, then sets CTRL.ENABLE. The first frame starts at the next word that carries in_sof.
+
+A credit pulsed before the core has left reset is lost. The core reset synchronizer has two stages, so the core leaves reset after the second rising edge of core_clk that follows the rise of core_rst_n, or after the third when the rise comes too close to an edge. The credit input flops can therefore count a credit from the third or fourth edge on. The rule of the ninth edge is a margin of several cycles over that release, which lets the link layer's reset be released without timing it against the block's synchronizer.
+
+At full load a display uses about half its port's word rate, so the 16 or more credits must cover the credit round trip at that rate. The round trip is the link layer's delay in returning a credit plus the block's five-cycle read latency and its credit input flop.
 
 Register port
 -------------
 
 The control block must act as the master of the four-phase handshake given in the interface specification, section Register port, on reg_clk at 25 MHz. Each access crosses to core_clk and back through synchronizers, so one access takes about eight reg_clk cycles (320 ns) from the rise of reg_req to the fall of reg_ack. A register-port reset alone does not abandon an access that the core side has already taken. The core completes it without an acknowledgement, as the interface specification, section Resets, describes, so the master should be reset with reg_rst_n.
 
-Supply and layers
------------------
+Supply
+------
 
-.. list-table::
+The block has ten supply taps on TopMetal2, five on the north edge and five on the south, each 20 x 8 um and centred at a sixth of the core width. The rails alternate along each edge. Each tap stands on one of the edge straps that run along the north and south edges of the core, with VSS on the outer strap and VDD on the inner one at both edges. The chip's grid must connect to every tap.
+
+.. list-table:: Supply taps, final DEF and LEF of commit 9440421, with the current at full load
    :header-rows: 1
 
    * - Rail
-     - North edge
-     - South edge
+     - Edge
+     - Centre x
+     - y
+     - Current
    * - VDD
-     - 3 taps
-     - 2 taps
+     - North
+     - 376.32
+     - 1,441.64 to 1,449.64
+     - 5.11 mA
    * - VSS
-     - 2 taps
-     - 3 taps
+     - North
+     - 741.12
+     - 1,454.64 to 1,462.64
+     - 6.07 mA
+   * - VDD
+     - North
+     - 1,105.92
+     - 1,441.64 to 1,449.64
+     - 3.31 mA
+   * - VSS
+     - North
+     - 1,470.72
+     - 1,454.64 to 1,462.64
+     - 5.77 mA
+   * - VDD
+     - North
+     - 1,835.52
+     - 1,441.64 to 1,449.64
+     - 4.94 mA
+   * - VSS
+     - South
+     - 376.32
+     - 7.56 to 15.56
+     - 4.95 mA
+   * - VDD
+     - South
+     - 741.12
+     - 20.56 to 28.56
+     - 5.87 mA
+   * - VSS
+     - South
+     - 1,105.92
+     - 7.56 to 15.56
+     - 3.42 mA
+   * - VDD
+     - South
+     - 1,470.72
+     - 20.56 to 28.56
+     - 5.71 mA
+   * - VSS
+     - South
+     - 1,835.52
+     - 7.56 to 15.56
+     - 4.73 mA
 
-All ten taps are on TopMetal2, and the rails alternate along each edge. The floorplan places them at sixths of the core width, VDD, VSS, VDD, VSS, VDD from west to east on the north edge and VSS, VDD, VSS, VDD, VSS on the south edge (planned, to be confirmed by the LEF). The chip's grid must connect to every tap.
+Full load is the testbench's workload run, with all 20 slices at chunk_size 600 and one input word per cycle. The sign-off's power check on this layout gives 29.94 mW for it at the typical corner (1.20 V, 25 °C) in the func mode, which is 24.95 mA on each rail. The currents above divide that total as the sign-off's static IR analysis divides it with every tap held at the ideal supply (``make tap-currents``). The middle taps carry less, because no TopMetal1 strap runs below them over the centre channel. The sign-off analyses power only at the typical corner, so the current at the fast corner (1.32 V), which is expected to be higher, has not been measured.
 
-The block's static drop is held to 1.6% of the supply at full load, so that 1.25 times full load stays within 2%. The drop of the chip's grid up to the taps adds to it and must be budgeted at chip level.
+.. list-table:: Static IR drop, sign-off on the final layout of commit 9440421, typical corner
+   :header-rows: 1
 
-The block's standard-cell power is budgeted at no more than 15% of full load with the link up and no video, and no more than 40% with one display at its full-load rate. The power reports listed under Hand-off views give the measured figures. Memory BIST runs one display's three macros at a time, so it draws less than full load and needs no more of the grid.
+   * - Rail
+     - At full load (sign-off)
+     - At 1.25 times full load
+   * - VDD
+     - 0.59% (7.12 mV)
+     - 0.74% (8.90 mV)
+   * - VSS
+     - 0.57% (6.90 mV)
+     - 0.72% (8.62 mV)
 
-Signals inside the block use Metal1 to Metal5. The block's grid uses Metal5, TopMetal1 and TopMetal2. Signal pins are on Metal3 on the east and west edges and on Metal4 on the north edge (planned).
+The chip's IR budget is 2% of the supply at 1.25 times full load, and the drop of the block's own grid and the chip's grid up to the taps add up against it. The sign-off analyses the block at full load, so its drop was scaled by 1.25, since static drop is proportional to current. The block takes at most 0.75% of the budget on each rail, and the chip's grid gets the remaining 1.25% (15 mV at 1.20 V) from its supply to the taps.
+
+The project's own power checks on the final netlist of commit 6934ce3, with slow-corner parasitics, put the standard-cell power at 10.1% of full load with the link up and no video and 39.6% with one display at its full-load rate, against budgets of 15% and 40%. Memory BIST draws 23.2% of full-load power, macros included, so it needs no more of the grid.
+
+The VDD taps cannot be reached from outside the block on TopMetal2, which is the top metal of the process. At both edges the 8 um VSS edge strap runs between the VDD taps and the die edge on the same layer, from x 42.92 to 2,161.92. A connection to them must pass under that strap on TopMetal1 and rise to the tap through TopVia2 inside the outline, where the abstract obstructs TopMetal1. This is open. Until the grid or the abstract is changed, the chip team must draw the five VDD connections through the obstruction and check them with the chip's DRC and LVS.
+
+Layers
+------
+
+Signals inside the block use Metal1 to Metal5, and signal pins are on Metal3 on the east and west edges and on Metal4 on the north edge. The block's grid uses the Metal1 rails, Metal5 straps over the macros (2.0 um wide every 20 um), TopMetal1 and TopMetal2:
+
+.. list-table:: Top metal straps, final DEF of commit 9440421
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Pitch
+   * - TopMetal1
+     - North to south over the height of the core, 27 of each rail, none over the centre channel between x 990 and 1,177
+     - 2.2 um
+     - 75.6 um for each rail, VSS 37.8 um west of VDD
+   * - TopMetal2
+     - East to west over the core, 19 of each rail, VSS from x 42.92 to 2,161.92 and VDD from 80.72 to 2,199.72
+     - 2.2 um
+     - 75.6 um for each rail, VSS 37.8 um south of VDD
+   * - TopMetal2
+     - One edge strap of each rail along the north and south edges of the core, under the taps
+     - 8.0 um, 5.0 um apart
+     - One pair at each edge
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip may route nothing over the block, and its grid meets the block only at the taps, with the VDD taps reached as described under Supply. The straps leave 35.6 um between neighbours on both top layers, which an abstract with openings could offer to the chip later.
 
 Test
 ----
 
-In functional use test_mode and scan_en must be 0.
+.. list-table::
+   :header-rows: 1
 
-For scan test, test_mode is held at 1 throughout. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly and must stay high while patterns are shifted and captured. reg_clk must be held low. scan_en is 1 for shift and 0 for capture, and core_clk runs at 40 ns for both, because capture paths are timed only at that period. The block has eight chains from scan_in[7:0] to scan_out[7:0], balanced to within one flop and stitched by location. Each chain holds about 580 flops, an eighth of the 4,626 flops of the RTL, and the final netlist holds the stitched chains. In the RTL, scan_out is tied to 0.
+   * - Use
+     - test_mode
+     - scan_en
+     - core_clk
+     - reg_clk
+     - core_rst_n, reg_rst_n
+   * - Functional and memory BIST
+     - 0
+     - 0
+     - 7.299 ns
+     - 40 ns
+     - As under Resets
+   * - Scan shift
+     - 1
+     - 1
+     - 40 ns or slower
+     - Held low
+     - Held high
+   * - Scan capture
+     - 1
+     - 0
+     - 40 ns or slower
+     - Held low
+     - Held high
 
-Memory BIST runs at 137 MHz with test_mode and scan_en at 0, and it is controlled from the register port. With CTRL.ENABLE at 0 and STATE.IDLE at 1, a write of 1 to BIST_CTRL.START begins the run. STATUS.BIST_DONE marks its end, and BIST_RESULT and STATE.BIST_PASS give the result. A run takes about 76 us at 137 MHz. The rules and the run length in cycles are in the interface specification, section Enable and memory BIST.
+test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off on commit 6934ce3 found 12.33 ns of setup slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
+
+The eight chains hold every one of the 4,626 flops, are stitched by location and do not invert. The scan shift check traced them on the final netlist of commit 9440421 and shifted patterns through them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain k
+     - Input
+     - Output
+     - Flops
+   * - 0, 1
+     - scan_in[k]
+     - scan_out[k]
+     - 579
+   * - 2 to 7
+     - scan_in[k]
+     - scan_out[k]
+     - 578
+
+A load therefore takes 579 shift cycles, 23.2 us at 40 ns. In the RTL scan_out is tied to 0, so patterns must be generated from the final netlist.
+
+Memory BIST runs at 137 MHz in functional mode and is controlled through the register port, with the registers of the interface specification, section Registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Value
+   * - 1
+     - Write CTRL (0x00)
+     - 0, so that traffic stops at the next word boundary
+   * - 2
+     - Read STATE (0x03) until IDLE
+     - Bit 1 IDLE is 1 and bit 2 BIST_RUNNING is 0
+   * - 3
+     - Write STATUS (0x02)
+     - 0x0C0, which clears BIST_DONE and BIST_REFUSED
+   * - 4
+     - Write BIST_CTRL (0x01)
+     - 1 (START)
+   * - 5
+     - Read STATUS (0x02) until BIST_DONE
+     - Bit 7 BIST_DONE is 1. Bit 6 BIST_REFUSED at 1 means that the start was refused and no run took place
+   * - 6
+     - Read BIST_RESULT (0x06)
+     - 0 if all twelve macros pass. Bit 3D + B is set for a failing bank B of display D
+   * - 7
+     - Read STATE (0x03)
+     - Bit 8 BIST_PASS is 1 if all twelve macros pass
+
+The controller runs March C- on one display's three macros at a time, 2,560 core_clk cycles for each display and 7 idle cycles around each change of display, so a run lasts about 10,270 core_clk cycles (75 us at 137 MHz). The memory BIST check on the final netlist of commit 9440421 counted 10,356 core_clk cycles from the write of step 4 to the end of the read that first returned BIST_DONE, which includes the register port's accesses. The buffers hold no valid data after a run, and traffic restarts at the next in_sof once CTRL.ENABLE is set again.
 
 Hand-off views
 --------------
+
+``make views`` builds the views from the final routed database, in about two minutes with four threads. They are generated files and are delivered from the build, not kept in the repository. The views of commit 9440421 were built and read back for these notes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - State
    * - GDS
-     - The block's layout merged with the macros' layout
-     - Not built yet
+     - The block's layout merged with the macros' layout. Fill is left to the chip, and density rules were not checked
    * - LEF
-     - Abstract with outline, pins, supply taps and routing obstructions
-     - Not built yet
+     - Abstract with outline, 305 signal pins, the ten supply taps, and obstructions from Metal1 to TopMetal2 over the whole outline
    * - Liberty
-     - Timing views at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V) corners
-     - Not built yet
+     - Timing models of the func mode at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C) corners, written without driving cells
    * - Netlist
-     - Final netlist with the scan chains stitched
-     - Not built yet
+     - Final netlist with the scan chains stitched, without fill cells
    * - SPEF
-     - Parasitics of the routed block
-     - Not built yet
+     - Parasitics of the routed block, nominal and for each corner
    * - SDC
-     - Constraints for the func, shift and mbist modes
-     - Written for the block, hand-off copies not built yet
+     - Constraints of the func, shift and mbist modes, written for the final netlist
 
-The Makefile builds these views from the final routed database. The power reports for the full-load, one-display and idle workloads will be delivered with them and have not been run yet.
+The fast Liberty view uses the macro's fast library, which the PDK gives at -55 °C, beside the cells' at -40 °C.
