@@ -66,7 +66,8 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=mbist",
-      "+test=limits"
+      "+test=limits",
+      "+test=extra_words"
     ]
   },
   "spec": "doc/spec.rst",

@@ -860,6 +860,52 @@ module mutarex_ssp_tb;
     good_frame(12'h008);
   endtask
 
+  // Words after a frame's last line, first with ENABLE cleared before them, then with it set.
+  // Only the second case is a source fault.
+  task automatic test_extra_words();
+    word_queue_t words;
+    frame_setup_t setup = make_setup(num_slices / 2, 24, 2);
+
+    watchdog_cycles = 60000;
+    set_links(2, 8);
+    enable_input();
+
+    // ENABLE cleared after the last line
+    send_frame(setup);
+    wait_settled();
+    reg_write(REG_CTRL, 0);
+    append_random_words(4, words);
+    send_words(words);
+    wait_cycles(20);
+    expect_status(12'h000);
+
+    // ENABLE set again, still before the next in_sof
+    enable_input();
+    words.delete();
+    append_random_words(4, words);
+    send_words(words);
+    wait_cycles(20);
+    expect_status(12'h000);
+    send_frame(setup);
+    wait_settled();
+    expect_status(12'h000);
+    check_registers('{REG_STATE, REG_FRAME_COUNT, REG_CREDITS});
+
+    // ENABLE left set
+    words.delete();
+    append_frame(setup, words);
+    append_random_words(3, words);
+    send_words(words);
+    wait_settled();
+    expect_status(12'h008);
+    reg_write(REG_STATUS, 32'h008);
+    expect_status(12'h000);
+    send_frame(setup);
+    wait_settled();
+    expect_status(12'h000);
+    check_registers('{REG_STATE, REG_FRAME_COUNT, REG_CREDITS});
+  endtask
+
   task automatic test_core_reset();
     bit [31:0] value;
     bit [31:0] old_map;
@@ -1457,6 +1503,7 @@ module mutarex_ssp_tb;
       "registers": test_registers();
       "mbist": test_mbist();
       "limits": test_limits();
+      "extra_words": test_extra_words();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
