@@ -229,7 +229,7 @@ Every error keeps the word stream aligned to lines, so the packets sent stay wel
      - Discarded
      - EXTRA_WORDS
 
-in_eol on a PPS word or on a discarded word is ignored. Words received before the first in_sof after a reset, after a rejected frame, or while ENABLE is 0 are discarded without a status bit.
+in_eol on a PPS word or on a discarded word is ignored. Words received before the first in_sof after a reset, after a rejected frame, or while ENABLE is 0 are discarded without a status bit. This includes words after the last line of a frame once ENABLE has been cleared, even if ENABLE is set again before the next in_sof. EXTRA_WORDS reports a source that sends more than the frame it announced, and a stream that software has stopped is not such a fault.
 
 Output streams
 --------------

@@ -203,7 +203,7 @@ module ssp_parser #(
   // It also opens in reset, because a simulation that starts in reset must still load the reset values.
   assign parser_enable = !rst_n | sof_word | pps_word | write_now | release_hold
                        | (setup_step != STEP_IDLE && setup_step != STEP_READY)
-                       | (state == PPS && !enable_active)
+                       | ((state == PPS || state == DONE) && !enable_active)
                        | (state == APPLY_WAIT && datapath_idle)
                        | (line_state & ~completing & ~enable_active);
 
@@ -425,6 +425,11 @@ module ssp_parser #(
             end else if (line_open && !enable_active) begin
               completing <= 1'b1;
               completion_for_sof <= 1'b0;
+            end
+          end
+          DONE: begin
+            if (!enable_active) begin
+              state <= DISCARD;
             end
           end
           default: begin
