@@ -245,6 +245,29 @@ module mutarex_ssp_tb;
     end
   end
 
+  // Capacity stalls while a display is held. Once a line word of the frame is in, in_ready may
+  // be low only if a slice that the line has not passed lacks room for a word. The model counts
+  // bytes as sent when they reach the port, so its room is never above the block's.
+  bit stall_check = 0;
+
+  always @(negedge core_clk) begin
+    if (stall_check && core_rst_n && in_valid && in_ready === 1'b0 && model.state == IN_LINES
+        && (model.line_number > 0 || model.line_word > 0)) begin
+      bit short;
+      short = 0;
+      for (int s = 0; s < model.slices; s++) begin
+        bit passed;
+        longint room;
+        passed = model.line_word != 0 && (s + 1) * model.chunk_size <= 8 * model.line_word;
+        room = 2 * model.chunk_size - (model.written_bytes[s] - model.sent_bytes[s]);
+        if (!passed && room < 8) short = 1;
+      end
+      if (!short)
+        bench_fail($sformatf("%s: in_ready low at cycle %0d with room for a word in every slice", test_name,
+                             cycle));
+    end
+  end
+
   // register-port monitor
   bit reg_reset_applied = 0;
   bit reg_ack_seen = 0;
@@ -1426,6 +1449,14 @@ module mutarex_ssp_tb;
     // another of the same slice
     write_default_map();
     held_slice(0, 0, make_setup(1, 64, 3));
+
+    // Display 3 holds both slices of one-word chunks. After the first line its second slice
+    // has exactly 8 bytes of room, so the next line's first word, which passes the first
+    // slice, must not stall the input.
+    foreach (display[i]) display[i] = i < 2 ? 3 : default_display(i);
+    write_map(display);
+    held_slice(3, 1, make_setup(2, 8, 3));
+    write_default_map();
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
 
     // An early in_eol in the third line while display 0 is stopped early in the first, so
@@ -1470,10 +1501,12 @@ module mutarex_ssp_tb;
 
     append_frame(setup, words);
     link_hold[display] = 1;
+    stall_check = 1;
     fork
       send_words(words);
       begin
         wait_input_quiet(200);
+        stall_check = 0;
         if (model.written_bytes[slice] - model.sent_bytes[slice] <= 2 * setup.chunk_size - 8)
           bench_fail($sformatf("limits: input stopped with %0d bytes in slice %0d, capacity %0d",
                                model.written_bytes[slice] - model.sent_bytes[slice], slice,
