@@ -1,0 +1,168 @@
+Surviving mutants and words after the last line
+===============================================
+
+Mutarex-SSP's testbench is judged by the sign-off's mutant check, which draws 30 mutants over all modules and
+20 more in control logic and runs every bench run on each. This record covers two changes to the testbench.
+The first is the extra_words run, which checks the interface specification's rule for words after a frame's
+last line against the parser change that clears the frame-done state when ENABLE is cleared. The second
+answers the mutants that survived after that change.
+
+Words after the last line
+-------------------------
+
+The interface specification (Input errors, and Enable and memory BIST) discards a word without in_sof after a
+frame's last line and sets STATUS.EXTRA_WORDS, but discards words received while ENABLE is 0 with no status
+bit, until ENABLE is set and an in_sof arrives. The extra_words run sends a good frame, clears ENABLE, sends
+four words without in_sof, sets ENABLE, sends four more and then a good frame. STATUS is read after each step
+and must stay 0, and the last frame must come out whole. With ENABLE left set it then sends a good frame
+followed by three words, expects EXTRA_WORDS alone, clears it by writing 1 and sends a last good frame.
+
+Before the change the parser stayed in its frame-done state when ENABLE was cleared, so the first words after
+the clear were still counted as extra words. The reference model already followed the specification and was
+not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Commit
+     - Simulator
+     - Result
+   * - Before the parser change
+     - 408e25d
+     - Verilator, in the sign-off's bench check
+     - FAIL, ``extra_words: register 0x02 read 00000008, expected 00000000 under mask ffffffff``
+   * - Before the parser change
+     - 408e25d
+     - Poppy, four-state
+     - FAIL, the same line, at the first STATUS read after the clear
+   * - After the parser change
+     - 51fabc8
+     - Verilator, in the sign-off's bench check
+     - pass
+   * - After the parser change
+     - 51fabc8
+     - Poppy, four-state
+     - pass
+
+The run takes 0.03 s of wall time in Verilator.
+
+Survivors
+---------
+
+The mutant run on 51fabc8 (``--only lock,design,bench,coverage,mutants``) left five survivors. Each was
+traced to the ports through the mutated netlist that the check writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Module
+     - Line
+     - Change
+     - Behaviour altered
+     - Answer
+   * - 1
+     - ssp_parser
+     - 315
+     - ``!datapath_idle`` stuck at 1 in the APPLY_WAIT term of hold_if_idle
+     - in_ready rises one cycle later at the end of the wait for a changed configuration. Nothing else moves,
+       because the configuration is still applied in the cycle in which the datapath is idle.
+     - Not caught. The interface specification bounds this wait only by STATE.IDLE, which the register port
+       reads about 20 core cycles late, and neither specification gives the cycles from the last word of the
+       previous frame to in_ready. A test needs that latency in the specification first.
+   * - 3
+     - ssp_chunk_writer (display 3)
+     - 272
+     - ``~write_valid`` stuck at 1 in writer_idle
+     - None at the ports. See the argument below.
+     - Equivalent
+   * - 24
+     - ssp_rate_model
+     - 93
+     - Bit 2 of ``8 + written`` inverted, for display 3, local rank 1
+     - The stall threshold of display 3's second slice is 4 bytes high when the accepted word writes 0 to 3
+       or 8 bytes to it, and 4 bytes low when it writes 4 to 7. in_ready then drops for a cycle while that
+       slice still has 8 bytes of room.
+     - Caught by the limits run. A check now fails if in_ready is low while a display is held and every slice
+       that the line has not passed has room for a word (interface specification, Slice capacity). A new held
+       frame puts both slices of display 3 at chunk_size 8, so its second slice has exactly 8 bytes of room
+       at the next line's first word.
+   * - 31
+     - ssp_parser
+     - 402
+     - state[0] stuck at 0 in the APPLY_WAIT arm, which turns the held APPLY_WAIT (3) into PPS (2)
+     - None at the ports. See the argument below.
+     - Equivalent
+   * - 109
+     - ssp_mbist_collar (display 2, bank 1)
+     - 34
+     - sram_bist_memory_enable without its reset
+     - None at the ports. See the argument below.
+     - Equivalent
+
+Survivor 3 changes writer_idle only in the cycle after a cycle t in which write_valid of display 3 is high.
+The parser's own busy term holds that same write_valid, so idle_now is 0 in cycle t. Every write carries at
+least one byte, so in cycle t + 1 the writer holds a partial word or a valid announce stage, and writer_idle is
+0 in cycle t + 2 in both designs. idle_now can therefore differ only in a single cycle between two cycles in
+which it is 0. datapath_idle needs two consecutive idle cycles, and it is the only load of writer_idle.
+
+Survivor 31 selects its wrong value only while the parser is in APPLY_WAIT with datapath_idle low. In those
+cycles the parser's clock gate is closed. in_ready is low in every APPLY_WAIT cycle, held by PPS word 15 in the
+first and by the APPLY_WAIT term in the rest, so no word is accepted and sof_word, pps_word and write_now are 0.
+No line is open or being completed, setup_step is at STEP_READY, and the gate's terms for PPS, DONE and lines do
+not apply. The state flop therefore never loads the mutated value while scan_en is 0, which is the level that
+the interface specification requires in functional use.
+
+Survivor 109 differs from the real flop only from the assertion of a reset to the next edge of display 2's
+buffer clock, because at every edge both load the same value. In that interval sram_bist_enable is at its reset
+value, so the macro ignores A_BIST_MEN, and capture_pending and sram_bist_read are at theirs too. In functional mode the reset
+leaves its synchronizer after at least two core_clk edges and the buffer's gate is open during reset, so the
+flop is cleared before the reset ends. Only a test-mode reset pulse that ends between two edges can leave the
+flop at 1 after the reset. The flop then opens the gate for one edge, which loads 0 into it, reloads the
+capture registers from A_DOUT and clocks the macro with A_MEN low. The packetizer takes a capture register
+only after a read, which loads it again first, so no port changes.
+
+Mutant figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 51fabc8, before the new check
+     - 072b548, after it
+     - Bar
+   * - All modules
+     - 26 of 30 caught (86.7%), 2 others proved equivalent
+     - 27 of 30 caught (90.0%), 2 others proved equivalent
+     - 85%
+   * - Control logic
+     - 19 of 20 caught (95.0%)
+     - 19 of 20 caught (95.0%)
+     - 70%
+
+.. code-block:: text
+
+   51fabc8  all      86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   51fabc8  control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   072b548  all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   072b548  control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   072b548  24,all,caught,test=limits,"rtl/ssp_rate_model.sv:93: bit 2 of '7'sd8 + ..."
+
+Coverage stayed at 837 of 842 lines and 394 of 402 branches, and the bench check passed all 11 runs in both
+sign-off runs.
+
+Open points
+-----------
+
+Survivors 1, 3, 31 and 109 remain in the mutant report. Survivor 1 is a real change of in_ready timing that
+no specified figure can catch. The other three are argued above and were not proved by the sign-off, whose
+proof stopped undecided on each.
+
+``scripts/run_bench.sh two-state`` fails every run at start-up on this machine (``FRAME_SLICES reports
+NUM_SLICES = 0``), on main's RTL as well, while the sign-off's Verilator bench passes. Its two-state results
+here come from the sign-off's bench check instead. In four-state every run passes except core_reset, which
+prints BENCH PASS but fails the concurrent assertions at rtl/ssp_rate_model.sv:177 and rtl/ssp_mbist.sv:146
+at the first core_clk edge after its test-mode reset pulse. It fails in the same way on 408e25d, before the
+parser change.
