@@ -25,8 +25,8 @@ $(VIEWS)/$(DESIGN).v: $(FINAL).def $(VIEW_SCRIPT)
 $(VIEWS)/$(DESIGN).spef: $(FINAL).def $(VIEW_SCRIPT)
 	VIEW=spef $(VIEW_RUN)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL).def $(VIEW_SCRIPT) $(VIEWS)/func.nodrive.sdc
-	VIEW=lib VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func.nodrive.sdc $(VIEW_RUN)
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL).def $(VIEW_SCRIPT) $(VIEWS)/func.nodrive.sdc $(VIEWS)/func.drive.sdc
+	VIEW=lib VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func.nodrive.sdc VIEW_DRIVE_SDC=$(VIEWS)/func.drive.sdc $(VIEW_RUN)
 	@grep -h "^views:" $(BUILD)/logs/view_$(notdir $@).log
 
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(FINAL).def $(VIEW_SCRIPT)
