@@ -123,10 +123,15 @@ netlist: $(VIEWS)/$(DESIGN).v
 spef: $(VIEWS)/$(DESIGN).spef
 sdc: $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 
-# The timing views are timed without the driving cells, which name a cell of the slow library.
+# The timing views are written without the driving cells, so that their arcs take the chip's own drivers. The
+# clock insertion given with them is measured with the drivers.
 $(VIEWS)/func.nodrive.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/func.drive.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep set_driving_cell $< > $@
 
 include tools/backend.mk
 

@@ -50,13 +50,41 @@ switch $view {
     file delete $nominal
     read_spef $spef
 
-    # The constraints come without the driving cells, which name a cell of the slow library only, so that the
-    # view's input arcs take the chip's own drivers.
+    # The model is written without the driving cells, so that its input and clock arcs take the chip's own
+    # drivers.
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     if {$view eq "lib"} {
-      write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
-      puts [format "views: %s corner, mean core_clk arrival %.3f ns" $corner [mean_clock_arrival core_clk]]
+      set liberty $views_dir/${design}_$corner.lib
+      write_timing_model -library_name ${design}_$corner $liberty
+
+      # The insertion that the chip's tree must match is measured with the functional drivers on the clock
+      # ports, as the block is signed off. Without them the clock pins had an ideal edge, and the slow corner's
+      # mean came out 81 ps short of the block's own.
+      read_sdc $::env(VIEW_DRIVE_SDC)
+      set figures {}
+      foreach clock {core_clk reg_clk} {
+        set pin [lindex [at_mean_arrival $clock] end]
+        with_output_to_variable text { report_arrival -digits 6 $pin }
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+          error "views: no rising arrival of $clock at [get_full_name $pin]"
+        }
+        set mean [mean_clock_arrival $clock]
+        lappend figures [format "%s insertion mean %.4f ns, early %.4f ns, late %.4f ns" $clock $mean $early $late]
+        puts [format "views: %s corner, %s insertion mean %.3f ns, reference register %.3f to %.3f ns" \
+          $corner $clock $mean $early $late]
+      }
+
+      # The figures go into the library's comment, so that they travel with the view.
+      set file [open $liberty]
+      set text [read $file]
+      close $file
+      if {[string first {comment : "";} $text] < 0} {
+        error "views: $liberty has no empty comment for the insertion figures"
+      }
+      set file [open $liberty w]
+      puts -nonewline $file [string map [list {comment : "";} "comment : \"[join $figures {; }]\";"] $text]
+      close $file
     } else {
       write_sdc -map_hpins $views_dir/${design}_$::env(VIEW_MODE).sdc
     }
