@@ -57,4 +57,11 @@ checks-selftest: $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/plac
 	scripts/selftest $(CHECK_DIR)/selftest $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v \
 	  $(POWER_SDC) $(SELFTEST_CASES)
 
-.PHONY: scan-shift reset-xcheck mbist-netlist equiv power-ratios checks-front checks-selftest
+# hand-off views, each read in a fresh session as the chip reads it
+export CHECK_VIEW_READER := openroad -threads $(THREADS) -no_splash -exit
+VIEW_SDC_FUNC := constraints/func.sdc
+
+check-views: $(VIEW_FILES) $(FINAL).def $(VIEW_SDC_FUNC)
+	scripts/check_views $(CHECK_DIR)/views $(VIEWS) $(FINAL).def $(BUILD)/parasitics $(VIEW_SDC_FUNC)
+
+.PHONY: scan-shift reset-xcheck mbist-netlist equiv power-ratios checks-front checks-selftest check-views
