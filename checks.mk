@@ -53,8 +53,10 @@ checks-front: $(CHECK_NETLIST)
 # Every check must fail on its bad input from tests/cases. SELFTEST_CASES picks some of them.
 SELFTEST_CASES ?=
 
-checks-selftest: $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v $(POWER_SDC)
-	scripts/selftest $(CHECK_DIR)/selftest $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v \
+SELFTEST_VIEWS := $(if $(SELFTEST_CASES),$(if $(filter views-%,$(SELFTEST_CASES)),$(VIEW_FILES)),$(VIEW_FILES))
+
+checks-selftest: $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v $(POWER_SDC) $(SELFTEST_VIEWS)
+	SELFTEST_VIEWS=$(VIEWS) SELFTEST_DEF=$(FINAL).def SELFTEST_PARASITICS=$(BUILD)/parasitics scripts/selftest $(CHECK_DIR)/selftest $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v \
 	  $(POWER_SDC) $(SELFTEST_CASES)
 
 # hand-off views, each read in a fresh session as the chip reads it
