@@ -41,7 +41,8 @@ if {$side eq "block"} {
   # The budgets count from the register nearest the mean arrival, as the constraints name it, early at one
   # end of a check and late at the other.
   set insertion {}
-  foreach clock {core_clk reg_clk} {
+  if {[info commands at_mean_arrival] eq ""} { set clocks {} } else { set clocks [lmap clock [all_clocks] { get_name $clock }] }
+  foreach clock $clocks {
     set pin [lindex [at_mean_arrival $clock] end]
     with_output_to_variable text { report_arrival -digits 6 $pin }
     if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
