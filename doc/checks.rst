@@ -4,7 +4,8 @@ Mutarex-SSP checks
 Mutarex-SSP is signed off by the sign-off command, which does not measure some of the block's targets. The
 project checks these with scripts of its own: the synthesized and later netlists proved equal to the RTL, known
 control outputs after reset, scan shift through the eight chains, a memory BIST run through the register port,
-and the standard-cell power of the idle and one-display workloads against full load. Each check is a make target
+the standard-cell power of the idle and one-display workloads against full load, and the hand-off views against
+the layout and the block's own timing. Each check is a make target
 of checks.mk, which the Makefile includes after its design variables. The commands of the simulator, the router
 and the equivalence checker are kept in tools/checks.mk, tools/equiv.mk and tools/equiv.tcl.
 
@@ -44,12 +45,18 @@ Running the checks
      - scripts/run_checks
      - The four checks above power-ratios, one after another
      - 20 s
+   * - make check-views
+     - scripts/check_views
+     - The hand-off views, the final DEF, the final parasitics, the functional constraints
+     - 10 s
    * - make checks-selftest
      - scripts/selftest
-     - The synthesized netlist, the placed database and its netlist, the bad inputs in tests/cases
+     - The synthesized netlist, the placed database and its netlist, the hand-off views, the bad inputs in
+       tests/cases
      - 3 min
 
-The run times were measured with four threads on the netlist of the first global placement, about 29,000
+The run times were measured with four threads on the netlist of the first global placement (check-views on
+the final views), about 29,000
 cells, and the power check on the placed database. The synthesized netlist is built by make synth, and a layout
 stage by its own target (make place-global, make place).
 
@@ -249,6 +256,74 @@ The script prints each workload's window, standard-cell, macro and total power, 
 a placed database are estimates, because its clocks are ideal and its wires are estimated. The SRAM power rests
 on the macro's Liberty and is an estimate too.
 
+Hand-off views
+--------------
+
+make check-views reads each view in a fresh session, as the chip team will read it, and builds the views first
+if they are out of date. The abstract and the timing views are read by OpenROAD, and the block's own timing
+comes from the router on the hand-off netlist with the final parasitics of the corner
+(build/mutarex_ssp/parasitics/final_slow.spef, final.spef at the typical corner, final_fast.spef).
+
+The abstract is read with the kit's technology LEF, and the routed DEF in a session of its own. The check fails
+when:
+
+* the outline or any pin shape of the abstract differs from the DEF, or a port has no pin
+* a signal pin is off its planned edge or layer: in_* on the west edge and out* on the east edge on Metal3,
+  and the register port, core_clk and core_rst_n, and the test ports on the north edge on Metal4, in that order
+  from west to east with core_clk near the middle
+* the supply taps are not on TopMetal2 in the order VDD VSS VDD VSS VDD along the north edge and VSS VDD VSS
+  VDD VSS along the south edge, west to east
+* an obstruction covers less than 99% of the outline on any of Metal1 to Metal5
+
+The share that the abstract obstructs on TopMetal1 and TopMetal2 is reported and not judged.
+
+Each corner's Liberty view is timed in a wrapper, a chip top that instantiates the block by its hand-off
+netlist's port list and has a port of the same name for each pin. The wrapper is read with the corner's cell
+Liberty and timed with the functional constraints, less the lines on inner pins. The budgets count from the
+block's clock insertion, which each Liberty view gives in its comment: an input delay is made later by it and
+an output delay earlier. The insertion is that of the reference register of the constraints, taken late at
+an input's setup check and at an output's hold check, and early at the other two, as the block's own timing
+takes it.
+
+These groups of ports are compared, each for setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+   * - in_stream
+     - in_valid, in_data, in_sof, in_eol
+   * - in_ready
+     - in_ready
+   * - credits
+     - outD_credit
+   * - out_stream
+     - outD_valid, outD_data, outD_last
+   * - reg_inputs
+     - reg_req, reg_we, reg_addr, reg_wdata
+   * - reg_outputs
+     - reg_ack, reg_rdata
+   * - scan_in
+     - scan_in
+   * - scan_out
+     - scan_out
+
+The block's own timing credits an output path with the clock path that its register shares with the reference
+register, and a chip's tree shares none of it. The block is therefore timed twice, with and without that credit,
+and the view is compared with the second figure. The check fails when:
+
+* a view, the netlist, the SPEF, a mode's constraints or a corner's parasitics is missing
+* a Liberty view gives no insertion for core_clk or reg_clk, or its insertion differs from the block's own by
+  more than 30 ps
+* a group has no setup or hold path on either side, or a session does not write a figure for it
+* the view's worst slack of a group differs from the block's by more than 30 ps
+
+The table of slacks is written to build/checks/views/report.txt, and each session's log beside it.
+
+Not covered: the mbist and shift modes, the resets, whose paths are bounded by set_max_delay, the GDS, and a
+chip's own drivers and loads beyond those of the constraints.
+
 Failures
 --------
 
@@ -265,8 +340,9 @@ cannot run:
 * a testbench run prints BENCH FAIL or no result, or the proof ends undecided
 
 make checks-selftest runs each check on a bad input and passes only if every check fails with the expected
-message. The bad netlists are made from the synthesized or placed netlist by scripts/edit_netlist, which
-reconnects pins as a fault file in tests/cases says.
+message. The views cases need the hand-off views, which the target then builds. The bad netlists are made from the synthesized or placed netlist by scripts/edit_netlist, which
+reconnects pins as a fault file in tests/cases says. A bad view is a copy of the views folder in which a script
+from tests/cases has edited one file.
 
 .. list-table::
    :header-rows: 1
@@ -301,5 +377,11 @@ reconnects pins as a fault file in tests/cases says.
    * - power-ratios
      - clock_gates_open.fault: the enable of every clock gate tied high, in the placed netlist
      - Idle standard-cell power 62% of full load
+   * - views-lef
+     - views_port_east.tcl: the pin of in_valid moved to the east edge of the abstract
+     - The pin differs from the DEF, and in_valid is on the east edge
+   * - views-liberty
+     - views_arc_removed.tcl: every timing arc of in_ready taken out of the slow Liberty view
+     - No setup or hold path for in_ready at the slow corner
 
 Results are recorded in runs/.
