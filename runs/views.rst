@@ -524,7 +524,9 @@ Still open
 
 * The supply taps, as described under Abstract, and the abstract's full obstruction of TopMetal1 and
   TopMetal2.
-* OpenROAD and the router disagree on the reference register of output budgets, by up to 201 ps at the slow
-  corner. Sign-off times with OpenROAD, so its output figures are the optimistic ones.
+* OpenROAD and the router disagree on the reference register of output budgets. With the hand-off functional
+  SDC, the router gives exactly the block's own figures at the slow corner, while OpenROAD reads 168 ps more
+  setup and hold slack on in_ready and out_stream, and up to 167 ps more on scan_out. Sign-off times with
+  OpenROAD, so its output figures are the optimistic ones, and the views follow the router.
 * The mbist mode's constraints and the resets, whose paths are bounded by set_max_delay, were not compared.
 * The GDS was built but not read back in this run.
