@@ -3,7 +3,7 @@ Hand-off views read as the chip reads them
 
 The hand-off views of the final layout were read back, each in a fresh session, and compared with the layout
 and with the block's own timing. The figures come from the views built at commit 66410cc (make views THREADS=4,
-1 min 42 s from an empty build folder) and from make check-views as it stands at commit bd3524f. The layout is
+1 min 42 s from an empty build folder) and from make check-views as it stands at commit 6da9c09. The layout is
 unchanged from the sign-off run: 34,234 cells, die 2,211.84 x 1,474.2 um.
 
 .. list-table::
