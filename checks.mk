@@ -42,6 +42,17 @@ power-ratios: $(POWER_DATABASE) $(POWER_NETLIST) $(POWER_SDC) $(POWER_PARASITICS
 	scripts/power_ratios $(CHECK_DIR)/$(POWER_STAGE)/power_ratios $(POWER_DATABASE) $(POWER_NETLIST) $(POWER_SDC) \
 	  $(POWER_PARASITICS)
 
+# Reports by unit and group for the four workloads, from the same runs as the ratios, on the final layout unless
+# POWER_REPORT_STAGE names another stage.
+POWER_REPORT_STAGE ?= final
+POWER_REPORT_DATABASE := $(call stage_database,$(POWER_REPORT_STAGE))
+POWER_REPORT_NETLIST := $(call stage_netlist,$(POWER_REPORT_STAGE))
+POWER_REPORT_PARASITICS := $(call stage_parasitics,$(POWER_REPORT_STAGE))
+
+power-reports: $(POWER_REPORT_DATABASE) $(POWER_REPORT_NETLIST) $(POWER_SDC) $(POWER_REPORT_PARASITICS)
+	scripts/power_ratios $(CHECK_DIR)/$(POWER_REPORT_STAGE)/power_reports $(POWER_REPORT_DATABASE) \
+	  $(POWER_REPORT_NETLIST) $(POWER_SDC) $(POWER_REPORT_PARASITICS) -reports
+
 # Checks on the synthesized netlist, or on another stage's with NETLIST_STAGE. Scan shift fails until the chains
 # are stitched after the first global placement.
 FRONT_CHECKS ?= equiv reset-xcheck scan-shift mbist-netlist
@@ -57,4 +68,4 @@ checks-selftest: $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/plac
 	scripts/selftest $(CHECK_DIR)/selftest $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v \
 	  $(POWER_SDC) $(SELFTEST_CASES)
 
-.PHONY: scan-shift reset-xcheck mbist-netlist equiv power-ratios checks-front checks-selftest
+.PHONY: scan-shift reset-xcheck mbist-netlist equiv power-ratios power-reports checks-front checks-selftest

@@ -19,3 +19,7 @@ if {$parasitics eq ""} {
 read_vcd -scope $::env(VCD_SCOPE) $::env(VCD)
 report_activity_annotation
 report_power -digits 4
+
+if {[info exists ::env(CELL_POWER)] && $::env(CELL_POWER) ne ""} {
+  report_power -instances [get_cells *] -digits 6 > $::env(CELL_POWER)
+}
