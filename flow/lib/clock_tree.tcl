@@ -101,7 +101,7 @@ proc clock_stages {net} {
 
 # Splits the loads of every clock net over the fanout limit into groups by place, each driven by a buffer of its
 # own. The tree builder leaves nets of ten registers or fewer as they are.
-proc limit_clock_fanout {clock_net limit} {
+proc limit_clock_fanout {clock_net limit {cell sg13g2_buf_8}} {
   set split 0
   foreach net [concat [list $clock_net] [lmap stage [clock_stages $clock_net] { [output_iterm $stage] getNet }]] {
     set loads [input_iterms $net]
@@ -113,7 +113,7 @@ proc limit_clock_fanout {clock_net limit} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
-      drive_loads clock_split sg13g2_buf_8 [lmap load $group { lindex $load 0 }] [list $x $y]
+      drive_loads clock_split $cell [lmap load $group { lindex $load 0 }] [list $x $y]
       incr split
     }
   }

@@ -146,9 +146,11 @@ foreach macro [sram_instances] {
   lappend macro_buffers $input $gated_net
 }
 
-# trees below the taps
-# The gated nets and the register port clock need their own trees, which are built only when listed.
-set tree_nets $tap_nets
+# trees below the gates
+# The gated nets and the register port clock need their own trees, which are built only when listed. The tap nets
+# are left out. The tree builder put up to five buf_16, inv_16 and inv_8 below a tap of 2 to 20 loads, and
+# these 40 cells drew a third of the ungated tree's power, so a tap over the fanout limit is split with buf_4.
+set tree_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
@@ -162,7 +164,7 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clus
 foreach {input net} $macro_buffers {
   $input connect $net
 }
-puts "cts: [limit_clock_fanout $clock_net 8] buffers added on clock nets over the fanout limit"
+puts "cts: [limit_clock_fanout $clock_net 8 $tap_cell] buffers added on clock nets over the fanout limit"
 
 # balance
 # Estimates from the placement missed the routed clock arrivals by up to 0.4 ns, and those from global routes by
