@@ -4,9 +4,10 @@ Mutarex-SSP checks
 Mutarex-SSP is signed off by the sign-off command, which does not measure some of the block's targets. The
 project checks these with scripts of its own: the synthesized and later netlists proved equal to the RTL, known
 control outputs after reset, scan shift through the eight chains, a memory BIST run through the register port,
-and the standard-cell power of the idle and one-display workloads against full load. Each check is a make target
-of checks.mk, which the Makefile includes after its design variables. The commands of the simulator, the router
-and the equivalence checker are kept in tools/checks.mk, tools/equiv.mk and tools/equiv.tcl.
+and the standard-cell power of the idle and one-display workloads against full load, with reports of that power
+by unit and group. Each check is a make target of checks.mk, which the Makefile includes after its design
+variables. The commands of the simulator, the router and the equivalence checker are kept in tools/checks.mk,
+tools/equiv.mk and tools/equiv.tcl.
 
 Every check prints exactly one line that starts with its name and PASS or FAIL, and exits with 0 only on PASS.
 
@@ -40,6 +41,10 @@ Running the checks
      - scripts/power_ratios
      - The database and netlist of POWER_STAGE, its parasitics, the functional constraints, the testbench
      - 60 s
+   * - make power-reports
+     - scripts/power_ratios, scripts/power_units.tcl
+     - The same as power-ratios, for POWER_REPORT_STAGE
+     - 100 s
    * - make checks-front
      - scripts/run_checks
      - The four checks above power-ratios, one after another
@@ -67,6 +72,9 @@ stage by its own target (make place-global, make place).
    * - POWER_STAGE
      - route if a routed database exists, else place
      - The database analysed for power, with its netlist
+   * - POWER_REPORT_STAGE
+     - final
+     - The database and netlist of the power reports
    * - CHECK_DIR
      - build/checks
      - Netlists and work folders, one for each stage and check (build/checks/STAGE/CHECK)
@@ -249,6 +257,95 @@ The script prints each workload's window, standard-cell, macro and total power, 
 a placed database are estimates, because its clocks are ideal and its wires are estimated. The SRAM power rests
 on the macro's Liberty and is an estimate too.
 
+Power reports
+-------------
+
+make power-reports runs the power check with its reports switched on, so the reports and the ratios come from
+the same simulations and dumps. It reads the final layout unless POWER_REPORT_STAGE names another stage, and
+writes build/checks/STAGE/power_reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - workload.rpt, one_display.rpt, idle.rpt, mbist.rpt
+     - Power by group, by unit and by clock branch of one workload, with the corner, parasitics and window
+   * - summary.rpt
+     - Every workload's totals, the three ratios, and the units and groups side by side
+   * - cells.map
+     - The unit, group and clock branch of every cell
+   * - WORKLOAD_cells.txt
+     - The power of every cell in the workload's window
+
+The reports use the corner and parasitics of the power check: the slow Liberty files (1.08 V, 125 °C) and, for
+a routed stage, the stage's extracted parasitics of the slow corner with propagated clocks.
+
+A cell belongs to the first unit whose pattern matches its hierarchical name in the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+   * - Rate model
+     - u_parser.u_rate_model
+   * - Re-encoder
+     - u_parser.u_reencoder
+   * - Parser
+     - The rest of u_parser
+   * - BIST controller and collars
+     - u_mbist, u_buffer_D.u_collar_B
+   * - Chunk writer D
+     - u_buffer_D.u_writer
+   * - Chunk buffer D
+     - The rest of u_buffer_D, with its three SRAM macros
+   * - Packetizer D
+     - u_packetizer_D
+   * - Register port and registers
+     - u_reg_port, u_regs, u_reg_clock_mux, u_reg_reset_sync
+   * - Top level
+     - u_core_reset_sync, the cells whose walk back (below) ends at a port, and fill, tap and antenna cells
+   * - Clock tree
+     - Every cell that passes core_clk or reg_clk on
+
+The clock tree is found by following the clock nets from the core_clk and reg_clk pins through buffers,
+inverters, delay cells, clock gates and the register port's clock mux, whatever their names. Each of these cells
+belongs to the clock tree and not to the unit in whose hierarchy it may stand, and the clock gates go with it.
+The branch of a clock cell is the ungated tree up to the gates, the tree of reg_clk behind its mux, or the gate
+of a unit and the tree below it.
+
+Cells that the layout added (repair and hold buffers, port buffers, the scan enable tree, restructured logic)
+have lost their hierarchy. Such a cell takes the unit that drives most of its inputs, found by walking back
+through other cells without hierarchy. A walk that ends at an input port gives the top level, and a cell without
+inputs takes the unit of its first load. The by-unit table counts these cells in its added column.
+
+The groups split dynamic power by the kind of cell and count leakage apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Contents
+   * - Clock network
+     - Internal and switching power of the clock tree's cells, with the wires and clock pins that they drive
+   * - Registers
+     - Internal and switching power of the flip-flops, including the internal power of their clock pins
+   * - Combinational logic
+     - Internal and switching power of the other standard cells
+   * - Macros
+     - Internal and switching power of the SRAM macros
+   * - Leakage
+     - Leakage of every cell and macro
+
+The reports are written even when a ratio misses its limit, and the target then fails with the check's verdict.
+The target also fails when a report cannot be produced:
+
+* a unit of the list matches no cell of the database
+* the power analysis gives no power for a cell of the map, or a cell that the map lacks
+* the cells' powers add up to more than 0.1% away from the analysis's total
+* a workload has no figures, so that the summary would lack it
+
 Failures
 --------
 
@@ -301,5 +398,8 @@ reconnects pins as a fault file in tests/cases says.
    * - power-ratios
      - clock_gates_open.fault: the enable of every clock gate tied high, in the placed netlist
      - Idle standard-cell power 62% of full load
+   * - power-reports-units
+     - power_units_stale.txt: a unit list in which the rate model stands at the top level, on the placed database
+     - No cell matches the unit rate_model, before any simulation
 
 Results are recorded in runs/.
