@@ -1,0 +1,206 @@
+Power of the final layout
+=========================
+
+Mutarex-SSP's power was measured on the final netlist with make power-reports, which runs the power check with
+its reports switched on. Full load, one display and idle are the testbench's runs, and memory BIST is the BIST
+check's testbench. Every report uses the slow corner (sg13g2_stdcell_slow_1p08V_125C and the SRAM's
+slow_1p08V_125C Liberty), the extracted parasitics of the final layout at the slow corner
+(build/mutarex_ssp/parasitics/final_slow.spef, the nominal extraction with its capacitance scaled by 1.12) and
+propagated clocks. The activity is a dump of every cell pin in each workload's window, and all 121,306 pins took
+their activity from it. Units, groups and the assignment of cells without hierarchy are described in the
+Mutarex-SSP checks, section Power reports.
+
+The sign-off command reports power at the typical corner, so its figure (29.94 mW on the full-load run of the
+earlier layout) is not comparable with these.
+
+Reports
+-------
+
+The figures below come from the layout of commit a75a885 (clock tree without the tree builder below the taps),
+measured with the scripts of that commit. Standard-cell power is the check's figure, without the macros.
+
+::
+
+  workload      window us    cells mW    macros mW    total mW
+  workload           87.8      19.996        2.857      22.853
+  one_display        44.2       7.696        0.845       8.540
+  idle               33.6       1.777        0.016       1.793
+  mbist              75.0       3.852        1.235       5.087
+
+  idle         cell power   8.9 % of full load, limit 15 %, pass
+  one_display  cell power  38.5 % of full load, limit 40 %, pass
+  mbist        total power  22.3 % of full load, limit below 100 %, pass
+
+BIST draws 19.3% of the full-load standard-cell power.
+
+Power by unit, in mW, from summary.rpt. The clock tree holds every clock buffer, inverter, delay cell and clock
+gate, so each unit's row holds its flops and logic but not the gated tree that clocks them.
+
+::
+
+  unit                             workload  one_display         idle        mbist
+  Parser                              2.252        0.735        0.058        0.058
+  Rate model                          0.719        0.267        0.007        0.007
+  Re-encoder                          0.032        0.019        0.010        0.010
+  Chunk buffer 0                      1.342        1.517        0.005        0.434
+  Chunk writer 0                      0.794        1.034        0.020        0.021
+  Packetizer 0                        1.138        1.355        0.053        0.052
+  Chunk buffer 1                      1.377        0.013        0.005        0.431
+  Chunk writer 1                      0.934        0.099        0.020        0.021
+  Packetizer 1                        1.147        0.053        0.053        0.052
+  Chunk buffer 2                      1.405        0.013        0.005        0.438
+  Chunk writer 2                      0.881        0.091        0.020        0.022
+  Packetizer 2                        1.118        0.052        0.053        0.052
+  Chunk buffer 3                      1.251        0.012        0.005        0.432
+  Chunk writer 3                      0.797        0.079        0.020        0.022
+  Packetizer 3                        1.070        0.052        0.053        0.052
+  Register port and registers         0.043        0.043        0.044        0.054
+  BIST controller and collars         0.335        0.115        0.002        0.718
+  Clock tree                          6.083        2.909        1.354        2.203
+  Top level                           0.136        0.083        0.007        0.007
+
+The chunk buffers include their SRAM macros (0.721 mW for display 0 at full load, 0.816 mW in one display).
+
+Power by group, in mW:
+
+::
+
+  group                            workload  one_display         idle        mbist
+  Clock network                       6.080        2.906        1.350        2.200
+  Registers                           8.240        2.894        0.393        1.337
+  Combinational logic                 5.643        1.863        0.001        0.284
+  Macros                              2.841        0.829        0.000        1.219
+  Leakage                             0.049        0.048        0.048        0.048
+
+Clock tree by branch in the one-display run, from one_display.rpt:
+
+::
+
+  branch                                        cells   internal  switching    leakage      total
+  core_clk up to the gates, ungated               124      0.660      0.634      0.000      1.294
+  reg_clk and its test mux                         20      0.007      0.023      0.000      0.030
+  gate and tree of Parser                          53      0.064      0.133      0.000      0.197
+  gate and tree of Rate model                      41      0.030      0.099      0.000      0.130
+  gate and tree of Chunk buffer 0                  52      0.168      0.379      0.000      0.547
+  gate and tree of Chunk writer 0                  63      0.087      0.285      0.000      0.372
+  gate and tree of Packetizer 0                    45      0.064      0.236      0.000      0.300
+
+One-display margin
+------------------
+
+The one-display standard-cell power was 39.6% of full load on the layout of commit 9440421. It splits into four
+parts, each given in points of the full-load figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Full load
+     - One display
+     - Points, 9440421
+     - Points, a75a885
+   * - Ungated clock tree and reg_clk
+     - 1.545 mW
+     - 1.545 mW
+     - 7.8
+     - 6.6
+   * - Parser, rate model and re-encoder, with their gated trees
+     - 4.154 mW
+     - 1.319 mW
+     - 6.7
+     - 6.8
+   * - Display 0: buffer, writer and packetizer, with their gated trees
+     - 3.355 mW
+     - 4.258 mW
+     - 21.5
+     - 21.5
+   * - Displays 1 to 3, the register port, BIST and the top level
+     - 10.723 mW
+     - 0.705 mW
+     - 3.6
+     - 3.6
+   * - Total
+     - 19.777 mW
+     - 7.828 mW
+     - 39.6
+     - 38.5
+
+The mW columns are those of 9440421, and the points of a75a885 are rounded on their own. Display 0 sees the same words in one display as at full load, yet it draws
+127% of its full-load power, and it alone takes 21.5 points. The rise is in the clock and not in the data. Its
+combinational power grows by 0.10 mW, while its flops grow by 0.44 mW and its gated trees by 0.40 mW (a75a885).
+The writer's gate is open in two cycles of four instead of about one, and the buffer's and packetizer's gates in
+three cycles of four instead of two, as the Mutarex-SSP specification, section Power budget, derives. This is
+the cause of the thin margin, and it lies in the RTL's load schedule, which the layout cannot change.
+
+The layout's share is the ungated tree, which runs at every edge in all four workloads. On 9440421 it drew
+1.510 mW. The tree builder had put 40 cells below 15 of the 33 taps (buf_16, inv_16 and inv_8, up to five below a
+tap of 2 to 20 loads), and these drew 0.490 mW, a third of the ungated tree. The trunk, hub and rib drivers drew
+0.450 mW, the branch drivers and delay cells 0.345 mW and the taps 0.226 mW.
+
+Layout fix
+----------
+
+The clock tree stage no longer builds trees on the tap nets. A tap over the fanout limit of 8 is split by place
+into groups, each driven by a buf_4, which added 18 buffers. The trees below the gates are built as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 9440421
+     - a75a885
+   * - Ungated tree
+     - 1.510 mW
+     - 1.294 mW
+   * - Full-load standard-cell power
+     - 19.777 mW
+     - 19.996 mW
+   * - One-display standard-cell power
+     - 7.828 mW (39.6%)
+     - 7.696 mW (38.5%)
+   * - Idle standard-cell power
+     - 2.006 mW (10.1%)
+     - 1.777 mW (8.9%)
+   * - BIST total power
+     - 5.251 mW (23.2%)
+     - 5.087 mW (22.3%)
+   * - Setup slack, slow corner, sign-off
+     - +0.610 ns
+     - +0.550 ns
+   * - Setup slack, slow corner, flow's finish
+     - +0.497 ns
+     - +0.423 ns
+   * - Hold slack, fast corner, flow's finish
+     - +0.100 ns
+     - +0.052 ns
+   * - Hold slack, sign-off
+     - not recorded
+     - +0.091 ns
+   * - core_clk insertion and skew, clock tree check
+     - 1.696 to 2.183 ns, 0.487 ns
+     - 1.562 to 2.083 ns, 0.521 ns
+
+Note that half of the ratio's gain comes from a heavier full load. Without the tap trees the tree builder sized
+the gated trees differently (524 inv_8 and 106 inv_4 in place of 128 and 558), and the gated trees drew about
+0.4 mW more at full load. The one-display power fell by only 0.13 mW, and full load rose by 1.1%.
+
+Sign-off ran with --only slack,electrical,clocks on the layout of a75a885 and passed all three (60, 28 and 21
+items). The own checks on its final netlist passed (equivalence, reset, scan shift on 8 chains of 578 to 579
+flops, memory BIST), as did the clock tree check. The whole sign-off was not run on this layout.
+
+RTL change
+----------
+
+No RTL was changed. If display 0 drew in one display what it draws at full load, the ratio would fall by
+4.7 points to about 33.8%. The writer alone accounts for 0.43 mW of the rise (2.1 points). Loading its announce
+and write registers on one edge for each word would keep its gate open in one cycle of four and gain about that
+much. Moving the buffer's capture and the packetizer's output loads into fewer cycles would gain most of the
+rest. These figures are estimates from the by-unit reports and were not simulated.
+
+Not covered
+-----------
+
+Power was analysed at the slow corner only. The gated trees, whose cells the tree builder sizes for slew, were
+not resized, because each mW taken from them lowers full load more than one display and raises the ratio. The
+rib drivers (17 buf_16 with their long wires, 0.45 mW) and the delay cells that hold the ungated flops back to
+the gated ones were left as they are.
