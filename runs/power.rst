@@ -174,7 +174,7 @@ into groups, each driven by a buf_4, which added 18 buffers. The trees below the
      - +0.100 ns
      - +0.052 ns
    * - Hold slack, sign-off
-     - not recorded
+     - +0.083 ns
      - +0.091 ns
    * - core_clk insertion and skew, clock tree check
      - 1.696 to 2.183 ns, 0.487 ns

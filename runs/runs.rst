@@ -90,3 +90,12 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 53.0%
      - final
+   * - No tree builder below the clock taps
+     - GDS, sign-off of timing, electrical rules and clocks
+     - +0.550 ns (sign-off)
+     - 0
+     - +0.091 ns (sign-off)
+     - 0
+     - not run
+     - 53.0%
+     - power
