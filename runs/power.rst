@@ -125,9 +125,11 @@ parts, each given in points of the full-load figure:
      - 39.6
      - 38.5
 
-The mW columns are those of 9440421, and the points of a75a885 are rounded on their own. Display 0 sees the same words in one display as at full load, yet it draws
-127% of its full-load power, and it alone takes 21.5 points. The rise is in the clock and not in the data. Its
-combinational power grows by 0.10 mW, while its flops grow by 0.44 mW and its gated trees by 0.40 mW (a75a885).
+The figures of 9440421 are its layout measured with the scripts of 59f7709, which analyse power exactly as the
+check of 9440421 did. The mW columns are those of 9440421, and the points of a75a885 are rounded on their own.
+Display 0 sees the same words in one display as at full load, yet it draws 127% of its full-load power, and it
+alone takes 21.5 points. The rise is in the clock and not in the data. Its combinational power grows by
+0.10 mW, while its flops grow by 0.44 mW and its gated trees by 0.40 mW (a75a885).
 The writer's gate is open in two cycles of four instead of about one, and the buffer's and packetizer's gates in
 three cycles of four instead of two, as the Mutarex-SSP specification, section Power budget, derives. This is
 the cause of the thin margin, and it lies in the RTL's load schedule, which the layout cannot change.
@@ -179,6 +181,8 @@ into groups, each driven by a buf_4, which added 18 buffers. The trees below the
    * - core_clk insertion and skew, clock tree check
      - 1.696 to 2.183 ns, 0.487 ns
      - 1.562 to 2.083 ns, 0.521 ns
+
+The sign-off and clock tree figures of 9440421 are those of the run record Final layout and whole sign-off.
 
 Note that half of the ratio's gain comes from a heavier full load. Without the tap trees the tree builder sized
 the gated trees differently (524 inv_8 and 106 inv_4 in place of 128 and 558), and the gated trees drew about
