@@ -15,7 +15,7 @@ proc define_timing_scenes {} {
 # upper signal layers.
 proc set_routing_resources {} {
   set_routing_layers -signal $::signal_layers -clock Metal4-Metal5
-  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal2 0.25
   set_global_routing_layer_adjustment Metal3 0.2
   set_global_routing_layer_adjustment Metal4-Metal5 0.1
 }
