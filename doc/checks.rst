@@ -500,6 +500,6 @@ The floorplan check holds the outline frozen at RTL freeze (Mutarex-SSP specific
 Whole run
 ---------
 
-make signoff rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off, and runs the floorplan, clock tree, equivalence, reset, scan shift, memory BIST and power checks on the final layout and netlist. The sign-off runs on THREADS threads beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. Logs are written to build/signoff_flow/.
+make signoff rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off, and runs the floorplan, clock tree, equivalence, reset, scan shift, memory BIST, power and hand-off view checks on the final layout and netlist. The power step writes the power reports, and judges the ratios. The sign-off runs on THREADS threads beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. Logs are written to build/signoff_flow/.
 
 Results are recorded in runs/.
