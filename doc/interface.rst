@@ -257,7 +257,7 @@ outD_data changes only in a cycle in which outD_valid is high. Between words it 
 Credits
 -------
 
-A display sends one word for each credit. After a core reset it holds no credits. The link layer grants credits by pulsing outD_credit high for one cycle per credit, and grants at least 16 after reset. It must not pulse outD_credit before the ninth rising edge of core_clk after core_rst_n rises, because the block's reset release takes up to eight cycles and a credit that arrives earlier is lost. Each display's credit counter holds up to 255 credits. A credit that would take it past 255 is dropped and sets STATUS.CREDIT_OVERFLOW for that display. The number of words that a display has sent since reset never exceeds the credits it has received.
+A display sends one word for each credit. After a core reset it holds no credits. The link layer grants credits by pulsing outD_credit high for one cycle per credit, and grants at least 16 after reset. It must not pulse outD_credit before the ninth rising edge of core_clk after core_rst_n rises. The block leaves reset through a two-stage synchronizer by the third edge, and a credit that arrives earlier is lost, so the ninth edge leaves a margin of several cycles. Each display's credit counter holds up to 255 credits. A credit that would take it past 255 is dropped and sets STATUS.CREDIT_OVERFLOW for that display. The number of words that a display has sent since reset never exceeds the credits it has received.
 
 Register port
 -------------
