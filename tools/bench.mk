@@ -15,12 +15,17 @@ BENCH_MACROS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Verilator ignores specify blocks, which leaves the cells' delayed_* nets undriven and every
 # flop in reset. A copy of the cell models outside the repository ties each to its pin.
+# Verilator also updates a sequential UDP's output in the same step as its clock edge, so a flop
+# that samples it on that edge (the second stage of a synchronizer, or an RTL flop) takes the new
+# value. The copy gives every edge-triggered cell a clock-to-Q delay of 10 ps to keep that order.
 BENCH_TWO_STATE_CELLS := $(BENCH_DIR)/two_state/cells/sg13g2_stdcell.v
 
-$(BENCH_TWO_STATE_CELLS): $(BENCH_CELLS)
+$(BENCH_TWO_STATE_CELLS): $(BENCH_CELLS) $(MAKEFILE_LIST)
 	@mkdir -p $(@D)
 	perl -pe 'if (/^\s*wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;/) { $$_ = join("", map { (my $$p = $$_) =~ s/^delayed_//; "\twire $$_ = $$p;\n" } split(/\s*,\s*/, $$1)); }' \
+	  -e 's/^(\s*)(ihp_dff\w*\s*)\(int_fwire_IQ,/$$1wire int_fwire_IQ_next;\n$$1assign #0.01 int_fwire_IQ = int_fwire_IQ_next;\n$$1$$2(int_fwire_IQ_next,/' \
 	  $< > $@
+	test $$(grep -c 'assign #0.01 int_fwire_IQ' $@) -eq $$(grep -c '^\s*ihp_dff' $<)
 
 # two-state, Verilator, built once for every run
 VERILATOR := verilator
@@ -57,5 +62,7 @@ SEED ?= 1
 bench-run-four-state: $(BENCH_FOUR_STATE_LIST)
 	$(POPPY) sim -f $< --top $(BENCH_TOP) --threads $(BENCH_THREADS) --cache $(BENCH_DIR)/four_state/cache \
 	  --seed $(SEED) $(PLUSARGS)
+
+.DELETE_ON_ERROR:
 
 .PHONY: bench-build-two-state bench-run-two-state bench-build-four-state bench-run-four-state
