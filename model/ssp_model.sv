@@ -116,6 +116,14 @@ package ssp_model_pkg;
     bit [31:0] line_crc[DISPLAYS];
 
     // expected output words, bit 32 is outD_last
+    // configuration of the last accepted frame, and the accepted frames that changed it
+    bit config_known;
+    int config_slices;
+    int config_chunk_size;
+    int config_slice_width;
+    bit [63:0] config_map;
+    int changed_frames;
+
     bit [32:0] expected[DISPLAYS][$];
     word_slices_t expected_slices[DISPLAYS][$];
     int packets_expected[DISPLAYS];
@@ -181,6 +189,8 @@ package ssp_model_pkg;
       end
       slices = 0;
       line_filled = 0;
+      config_known = 0;
+      changed_frames = 0;
     endfunction
 
     function int slice_display(int slice);
@@ -317,6 +327,7 @@ package ssp_model_pkg;
       end
 
       accepted_frames++;
+      note_config();
       frame_size = {16'(slice_width), 16'(chunk_size)};
       frame_picture = {16'(pic_height), 16'(pic_width)};
       frame_slices = {8'(num_slices), 1'b0, 3'(counts[3]), 1'b0, 3'(counts[2]),
@@ -335,6 +346,21 @@ package ssp_model_pkg;
         if (counts[d] != 0) emit_pps(d, counts[d]);
       end
       state = IN_LINES;
+    endfunction
+
+    // S, chunk_size, slice_width and the map of slices 0 to S-1, as the interface compares them
+    function void note_config();
+      bit [63:0] map = {frame_map_hi, frame_map_lo};
+      bit [63:0] mask = 0;
+      for (int s = 0; s < slices; s++) mask[2*s +: 2] = 2'b11;
+      if (config_known && (slices != config_slices || chunk_size != config_chunk_size
+                           || slice_width != config_slice_width || ((map ^ config_map) & mask) != 0))
+        changed_frames++;
+      config_known = 1;
+      config_slices = slices;
+      config_chunk_size = chunk_size;
+      config_slice_width = slice_width;
+      config_map = map & mask;
     endfunction
 
     function void emit_pps(int display, int count);

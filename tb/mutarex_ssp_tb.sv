@@ -185,6 +185,16 @@ module mutarex_ssp_tb;
                            received_words[d][0][31:0], received_cycle[d][0]));
   endfunction
 
+  // A changed configuration holds in_ready after PPS word 15 until the datapath is idle.
+  // in_ready rises in cycle max(L + 4, P + 8), where L is the cycle of the last outD_last
+  // word of the earlier frames and P that of PPS word 15.
+  localparam int WAIT_AFTER_LAST_WORD = 4;
+  localparam int WAIT_AFTER_PPS = 8;
+  longint last_packet_cycle = -1;
+  longint change_cycle = -1;
+  longint change_release = 0;
+  int change_waits = 0;
+
   always @(negedge core_clk) begin
     if (!core_rst_n) core_reset_applied = 1;
 
@@ -209,8 +219,25 @@ module mutarex_ssp_tb;
       if (stall_cycles <= 8)
         $display("%s: in_ready low at cycle %0d, before word %0d", test_name, cycle, measured_words);
     end
+    // configuration wait
+    for (int d = 0; d < DISPLAYS; d++)
+      if (core_rst_n && out_valid[d] === 1'b1 && out_last[d] === 1'b1) last_packet_cycle = cycle;
+    if (!core_rst_n) change_cycle = -1;
+    if (change_cycle >= 0 && in_ready === 1'b1) begin
+      change_release = last_packet_cycle + WAIT_AFTER_LAST_WORD;
+      if (change_release < change_cycle + WAIT_AFTER_PPS) change_release = change_cycle + WAIT_AFTER_PPS;
+      if (cycle != change_release)
+        bench_fail($sformatf("%s: in_ready rose at cycle %0d after a configuration change, expected %0d (PPS word 15 at %0d, last packet word at %0d)",
+                             test_name, cycle, change_release, change_cycle, last_packet_cycle));
+      change_waits++;
+      change_cycle = -1;
+    end
+
     if (word_taken) begin
+      int changed;
+      changed = model.changed_frames;
       model.accept_word(in_data, in_sof, in_eol);
+      if (model.changed_frames != changed) change_cycle = cycle;
       words_accepted++;
       if (measuring) begin
         if (first_word_cycle < 0) first_word_cycle = cycle;
@@ -1257,6 +1284,7 @@ module mutarex_ssp_tb;
   task automatic changed_frame(frame_setup_t old_setup, frame_setup_t new_setup, int new_map[]);
     int old_words[DISPLAYS];
     longint accepted;
+    int waits = change_waits;
 
     write_default_map();
     fork
@@ -1287,6 +1315,7 @@ module mutarex_ssp_tb;
       end
     join
     wait_settled();
+    if (change_waits == waits) bench_fail("registers: the changed frame's wait was not checked");
   endtask
 
   task automatic bist_wait(output longint finished);
