@@ -2,10 +2,11 @@ Surviving mutants and words after the last line
 ===============================================
 
 Mutarex-SSP's testbench is judged by the sign-off's mutant check, which draws 30 mutants over all modules and
-20 more in control logic and runs every bench run on each. This record covers two changes to the testbench.
+20 more in control logic and runs every bench run on each. This record covers three changes to the testbench.
 The first is the extra_words run, which checks the interface specification's rule for words after a frame's
 last line against the parser change that clears the frame-done state when ENABLE is cleared. The second
-answers the mutants that survived after that change.
+answers the mutants that survived after that change. The third checks the cycle in which in_ready rises after
+a configuration wait, which catches survivor 1.
 
 Words after the last line
 -------------------------
@@ -68,9 +69,8 @@ traced to the ports through the mutated netlist that the check writes.
      - ``!datapath_idle`` stuck at 1 in the APPLY_WAIT term of hold_if_idle
      - in_ready rises one cycle later at the end of the wait for a changed configuration. Nothing else moves,
        because the configuration is still applied in the cycle in which the datapath is idle.
-     - Not caught. The interface specification bounds this wait only by STATE.IDLE, which the register port
-       reads about 20 core cycles late, and neither specification gives the cycles from the last word of the
-       previous frame to in_ready. A test needs that latency in the specification first.
+     - Caught since edb4a4b by the configuration-wait check described below, which fails in the registers,
+       limits, backpressure and reg_reset runs because in_ready rises one cycle after the expected cycle.
    * - 3
      - ssp_chunk_writer (display 3)
      - 272
@@ -123,6 +123,66 @@ flop at 1 after the reset. The flop then opens the gate for one edge, which load
 capture registers from A_DOUT and clocks the macro with A_MEN low. The packetizer takes a capture register
 only after a read, which loads it again first, so no port changes.
 
+Configuration wait
+------------------
+
+A frame whose S, chunk_size, slice_width or map differs from the previous accepted frame's holds in_ready
+after PPS word 15 until STATE.IDLE is 1 (interface specification, Requests that meet). The specifications give
+no cycle count for the rise of in_ready, so it was measured on the RTL in the simulator, at every such wait in
+the registers and limits runs and in the backpressure run with seeds 1 to 9. Cycles are counted at the port. L is the cycle in
+which the last word of the earlier frames is sent (outD_valid and outD_last high on the last display to
+finish), and P is the cycle in which PPS word 15 is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Waits
+     - Rise of in_ready
+   * - Earlier frames still sending after PPS word 15, last on display 0, which the link held without credits
+       and then released (once with ENABLE cleared during the wait)
+     - 3
+     - L + 4
+   * - The same, last on display 1, 2 or 3, with credits returned late by the link
+     - 8
+     - L + 4
+   * - Earlier frames sent by cycle P + 4
+     - 72
+     - P + 8
+
+Every wait fitted one rule, which belongs in the interface specification, section Requests that meet:
+
+   When a frame waits for a configuration change, in_ready rises in cycle max(L + 4, P + 8), where L is the
+   cycle in which the last word of the earlier frames is sent (outD_valid and outD_last high) and P is the
+   cycle in which PPS word 15 is accepted.
+
+The testbench now checks this rule at every wait, in every run. The reference model counts the accepted frames
+whose configuration differs from the previous accepted frame's, and the core-side monitor takes P from the
+word that raised that count and L from the outputs. The registers run also fails if one of its two changed
+frames did not reach the check. The rule rests on the measurement above until the interface specification
+states it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Simulator
+     - Result
+   * - As committed
+     - The simulator in four-state, and Verilator in two-state
+     - pass in every run but core_reset in four-state (see Open points)
+   * - Survivor 1 applied by hand to a copy of the parser
+     - The simulator, four-state
+     - FAIL in registers, limits, backpressure and reg_reset
+   * - Survivor 1 in the sign-off's mutant check
+     - Verilator, two-state
+     - caught, first by reg_reset
+
+.. code-block:: text
+
+   BENCH FAIL registers: in_ready rose at cycle 4184 after a configuration change, expected 4183 (PPS word 15 at 4153, last packet word at 4179)
+   BENCH FAIL limits: in_ready rose at cycle 2848 after a configuration change, expected 2847 (PPS word 15 at 1627, last packet word at 2843)
+
 Mutant figures
 --------------
 
@@ -130,14 +190,17 @@ Mutant figures
    :header-rows: 1
 
    * - Draw
-     - 51fabc8, before the new check
+     - 51fabc8, before the capacity stall check
      - 072b548, after it
+     - edb4a4b, with the configuration-wait check
      - Bar
    * - All modules
      - 26 of 30 caught (86.7%), 2 others proved equivalent
      - 27 of 30 caught (90.0%), 2 others proved equivalent
+     - 28 of 30 caught (93.3%), 2 others proved equivalent
      - 85%
    * - Control logic
+     - 19 of 20 caught (95.0%)
      - 19 of 20 caught (95.0%)
      - 19 of 20 caught (95.0%)
      - 70%
@@ -149,20 +212,35 @@ Mutant figures
    072b548  all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
    072b548  control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
    072b548  24,all,caught,test=limits,"rtl/ssp_rate_model.sv:93: bit 2 of '7'sd8 + ..."
+   edb4a4b  all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   edb4a4b  control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   edb4a4b  1,all,caught,test=reg_reset,"rtl/ssp_parser.sv:315: '!datapath_idle' stuck at 1 in ..."
 
-Coverage stayed at 837 of 842 lines and 394 of 402 branches, and the bench check passed all 11 runs in both
-sign-off runs.
+Coverage stayed at 837 of 842 lines and 394 of 402 branches, and the bench check passed all 11 runs in all
+three sign-off runs. The run on 810aad3, before the configuration-wait check, gave the same figures as 072b548.
 
 Open points
 -----------
 
-Survivors 1, 3, 31 and 109 remain in the mutant report. Survivor 1 is a real change of in_ready timing that
-no specified figure can catch. The other three are argued above and were not proved by the sign-off, whose
-proof stopped undecided on each.
+Survivors 3, 31 and 109 remain in the mutant report. They are argued above and were not proved by the
+sign-off, whose proof stopped undecided on each.
 
-``scripts/run_bench.sh two-state`` fails every run at start-up on this machine (``FRAME_SLICES reports
-NUM_SLICES = 0``), on main's RTL as well, while the sign-off's Verilator bench passes. Its two-state results
-here come from the sign-off's bench check instead. In four-state every run passes except core_reset, which
-prints BENCH PASS but fails the concurrent assertions at rtl/ssp_rate_model.sv:177 and rtl/ssp_mbist.sv:146
-at the first core_clk edge after its test-mode reset pulse. It fails in the same way on 408e25d, before the
-parser change.
+``scripts/run_bench.sh two-state`` used to fail every run at start-up (``FRAME_SLICES reports NUM_SLICES = 0``),
+while the sign-off's Verilator bench passed. Verilator updates the output of the kit's sequential UDP in the
+same step as its clock edge, so every two-stage synchronizer passed its input in one cycle, and the register
+port's done_n loaded the new request_sync at the edge at which it rose, so access_valid never reached a clock
+edge and every read returned 0. The sign-off replaces those cells with behavioural models. Since 0fd662d the
+testbench's copy of the cell models gives each edge-triggered cell a 10 ps clock-to-Q delay, and all 11 runs
+pass in two-state.
+
+In four-state the core_reset run still prints BENCH PASS and fails the concurrent assertions at
+rtl/ssp_rate_model.sv:177 (all 20 slice instances) and rtl/ssp_mbist.sv:146 at 3.649 ns, the first core_clk
+edge of the run. Its start-up sets test_mode to 1 at 1 ns and pulses core_rst_n and reg_rst_n low from 2 to
+3 ns, with scan_en at 0. test_mode bypasses the reset synchronizer, so the pulse reaches the flops directly
+and no clock edge samples rst_n low. At that edge rst_n is 1, so neither assertion is disabled, and $past has no
+earlier tick and returns the values from before any reset, which are X (rst_n, fullness, bist_select and
+bist_access all read X at 1 ns and 0 or 1 at 3 ns). ``!$past(rst_n)`` is then X, and so is
+``bist_select ^ $past(bist_select)``. The interface specification (Resets, and Test) sets no minimum width for a
+reset in test mode, so the stimulus is allowed and the assertions are at fault. They need a guard that is set
+by the first clock edge after a reset, for example a flop cleared by rst_n and set at each edge, and it belongs
+in the RTL. The testbench was left as it is.
