@@ -126,12 +126,12 @@ only after a read, which loads it again first, so no port changes.
 Configuration wait
 ------------------
 
-A frame whose S, chunk_size, slice_width or map differs from the previous accepted frame's holds in_ready
-after PPS word 15 until STATE.IDLE is 1 (interface specification, Requests that meet). The specifications give
-no cycle count for the rise of in_ready, so it was measured on the RTL in the simulator, at every such wait in
-the registers and limits runs and in the backpressure run with seeds 1 to 9. Cycles are counted at the port. L is the cycle in
-which the last word of the earlier frames is sent (outD_valid and outD_last high on the last display to
-finish), and P is the cycle in which PPS word 15 is accepted.
+A frame whose S, chunk_size, slice_width or map differs from the previous accepted frame's holds in_ready after
+PPS word 15 until STATE.IDLE is 1 (interface specification, Requests that meet). The specifications give no
+cycle count for the rise of in_ready, so it was measured on the RTL in the simulator, at every such wait in the
+registers and limits runs and in the backpressure run with seeds 1 to 9. Cycles are counted at the port. L is
+the cycle in which the last word of the earlier frames is sent (outD_valid and outD_last high on the last
+display to finish), and P is the cycle in which PPS word 15 is accepted.
 
 .. list-table::
    :header-rows: 1
