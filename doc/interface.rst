@@ -362,7 +362,7 @@ Requests that meet
    * - ENABLE cleared inside a line
      - The line is completed with zero bytes before words are discarded
    * - A frame whose S, chunk_size, slice_width or map of slices 0 to S-1 differs from the previous accepted frame's
-     - in_ready is held low after PPS word 15 until STATE.IDLE is 1, so that the previous frame's lines are sent with their own sizes. Output data are the same as with no wait. A change of pic_height or of any other PPS byte causes no wait
+     - in_ready is held low after PPS word 15 until the datapath is idle, so that the previous frame's lines are sent with their own sizes. in_ready rises in cycle max(L + 4, P + 8), where L is the core_clk cycle in which the last word of the earlier frames is sent (outD_valid and outD_last high on the last display to finish) and P is the cycle in which PPS word 15 is accepted. Output data are the same as with no wait. A change of pic_height or of any other PPS byte causes no wait
    * - The first accepted frame after a core reset
      - No wait for a configuration change, because nothing is buffered before it. The frame is applied at PPS word 15
    * - An in_sof while a display has not yet sent the previous frame's PPS packet

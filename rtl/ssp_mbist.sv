@@ -135,7 +135,7 @@ module ssp_mbist (
   // no access in the cycle before or after a change of bist_select
   property access_clear_of_select_change;
     @(posedge clk) disable iff (!rst_n)
-      ((bist_select ^ $past(bist_select)) & (bist_access | $past(bist_access))) == 4'b0;
+      $past(rst_n) !== 1'b1 || ((bist_select ^ $past(bist_select)) & (bist_access | $past(bist_access))) == 4'b0;
   endproperty
 
   property one_display_selected;

@@ -175,7 +175,7 @@ module ssp_rate_model #(
       assign fullness = {chunk_size, 1'b0} - room[d][r];
 
       assert property (@(posedge clk) disable iff (!rst_n)
-        !$past(rst_n) || fullness == $past(fullness + (write_now ? 13'(written[d][r]) : 13'd0) - 13'(drained[d][r])));
+        $past(rst_n) !== 1'b1 || fullness == $past(fullness + (write_now ? 13'(written[d][r]) : 13'd0) - 13'(drained[d][r])));
 
       assert property (@(posedge clk) disable iff (!rst_n)
         room[d][r] <= {chunk_size, 1'b0});

@@ -35,7 +35,7 @@ not changed.
      - FAIL, ``extra_words: register 0x02 read 00000008, expected 00000000 under mask ffffffff``
    * - Before the parser change
      - 408e25d
-     - Poppy, four-state
+     - The simulator, four-state
      - FAIL, the same line, at the first STATUS read after the clear
    * - After the parser change
      - 51fabc8
@@ -43,7 +43,7 @@ not changed.
      - pass
    * - After the parser change
      - 51fabc8
-     - Poppy, four-state
+     - The simulator, four-state
      - pass
 
 The run takes 0.03 s of wall time in Verilator.
