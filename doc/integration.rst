@@ -307,7 +307,7 @@ Test
      - Held low
      - Held high
 
-test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off on commit 6934ce3 found 12.33 ns of setup slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
+test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off of the layout of commit 3e9a1be found 11.67 ns of setup slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
 
 The eight chains hold every one of the 4,626 flops, are stitched by location and do not invert. The scan shift check traced them on the final netlist of commit 3e9a1be and shifted patterns through them:
 
