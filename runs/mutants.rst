@@ -150,7 +150,7 @@ display to finish), and P is the cycle in which PPS word 15 is accepted.
      - 72
      - P + 8
 
-Every wait fitted one rule, which belongs in the interface specification, section Requests that meet:
+Every wait fitted one rule, which the interface specification now states in section Requests that meet:
 
    When a frame waits for a configuration change, in_ready rises in cycle max(L + 4, P + 8), where L is the
    cycle in which the last word of the earlier frames is sent (outD_valid and outD_last high) and P is the
@@ -159,8 +159,7 @@ Every wait fitted one rule, which belongs in the interface specification, sectio
 The testbench now checks this rule at every wait, in every run. The reference model counts the accepted frames
 whose configuration differs from the previous accepted frame's, and the core-side monitor takes P from the
 word that raised that count and L from the outputs. The registers run also fails if one of its two changed
-frames did not reach the check. The rule rests on the measurement above until the interface specification
-states it.
+frames did not reach the check.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +169,7 @@ states it.
      - Result
    * - As committed
      - The simulator in four-state, and Verilator in two-state
-     - pass in every run but core_reset in four-state (see Open points)
+     - pass in every run but core_reset in four-state on edb4a4b, and in every run from 3e9a1be on (see Open points)
    * - Survivor 1 applied by hand to a copy of the parser
      - The simulator, four-state
      - FAIL in registers, limits, backpressure and reg_reset
@@ -243,4 +242,6 @@ bist_access all read X at 1 ns and 0 or 1 at 3 ns). ``!$past(rst_n)`` is then X,
 ``bist_select ^ $past(bist_select)``. The interface specification (Resets, and Test) sets no minimum width for a
 reset in test mode, so the stimulus is allowed and the assertions are at fault. They need a guard that is set
 by the first clock edge after a reset, for example a flop cleared by rst_n and set at each edge, and it belongs
-in the RTL. The testbench was left as it is.
+in the RTL. The testbench was left as it is. From commit 3e9a1be both assertions pass while the first past
+value of rst_n is not 1 (``$past(rst_n) !== 1'b1``), which changes no synthesized cell, and core_reset passes
+in four states, with the other ten runs.

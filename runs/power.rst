@@ -6,32 +6,33 @@ its reports switched on. Full load, one display and idle are the testbench's run
 check's testbench. Every report uses the slow corner (sg13g2_stdcell_slow_1p08V_125C and the SRAM's
 slow_1p08V_125C Liberty), the extracted parasitics of the final layout at the slow corner
 (build/mutarex_ssp/parasitics/final_slow.spef, the nominal extraction with its capacitance scaled by 1.12) and
-propagated clocks. The activity is a dump of every cell pin in each workload's window, and all 121,306 pins took
-their activity from it. Units, groups and the assignment of cells without hierarchy are described in the
+propagated clocks. The activity is a dump of every cell pin in each workload's window, and every pin took its
+activity from it. Units, groups and the assignment of cells without hierarchy are described in the
 Mutarex-SSP checks, section Power reports.
 
-The sign-off command reports power at the typical corner, so its figure (29.94 mW on the full-load run of the
-earlier layout) is not comparable with these.
+The sign-off command reports power at the typical corner, so its figure (29.47 mW on the full-load run of the
+layout of commit 3e9a1be) is not comparable with these.
 
 Reports
 -------
 
-The figures below come from the layout of commit a75a885 (clock tree without the tree builder below the taps),
-measured with the scripts of that commit. Standard-cell power is the check's figure, without the macros.
+The figures below come from the closing run of ``make signoff`` on commit 3e9a1be, whose layout has the clock tree
+without the tree builder below the taps, the parser change and the supply taps on the die edge. Standard-cell
+power is the check's figure, without the macros.
 
 ::
 
   workload      window us    cells mW    macros mW    total mW
-  workload           87.8      19.996        2.857      22.853
-  one_display        44.2       7.696        0.845       8.540
-  idle               33.6       1.777        0.016       1.793
-  mbist              75.0       3.852        1.235       5.087
+  workload           87.8      19.376        2.857      22.233
+  one_display        44.2       7.618        0.845       8.462
+  idle               33.6       1.833        0.016       1.849
+  mbist              75.0       3.836        1.235       5.071
 
-  idle         cell power   8.9 % of full load, limit 15 %, pass
-  one_display  cell power  38.5 % of full load, limit 40 %, pass
-  mbist        total power  22.3 % of full load, limit below 100 %, pass
+  idle         cell power   9.5 % of full load, limit 15 %, pass
+  one_display  cell power  39.3 % of full load, limit 40 %, pass
+  mbist        total power  22.8 % of full load, limit below 100 %, pass
 
-BIST draws 19.3% of the full-load standard-cell power.
+BIST draws 19.8% of the full-load standard-cell power.
 
 Power by unit, in mW, from summary.rpt. The clock tree holds every clock buffer, inverter, delay cell and clock
 gate, so each unit's row holds its flops and logic but not the gated tree that clocks them.
@@ -39,56 +40,57 @@ gate, so each unit's row holds its flops and logic but not the gated tree that c
 ::
 
   unit                             workload  one_display         idle        mbist
-  Parser                              2.252        0.735        0.058        0.058
-  Rate model                          0.719        0.267        0.007        0.007
-  Re-encoder                          0.032        0.019        0.010        0.010
-  Chunk buffer 0                      1.342        1.517        0.005        0.434
-  Chunk writer 0                      0.794        1.034        0.020        0.021
-  Packetizer 0                        1.138        1.355        0.053        0.052
-  Chunk buffer 1                      1.377        0.013        0.005        0.431
-  Chunk writer 1                      0.934        0.099        0.020        0.021
-  Packetizer 1                        1.147        0.053        0.053        0.052
-  Chunk buffer 2                      1.405        0.013        0.005        0.438
-  Chunk writer 2                      0.881        0.091        0.020        0.022
-  Packetizer 2                        1.118        0.052        0.053        0.052
-  Chunk buffer 3                      1.251        0.012        0.005        0.432
-  Chunk writer 3                      0.797        0.079        0.020        0.022
-  Packetizer 3                        1.070        0.052        0.053        0.052
+  Parser                              2.211        0.719        0.057        0.057
+  Rate model                          0.717        0.254        0.007        0.007
+  Re-encoder                          0.041        0.021        0.010        0.010
+  Chunk buffer 0                      1.360        1.532        0.005        0.433
+  Chunk writer 0                      0.784        1.032        0.020        0.021
+  Packetizer 0                        1.114        1.337        0.053        0.053
+  Chunk buffer 1                      1.391        0.013        0.005        0.430
+  Chunk writer 1                      0.901        0.093        0.020        0.021
+  Packetizer 1                        1.138        0.052        0.053        0.052
+  Chunk buffer 2                      1.378        0.012        0.005        0.435
+  Chunk writer 2                      0.888        0.095        0.020        0.021
+  Packetizer 2                        1.121        0.052        0.053        0.052
+  Chunk buffer 3                      1.239        0.012        0.005        0.432
+  Chunk writer 3                      0.790        0.079        0.020        0.021
+  Packetizer 3                        1.059        0.052        0.053        0.052
   Register port and registers         0.043        0.043        0.044        0.054
-  BIST controller and collars         0.335        0.115        0.002        0.718
-  Clock tree                          6.083        2.909        1.354        2.203
-  Top level                           0.136        0.083        0.007        0.007
+  BIST controller and collars         0.334        0.115        0.002        0.716
+  Clock tree                          5.569        2.853        1.410        2.195
+  Top level                           0.155        0.094        0.007        0.007
 
-The chunk buffers include their SRAM macros (0.721 mW for display 0 at full load, 0.816 mW in one display).
+The chunk buffers include their SRAM macros.
 
 Power by group, in mW:
 
 ::
 
   group                            workload  one_display         idle        mbist
-  Clock network                       6.080        2.906        1.350        2.200
-  Registers                           8.240        2.894        0.393        1.337
-  Combinational logic                 5.643        1.863        0.001        0.284
+  Clock network                       5.566        2.850        1.408        2.192
+  Registers                           8.197        2.888        0.393        1.324
+  Combinational logic                 5.580        1.847        0.001        0.289
   Macros                              2.841        0.829        0.000        1.219
-  Leakage                             0.049        0.048        0.048        0.048
+  Leakage                             0.048        0.048        0.047        0.047
 
 Clock tree by branch in the one-display run, from one_display.rpt:
 
 ::
 
   branch                                        cells   internal  switching    leakage      total
-  core_clk up to the gates, ungated               124      0.660      0.634      0.000      1.294
-  reg_clk and its test mux                         20      0.007      0.023      0.000      0.030
-  gate and tree of Parser                          53      0.064      0.133      0.000      0.197
-  gate and tree of Rate model                      41      0.030      0.099      0.000      0.130
-  gate and tree of Chunk buffer 0                  52      0.168      0.379      0.000      0.547
-  gate and tree of Chunk writer 0                  63      0.087      0.285      0.000      0.372
-  gate and tree of Packetizer 0                    45      0.064      0.236      0.000      0.300
+  core_clk up to the gates, ungated               127      0.675      0.674      0.000      1.349
+  reg_clk and its test mux                         17      0.008      0.024      0.000      0.033
+  gate and tree of Parser                          53      0.062      0.127      0.000      0.189
+  gate and tree of Rate model                      49      0.024      0.091      0.000      0.115
+  gate and tree of Re-encoder                      24      0.002      0.001      0.000      0.002
+  gate and tree of Chunk buffer 0                  54      0.149      0.358      0.000      0.507
+  gate and tree of Chunk writer 0                  69      0.063      0.240      0.000      0.304
 
 One-display margin
 ------------------
 
-The one-display standard-cell power was 39.6% of full load on the layout of commit 9440421. It splits into four
+The one-display standard-cell power is 39.3% of full load on the layout of commit 3e9a1be and was 39.6% on
+the layout of commit 9440421, which the analysis below takes apart. It splits into four
 parts, each given in points of the full-load figure:
 
 .. list-table::

@@ -99,3 +99,12 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - not run
      - 53.0%
      - power
+   * - Parser change, split clock taps, taps on the die edge, frozen outline
+     - GDS, make signoff from a fresh clone, SIGNOFF PASS
+     - +0.233 ns (sign-off)
+     - 0
+     - +0.101 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.0%
+     - closure

@@ -60,7 +60,9 @@ on TopMetal2. TopMetal2 is the kit's top routing layer, so a chip wire can reach
 VSS on that layer. And with the outline blocked whole, even the lane from the edge to a VSS tap is obstructed
 in the abstract. Either the taps must be brought to the edge with the VDD pair outermost at the tap positions,
 or the chip must join the block by abutment of its own straps on the tap positions, which the abstract does not
-allow as written. The floorplan check and the integration notes fix the tap order, so this was not changed here.
+allow as written. The floorplan check and the integration notes fix the tap order, so this was not changed here. The taps were
+then brought to the die edge with the order kept, and the outer VSS strap cut at each VDD tap (run record
+Closure run). The view check passed on the abstract of that layout.
 
 Timing views
 ------------
