@@ -6,7 +6,7 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ## Release 1.0
 
-Release 1.0 is signed off from commit 3e9a1be. `make signoff` rebuilt it from a fresh clone with an empty build folder, to GDS and the hand-off views, and gave SIGNOFF PASS (30 checks, every mode at the slow, typical and fast corners, the kit's extra DRC rules included) with every own check passing: 17 steps passed, 0 failed, 0 open, in 18 minutes on eight threads. The run record is runs/closure.rst, and runs/release.rst records the release run. Later commits change documents only.
+Release 1.0 is signed off from commit 3e9a1be. `make signoff` rebuilt it from a fresh clone with an empty build folder, to GDS and the hand-off views, and gave SIGNOFF PASS (30 checks, every mode at the slow, typical and fast corners, the kit's extra DRC rules included) with every own check passing: 17 steps passed, 0 failed, 0 open, in 18 minutes on eight threads. The run record is runs/closure.rst. The release run repeated `make signoff` on commit 3d89d03, which changes documents only, with the same figures, and `.ci/run` passed on a clean clone in 4 minutes (runs/release.rst). Later commits change documents and the self-test script only.
 
 Open with release 1.0:
 
@@ -35,7 +35,7 @@ The figures come from `make signoff` on commit 3e9a1be (sign-off figures in runs
 | IR drop | at most 1.6% | VDD 0.60%, VSS 0.58% |
 | DRC | no marker | 0 markers, 862 rules of the kit's deck with the extra rules (density not checked) |
 | LVS | clean | 0 opens, 0 shorts, 132,043 instances and 307 ports compared |
-| Equivalence | final netlist equal to the RTL | proved by the sign-off and by the own check |
+| Equivalence | final netlist equal to the RTL | proved by the own check; the sign-off's RTL check rests 15 of 17,436 compare points (re-encoder map registers) on 20,000 random cycles |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.0% branches |
 | Mutants | at the locked bars | 28 of 30 (93.3%) and 19 of 20 control (95%); the survivors are argued equivalent in runs/mutants.rst |
 | Scan | eight chains within one flop | 578 to 579 flops, shifted on the final netlist |
@@ -61,7 +61,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 | Command | Result |
 |---|---|
 | `make signoff` | Everything from a clean checkout: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off beside the own checks on the final layout and netlist, ending with a count of passed, failed and open steps (18 minutes on eight threads) |
-| `make ci` | The test command: front-end sign-off checks (lock, design, bench, coverage, mutants), synthesis, placement, the own checks on the synthesized and placed netlists, the floorplan check and the early constraint check (CITIME on a clean clone) |
+| `make ci` | The test command: front-end sign-off checks (lock, design, bench, coverage, mutants), synthesis, placement, the own checks on the synthesized and placed netlists, the floorplan check and the early constraint check (4 minutes on a clean clone) |
 | `make synth`, `make place` | Synthesized netlist; floorplan, scan flops, grid and placement |
 | `make views` | Every hand-off view below |
 | `make gds` | Clock tree, routing, ECO and finishing, and the GDS, build/mutarex_ssp/final/mutarex_ssp.gds |
