@@ -1,7 +1,7 @@
 Mutarex-SSP design review
 =========================
 
-Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, and rows R2-1 to R2-6 from a second reading of it. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
+Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, and rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,13 @@ Each row is a fault shown with a concrete case, with the change made to the desi
      - Serious
      - The one-display workload is one display at its full-load bit rate, one input word in four cycles, and every gate, those of the shared units included, closes between words. The clock tree's taps and branch drivers, which toggle at every edge whatever the gates do, are kept small.
      - one-display power of the own power check on the final netlist with extracted parasitics
+   * - DR-12
+     - Memory BIST, display 0, element r0 w1, bank 0 row 0. The collar reads the capture register two cycles after A_BIST_MEN, but a capture gate enabled only by functional reads stays closed in BIST, because the datapath is disabled. The collar then compares the last word read before BIST, so a good macro fails, or a stale word that matches passes a faulty one.
+     - Serious
+     - A bank's read flag, and with it the bank's capture gate, is set by a BIST read of that macro as by a functional read. A display's collar gate is open at bist_clear and from the rise of its bist_select until its last compare has set the fail flag.
+     - BIST check on the final netlist, with all twelve macros passing, and with one stuck bit in a macro of each display, which fails that macro alone
+   * - DR-13
+     - The one-display ratio was measured with display 0 alone, whose three macros lie in one logic channel. The macros of displays 1 and 2 span two channels, so their write buses are about twice as long and more wire switches for each word. The margin and the aim of 36% covered display 0 only.
+     - Serious
+     - The one-display workload is run with each display alone in turn, and the worst display is the figure held against the 40% limit and the 36% aim.
+     - one-display power of each display alone, on the final layout's extracted parasitics, before and after the register-group gating

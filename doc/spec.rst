@@ -110,7 +110,7 @@ Each display's writer (u_writer) has three stages: a byte aligner, an announce r
 
 P holds either up to two line words or one PPS word, each with its bank and row. PPS word 1 can arrive in the same cycle as the first line word of its frame, so a PPS write holds the line bytes of that cycle in the aligner for one cycle. An assertion checks that a PPS write never meets a forced flush or more than eight held and new bytes. The banks held in P during cycle k-1 are sent to the packetizer as busy_banks, and they are the banks written in cycle k.
 
-The valid bits of P and W and busy_banks are on the ungated clock, and only the stage data are gated. The data of P load only with a valid word, and W has no load enable. It loads at every open edge, and because P holds its last word, an open edge that moves no word leaves W unchanged. A word therefore moves through the writer on two gated edges, one into P and one into W, and the macro write pins do not toggle between words.
+The valid bits of P and W and busy_banks are on the ungated clock, and only the stage data are gated, each slot of P and of W behind a gate of its own. A slot of P loads only with a valid word. A slot of W has no load mux, and its gate opens only on the edge after its slot of P has loaded, so W takes each word once while P holds it. A word therefore moves through the writer on two gated edges, one into P and one into W, and the macro write pins do not toggle between words.
 
 ring_words counts the line words written since reset, modulo 1024. It steps as W loads, one cycle before the macro samples the write. A read issued on the new count loads its request register at the edge at which the macro samples the write, so the macro reads the word one cycle after writing it. pps_ready pulses for one cycle as PPS word 1 is written. In that cycle ring_words counts all line words of earlier frames and none of the new frame, and the packetizer uses this count to place the PPS packet in the stream. writer_idle is high when the aligner holds no bytes, P and W are empty and no write arrives.
 
@@ -136,7 +136,7 @@ The ring pointer is kept as a bank and row pair. The bank steps 0, 1, 2, then th
 
 A_MEN is high only in a cycle that reads or writes that bank, and the same holds for A_BIST_MEN. A_ADDR carries the write row in a write cycle and the read row in a read cycle. A_BM and A_BIST_BM are tied to all ones and A_DLY to 1, as the macro's datasheet recommends. A_CLK and A_BIST_CLK of a macro are one net, because the macro's Liberty times A_DOUT from A_CLK only.
 
-Each bank has a 64-bit capture register (capture_0 to capture_2) at the macro's pin edge. It loads A_DOUT at the edge that ends the cycle after a read of that bank, functional or BIST, and holds otherwise. No logic sits between A_DOUT and the capture register (see SRAM read path).
+Each bank has a 64-bit capture register (capture_0 to capture_2) at the macro's pin edge. It loads A_DOUT at the edge that ends the cycle after a read of that bank, functional or BIST, and holds otherwise. No logic sits between A_DOUT and the capture register (see SRAM read path), so the load condition is applied by the bank's own clock gate, whose enable is a read flag (read_done) set by the read.
 
 Packetizer
 ~~~~~~~~~~
@@ -145,7 +145,7 @@ Each packetizer sends its display's packets in the formats of the interface spec
 
 A read request loads the request register (read_valid, read_bank, read_row) only with a bank that busy_banks shows free in the cycle of the read. A request is not held once loaded, so no read waits for a bank. Each read delivers two 32-bit output words. Header and CRC words pass a delay that matches the read path, so words leave in order. An assertion checks for each request that both its words reach the port within five cycles.
 
-read_valid, the read stage bits, the bank stage and the high-word flag are on the ungated clock, beside the outD_valid and outD_last flops that they feed. The gate opens only for edges at which a register behind it loads: a header, read or CRC issue, a PPS hand-over, the clear of a loaded drain report, the transfer load, the two output loads, and the header and CRC stages. An open packet that waits for data or credits keeps the gate closed. The output register loads only for a word that leaves, so outD_data holds its last word between words.
+read_valid, the read stage bits, the bank stage and the high-word flag are on the ungated clock, beside the outD_valid and outD_last flops that they feed. The other registers are gated in five groups (see Clock structure), and each group's gate opens only for the edges at which that group loads. An open packet that waits for data or credits keeps every gate closed. The output register loads only for a word that leaves, so outD_data holds its last word between words.
 
 An input flop samples outD_credit. The credit counter holds up to 255, and a credit beyond that is dropped with a pulse on credit_overflow. Each word takes one credit when it is issued, so a read takes two, and no word is issued without a credit. The credit flop and the counter are ungated like the output valid and last flops, so a credit that arrives after a packet has ended is not lost. The link layer's side of the protocol is in the interface specification, section Credits.
 
@@ -169,7 +169,9 @@ Memory BIST
 
 u_mbist runs March C- at the core clock, one operation per cycle, on one display's three macros together, starting with display 0. The sequence over rows 0 to 255 is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is ten operations per row and 2,560 cycles per display.
 
-The controller drives a bus shared by the four chunk buffers, with bist_select (the A_BIST_EN level) and bist_access (A_BIST_MEN for the current operation) for each display. Each collar registers the bus once beside its macro and expands the pattern bit to the 64 bits of A_BIST_DIN. Three cycles after the controller issues a read, the collar compares the functional capture register with the expected bit, delayed to match, and a mismatch sets its sticky fail flag. bist_clear clears the flags at the start of a run, and the controller samples a display's flags at least four cycles after its last read. Comparing the capture register rather than A_DOUT keeps logic off the read path, and only a few wires cross the die.
+The controller drives a bus shared by the four chunk buffers, with bist_select (the A_BIST_EN level) and bist_access (A_BIST_MEN for the current operation) for each display. Each collar registers the bus once beside its macro and expands the pattern bit to the 64 bits of A_BIST_DIN. A buffer passes the shared write, read, address and pattern lines to its collars only while its bist_select is high, and the expected bit only with a check of its own display, so the collars of the displays not under test hold zeros while their gate is closed. Three cycles after the controller issues a read, the collar compares the functional capture register with the expected bit, delayed to match, and a mismatch sets its sticky fail flag. bist_clear clears the flags at the start of a run, and the controller samples a display's flags at least four cycles after its last read. Comparing the capture register rather than A_DOUT keeps logic off the read path, and only a few wires cross the die.
+
+The capture register of a bank is clocked through its own gate, which opens on the edge after a BIST read of that macro as after a functional read. The collar gate of a display is open at bist_clear and from the cycle its bist_select rises until the compare of its last read has set the fail flag and its operation register has cleared. A capture gate that opened for functional reads alone would leave the collar comparing the last word read before BIST, which fails a good macro or passes a faulty one.
 
 Neither A_MEN nor A_BIST_MEN may be high in the cycle before or after A_BIST_EN changes. The controller therefore leaves at least two idle cycles after raising bist_select and after the last access before lowering it, and raises the bist_select of one display at a time. An assertion checks this at the controller's outputs. The run flag is a single flop named running whose output drives the selects of the BIST paths, because the mbist mode holds that output at 1 by case analysis. At the end of a run the controller pulses done and leaves each macro's fail flag (bit 3D + B for bank B of display D) and the pass bit for BIST_RESULT and STATE.BIST_PASS. The buffers hold no valid data after a run.
 
@@ -305,11 +307,11 @@ Power budget
 
 Standard-cell power must be at most 15% of full load when idle and at most 40% of full load in the one-display workload. Full load is the testbench's workload run, in which all 20 slices arrive at chunk_size 600 and one input word per cycle. Because the limits are ratios, they are met through the clock gates rather than through a low full-load figure.
 
-Let B be the power that remains with all gates closed, which is the clock tree up to the gates, the 155 ungated flops and leakage. With the link up and no video every gate is closed, so the block draws B, which is under 10% of full load by estimate.
+Let B be the power that remains with all gates closed, which is the clock tree up to the gates, the 155 ungated flops and leakage. With the link up and no video every gate is closed, so the block draws B, which is under 15% of full load by estimate.
 
-The one-display workload is the testbench's one_display run. Display 0 receives NUM_SLICES/4 = 5 slices at chunk_size 600 through the reset map, so its line is 3,000 bytes, as at full load. Input words arrive at one in four cycles, with three idle cycles between words, which is the rate at which each display receives its words at full load. Displays 1 to 3 have no slices, and their writers, buffers and packetizers keep their gates closed.
+The one-display workload is the testbench's one_display run. Display 0 receives NUM_SLICES/4 = 5 slices at chunk_size 600 through the reset map, so its line is 3,000 bytes, as at full load. Input words arrive at one in four cycles, with three idle cycles between words, which is the rate at which each display receives its words at full load. Displays 1 to 3 have no slices, and their writers, buffers and packetizers keep their gates closed. The same workload is also run with each of the other displays alone, because the macros of displays 1 and 2 span two logic channels while those of displays 0 and 3 lie in one, so their write buses are longer and more wire switches for each of their words. The limit applies to the worst display.
 
-The clock power behind a gate is proportional to its flops and to the fraction of cycles in which it is open:
+The clock power behind a gate is proportional to its flops and to the fraction of cycles in which it is open. The shared units have one gate each:
 
 .. list-table::
    :header-rows: 1
@@ -330,24 +332,56 @@ The clock power behind a gate is proportional to its flops and to the fraction o
      - 130
      - about 0
      - 0.003
-   * - Chunk writer, each display
-     - 387
-     - about 0.25
-     - 0.500 for display 0, else 0
-   * - Chunk buffer, each display
-     - 253
-     - about 0.5
-     - 0.747 for display 0, else 0
-   * - Packetizer, each display
-     - 237
-     - about 0.5
-     - 0.747 for display 0, else 0
 
-The fractions follow from the schedule of each unit. The parser loads once for each word, which is every cycle at full load and one cycle in four in one_display. The rate model loads for each word and for each drain report, and in one_display the reports fall in the cycles of the words. The re-encoder loads only for PPS words. A display's writer loads its announce register and its write register on two consecutive edges for each word. At full load its words come in one run of 375 cycles, a quarter of the line, so the two loads of successive words share edges. In one_display they do not, so the writer is open in two cycles of four. The buffer opens for a write, a read and the capture after a read, and the packetizer for a request, the drain report, the transfer load and the two output loads of each read. At full load the 375 reads of a display's line come every other cycle and keep both gates open for about 750 of the 1,500 cycles. In one_display they come every fourth cycle, and their loads fall on three cycles of four.
+The parser loads once for each word, which is every cycle at full load and one cycle in four in one_display. The rate model loads for each word and for each drain report, and in one_display the reports fall in the cycles of the words. The re-encoder loads only for PPS words.
 
-Summed over the gates, about 710 flops are clocked per cycle in one_display and about 1,970 at full load, a ratio of 0.36. The spreading of the same words over four times the cycles, which keeps the active display's gates open longer, is the reason that this ratio is above a quarter. The data power follows the words instead. The shared units see a quarter of the full-load words and the active display sees the same words as at full load, so data power falls to a quarter of its full-load value.
+A display receives the 375 words of its line in one run of 375 cycles at full load, a quarter of the line, and at one word in four cycles in one_display. Each word moves the aligner, slot 0 of P and W and the ring count on one edge each, so these groups are open a quarter of the time in both workloads. The slot 1 groups load once a line. The 375 reads of a display's line come every other cycle for about 750 of the 1,500 cycles at full load and every fourth cycle in one_display. A read opens the request group, the transfer register and one capture register on one edge each, and the drain report, the read flags, the output data and the CRC on two. The open fractions of a display's groups are therefore the same in both workloads:
 
-For a full-load power P, the one-display power is therefore B + (P - B) x (0.36 c + 0.25 (1 - c)), where c is the share of the gated clock in P - B. With B under 10% of P, this is at most 42.5% of full load when c is 1 and at most 40% when c is 0.75 or less, so the limit holds unless the clock below the gates dominates the dynamic power. The measured idle, one-display and full-load figures are given in the run records.
+.. list-table::
+   :header-rows: 1
+
+   * - Groups of one display
+     - Flops
+     - Open fraction
+     - Flops clocked per cycle
+   * - Aligner, slot 0 of P and W, ring count
+     - 239
+     - 0.25
+     - 59.8
+   * - Slot 1 of P and W
+     - 148
+     - 0.001
+     - 0.1
+   * - Read flags
+     - 3
+     - 0.5
+     - 1.5
+   * - Capture registers, each
+     - 64
+     - 0.083
+     - 16.0 for the three
+   * - BIST collars
+     - 60
+     - 0
+     - 0
+   * - Request and header state, transfer register
+     - 145
+     - 0.25
+     - 36.3
+   * - Drain report, output data, CRC
+     - 92
+     - 0.5
+     - 46.0
+   * - Total
+     - 895
+     -
+     - 159.7
+
+With one gate for each unit, as in release 1.0, each gate opened whenever any of its groups loaded. At full load the loads of successive words share cycles, but at one word in four cycles they do not, so the writer's gate was open two cycles in four, and the buffer's and packetizer's gates three in four. The active display then clocked 560 flops per cycle instead of 342 at full load, and the one-display workload clocked 710 flops per cycle against 1,970 at full load, a ratio of 0.36.
+
+With the group gates each display clocks 160 flops per cycle in both workloads. The shared units clock 598 flops per cycle at full load and 150 in one_display, so the block clocks 1,237 flops per cycle at full load and 310 in one_display, a ratio of 0.25. The data power follows the words as before. The shared units see a quarter of the full-load words and the active display sees the same words as at full load, so data power also falls to a quarter of its full-load value.
+
+For a full-load power P, the one-display power is therefore B + 0.25 (P - B), whatever the share of the gated clock in P - B. The group gates add 56 gates whose clock pins run at every edge, which adds to B. With B at 12% of P, the one-display power is 34% of full load. The measured idle, one-display and full-load figures, with each display alone in turn, are given in the run records.
 
 No macro is enabled in a cycle without an access, so SRAM power also follows the words. Memory BIST runs one display's three macros at a time, which draws about 23 mW of SRAM power by estimate. That is below full-load power, so the grid sized for full load also serves BIST.
 
@@ -513,18 +547,81 @@ core_clk enters at the north edge over the centre channel. A spine runs down the
 
 The macro clock pins are scheduled about 0.3 ns ahead of the mean flop arrival. This helps the read path, and the macro inputs need it, because their hold time at the slow corner is up to 1.05 ns on A_DIN and A_BM and 0.85 ns on A_ADDR. About 1,000 delay cells for the remaining hold repair are included in the size estimate.
 
-The gates are instantiated in the RTL through ssp_clock_gate, one for each of these domains:
+The gates are instantiated in the RTL through ssp_clock_gate. The parser, the rate model, the re-encoder, the register block and the BIST logic have one gate each. Each display's writer, buffer and packetizer have a gate for each register group, and a group's gate is enabled by exactly the group's load condition:
 
-* the parser, the rate model and the re-encoder, one each
-* each display's write side
-* each display's buffer and read side, which also clocks its macros and is enabled during BIST
-* each packetizer
-* the register block
-* the BIST logic
+.. list-table::
+   :header-rows: 1
 
-A gate may be cloned for each placement region with the same enable. Synthesis infers no further gates. A gate's enable is computed from registered state or early inputs. It is true in each cycle in which any register behind the gate loads, and only in such cycles, so a register that loads at every open edge must hold its value in every open cycle in which it has nothing new. Every gate also opens while the core is in reset, so that each register behind it takes its reset value in simulation.
+   * - Unit
+     - Group
+     - Flops
+     - Load condition
+   * - Chunk writer
+     - Aligner (partial word, byte count, ring position)
+     - 78
+     - A write arrives, or a full partial word waits (partial_count is 8)
+   * - Chunk writer
+     - Announce slot 0 (word, bank, row, PPS flags)
+     - 76
+     - A line word is emitted or a PPS word is written
+   * - Chunk writer
+     - Announce slot 1
+     - 74
+     - A second line word is emitted, which happens only at a line end
+   * - Chunk writer
+     - Write slot 0
+     - 74
+     - Slot 0 of P is valid
+   * - Chunk writer
+     - Write slot 1
+     - 74
+     - Slot 1 of P is valid
+   * - Chunk writer
+     - Ring count and PPS hand-over
+     - 11
+     - A slot of P is valid, or pps_ready is high
+   * - Chunk buffer
+     - Macros (A_CLK and A_BIST_CLK)
+     - 3 macros
+     - A write or read of a bank, bist_select, or a busy collar
+   * - Chunk buffer
+     - Read flags, one for each bank
+     - 3
+     - A functional or BIST read, or a read flag is set
+   * - Chunk buffer
+     - Capture register, one group for each bank
+     - 64 each
+     - The bank's read flag is set
+   * - Chunk buffer
+     - BIST collars
+     - 60
+     - bist_select or bist_clear is high, or a collar is busy
+   * - Packetizer
+     - Request and header state
+     - 81
+     - A header, read or CRC issue, pps_ready, or a header or CRC stage bit
+   * - Packetizer
+     - Drain report
+     - 20
+     - A line payload read is issued, or the report is nonzero
+   * - Packetizer
+     - Transfer register
+     - 64
+     - Read stage 2
+   * - Packetizer
+     - Output data and line number
+     - 40
+     - A word is loaded for the output port
+   * - Packetizer
+     - CRC
+     - 32
+     - A header or payload word is loaded for the output port
 
-The flops that must see every edge are ungated: the stall flop, the credit flops and counters, the output valid and last flops, the packetizer's read pipeline valid bits, the writer's stage valid bits and busy_banks, the parser's write pulses and PPS hand-over flags, the idle flags, the synchronizers and the enable logic. In the RTL at NUM_SLICES 20 they are 155 of its 4,626 flops (3.4%), and they must stay under 5%. Their number does not depend on NUM_SLICES. Each gate takes scan_en as its test enable.
+A collar is busy while its operation register is enabled or accessing or a compare is pending. The announce and write registers are split into slots because slot 1 loads only at a line end, and the drain report has a gate of its own because it loads on the edge of a read and clears on the next. Each split keeps a large group to one edge for each word. The gain is derived under Power budget.
+
+A gate may be cloned for each placement region with the same enable. Synthesis infers no further gates. A gate's enable is computed from registered state or early inputs. It is true in each cycle in which a register of its group would take a new value, and only in the cycles of its load condition. A register that loads at every open edge of its gate (a write slot, a capture register) therefore relies on its source holding between loads. For every group of the three display units an RTL assertion checks that the gate's enable is high in each cycle in which the group's next state differs from its state. Every gate also opens while the core is in reset, so that each register behind it takes its reset value in simulation. A path from core_clk to a sink still crosses exactly one gate.
+
+The flops that must see every edge are ungated: the stall flop, the credit flops and counters, the output valid and last flops, the packetizer's read pipeline valid bits, the writer's stage valid bits and busy_banks, the parser's write pulses and PPS hand-over flags, the idle flags, the synchronizers and the enable logic. In the RTL at NUM_SLICES 20 they are 155 of its 4,634 flops (3.3%), and they must stay under 5%. Their number does not depend on NUM_SLICES. Each gate takes scan_en as its test enable.
 
 reg_clk passes through u_reg_clock_mux to the register port's reg_clk flops at the north end of the west strip.
 
@@ -568,7 +665,7 @@ test_mode switches the register port flops to core_clk through u_reg_clock_mux a
 Test
 ----
 
-All flops are scan flops, swapped in after the floorplan. They form eight chains whose lengths differ by at most one flop (about 580 flops each for the 4,626 flops of the RTL), stitched by location after the first global placement. The scan ports are declared in the RTL, with scan_out tied low until the chains are stitched. scan_en is driven by a separate buffer tree. No chain ends on the first stage of a synchronizer, because a chain's last flop drives scan_out and a synchronizer's first stage may drive nothing but its second stage. Shift runs at 25 MHz on core_clk, and capture is timed at the same 40 ns period.
+All flops are scan flops, swapped in after the floorplan. They form eight chains whose lengths differ by at most one flop (about 580 flops each for the 4,634 flops of the RTL), stitched by location after the first global placement. The scan ports are declared in the RTL, with scan_out tied low until the chains are stitched. scan_en is driven by a separate buffer tree. No chain ends on the first stage of a synchronizer, because a chain's last flop drives scan_out and a synchronizer's first stage may drive nothing but its second stage. Shift runs at 25 MHz on core_clk, and capture is timed at the same 40 ns period.
 
 Memory BIST is started from the register port and runs at 137 MHz on one display's three macros at a time. Testing all twelve macros at once would draw about 93 mW of SRAM power by estimate, about three times full load, which the grid is not sized for. BIST starts only while the datapath is disabled and idle, and the interface specification, section Enable and memory BIST, gives the rules and the run length.
 
