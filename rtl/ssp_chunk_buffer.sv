@@ -37,9 +37,16 @@ module ssp_chunk_buffer (
   output logic [2:0]  bist_fail
 );
 
-  logic             gated_clk;
-  logic             gate_enable;
-  logic             capture_pending;
+  logic             macro_clk;
+  logic             flags_clk;
+  logic [2:0]       capture_clk;
+  logic             collar_clk;
+  logic             macro_load;
+  logic             flags_load;
+  logic             collar_load;
+  logic [2:0]       read_done;
+  logic [2:0]       read_done_next;
+  logic [2:0]       bist_bank_read;
 
   logic [2:0]       bank_write;
   logic [2:0][7:0]  bank_row;
@@ -56,6 +63,12 @@ module ssp_chunk_buffer (
   logic [2:0][7:0]  sram_bist_addr;
   logic [2:0][63:0] sram_bist_data;
   logic [2:0]       collar_busy;
+  logic             collar_write;
+  logic             collar_read;
+  logic [7:0]       collar_addr;
+  logic             collar_data;
+  logic             collar_expect;
+  logic [2:0]       collar_changing;
 
   ssp_chunk_writer u_writer (
     .clk            (clk),
@@ -79,14 +92,55 @@ module ssp_chunk_buffer (
     .writer_idle    (writer_idle)
   );
 
-  // buffer and read side clock
-  assign gate_enable = !rst_n | (|bank_write) | read_valid | capture_pending | bist_select | bist_clear | (|collar_busy);
+  // register group clocks
+  // The macros are clocked on the cycles that access them, and in BIST while their collars are busy.
+  // A bank's capture gate opens on the edge after that bank was read, functionally or by BIST.
+  assign bist_bank_read = sram_bist_memory_enable & sram_bist_read;
+  assign read_done_next = bank_read | bist_bank_read;
+  assign macro_load     = (|bank_write) | read_valid | bist_select | (|collar_busy);
+  assign flags_load     = read_valid | (|bist_bank_read) | (|read_done);
+  assign collar_load    = bist_select | bist_clear | (|collar_busy);
 
-  ssp_clock_gate u_clock_gate (
+  ssp_clock_gate u_clock_gate_macros (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (!rst_n | macro_load),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (macro_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_flags (
+    .clk         (clk),
+    .enable      (!rst_n | flags_load),
+    .test_enable (scan_en),
+    .gated_clk   (flags_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_capture_0 (
+    .clk         (clk),
+    .enable      (!rst_n | read_done[0]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[0])
+  );
+
+  ssp_clock_gate u_clock_gate_capture_1 (
+    .clk         (clk),
+    .enable      (!rst_n | read_done[1]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[1])
+  );
+
+  ssp_clock_gate u_clock_gate_capture_2 (
+    .clk         (clk),
+    .enable      (!rst_n | read_done[2]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[2])
+  );
+
+  ssp_clock_gate u_clock_gate_collars (
+    .clk         (clk),
+    .enable      (!rst_n | collar_load),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
   );
 
   // functional macro pins
@@ -99,7 +153,7 @@ module ssp_chunk_buffer (
   end
 
   ssp_sram u_bank_0 (
-    .clk                (gated_clk),
+    .clk                (macro_clk),
     .enable             (macro_enable[0]),
     .write              (bank_write[0]),
     .read               (bank_read[0]),
@@ -115,7 +169,7 @@ module ssp_chunk_buffer (
   );
 
   ssp_sram u_bank_1 (
-    .clk                (gated_clk),
+    .clk                (macro_clk),
     .enable             (macro_enable[1]),
     .write              (bank_write[1]),
     .read               (bank_read[1]),
@@ -131,7 +185,7 @@ module ssp_chunk_buffer (
   );
 
   ssp_sram u_bank_2 (
-    .clk                (gated_clk),
+    .clk                (macro_clk),
     .enable             (macro_enable[2]),
     .write              (bank_write[2]),
     .read               (bank_read[2]),
@@ -146,35 +200,62 @@ module ssp_chunk_buffer (
     .bist_write_data    (sram_bist_data[2])
   );
 
-  // capture registers
-  // these load A_DOUT at every edge of the gated clock. A_DOUT holds the last read until the
-  // next read of its macro, so this equals a load after each read and keeps any mux off A_DOUT.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // read flags
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_0       <= 64'd0;
-      capture_1       <= 64'd0;
-      capture_2       <= 64'd0;
-      capture_pending <= 1'b0;
+      read_done <= 3'b000;
     end else begin
-      capture_0       <= read_data[0];
-      capture_1       <= read_data[1];
-      capture_2       <= read_data[2];
-      capture_pending <= (|bank_read) | (|(sram_bist_memory_enable & sram_bist_read));
+      read_done <= read_done_next;
+    end
+  end
+
+  // capture registers
+  // These load A_DOUT with no load mux, which keeps any logic off A_DOUT. A_DOUT holds the last read
+  // until the next read of its macro, so a load on the edge after each read is enough.
+  always_ff @(posedge capture_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_0 <= 64'd0;
+    end else begin
+      capture_0 <= read_data[0];
+    end
+  end
+
+  always_ff @(posedge capture_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_1 <= 64'd0;
+    end else begin
+      capture_1 <= read_data[1];
+    end
+  end
+
+  always_ff @(posedge capture_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_2 <= 64'd0;
+    end else begin
+      capture_2 <= read_data[2];
     end
   end
 
   // memory BIST collars
+  // The BIST bus is shared by the four displays, so a display's collars take it only while the
+  // display is selected and hold zeros otherwise. The expected value is kept only with a check.
+  assign collar_write  = bist_write & bist_select;
+  assign collar_read   = bist_read & bist_select;
+  assign collar_addr   = bist_addr & {8{bist_select}};
+  assign collar_data   = bist_data & bist_select;
+  assign collar_expect = bist_expect & bist_access & bist_check;
+
   ssp_mbist_collar u_collar_0 (
-    .clk                     (gated_clk),
+    .clk                     (collar_clk),
     .rst_n                   (rst_n),
     .bist_select             (bist_select),
     .bist_access             (bist_access),
-    .bist_write              (bist_write),
-    .bist_read               (bist_read),
-    .bist_addr               (bist_addr),
-    .bist_data               (bist_data),
+    .bist_write              (collar_write),
+    .bist_read               (collar_read),
+    .bist_addr               (collar_addr),
+    .bist_data               (collar_data),
     .bist_check              (bist_check),
-    .bist_expect             (bist_expect),
+    .bist_expect             (collar_expect),
     .bist_clear              (bist_clear),
     .capture                 (capture_0),
     .sram_bist_enable        (sram_bist_enable[0]),
@@ -184,20 +265,21 @@ module ssp_chunk_buffer (
     .sram_bist_addr          (sram_bist_addr[0]),
     .sram_bist_data          (sram_bist_data[0]),
     .busy                    (collar_busy[0]),
-    .fail                    (bist_fail[0])
+    .fail                    (bist_fail[0]),
+    .changing                (collar_changing[0])
   );
 
   ssp_mbist_collar u_collar_1 (
-    .clk                     (gated_clk),
+    .clk                     (collar_clk),
     .rst_n                   (rst_n),
     .bist_select             (bist_select),
     .bist_access             (bist_access),
-    .bist_write              (bist_write),
-    .bist_read               (bist_read),
-    .bist_addr               (bist_addr),
-    .bist_data               (bist_data),
+    .bist_write              (collar_write),
+    .bist_read               (collar_read),
+    .bist_addr               (collar_addr),
+    .bist_data               (collar_data),
     .bist_check              (bist_check),
-    .bist_expect             (bist_expect),
+    .bist_expect             (collar_expect),
     .bist_clear              (bist_clear),
     .capture                 (capture_1),
     .sram_bist_enable        (sram_bist_enable[1]),
@@ -207,20 +289,21 @@ module ssp_chunk_buffer (
     .sram_bist_addr          (sram_bist_addr[1]),
     .sram_bist_data          (sram_bist_data[1]),
     .busy                    (collar_busy[1]),
-    .fail                    (bist_fail[1])
+    .fail                    (bist_fail[1]),
+    .changing                (collar_changing[1])
   );
 
   ssp_mbist_collar u_collar_2 (
-    .clk                     (gated_clk),
+    .clk                     (collar_clk),
     .rst_n                   (rst_n),
     .bist_select             (bist_select),
     .bist_access             (bist_access),
-    .bist_write              (bist_write),
-    .bist_read               (bist_read),
-    .bist_addr               (bist_addr),
-    .bist_data               (bist_data),
+    .bist_write              (collar_write),
+    .bist_read               (collar_read),
+    .bist_addr               (collar_addr),
+    .bist_data               (collar_data),
     .bist_check              (bist_check),
-    .bist_expect             (bist_expect),
+    .bist_expect             (collar_expect),
     .bist_clear              (bist_clear),
     .capture                 (capture_2),
     .sram_bist_enable        (sram_bist_enable[2]),
@@ -230,7 +313,8 @@ module ssp_chunk_buffer (
     .sram_bist_addr          (sram_bist_addr[2]),
     .sram_bist_data          (sram_bist_data[2]),
     .busy                    (collar_busy[2]),
-    .fail                    (bist_fail[2])
+    .fail                    (bist_fail[2]),
+    .changing                (collar_changing[2])
   );
 
   // access rules
@@ -244,5 +328,20 @@ module ssp_chunk_buffer (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $past(bist_select != sram_bist_enable[0]) !== 1'b1 || (macro_enable == 3'b000 && sram_bist_memory_enable == 3'b000));
+
+  // each group's gate is open whenever a register behind it would change
+  assert property (@(posedge clk) disable iff (!rst_n) macro_load || (macro_enable == 3'b000 && sram_bist_memory_enable == 3'b000));
+
+  assert property (@(posedge clk) disable iff (!rst_n) flags_load || read_done_next == read_done);
+
+  assert property (@(posedge clk) disable iff (!rst_n) collar_load || collar_changing == 3'b000);
+
+  // A capture register takes A_DOUT, which keeps its word across a core reset and changes only at a read, so
+  // its gate must be open in each cycle after A_DOUT has changed.
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(read_data[0]) |-> read_done[0]);
+
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(read_data[1]) |-> read_done[1]);
+
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(read_data[2]) |-> read_done[2]);
 
 endmodule

@@ -38,8 +38,18 @@ module ssp_chunk_writer (
     return position;
   endfunction
 
-  logic             gated_clk;
-  logic             gate_enable;
+  logic             aligner_clk;
+  logic             announce_0_clk;
+  logic             announce_1_clk;
+  logic             write_0_clk;
+  logic             write_1_clk;
+  logic             count_clk;
+  logic             aligner_load;
+  logic             announce_0_load;
+  logic             announce_1_load;
+  logic             write_0_load;
+  logic             write_1_load;
+  logic             count_load;
 
   logic [63:0]      partial;
   logic [3:0]       partial_count;
@@ -66,6 +76,8 @@ module ssp_chunk_writer (
   logic [7:0]       step_row;
   logic [1:0]       skip_bank;
   logic [7:0]       skip_row;
+  logic [1:0]       ring_bank_next;
+  logic [7:0]       ring_row_next;
 
   logic [1:0]       pps_bank;
   logic [7:0]       pps_row;
@@ -83,22 +95,77 @@ module ssp_chunk_writer (
   logic [1:0][1:0]  announce_bank;
   logic [1:0][7:0]  announce_row;
   logic [1:0][63:0] announce_data;
+  logic [1:0]       announce_bank_0;
+  logic [7:0]       announce_row_0;
+  logic [63:0]      announce_data_0;
+  logic [1:0]       announce_bank_1;
+  logic [7:0]       announce_row_1;
+  logic [63:0]      announce_data_1;
 
   logic [1:0]       macro_valid;
   logic [1:0][1:0]  macro_bank;
   logic [1:0][7:0]  macro_row;
   logic [1:0][63:0] macro_data;
+  logic [1:0]       macro_bank_0;
+  logic [7:0]       macro_row_0;
+  logic [63:0]      macro_data_0;
+  logic [1:0]       macro_bank_1;
+  logic [7:0]       macro_row_1;
+  logic [63:0]      macro_data_1;
   logic [2:0]       second_hit;
   logic [9:0]       ring_words_step;
+  logic [9:0]       ring_words_next;
+  logic             pps_ready_next;
 
-  // write side clock
-  assign gate_enable = !rst_n | write_valid | pps_write | partial_count[3] | (|announce_valid) | pps_ready;
+  // register group clocks
+  // Each group's gate opens only on the edges at which that group loads, and every gate is open in reset.
+  assign aligner_load    = write_valid | partial_count[3];
+  assign announce_0_load = slot_valid[0];
+  assign announce_1_load = slot_valid[1];
+  assign write_0_load    = announce_valid[0];
+  assign write_1_load    = announce_valid[1];
+  assign count_load      = (|announce_valid) | pps_ready;
 
-  ssp_clock_gate u_clock_gate (
+  ssp_clock_gate u_clock_gate_aligner (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (!rst_n | aligner_load),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (aligner_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_announce_0 (
+    .clk         (clk),
+    .enable      (!rst_n | announce_0_load),
+    .test_enable (scan_en),
+    .gated_clk   (announce_0_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_announce_1 (
+    .clk         (clk),
+    .enable      (!rst_n | announce_1_load),
+    .test_enable (scan_en),
+    .gated_clk   (announce_1_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_write_0 (
+    .clk         (clk),
+    .enable      (!rst_n | write_0_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_0_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_write_1 (
+    .clk         (clk),
+    .enable      (!rst_n | write_1_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_1_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_count (
+    .clk         (clk),
+    .enable      (!rst_n | count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
   );
 
   // byte aligner
@@ -142,7 +209,17 @@ module ssp_chunk_writer (
   assign {step_bank, step_row} = next_position(ring_bank, ring_row);
   assign {skip_bank, skip_row} = next_position(step_bank, step_row);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_comb begin
+    if (emit_second) begin
+      {ring_bank_next, ring_row_next} = {skip_bank, skip_row};
+    end else if (emit_first) begin
+      {ring_bank_next, ring_row_next} = {step_bank, step_row};
+    end else begin
+      {ring_bank_next, ring_row_next} = {ring_bank, ring_row};
+    end
+  end
+
+  always_ff @(posedge aligner_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial       <= 64'd0;
       partial_count <= 4'd0;
@@ -151,13 +228,8 @@ module ssp_chunk_writer (
     end else begin
       partial       <= partial_next;
       partial_count <= partial_count_next;
-      if (emit_second) begin
-        ring_bank <= skip_bank;
-        ring_row  <= skip_row;
-      end else if (emit_first) begin
-        ring_bank <= step_bank;
-        ring_row  <= step_row;
-      end
+      ring_bank     <= ring_bank_next;
+      ring_row      <= ring_row_next;
     end
   end
 
@@ -186,8 +258,8 @@ module ssp_chunk_writer (
   end
 
   // stage valid bits and busy banks, ungated
-  // Only the data of a stage is gated, so the gate opens for the two edges that move a word and
-  // stays closed while a valid bit clears.
+  // Only the data of a stage is gated, so a data group's gate opens on the edge that moves a word
+  // into it and stays closed while a valid bit clears.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       announce_valid <= 2'b00;
@@ -200,43 +272,67 @@ module ssp_chunk_writer (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge announce_0_clk or negedge rst_n) begin
     if (!rst_n) begin
       announce_pps      <= 1'b0;
       announce_pps_last <= 1'b0;
-      announce_bank     <= '0;
-      announce_row      <= '0;
-      announce_data     <= '0;
-    end else begin
-      if (slot_valid[0]) begin
-        announce_pps      <= ~emit_first;
-        announce_pps_last <= ~emit_first & (pps_index == 4'd1);
-        announce_bank[0]  <= slot_bank[0];
-        announce_row[0]   <= slot_row[0];
-        announce_data[0]  <= slot_data[0];
-      end
-      if (slot_valid[1]) begin
-        announce_bank[1]  <= slot_bank[1];
-        announce_row[1]   <= slot_row[1];
-        announce_data[1]  <= slot_data[1];
-      end
+      announce_bank_0   <= '0;
+      announce_row_0    <= '0;
+      announce_data_0   <= '0;
+    end else if (slot_valid[0]) begin
+      announce_pps      <= ~emit_first;
+      announce_pps_last <= ~emit_first & (pps_index == 4'd1);
+      announce_bank_0   <= slot_bank[0];
+      announce_row_0    <= slot_row[0];
+      announce_data_0   <= slot_data[0];
+    end
+  end
+
+  always_ff @(posedge announce_1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      announce_bank_1 <= '0;
+      announce_row_1  <= '0;
+      announce_data_1 <= '0;
+    end else if (slot_valid[1]) begin
+      announce_bank_1 <= slot_bank[1];
+      announce_row_1  <= slot_row[1];
+      announce_data_1 <= slot_data[1];
     end
   end
 
   // write register at the macro pins
-  // It loads at every open edge, and because the announce register holds its last word, a load at an
-  // edge that moves no word leaves it unchanged.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // A slot has no load mux. Its gate opens only on the edge after its announce slot has loaded, and
+  // the announce slot holds until its next word.
+  always_ff @(posedge write_0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      macro_bank <= '0;
-      macro_row  <= '0;
-      macro_data <= '0;
+      macro_bank_0 <= '0;
+      macro_row_0  <= '0;
+      macro_data_0 <= '0;
     end else begin
-      macro_bank <= announce_bank;
-      macro_row  <= announce_row;
-      macro_data <= announce_data;
+      macro_bank_0 <= announce_bank_0;
+      macro_row_0  <= announce_row_0;
+      macro_data_0 <= announce_data_0;
     end
   end
+
+  always_ff @(posedge write_1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_bank_1 <= '0;
+      macro_row_1  <= '0;
+      macro_data_1 <= '0;
+    end else begin
+      macro_bank_1 <= announce_bank_1;
+      macro_row_1  <= announce_row_1;
+      macro_data_1 <= announce_data_1;
+    end
+  end
+
+  assign announce_bank = {announce_bank_1, announce_bank_0};
+  assign announce_row  = {announce_row_1, announce_row_0};
+  assign announce_data = {announce_data_1, announce_data_0};
+  assign macro_bank    = {macro_bank_1, macro_bank_0};
+  assign macro_row     = {macro_row_1, macro_row_0};
+  assign macro_data    = {macro_data_1, macro_data_0};
 
   // pins of each bank
   always_comb begin
@@ -253,14 +349,16 @@ module ssp_chunk_writer (
   // on the new count loads its request at the next edge, so the macro reads the word a cycle after
   // writing it.
   assign ring_words_step = {9'd0, announce_valid[1]} + {9'd0, announce_valid[0] & ~announce_pps};
+  assign ring_words_next = ring_words + ring_words_step;
+  assign pps_ready_next  = announce_valid[0] & announce_pps_last;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_words <= 10'd0;
       pps_ready  <= 1'b0;
     end else begin
-      ring_words <= ring_words + ring_words_step;
-      pps_ready  <= announce_valid[0] & announce_pps_last;
+      ring_words <= ring_words_next;
+      pps_ready  <= pps_ready_next;
     end
   end
 
@@ -275,5 +373,22 @@ module ssp_chunk_writer (
 
   // a pps write never meets a forced flush or a held word that overflows
   assert property (@(posedge clk) disable iff (!rst_n) !pps_write || (!partial_count[3] && total_count <= 5'd8));
+
+  // each group's gate is open whenever a register behind it would change
+  assert property (@(posedge clk) disable iff (!rst_n) aligner_load
+    || {partial_next, partial_count_next, ring_bank_next, ring_row_next} == {partial, partial_count, ring_bank, ring_row});
+
+  assert property (@(posedge clk) disable iff (!rst_n) announce_0_load || !slot_valid[0]);
+
+  assert property (@(posedge clk) disable iff (!rst_n) announce_1_load || !slot_valid[1]);
+
+  assert property (@(posedge clk) disable iff (!rst_n) write_0_load
+    || {announce_bank[0], announce_row[0], announce_data[0]} == {macro_bank[0], macro_row[0], macro_data[0]});
+
+  assert property (@(posedge clk) disable iff (!rst_n) write_1_load
+    || {announce_bank[1], announce_row[1], announce_data[1]} == {macro_bank[1], macro_row[1], macro_data[1]});
+
+  assert property (@(posedge clk) disable iff (!rst_n) count_load
+    || {ring_words_next, pps_ready_next} == {ring_words, pps_ready});
 
 endmodule

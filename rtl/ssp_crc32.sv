@@ -1,16 +1,10 @@
 module ssp_crc32 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        start,
-  input  logic        update,
+  input  logic [31:0] remainder,
   input  logic [31:0] data,
-  output logic [31:0] crc
+  output logic [31:0] remainder_next
 );
 
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
-
-  logic [31:0] remainder;
-  logic [31:0] remainder_next;
 
   // reflected update, bit 0 of data first
   always_comb begin
@@ -23,17 +17,5 @@ module ssp_crc32 (
       end
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      remainder <= 32'hFFFFFFFF;
-    end else if (start) begin
-      remainder <= 32'hFFFFFFFF;
-    end else if (update) begin
-      remainder <= remainder_next;
-    end
-  end
-
-  assign crc = ~remainder;
 
 endmodule

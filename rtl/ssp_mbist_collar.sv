@@ -22,15 +22,22 @@ module ssp_mbist_collar (
   output logic [63:0] sram_bist_data,
 
   output logic        busy,
-  output logic        fail
+  output logic        fail,
+  output logic        changing
 );
 
-  logic       pattern;
-  logic [2:0] check_delay;
-  logic [2:0] expect_delay;
-  logic       mismatch;
+  logic        pattern;
+  logic [2:0]  check_delay;
+  logic [2:0]  expect_delay;
+  logic        mismatch;
+  logic [14:0] operation_next;
+  logic [5:0]  delay_next;
+  logic        fail_next;
 
   // operation register at the macro pins
+  assign operation_next = {bist_select, bist_access & (bist_write | bist_read), bist_write, bist_read, bist_addr,
+                           bist_data};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_bist_enable        <= 1'b0;
@@ -40,41 +47,43 @@ module ssp_mbist_collar (
       sram_bist_addr          <= 8'd0;
       pattern                 <= 1'b0;
     end else begin
-      sram_bist_enable        <= bist_select;
-      sram_bist_memory_enable <= bist_access & (bist_write | bist_read);
-      sram_bist_write         <= bist_write;
-      sram_bist_read          <= bist_read;
-      sram_bist_addr          <= bist_addr;
-      pattern                 <= bist_data;
+      {sram_bist_enable, sram_bist_memory_enable, sram_bist_write, sram_bist_read, sram_bist_addr, pattern}
+        <= operation_next;
     end
   end
 
   assign sram_bist_data = {64{pattern}};
 
   // expected value, aligned with the capture register
+  assign delay_next = {check_delay[1:0], bist_access & bist_check, expect_delay[1:0], bist_expect};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_delay  <= 3'b000;
       expect_delay <= 3'b000;
     end else begin
-      check_delay  <= {check_delay[1:0], bist_access & bist_check};
-      expect_delay <= {expect_delay[1:0], bist_expect};
+      {check_delay, expect_delay} <= delay_next;
     end
   end
 
   assign mismatch = |(capture ^ {64{expect_delay[2]}});
 
   // sticky fail flag
+  assign fail_next = !bist_clear && (fail || (check_delay[2] && mismatch));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
-    end else if (bist_clear) begin
-      fail <= 1'b0;
-    end else if (check_delay[2] && mismatch) begin
-      fail <= 1'b1;
+    end else begin
+      fail <= fail_next;
     end
   end
 
   assign busy = sram_bist_enable | sram_bist_memory_enable | (|check_delay);
+
+  // for the gate check of the buffer
+  assign changing = {operation_next, delay_next, fail_next}
+                    != {sram_bist_enable, sram_bist_memory_enable, sram_bist_write, sram_bist_read, sram_bist_addr,
+                        pattern, check_delay, expect_delay, fail};
 
 endmodule

@@ -54,8 +54,15 @@ module ssp_packetizer #(
     return position;
   endfunction
 
-  logic        gated_clk;
-  logic        gate_enable;
+  logic        request_clk;
+  logic        drain_clk;
+  logic        transfer_clk;
+  logic        output_clk;
+  logic        crc_clk;
+  logic        request_load;
+  logic        drain_load;
+  logic        transfer_load;
+  logic        crc_load;
 
   logic [1:0]  packet_state;
   logic        packet_pps;
@@ -66,6 +73,22 @@ module ssp_packetizer #(
   logic [9:0]  pps_mark;
   logic [2:0]  slice_index;
   logic [11:0] chunk_left;
+
+  logic [1:0]  packet_state_next;
+  logic        packet_pps_next;
+  logic [9:0]  reads_left_next;
+  logic [1:0]  ring_bank_next;
+  logic [7:0]  ring_row_next;
+  logic [9:0]  read_count_next;
+  logic        pps_pending_next;
+  logic [9:0]  pps_mark_next;
+  logic [2:0]  slice_index_next;
+  logic [11:0] chunk_left_next;
+  logic [1:0]  read_bank_next;
+  logic [7:0]  read_row_next;
+  logic [3:0]  pps_header_stage_next;
+  logic [3:0]  line_header_stage_next;
+  logic [3:0]  crc_stage_next;
 
   logic        slot_free;
   logic        data_ready;
@@ -111,26 +134,63 @@ module ssp_packetizer #(
   logic [31:0]     payload_word;
   logic [31:0]     output_word;
   logic [31:0]     crc;
+  logic [31:0]     remainder;
+  logic [31:0]     remainder_next;
+  logic [31:0]     remainder_update;
+  logic [DISPLAY_LIMIT-1:0][3:0] drain_bytes_next;
+  logic [63:0]     transfer_next;
+  logic [31:0]     out_data_next;
+  logic [7:0]      line_number_next;
 
   logic        credit_input;
   logic [1:0]  credit_used;
   logic        credit_drop;
 
-  // packetizer clock
-  // An open packet that waits for data or credits loads nothing, so it keeps the gate closed. The read
-  // pipeline's own valid bits are ungated, so that a read opens the gate only for the edges that clear
-  // its drain report, load the transfer register and load the output register.
-  assign drain_report = |drain_bytes;
-  assign header_busy  = (|pps_header_stage) | (|line_header_stage) | (|crc_stage);
-  assign output_load  = high_pending | read_stage[3] | crc_stage[3] | pps_header_stage[3] | line_header_stage[3];
-  assign gate_enable  = !rst_n | issue_header | issue_read | issue_crc | pps_ready | drain_report | read_stage[2]
-                      | output_load | header_busy;
+  // register group clocks
+  // An open packet that waits for data or credits loads nothing, so it keeps every gate closed. The
+  // read pipeline's own valid bits are ungated, so that a read opens each data group's gate only for
+  // the edge that loads it.
+  assign drain_report  = |drain_bytes;
+  assign header_busy   = (|pps_header_stage) | (|line_header_stage) | (|crc_stage);
+  assign output_load   = high_pending | read_stage[3] | crc_stage[3] | pps_header_stage[3] | line_header_stage[3];
+  assign request_load  = issue_header | issue_read | issue_crc | pps_ready | header_busy;
+  assign drain_load    = issue_line_read | drain_report;
+  assign transfer_load = read_stage[2];
+  assign crc_load      = pps_header_stage[3] | line_header_stage[3] | high_pending | read_stage[3];
 
-  ssp_clock_gate u_clock_gate (
+  ssp_clock_gate u_clock_gate_request (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (!rst_n | request_load),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (request_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_drain (
+    .clk         (clk),
+    .enable      (!rst_n | drain_load),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_transfer (
+    .clk         (clk),
+    .enable      (!rst_n | transfer_load),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_output (
+    .clk         (clk),
+    .enable      (!rst_n | output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  ssp_clock_gate u_clock_gate_crc (
+    .clk         (clk),
+    .enable      (!rst_n | crc_load),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
   );
 
   // issue decision
@@ -162,68 +222,60 @@ module ssp_packetizer #(
   assign {step_bank, step_row} = next_position(ring_bank, ring_row);
 
   // packet sequence
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      packet_state <= PACKET_IDLE;
-      packet_pps   <= 1'b0;
-      reads_left   <= 10'd0;
-    end else begin
-      case (packet_state)
-        PACKET_IDLE: begin
-          if (issue_header) begin
-            packet_state <= PACKET_PAYLOAD;
-            packet_pps   <= start_pps;
-            reads_left   <= start_pps ? PPS_READS : line_words;
+  always_comb begin
+    packet_state_next = packet_state;
+    packet_pps_next   = packet_pps;
+    reads_left_next   = reads_left;
+    case (packet_state)
+      PACKET_IDLE: begin
+        if (issue_header) begin
+          packet_state_next = PACKET_PAYLOAD;
+          packet_pps_next   = start_pps;
+          reads_left_next   = start_pps ? PPS_READS : line_words;
+        end
+      end
+      PACKET_PAYLOAD: begin
+        if (issue_read) begin
+          reads_left_next = reads_left - 10'd1;
+          if (last_read) begin
+            packet_state_next = PACKET_CRC;
           end
         end
-        PACKET_PAYLOAD: begin
-          if (issue_read) begin
-            reads_left <= reads_left - 10'd1;
-            if (last_read) begin
-              packet_state <= PACKET_CRC;
-            end
-          end
+      end
+      PACKET_CRC: begin
+        if (issue_crc) begin
+          packet_state_next = PACKET_IDLE;
         end
-        PACKET_CRC: begin
-          if (issue_crc) begin
-            packet_state <= PACKET_IDLE;
-          end
-        end
-        default: begin
-          packet_state <= PACKET_IDLE;
-        end
-      endcase
-    end
+      end
+      default: begin
+        packet_state_next = PACKET_IDLE;
+      end
+    endcase
   end
 
   // ring read pointer
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring_bank  <= 2'd0;
-      ring_row   <= 8'd0;
-      read_count <= 10'd0;
-    end else if (issue_line_read) begin
-      ring_bank  <= step_bank;
-      ring_row   <= step_row;
-      read_count <= read_count + 10'd1;
+  always_comb begin
+    if (issue_line_read) begin
+      ring_bank_next  = step_bank;
+      ring_row_next   = step_row;
+      read_count_next = read_count + 10'd1;
+    end else begin
+      ring_bank_next  = ring_bank;
+      ring_row_next   = ring_row;
+      read_count_next = read_count;
     end
   end
 
   // pps hand-over
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pps_pending <= 1'b0;
-      pps_mark    <= 10'd0;
+  always_comb begin
+    if (issue_read & packet_pps & last_read) begin
+      pps_pending_next = 1'b0;
+    end else if (pps_ready && slices != 3'd0) begin
+      pps_pending_next = 1'b1;
     end else begin
-      if (issue_read & packet_pps & last_read) begin
-        pps_pending <= 1'b0;
-      end else if (pps_ready && slices != 3'd0) begin
-        pps_pending <= 1'b1;
-      end
-      if (pps_ready) begin
-        pps_mark <= ring_words;
-      end
+      pps_pending_next = pps_pending;
     end
+    pps_mark_next = pps_ready ? ring_words : pps_mark;
   end
 
   // drained bytes per local slice
@@ -234,54 +286,82 @@ module ssp_packetizer #(
   assign more_slices = {1'b0, slice_index} + 4'd1 < {1'b0, slices};
   assign bytes_b     = (chunk_left < 12'd8 && more_slices) ? 4'd8 - bytes_a : 4'd0;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slice_index <= 3'd0;
-      chunk_left  <= 12'd0;
-    end else if (issue_header) begin
-      slice_index <= 3'd0;
-      chunk_left  <= chunk_size;
+  always_comb begin
+    if (issue_header) begin
+      slice_index_next = 3'd0;
+      chunk_left_next  = chunk_size;
     end else if (issue_line_read) begin
-      slice_index <= chunk_over ? slice_index : slice_index + 3'd1;
-      chunk_left  <= chunk_next;
-    end
-  end
-
-  // drain report, one byte count for each local slice
-  // It is decoded here, before the register, so that the counts enter the rate model's adders
-  // with no slice compare after the long wire.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_bytes <= '0;
+      slice_index_next = chunk_over ? slice_index : slice_index + 3'd1;
+      chunk_left_next  = chunk_next;
     end else begin
-      for (int r = 0; r < DISPLAY_LIMIT; r++) begin
-        if (issue_line_read && slice_index == 3'(r)) begin
-          drain_bytes[r] <= bytes_a;
-        end else if (issue_line_read && slice_index + 3'd1 == 3'(r)) begin
-          drain_bytes[r] <= bytes_b;
-        end else begin
-          drain_bytes[r] <= 4'd0;
-        end
-      end
+      slice_index_next = slice_index;
+      chunk_left_next  = chunk_left;
     end
   end
 
   // request register and word order
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  assign read_bank_next         = issue_read ? next_bank : read_bank;
+  assign read_row_next          = issue_read ? next_row : read_row;
+  assign pps_header_stage_next  = {pps_header_stage[2:0], issue_header & start_pps};
+  assign line_header_stage_next = {line_header_stage[2:0], issue_header & start_line};
+  assign crc_stage_next         = {crc_stage[2:0], issue_crc};
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
+      packet_state      <= PACKET_IDLE;
+      packet_pps        <= 1'b0;
+      reads_left        <= 10'd0;
+      ring_bank         <= 2'd0;
+      ring_row          <= 8'd0;
+      read_count        <= 10'd0;
+      pps_pending       <= 1'b0;
+      pps_mark          <= 10'd0;
+      slice_index       <= 3'd0;
+      chunk_left        <= 12'd0;
       read_bank         <= 2'd0;
       read_row          <= 8'd0;
       pps_header_stage  <= 4'b0000;
       line_header_stage <= 4'b0000;
       crc_stage         <= 4'b0000;
     end else begin
-      if (issue_read) begin
-        read_bank <= next_bank;
-        read_row  <= next_row;
+      packet_state      <= packet_state_next;
+      packet_pps        <= packet_pps_next;
+      reads_left        <= reads_left_next;
+      ring_bank         <= ring_bank_next;
+      ring_row          <= ring_row_next;
+      read_count        <= read_count_next;
+      pps_pending       <= pps_pending_next;
+      pps_mark          <= pps_mark_next;
+      slice_index       <= slice_index_next;
+      chunk_left        <= chunk_left_next;
+      read_bank         <= read_bank_next;
+      read_row          <= read_row_next;
+      pps_header_stage  <= pps_header_stage_next;
+      line_header_stage <= line_header_stage_next;
+      crc_stage         <= crc_stage_next;
+    end
+  end
+
+  // drain report, one byte count for each local slice
+  // It is decoded here, before the register, so that the counts enter the rate model's adders
+  // with no slice compare after the long wire.
+  always_comb begin
+    for (int r = 0; r < DISPLAY_LIMIT; r++) begin
+      if (issue_line_read && slice_index == 3'(r)) begin
+        drain_bytes_next[r] = bytes_a;
+      end else if (issue_line_read && slice_index + 3'd1 == 3'(r)) begin
+        drain_bytes_next[r] = bytes_b;
+      end else begin
+        drain_bytes_next[r] = 4'd0;
       end
-      pps_header_stage  <= {pps_header_stage[2:0], issue_header & start_pps};
-      line_header_stage <= {line_header_stage[2:0], issue_header & start_line};
-      crc_stage         <= {crc_stage[2:0], issue_crc};
+    end
+  end
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_bytes <= '0;
+    end else begin
+      drain_bytes <= drain_bytes_next;
     end
   end
 
@@ -302,15 +382,23 @@ module ssp_packetizer #(
   end
 
   // transfer register
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_comb begin
+    if (!read_stage[2]) begin
+      transfer_next = transfer;
+    end else begin
+      case (bank_stage[2])
+        2'd0: transfer_next = capture_0;
+        2'd1: transfer_next = capture_1;
+        default: transfer_next = capture_2;
+      endcase
+    end
+  end
+
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       transfer <= 64'd0;
-    end else if (read_stage[2]) begin
-      case (bank_stage[2])
-        2'd0: transfer <= capture_0;
-        2'd1: transfer <= capture_1;
-        default: transfer <= capture_2;
-      endcase
+    end else begin
+      transfer <= transfer_next;
     end
   end
 
@@ -329,30 +417,54 @@ module ssp_packetizer #(
     end
   end
 
-  ssp_crc32 u_crc (
-    .clk    (gated_clk),
-    .rst_n  (rst_n),
-    .start  (pps_header_stage[3] | line_header_stage[3]),
-    .update (high_pending | read_stage[3]),
-    .data   (payload_word),
-    .crc    (crc)
-  );
+  assign out_data_next = output_load ? output_word : out_data;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_comb begin
+    if (pps_header_stage[3]) begin
+      line_number_next = 8'd0;
+    end else if (line_header_stage[3]) begin
+      line_number_next = line_number + 8'd1;
+    end else begin
+      line_number_next = line_number;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data    <= 32'd0;
       line_number <= 8'd0;
     end else begin
-      if (output_load) begin
-        out_data <= output_word;
-      end
-      if (pps_header_stage[3]) begin
-        line_number <= 8'd0;
-      end else if (line_header_stage[3]) begin
-        line_number <= line_number + 8'd1;
-      end
+      out_data    <= out_data_next;
+      line_number <= line_number_next;
     end
   end
+
+  // crc
+  ssp_crc32 u_crc (
+    .remainder      (remainder),
+    .data           (payload_word),
+    .remainder_next (remainder_update)
+  );
+
+  always_comb begin
+    if (pps_header_stage[3] | line_header_stage[3]) begin
+      remainder_next = 32'hFFFFFFFF;
+    end else if (high_pending | read_stage[3]) begin
+      remainder_next = remainder_update;
+    end else begin
+      remainder_next = remainder;
+    end
+  end
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= 32'hFFFFFFFF;
+    end else begin
+      remainder <= remainder_next;
+    end
+  end
+
+  assign crc = ~remainder;
 
   // output control, ungated
   always_ff @(posedge clk or negedge rst_n) begin
@@ -399,5 +511,22 @@ module ssp_packetizer #(
     $past(rst_n, 5) !== 1'b1 || $past(read_valid, 5) !== 1'b1 || (out_valid && !out_last));
 
   assert property (@(posedge clk) disable iff (!rst_n) credit_count >= {6'd0, credit_used});
+
+  // each group's gate is open whenever a register behind it would change
+  assert property (@(posedge clk) disable iff (!rst_n) request_load
+    || {packet_state_next, packet_pps_next, reads_left_next, ring_bank_next, ring_row_next, read_count_next,
+        pps_pending_next, pps_mark_next, slice_index_next, chunk_left_next, read_bank_next, read_row_next,
+        pps_header_stage_next, line_header_stage_next, crc_stage_next}
+       == {packet_state, packet_pps, reads_left, ring_bank, ring_row, read_count, pps_pending, pps_mark, slice_index,
+           chunk_left, read_bank, read_row, pps_header_stage, line_header_stage, crc_stage});
+
+  assert property (@(posedge clk) disable iff (!rst_n) drain_load || drain_bytes_next == drain_bytes);
+
+  assert property (@(posedge clk) disable iff (!rst_n) transfer_load || transfer_next == transfer);
+
+  assert property (@(posedge clk) disable iff (!rst_n) output_load
+    || {out_data_next, line_number_next} == {out_data, line_number});
+
+  assert property (@(posedge clk) disable iff (!rst_n) crc_load || remainder_next == remainder);
 
 endmodule
