@@ -139,6 +139,17 @@ proc room_below {net target} {
 # go between the stage that drives the branch and a buffer put in to drive the branch's loads, so that no net that
 # other branches hang from is changed. steps lists the delay cells, longest first, each with its delay. A cell that
 # overshoots by more than a few picoseconds is changed for the next shorter one, or taken out.
+proc feeds_clock_gate {net} {
+  lassign [clock_loads $net] sinks stages
+  foreach stage $stages {
+    if {[string match sg13g2_slgcp* [[$stage getMaster] getName]]} { return 1 }
+  }
+  foreach stage $stages {
+    if {[feeds_clock_gate [[output_iterm $stage] getNet]]} { return 1 }
+  }
+  return 0
+}
+
 proc balance_branches {net target steps} {
   lassign [clock_loads $net] sinks stages
   foreach stage $stages {
@@ -147,7 +158,10 @@ proc balance_branches {net target steps} {
     # A branch gets a driver of its own only where it has more room than that driver takes. The driver only
     # separates the branch for its delay cells, so a small one serves. At buf_16 the drivers of one layout drew
     # a fifth of the block's power, every cycle, gated or not.
-    if {$room ne "" && $room > 0.12} {
+    # A net with clock gates below it is never delayed. The gates are delayed below them instead, where the
+    # delay cells stop with the gate, because above them 19 drivers and their delay cells drew an eighth of the
+    # idle power.
+    if {$room ne "" && $room > 0.12 && ![feeds_clock_gate $branch]} {
       set driver [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm [input_iterms $branch] { sta::db_to_sta_pin $iterm }] \
         -location [inst_centre $stage] -buffer_name clock_branch -net_name clock_branch]
       set room [room_below $branch $target]
