@@ -31,6 +31,13 @@ reset-xcheck: $(CHECK_NETLIST) $(RTL_FILES)
 mbist-netlist: $(CHECK_NETLIST)
 	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_netlist
 
+# one stuck read bit in a macro of each display, which must fail that macro alone
+mbist-faults: $(CHECK_NETLIST)
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_0 -with tests/cases/mbist_stuck_display_0.sv -fails 0 0
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_1 -with tests/cases/mbist_stuck_display_1.sv -fails 1 2
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_2 -with tests/cases/mbist_stuck_display_2.sv -fails 2 1
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_3 -with tests/cases/mbist_stuck_display_3.sv -fails 3 1
+
 equiv: $(CHECK_NETLIST) $(BUILD)/synth/$(DESIGN).v $(RTL_FILES)
 	$(CHECK_EQUIV) $< $(CHECK_WORK)/equiv
 
@@ -77,4 +84,4 @@ VIEW_SDC_FUNC := constraints/func.sdc
 check-views: $(VIEW_FILES) $(FINAL).def $(VIEW_SDC_FUNC)
 	scripts/check_views $(CHECK_DIR)/views $(VIEWS) $(FINAL).def $(BUILD)/parasitics $(VIEW_SDC_FUNC)
 
-.PHONY: scan-shift reset-xcheck mbist-netlist equiv power-ratios power-reports checks-front checks-selftest check-views
+.PHONY: scan-shift reset-xcheck mbist-netlist mbist-faults equiv power-ratios power-reports checks-front checks-selftest check-views
