@@ -34,6 +34,14 @@ mbist-netlist: $(CHECK_NETLIST)
 equiv: $(CHECK_NETLIST) $(BUILD)/synth/$(DESIGN).v $(RTL_FILES)
 	$(CHECK_EQUIV) $< $(CHECK_WORK)/equiv
 
+# The one-display workload with each display alone, on the RTL (LEVEL two-state or four-state) or on the netlist
+# of a stage (LEVEL synth, final or a layout stage).
+LEVEL ?= two-state
+DISPLAY_DESIGN := $(if $(filter two-state four-state,$(LEVEL)),$(LEVEL),$(call stage_netlist,$(LEVEL)))
+
+display-runs: $(filter-out two-state four-state,$(DISPLAY_DESIGN))
+	scripts/display_runs $(CHECK_DIR)/display_runs/$(LEVEL) $(DISPLAY_DESIGN) $(THREADS)
+
 POWER_DATABASE := $(call stage_database,$(POWER_STAGE))
 POWER_NETLIST := $(call stage_netlist,$(POWER_STAGE))
 POWER_PARASITICS := $(call stage_parasitics,$(POWER_STAGE))
@@ -77,4 +85,4 @@ VIEW_SDC_FUNC := constraints/func.sdc
 check-views: $(VIEW_FILES) $(FINAL).def $(VIEW_SDC_FUNC)
 	scripts/check_views $(CHECK_DIR)/views $(VIEWS) $(FINAL).def $(BUILD)/parasitics $(VIEW_SDC_FUNC)
 
-.PHONY: scan-shift reset-xcheck mbist-netlist equiv power-ratios power-reports checks-front checks-selftest check-views
+.PHONY: scan-shift reset-xcheck mbist-netlist equiv display-runs power-ratios power-reports checks-front checks-selftest check-views

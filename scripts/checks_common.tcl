@@ -51,6 +51,21 @@ proc design_entry {args} {
   return [dict get $design {*}$args]
 }
 
+# The display testbench runs with the main testbench's files, less the file of the main top.
+set display_bench_top ssp_display_tb
+
+proc display_bench_files {} {
+  set main_top [design_entry bench top]
+  set files {}
+  foreach path [design_entry bench files] {
+    if {[file rootname [file tail $path]] ne $main_top} {
+      lappend files [need_file [file join $::repository $path]]
+    }
+  }
+  lappend files [need_file [file join $::repository tb $::display_bench_top.sv]]
+  return $files
+}
+
 proc show_tail {log {count 12}} {
   set file [open $log]
   set lines [split [string trimright [read $file]] \n]
