@@ -4,11 +4,11 @@ Mutarex-SSP checks
 Mutarex-SSP is signed off by the sign-off command, which does not measure some of the block's targets. The
 project checks these with scripts of its own: the synthesized and later netlists proved equal to the RTL, known
 control outputs after reset, scan shift through the eight chains, a memory BIST run through the register port,
-the standard-cell power of the idle and one-display workloads against full load, with reports of that
-power by unit and group, and the hand-off views against the layout and the block's own timing. Each check
-is a make target of checks.mk, which the Makefile includes after its design variables. The commands of the
-simulator, the router and the equivalence checker are kept in tools/checks.mk, tools/equiv.mk and
-tools/equiv.tcl.
+the one-display workload with each display alone, the standard-cell power of the idle and one-display workloads
+against full load, with reports of that power by unit and group, and the hand-off views against the layout and
+the block's own timing. Each check is a make target of checks.mk, which the Makefile includes after its design
+variables. The commands of the simulator, the router and the equivalence checker are kept in tools/checks.mk,
+tools/equiv.mk and tools/equiv.tcl.
 
 Every check prints exactly one line that starts with its name and PASS or FAIL, and exits with 0 only on PASS.
 
@@ -38,10 +38,15 @@ Running the checks
      - scripts/mbist_netlist
      - The netlist of NETLIST_STAGE
      - 2 s
+   * - make display-runs
+     - scripts/display_runs
+     - The RTL, or the netlist of the stage that LEVEL names, and the display testbench
+     - 3 to 5 s
    * - make power-ratios
      - scripts/power_ratios
-     - The database and netlist of POWER_STAGE, its parasitics, the functional constraints, the testbench
-     - 60 s
+     - The database and netlist of POWER_STAGE, its parasitics, the functional constraints, the testbench and
+       the display testbench
+     - 70 s
    * - make check-floorplan
      - scripts/check_floorplan.tcl
      - The DEF of CHECK_STAGE (final for the finished layout)
@@ -53,10 +58,10 @@ Running the checks
    * - make power-reports
      - scripts/power_ratios, scripts/power_units.tcl
      - The same as power-ratios, for POWER_REPORT_STAGE
-     - 100 s
+     - 200 s
    * - make checks-front
      - scripts/run_checks
-     - The four checks above power-ratios, one after another
+     - equiv, reset-xcheck, scan-shift and mbist-netlist, one after another
      - 20 s
    * - make check-views
      - scripts/check_views
@@ -66,11 +71,12 @@ Running the checks
      - scripts/selftest
      - The synthesized netlist, the placed database and its netlist, the hand-off views, the bad inputs in
        tests/cases
-     - 3 min
+     - 5 min
 
 The run times were measured with four threads on the netlist of the first global placement (check-views on
 the final views), about 29,000
-cells, and the power check on the placed database. The synthesized netlist is built by make synth, and a layout
+cells, and the power check on the placed database. The power check, the self-test and make display-runs were timed
+with six threads, the power reports on the final layout. The synthesized netlist is built by make synth, and a layout
 stage by its own target (make place-global, make place).
 
 .. list-table::
@@ -79,6 +85,9 @@ stage by its own target (make place-global, make place).
    * - Variable
      - Default
      - Meaning
+   * - LEVEL
+     - two-state
+     - The design of make display-runs: two-state or four-state for the RTL, or a stage as for NETLIST_STAGE
    * - NETLIST_STAGE
      - synth
      - The netlist checked: synth (build/mutarex_ssp/synth/mutarex_ssp.v), final (the finishing stage's netlist),
@@ -105,7 +114,7 @@ writes the table to build/checks/STAGE/summary.txt and each log to build/checks/
 fails. On the synthesized netlist scan shift fails, because the chains are stitched after the first global
 placement. From that stage on all four checks can pass, so CI runs them with NETLIST_STAGE=place_global.
 
-Every simulation is four-state. Kit cells run from the PDK's Verilog models with their specify blocks off, and
+Every simulation is four-state, except the two-state display runs on the RTL. Kit cells run from the PDK's Verilog models with their specify blocks off, and
 the SRAM macros from the PDK's functional model, so every register starts at X until it is reset or loaded.
 Netlists are not simulated in two-state simulators, which do not drive the kit flops' delayed reset nets.
 
@@ -219,12 +228,40 @@ BIST_RESULT.
 Not covered: the macro's own faults, since the model is behavioural, the timing of BIST at 137 MHz, and the
 rules that refuse a start or an enable, which the testbench's mbist run checks on the RTL.
 
+Display runs
+------------
+
+The testbench's one_display run sends its slices to display 0 only. The displays' SRAM write buses differ in
+length, because the three macros of display 0 face one logic channel and those of displays 1 and 2 span two
+(Mutarex-SSP specification, section Floorplan), so the same workload is also run with each display alone. The display testbench tb/ssp_display_tb.sv uses the
+testbench's package, link model and reference model unchanged. Its top is ssp_display_tb, and the block's
+instance is dut with the testbench's port names.
+
+The run takes the display D from the plusarg +display=D and makes the start-up and reset sequence of the
+testbench. It then writes MAP_LO and MAP_HI so that slices 0 to NUM_SLICES/4 - 1 go to display D and the
+slices of display D in the reset map go to display 0, and sets CTRL.ENABLE. One frame follows with
+NUM_SLICES/4 slices at the largest chunk_size for that count and a pic_height of 4, with three idle cycles
+before every word. For display 0 the map is the reset map, and the run gives the same words in the same
+cycles as the testbench's one_display run (1,500 line words in 5,997 cycles).
+
+Every output word of every display is compared with the reference model, and the testbench's checks on
+unknown outputs, the reset, the register port, the configuration wait and the slice capacity are kept. The run
+fails when a line word waits, when a display other than D sends a packet or D sends none, and when the status
+is not 0 or a display ends with extra or missing words. It prints the one_display line and the BENCH PASS or
+BENCH FAIL line of the testbench.
+
+make display-runs runs the four displays in turn on the design that LEVEL names. The RTL runs use the builds of
+tools/bench.mk with the display testbench as top, in build/tb/display. A netlist runs from the kit's cell
+models, as in the BIST check. The check fails when a run fails, prints no one_display line or times out, and
+when the four runs differ in their words or cycles. Logs are written to build/checks/display_runs/LEVEL.
+
 Power ratios
 ------------
 
 Activity for full load, one display and idle comes from the testbench (the bench entry of design.json, with its
-plusargs), and activity for BIST from the BIST check's testbench, which runs BIST alone. Each is run on the
-netlist of the power stage together with the module tests/cases/power_window.sv:
+plusargs), the activity of each display alone from the display testbench, and activity for BIST from the BIST
+check's testbench, which runs BIST alone. Each is run on the netlist of the power stage together with the
+module tests/cases/power_window.sv:
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +274,9 @@ netlist of the power stage together with the module tests/cases/power_window.sv:
      - First to last input word accepted
    * - One display
      - +test=one_display
+     - First to last input word accepted
+   * - Display D alone (one_display_D)
+     - Display testbench, +display=D
      - First to last input word accepted
    * - Idle
      - +test=idle
@@ -265,10 +305,14 @@ clock-tree cells. The macros' power is left out of the ratios and included in th
      - At most 15% of full load
    * - One-display standard-cell power
      - At most 40% of full load
+   * - Standard-cell power of the worst display alone
+     - At most 40% of full load
    * - Memory BIST total power, macros included
      - Below full-load total power
 
-The script prints each workload's window, standard-cell, macro and total power, and the three ratios. Figures of
+The script prints each workload's window, standard-cell, macro and total power, and the ratios. Each display's
+ratio is printed on its own line, and the largest of the four is judged on the line of the worst display. The
+check fails when a display's figures are missing, since the worst display is then unknown. Figures of
 a placed database are estimates, because its clocks are ideal and its wires are estimated. The SRAM power rests
 on the macro's Liberty and is an estimate too.
 
@@ -352,10 +396,10 @@ writes build/checks/STAGE/power_reports:
 
    * - File
      - Contents
-   * - workload.rpt, one_display.rpt, idle.rpt, mbist.rpt
+   * - workload.rpt, one_display.rpt, one_display_D.rpt, idle.rpt, mbist.rpt
      - Power by group, by unit and by clock branch of one workload, with the corner, parasitics and window
    * - summary.rpt
-     - Every workload's totals, the three ratios, and the units and groups side by side
+     - Every workload's totals, the ratio lines, and the units and groups side by side
    * - cells.map
      - The unit, group and clock branch of every cell
    * - WORKLOAD_cells.txt
@@ -482,6 +526,10 @@ from tests/cases has edited one file.
    * - power-ratios
      - clock_gates_open.fault: the enable of every clock gate tied high, in the placed netlist
      - Idle standard-cell power 62% of full load
+   * - power-ratios-display
+     - display_2_gates_open.sv: the gates of display 2's writer, buffer and packetizer forced open in the run of
+       display 2 alone, on the placed database
+     - Worst display 2 at 41.9% of full load, while the one_display run stays at 35.1%
    * - floorplan-utilization
      - The placed DEF judged as the final layout
      - Final utilization 52.06%, outside 52.5% to 53.5%
