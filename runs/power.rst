@@ -203,10 +203,95 @@ and write registers on one edge for each word would keep its gate open in one cy
 much. Moving the buffer's capture and the packetizer's output loads into fewer cycles would gain most of the
 rest. These figures are estimates from the by-unit reports and were not simulated.
 
+One display, each display alone
+-------------------------------
+
+The one_display run sends its slices to display 0, whose three macros face one logic channel. The macros of
+displays 1 and 2 span two channels, so their write buses are longer, and the one-display limit is now held by
+the worst of the four displays, each run alone with the display testbench (Mutarex-SSP checks, section Display
+runs). The figures below were measured with ``make power-reports THREADS=6`` on commit 072f0a2, on the release
+1.0 layout (the layout of commit 3e9a1be, rebuilt unchanged from commit deec97f) and before any RTL change. They
+use the slow corner and the extracted parasitics of the final layout at that corner, as the power check does.
+Full load drew 19.376 mW of standard-cell power, the same as in the closing run.
+
+::
+
+  one_display    cell power  39.3 % of full load, limit 40 %, pass
+  one_display_0  cell power  39.3 % of full load
+  one_display_1  cell power  39.7 % of full load
+  one_display_2  cell power  39.6 % of full load
+  one_display_3  cell power  39.1 % of full load
+  worst display  cell power  39.7 % of full load at display 1, limit 40 %, pass
+
+The units of the active display in each run, in mW, from one_display_D.rpt. A unit's figure holds its flops
+and logic, and its gated tree is the branch of its clock gate. The buffer includes its three SRAM macros, which
+draw 0.815 to 0.817 mW in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Display alone
+     - Cells
+     - Ratio
+     - Writer
+     - Writer tree
+     - Buffer
+     - Buffer tree
+     - Packetizer
+     - Packetizer tree
+   * - 0
+     - 7.618
+     - 39.3%
+     - 1.032
+     - 0.304
+     - 1.532
+     - 0.507
+     - 1.337
+     - 0.322
+   * - 1
+     - 7.687
+     - 39.7%
+     - 1.124
+     - 0.304
+     - 1.551
+     - 0.486
+     - 1.360
+     - 0.298
+   * - 2
+     - 7.674
+     - 39.6%
+     - 1.092
+     - 0.300
+     - 1.554
+     - 0.525
+     - 1.350
+     - 0.287
+   * - 3
+     - 7.574
+     - 39.1%
+     - 1.029
+     - 0.288
+     - 1.483
+     - 0.539
+     - 1.353
+     - 0.295
+
+Display 0 alone gives the figures of the one_display run to the microwatt over the same 44.2 us window, so the
+display testbench repeats that workload. Display 1 is the worst at 39.7%, which leaves 0.063 mW below the limit
+of 7.750 mW. It draws 0.069 mW more than display 0, and its writer alone draws 0.092 mW more. The rise is in
+the writers' combinational power, which drives the write bus from the west strip to the macros: 0.400 mW for
+writer 1 and 0.381 mW for writer 2, against 0.298 mW for writer 0 and 0.354 mW for writer 3. The buffers and
+packetizers of the four displays lie within 0.07 mW of each other, and the three gated trees of a display add up
+to 1.088 to 1.133 mW. The parser, rate model and re-encoder draw the same in all four runs.
+
+The worst display passes, so release 1.0 meets the one-display limit on every display, with 0.3 points to
+spare. The self-test case power-ratios-display, which holds display 2's gates open in its own run, fails the
+check at 41.9% on the placed database while the one_display run stays at 35.1%.
+
 Not covered
 -----------
 
-Power was analysed at the slow corner only. The gated trees, whose cells the tree builder sizes for slew, were
+Power was analysed at the slow corner only, and each display alone with one seed of the testbench. The gated trees, whose cells the tree builder sizes for slew, were
 not resized, because each mW taken from them lowers full load more than one display and raises the ratio. The
 rib drivers (17 buf_16 with their long wires, 0.45 mW) and the delay cells that hold the ungated flops back to
 the gated ones were left as they are.
