@@ -120,6 +120,33 @@ proc limit_clock_fanout {clock_net limit {cell sg13g2_buf_8}} {
   return $split
 }
 
+# Sizes each buffer of the ungated tree, from the root down to the gates, to the smallest cell that keeps its output
+# slew within the limit. Most taps drive one to three gates or a branch driver, for which a buf_4 or buf_16 runs at
+# every edge with several times the internal power needed.
+proc size_clock_drivers {net slew_limit} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  lassign [clock_loads $net] sinks stages
+  foreach stage $stages {
+    set master [[$stage getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} continue
+    if {[lsearch $sizes $master] > 0} {
+      set name [$stage getName]
+      set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      foreach cell [lrange $sizes 0 [expr {[lsearch $sizes $master] - 1}]] {
+        replace_cell $name $cell
+        if {[get_property $pin slew_max_rise] <= $slew_limit} {
+          incr resized
+          break
+        }
+        replace_cell $name $master
+      }
+    }
+    incr resized [size_clock_drivers [[output_iterm $stage] getNet] $slew_limit]
+  }
+  return $resized
+}
+
 proc late_arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }

@@ -165,6 +165,8 @@ foreach {input net} $macro_buffers {
   $input connect $net
 }
 puts "cts: [limit_clock_fanout $clock_net 8 $tap_cell] buffers added on clock nets over the fanout limit"
+estimate_parasitics -placement
+puts "cts: [size_clock_drivers $clock_net 0.12] buffers of the ungated tree made smaller"
 
 # balance
 # Estimates from the placement missed the routed clock arrivals by up to 0.4 ns, and those from global routes by
