@@ -171,7 +171,7 @@ u_mbist runs March C- at the core clock, one operation per cycle, on one display
 
 The controller drives a bus shared by the four chunk buffers, with bist_select (the A_BIST_EN level) and bist_access (A_BIST_MEN for the current operation) for each display. Each collar registers the bus once beside its macro and expands the pattern bit to the 64 bits of A_BIST_DIN. A buffer passes the shared write, read, address and pattern lines to its collars only while its bist_select is high, and the expected bit only with a check of its own display, so the collars of the displays not under test hold zeros while their gate is closed. Three cycles after the controller issues a read, the collar compares the functional capture register with the expected bit, delayed to match, and a mismatch sets its sticky fail flag. bist_clear clears the flags at the start of a run, and the controller samples a display's flags at least four cycles after its last read. Comparing the capture register rather than A_DOUT keeps logic off the read path, and only a few wires cross the die.
 
-The capture register of a bank is clocked through its own gate, which opens on the edge after a BIST read of that macro as after a functional read. The collar gate of a display is open at bist_clear and from the cycle its bist_select rises until the compare of its last read has set the fail flag and its operation register has cleared. A capture gate that opened for functional reads alone would leave the collar comparing the last word read before BIST, which fails a good macro or passes a faulty one.
+The capture register of a bank is clocked through its own gate, which opens on the edge after a BIST read of that macro as after a functional read. The collar gate of a display is open at bist_clear and from the cycle its bist_select rises until the compare of its last read has set the fail flag and the collars' operation registers have cleared. A capture gate that opened for functional reads alone would leave the collar comparing the last word read before BIST, which fails a good macro or passes a faulty one.
 
 Neither A_MEN nor A_BIST_MEN may be high in the cycle before or after A_BIST_EN changes. The controller therefore leaves at least two idle cycles after raising bist_select and after the last access before lowering it, and raises the bist_select of one display at a time. An assertion checks this at the controller's outputs. The run flag is a single flop named running whose output drives the selects of the BIST paths, because the mbist mode holds that output at 1 by case analysis. At the end of a run the controller pulses done and leaves each macro's fail flag (bit 3D + B for bank B of display D) and the pass bit for BIST_RESULT and STATE.BIST_PASS. The buffers hold no valid data after a run.
 

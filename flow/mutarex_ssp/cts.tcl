@@ -70,6 +70,23 @@ foreach {strip x} $strips {
   }
 }
 
+# clock gates beside their groups
+# The placer leaves a gate where its enable logic pulls it, for some up to 840 um from the registers it clocks,
+# so each gate is moved to the centre of its loads' clock pins before the taps are chosen.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set points [lmap iterm [input_iterms [[$inst findITerm GCLK] getNet]] { lrange [$iterm getAvgXY] 1 2 }]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  incr moved
+}
+detailed_placement
+check_placement
+puts "cts: $moved clock gates moved beside their loads"
+
 # sinks to taps
 # Clock gates and flops go to separate taps, so that the flops that no gate serves can be delayed to meet the
 # gated ones without delaying the gates too.

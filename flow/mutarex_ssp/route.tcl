@@ -31,9 +31,14 @@ repair_antennas sg13g2_antennanp -ratio_margin 10
 check_antennas -report_file $build_dir/reports/antenna_global_route.rpt
 
 # Detailed routing starts only from a global route without overflow. The router writes its congestion report
-# only when there is overflow, so an old one is deleted first.
+# only when there is overflow, so an old one is deleted first. Markers of earlier global routes stay in the
+# database and go into the report too, so they are cleared as well.
 set congestion_report $build_dir/reports/congestion.rpt
 file delete $congestion_report
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 set congested 0
 if {[file exists $congestion_report]} {
