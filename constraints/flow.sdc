@@ -70,9 +70,12 @@ set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous assertion has n
 
 # test mode paths of the register port
 # With test_mode free the clock mux also passes core_clk to the register port flops. The reg_* ports reach core_clk
-# registers only through that test mode clock, which the shift mode times against the tester's budget.
+# registers only through that test mode clock, which the shift mode times against the tester's budget. The outputs
+# keep the shift mode's hold budget against core_clk, because no stage repairs the shift mode itself, and the
+# register port flops reach the outputs about 0.1 ns ahead of the mean core_clk arrival in test mode.
 set_false_path -from [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -to [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$core_outside -min 0.0 -add_delay [get_ports {reg_ack reg_rdata[*]}]
+set_false_path -setup -from [get_clocks core_clk] -to [get_ports {reg_ack reg_rdata[*]}] ;# setup is the shift mode's, at 40 ns
 
 # register port crossings
 # A request is held in the reg_clk capture registers until its acknowledge returns, and the core reads it only

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 balance_clock $clock_net
 repair_design
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.055
+repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.1
 
 # Only new and resized cells may move.
 set locked {}
