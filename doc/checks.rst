@@ -225,6 +225,32 @@ A register value with unknown bits fails the check. The access counts keep a run
 reaching the macros from passing. A failing macro is reported by its display and bank, from bit 3D + B of
 BIST_RESULT.
 
+``make mbist-faults`` repeats the run four times, each with one read data bit stuck in a macro of another
+display, forced at the macro's A_DOUT pin by a module from tests/cases/:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Stuck bit
+     - BIST_RESULT required
+   * - mbist_stuck_display_0.sv
+     - Display 0, bank 0, bit 5 at 1
+     - 0x001
+   * - mbist_stuck_display_1.sv
+     - Display 1, bank 2, bit 63 at 0
+     - 0x020
+   * - mbist_stuck_display_2.sv
+     - Display 2, bank 1, bit 37 at 0
+     - 0x080
+   * - mbist_stuck_display_3.sv
+     - Display 3, bank 1, bit 0 at 1
+     - 0x400
+
+Each run must flag that macro alone and end with BIST_PASS 0, while every other figure of the table above still
+holds. The runs show that a BIST read of each display reaches the capture register of its bank, whose clock gate
+a functional read alone would not open.
+
 Not covered: the macro's own faults, since the model is behavioural, the timing of BIST at 137 MHz, and the
 rules that refuse a start or an enable, which the testbench's mbist run checks on the RTL.
 
@@ -523,6 +549,9 @@ from tests/cases has edited one file.
    * - mbist-netlist
      - mbist_stuck_bit.sv: bit 37 of A_DOUT of display 2, bank 1 forced to 1
      - BIST_RESULT 0x080, display 2, bank 1
+   * - mbist-faults
+     - The synthesized netlist with no stuck bit, run as if display 0, bank 0 had to fail
+     - BIST_RESULT 0x000 flags no macro, not display 0 bank 0 alone
    * - power-ratios
      - clock_gates_open.fault: the enable of every clock gate tied high, in the placed netlist
      - Idle standard-cell power 62% of full load
@@ -548,6 +577,6 @@ The floorplan check holds the outline frozen at RTL freeze (Mutarex-SSP specific
 Whole run
 ---------
 
-make signoff rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off, and runs the floorplan, clock tree, equivalence, reset, scan shift, memory BIST, power and hand-off view checks on the final layout and netlist. The power step writes the power reports, and judges the ratios. The sign-off runs on THREADS threads beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. Logs are written to build/signoff_flow/.
+make signoff rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off, and runs the floorplan, clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, display runs, power and hand-off view checks on the final layout and netlist. The display runs are also run on the RTL in two and four states and on the synthesized netlist. The power step writes the power reports, and judges the ratios. The sign-off runs on THREADS threads beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. Logs are written to build/signoff_flow/.
 
 Results are recorded in runs/.
