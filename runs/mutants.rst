@@ -218,11 +218,50 @@ Mutant figures
 Coverage stayed at 837 of 842 lines and 394 of 402 branches, and the bench check passed all 11 runs in all
 three sign-off runs. The run on 810aad3, before the configuration-wait check, gave the same figures as 072b548.
 
+Release 1.1
+-----------
+
+The register-group gating of release 1.1 changed the writers, buffers, packetizers, BIST collars and the CRC
+module, so the draw changed too. The sign-off's mutant check on the release 1.1 RTL caught 29 of 30 mutants over
+all modules and 19 of 20 in control logic. The proof replaced five as equivalent, among them a gate enable held
+at 1 (u_buffer_0.u_writer.u_clock_gate_count) and an inverted reset term of the announce slot 1 gate, which
+change only when registers load a value they already hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Module
+     - Line
+     - Change
+     - Behaviour altered
+     - Answer
+   * - 23
+     - ssp_chunk_writer (display 3)
+     - 370
+     - ``~write_valid`` stuck at 1 in writer_idle
+     - None at the ports. The mutant and the logic are those of survivor 3 of release 1.0.
+     - Equivalent, by the argument for survivor 3, which the gating leaves as it was
+   * - 99
+     - ssp_mbist_collar (display 2, bank 1)
+     - 41
+     - sram_bist_memory_enable without its reset
+     - None at the ports. See the argument below.
+     - Equivalent
+
+Survivor 99 is survivor 109 of release 1.0 in the new collar. The collar's gate is open during reset, so in
+functional mode the flop loads 0 from its operation register's input at the first core_clk edge of the reset,
+since bist_select and bist_access are low. Only a test-mode reset pulse that ends between two edges can leave it
+at 1 after the reset. It then holds the collar busy, which opens the collar and macro gates for one edge, loads 0
+into it and clocks the macro with A_MEN low and A_BIST_EN low, so the macro ignores A_BIST_MEN. No read flag is
+set, so no capture register loads, and the fail flags keep their reset values. No port changes.
+
 Open points
 -----------
 
-Survivors 3, 31 and 109 remain in the mutant report. They are argued above and were not proved by the
-sign-off, whose proof stopped undecided on each.
+Survivors 3, 31 and 109 of release 1.0, and survivors 23 and 99 of release 1.1, remain in the mutant report.
+They are argued above and were not proved by the sign-off, whose proof stopped undecided on each. Survivor 31 of
+release 1.0 was not drawn again in release 1.1.
 
 ``scripts/run_bench.sh two-state`` used to fail every run at start-up (``FRAME_SLICES reports NUM_SLICES = 0``),
 while the sign-off's Verilator bench passed. Verilator updates the output of the kit's sequential UDP in the

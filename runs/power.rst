@@ -10,6 +10,9 @@ propagated clocks. The activity is a dump of every cell pin in each workload's w
 activity from it. Units, groups and the assignment of cells without hierarchy are described in the
 Mutarex-SSP checks, section Power reports.
 
+The sections up to One display, each display alone describe the layout of release 1.0, and section Release
+1.1 the register-group gating that followed.
+
 The sign-off command reports power at the typical corner, so its figure (29.47 mW on the full-load run of the
 layout of commit 3e9a1be) is not comparable with these.
 
@@ -288,10 +291,104 @@ The worst display passes, so release 1.0 meets the one-display limit on every di
 spare. The self-test case power-ratios-display, which holds display 2's gates open in its own run, fails the
 check at 41.9% on the placed database while the one_display run stays at 35.1%.
 
+Release 1.1: register-group gating
+----------------------------------
+
+Release 1.1 gives each register group of the writers, buffers and packetizers a clock gate of its own
+(Mutarex-SSP specification, Clock structure and Power budget). The figures below are the release 1.0 layout
+(section One display, each display alone) and the layouts of the three attempts at the 36% aim, each measured
+with ``make power-reports`` at the slow corner on the extracted parasitics of its final layout. Standard-cell
+power in mW, ratios to full load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Full load
+     - Display 0
+     - Display 1
+     - Display 2
+     - Display 3
+     - Idle
+     - BIST, total
+   * - Release 1.0 (3e9a1be)
+     - 19.376
+     - 7.618, 39.3%
+     - 7.687, 39.7%
+     - 7.674, 39.6%
+     - 7.574, 39.1%
+     - 1.833, 9.5%
+     - 22.8%
+   * - Attempt 1, group gates (5bdbf6a)
+     - 16.512
+     - 6.263, 37.9%
+     - 6.483, 39.3%
+     - 6.414, 38.8%
+     - 6.267, 38.0%
+     - 2.190, 13.3%
+     - 27.1%
+   * - Attempt 2, balance below the gates (a01c2bd)
+     - 16.403
+     - 6.125, 37.3%
+     - 6.315, 38.5%
+     - 6.262, 38.2%
+     - 6.128, 37.4%
+     - 2.000, 12.2%
+     - 26.3%
+   * - Attempt 3, ungated tree sized down (2ae5c03)
+     - 16.354
+     - 6.018, 36.8%
+     - 6.226, 38.1%
+     - 6.148, 37.6%
+     - 6.008, 36.7%
+     - 1.863, 11.4%
+     - 25.7%
+   * - Release 1.1, gates beside their groups (c0e2f06)
+     - 16.238
+     - 5.987, 36.9%
+     - 6.185, 38.1%
+     - 6.117, 37.7%
+     - 5.971, 36.8%
+     - 1.882, 11.6%
+     - 25.9%
+
+Attempt 1 was measured on display 0 only when it was built, and its layout was rebuilt unchanged later for the
+other displays. The worst display is display 1 in every layout, which holds 38.1% against the 40% limit. The
+one-display power itself fell by 1.50 mW for display 1 and 1.63 mW for display 0, and full load fell by 16.2%,
+so the ratio did not improve through a heavier full load. Idle rose from 9.5% to 11.6% and stays under 15%.
+
+The gating worked as the specification derives. An active display now draws 2.7 to 2.9 mW with its gated
+trees in one_display, within 5% of what it draws at full load, where display 0 drew 127% of its full-load power
+in release 1.0. The display's share of the one-display figure can therefore fall no further, and the ratio is
+held by the rest:
+
+* the ungated tree, which runs at every edge in every workload. With 73 gates instead of 17 it drew 1.619 mW in
+  attempt 1 against 1.349 mW in release 1.0, 0.27 mW more, which took most of the gain
+* the parser and rate model, which draw 33% and 35% of their full-load power in one_display, not 25%, because
+  their ungated flops run at every edge
+* the three idle writers, whose aligners see the shared write bus switch for the active display's words and draw
+  0.06 to 0.08 mW each above idle
+
+The attempts went after the ungated tree, since a milliwatt taken from it lowers both figures by the same amount
+and so lowers the ratio. Attempt 2 stopped the balance from putting drivers and delay cells on tap nets ahead of
+the gates, where 19 drivers and their delay cells ran at every edge, and put them below each gate instead. The
+ungated tree fell to 1.429 mW. Attempt 3 sized each buffer of the ungated tree to the smallest cell that keeps
+its output slew within 0.12 ns, since most taps drive one to three gates and the flop ribs a single delay cell.
+24 buffers were made smaller. The release layout then moved each gate to the centre of its loads, which the
+specification requires, and took 0.12 mW off full load with the ratios unchanged.
+
+Each attempt missed 36% by more than two points on display 1. Its 6.185 mW in the release layout are the idle
+power of 1.882 mW, 2.84 mW of display 1 above its idle power, 1.20 mW of the shared units above theirs (30% of
+their full-load share), 0.19 mW of the idle writers and 0.08 mW at the top level. 36% of full load is 5.846 mW.
+A cut in the idle power lowers full load by the same amount, so it would take 0.53 mW, 40% of the ungated tree.
+Isolating the write bus from the idle writers would take their 0.19 mW away but save about three times as much
+at full load, where every writer sees the other displays' words, so it would raise the ratio. 40% remains the
+limit, and the worst display meets it with 1.9 points to spare.
+
 Not covered
 -----------
 
-Power was analysed at the slow corner only, and each display alone with one seed of the testbench. The gated trees, whose cells the tree builder sizes for slew, were
-not resized, because each mW taken from them lowers full load more than one display and raises the ratio. The
-rib drivers (17 buf_16 with their long wires, 0.45 mW) and the delay cells that hold the ungated flops back to
-the gated ones were left as they are.
+Power was analysed at the slow corner only, and each display alone with one seed of the testbench. The gated
+trees, whose cells the tree builder sizes for slew, were not resized, because each mW taken from them lowers full
+load more than one display and raises the ratio. In release 1.1 the buffers of the ungated tree are sized for a
+slew of 0.12 ns, and the delay cells that hold the ungated flops back to the gated ones were left as they are.
