@@ -517,7 +517,8 @@ cannot run:
 make checks-selftest runs each check on a bad input and passes only if every check fails with the expected
 message. The views cases need the hand-off views, which the target then builds. The bad netlists are made from the synthesized or placed netlist by scripts/edit_netlist, which
 reconnects pins as a fault file in tests/cases says. A bad view is a copy of the views folder in which a script
-from tests/cases has edited one file.
+from tests/cases has edited one file. The failures below were seen on the release 1.1 layout, built from commit dc521d5, whose
+layout equals that of commit 1b1678e.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +534,7 @@ from tests/cases has edited one file.
      - Undecided, the budget ran out
    * - reset-xcheck
      - packetizer_2_unreset.fault: every register of display 2's packetizer without its reset
-     - out2_valid unknown from 255.5 ns on
+     - A control output unknown at 255.5 ns
    * - reset-xcheck-no-simulator
      - A simulator command that is not installed
      - The simulator is not installed
@@ -542,7 +543,7 @@ from tests/cases has edited one file.
      - No scan chains
    * - scan-shift
      - scan_enable_cut.fault: SCE of the CTRL.ENABLE flop tied low, in the placed netlist
-     - Chain 4 unknown from its first compared bit
+     - A chain that does not shift its pattern
    * - scan-shift-no-netlist
      - A netlist that does not exist
      - The netlist is missing
@@ -554,14 +555,14 @@ from tests/cases has edited one file.
      - BIST_RESULT 0x000 flags no macro, not display 0 bank 0 alone
    * - power-ratios
      - clock_gates_open.fault: the enable of every clock gate tied high, in the placed netlist
-     - Idle standard-cell power 62% of full load
+     - Idle standard-cell power 62.7% of full load, one display 74.4%, the worst display alone 75.0%
    * - power-ratios-display
-     - display_2_gates_open.sv: the gates of display 2's writer, buffer and packetizer forced open in the run of
-       display 2 alone, on the placed database
-     - Worst display 2 at 41.9% of full load, while the one_display run stays at 35.1%
+     - display_2_gates_open.sv: the 17 group gates of display 2's writer, buffer and packetizer forced open in the
+       run of display 2 alone, on the placed database
+     - Worst display 2 at 50.5% of full load, while every other ratio passes
    * - floorplan-utilization
      - The placed DEF judged as the final layout
-     - Final utilization 52.06%, outside 52.5% to 53.5%
+     - Final utilization 52.17%, outside 52.5% to 53.5%
    * - views-lef
      - views_port_east.tcl: the pin of in_valid moved to the east edge of the abstract
      - The pin differs from the DEF, and in_valid is on the east edge

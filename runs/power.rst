@@ -343,7 +343,7 @@ power in mW, ratios to full load:
      - 6.008, 36.7%
      - 1.863, 11.4%
      - 25.7%
-   * - Release 1.1, gates beside their groups (c0e2f06)
+   * - Gates beside their groups (c0e2f06)
      - 16.238
      - 5.987, 36.9%
      - 6.185, 38.1%
@@ -351,11 +351,21 @@ power in mW, ratios to full load:
      - 5.971, 36.8%
      - 1.882, 11.6%
      - 25.9%
+   * - Release 1.1, hold repair for sign-off (1b1678e)
+     - 16.329
+     - 6.023, 36.9%
+     - 6.209, 38.0%
+     - 6.132, 37.6%
+     - 5.994, 36.7%
+     - 1.882, 11.5%
+     - 25.9%
 
 Attempt 1 was measured on display 0 only when it was built, and its layout was rebuilt unchanged later for the
-other displays. The worst display is display 1 in every layout, which holds 38.1% against the 40% limit. The
-one-display power itself fell by 1.50 mW for display 1 and 1.63 mW for display 0, and full load fell by 16.2%,
-so the ratio did not improve through a heavier full load. Idle rose from 9.5% to 11.6% and stays under 15%.
+other displays. The release layout is that of ``make signoff`` from a fresh clone of commit 1b1678e, whose
+constraints and ECO repair hold for sign-off (runs/release_1_1.rst). The worst display is display 1 in every
+layout, which holds 38.0% against the 40% limit in the release layout. The one-display power itself fell by
+1.48 mW for display 1 and 1.60 mW for display 0, and full load fell by 15.7%, so the ratio did not improve
+through a heavier full load. Idle rose from 9.5% to 11.5% and stays under 15%.
 
 The gating worked as the specification derives. An active display now draws 2.7 to 2.9 mW with its gated
 trees in one_display, within 5% of what it draws at full load, where display 0 drew 127% of its full-load power
@@ -377,13 +387,13 @@ its output slew within 0.12 ns, since most taps drive one to three gates and the
 24 buffers were made smaller. The release layout then moved each gate to the centre of its loads, which the
 specification requires, and took 0.12 mW off full load with the ratios unchanged.
 
-Each attempt missed 36% by more than two points on display 1. Its 6.185 mW in the release layout are the idle
-power of 1.882 mW, 2.84 mW of display 1 above its idle power, 1.20 mW of the shared units above theirs (30% of
-their full-load share), 0.19 mW of the idle writers and 0.08 mW at the top level. 36% of full load is 5.846 mW.
-A cut in the idle power lowers full load by the same amount, so it would take 0.53 mW, 40% of the ungated tree.
-Isolating the write bus from the idle writers would take their 0.19 mW away but save about three times as much
-at full load, where every writer sees the other displays' words, so it would raise the ratio. 40% remains the
-limit, and the worst display meets it with 1.9 points to spare.
+Each attempt missed 36% by more than two points on display 1. Its 6.209 mW in the release layout are the idle
+power of 1.882 mW, 2.84 mW of display 1 above its idle power, 1.21 mW of the shared units above theirs (30% of
+their full-load share), 0.19 mW of the idle writers and 0.08 mW at the top level. 36% of full load is 5.878 mW.
+A cut in the idle power lowers full load by the same amount, so it would take 0.52 mW, 39% of the ungated tree
+(1.311 mW). Isolating the write bus from the idle writers would take their 0.19 mW away but save about three
+times as much at full load, where every writer sees the other displays' words, so it would raise the ratio. 40%
+remains the limit, and the worst display meets it with 2.0 points to spare.
 
 Not covered
 -----------

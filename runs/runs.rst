@@ -108,3 +108,30 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 53.0%
      - closure
+   * - Register-group gates, attempt 1
+     - GDS, own checks
+     - +0.242 ns
+     - 0
+     - +0.101 ns
+     - 0
+     - not run
+     - 53.2%
+     - power
+   * - Gates beside their groups, balance below the gates, ungated tree sized down
+     - GDS, whole sign-off, failed only the record of release 1.0's figures
+     - +0.281 ns (sign-off)
+     - 0
+     - +0.065 ns (sign-off, shift mode)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.2%
+     - release_1_1
+   * - Release 1.1, hold repaired for sign-off
+     - GDS, make signoff from a fresh clone, SIGNOFF PASS
+     - +0.254 ns (sign-off)
+     - 0
+     - +0.118 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.4%
+     - release_1_1

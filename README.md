@@ -4,43 +4,74 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ![Routed layout](runs/mutarex_ssp_routed.png)
 
+## Release 1.1
+
+Release 1.1 is signed off from commit 1b1678e. It recovers the one-display power margin of release 1.0 through the RTL's clock gating, with nothing changed at the ports. Each register group of a display's writer, buffer and packetizer now has a clock gate of its own whose enable is that group's load condition, 17 gates for each display where release 1.0 had 3 (Mutarex-SSP specification, Clock structure and Power budget). A bank's capture gate also opens after a BIST read, and the collars take the shared BIST bus only while their display is selected. An RTL assertion for each group checks that its gate is open whenever the group would change. The reason for this change after RTL freeze is the power record of release 1.0 (runs/power.rst, One-display margin).
+
+The layout flow follows: each gate is moved beside its registers before the clock tree is built, no delay cell is put ahead of a gate, the buffers of the ungated tree are sized to their loads, the routing stage's overflow check no longer counts markers of earlier global routes, and the flow repairs the register port outputs against the shift mode's hold budget. New checks measure the one-display power with each display alone (display testbench, `make display-runs`), and run memory BIST with one stuck bit in a macro of each display (`make mbist-faults`). The locked testbench and reference model are unchanged and pass every run on the RTL and both netlists.
+
+`make signoff` rebuilt commit 1b1678e from a fresh clone with an empty build folder and gave SIGNOFF PASS (30 checks, the kit's extra DRC rules included) with every own check passing: 22 steps passed, 0 failed, 0 open, in 18.5 minutes on eight threads. `signoff run --record` on the same build passed and left runs/signoff.csv unchanged, and `signoff run --release` passed (30 checks). `.ci/run` passed on a clean clone of commit 4a57686 in 4 minutes. The record is runs/release_1_1.rst. Later commits change documents, run records and one self-test case only: the self-test's display 2 case named the gates of release 1.0 until commit 4a57686, and all 15 self-test cases now fail as they must.
+
+| Figure | Release 1.0 (3e9a1be) | Release 1.1 (1b1678e) |
+|---|---|---|
+| One display, worst display alone | 39.7% (display 1) | 38.0% (display 1) |
+| One display, display 0 alone | 39.3% | 36.9% |
+| Idle | 9.5% | 11.5% |
+| Memory BIST, total power | 22.8% | 25.9% |
+| Standard-cell power at full load, slow corner | 19.376 mW | 16.329 mW |
+| Power at full load, sign-off, typical corner | 29.47 mW | 24.25 mW |
+| Setup slack, slow corner | +0.233 ns | +0.254 ns |
+| Hold slack, fast corner | +0.101 ns | +0.118 ns |
+| core_clk insertion and skew, slow corner | 1.488 to 1.956 ns, 0.468 ns | 1.459 to 1.978 ns, 0.519 ns |
+| Cells, synthesized and final | 26,665 and 34,565 | 26,833 and 35,300 |
+| Utilization | 53.0% | 53.4% |
+| Flops | 4,626 | 4,634 |
+
+Open with release 1.1:
+
+- The aim of 36% for the worst display alone was missed by three attempts (39.3%, 38.5% and 38.1% on display 1), which runs/power.rst records with their cause. An active display now draws what it draws at full load, and the rest of the ratio is held by the ungated clock tree, which grew with the 56 new gates, by the shared units, which draw a third of their full-load power in one_display, and by the idle writers, which see the shared write bus switch. 40% remains the limit, met with 2.0 points to spare.
+- One of 30 general mutants and one of 20 control mutants survive the testbench, survivor 23 (chunk writer, writer_idle) and survivor 99 (BIST collar, an unreset memory enable). They are the survivors 3 and 109 of release 1.0 in the new RTL and are argued to change no output in runs/mutants.rst, which the sign-off's proof did not settle.
+- The sign-off's extraction gives the long clock nets about five times the resistance of the router's, so the router reads hold up to 0.05 ns more optimistic than sign-off on the trees of the collar gates. The ECO's hold margin of 0.1 ns covers it.
+- Utilization is 53.4%, 0.1 point under the top of the window of 52.5 to 53.5%.
+- Density rules were not run, since fill is left to the chip. The testbench switches test_mode while the clocks run (core_reset and reg_reset runs), which the interface specification does not provide for. The abstract obstructs every layer over the whole outline.
+
 ## Release 1.0
 
-Release 1.0 is signed off from commit 3e9a1be. `make signoff` rebuilt it from a fresh clone with an empty build folder, to GDS and the hand-off views, and gave SIGNOFF PASS (30 checks, every mode at the slow, typical and fast corners, the kit's extra DRC rules included) with every own check passing: 17 steps passed, 0 failed, 0 open, in 18 minutes on eight threads. The run record is runs/closure.rst. The release run repeated `make signoff` on commit 3d89d03, which changes documents only, with the same figures, and `.ci/run` passed on a clean clone in 4 minutes (runs/release.rst). Later commits change documents and the self-test script only.
+Release 1.0 is signed off from commit 3e9a1be and rebuilds from that commit with `make signoff`. It rebuilt from a fresh clone with an empty build folder, to GDS and the hand-off views, and gave SIGNOFF PASS (30 checks, every mode at the slow, typical and fast corners, the kit's extra DRC rules included) with every own check passing: 17 steps passed, 0 failed, 0 open, in 18 minutes on eight threads. The run record is runs/closure.rst. The release run repeated `make signoff` on commit 3d89d03, which changes documents only, with the same figures, and `.ci/run` passed on a clean clone in 4 minutes (runs/release.rst).
 
-Open with release 1.0:
+Open with release 1.0, and closed or changed by release 1.1 where noted:
 
-- The one-display power ratio is 39.3% against the 40% target, 0.7 points of margin. Display 0 draws 127% of its full-load power in that workload because its gates open on more cycles per word, which the RTL's load schedule sets (runs/power.rst). An RTL change for it waits for the next release.
-- Two of 30 general mutants and one of 20 control mutants survive the testbench. Each is argued in runs/mutants.rst to change no output, which the sign-off's proof did not settle within its time limit: survivor 3 (chunk writer, writer_idle) flips only an isolated idle cycle that the two-cycle idle filter hides, survivor 31 (parser, APPLY_WAIT) selects its wrong value only while the parser's clock gate is closed, and survivor 109 (BIST collar, an unreset memory enable) differs only until the first buffer clock edge, while A_BIST_EN is 0.
+- The one-display power ratio was 39.3% with display 0 alone, and 39.7% with display 1 alone, the worst, measured later on the same layout (runs/power.rst, One display, each display alone). No display exceeded 40%. Release 1.1 recovers part of the margin.
+- Two of 30 general mutants and one of 20 control mutants survived the testbench, each argued in runs/mutants.rst to change no output: survivor 3 (chunk writer, writer_idle), survivor 31 (parser, APPLY_WAIT) and survivor 109 (BIST collar, an unreset memory enable).
 - Density rules were not run, since fill is left to the chip.
 - The testbench switches test_mode while the clocks run (core_reset and reg_reset runs), which the interface specification does not provide for. No failure follows from it.
 
 ## Targets and results
 
-The figures come from `make signoff` on commit 3e9a1be (sign-off figures in runs/signoff.csv) and from its own checks on the final netlist and layout.
+The figures come from `make signoff` on commit 1b1678e (sign-off figures in runs/signoff.csv) and from its own checks on the final netlist and layout.
 
 | Target | Required | Measured |
 |---|---|---|
-| Clock | 137 MHz (7.299 ns) at the slow corner | setup slack +0.233 ns (func and mbist, slow), +11.67 ns (shift, 40 ns) |
-| Hold | no violation at any corner | +0.101 ns (fast corner) |
-| Clock tree | insertion at most 3.0 ns, skew at most 0.6 ns | core_clk 1.488 to 1.956 ns, skew 0.468 ns over 4,557 pins (slow); reg_clk skew 0.002 ns |
-| Macro clock schedule | about 0.3 ns ahead of the flops | macros mean 1.544 ns, flops mean 1.903 ns (0.36 ns ahead, slow, late) |
+| Clock | 137 MHz (7.299 ns) at the slow corner | setup slack +0.254 ns (func and mbist, slow), +11.25 ns (shift, 40 ns) |
+| Hold | no violation at any corner | +0.118 ns (func, shift and mbist, fast corner) |
+| Clock tree | insertion at most 3.0 ns, skew at most 0.6 ns | core_clk 1.459 to 1.978 ns, skew 0.519 ns over 4,565 pins (slow); reg_clk skew 0.006 ns |
+| Macro clock schedule | about 0.3 ns ahead of the flops | macros mean 1.517 ns, flops mean 1.886 ns (0.37 ns ahead, slow, late) |
 | Throughput | 1.0 input word per cycle at full load | 1.0 (workload run) |
-| Cells | about 32,000 placed | 26,665 synthesized, 32,043 placed, 34,565 after the clock tree and repair |
-| Outline and utilization | 53%, 3:2, die at most 3,270,000 um2 | 2,211.84 x 1,474.20 um (3,260,693 um2, frozen), 53.0% |
-| Standard-cell power, idle | at most 15% of full load | 9.5% (runs/power.rst, slow corner, extracted parasitics) |
-| Standard-cell power, one display | at most 40% of full load | 39.3% (runs/power.rst) |
-| Memory BIST power | below full load | 22.8% of full load (runs/power.rst) |
-| Power at full load | reported | 29.47 mW (sign-off, typical corner) |
-| IR drop | at most 1.6% | VDD 0.60%, VSS 0.58% |
+| Cells | about 32,000 placed | 26,833 synthesized, 35,300 after the clock tree and repair |
+| Outline and utilization | 53%, 3:2, die at most 3,270,000 um2 | 2,211.84 x 1,474.20 um (3,260,693 um2, frozen), 53.4% |
+| Standard-cell power, idle | at most 15% of full load | 11.5% (runs/power.rst, slow corner, extracted parasitics) |
+| Standard-cell power, one display | at most 40% of full load, worst display alone | 38.0% (display 1 alone); 36.9%, 37.6% and 36.7% for displays 0, 2 and 3 (runs/power.rst) |
+| Memory BIST power | below full load | 25.9% of full load (runs/power.rst) |
+| Power at full load | reported | 24.25 mW (sign-off, typical corner) |
+| IR drop | at most 1.6% | VDD 0.55%, VSS 0.60% |
 | DRC | no marker | 0 markers, 862 rules of the kit's deck with the extra rules (density not checked) |
-| LVS | clean | 0 opens, 0 shorts, 132,043 instances and 307 ports compared |
-| Equivalence | final netlist equal to the RTL | proved by the own check; the sign-off's RTL check rests 15 of 17,436 compare points (re-encoder map registers) on 20,000 random cycles |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.0% branches |
-| Mutants | at the locked bars | 28 of 30 (93.3%) and 19 of 20 control (95%); the survivors are argued equivalent in runs/mutants.rst |
-| Scan | eight chains within one flop | 578 to 579 flops, shifted on the final netlist |
-| Memory BIST | all twelve macros pass | March C- passes on all twelve on the final netlist, 10,356 cycles |
-| Hand-off views | read back as the chip reads them | abstract and three Liberty views agree with the layout within 30 ps at every port group (runs/views.rst) |
+| LVS | clean | 0 opens, 0 shorts, 132,184 instances and 307 ports compared |
+| Equivalence | final netlist equal to the RTL | proved by the own check; the sign-off's RTL check rests 14 of 17,460 compare points (re-encoder map registers) on 20,000 random cycles |
+| Coverage | 90% of lines and branches | 99.7% lines, 97.8% branches |
+| Mutants | at the locked bars | 29 of 30 (96.7%) and 19 of 20 control (95%); the survivors are argued equivalent in runs/mutants.rst |
+| Scan | eight chains within one flop | 579 to 580 flops, shifted on the final netlist |
+| Memory BIST | all twelve macros pass, a stuck bit fails its macro alone | March C- passes on all twelve on the final netlist, 10,356 cycles; a stuck bit in a macro of each display fails that macro alone |
+| Hand-off views | read back as the chip reads them | abstract and three Liberty views agree with the layout (runs/views.rst) |
 
 ## Documents
 
@@ -60,8 +91,8 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 
 | Command | Result |
 |---|---|
-| `make signoff` | Everything from a clean checkout: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off beside the own checks on the final layout and netlist, ending with a count of passed, failed and open steps (18 minutes on eight threads) |
-| `make ci` | The test command: front-end sign-off checks (lock, design, bench, coverage, mutants), synthesis, placement, the own checks on the synthesized and placed netlists, the floorplan check and the early constraint check (4 minutes on a clean clone) |
+| `make signoff` | Everything from a clean checkout: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off beside the own checks on the final layout and netlist, ending with a count of passed, failed and open steps (18.5 minutes on eight threads) |
+| `make ci` | The test command: front-end sign-off checks (lock, design, bench, coverage, mutants), synthesis, placement, the own checks on the synthesized and placed netlists, the display runs on the RTL, the floorplan check and the early constraint check (4 minutes on a clean clone) |
 | `make synth`, `make place` | Synthesized netlist; floorplan, scan flops, grid and placement |
 | `make views` | Every hand-off view below |
 | `make gds` | Clock tree, routing, ECO and finishing, and the GDS, build/mutarex_ssp/final/mutarex_ssp.gds |
@@ -69,7 +100,9 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 | `make liberty` | Liberty at the slow, typical and fast corners, build/mutarex_ssp/views/mutarex_ssp_CORNER.lib |
 | `make netlist`, `make spef` | Final netlist and its parasitics, build/mutarex_ssp/views/ |
 | `make sdc` | Constraints of the func, shift and mbist modes, build/mutarex_ssp/views/ |
-| `make power-reports` | Power by unit and group of the four workloads, build/checks/final/power_reports/ |
+| `make power-reports` | Power by unit and group of the eight workloads (full load, one display, each display alone, idle, BIST), build/checks/final/power_reports/ |
+| `make display-runs LEVEL=two-state` | The display testbench with each display alone, on the RTL (two-state or four-state) or a stage's netlist (synth, final) |
+| `make mbist-faults NETLIST_STAGE=final` | Memory BIST with one stuck bit in a macro of each display, which must fail that macro alone |
 | `make check-views`, `make check-floorplan CHECK_STAGE=final`, `make check-clock-tree` | Own checks of the views, the floorplan and the clock tree (doc/checks.rst) |
 | `make pictures` | Layout pictures in runs/ |
 
@@ -77,10 +110,13 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 
 ## Status
 
-RTL freeze was declared at commit 6934ce3. Since then the RTL has changed once, in the parser, because the extra_words run showed that words after a frame's last line set EXTRA_WORDS while ENABLE was cleared (runs/mutants.rst), and the assertions of two units were made to accept an unknown first past value, which leaves the synthesized netlist unchanged. The outline is frozen in the specification.
+RTL freeze was declared at commit 6934ce3. Since then the RTL has changed twice: in the parser, because the extra_words run showed that words after a frame's last line set EXTRA_WORDS while ENABLE was cleared (runs/mutants.rst), and in release 1.1 for the register-group clock gating, because of the power record of release 1.0. The assertions of two units were also made to accept an unknown first past value, which left the synthesized netlist unchanged. The outline is frozen in the specification.
 
 Closed:
 
 - Trial netlist through placement, the first full pass, and the second review cases R2-1 to R2-6 (doc/design_review.rst).
 - Closure: the frozen outline in the limits and the floorplan check, `make signoff` from a clean checkout, a test or an argument for every surviving mutant, the extra_words case in the testbench, specification, model and RTL, and a pending list that holds only misses (now none).
 - Hand-off: power reports, views read back as the chip reads them, integration notes, and release 1.0.
+- Release 1.1: register-group clock gating, the one-display power of each display alone before and after, DR-12 and DR-13 with their runs, and the release run from a fresh clone.
+
+Open: the 36% aim for one display, and the other items listed under Release 1.1.
