@@ -1,6 +1,7 @@
 {
   "top": "mutarex_ssp",
   "files": [
+    "rtl/ssp_release_pkg.sv",
     "rtl/ssp_clock_gate.sv",
     "rtl/ssp_clock_mux.sv",
     "rtl/ssp_sync.sv",
@@ -15,6 +16,7 @@
     "rtl/ssp_reencoder.sv",
     "rtl/ssp_parser.sv",
     "rtl/ssp_reg_port.sv",
+    "rtl/ssp_metal_revision.sv",
     "rtl/ssp_regs.sv",
     "rtl/ssp_mbist.sv",
     "rtl/mutarex_ssp.sv"

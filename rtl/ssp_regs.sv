@@ -50,6 +50,7 @@ module ssp_regs #(
   localparam logic [7:0] ADDR_FRAME_PICTURE = 8'h09;
   localparam logic [7:0] ADDR_FRAME_SLICES  = 8'h0A;
   localparam logic [7:0] ADDR_FRAME_COUNT   = 8'h0B;
+  localparam logic [7:0] ADDR_ID            = 8'h0C;
 
   // slice i on display i div (NUM_SLICES/4)
   function automatic logic [MAP_BITS-1:0] map_reset_value();
@@ -84,6 +85,7 @@ module ssp_regs #(
   logic [63:0] map_wide;
   logic [MAP_BITS-1:0] map_next;
   logic [31:0] read_value;
+  logic [7:0]  metal_revision;
 
   // registers load only on an access or a status event. The gate also opens in reset because a
   // simulation that starts in reset must still load the reset values
@@ -178,6 +180,13 @@ module ssp_regs #(
     end
   end
 
+  // identification
+  ssp_metal_revision #(
+    .REVISION (ssp_release_pkg::METAL_REVISION)
+  ) u_metal_revision (
+    .revision (metal_revision)
+  );
+
   // read
   always_comb begin
     case (access_addr)
@@ -198,6 +207,7 @@ module ssp_regs #(
                                         1'b0, display_slices[0],
                                         3'b0, frame_slices};
       ADDR_FRAME_COUNT:   read_value = {rejected_frames, accepted_frames};
+      ADDR_ID:            read_value = {ssp_release_pkg::BLOCK_CODE, ssp_release_pkg::RELEASE, metal_revision};
       default:            read_value = 32'b0;
     endcase
   end
