@@ -113,7 +113,7 @@ Ports
      - in
      - 1
      - static
-     - Test mode, 0 in functional use
+     - Test mode, 0 in functional use, changed only with both clocks stopped
    * - scan_en
      - in
      - 1
@@ -337,6 +337,13 @@ Addresses are register numbers. Addresses not listed read 0 and ignore writes. W
      - R
      - Bits 15:0 accepted frames, bits 31:16 rejected frames, each counting modulo 65536
      - 0
+   * - 0x0C
+     - ID
+     - R
+     - Bits 7:0 METAL_REVISION, bits 15:8 RELEASE (0x12), bits 31:16 BLOCK_CODE (0x5350)
+     - 0x5350_1200 in the base layers
+
+ID identifies the block to software. BLOCK_CODE and RELEASE change only with a new mask set. METAL_REVISION is 0 in the base layers and is raised by each metal-only change, which sets its bits by moving tie connections in the metal layers. ID holds its value through both resets, and writes to it are ignored.
 
 STATE.IDLE is 1 when no line is being received or completed and every display has sent all that it has buffered, with no packet open and no read in flight.
 
@@ -385,3 +392,11 @@ Test
 ----
 
 With test_mode at 1 the register-port flip-flops run on core_clk and both reset synchronizers are bypassed. With scan_en at 1 every flip-flop shifts through eight scan chains from scan_in to scan_out. In functional use test_mode and scan_en are 0. scan_out is 0 in the RTL, before the chains are stitched.
+
+test_mode selects the clock of the register-port flip-flops and the path of both resets, so it must never change while a clock runs. It is changed in this order:
+
+1. Stop core_clk and reg_clk low, after at least one full period of each since its last rising edge.
+2. Change test_mode, and keep both clocks low for at least 40 ns after the change, so that the register-port clock multiplexer and both reset paths have settled.
+3. Restart both clocks, each with a full low phase before its first rising edge.
+
+Registers keep their values through the sequence. A register access must not be in progress while test_mode changes: reg_ack must be low and reg_req must stay low until the clocks run again. scan_en changes only between shift and capture, with core_clk stopped low.
