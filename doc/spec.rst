@@ -169,7 +169,7 @@ Identification
 
 The ID register has no flip-flops of its own. Its read value is a constant of the read multiplexer in u_regs, loaded into access_rdata like any other register. BLOCK_CODE, RELEASE and METAL_REVISION are parameters of the package ssp_release_pkg, which the reference model also reads, so a metal-only change and its model cannot disagree about the revision.
 
-BLOCK_CODE and RELEASE are ordinary constants that synthesis folds into the multiplexer. METAL_REVISION is not, because a metal-only change must be able to alter it without new gates. u_metal_revision gives each of its eight bits two tie cells, u_tie_high (sg13g2_tiehi) and u_tie_low (sg13g2_tielo), under g_bit[i]. The parameter connects one of them to the bit, and the other output is left open. Both are kit instances, so synthesis keeps them and cannot propagate the constant into the multiplexer, and the layout keeps both as dont_touch cells placed side by side. A metal-only change sets a bit by moving the bit's net from one tie cell's output to the other's, which touches only Metal1 and the vias above it.
+BLOCK_CODE and RELEASE are ordinary constants that synthesis folds into the multiplexer. METAL_REVISION is not, because a metal-only change must be able to alter it without new gates. u_metal_revision gives each of its eight bits two tie cells, u_tie_high (sg13g2_tiehi) and u_tie_low (sg13g2_tielo), under g_bit[i]. The parameter connects one of them to the bit, and the other output is left open. Both are kit instances, so synthesis keeps them and cannot propagate the constant into the multiplexer, and the layout keeps both as dont_touch cells placed side by side. A metal-only change sets a bit by moving the bit's net from one tie cell's output to the other's, which changes wiring alone.
 
 Memory BIST
 ~~~~~~~~~~~
