@@ -264,24 +264,67 @@ proc report_clock_arrivals {stage clock_net} {
   puts [string trimright $line ";"]
 }
 
-# Extracts the routed wires and writes one SPEF a scene, with the capacitance spread that sign-off puts on the
-# nominal rules of the kit, and reads each into its scene.
-proc extract_scenes {name} {
-  file mkdir $::build_dir/parasitics
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  set nominal $::build_dir/parasitics/$name.spef
-  write_spef $nominal
+# resistance of each cut layer in the kit's technology LEF
+proc lef_cut_resistances {} {
+  set file [open $::env(TECH_LEF)]
+  regsub -all -line {#.*$} [read $file] "" text
+  close $file
+  set found {}
+  foreach {block name body} [regexp -all -inline -line -- {^LAYER (\S+)\s*$((?:\n(?!END ).*)*)} $text] {
+    if {[regexp {TYPE\s+CUT\s*;} $body] && [regexp {RESISTANCE\s+(\S+)\s*;} $body -> ohms]} {
+      dict set found $name $ohms
+    }
+  }
+  if {![dict exists $found Via1]} {
+    error "lef_cut_resistances: $::env(TECH_LEF) gives no resistance for Via1"
+  }
+  return $found
+}
+
+# Extracts the routed wires with the kit's rules. The platform's RC settings put a tenth of the kit's via
+# resistance into the database (2 ohm for Via1 to Via4), which left the resistance of long nets at a third to a
+# half of the sign-off's. The extraction therefore takes the cut resistance of the technology LEF, as sign-off
+# does, and the settings are put back afterwards for the estimates.
+proc extract_routed {} {
+  set tech [ord::get_db_tech]
+  set kept {}
+  dict for {name ohms} [lef_cut_resistances] {
+    set layer [$tech findLayer $name]
+    lappend kept $layer [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  set failed [catch {extract_parasitics -ext_model_file $::env(RC_RULES)} message options]
+  foreach {layer ohms} $kept {
+    $layer setResistance $ohms
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
+# Copies a nominal SPEF with its capacitance scaled, the spread that sign-off puts on the kit's nominal rules.
+# Resistance is the same at every corner, as at sign-off.
+proc write_scaled_spef {nominal path scale} {
   set file [open $nominal]
   set text [read $file]
   close $file
   if {[string first "*C_UNIT 1 PF" $text] < 0} {
-    error "extract_scenes: $nominal does not give its capacitance in pF"
+    error "write_scaled_spef: $nominal does not give its capacitance in pF"
   }
+  set file [open $path w]
+  puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+  close $file
+}
+
+# Extracts the routed wires, writes one SPEF a scene and reads each into its scene.
+proc extract_scenes {name} {
+  file mkdir $::build_dir/parasitics
+  extract_routed
+  set nominal $::build_dir/parasitics/$name.spef
+  write_spef $nominal
   foreach {scene scale} {slow 1.12 fast 0.88} {
     set path $::build_dir/parasitics/${name}_$scene.spef
-    set file [open $path w]
-    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $file
+    write_scaled_spef $nominal $path $scale
     read_spef -corner $scene $path
   }
 }

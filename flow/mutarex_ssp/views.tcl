@@ -28,25 +28,17 @@ switch $view {
     write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $views_dir/$design.v
   }
   spef {
-    extract_parasitics -ext_model_file $::env(RC_RULES)
+    extract_routed
     write_spef $views_dir/$design.spef
   }
   sdc -
   lib {
-    # Parasitics of the corner, with the capacitance spread that sign-off puts on the nominal rules.
-    extract_parasitics -ext_model_file $::env(RC_RULES)
+    # parasitics of the corner
+    extract_routed
     set nominal $views_dir/${design}_$corner.nominal.spef
     write_spef $nominal
-    set file [open $nominal]
-    set text [read $file]
-    close $file
-    if {[string first "*C_UNIT 1 PF" $text] < 0} {
-      error "views: $nominal does not give its capacitance in pF"
-    }
     set spef $views_dir/${design}_$corner.spef
-    set file [open $spef w]
-    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $file
+    write_scaled_spef $nominal $spef $scale
     file delete $nominal
     read_spef $spef
 
