@@ -93,3 +93,22 @@ check-views: $(VIEW_FILES) $(FINAL).def $(VIEW_SDC_FUNC)
 	scripts/check_views $(CHECK_DIR)/views $(VIEWS) $(FINAL).def $(BUILD)/parasitics $(VIEW_SDC_FUNC)
 
 .PHONY: scan-shift reset-xcheck mbist-netlist mbist-faults equiv display-runs power-ratios power-reports checks-front checks-selftest check-views
+
+# The flow's parasitics and timing against a sign-off timing run of the same layout. Each mode and corner is timed
+# in a session of its own, with the parasitics of the corner's timing view.
+CORRELATION_RUN ?= build/signoff/correlation
+CORRELATION_DIR ?= $(CHECK_DIR)/correlation
+CORRELATION_CORNERS := slow typical fast
+CORRELATION_TABLES := $(foreach mode,$(VIEW_MODES),$(CORRELATION_CORNERS:%=$(CORRELATION_DIR)/$(mode)_%.tsv))
+
+$(CORRELATION_DIR)/%.tsv: $(FINAL).def $$(VIEWS)/$(DESIGN)_$$(word 2,$$(subst _, ,$$*)).lib \
+    constraints/$$(word 1,$$(subst _, ,$$*)).sdc scripts/correlate_timing.tcl
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DATABASE=$(FINAL).odb SDC=$(word 3,$^) \
+	  SPEF=$(VIEWS)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef RESULT=$@ $(LAYOUT) -threads 1 -no_splash -exit scripts/correlate_timing.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+correlate: $(CORRELATION_TABLES) $(FINAL).def
+	scripts/correlate report $(CORRELATION_DIR) $(FINAL).def $(CORRELATION_DIR) $(VIEWS) $(CORRELATION_RUN)
+
+.PHONY: correlate
