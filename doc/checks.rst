@@ -67,6 +67,11 @@ Running the checks
      - scripts/check_views
      - The hand-off views, the final DEF, the final parasitics, the functional constraints
      - 10 s
+   * - make correlate
+     - scripts/correlate, scripts/correlate_timing.tcl
+     - The final database and DEF, the parasitics of the hand-off views, every mode's constraints, and a sign-off
+       timing run of the same layout (CORRELATION_RUN)
+     - 40 s
    * - make checks-selftest
      - scripts/selftest
      - The synthesized netlist, the placed database and its netlist, the hand-off views, the bad inputs in
@@ -108,6 +113,13 @@ stage by its own target (make place-global, make place).
    * - SELFTEST_CASES
      - every case
      - The cases that checks-selftest runs
+   * - CORRELATION_RUN
+     - build/signoff/correlation
+     - The folder of a sign-off run with the timing group (signoff run ... --only timing --out FOLDER) on the
+       current final layout
+   * - CORRELATION_DIR
+     - build/checks/correlation
+     - The flow's endpoint tables and the report of make correlate
 
 checks-front runs its checks in turn on the netlist of NETLIST_STAGE, prints each result with its run time, and
 writes the table to build/checks/STAGE/summary.txt and each log to build/checks/STAGE/logs. It fails if any check
@@ -499,6 +511,32 @@ The target also fails when a report cannot be produced:
 * the cells' powers add up to more than 0.1% away from the analysis's total
 * a workload has no figures, so that the summary would lack it
 
+Correlation
+-----------
+
+make correlate compares the flow's extraction and timing with those of sign-off on the same layout. Each mode
+(func, shift, mbist) is timed at each corner (slow, typical, fast) by the router in a session of its own, with
+that corner's libraries, the final database and the parasitics of the corner's timing view, and the same
+settings as sign-off: propagated clocks, on-chip variation, recovery, removal and clock gating checks. Every
+endpoint's slack is written to build/checks/correlation/MODE_CORNER.tsv. An endpoint that two clocks reach is
+compared by its worst slack.
+
+The report, build/checks/correlation/correlation.txt, holds:
+
+* the total resistance and capacitance of every net at the slow corner, from the view's SPEF and sign-off's
+* both figures for the 20 longest clock nets and the 20 longest signal nets, by routed length in the DEF
+* for each mode, corner and side, the sign-off's 100 worst endpoints with the flow's slack at the same
+  endpoints: the mean, least and greatest difference, and how many differ by more than 20 ps
+* the ten worst hold endpoints at the fast corner in each mode
+
+The check fails when an input is missing or a line of it cannot be parsed, when a table has no end line, when one
+of the sign-off's 100 worst endpoints is missing from the flow's table, and when the flow's fast-corner hold slack
+differs from sign-off's by more than 20 ps at any of the 100 worst hold endpoints of a mode. A net that differs by
+more than 5% is noted and not judged.
+
+Not covered: the couplings between nets, which both sides ground, and endpoints outside the sign-off's 100
+worst.
+
 Failures
 --------
 
@@ -572,6 +610,12 @@ layout equals that of commit 1b1678e.
    * - power-reports-units
      - power_units_stale.txt: a unit list in which the rate model stands at the top level, on the placed database
      - No cell matches the unit rate_model, before any simulation
+   * - correlation-unparsed
+     - correlation_flow_unparsed.tsv: a flow table whose slack at one endpoint reads INF
+     - Line 5 cannot be parsed
+   * - correlation-cut-short
+     - correlation_signoff_cut.tsv: a sign-off table without its end line
+     - The table has no end line
 
 The floorplan check holds the outline frozen at RTL freeze (Mutarex-SSP specification, section Outline), the macro places, halos and channels, the port edges, the supply taps and the scan chains. The final layout must lie between 52.5% and 53.5% utilization, and an earlier stage only below 53.5%, because the tree and repair still add cells.
 
