@@ -135,3 +135,12 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 53.4%
      - release_1_1
+   * - Release 1.1 netlist, extraction with the kit's via resistance
+     - GDS, sign-off of timing
+     - +0.255 ns (sign-off)
+     - 0
+     - +0.131 ns (sign-off)
+     - 0
+     - not run
+     - 53.5%
+     - correlation
