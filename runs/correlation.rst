@@ -13,11 +13,8 @@ Cause
 -----
 
 Every via had a tenth of sign-off's resistance in the flow. Sign-off reads the layout from DEF with the kit's
-LEF and sets the cut resistances of the technology LEF before it extracts, as its extraction script shows:
-
-.. code-block:: text
-
-   set ::so::cuts [list "Cont" "22.0" "Via1" "20.0" "Via2" "20.0" "Via3" "20.0" "Via4" "20.0" "TopVia1" "4.0" "TopVia2" "2.2"]
+LEF and, before it extracts, sets the cut resistances that the technology LEF gives: 22 ohm for Cont, 20 ohm for
+Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2.
 
 The platform's RC settings, which the placement stage sources, set the via layers to 2 ohm (Via1 to Via4),
 0.4 ohm (TopVia1) and 0.22 ohm (TopVia2) for the estimates. The values are written into the database and saved
