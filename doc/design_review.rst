@@ -1,7 +1,7 @@
 Mutarex-SSP design review
 =========================
 
-Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, and rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
+Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, and rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,28 @@ Each row is a fault shown with a concrete case, with the change made to the desi
      - Serious
      - The one-display workload is run with each display alone in turn, and the worst display is the figure held against the 40% limit and the 36% aim.
      - one-display power of each display alone, on the final layout's extracted parasitics, before and after the register-group gating
+   * - DR-14
+     - The registers run reads addresses 0 to 12 and expects 0 from the unlisted 0x0C, and writes 0x0C as an unlisted address. With the ID register there, the read returns the block code and release, so the run fails on the RTL and both netlists. A metal fix at revision 1 also fails against a model that does not know it.
+     - Serious
+     - The interface specification, the reference model and the testbench change with the ID register. The model takes METAL_REVISION from the package that the RTL reads, and the unlisted-address probe moves to 0x0D.
+     - registers run on the RTL and both netlists, reading each ID field; the ECO drill's bench runs at metal revision 1
+   * - DR-15
+     - Spare flops on no chain make the scan shift check fail, and as scan cells they make the floorplan check's chain count fail. Clocking them from the ungated tree to stitch them would cost about 0.1 mW, half a point of the idle and one-display ratios.
+     - Serious
+     - Spare flops keep their clock, data and scan inputs tied and stay on no chain. The scan shift and floorplan checks leave them out by name, and still fail on a functional flop that is on no chain.
+     - scan shift of all eight chains on the final netlist; self-test cases with a functional flop taken off its chain, which fail both checks
+   * - DR-16
+     - A metal fix that uses a spare flop adds a clock sink, which the frozen clock tree rejects. A leaf that already drives eight sinks breaks the fanout limit, and a flop on another gate's branch than its RTL register fails equivalence.
+     - Serious
+     - The used flop is joined to a leaf of the clock branch that its RTL register has, with fanout below eight, and is listed as an exception of the frozen clock tree with that reason. The ECO stage measures insertion, skew and fanout at the new sink.
+     - the ECO drill's sign-off (frozen, equiv, electrical, timing) and the stage's own sink check
+   * - DR-17
+     - Release 1.1 leaves about 2,900 um2 below the 53.5% top of the utilization window. Spares at 1% of the standard-cell area, about 5,900 um2, would put the final layout at 53.6% and fail the floorplan check. Lowering the ECO hold margin to pay for them had left sign-off hold at +0.089 ns before.
+     - Serious
+     - The correlation of the flow's extraction with sign-off's comes first, and the hold margins stay at 0.1 ns until it gives the residual. Spare area comes from area recovery at its cause, at least 0.5% and aiming at 1%, and the outline stays.
+     - floorplan check on the final layout with the spares; correlation record; sign-off hold against +0.118 ns
+   * - DR-18
+     - The drill's rerouted nets reach spare gates up to 200 um away and can break the antenna rule, whose only repair adds a diode cell, which frozen base layers reject. A hold miss on a new short path has no delay cell to take. The reroute also moves neighbouring wires and clock trunks, which shifts hold on untouched paths.
+     - Serious
+     - Each cluster holds an antenna diode and a delay cell, which the ECO stage uses for these repairs alone. The base hold margin keeps an allowance for a metal fix, measured on the drill's rerouted paths.
+     - the ECO drill's sign-off (antenna, hold at the fast corner, frozen base layers) and its run record
