@@ -22,6 +22,14 @@ package ssp_model_pkg;
   localparam bit [7:0] REG_FRAME_PICTURE = 8'h09;
   localparam bit [7:0] REG_FRAME_SLICES = 8'h0A;
   localparam bit [7:0] REG_FRAME_COUNT = 8'h0B;
+  localparam bit [7:0] REG_ID = 8'h0C;
+
+  // identification, as the interface specification gives it. The metal revision follows the RTL's
+  // release package, so that a metal-only change needs no edit here.
+  localparam bit [15:0] ID_BLOCK_CODE = 16'h5350;
+  localparam bit [7:0] ID_RELEASE = 8'h12;
+  localparam bit [7:0] ID_METAL_REVISION = ssp_release_pkg::METAL_REVISION;
+  localparam bit [31:0] ID_VALUE = {ID_BLOCK_CODE, ID_RELEASE, ID_METAL_REVISION};
 
   // status bits
   localparam int FRAME_REJECTED = 0;
@@ -509,6 +517,7 @@ package ssp_model_pkg;
         REG_FRAME_PICTURE: value = frame_picture;
         REG_FRAME_SLICES: value = frame_slices;
         REG_FRAME_COUNT: value = {rejected_frames, accepted_frames};
+        REG_ID: value = ID_VALUE;
         default: ;
       endcase
     endfunction

@@ -115,13 +115,26 @@ module mutarex_ssp_tb;
   int num_slices = 16;
   longint watchdog_cycles = 400000;
 
-  // clocks
+  // clocks, each of which parks low in place of a rising edge while its hold is set
+  bit core_clk_hold = 0;
+  bit reg_clk_hold = 0;
+  bit core_clk_parked = 0;
+  bit reg_clk_parked = 0;
+
   initial begin
     longint high_ps;
+    real low;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.299;
     high_ps = longint'(core_period * 500.0);
+    low = core_period - real'(high_ps) / 1000.0;
     forever begin
-      #(core_period - real'(high_ps) / 1000.0);
+      #(low);
+      if (core_clk_hold) begin
+        core_clk_parked = 1;
+        wait (!core_clk_hold);
+        core_clk_parked = 0;
+        #(low);
+      end
       core_clk = 1;
       #(real'(high_ps) / 1000.0);
       core_clk = 0;
@@ -131,11 +144,55 @@ module mutarex_ssp_tb;
   initial begin
     #1.3;
     forever begin
+      if (reg_clk_hold) begin
+        reg_clk_parked = 1;
+        wait (!reg_clk_hold);
+        reg_clk_parked = 0;
+        #(REG_PERIOD / 2);
+      end
       reg_clk = 1;
       #(REG_PERIOD / 2);
       reg_clk = 0;
       #(REG_PERIOD / 2);
     end
+  end
+
+  // test_mode may change only while both clocks are low, each a full period after its last rising edge,
+  // and with no register access open. Neither clock may rise within TEST_MODE_SETTLE of the change.
+  localparam real TEST_MODE_SETTLE = 40.0;
+  realtime core_clk_rise = -1000.0;
+  realtime reg_clk_rise = -1000.0;
+  realtime test_mode_change = -1000.0;
+  logic test_mode_previous = 0;
+
+  always @(posedge core_clk) begin
+    core_clk_rise = $realtime;
+    assert ($realtime - test_mode_change >= TEST_MODE_SETTLE)
+      else bench_fail($sformatf("core_clk rose %0.3f ns after test_mode changed", $realtime - test_mode_change));
+  end
+
+  always @(posedge reg_clk) begin
+    reg_clk_rise = $realtime;
+    assert ($realtime - test_mode_change >= TEST_MODE_SETTLE)
+      else bench_fail($sformatf("reg_clk rose %0.3f ns after test_mode changed", $realtime - test_mode_change));
+  end
+
+  always @(test_mode) begin
+    if (test_mode !== test_mode_previous) begin
+      assert (core_clk === 1'b0 && $realtime - core_clk_rise >= core_period - 0.001)
+        else bench_fail($sformatf("test_mode changed at %0.3f ns with core_clk running", $realtime));
+      assert (reg_clk === 1'b0 && $realtime - reg_clk_rise >= REG_PERIOD - 0.001)
+        else bench_fail($sformatf("test_mode changed at %0.3f ns with reg_clk running", $realtime));
+      assert (reg_req === 1'b0 && reg_ack !== 1'b1)
+        else bench_fail($sformatf("test_mode changed at %0.3f ns during a register access", $realtime));
+      test_mode_change = $realtime;
+      test_mode_previous = test_mode;
+    end
+  end
+
+  always @(posedge reg_req) begin
+    assert (!core_clk_parked && !reg_clk_parked)
+      else bench_fail($sformatf("reg_req rose at %0.3f ns with the clocks stopped", $realtime));
   end
 
   // core-side monitor
@@ -382,6 +439,26 @@ module mutarex_ssp_tb;
     repeat (count) core_tick();
   endtask
 
+  // clock stop for test_mode (interface specification, section Test)
+  task automatic stop_clocks();
+    core_clk_hold = 1;
+    reg_clk_hold = 1;
+    wait (core_clk_parked && reg_clk_parked);
+  endtask
+
+  task automatic start_clocks();
+    core_clk_hold = 0;
+    reg_clk_hold = 0;
+    wait (!core_clk_parked && !reg_clk_parked);
+  endtask
+
+  task automatic change_test_mode(bit value);
+    stop_clocks();
+    test_mode = value;
+    #(TEST_MODE_SETTLE);
+    start_clocks();
+  endtask
+
   // register master
   task automatic reg_tick();
     @(posedge reg_clk);
@@ -467,8 +544,9 @@ module mutarex_ssp_tb;
     foreach (addresses[i]) reg_check(addresses[i]);
   endtask
 
+  // every listed register and the first address after them
   task automatic check_all_registers();
-    for (int address = 0; address <= 12; address++) reg_check(8'(address));
+    for (int address = 0; address <= REG_ID + 1; address++) reg_check(8'(address));
     reg_check(8'h3F);
     reg_check(8'hFF);
   endtask
@@ -601,9 +679,10 @@ module mutarex_ssp_tb;
     // 1, and asserted again, whatever state the flops start in.
     #1;
 
-    // In test mode both resets bypass their synchronizers, so a pulse that ends before the
-    // first clock edge must set every register to its reset value by itself.
+    // In test mode both resets bypass their synchronizers, so a pulse given while the clocks are
+    // stopped must set every register to its reset value by itself.
     if (test_reset) begin
+      stop_clocks();
       test_mode = 1;
       #1;
       core_rst_n = 0;
@@ -611,9 +690,11 @@ module mutarex_ssp_tb;
       #1;
       core_rst_n = 1;
       reg_rst_n = 1;
+      #(TEST_MODE_SETTLE);
+      start_clocks();
       wait_cycles(4);
-      check_registers('{REG_STATUS, REG_STATE, REG_CTRL, REG_FRAME_COUNT});
-      test_mode = 0;
+      check_registers('{REG_STATUS, REG_STATE, REG_CTRL, REG_FRAME_COUNT, REG_ID});
+      change_test_mode(0);
       wait_cycles(4);
     end else begin
       core_rst_n = 0;
@@ -1091,18 +1172,33 @@ module mutarex_ssp_tb;
     check_registers('{REG_STATUS, REG_FRAME_COUNT, REG_FRAME_SLICES});
 
     // with test_mode high and scan_en low the register port runs on core_clk
-    test_mode = 1;
+    change_test_mode(1);
     wait_cycles(4);
-    check_registers('{REG_MAP_LO, REG_FRAME_COUNT, REG_CTRL});
+    check_registers('{REG_MAP_LO, REG_FRAME_COUNT, REG_CTRL, REG_ID});
     wait_cycles(4);
-    test_mode = 0;
+    change_test_mode(0);
     wait_cycles(4);
-    check_registers('{REG_MAP_LO});
+    check_registers('{REG_MAP_LO, REG_ID});
+  endtask
+
+  // ID field by field, block code and release as the interface specification gives them and the
+  // metal revision from the release package
+  task automatic check_id();
+    bit [31:0] value;
+    reg_read(REG_ID, value);
+    if (value[31:16] != ID_BLOCK_CODE)
+      bench_fail($sformatf("%s: ID.BLOCK_CODE read %04h, expected %04h", test_name, value[31:16], ID_BLOCK_CODE));
+    if (value[15:8] != ID_RELEASE)
+      bench_fail($sformatf("%s: ID.RELEASE read %02h, expected %02h", test_name, value[15:8], ID_RELEASE));
+    if (value[7:0] != ssp_release_pkg::METAL_REVISION)
+      bench_fail($sformatf("%s: ID.METAL_REVISION read %02h, expected %02h", test_name, value[7:0],
+                           ssp_release_pkg::METAL_REVISION));
   endtask
 
   task automatic test_registers();
     bit [7:0] read_only[] = '{REG_STATE, REG_BIST_RESULT, REG_CREDITS, REG_FRAME_SIZE,
-                              REG_FRAME_PICTURE, REG_FRAME_SLICES, REG_FRAME_COUNT, 8'h0C, 8'hFF};
+                              REG_FRAME_PICTURE, REG_FRAME_SLICES, REG_FRAME_COUNT, REG_ID, REG_ID + 8'd1,
+                              8'hFF};
     word_queue_t words;
     int display[];
     frame_setup_t setup;
@@ -1113,6 +1209,7 @@ module mutarex_ssp_tb;
 
     // reset values, then writes that must change nothing
     wait_settled();
+    check_id();
     check_all_registers();
     foreach (read_only[i]) reg_write(read_only[i], 32'hFFFFFFFF);
     reg_write(REG_BIST_CTRL, 32'hFFFFFFFE);
@@ -1120,6 +1217,10 @@ module mutarex_ssp_tb;
     reg_write(REG_CTRL, 32'hFFFFFFFE);
     reg_write(REG_MAP_HI, 32'hFFFFFFFF);
     check_all_registers();
+    reg_write(REG_ID, 32'h0000_0000);
+    check_id();
+    reg_write(REG_ID, ~ID_VALUE);
+    check_id();
 
     // ENABLE set during a frame that arrived while it was 0
     setup = make_setup(num_slices, 40, 3);
