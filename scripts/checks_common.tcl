@@ -66,6 +66,22 @@ proc display_bench_files {} {
   return $files
 }
 
+# A netlist holds no package, so the RTL files that declare one go ahead of the testbench's files, which import
+# them (the reference model takes the metal revision from the release package).
+proc netlist_bench_packages {} {
+  set files {}
+  foreach path [design_entry files] {
+    set path [need_file [file join $::repository $path]]
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[regexp -line {^\s*package\s+\w+\s*;} $text]} {
+      lappend files $path
+    }
+  }
+  return $files
+}
+
 proc show_tail {log {count 12}} {
   set file [open $log]
   set lines [split [string trimright [read $file]] \n]
