@@ -157,44 +157,6 @@ module mutarex_ssp_tb;
     end
   end
 
-  // test_mode may change only while both clocks are low, each a full period after its last rising edge,
-  // and with no register access open. Neither clock may rise within TEST_MODE_SETTLE of the change.
-  localparam real TEST_MODE_SETTLE = 40.0;
-  realtime core_clk_rise = -1000.0;
-  realtime reg_clk_rise = -1000.0;
-  realtime test_mode_change = -1000.0;
-  logic test_mode_previous = 0;
-
-  always @(posedge core_clk) begin
-    core_clk_rise = $realtime;
-    assert ($realtime - test_mode_change >= TEST_MODE_SETTLE)
-      else bench_fail($sformatf("core_clk rose %0.3f ns after test_mode changed", $realtime - test_mode_change));
-  end
-
-  always @(posedge reg_clk) begin
-    reg_clk_rise = $realtime;
-    assert ($realtime - test_mode_change >= TEST_MODE_SETTLE)
-      else bench_fail($sformatf("reg_clk rose %0.3f ns after test_mode changed", $realtime - test_mode_change));
-  end
-
-  always @(test_mode) begin
-    if (test_mode !== test_mode_previous) begin
-      assert (core_clk === 1'b0 && $realtime - core_clk_rise >= core_period - 0.001)
-        else bench_fail($sformatf("test_mode changed at %0.3f ns with core_clk running", $realtime));
-      assert (reg_clk === 1'b0 && $realtime - reg_clk_rise >= REG_PERIOD - 0.001)
-        else bench_fail($sformatf("test_mode changed at %0.3f ns with reg_clk running", $realtime));
-      assert (reg_req === 1'b0 && reg_ack !== 1'b1)
-        else bench_fail($sformatf("test_mode changed at %0.3f ns during a register access", $realtime));
-      test_mode_change = $realtime;
-      test_mode_previous = test_mode;
-    end
-  end
-
-  always @(posedge reg_req) begin
-    assert (!core_clk_parked && !reg_clk_parked)
-      else bench_fail($sformatf("reg_req rose at %0.3f ns with the clocks stopped", $realtime));
-  end
-
   // core-side monitor
   longint cycle = 0;
   int release_edges = 0;
@@ -379,6 +341,46 @@ module mutarex_ssp_tb;
     rdata_previous = reg_rdata;
     reg_ack_seen = reg_ack === 1'b1;
     reg_rdata_seen = reg_rdata;
+  end
+
+  // test_mode may change only while both clocks are low, each a full period after its last rising edge,
+  // and with no register access open. Neither clock may rise within TEST_MODE_SETTLE of the change.
+  // reg_ack is judged only once both resets have acted, since the test-reset start-up sets test_mode
+  // before them.
+  localparam real TEST_MODE_SETTLE = 40.0;
+  realtime core_clk_rise = -1000.0;
+  realtime reg_clk_rise = -1000.0;
+  realtime test_mode_change = -1000.0;
+  logic test_mode_previous = 0;
+
+  always @(posedge core_clk) begin
+    core_clk_rise = $realtime;
+    assert ($realtime - test_mode_change >= TEST_MODE_SETTLE)
+      else bench_fail($sformatf("core_clk rose %0.3f ns after test_mode changed", $realtime - test_mode_change));
+  end
+
+  always @(posedge reg_clk) begin
+    reg_clk_rise = $realtime;
+    assert ($realtime - test_mode_change >= TEST_MODE_SETTLE)
+      else bench_fail($sformatf("reg_clk rose %0.3f ns after test_mode changed", $realtime - test_mode_change));
+  end
+
+  always @(test_mode) begin
+    if (test_mode !== test_mode_previous) begin
+      assert (core_clk === 1'b0 && $realtime - core_clk_rise >= core_period - 0.001)
+        else bench_fail($sformatf("test_mode changed at %0.3f ns with core_clk running", $realtime));
+      assert (reg_clk === 1'b0 && $realtime - reg_clk_rise >= REG_PERIOD - 0.001)
+        else bench_fail($sformatf("test_mode changed at %0.3f ns with reg_clk running", $realtime));
+      assert (reg_req === 1'b0 && !(reg_reset_applied && core_reset_applied && reg_ack !== 1'b0))
+        else bench_fail($sformatf("test_mode changed at %0.3f ns during a register access", $realtime));
+      test_mode_change = $realtime;
+      test_mode_previous = test_mode;
+    end
+  end
+
+  always @(posedge reg_req) begin
+    assert (!core_clk_parked && !reg_clk_parked)
+      else bench_fail($sformatf("reg_req rose at %0.3f ns with the clocks stopped", $realtime));
   end
 
   // input driver
