@@ -85,6 +85,14 @@ checks-selftest: $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/plac
 	SELFTEST_VIEWS=$(VIEWS) SELFTEST_DEF=$(FINAL).def SELFTEST_PARASITICS=$(BUILD)/parasitics scripts/selftest $(CHECK_DIR)/selftest $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v \
 	  $(POWER_SDC) $(SELFTEST_CASES)
 
+# The testbench on the bad inputs of tests/cases, each a patch of the RTL or of the testbench, in two or four
+# states. BENCH_CASES picks some of them.
+BENCH_CASES_MODE ?= four-state
+BENCH_CASES ?=
+
+bench-cases:
+	BENCH_THREADS=$(THREADS) scripts/bench_cases $(BENCH_CASES_MODE) $(BENCH_CASES)
+
 # hand-off views, each read in a fresh session as the chip reads it
 export CHECK_VIEW_READER := openroad -threads $(THREADS) -no_splash -exit
 VIEW_SDC_FUNC := constraints/func.sdc
@@ -92,4 +100,4 @@ VIEW_SDC_FUNC := constraints/func.sdc
 check-views: $(VIEW_FILES) $(FINAL).def $(VIEW_SDC_FUNC)
 	scripts/check_views $(CHECK_DIR)/views $(VIEWS) $(FINAL).def $(BUILD)/parasitics $(VIEW_SDC_FUNC)
 
-.PHONY: scan-shift reset-xcheck mbist-netlist mbist-faults equiv display-runs power-ratios power-reports checks-front checks-selftest check-views
+.PHONY: scan-shift reset-xcheck mbist-netlist mbist-faults equiv display-runs power-ratios power-reports checks-front checks-selftest bench-cases check-views
