@@ -72,6 +72,10 @@ Running the checks
      - The synthesized netlist, the placed database and its netlist, the hand-off views, the bad inputs in
        tests/cases
      - 5 min
+   * - make bench-cases
+     - scripts/bench_cases
+     - The RTL and testbench files listed in design.json, the patches in tests/cases
+     - 4 s (four-state)
 
 The run times were measured with four threads on the netlist of the first global placement (check-views on
 the final views), about 29,000
@@ -278,8 +282,79 @@ BENCH FAIL line of the testbench.
 
 make display-runs runs the four displays in turn on the design that LEVEL names. The RTL runs use the builds of
 tools/bench.mk with the display testbench as top, in build/tb/display. A netlist runs from the kit's cell
-models, as in the BIST check. The check fails when a run fails, prints no one_display line or times out, and
+models, as in the BIST check, with the RTL files that declare a package ahead of the testbench's files, because
+the reference model imports the release package. The check fails when a run fails, prints no one_display line or times out, and
 when the four runs differ in their words or cycles. Logs are written to build/checks/display_runs/LEVEL.
+
+Testbench cases
+---------------
+
+make bench-cases runs the testbench on copies of the RTL or of the testbench in which a patch from tests/cases
+has planted a fault, in four states, or in two with BENCH_CASES_MODE=two-state. BENCH_CASES picks some of the
+cases. Each case names one testbench run and the first BENCH line that the run must print. That run must first
+pass on the unchanged sources. A patch that does not apply, a run that prints no BENCH line or another line, and
+a run that times out after 15 minutes fail the target. The two-state mode builds each copy, which takes about
+five minutes a case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Patch
+     - Run
+     - Failure seen
+   * - id-release
+     - id_release_wrong.patch: RELEASE 0x13 in the release package
+     - registers
+     - ID.RELEASE read 13, expected 12
+   * - id-block-code
+     - id_block_code_bit.patch: bit 3 of BLOCK_CODE set
+     - registers
+     - ID.BLOCK_CODE read 5358, expected 5350
+   * - id-writable
+     - id_writable.patch: ID held in a register that a write loads
+     - registers
+     - Register 0x0c read ffffffff after the writes to read-only addresses
+   * - id-decode-alias
+     - id_decode_alias.patch: ID also read at 0x0D
+     - registers
+     - Register 0x0d read 53501200, expected 0
+   * - id-decode-lost
+     - id_decode_lost.patch: the ID item of the read decode returns 0
+     - registers
+     - ID.BLOCK_CODE read 0000
+   * - id-fields-swapped
+     - id_fields_swapped.patch: RELEASE and METAL_REVISION swapped in the read value
+     - registers
+     - ID.RELEASE read 00
+   * - id-revision-inverted
+     - id_revision_inverted.patch: each revision bit takes the tie cell of the other value
+     - registers
+     - ID.METAL_REVISION read ff, expected 00
+   * - id-revision-bit-1
+     - id_revision_bit_1.patch: revision bit 1 tied high
+     - registers
+     - ID.METAL_REVISION read 02, expected 00
+   * - id-revision-stuck-low
+     - id_revision_stuck_low_at_1.patch: METAL_REVISION 1 in the package, and every revision bit tied low
+     - registers
+     - ID.METAL_REVISION read 00, expected 01
+   * - metal-revision-1
+     - metal_revision_1.patch: METAL_REVISION 1 in the package, with no other change
+     - registers
+     - None, the run must pass
+   * - test-mode-running
+     - test_mode_running.patch: the testbench changes test_mode without stopping the clocks
+     - reg_reset
+     - test_mode changed with core_clk running
+   * - test-mode-settle
+     - test_mode_settle.patch: the clocks restart 10 ns after test_mode changes at start-up
+     - core_reset
+     - core_clk rose 15.649 ns after test_mode changed
+
+The failures were seen on commit 186850d in four states, and those of id-release, id-writable, id-decode-alias,
+test-mode-running and test-mode-settle also in two states, with the same lines. A revision bit stuck at 0 changes nothing while the
+package holds revision 0, so id-revision-stuck-low raises the package to 1.
 
 Power ratios
 ------------
