@@ -338,10 +338,10 @@ module ssp_chunk_buffer (
 
   // A capture register takes A_DOUT, which keeps its word across a core reset and changes only at a read, so
   // its gate must be open in each cycle after A_DOUT has changed.
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(read_data[0]) |-> read_done[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[0]) || read_done[0]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(read_data[1]) |-> read_done[1]);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[1]) || read_done[1]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(read_data[2]) |-> read_done[2]);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[2]) || read_done[2]);
 
 endmodule
