@@ -70,7 +70,7 @@ floorplan: $(BUILD)/pdn.odb
 # placement
 STAGE_SCRIPT_place_global := flow/$(DESIGN)/place.tcl
 STAGE_SCRIPT_place := flow/$(DESIGN)/place.tcl
-PLACE_GLOBAL_SCRIPTS := $(addprefix flow/$(DESIGN)/,regions.tcl stitch.tcl scan_tree.tcl capture.tcl ports.tcl)
+PLACE_GLOBAL_SCRIPTS := $(addprefix flow/$(DESIGN)/,regions.tcl stitch.tcl scan_tree.tcl capture.tcl ports.tcl spares.tcl)
 INPUTS_place_global := $(BUILD)/pdn.odb $(STAGE_SCRIPT_place_global) $(PLACE_GLOBAL_SCRIPTS) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_place := $(BUILD)/place_global.odb $(STAGE_SCRIPT_place) $(FLOW_SDC) $(FLOW_COMMON)
 

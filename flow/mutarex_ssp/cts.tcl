@@ -210,4 +210,5 @@ estimate_parasitics -global_routing
 report_clock_arrivals cts $clock_net
 report_scenes cts
 report_design_area
+check_spares cts
 save_stage cts

@@ -68,6 +68,7 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/antenna_eco.rpt
+check_spares eco
 save_stage eco
 
 extract_scenes eco

@@ -23,8 +23,10 @@ if {$step eq "place_global"} {
   source flow/mutarex_ssp/capture.tcl
 
   source flow/mutarex_ssp/ports.tcl
+  source flow/mutarex_ssp/spares.tcl
 
   global_connect
+  check_spares place_global
   save_stage place_global
 } else {
   estimate_parasitics -placement
@@ -43,5 +45,6 @@ if {$step eq "place_global"} {
   report_design_area
   report_worst_slack -max
   global_connect
+  check_spares place
   save_stage place
 }

@@ -54,6 +54,7 @@ if {$congested} {
 # detailed route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/antenna_route.rpt
+check_spares route
 save_stage route
 
 extract_scenes route

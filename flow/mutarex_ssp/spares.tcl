@@ -1,0 +1,318 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Every flop must lie within 200 um of a cluster at the final stage. Legalization and the later stages still
+# move flops and spares by a few microns, so the cover is planned for a little less.
+set planned_reach 190.0
+set candidate_pitch 10.0
+set bin_size 50.0
+
+# Each candidate box, two rows high, keeps clear of the macro halos by a further 20 um, so that the rows of
+# capture registers along the pin edges stay free for them.
+set box_half_width 25.0
+set box_half_height 6.0
+set halo_clearance 20.0
+
+set keepouts {}
+foreach macro [sram_instances] {
+  set box [[lindex $macro 0] getBBox]
+  set margin [expr {$macro_halo + $halo_clearance}]
+  lappend keepouts [list [expr {[microns [$box xMin]] - $margin}] [expr {[microns [$box yMin]] - $margin}] \
+    [expr {[microns [$box xMax]] + $margin}] [expr {[microns [$box yMax]] + $margin}]]
+}
+
+# flops, in bins
+# Legalization moves some capture registers by up to 90 um along their crowded rows, so the flops are taken
+# from a trial legalization, which is then undone.
+set saved {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || ![$inst isPlaced]} continue
+  lappend saved [list $inst {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+detailed_placement
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+  lappend flops [inst_centre $inst]
+}
+foreach entry $saved {
+  lassign $entry inst x y orient status
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+set bins {}
+set index 0
+foreach point $flops {
+  lassign $point x y
+  dict lappend bins [list [expr {int($x / $bin_size)}] [expr {int($y / $bin_size)}]] $index
+  incr index
+}
+
+# candidate sites and the flops each reaches
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set reach_bins [expr {int(ceil($planned_reach / $bin_size))}]
+set candidates {}
+for {set x [expr {$core_left + $box_half_width}]} {$x <= $core_right - $box_half_width} {set x [expr {$x + $candidate_pitch}]} {
+  for {set y [expr {$core_bottom + $box_half_height}]} {$y <= $core_top - $box_half_height} {set y [expr {$y + $candidate_pitch}]} {
+    set clear 1
+    foreach keepout $keepouts {
+      lassign $keepout x1 y1 x2 y2
+      if {$x + $box_half_width > $x1 && $x - $box_half_width < $x2 && $y + $box_half_height > $y1 && $y - $box_half_height < $y2} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} continue
+    set reached {}
+    set bin_x [expr {int($x / $bin_size)}]
+    set bin_y [expr {int($y / $bin_size)}]
+    for {set i [expr {$bin_x - $reach_bins}]} {$i <= $bin_x + $reach_bins} {incr i} {
+      for {set j [expr {$bin_y - $reach_bins}]} {$j <= $bin_y + $reach_bins} {incr j} {
+        if {![dict exists $bins [list $i $j]]} continue
+        foreach flop [dict get $bins [list $i $j]] {
+          lassign [lindex $flops $flop] flop_x flop_y
+          if {hypot($flop_x - $x, $flop_y - $y) <= $planned_reach} { lappend reached $flop }
+        }
+      }
+    }
+    if {[llength $reached]} { lappend candidates [list $x $y [lsort -integer $reached]] }
+  }
+}
+
+# greedy cover
+# Gains only fall as flops are covered, so a candidate whose recounted gain still leads is taken without
+# recounting the rest.
+set uncovered [dict create]
+for {set flop 0} {$flop < [llength $flops]} {incr flop} { dict set uncovered $flop 1 }
+set gains [lmap candidate $candidates { llength [lindex $candidate 2] }]
+set sites {}
+while {[dict size $uncovered]} {
+  set best [lindex [lsort -integer -decreasing -indices $gains] 0]
+  if {[lindex $gains $best] == 0} {
+    error "spares: [dict size $uncovered] flops lie beyond $planned_reach um of every site"
+  }
+  set gain 0
+  foreach flop [lindex $candidates $best 2] {
+    if {[dict exists $uncovered $flop]} { incr gain }
+  }
+  if {$gain < [lindex $gains $best]} {
+    lset gains $best $gain
+    continue
+  }
+  lappend sites $best
+  foreach flop [lindex $candidates $best 2] { dict unset uncovered $flop }
+  lset gains $best 0
+}
+
+# Sites whose flops all lie within reach of other sites are dropped, the latest taken first.
+set counts {}
+foreach site $sites {
+  foreach flop [lindex $candidates $site 2] { dict incr counts $flop }
+}
+set kept {}
+foreach site [lreverse $sites] {
+  set needed 0
+  foreach flop [lindex $candidates $site 2] {
+    if {[dict get $counts $flop] == 1} { set needed 1; break }
+  }
+  if {$needed} {
+    lappend kept $site
+  } else {
+    foreach flop [lindex $candidates $site 2] { dict incr counts $flop -1 }
+  }
+}
+set greedy_count [llength $kept]
+
+# Two sites whose own flops one candidate reaches give way to that candidate, until no pair does.
+set covering {}
+set index 0
+foreach candidate $candidates {
+  foreach flop [lindex $candidate 2] { dict lappend covering $flop $index }
+  incr index
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  foreach first $kept {
+    foreach second $kept {
+      if {$second <= $first} continue
+      lassign [lindex $candidates $first] x1 y1 reached_first
+      lassign [lindex $candidates $second] x2 y2 reached_second
+      if {hypot($x1 - $x2, $y1 - $y2) > 4 * $planned_reach} continue
+      set own [dict create]
+      foreach flop $reached_first { if {[dict get $counts $flop] == 1} { dict set own $flop 1 } }
+      foreach flop $reached_second { if {[dict get $counts $flop] == 1} { dict set own $flop 1 } }
+      foreach flop $reached_first {
+        if {[dict get $counts $flop] == 2 && [lsearch -sorted -integer $reached_second $flop] >= 0} { dict set own $flop 1 }
+      }
+      set own [dict keys $own]
+      set found ""
+      foreach candidate [dict get $covering [lindex $own 0]] {
+        set reached [lindex $candidates $candidate 2]
+        set all 1
+        foreach flop $own {
+          if {[lsearch -sorted -integer $reached $flop] < 0} { set all 0; break }
+        }
+        if {$all} { set found $candidate; break }
+      }
+      if {$found eq ""} continue
+      foreach flop $reached_first { dict incr counts $flop -1 }
+      foreach flop $reached_second { dict incr counts $flop -1 }
+      foreach flop [lindex $candidates $found 2] { dict incr counts $flop }
+      set kept [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $kept $first] $second]
+      lappend kept $found
+      set merged 1
+      break
+    }
+    if {$merged} break
+  }
+}
+
+# Each site then moves, within 60 um, to the candidate that brings the farthest of the flops nearest to it
+# closest, which leaves the flops that legalization moves most some room.
+set sites {}
+foreach site $kept { lappend sites [lrange [lindex $candidates $site] 0 1] }
+foreach pass {1 2 3} {
+  set assigned {}
+  foreach point $flops {
+    lassign $point flop_x flop_y
+    set nearest ""
+    set index 0
+    foreach site $sites {
+      set distance [expr {hypot([lindex $site 0] - $flop_x, [lindex $site 1] - $flop_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    dict lappend assigned $nearest $point
+  }
+  set worst 0.0
+  dict for {index points} $assigned {
+    lassign [lindex $sites $index] x y
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate candidate_x candidate_y
+      if {abs($candidate_x - $x) > 60.0 || abs($candidate_y - $y) > 60.0} continue
+      set farthest 0.0
+      foreach point $points {
+        set farthest [expr {max($farthest, hypot([lindex $point 0] - $candidate_x, [lindex $point 1] - $candidate_y))}]
+      }
+      if {$best eq "" || $farthest < $best_farthest} {
+        set best [list $candidate_x $candidate_y]
+        set best_farthest $farthest
+      }
+    }
+    lset sites $index $best
+    set worst [expr {max($worst, $best_farthest)}]
+  }
+}
+set sites [lsort -real -decreasing -index 1 [lsort -real -index 0 $sites]]
+puts [format "spares: %d clusters cover %d flops within %.1f um, %d before merging, from %d candidate sites" \
+  [llength $sites] [llength $flops] $worst $greedy_count [llength $candidates]]
+
+# Rows of the core by their lower edge, for the orientation of each cluster row.
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+
+# Each cluster fills two rows about its site, wide cells first, each into the row that has less so far. Every
+# input is tied low by the cluster's own tie cell, and every output is left open.
+set db [ord::get_db]
+set spare_area 0.0
+set cluster 0
+foreach site $sites {
+  lassign $site x y
+  set low [odb::dbNet_create $block spare_${cluster}_low]
+  set insts {}
+  foreach {kind cell} $spare_kinds {
+    set master [$db findMaster $cell]
+    set inst [odb::dbInst_create $block $master spare_${cluster}_$kind]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT" || ($kind eq "tie" && [$mterm getIoType] eq "OUTPUT")} {
+        $iterm connect $low
+      }
+    }
+    lappend insts [list $inst [$master getWidth]]
+    set spare_area [expr {$spare_area + [master_area $master]}]
+  }
+
+  set bottom [expr {[$core yMin] + $row_height * int(round(([dbu $y] - [$core yMin]) / double($row_height) - 1))}]
+  set rows [list [list $bottom 0 {}] [list [expr {$bottom + $row_height}] 0 {}]]
+  foreach entry [lsort -integer -decreasing -index 1 $insts] {
+    set row [expr {[lindex $rows 0 1] <= [lindex $rows 1 1] ? 0 : 1}]
+    lset rows $row 1 [expr {[lindex $rows $row 1] + [lindex $entry 1]}]
+    lset rows $row 2 [concat [lindex $rows $row 2] [list [lindex $entry 0]]]
+  }
+  foreach row $rows {
+    lassign $row row_y width members
+    set left [expr {[$core xMin] + $site_width * int(round(([dbu $x] - $width / 2 - [$core xMin]) / double($site_width)))}]
+    foreach inst $members {
+      $inst setOrient [dict get $row_orients $row_y]
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus PLACED
+      set left [expr {$left + [[$inst getMaster] getWidth]}]
+    }
+  }
+
+  # The flops are left free of dont_touch, since the tree builder stops on one. Tied, they have no timing path
+  # for repair to work on.
+  foreach entry $insts {
+    set inst [lindex $entry 0]
+    if {![string match *_flop_* [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+  $low setDoNotTouch 1
+  incr cluster
+}
+odb::dbIntProperty_create $block spare_clusters $cluster
+puts [format "spares: %d clusters of %d cells, %.0f um2" $cluster [expr {[llength $spare_kinds] / 2}] $spare_area]
+
+# metal revision ties
+# Each bit's unused tie cell abuts the one that drives the bit, so that a metal-only change moves one connection.
+# The legalizer would part the pair by up to eight sites, so both are set on legal sites here and held FIRM.
+# Repair merges tie cells whose loads a neighbour could serve, and would take out the unloaded one, so both are
+# kept under dont_touch.
+set taken {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set pair {}
+  foreach kind {low high} {
+    set inst [$block findInst "u_regs.u_metal_revision.g_bit\[$bit\].u_tie_$kind"]
+    if {$inst eq "NULL"} { error "spares: no tie_$kind cell for metal revision bit $bit" }
+    lappend pair $inst
+  }
+  set driving {}
+  foreach inst $pair {
+    set net [[output_iterm $inst] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} { lappend driving $inst }
+  }
+  if {[llength $driving] != 1} { error "spares: metal revision bit $bit has [llength $driving] driving tie cells, not one" }
+  set pair [concat $driving [lsearch -inline -not -exact $pair $driving]]
+
+  lassign [$driving getLocation] x y
+  set width [tcl::mathop::+ {*}[lmap inst $pair { [$inst getMaster] getWidth }]]
+  set row_y [expr {[$core yMin] + $row_height * int(round(($y - [$core yMin]) / double($row_height)))}]
+  set left [expr {[$core xMin] + $site_width * int(round(($x - [$core xMin]) / double($site_width)))}]
+  while {[lsearch -exact $taken [list $left $row_y]] >= 0} { incr left $width }
+  for {set shift [expr {-$width + $site_width}]} {$shift < $width} {incr shift $site_width} {
+    lappend taken [list [expr {$left + $shift}] $row_y]
+  }
+  foreach inst $pair {
+    $inst setOrient [dict get $row_orients $row_y]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    set net [[output_iterm $inst] getNet]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
+    incr left [[$inst getMaster] getWidth]
+  }
+}
