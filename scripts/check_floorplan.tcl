@@ -21,6 +21,9 @@ set targets {
   taps_south {VSS VDD VSS VDD VSS}
   chains 8
   chain_spread 1
+  spare_reach 200.0
+  spare_spread 40.0
+  revision_gap 1.44
 }
 set column_displays {
   west {0 0 1 2 2 3}
@@ -312,9 +315,11 @@ proc run_checks {} {
   # scan chains
   # Each chain runs from scan_in[i] to scan_out[i] through the SCD and Q pins of its flops, with buffers and
   # delay cells of the port and hold repairs between them.
+  # Spare flops (spare_*_flop_*) are left out. They are tied off, clock included, so they could not shift, and a
+  # metal-only change that puts one to use must not have to cut a chain.
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_*_flop_* [$inst getName]]} { incr scan_flops }
   }
   set lengths {}
   set chained 0
@@ -361,6 +366,147 @@ proc run_checks {} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     check {$spread <= [target chain_spread]} {chain lengths $lengths differ by $spread}
     puts "scan chains: [llength $lengths], lengths $lengths"
+  }
+
+  # spare clusters
+  # Clusters are numbered from 0 without gaps. A cluster counts only if it is complete: every kind with its cell,
+  # every input on the cluster's low net, which the tie-off alone drives, and every other output open.
+  set spare_members {}
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster kind]} continue
+    dict set spare_members $cluster $kind $inst
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+  }
+  set spare_centres {}
+  set clusters [expr {[dict size $spare_members] ? [tcl::mathfunc::max {*}[dict keys $spare_members]] + 1 : 0}]
+  if {$::env(STAGE) ni {floorplan scan pdn}} {
+    check {$clusters > 0} {no spare clusters}
+  }
+  for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+    if {![dict exists $spare_members $cluster]} {
+      lappend ::failures "spare cluster $cluster of 0 to [expr {$clusters - 1}] is missing"
+      continue
+    }
+    set members [dict get $spare_members $cluster]
+    set complete 1
+    set low [$block findNet spare_${cluster}_low]
+    if {$low eq "NULL"} {
+      lappend ::failures "spare cluster $cluster has no net spare_${cluster}_low"
+      set complete 0
+    }
+    set tied 0
+    foreach {kind cell} $spare_kinds {
+      if {![dict exists $members $kind]} {
+        lappend ::failures "spare cluster $cluster has no $kind"
+        set complete 0
+        continue
+      }
+      set inst [dict get $members $kind]
+      if {[[$inst getMaster] getName] ne $cell} {
+        lappend ::failures "[$inst getName] is [[$inst getMaster] getName], not $cell"
+        set complete 0
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] || ($kind eq "tie" && [$iterm isOutputSignal])} {
+          incr tied
+          if {$low eq "NULL" || $net ne $low} {
+            lappend ::failures "[$inst getName]/[[$iterm getMTerm] getName] is not tied to spare_${cluster}_low"
+            set complete 0
+          }
+        } elseif {$net ne "NULL"} {
+          lappend ::failures "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+          set complete 0
+        }
+      }
+    }
+    foreach kind [dict keys $members] {
+      if {![dict exists $spare_kinds $kind]} {
+        lappend ::failures "spare cluster $cluster holds [[dict get $members $kind] getName], which is no spare kind"
+      }
+    }
+    if {$low ne "NULL"} {
+      set pins [llength [lmap iterm [$low getITerms] { if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue; set iterm }]]
+      if {$pins != $tied || [llength [$low getBTerms]]} {
+        lappend ::failures "spare_${cluster}_low has $pins pins and [llength [$low getBTerms]] ports, not the cluster's $tied pins"
+        set complete 0
+      }
+    }
+    if {!$complete} continue
+
+    # A cluster is a compact group about its centre, the mean of its cells' centres.
+    set points [lmap inst [dict values $members] { inst_centre $inst }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    set spread 0.0
+    foreach point $points {
+      set spread [expr {max($spread, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+    }
+    check {$spread <= [target spare_spread]} \
+      {spare cluster $cluster spreads [format %.1f $spread] um from its centre, over [target spare_spread] um}
+    lappend spare_centres [list $x $y]
+  }
+
+  # Every flop lies within the reach of a complete cluster, by the distance between the centres. Flops move by up
+  # to 90 um when they are legalized, so the rule waits for legal places.
+  set farthest 0.0
+  set farthest_flop ""
+  set beyond 0
+  foreach inst $cells {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    lassign [inst_centre $inst] x y
+    set nearest ""
+    foreach centre $spare_centres {
+      set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq ""} continue
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_flop [$inst getName]
+    }
+    if {$nearest > [target spare_reach]} { incr beyond }
+  }
+  if {[llength $spare_centres]} {
+    if {$legal} {
+      check {$beyond == 0} {$beyond flops lie over [target spare_reach] um from a complete spare cluster, such as\
+        $farthest_flop at [format %.1f $farthest] um}
+    }
+    puts [format "spares: %d complete clusters, %.0f um2, %.2f%% of the standard-cell area; farthest flop %.1f um (%s)%s" \
+      [llength $spare_centres] $spare_area [expr {100 * $spare_area / $cell_area}] $farthest $farthest_flop \
+      [expr {$legal ? "" : ", not judged before legalization"}]]
+  }
+
+  # metal revision ties
+  # Each bit keeps a tie cell of either value, one of which drives the bit, side by side in one row.
+  set revision_ties {}
+  foreach inst $cells {
+    if {[regexp {^u_regs\.u_metal_revision\.g_bit\\?\[(\d+)\\?\]\.u_tie_(low|high)$} [$inst getName] -> bit kind]} {
+      dict set revision_ties $bit $kind $inst
+    }
+  }
+  for {set bit 0} {$bit < 8} {incr bit} {
+    if {![dict exists $revision_ties $bit low] || ![dict exists $revision_ties $bit high]} {
+      lappend ::failures "metal revision bit $bit has not both its tie cells"
+      continue
+    }
+    set low [dict get $revision_ties $bit low]
+    set high [dict get $revision_ties $bit high]
+    check {[[$low getMaster] getName] eq "sg13g2_tielo" && [[$high getMaster] getName] eq "sg13g2_tiehi"} \
+      {metal revision bit $bit has tie cells [[$low getMaster] getName] and [[$high getMaster] getName]}
+    set driving 0
+    foreach inst [list $low $high] {
+      set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr driving }
+    }
+    check {$driving == 1} {metal revision bit $bit is driven by $driving tie cells, not one}
+    set low_box [$low getBBox]
+    set high_box [$high getBBox]
+    set gap [expr {max([$low_box xMin] - [$high_box xMax], [$high_box xMin] - [$low_box xMax])}]
+    check {[$low_box yMin] == [$high_box yMin] && [microns $gap] <= [target revision_gap]} \
+      {the tie cells of metal revision bit $bit stand [format %.2f [microns $gap]] um apart or in different rows}
   }
 
   # supply grid and taps
