@@ -48,8 +48,10 @@ proc split_points {points limit {parts 0}} {
 }
 
 # Each level puts a buffer at the middle of each cluster of up to 8 loads, the kit's fanout limit, so that the tree
-# is equally deep wherever the flops lie. Leaf buffers drive short wires and the levels above long ones. The tree
-# is kept out of repair, which would otherwise rebuild it as chains.
+# is equally deep wherever the flops lie. The tree is kept out of repair, which would otherwise rebuild it as
+# chains. scan_en changes only while the clock is stopped and has the 40 ns shift period for its setup, so the
+# leaves are buf_1 and the level above them buf_2, which keep their slews far inside the limit. buf_4 drives the
+# long wires of the upper levels. With buf_4 leaves and buf_8 above, the tree took 10,600 um2.
 set points {}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
@@ -60,7 +62,7 @@ set buffer_count 0
 set tree {}
 while {1} {
   set clusters [split_points $points 8]
-  set buffer_master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+  set buffer_master [[ord::get_db] findMaster [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} [expr {min($level, 2)}]]]
   set next {}
   set index 0
   foreach cluster $clusters {
