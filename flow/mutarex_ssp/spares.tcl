@@ -3,10 +3,10 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Every flop must lie within 200 um of a cluster at the final stage. Legalization and the later stages still
-# move flops and spares by a few microns, so the cover is planned for a little less.
-set planned_reach 190.0
-set candidate_pitch 10.0
+# Every flop must lie within 200 um of a cluster at the final stage. Legalization and the later stages moved
+# flops and cluster centres apart by up to 8 um, so the cover is planned for 187 um.
+set planned_reach 187.0
+set candidate_pitch 20.0
 set bin_size 50.0
 
 # Each candidate box, two rows high, keeps clear of the macro halos by a further 20 um, so that the rows of
@@ -85,93 +85,46 @@ for {set x [expr {$core_left + $box_half_width}]} {$x <= $core_right - $box_half
   }
 }
 
-# greedy cover
-# Gains only fall as flops are covered, so a candidate whose recounted gain still leads is taken without
-# recounting the rest.
-set uncovered [dict create]
-for {set flop 0} {$flop < [llength $flops]} {incr flop} { dict set uncovered $flop 1 }
-set gains [lmap candidate $candidates { llength [lindex $candidate 2] }]
-set sites {}
-while {[dict size $uncovered]} {
-  set best [lindex [lsort -integer -decreasing -indices $gains] 0]
-  if {[lindex $gains $best] == 0} {
-    error "spares: [dict size $uncovered] flops lie beyond $planned_reach um of every site"
-  }
-  set gain 0
-  foreach flop [lindex $candidates $best 2] {
-    if {[dict exists $uncovered $flop]} { incr gain }
-  }
-  if {$gain < [lindex $gains $best]} {
-    lset gains $best $gain
-    continue
-  }
-  lappend sites $best
-  foreach flop [lindex $candidates $best 2] { dict unset uncovered $flop }
-  lset gains $best 0
-}
-
-# Sites whose flops all lie within reach of other sites are dropped, the latest taken first.
-set counts {}
-foreach site $sites {
-  foreach flop [lindex $candidates $site 2] { dict incr counts $flop }
-}
-set kept {}
-foreach site [lreverse $sites] {
-  set needed 0
-  foreach flop [lindex $candidates $site 2] {
-    if {[dict get $counts $flop] == 1} { set needed 1; break }
-  }
-  if {$needed} {
-    lappend kept $site
-  } else {
-    foreach flop [lindex $candidates $site 2] { dict incr counts $flop -1 }
-  }
-}
-set greedy_count [llength $kept]
-
-# Two sites whose own flops one candidate reaches give way to that candidate, until no pair does.
+# fewest sites
+# The least number of sites that reach every flop is found exactly, as a set cover. A greedy cover, even with
+# pairs of its sites merged, took four to six clusters more.
 set covering {}
 set index 0
 foreach candidate $candidates {
   foreach flop [lindex $candidate 2] { dict lappend covering $flop $index }
   incr index
 }
-set merged 1
-while {$merged} {
-  set merged 0
-  foreach first $kept {
-    foreach second $kept {
-      if {$second <= $first} continue
-      lassign [lindex $candidates $first] x1 y1 reached_first
-      lassign [lindex $candidates $second] x2 y2 reached_second
-      if {hypot($x1 - $x2, $y1 - $y2) > 4 * $planned_reach} continue
-      set own [dict create]
-      foreach flop $reached_first { if {[dict get $counts $flop] == 1} { dict set own $flop 1 } }
-      foreach flop $reached_second { if {[dict get $counts $flop] == 1} { dict set own $flop 1 } }
-      foreach flop $reached_first {
-        if {[dict get $counts $flop] == 2 && [lsearch -sorted -integer $reached_second $flop] >= 0} { dict set own $flop 1 }
-      }
-      set own [dict keys $own]
-      set found ""
-      foreach candidate [dict get $covering [lindex $own 0]] {
-        set reached [lindex $candidates $candidate 2]
-        set all 1
-        foreach flop $own {
-          if {[lsearch -sorted -integer $reached $flop] < 0} { set all 0; break }
-        }
-        if {$all} { set found $candidate; break }
-      }
-      if {$found eq ""} continue
-      foreach flop $reached_first { dict incr counts $flop -1 }
-      foreach flop $reached_second { dict incr counts $flop -1 }
-      foreach flop [lindex $candidates $found 2] { dict incr counts $flop }
-      set kept [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $kept $first] $second]
-      lappend kept $found
-      set merged 1
-      break
-    }
-    if {$merged} break
+if {[dict size $covering] != [llength $flops]} {
+  error "spares: [expr {[llength $flops] - [dict size $covering]}] flops lie beyond $planned_reach um of every site"
+}
+set cover_dir $build_dir/spares
+file mkdir $cover_dir
+set file [open $cover_dir/cover.lp w]
+puts $file "Minimize\n obj: [join [lmap index [lsearch -all $candidates *] { format x%d $index }] { + }]\nSubject To"
+dict for {flop sites} $covering {
+  puts $file " f$flop: [join [lmap site $sites { format x%d $site }] { + }] >= 1"
+}
+puts $file "Binary\n [join [lmap index [lsearch -all $candidates *] { format x%d $index }] "\n "]\nEnd"
+close $file
+file delete $cover_dir/cover.sol
+exec $::env(COVER_SOLVER) -c "read $cover_dir/cover.lp" -c "set limits time 600" -c "optimize" \
+  -c "write solution $cover_dir/cover.sol" -c "quit" > $cover_dir/cover.log 2>@1
+set file [open $cover_dir/cover.sol]
+set solution [read $file]
+close $file
+if {![regexp -line {^solution status: optimal solution found} $solution]} {
+  error "spares: the set cover was not solved to optimum, see $cover_dir/cover.log"
+}
+set kept {}
+foreach {- index value} [regexp -all -inline -line {^x(\d+)\s+(\S+)} $solution] {
+  if {$value > 0.5} { lappend kept $index }
+}
+foreach flop [dict keys $covering] {
+  set reached 0
+  foreach site $kept {
+    if {[lsearch -sorted -integer [lindex $candidates $site 2] $flop] >= 0} { set reached 1; break }
   }
+  if {!$reached} { error "spares: the set cover leaves flop $flop unreached" }
 }
 
 # Each site then moves, within 60 um, to the candidate that brings the farthest of the flops nearest to it
@@ -215,8 +168,8 @@ foreach pass {1 2 3} {
   }
 }
 set sites [lsort -real -decreasing -index 1 [lsort -real -index 0 $sites]]
-puts [format "spares: %d clusters cover %d flops within %.1f um, %d before merging, from %d candidate sites" \
-  [llength $sites] [llength $flops] $worst $greedy_count [llength $candidates]]
+puts [format "spares: %d clusters cover %d flops within %.1f um, from %d candidate sites" \
+  [llength $sites] [llength $flops] $worst [llength $candidates]]
 
 # Rows of the core by their lower edge, for the orientation of each cluster row.
 set row_orients {}
