@@ -18,8 +18,13 @@ report_clock_arrivals global_route $clock_net
 report_scenes global_route
 
 # repair on the global routes
+# Setup repair here also sizes the cells of paths that meet, which took 0.3% more area in one run with no gain
+# in the extracted slack, so it runs only when an end misses the margin.
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1
+if {[worst_slack -max -scene slow] < 0.05} {
+  repair_timing -setup -setup_margin 0.05
+}
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
