@@ -200,8 +200,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 global_route -allow_congestion
 estimate_parasitics -global_routing
-# Hold into the macros at the slow corner needs the margin.
-repair_timing -setup -hold -hold_margin 0.1
+# Hold into the macros at the slow corner needs the margin. Setup is repaired to 0.3 ns here, since the extracted
+# wires later read some paths up to 0.5 ns worse than the global routes, and the ECO stage, where cells are held
+# in place, took 0.7% more area for the same repair.
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.1
 detailed_placement
 check_placement
 
