@@ -41,6 +41,74 @@ balance_clock $clock_net
 repair_design
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.1
 
+# cells larger than their paths need
+# Earlier repairs sized cells for estimated wires, and many keep far more slack on the extracted ones. Each cell
+# above the smallest drive of its kind takes the next smaller size while every path through it keeps 0.35 ns of
+# setup and 0.13 ns of hold slack and the slew at each of its loads stays under 0.4 ns. Cells on the clock
+# network, under dont_touch, or next to a port, a macro or a cell under dont_touch are left as they are, because
+# their nets are held at limits that the routing of the changed nets could cross.
+proc worst_pin_slack {cell type} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $cell]] {
+    set slack [get_property $pin [expr {$type eq "setup" ? "slack_max" : "slack_min"}]]
+    if {$slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+proc held_neighbour {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} { return 1 }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && ([[$neighbour getMaster] isBlock] || [$neighbour isDoNotTouch])} { return 1 }
+    }
+  }
+  return 0
+}
+report_design_area
+set downsized 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> kind drive] || $drive == 1} continue
+  if {[regexp {^(clock|clkbuf)} $name] || [held_neighbour $inst]} continue
+  set output [output_iterm $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set setup [worst_pin_slack $name setup]
+  set hold [worst_pin_slack $name hold]
+  if {$setup eq "" || $setup < 0.35} continue
+  set kept $master
+  foreach size {8 4 2 1} {
+    if {$size >= $drive || [[ord::get_db] findMaster ${kind}_$size] eq "NULL"} continue
+    replace_cell $name ${kind}_$size
+    set new_setup [worst_pin_slack $name setup]
+    set new_hold [worst_pin_slack $name hold]
+    if {$new_setup ne "" && $new_setup >= 0.35 && ($new_hold eq "" || $new_hold >= min(0.13, $hold))
+        && [worst_load_slew [$output getNet]] <= 0.4} {
+      set kept ${kind}_$size
+    } else {
+      replace_cell $name $kept
+      break
+    }
+  }
+  if {$kept ne $master} { incr downsized }
+}
+report_design_area
+puts "eco: $downsized cells made smaller"
+
 # Only new and resized cells may move.
 set locked {}
 foreach inst [$block getInsts] {
