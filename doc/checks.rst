@@ -161,7 +161,9 @@ pins in the Liberty, to scan_out[k]. A chain passes from a flop's Q (or Q_N) to 
 pass through buffers and inverters on the way, whose inversions are counted. Buffers and inverters are the cells
 with one input whose Liberty function is that input or its inverse. The trace fails when the netlist has no scan
 flop, and when a chain is missing, stops, forks, loops, joins another chain or ends at another scan output. It
-also fails when a flip-flop is on no chain, or when the chain lengths differ by more than one.
+also fails when a flip-flop is on no chain, or when the chain lengths differ by more than one. The spare flops
+(spare_*_flop_*) are left out, because they are tied off and belong to no chain (Mutarex-SSP specification,
+section Spare cells).
 
 The netlist is then simulated in shift mode with the testbench tests/cases/scan_shift_tb.sv:
 
@@ -517,8 +519,9 @@ cannot run:
 make checks-selftest runs each check on a bad input and passes only if every check fails with the expected
 message. The views cases need the hand-off views, which the target then builds. The bad netlists are made from the synthesized or placed netlist by scripts/edit_netlist, which
 reconnects pins as a fault file in tests/cases says. A bad view is a copy of the views folder in which a script
-from tests/cases has edited one file. The failures below were seen on the release 1.1 layout, built from commit dc521d5, whose
-layout equals that of commit 1b1678e.
+from tests/cases has edited one file, and the chain and spare cases edit a copy of the placed netlist or DEF with
+a script from tests/cases in the same way. The failures below were seen on the release 1.1 layout, built from commit dc521d5, whose
+layout equals that of commit 1b1678e, except those of the chain and spare cases, seen on the layout of commit 3481e5c.
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +566,16 @@ layout equals that of commit 1b1678e.
    * - floorplan-utilization
      - The placed DEF judged as the final layout
      - Final utilization 52.17%, outside 52.5% to 53.5%
+   * - scan-shift-off-chain
+     - chain_flop_bypassed_netlist.tcl: the next flop's SCD joined to the net that fed the SCD of a parser flop,
+       whose own SCD is tied low, in the placed netlist
+     - 1 flop on no chain, and chain lengths 578 to 580
+   * - floorplan-off-chain
+     - chain_flop_bypassed_def.tcl: the same bypass of a parser flop in the placed DEF, its SCD left open
+     - The chains hold 4,633 of 4,634 scan flops
+   * - floorplan-spare-missing
+     - spare_cluster_removed.tcl: the cells and low net of spare cluster 0 taken out of the placed DEF
+     - Spare cluster 0 of 0 to 23 is missing, and 221 flops lie over 200 um from a complete cluster
    * - views-lef
      - views_port_east.tcl: the pin of in_valid moved to the east edge of the abstract
      - The pin differs from the DEF, and in_valid is on the east edge
@@ -574,6 +587,8 @@ layout equals that of commit 1b1678e.
      - No cell matches the unit rate_model, before any simulation
 
 The floorplan check holds the outline frozen at RTL freeze (Mutarex-SSP specification, section Outline), the macro places, halos and channels, the port edges, the supply taps and the scan chains. The final layout must lie between 52.5% and 53.5% utilization, and an earlier stage only below 53.5%, because the tree and repair still add cells.
+
+From global placement on, the check also holds the spare clusters and the metal revision ties to the rules of the specification, section Spare cells. Clusters must be numbered from 0 without a gap, each must be complete and lie within 40 um of its centre, and each metal revision bit must keep both tie cells, one of them driving the bit, side by side in one row. Once the cells are legal, every flop must lie within 200 um of the centre of a complete cluster. The chains are counted against the scan flops less the spare flops. The check prints the number of complete clusters, their area and share of the standard-cell area, and the farthest flop.
 
 Whole run
 ---------

@@ -671,6 +671,72 @@ Memory BIST is started from the register port and runs at 137 MHz on one display
 
 Scan shift through each chain and a complete BIST run must pass in simulation on the final netlist.
 
+Spare cells
+-----------
+
+Spare cells stand in clusters across the core, so that a metal-only change can add or alter logic near any register. Every cluster holds the same cells, named spare_<k>_<kind>, where k numbers the clusters from 0, north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area
+   * - inv_0, inv_1
+     - sg13g2_inv_1
+     - 2 x 5.44 um2
+   * - nand2
+     - sg13g2_nand2_1
+     - 7.26 um2
+   * - nor2
+     - sg13g2_nor2_1
+     - 7.26 um2
+   * - and_or
+     - sg13g2_a21o_1
+     - 12.70 um2
+   * - or_and
+     - sg13g2_o21ai_1
+     - 9.07 um2
+   * - mux2
+     - sg13g2_mux2_1
+     - 18.14 um2
+   * - xor2
+     - sg13g2_xor2_1
+     - 14.52 um2
+   * - buf_0, buf_1
+     - sg13g2_buf_2
+     - 2 x 9.07 um2
+   * - delay
+     - sg13g2_dlygate4sd3_1
+     - 16.33 um2
+   * - diode
+     - sg13g2_antennanp
+     - 5.44 um2
+   * - tiehi, tielo
+     - sg13g2_tiehi, sg13g2_tielo
+     - 2 x 7.26 um2
+   * - flop_0, flop_1
+     - sg13g2_sdfrbpq_1
+     - 2 x 63.50 um2
+   * - tie (tie-off)
+     - sg13g2_tielo
+     - 7.26 um2
+   * - Cluster
+     - 17 cells
+     - 268.53 um2, 71.04 um of row
+
+The tie-off spare_<k>_tie drives the net spare_<k>_low, which ties every input of the cluster's gates, the diode's pin and the CLK, D, SCD, SCE and RESET_B pins of both flops. Every output is left open, so the spare flops are held in reset with their clock low. The gates, the diode, the tie cells, the tie-off and the low net are dont_touch. The flops are not, because the tree builder stops on a dont_touch flop. Tied off, they have no timing path for repair to change. The placement, clock tree, routing and ECO stages stop if a spare cell, its connections or its dont_touch differ from what the spare step made.
+
+Every flop of the design must lie within 200 um of the centre of a complete cluster. A cluster's centre is the mean of its cells' centres, and the distance is the straight-line distance from that centre to the centre of the flop. A cluster is complete when it holds every kind with its cell, every input on its low net, which only the tie-off drives, and every other output open. Each cell of a cluster must lie within 40 um of the cluster's centre.
+
+The clusters are placed after global placement and the stitching of the chains, so they join no chain, in the standard-cell rows at least 20 um clear of the macro halos, which keeps the rows along the pin edges free for the capture registers. The sites are the fewest that reach every flop within 187 um, found as an exact set cover on the flop places of a trial legalization. The later stages moved flops and cluster centres apart by up to 8 um. Each cluster fills two rows about its site and is legalized with the other cells.
+
+The spare flops are scan flops of the design's own type but belong to no chain. With the clock tied low they could not shift, and a metal-only change that puts one to use must not have to cut and rejoin a chain. The scan shift and floorplan checks therefore leave them out by name (spare_*_flop_*), and the chains hold the 4,634 functional flops.
+
+Each bit i of the metal revision in the identification register has a tie cell of either value, u_regs.u_metal_revision.g_bit[i].u_tie_high and u_tie_low, of which one drives the bit and the other's output is open. Both are dont_touch, with their nets, so that repair neither removes the unloaded one nor merges them with other ties. The two stand side by side in one row, at most 1.44 um (three sites) apart, so that a metal-only change moves one connection. They are placed on legal sites after global placement and held there (FIRM), since the legalizer had parted some pairs by eight sites.
+
+The spares aim at 1% of the standard-cell area and count in the utilization, which must stay between 52.5% and 53.5% (section Outline). The 200 um rule sets their number. In the layout of commit 3481e5c it takes 24 clusters of 6,445 um2, 1.10% of the 584,937 um2 of standard cells, and the utilization is 53.33%. The farthest flop lies 192.6 um from a cluster centre. Release 1.1 had left 2,900 um2 below the upper bound. The rest came from area recovery in the layout stages, which took 15,100 um2 off a layout with the same spares and the earlier flow settings (Spare cells and area recovery, section Area recovery).
+
 Port timing
 -----------
 
