@@ -187,5 +187,24 @@ On the final layout the floorplan check passed (5,440 checks), the scan shift ch
 failed on a trial of the first insertion, which had left the flops' CLK pins open because the kit marks them
 as clock pins.
 
-Not run on this layout: the whole sign-off and ``make signoff``, the display runs, the power ratios, the memory
-BIST, reset and hand-off view checks, and the other self-test cases.
+The whole sign-off (``signoff run signoff/mutarex_ssp.toml -j 6``) ran on the same layout in 40 minutes. Every
+check of the layout passed, the kit's deck with its extra rules and LVS among them, as did structure, equiv and
+rtl with the spare cells in the netlist. It failed its bench, coverage, mutants and gatesim checks, all on the
+identification register, which the testbench does not yet expect, and its record, which holds the figures of
+release 1.1:
+
+::
+
+  PASS  structure    6 of 6 items passed, 24 s
+  PASS  electrical   28 of 28 items passed, 253 s
+  PASS  lvs          10 of 10 items passed, 560 s
+  PASS  drc          3 of 3 items passed, 1386 s
+  FAIL  bench        13 of 15 items passed, 526 s
+          fail run/test=registers: BENCH FAIL registers: register 0x0c read 53501200, expected 00000000 under mask ffffffff, ...
+  FAIL  record       16 of 17 items passed, 0 s
+          fail excepted_endpoints: 10074, recorded as 10018 (within 0.02)
+  SIGNOFF FAIL mutarex_ssp (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, record; ...
+
+The 56 more excepted endpoints were not traced to the spare flops or to the identification register. Not run on
+this layout: ``make signoff``, the display runs, the power ratios, the memory BIST, reset and hand-off view
+checks, and the other self-test cases.
