@@ -187,7 +187,7 @@ On the final layout the floorplan check passed (5,440 checks), the scan shift ch
 failed on a trial of the first insertion, which had left the flops' CLK pins open because the kit marks them
 as clock pins.
 
-The whole sign-off (``signoff run signoff/mutarex_ssp.toml -j 6``) ran on the same layout in 40 minutes. Every
+The whole sign-off (``signoff run signoff/mutarex_ssp.toml -j 6``) ran on the same layout in 23 minutes. Every
 check of the layout passed, the kit's deck with its extra rules and LVS among them, as did structure, equiv and
 rtl with the spare cells in the netlist. It failed its bench, coverage, mutants and gatesim checks, all on the
 identification register, which the testbench does not yet expect, and its record, which holds the figures of
