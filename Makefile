@@ -74,7 +74,7 @@ STAGE_SCRIPT_place := flow/$(DESIGN)/place.tcl
 export COVER_SOLVER ?= /opt/or-tools/bin/scip
 PLACE_GLOBAL_SCRIPTS := $(addprefix flow/$(DESIGN)/,regions.tcl stitch.tcl scan_tree.tcl capture.tcl ports.tcl spares.tcl)
 INPUTS_place_global := $(BUILD)/pdn.odb $(STAGE_SCRIPT_place_global) $(PLACE_GLOBAL_SCRIPTS) $(FLOW_SDC) $(FLOW_COMMON)
-INPUTS_place := $(BUILD)/place_global.odb $(STAGE_SCRIPT_place) $(FLOW_SDC) $(FLOW_COMMON)
+INPUTS_place := $(BUILD)/place_global.odb $(STAGE_SCRIPT_place) flow/$(DESIGN)/macro_ties.tcl $(FLOW_SDC) $(FLOW_COMMON)
 
 place-global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb $(BUILD)/reports/place.rpt

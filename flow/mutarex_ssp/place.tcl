@@ -29,6 +29,7 @@ if {$step eq "place_global"} {
   check_spares place_global
   save_stage place_global
 } else {
+  source flow/mutarex_ssp/macro_ties.tcl
   estimate_parasitics -placement
   repair_design
   repair_timing -setup
