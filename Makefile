@@ -138,6 +138,67 @@ include tools/backend.mk
 $(patsubst %,$(BUILD)/%.sig,$(LAYOUT_STAGES) $(BACKEND_STAGES) $(REPORTS:%=report_%)): $(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
 	$(call sign)
 
+# metal-only ECO
+# CHANGE is a patch to the committed tree. The patched tree is laid out in build/NAME/tree, NAME being the patch's
+# name, and its build folder is build/NAME, where its synthesis and the ECO's layout go. The base is this tree's
+# final layout, whose base layers the ECO keeps.
+CHANGE ?=
+ECO_NAME = $(basename $(notdir $(CHANGE)))
+ECO_DIR = build/$(ECO_NAME)
+ECO_TREE = $(ECO_DIR)/tree
+ECO_SYNTH = $(ECO_DIR)/$(DESIGN)/synth/$(DESIGN).v
+ECO_PATCH = $(ECO_DIR)/patch
+ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
+SPARE_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 \
+  sg13g2_buf_2
+
+eco_check = $(if $(CHANGE),$(if $(wildcard $(CHANGE)),,$(error CHANGE names no file: $(CHANGE))),$(error give the change as CHANGE=FILE.patch))
+
+metal-eco: $(ECO_FINAL).gds $(ECO_DIR)/base/$(DESIGN).def
+	$(eco_check)
+	@grep -h "^metal_eco:" $(ECO_DIR)/logs/metal_eco.log
+
+# The tree is made anew whenever the committed tree or the change differs from the last time.
+$(ECO_DIR)/tree.sig: FORCE
+	$(eco_check)
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD^{tree}; sha256sum < $(CHANGE); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_TREE)/design.json: $(ECO_DIR)/tree.sig
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git archive HEAD | tar -x -C $(ECO_TREE)
+	cd $(ECO_TREE) && git apply --whitespace=nowarn $(abspath $(CHANGE))
+	ln -s .. $(ECO_TREE)/build
+	touch $@
+
+$(ECO_SYNTH): $(ECO_TREE)/design.json
+	$(MAKE) -C $(ECO_TREE) synth THREADS=$(THREADS)
+
+$(ECO_PATCH)/plan.tcl: $(FINAL).def $(ECO_SYNTH) scripts/eco_patch
+	@mkdir -p $(@D)
+	scripts/eco_patch derive $(FINAL).v $(ECO_SYNTH) $(@D) --liberty $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+$(ECO_PATCH)/cells.tcl: $(ECO_PATCH)/mapped.v scripts/eco_patch
+	scripts/eco_patch cells $< $@ --liberty $(CELL_LIB_SLOW)
+
+$(ECO_DIR)/base/$(DESIGN).def: $(FINAL).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def flow/$(DESIGN)/gds.py $(CELL_GDS) $(SRAM_GDS)
+	klayout -zz -r flow/$(DESIGN)/gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+	@grep -h "^gds:" $(ECO_DIR)/logs/gds.log
+
+# sign-off of the changed tree, with the change's own configuration
+metal-eco-signoff: metal-eco
+	cd $(ECO_TREE) && signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(THREADS) --out ../signoff
+
+include tools/eco.mk
+
 # checks and pictures
 CHECK_STAGE ?= place
 
@@ -172,7 +233,8 @@ $(RUNS)/$(DESIGN)_routed.png: $(FINAL).def flow/$(DESIGN)/picture.tcl
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree tap-currents pictures clean
+.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree tap-currents pictures clean \
+  metal-eco metal-eco-signoff
 
 # own checks
 include checks.mk
