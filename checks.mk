@@ -78,11 +78,14 @@ checks-front: $(CHECK_NETLIST)
 
 # Every check must fail on its bad input from tests/cases. SELFTEST_CASES picks some of them.
 SELFTEST_CASES ?=
+# The metal-only ECO cases take the plan and cells of the drill's build (make metal-eco CHANGE=tests/cases/eco_drill.patch).
+SELFTEST_ECO ?= build/eco_drill
 
 SELFTEST_VIEWS := $(if $(SELFTEST_CASES),$(if $(filter views-%,$(SELFTEST_CASES)),$(VIEW_FILES)),$(VIEW_FILES))
 
 checks-selftest: $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v $(POWER_SDC) $(SELFTEST_VIEWS)
-	SELFTEST_VIEWS=$(VIEWS) SELFTEST_DEF=$(FINAL).def SELFTEST_PARASITICS=$(BUILD)/parasitics scripts/selftest $(CHECK_DIR)/selftest $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v \
+	SELFTEST_VIEWS=$(VIEWS) SELFTEST_DEF=$(FINAL).def SELFTEST_PARASITICS=$(BUILD)/parasitics \
+	  SELFTEST_ECO=$(SELFTEST_ECO) SELFTEST_ECO_BASE=$(FINAL).odb scripts/selftest $(CHECK_DIR)/selftest $(BUILD)/synth/$(DESIGN).v $(BUILD)/place.odb $(CHECK_DIR)/place.v \
 	  $(POWER_SDC) $(SELFTEST_CASES)
 
 # hand-off views, each read in a fresh session as the chip reads it

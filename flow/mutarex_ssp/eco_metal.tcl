@@ -11,6 +11,11 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set eco $::env(ECO_NAME)
 file mkdir $build_dir/reports $build_dir/final
 
+proc stop {message} {
+  puts "metal_eco: FAIL $message"
+  exit 1
+}
+
 proc read_dict {path} {
   set file [open $path]
   set text [read $file]
@@ -22,13 +27,13 @@ set patch [read_dict $::env(ECO_CELLS)]
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { error "metal_eco: no instance $name in the base layout" }
+  if {$inst eq "NULL"} { stop "no instance $name in the base layout" }
   return $inst
 }
 
 proc find_iterm {inst pin} {
   set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "metal_eco: [$inst getName] has no pin $pin" }
+  if {$iterm eq "NULL"} { stop "[$inst getName] has no pin $pin" }
   return $iterm
 }
 
@@ -75,7 +80,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![dict size $spares]} {
-  error "metal_eco: the base layout has no spare cells"
+  stop "the base layout has no spare cells"
 }
 set taken {}
 
@@ -89,7 +94,7 @@ proc take_spare {master point} {
       set best_gap $gap
     }
   }
-  if {$best eq ""} { error "metal_eco: no free spare $master left" }
+  if {$best eq ""} { stop "no free spare $master left" }
   dict set ::taken [$best getName] $master
   return $best
 }
@@ -183,7 +188,7 @@ foreach input [dict get $plan inputs] {
     dict set signals $port [list "new ${eco}_[$flop getName]_[lindex $input 3]" $flop [lindex $input 3]]
   } else {
     set net [nearest_net [lindex $input 2] $points]
-    if {$net eq ""} { error "metal_eco: no net for $port among [llength [lindex $input 2]] with room for its loads" }
+    if {$net eq ""} { stop "no net for $port among [llength [lindex $input 2]] with room for its loads" }
     dict set signals $port [list $net]
   }
 }
@@ -205,7 +210,7 @@ proc made_net {net} {
 }
 foreach assign [dict get $patch assigns] {
   lassign $assign target source
-  if {[regexp {^1'b} $source]} { error "metal_eco: constant patch output $target is not handled" }
+  if {[regexp {^1'b} $source]} { stop "constant patch output $target is not handled" }
   dict set signals $target [list [patch_net $source]]
 }
 
@@ -251,7 +256,7 @@ proc clock_leaf {gate_name flop} {
       }
     }
   }
-  if {$best eq ""} { error "metal_eco: no leaf below $gate_name has room for another load" }
+  if {$best eq ""} { stop "no leaf below $gate_name has room for another load" }
   return $best
 }
 
@@ -385,7 +390,7 @@ for {set round 1} {$round <= 3} {incr round} {
   close $file
   set violating {}
   foreach {match name} $nets { lappend violating $name }
-  if {![llength $violating]} { error "metal_eco: check_antennas counts violations that $report does not name" }
+  if {![llength $violating]} { stop "check_antennas counts violations that $report does not name" }
   global_route -start_incremental
   set again {}
   foreach name $violating {
@@ -446,7 +451,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$changed || [llength [$block getInsts]] != [dict size $placed]} {
-  error "metal_eco: the base cells changed ($changed new or moved, [expr {[dict size $placed] - [llength [$block getInsts]]}] fewer)"
+  stop "the base cells changed ($changed new or moved, [expr {[dict size $placed] - [llength [$block getInsts]]}] fewer)"
 }
 detailed_route -check_only -output_drc $build_dir/reports/metal_eco_final_drc.rpt
 set file [open $build_dir/reports/metal_eco_final_drc.rpt]
@@ -456,15 +461,20 @@ set antennas [check_antennas -report_file $build_dir/reports/metal_eco_antenna.r
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [load_count $net] > $fanout_limit && ![string match spare_*_low $name]} {
-    error "metal_eco: $name drives [load_count $net] loads"
+    stop "$name drives [load_count $net] loads"
   }
 }
 puts "metal_eco: $violations routing violations, $antennas antenna violations"
 if {$violations || $antennas} {
-  error "metal_eco: the route is not clean"
+  stop "the route is not clean"
 }
 
-# new clock sinks against 3.0 ns insertion, 0.6 ns skew and the fanout limit
+# new clock sinks against the insertion and skew limits and the fanout limit
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set insertion_limit [setting ECO_INSERTION_LIMIT 3.0]
+set skew_limit [setting ECO_SKEW_LIMIT 0.6]
 set arrivals_after [clock_arrivals $clock_net]
 set sink_lines {}
 foreach {label arrivals} [list before $arrivals_before after $arrivals_after] {
@@ -480,8 +490,8 @@ dict for {name leaf} $leaves {
     [$leaf getName] $insertion [dict get $skews after] [load_count $leaf]]
   puts "metal_eco: $line"
   lappend sink_lines $line
-  if {$insertion > 3.0 || [dict get $skews after] > 0.6 || [load_count $leaf] > $fanout_limit} {
-    error "metal_eco: the new sink of $name misses its limits"
+  if {$insertion > $insertion_limit || [dict get $skews after] > $skew_limit || [load_count $leaf] > $fanout_limit} {
+    stop "the new sink of $name misses its limits"
   }
 }
 
