@@ -11,6 +11,10 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set eco $::env(ECO_NAME)
 file mkdir $build_dir/reports $build_dir/final
 
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
 proc stop {message} {
   puts "metal_eco: FAIL $message"
   exit 1
@@ -406,6 +410,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Hold is repaired with spare delay cells alone: the nearest free one goes in front of the endpoint.
+set hold_margin [setting ECO_HOLD_MARGIN 0.0]
 extract_scenes metal_eco
 set delays {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -413,7 +418,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [dict keys $touched] {
     if {[string match spare_*_low $name]} continue
     foreach path [find_timing_paths -through [get_nets $name] -path_delay min -scenes fast -group_path_count 10 \
-        -slack_max 0.0] {
+        -slack_max $hold_margin] {
       lappend failing [get_full_name [get_property $path endpoint]]
     }
   }
@@ -470,9 +475,6 @@ if {$violations || $antennas} {
 }
 
 # new clock sinks against the insertion and skew limits and the fanout limit
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
 set insertion_limit [setting ECO_INSERTION_LIMIT 3.0]
 set skew_limit [setting ECO_SKEW_LIMIT 0.6]
 set arrivals_after [clock_arrivals $clock_net]

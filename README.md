@@ -105,6 +105,8 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 | `make mbist-faults NETLIST_STAGE=final` | Memory BIST with one stuck bit in a macro of each display, which must fail that macro alone |
 | `make check-views`, `make check-floorplan CHECK_STAGE=final`, `make check-clock-tree` | Own checks of the views, the floorplan and the clock tree (doc/checks.rst) |
 | `make pictures` | Layout pictures in runs/ |
+| `make metal-eco CHANGE=FILE.patch` | Metal-only ECO of the final layout for a change given as a patch, on spare cells and with the base layers kept, in build/NAME/ (Mutarex-SSP specification, section Metal-only ECO) |
+| `make metal-eco-signoff CHANGE=FILE.patch` | The ECO's sign-off, run from its patched tree with signoff/mutarex_ssp_NAME.toml |
 
 `.ci/run` installs what the build needs beyond the installed tools and calls `make ci`. A failed step whose key stands in signoff/pending is reported as open, and signoff/pending is empty.
 
