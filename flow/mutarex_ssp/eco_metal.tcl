@@ -445,7 +445,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_scenes metal_eco
 
-# checks: no cell added, removed or moved, a clean route, no antenna
+# checks: no cell added, removed or moved, a clean route, no antenna, no negative slack
+if {[worst_slack -max -scene slow] < 0 || [worst_slack -min -scene fast] < 0} {
+  stop "negative slack after the ECO: setup [worst_slack -max -scene slow] ns, hold [worst_slack -min -scene fast] ns"
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
