@@ -553,7 +553,9 @@ cannot run:
 * a testbench run prints BENCH FAIL or no result, or the proof ends undecided
 
 make checks-selftest runs each check on a bad input and passes only if every check fails with the expected
-message. The views cases need the hand-off views, which the target then builds. The bad netlists are made from the synthesized or placed netlist by scripts/edit_netlist, which
+message. The views cases need the hand-off views, which the target then builds. The metal-eco cases run the
+metal-only ECO stage on the plan and cells of the drill's build folder (SELFTEST_ECO, build/eco_drill), which
+make metal-eco CHANGE=tests/cases/eco_drill.patch writes. The bad netlists are made from the synthesized or placed netlist by scripts/edit_netlist, which
 reconnects pins as a fault file in tests/cases says. A bad view is a copy of the views folder in which a script
 from tests/cases has edited one file. The failures below were seen on the release 1.1 layout, built from commit dc521d5, whose
 layout equals that of commit 1b1678e.
@@ -616,6 +618,13 @@ layout equals that of commit 1b1678e.
    * - correlation-cut-short
      - correlation_signoff_cut.tsv: a sign-off table without its end line
      - The table has no end line
+   * - metal-eco-kind
+     - metal_eco_cells_and2.tcl: a mapped patch with an sg13g2_and2_1, which no spare cluster holds, on the ECO
+       drill's plan and the final layout of commit 5a59486
+     - No free spare sg13g2_and2_1 left, before any edit
+   * - metal-eco-skew
+     - The ECO drill's plan and cells with a skew limit of 0.3 ns for the new clock sink, on the same layout
+     - The new sink of u_regs.frame_rejected_seen misses its limits (skew 0.542 ns)
 
 The floorplan check holds the outline frozen at RTL freeze (Mutarex-SSP specification, section Outline), the macro places, halos and channels, the port edges, the supply taps and the scan chains. The final layout must lie between 52.5% and 53.5% utilization, and an earlier stage only below 53.5%, because the tree and repair still add cells.
 

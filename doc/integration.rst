@@ -363,6 +363,56 @@ Memory BIST runs at 137 MHz in functional mode and is controlled through the reg
 
 The controller runs March C- on one display's three macros at a time, 2,560 core_clk cycles for each display and 7 idle cycles around each change of display, so a run lasts about 10,270 core_clk cycles (75 us at 137 MHz). The memory BIST check on the final netlist of commit 1b1678e counted 10,356 core_clk cycles from the write of step 4 to the end of the read that first returned BIST_DONE, which includes the register port's accesses. The buffers hold no valid data after a run, and traffic restarts at the next in_sof once CTRL.ENABLE is set again.
 
+Metal fixes
+-----------
+
+A fix after tape-out can change the block's function by wiring alone, reusing the base layers of the release. The block carries spare clusters for new logic, and the metal revision in the ID register (0x0C, bits 7:0) is raised by each fix so that software can tell the layouts apart.
+
+For a metal fix the chip team must:
+
+1. Write the change as a patch to the committed tree of the release, with the RTL, the reference model and the bench changed together, and raise METAL_REVISION in the release package.
+2. Run ``make metal-eco CHANGE=FILE.patch THREADS=4``. It builds the changed netlist and the ECO layout in build/NAME, NAME being the patch's file name, with the final DEF, GDS, netlist and database in build/NAME/final and the spares used, the nets routed again and the timing before and after in build/NAME/reports/metal_eco.rpt.
+3. Copy the drill's sign-off configuration (signoff/mutarex_ssp_eco_drill.toml) for the change, with the spare flops that the report names under the frozen exceptions, and run it from build/NAME/tree (``make metal-eco-signoff CHANGE=FILE.patch``). It must reach SIGNOFF PASS.
+4. Take the new GDS. Only the metal and via masks differ from the release, which the frozen check of the base layers confirms. The chip is timed again with the ECO's netlist and the sign-off's parasitics, since the stage writes no new hand-off views.
+
+The spares are placed after the first global placement in clusters that leave every flop within 200 um of one. The release 1.2 layout has 29 clusters. Cluster k holds the cells below, named spare_k_KIND, and a tie cell spare_k_tie (sg13g2_tielo) whose net spare_k_low ties every input of the cluster, the flops' CLK, D, SCD, SCE and RESET_B included. Outputs are left open. A spare is free while all its inputs are on spare_k_low. The gates, the tie cells and the tie-off nets are dont_touch, and the flops are not, because the clock tree builder stops on a dont_touch flop. The database records the number of clusters in its property spare_clusters, and the clusters are found in the DEF or netlist by their instance names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use
+   * - inv_0, inv_1
+     - sg13g2_inv_1
+     - Logic
+   * - nand2, nor2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - Logic
+   * - and_or, or_and
+     - sg13g2_a21o_1, sg13g2_o21ai_1
+     - Logic
+   * - mux2, xor2
+     - sg13g2_mux2_1, sg13g2_xor2_1
+     - Logic
+   * - buf_0, buf_1
+     - sg13g2_buf_2
+     - Logic and buffering
+   * - delay
+     - sg13g2_dlygate4sd3_1
+     - Hold repair on a changed path
+   * - diode
+     - sg13g2_antennanp
+     - Antenna repair on a changed net
+   * - tiehi, tielo
+     - sg13g2_tiehi, sg13g2_tielo
+     - Constants
+   * - flop_0, flop_1
+     - sg13g2_sdfrbpq_1, the scan flop of the design
+     - New registers
+
+A used spare flop joins a leaf of its register's gated clock and its register's reset, and stays off the scan chains, so the chains of the release keep their lengths. The scan shift check passes over flops named spare_*_flop_*.
+
 Hand-off views
 --------------
 

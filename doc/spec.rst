@@ -309,6 +309,11 @@ Clock insertion
 
 The macro clock pins are scheduled about 0.3 ns ahead of the mean flop arrival. Measured over all flops and macro pins, the skew is then about 0.5 ns (the upper half of the flop spread plus the offset), which leaves about 0.1 ns of the 0.6 ns limit for the spread among the macro pins. These are budgets, and the measured figures come from the clock tree.
 
+Hold allowance for a metal fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal fix routes again only the nets whose pins change and puts spare gates in front of the registers that it changes. In the ECO drill (run record ECO drill, commit 5a59486) the sign-off's hold at the fast corner moved by 4 ps at the one existing endpoint whose path changed, access_rdata[9] (0.275 to 0.271 ns), and the new register's path through two spare gates kept 0.242 ns. The layout's worst hold stayed at 0.130 ns. The flow's ECO stage repairs hold to a margin of 0.1 ns, which keeps about 25 times the drill's loss for a metal fix. A fix that takes more from an endpoint puts a spare delay cell in front of it.
+
 Power budget
 ~~~~~~~~~~~~
 
@@ -677,6 +682,24 @@ All flops are scan flops, swapped in after the floorplan. They form eight chains
 Memory BIST is started from the register port and runs at 137 MHz on one display's three macros at a time. Testing all twelve macros at once would draw about 93 mW of SRAM power by estimate, about three times full load, which the grid is not sized for. BIST starts only while the datapath is disabled and idle, and the interface specification, section Enable and memory BIST, gives the rules and the run length.
 
 Scan shift through each chain and a complete BIST run must pass in simulation on the final netlist.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO changes the function of the released layout by wiring alone. Every cell of the base layout keeps its master and place, fill included, and only the nets whose pins change are routed again. New logic is built from the spare clusters, and a metal revision bit is set by moving its net to the other tie cell of its pair (section Identification). The old logic of a changed register stays in place, unloaded.
+
+The change is a patch to the committed tree that carries the release, with the RTL, the reference model and the bench changed together and METAL_REVISION raised. ``make metal-eco CHANGE=FILE.patch`` applies it to a copy of the tree in build/NAME/tree, NAME being the patch's file name, and synthesizes that copy with the project's synthesis script and settings. This netlist is the reference of the ECO's equivalence check. The stage then works on the base's final netlist and database:
+
+1. Both netlists are simulated on the same 16,384 random samples of their cut points (register, clock gate and macro outputs, and input ports), drawn by name. A register input, macro input or output port whose samples differ between the two is a changed sink, and a register that the base lacks is a new register.
+2. A tied pin in the fan-in of a changed sink is moved to a tie of the other level where that move alone explains the change. A revision tie that the new netlist loads and the base does not is taken first.
+3. A remaining sink of an existing register is written as a function of its old value and of at most three signals that the base already carries, the new registers first. Where no such function fits every sample, its fan-in in the new netlist is copied down to the signals that the base carries, or their complements.
+4. The patch logic is synthesized onto the spare gate kinds and each cell goes to the nearest free spare of its kind. A spare is free while all its inputs are on its cluster's tie-off net. Each patch input takes, among the base nets that carry its signal, the one nearest its readers whose fanout stays within 8, passing over port and clock nets.
+5. A new register takes the nearest free spare flop. Its clock is a leaf of its RTL module's gated branch with fewer than 8 loads, nearest the flop, and its reset is a net of its register's reset tree. Its SCE and SCD stay on the tie-off net, so it joins no scan chain and loads its D in shift mode.
+6. The edits are made inside an incremental global route, the wires of every touched net are removed, and the detailed router routes those nets again without curing antennas itself. An antenna violation is repaired only by joining the nearest free spare diode to the net, and a hold violation on a touched path only by putting the nearest free spare delay cell in front of its endpoint.
+
+The stage stops if a base cell was added, removed, moved or changed, if the route has a violation or an antenna violation, if setup or hold slack is negative, if a touched net drives more than 8 loads, or if a new clock sink's late insertion at the slow corner is over 3.0 ns or the skew of core_clk with it is over 0.6 ns. The samples prove nothing, so the ECO is signed off with a configuration of its own, run from the patched tree, whose equivalence check proves the final netlist against the change's netlist and whose frozen check compares the base layers, pins, outline and clock tree with the base's final DEF. The used spare flops are excepted from the clock tree, with the reason.
+
+The stage refuses a change that removes a register, needs a constant at a sink, or needs more spares of a kind than the clusters hold. Logic that does not reduce to the spare kinds within these limits needs a new layout.
 
 Port timing
 -----------
