@@ -588,6 +588,11 @@ The target also fails when a report cannot be produced:
 * the cells' powers add up to more than 0.1% away from the analysis's total
 * a workload has no figures, so that the summary would lack it
 
+Clock tree
+----------
+
+The clock tree check times the final layout at one corner with the hand-off views' parasitics and takes the late arrival at every register clock pin. Each pin must be reached by exactly one clock with a propagated arrival, the insertion must be at most 3.0 ns and the skew of each clock at most 0.6 ns. Spare flops whose clock pin is still on their cluster's tie-off net are left out by name, and a spare flop that a metal fix has clocked counts like any other flop. A functional flop whose clock pin was moved onto a tie-off net in a copy of the final DEF of the release 1.2 layout failed the check with ``check_clock_tree: FAIL u_regs.status[0]$_DFF_PP0_/CLK is reached by 0 clocks``. That case is not part of the self-test.
+
 Correlation
 -----------
 

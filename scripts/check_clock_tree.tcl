@@ -34,8 +34,17 @@ if {[catch {
 # The mean is also given at the midpoint of early and late, from which the port budgets count.
 set arrivals {}
 set midpoints {}
+# Spare flops keep their clock on their cluster's tie-off until a metal fix uses one, so an unused spare is
+# left out by name. A used one is reached by its clock and counts like any other flop.
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  set inst_name [get_full_name [get_cells -of_objects $pin]]
+  if {![llength $clocks] && [string match {spare_*_flop_*} $inst_name]
+      && [string match {spare_*_low} [get_full_name [get_nets -of_objects $pin]]]} {
+    incr spare_flops
+    continue
+  }
   if {[llength $clocks] != 1} {
     fail "[get_full_name $pin] is reached by [llength $clocks] clocks"
   }
@@ -94,4 +103,5 @@ foreach clock {core_clk reg_clk} {
 if {$failures} {
   fail "$failures figure(s) over their limits"
 }
+puts "check_clock_tree: $spare_flops unused spare flops left out"
 puts "check_clock_tree: PASS"
