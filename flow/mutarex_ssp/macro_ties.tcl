@@ -1,6 +1,8 @@
 # Placement repair would give each tied macro pin a tie cell of its own, 129 to a macro (A_BM, A_BIST_BM and
 # A_DLY), about 11,000 um2 in all. Pins next to each other on the pin edge share one tie cell instead, eight to a
-# cell as the fanout limit allows, and the shared nets are dont_touch so that repair leaves them whole.
+# cell as the fanout limit allows, and the shared nets are dont_touch so that repair leaves them whole. A net must
+# not take its tie cell's name, because sign-off's timer then reads the net's parasitics as the instance's and
+# leaves the net unannotated.
 set tie_masters [dict create sg13g2_tiehi L_HI sg13g2_tielo L_LO]
 set shared_ties 0
 set removed_cells 0
@@ -53,7 +55,7 @@ foreach macro [$block getInsts] {
       set group [lrange $pins $first [expr {$first + 7}]]
       set name "${prefix}macro_tie_${value}_[expr {$first / 8}]"
       set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${prefix}macro_${value}_[expr {$first / 8}]"]
       [$inst findITerm $output] connect $net
 
       set x_sum 0
