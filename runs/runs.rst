@@ -146,10 +146,10 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - correlation
    * - ECO drill, metal-only on the release 1.2 layout
      - GDS, sign-off of the drill from its patched tree, SIGNOFF PASS
-     - +0.382 ns (sign-off)
+     - +0.215 ns (sign-off)
      - 0
-     - +0.130 ns (sign-off)
+     - +0.124 ns (sign-off)
      - not run, incremental route
      - 0 (deck with the extra rules)
-     - 53.9%
+     - 53.2%
      - eco_drill
