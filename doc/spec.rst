@@ -312,7 +312,7 @@ The macro clock pins are scheduled about 0.3 ns ahead of the mean flop arrival. 
 Hold allowance for a metal fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal fix routes again only the nets whose pins change and puts spare gates in front of the registers that it changes. In the ECO drill (run record ECO drill, commit 5a59486) the sign-off's hold at the fast corner moved by 4 ps at the one existing endpoint whose path changed, access_rdata[9] (0.275 to 0.271 ns), and the new register's path through two spare gates kept 0.242 ns. The layout's worst hold stayed at 0.130 ns. The flow's ECO stage repairs hold to a margin of 0.1 ns, which keeps about 25 times the drill's loss for a metal fix. A fix that takes more from an endpoint puts a spare delay cell in front of it.
+A metal fix routes again only the nets whose pins change and puts spare gates in front of the registers that it changes. In the ECO drill on the release 1.2 layout (run record ECO drill, commit 41a1469) the sign-off's hold at the fast corner rose at the changed endpoint access_rdata[9] (0.273 to 0.297 ns), and the largest loss at any endpoint was 2.5 ps (access_rdata[31], on its scan input). The new register's path through two spare gates kept 0.233 ns, and the layout's worst hold stayed at 0.124 ns. The flow's extraction reads hold within 13 ps of sign-off's at the fast corner (run record Extraction against sign-off). The ECO stage's hold margin of 0.1 ns therefore covers the residual and keeps about 30 times the drill's loss for a metal fix, and it stays at 0.1 ns. A fix that takes more from an endpoint puts a spare delay cell in front of it.
 
 Power budget
 ~~~~~~~~~~~~
