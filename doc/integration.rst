@@ -3,7 +3,7 @@ Mutarex-SSP integration notes
 
 Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, with a die of 2,211.84 x 1,474.20 um (3:2) and a core of 2,188.80 x 1,459.08 um inset by 11.52 um on the east and west and 7.56 um on the north and south. It contains twelve SRAM macros and is built with NUM_SLICES at its default of 20, so a super-frame may have up to 20 slices and each display up to five, and FRAME_SLICES reports the value. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
 
-The figures below were measured on the final layout built from commit 1b1678e, the layout of release 1.1 that ``make signoff`` signed off on that commit, unless a figure names another source. Coordinates are in um from the south-west corner of the die.
+The figures below were measured on the final layout built from commit 41a1469, the layout of release 1.2 that ``make signoff`` signed off on that commit, unless a figure names another source. Coordinates are in um from the south-west corner of the die.
 
 Ports
 -----
@@ -119,7 +119,7 @@ The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on
 
 The port budgets count from the mean arrival of the port's clock at the block's flops, measured from its pin. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival of core_clk at the block's pin plus the mean insertion at the flops below, and the control block's register port registers likewise for reg_clk, so that both sides keep their budgets.
 
-.. list-table:: Clock insertion, final layout on commit 1b1678e, functional constraints
+.. list-table:: Clock insertion, final layout on commit 41a1469, functional constraints
    :header-rows: 1
 
    * - Corner
@@ -128,24 +128,24 @@ The port budgets count from the mean arrival of the port's clock at the block's 
      - core_clk, skew over flops and macros
      - reg_clk, mean at the flops
    * - Slow (1.08 V, 125 °C)
-     - 1.796 ns
-     - 1.444 ns
-     - 0.519 ns
-     - 0.556 ns
+     - 2.016 ns
+     - 1.670 ns
+     - 0.508 ns
+     - 0.517 ns
    * - Typical (1.20 V, 25 °C)
-     - 1.115 ns
-     - 0.890 ns
-     - 0.332 ns
-     - 0.348 ns
+     - 1.267 ns
+     - 1.036 ns
+     - 0.335 ns
+     - 0.331 ns
    * - Fast (1.32 V, -40 °C)
-     - 0.735 ns
-     - 0.579 ns
-     - 0.235 ns
-     - 0.229 ns
+     - 0.850 ns
+     - 0.684 ns
+     - 0.255 ns
+     - 0.227 ns
 
-Each corner was measured in a session of its own by the clock tree check (``make check-clock-tree CLOCK_CORNER=slow``, ``typical`` or ``fast``), on the parasitics of that corner's timing view, with core_clk and reg_clk driven by an sg13g2_buf_4 as in the constraints. A mean lies midway between the early and late arrivals of the 5% derates, which is how the port budgets count. Skew is taken on the late arrivals. The 4,553 core_clk flops and the 81 reg_clk flops are all 4,634 registers of the block. The macros are clocked about 0.35 ns ahead of the flops at the slow corner, on purpose, and no port is timed from a macro. reg_clk reaches its 81 flops within 0.006 ns of one another.
+Each corner was measured in a session of its own by the clock tree check (``make check-clock-tree CLOCK_CORNER=slow``, ``typical`` or ``fast``), on the parasitics of that corner's timing view, with core_clk and reg_clk driven by an sg13g2_buf_4 as in the constraints. A mean lies midway between the early and late arrivals of the 5% derates, which is how the port budgets count. Skew is taken on the late arrivals. The 4,553 core_clk flops and the 81 reg_clk flops are all 4,634 registers of the design. The 48 spare flops are left out while unused, because their clock pins are tied off. The macros are clocked about 0.35 ns ahead of the flops at the slow corner, on purpose, and no port is timed from a macro. reg_clk reaches its 81 flops within 0.010 ns of one another at every corner.
 
-The sign-off's clocks check, which extracts the layout afresh, puts the late mean at the 847 core_clk port registers of the func mode at 1.827, 1.149 and 0.772 ns at the slow, typical and fast corners, with every one within 0.098 ns of it. Each Liberty view carries in its comment the insertion measured with the functional drivers on the clock pins: core_clk 1.795, 1.114 and 0.734 ns and reg_clk 0.556, 0.347 and 0.229 ns, midway between the early and late arrivals of the constraints' reference register.
+The sign-off's clocks check, which extracts the layout afresh, puts the mean arrival of core_clk in the func mode at 2.011, 1.264 and 0.848 ns at the slow, typical and fast corners, and every one of the 847 core_clk port registers lies within 0.089 ns of it. Each Liberty view carries in its comment the insertion measured with the functional drivers on the clock pins: core_clk 2.015, 1.266 and 0.850 ns and reg_clk 0.516, 0.331 and 0.227 ns, midway between the early and late arrivals of the constraints' reference register.
 
 Resets
 ------
@@ -171,7 +171,7 @@ Supply
 
 The block has ten supply taps on TopMetal2, five on the north edge and five on the south, each 20 um wide and centred at a sixth of the core width. The rails alternate along each edge. Two edge straps run along the north and south edges of the core, VSS on the outer one and VDD on the inner one, and each tap runs from its rail's strap out to the die edge. The VSS strap is cut 6 um either side of each VDD tap, so that every tap meets the die edge on TopMetal2 and the chip's grid connects to it there by abutment. The chip's grid must connect to every tap.
 
-.. list-table:: Supply taps, final DEF and LEF of commit 1b1678e, with the current at full load
+.. list-table:: Supply taps, final DEF and LEF of commit 41a1469, with the current at full load
    :header-rows: 1
 
    * - Rail
@@ -183,22 +183,22 @@ The block has ten supply taps on TopMetal2, five on the north edge and five on t
      - North
      - 376.32
      - 1,441.64 to 1,474.20
-     - 4.10 mA
+     - 4.14 mA
    * - VSS
      - North
      - 741.12
      - 1,454.64 to 1,474.20
-     - 4.68 mA
+     - 4.72 mA
    * - VDD
      - North
      - 1,105.92
      - 1,441.64 to 1,474.20
-     - 2.66 mA
+     - 2.67 mA
    * - VSS
      - North
      - 1,470.72
      - 1,454.64 to 1,474.20
-     - 4.61 mA
+     - 4.60 mA
    * - VDD
      - North
      - 1,835.52
@@ -208,53 +208,53 @@ The block has ten supply taps on TopMetal2, five on the north edge and five on t
      - South
      - 376.32
      - 0.00 to 15.56
-     - 4.21 mA
+     - 4.30 mA
    * - VDD
      - South
      - 741.12
      - 0.00 to 28.56
-     - 4.85 mA
+     - 4.94 mA
    * - VSS
      - South
      - 1,105.92
      - 0.00 to 15.56
-     - 2.79 mA
+     - 2.82 mA
    * - VDD
      - South
      - 1,470.72
      - 0.00 to 28.56
-     - 4.58 mA
+     - 4.64 mA
    * - VSS
      - South
      - 1,835.52
      - 0.00 to 15.56
-     - 3.91 mA
+     - 3.96 mA
 
-Full load is the testbench's workload run, with all 20 slices at chunk_size 600 and one input word per cycle. The sign-off's power check on this layout gives 24.25 mW for it at the typical corner (1.20 V, 25 °C) in the func mode, which is 20.2 mA on each rail. The currents above divide that total as the sign-off's static IR analysis divides it with every tap held at the ideal supply (``make tap-currents``). The middle taps carry less, because no TopMetal1 strap runs below them over the centre channel. The sign-off analyses power only at the typical corner, so the current at the fast corner (1.32 V), which is expected to be higher, has not been measured.
+Full load is the testbench's workload run, with all 20 slices at chunk_size 600 and one input word per cycle. The sign-off's power check on this layout gives 24.50 mW for it at the typical corner (1.20 V, 25 °C) in the func mode, which is 20.4 mA on each rail. The currents above divide that total as the sign-off's static IR analysis divides it with every tap held at the ideal supply (``make tap-currents``). The middle taps carry less, because no TopMetal1 strap runs below them over the centre channel. The sign-off analyses power only at the typical corner, so the current at the fast corner (1.32 V), which is expected to be higher, has not been measured.
 
-.. list-table:: Static IR drop, sign-off on the final layout of commit 1b1678e, typical corner
+.. list-table:: Static IR drop, sign-off on the final layout of commit 41a1469, typical corner
    :header-rows: 1
 
    * - Rail
      - At full load (sign-off)
      - At 1.25 times full load
    * - VDD
-     - 0.55% (6.59 mV)
-     - 0.69% (8.24 mV)
+     - 0.58% (6.98 mV)
+     - 0.73% (8.73 mV)
    * - VSS
-     - 0.60% (7.14 mV)
-     - 0.74% (8.93 mV)
+     - 0.53% (6.37 mV)
+     - 0.66% (7.96 mV)
 
-The chip's IR budget is 2% of the supply at 1.25 times full load, and the drop of the block's own grid and the chip's grid up to the taps add up against it. The sign-off analyses the block at full load, so its drop was scaled by 1.25, since static drop is proportional to current. The block takes at most 0.74% of the budget on each rail, and the chip's grid gets the remaining 1.26% (15 mV at 1.20 V) from its supply to the taps.
+The chip's IR budget is 2% of the supply at 1.25 times full load, and the drop of the block's own grid and the chip's grid up to the taps add up against it. The sign-off analyses the block at full load, so its drop was scaled by 1.25, since static drop is proportional to current. The block takes at most 0.73% of the budget on each rail, and the chip's grid gets the remaining 1.27% (15 mV at 1.20 V) from its supply to the taps.
 
-The project's own power checks on the final netlist of commit 1b1678e, with slow-corner parasitics, put the standard-cell power at 11.5% of full load with the link up and no video and at most 38.0% with one display at its full-load rate (display 1 alone, the worst of the four), against budgets of 15% and 40%. Memory BIST draws 25.9% of full-load power, macros included, so it needs no more of the grid.
+The project's own power checks on the final netlist of commit 41a1469, with slow-corner parasitics, put the standard-cell power at 11.3% of its full-load figure (16.522 mW) with the link up and no video and at most 37.6% with one display at its full-load rate (display 1 alone, the worst of the four), against budgets of 15% and 40%. Memory BIST draws 25.6% of full-load power, macros included, so it needs no more of the grid.
 
 Layers
 ------
 
 Signals inside the block use Metal1 to Metal5, and signal pins are on Metal3 on the east and west edges and on Metal4 on the north edge. The block's grid uses the Metal1 rails, Metal5 straps over the macros (2.0 um wide every 20 um), TopMetal1 and TopMetal2:
 
-.. list-table:: Top metal straps, final DEF of commit 1b1678e
+.. list-table:: Top metal straps, final DEF of commit 41a1469
    :header-rows: 1
 
    * - Layer
@@ -307,9 +307,9 @@ Test
      - Held low
      - Held high
 
-test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off of the layout of commit 1b1678e found 11.25 ns of setup slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
+test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off of the layout of commit 41a1469 found 11.12 ns of setup slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
 
-The eight chains hold every one of the 4,634 flops, are stitched by location and do not invert. The scan shift check traced them on the final netlist of commit 1b1678e and shifted patterns through them:
+The eight chains hold all 4,634 flops of the design, the spare flops aside, are stitched by location and do not invert. The scan shift check traced them on the final netlist of commit 41a1469 and shifted patterns through them:
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +361,7 @@ Memory BIST runs at 137 MHz in functional mode and is controlled through the reg
      - Read STATE (0x03)
      - Bit 8 BIST_PASS is 1 if all twelve macros pass
 
-The controller runs March C- on one display's three macros at a time, 2,560 core_clk cycles for each display and 7 idle cycles around each change of display, so a run lasts about 10,270 core_clk cycles (75 us at 137 MHz). The memory BIST check on the final netlist of commit 1b1678e counted 10,356 core_clk cycles from the write of step 4 to the end of the read that first returned BIST_DONE, which includes the register port's accesses. The buffers hold no valid data after a run, and traffic restarts at the next in_sof once CTRL.ENABLE is set again.
+The controller runs March C- on one display's three macros at a time, 2,560 core_clk cycles for each display and 7 idle cycles around each change of display, so a run lasts about 10,270 core_clk cycles (75 us at 137 MHz). The memory BIST check on the final netlist of commit 41a1469 counted 10,356 core_clk cycles from the write of step 4 to the end of the read that first returned BIST_DONE, which includes the register port's accesses. The buffers hold no valid data after a run, and traffic restarts at the next in_sof once CTRL.ENABLE is set again.
 
 Metal fixes
 -----------
@@ -375,7 +375,7 @@ For a metal fix the chip team must:
 3. Copy the drill's sign-off configuration (signoff/mutarex_ssp_eco_drill.toml) for the change, with the spare flops that the report names under the frozen exceptions, and run it from build/NAME/tree (``make metal-eco-signoff CHANGE=FILE.patch``). It must reach SIGNOFF PASS.
 4. Take the new GDS. Only the metal and via masks differ from the release, which the frozen check of the base layers confirms. The chip is timed again with the ECO's netlist and the sign-off's parasitics, since the stage writes no new hand-off views.
 
-The spares are placed after the first global placement in clusters that leave every flop within 200 um of one. The release 1.2 layout has 29 clusters. Cluster k holds the cells below, named spare_k_KIND, and a tie cell spare_k_tie (sg13g2_tielo) whose net spare_k_low ties every input of the cluster, the flops' CLK, D, SCD, SCE and RESET_B included. Outputs are left open. A spare is free while all its inputs are on spare_k_low. The gates, the tie cells and the tie-off nets are dont_touch, and the flops are not, because the clock tree builder stops on a dont_touch flop. The database records the number of clusters in its property spare_clusters, and the clusters are found in the DEF or netlist by their instance names.
+The spares are placed after the first global placement in clusters that leave every flop within 200 um of one. The layout of commit 41a1469 has 24 clusters. Cluster k holds the cells below, named spare_k_KIND, and a tie cell spare_k_tie (sg13g2_tielo) whose net spare_k_low ties every input of the cluster, the flops' CLK, D, SCD, SCE and RESET_B included. Outputs are left open. A spare is free while all its inputs are on spare_k_low. The gates, the tie cells and the tie-off nets are dont_touch, and the flops are not, because the clock tree builder stops on a dont_touch flop. The database records the number of clusters in its property spare_clusters, and the clusters are found in the DEF or netlist by their instance names.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +416,7 @@ A used spare flop joins a leaf of its register's gated clock and its register's 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database, in about two minutes with four threads. They are generated files and are delivered from the build, not kept in the repository. The views of commit 1b1678e were built and read back by the view check (``make check-views``).
+``make views`` builds the views from the final routed database, in about two minutes with four threads. They are generated files and are delivered from the build, not kept in the repository. The views of commit 41a1469 were built and read back by the view check (``make check-views``).
 
 .. list-table::
    :header-rows: 1
