@@ -307,7 +307,7 @@ Test
      - Held low
      - Held high
 
-test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off of the layout of commit 41a1469 found 11.12 ns of setup slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
+test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off of the layout of commit 41a1469 found 11.96 ns of setup slack and 11.12 ns of recovery slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
 
 The eight chains hold all 4,634 flops of the design, the spare flops aside, are stitched by location and do not invert. The scan shift check traced them on the final netlist of commit 41a1469 and shifted patterns through them:
 

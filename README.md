@@ -4,6 +4,44 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ![Routed layout](runs/mutarex_ssp_routed.png)
 
+## Release 1.2
+
+Release 1.2 is signed off from commit 41a1469. It makes the block ready for a first metal fix, with one register added to the map and nothing else changed at the ports. The reason is that release 1.1 had no spare cells, software could not tell one revision of the block from another, and the flow's extraction disagreed with sign-off's on long nets.
+
+- Extraction: the flow's extraction now takes the via resistance of the kit's technology LEF, where the platform's RC settings had left a tenth of it in the database, so long clock nets had about a third of sign-off's resistance. On the same layout the flow's fast-corner hold of the 100 worst endpoints now lies within 13 ps of sign-off's, against up to 57 ps before (runs/correlation.rst, `make correlate`). The hold margins of 0.1 ns stay, and the record shows what they cover.
+- Spare cells: 24 clusters of 17 tied cells each (inverters, NAND2, NOR2, AND-OR, OR-AND, MUX2, XOR2, buffers, a delay cell, an antenna diode, TIEHI, TIELO and two scan flops with reset), placed after global placement so that every flop has a cluster within 200 um, 6,445 um2 or 1.11% of the standard-cell area (Mutarex-SSP specification, section Spare cells). Area recovery made room for them inside the frozen outline: the macros' 1,548 tied pins share 204 tie cells where each had its own, the scan-enable tree and the routing stage's setup repair no longer size cells beyond need, and the ECO stage takes cells down one size where slack allows (runs/spares.rst).
+- ID register at 0x0C: block code 0x5350, release 0x12 and a metal revision whose bits each have a TIEHI and a TIELO side by side, kept through synthesis and layout, so that a metal fix sets a bit by moving one connection (interface specification, section Registers). The reference model takes the revision from the package that the RTL reads.
+- Metal-only ECO stage: `make metal-eco CHANGE=FILE.patch` applies a change to a copy of the tree, resynthesizes it, maps the changed registers' logic onto free spares, routes only the touched nets, and writes its own database, GDS and netlist; `make metal-eco-signoff` signs it off from the patched tree with the base layers, pins, outline and clock tree frozen (specification, section Metal-only ECO; integration notes, section Metal fixes).
+- Test-mode sequence: test_mode changes only with both clocks stopped (interface specification, section Test), and the testbench now keeps to it, with an assertion that fails a run that does not.
+
+`make signoff` rebuilt commit 41a1469 from a fresh clone with an empty build folder and gave SIGNOFF PASS (30 checks, the kit's extra DRC rules included) with every own check passing: 22 steps passed, 0 failed, 0 open, in 21 minutes on eight threads. `signoff run --record` and `signoff run --release` on the same build are recorded in runs/release_1_2.rst. The ECO drill (tests/cases/eco_drill.patch, never shipped) raised the metal revision to 1 and added a sticky flag at STATE bit 9 on that layout. It used one spare flop, five spare gates and one tie move, routed 15 nets again, changed no base cell, and reached SIGNOFF PASS with its own configuration, the testbench passing on its netlist at metal revision 1 (runs/eco_drill.rst).
+
+| Figure | Release 1.1 (1b1678e) | Release 1.2 (41a1469) |
+|---|---|---|
+| Setup slack, slow corner | +0.254 ns | +0.215 ns |
+| Hold slack, fast corner | +0.118 ns | +0.124 ns |
+| core_clk insertion and skew, slow corner | 1.459 to 1.978 ns, 0.519 ns | 1.684 to 2.192 ns, 0.508 ns |
+| Utilization | 53.4% | 53.24% |
+| Cells, synthesized and final | 26,833 and 35,300 | 26,848 and 34,944 |
+| Standard-cell power at full load, slow corner | 16.329 mW | 16.522 mW |
+| One display, worst display alone | 38.0% (display 1) | 37.6% (display 1) |
+| Idle | 11.5% | 11.3% |
+| Memory BIST, total power | 25.9% | 25.6% |
+| Power at full load, sign-off, typical corner | 24.25 mW | 24.50 mW |
+| IR drop, VDD and VSS | 0.55%, 0.60% | 0.58%, 0.53% |
+| Mutants, general and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+
+Setup fell by 39 ps. The worst path is now a parser register (write_fill) to display 2's writer across the die, where release 1.1's worst was a clock-gate enable. With the corrected via resistance every stage sees the longer delays of such nets, the clock insertion rose by about 0.2 ns, and the routing stage no longer upsizes cells on paths that meet their margin, which was part of the area recovery. The flow's ECO stage read the worst setup as +0.262 ns, 47 ps better than sign-off, while on average it reads setup pessimistic (runs/correlation.rst).
+
+Open with release 1.2:
+
+- Survivors 23 (chunk writer, writer_idle) and 99 (BIST collar, an unreset memory enable) remain argued equivalent in runs/mutants.rst, not proved. The sign-off's draw of mutants held no mutant of the ID register line. Nine hand-made ID register mutants are each killed by the registers run (`make bench-cases`, runs/bench_1_2.rst).
+- The ECO stage's antenna repair with spare diodes and its hold repair with spare delay cells were not needed by the drill. The hold repair was tried once with a forced margin, and the antenna repair has not run.
+- The spare tie-off nets drive up to 31 pins each, over the kit's fanout of 8, which the sign-off does not count on constant nets.
+- The flow's extraction still gives short nets up to 23% more capacitance than sign-off's, so the flow reads setup about 50 ps pessimistic on average (runs/correlation.rst). The placement and clock tree estimates were not correlated.
+- Density rules were not run, since fill is left to the chip. The abstract obstructs every layer over the whole outline.
+- Cluster sites are found by an exact set cover, which needs the SCIP solver at /opt/or-tools/bin/scip (COVER_SOLVER).
+
 ## Release 1.1
 
 Release 1.1 is signed off from commit 1b1678e. It recovers the one-display power margin of release 1.0 through the RTL's clock gating, with nothing changed at the ports. Each register group of a display's writer, buffer and packetizer now has a clock gate of its own whose enable is that group's load condition, 17 gates for each display where release 1.0 had 3 (Mutarex-SSP specification, Clock structure and Power budget). A bank's capture gate also opens after a BIST read, and the collars take the shared BIST bus only while their display is selected. An RTL assertion for each group checks that its gate is open whenever the group would change. The reason for this change after RTL freeze is the power record of release 1.0 (runs/power.rst, One-display margin).
@@ -48,29 +86,29 @@ Open with release 1.0, and closed or changed by release 1.1 where noted:
 
 ## Targets and results
 
-The figures come from `make signoff` on commit 1b1678e (sign-off figures in runs/signoff.csv) and from its own checks on the final netlist and layout.
+The figures come from `make signoff` on commit 41a1469 (sign-off figures in runs/signoff.csv) and from its own checks on the final netlist and layout.
 
 | Target | Required | Measured |
 |---|---|---|
-| Clock | 137 MHz (7.299 ns) at the slow corner | setup slack +0.254 ns (func and mbist, slow), +11.25 ns (shift, 40 ns) |
-| Hold | no violation at any corner | +0.118 ns (func, shift and mbist, fast corner) |
-| Clock tree | insertion at most 3.0 ns, skew at most 0.6 ns | core_clk 1.459 to 1.978 ns, skew 0.519 ns over 4,565 pins (slow); reg_clk skew 0.006 ns |
-| Macro clock schedule | about 0.3 ns ahead of the flops | macros mean 1.517 ns, flops mean 1.886 ns (0.37 ns ahead, slow, late) |
+| Clock | 137 MHz (7.299 ns) at the slow corner | setup slack +0.215 ns (func and mbist, slow), +11.96 ns (shift, 40 ns) |
+| Hold | no violation at any corner | +0.124 ns (func, shift and mbist, fast corner) |
+| Clock tree | insertion at most 3.0 ns, skew at most 0.6 ns | core_clk 1.684 to 2.192 ns, skew 0.508 ns over 4,565 pins (slow); reg_clk skew 0.007 ns |
+| Macro clock schedule | about 0.3 ns ahead of the flops | macros mean 1.753 ns, flops mean 2.117 ns (0.36 ns ahead, slow, late) |
 | Throughput | 1.0 input word per cycle at full load | 1.0 (workload run) |
-| Cells | about 32,000 placed | 26,833 synthesized, 35,300 after the clock tree and repair |
-| Outline and utilization | 53%, 3:2, die at most 3,270,000 um2 | 2,211.84 x 1,474.20 um (3,260,693 um2, frozen), 53.4% |
-| Standard-cell power, idle | at most 15% of full load | 11.5% (runs/power.rst, slow corner, extracted parasitics) |
-| Standard-cell power, one display | at most 40% of full load, worst display alone | 38.0% (display 1 alone); 36.9%, 37.6% and 36.7% for displays 0, 2 and 3 (runs/power.rst) |
-| Memory BIST power | below full load | 25.9% of full load (runs/power.rst) |
-| Power at full load | reported | 24.25 mW (sign-off, typical corner) |
-| IR drop | at most 1.6% | VDD 0.55%, VSS 0.60% |
+| Cells | about 32,000 placed | 26,848 synthesized, 34,944 after the clock tree, repair and spares |
+| Outline and utilization | 53%, 3:2, die at most 3,270,000 um2 | 2,211.84 x 1,474.20 um (3,260,693 um2, frozen), 53.24% with the spares |
+| Standard-cell power, idle | at most 15% of full load | 11.3% (own power check, slow corner, extracted parasitics) |
+| Standard-cell power, one display | at most 40% of full load, worst display alone | 37.6% (display 1 alone); 36.5%, 37.5% and 36.7% for displays 0, 2 and 3 |
+| Memory BIST power | below full load | 25.6% of full load |
+| Power at full load | reported | 24.50 mW (sign-off, typical corner) |
+| IR drop | at most 1.6% | VDD 0.58%, VSS 0.53% |
 | DRC | no marker | 0 markers, 862 rules of the kit's deck with the extra rules (density not checked) |
-| LVS | clean | 0 opens, 0 shorts, 132,184 instances and 307 ports compared |
-| Equivalence | final netlist equal to the RTL | proved by the own check; the sign-off's RTL check rests 14 of 17,460 compare points (re-encoder map registers) on 20,000 random cycles |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults |
+| Equivalence | final netlist equal to the RTL | proved by the own check; the sign-off's RTL check proves 4,624 of 4,638 registers' next states and rests the rest on 64 random runs of 20,000 cycles |
 | Coverage | 90% of lines and branches | 99.7% lines, 97.8% branches |
 | Mutants | at the locked bars | 29 of 30 (96.7%) and 19 of 20 control (95%); the survivors are argued equivalent in runs/mutants.rst |
-| Scan | eight chains within one flop | 579 to 580 flops, shifted on the final netlist |
-| Memory BIST | all twelve macros pass, a stuck bit fails its macro alone | March C- passes on all twelve on the final netlist, 10,356 cycles; a stuck bit in a macro of each display fails that macro alone |
+| Scan | eight chains within one flop | 579 to 580 flops, shifted on the final netlist; the 48 spare flops are on no chain |
+| Memory BIST | all twelve macros pass, a stuck bit fails its macro alone | March C- passes on all twelve on the final netlist; a stuck bit in a macro of each display fails that macro alone |
 | Hand-off views | read back as the chip reads them | abstract and three Liberty views agree with the layout (runs/views.rst) |
 
 ## Documents
@@ -112,7 +150,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 
 ## Status
 
-RTL freeze was declared at commit 6934ce3. Since then the RTL has changed twice: in the parser, because the extra_words run showed that words after a frame's last line set EXTRA_WORDS while ENABLE was cleared (runs/mutants.rst), and in release 1.1 for the register-group clock gating, because of the power record of release 1.0. The assertions of two units were also made to accept an unknown first past value, which left the synthesized netlist unchanged. The outline is frozen in the specification.
+RTL freeze was declared at commit 6934ce3. Since then the RTL has changed twice: in the parser, because the extra_words run showed that words after a frame's last line set EXTRA_WORDS while ENABLE was cleared (runs/mutants.rst), in release 1.1 for the register-group clock gating, because of the power record of release 1.0, and in release 1.2 for the ID register. The assertions of three units were also made to accept an unknown first past value, or a first edge after a random start, which left the synthesized netlist unchanged. The outline is frozen in the specification.
 
 Closed:
 
@@ -120,5 +158,6 @@ Closed:
 - Closure: the frozen outline in the limits and the floorplan check, `make signoff` from a clean checkout, a test or an argument for every surviving mutant, the extra_words case in the testbench, specification, model and RTL, and a pending list that holds only misses (now none).
 - Hand-off: power reports, views read back as the chip reads them, integration notes, and release 1.0.
 - Release 1.1: register-group clock gating, the one-display power of each display alone before and after, DR-12 and DR-13 with their runs, and the release run from a fresh clone.
+- Release 1.2: the correlation of the flow's extraction with sign-off's, spare cells, the ID register, the metal-only ECO stage and its drill, the test-mode sequence in the testbench, DR-14 to DR-18 with their runs, and the release run from a fresh clone.
 
-Open: the 36% aim for one display, and the other items listed under Release 1.1.
+Open: the 36% aim for one display, and the items listed under Release 1.2.
