@@ -144,6 +144,24 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - not run
      - 53.5%
      - correlation
+   * - Spare clusters and area recovery, before the extraction fix
+     - GDS, sign-off of timing and placement
+     - +0.369 ns (sign-off)
+     - 0
+     - +0.075 ns (sign-off)
+     - 0
+     - not run
+     - 53.33%
+     - spares
+   * - Release 1.2, spares, shared macro ties, corrected extraction
+     - GDS, make signoff from a fresh clone, SIGNOFF PASS
+     - +0.215 ns (sign-off)
+     - 0
+     - +0.124 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.24%
+     - release_1_2
    * - ECO drill, metal-only on the release 1.2 layout
      - GDS, sign-off of the drill from its patched tree, SIGNOFF PASS
      - +0.215 ns (sign-off)
