@@ -12,6 +12,12 @@ the same layout with ``--record``, started on commit 54fa40f. Its final DEF is t
 base (the same SHA-256 in both reports), and the two commits differ only in the drill's sign-off
 configuration.
 
+The drill was repeated on the release commit 41a1469 in the fresh clone of the release run, after ``make
+signoff`` had built its layout there. The stage made the same patch with the same cells, rerouted the same 15
+nets and gave the same timing, and the drill's sign-off ended ``SIGNOFF PASS mutarex_ssp: 29 passed; not
+applicable: lock, rebuilt, levels, faults, record`` (frozen 6 of 6, equiv 6 of 6, rtl 7 of 7, gatesim 22 of 22,
+slack 60 of 60, antenna, drc and lvs passed) in 26 minutes on four threads beside the release runs.
+
 Patch
 -----
 

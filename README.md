@@ -14,7 +14,7 @@ Release 1.2 is signed off from commit 41a1469. It makes the block ready for a fi
 - Metal-only ECO stage: `make metal-eco CHANGE=FILE.patch` applies a change to a copy of the tree, resynthesizes it, maps the changed registers' logic onto free spares, routes only the touched nets, and writes its own database, GDS and netlist; `make metal-eco-signoff` signs it off from the patched tree with the base layers, pins, outline and clock tree frozen (specification, section Metal-only ECO; integration notes, section Metal fixes).
 - Test-mode sequence: test_mode changes only with both clocks stopped (interface specification, section Test), and the testbench now keeps to it, with an assertion that fails a run that does not.
 
-`make signoff` rebuilt commit 41a1469 from a fresh clone with an empty build folder and gave SIGNOFF PASS (30 checks, the kit's extra DRC rules included) with every own check passing: 22 steps passed, 0 failed, 0 open, in 21 minutes on eight threads. `signoff run --record` and `signoff run --release` on the same build are recorded in runs/release_1_2.rst. The ECO drill (tests/cases/eco_drill.patch, never shipped) raised the metal revision to 1 and added a sticky flag at STATE bit 9 on that layout. It used one spare flop, five spare gates and one tie move, routed 15 nets again, changed no base cell, and reached SIGNOFF PASS with its own configuration, the testbench passing on its netlist at metal revision 1 (runs/eco_drill.rst).
+`make signoff` rebuilt commit 41a1469 from a fresh clone with an empty build folder and gave SIGNOFF PASS (30 checks, the kit's extra DRC rules included) with every own check passing: 22 steps passed, 0 failed, 0 open, in 21 minutes on eight threads. `signoff run --record` on the same build passed and left runs/signoff.csv unchanged, and `signoff run --release` passed (30 checks). `.ci/run` passed on a clean clone of commit c4d6c41 with an empty HOME in 5 minutes (9 passed). The record is runs/release_1_2.rst, and later commits change documents and run records only. The ECO drill (tests/cases/eco_drill.patch, never shipped) raised the metal revision to 1 and added a sticky flag at STATE bit 9 on that layout. It used one spare flop, five spare gates and one tie move, routed 15 nets again, changed no base cell, and reached SIGNOFF PASS with its own configuration, the testbench passing on its netlist at metal revision 1, both on the layout of the release commit in its fresh clone and before it (runs/eco_drill.rst).
 
 | Figure | Release 1.1 (1b1678e) | Release 1.2 (41a1469) |
 |---|---|---|
