@@ -107,6 +107,14 @@ delays of such nets, the clock insertion rose by about 0.2 ns, and the routing s
 paths that already meet their margin, which was part of the area recovery. The flow's ECO stage read this
 layout's worst setup as +0.262 ns, 47 ps better than sign-off.
 
+Self-test
+---------
+
+``make checks-selftest THREADS=4`` on the build of the release run gave ``selftest: PASS, 22 cases failed as
+they must``, among them the new cases for a functional flop taken off its chain (scan shift and floorplan
+checks), a missing spare cluster, the two metal-only ECO cases and the two correlation cases. The testbench cases
+(``make bench-cases``, runs/bench_1_2.rst) were run on commit 186850d and not again on the release commit.
+
 Not run
 -------
 
