@@ -112,8 +112,9 @@ Self-test
 
 ``make checks-selftest THREADS=4`` on the build of the release run gave ``selftest: PASS, 22 cases failed as
 they must``, among them the new cases for a functional flop taken off its chain (scan shift and floorplan
-checks), a missing spare cluster, the two metal-only ECO cases and the two correlation cases. The testbench cases
-(``make bench-cases``, runs/bench_1_2.rst) were run on commit 186850d and not again on the release commit.
+checks), a missing spare cluster, the two metal-only ECO cases and the two correlation cases. The testbench cases (``make bench-cases``, runs/bench_1_2.rst) ran on commit 7d3d4ca, which carries the
+release's RTL and testbench, and ended ``bench_cases: PASS, every case in four-state ended as expected`` (12
+cases, among them nine ID register mutants and two test-mode sequence faults).
 
 Not run
 -------
