@@ -31,6 +31,10 @@ export BUILD
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL_PARAMETERS ?= NUM_SLICES=20
 export FLOW_SDC := constraints/flow.sdc
+# core_clk period at which the layout closes, that of the 150 MHz grade; the 137 MHz grade signs off the same layout.
+# The SDC files read it as CORE_PERIOD_NS.
+FLOW_PERIOD ?= 6.667
+export CORE_PERIOD_NS := $(FLOW_PERIOD)
 FLOW_COMMON := flow/$(DESIGN)/setup.tcl $(wildcard flow/lib/*.tcl) tools/tools.mk $(KIT_FILES)
 LAYOUT_STAGES := floorplan scan pdn place_global place
 REPORTS := place
@@ -38,10 +42,10 @@ REPORTS := place
 include tools/tools.mk
 
 # Each stage reruns only when the content of its inputs changes. A signature file holds the hash of the inputs
-# and is rewritten, so that its date moves, only when that hash changes.
+# and is rewritten, so that its date moves, only when that hash changes. The flow's period is part of every hash.
 define sign
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) period $(FLOW_PERIOD)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

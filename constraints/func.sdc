@@ -1,5 +1,16 @@
 # core clock
-create_clock -name core_clk -period 7.299 [get_ports core_clk]
+# The period in the functional and memory test modes is that of the speed grade: 7.299 ns at 137 MHz, 6.667 ns at
+# 150 MHz. The sign-off configuration of each grade and the layout flow give it as CORE_PERIOD_NS, and the crossing
+# bounds below follow it. Without it the 137 MHz grade is timed.
+if {[info exists ::CORE_PERIOD_NS]} {
+  set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 7.299
+}
+if {![string is double -strict $core_period] || $core_period <= 0} { error "CORE_PERIOD_NS is not a period: $core_period" }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -61,7 +72,7 @@ set_input_delay {*}$reg_outside -max 20.0 [get_ports reg_rst_n]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
 # The resets are asserted asynchronously and released through a synchronizer of their own domain, so only
 # the delay to the synchronizer is bounded, to one period of its clock, and hold does not apply.
-set_max_delay 7.299 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous assertion has no hold check
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n] ;# bound to one reg_clk period
 set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous assertion has no hold check
@@ -69,8 +80,8 @@ set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous assertion has n
 # register port crossings
 # A request is held in the reg_clk capture registers until its acknowledge returns, and the core reads it only
 # after the request flag has passed a two-flop synchronizer, so the data paths are bounded to one core period.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk] ;# data stable before the synchronized request
 # Read data is held in the core until the acknowledge has passed the reg_clk synchronizer, so the same bound holds.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk] ;# data stable before the synchronized acknowledge

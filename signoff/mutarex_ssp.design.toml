@@ -1,19 +1,8 @@
-design = "design.json"
+# The part of the configuration that both speed grades share. Each grade's file names its design file and its
+# modes, whose core_clk period the SDC files read as CORE_PERIOD_NS.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,5 +1,5 @@
 name = "mutarex_ssp"
-include = ["signoff/mutarex_ssp.limits.toml", "signoff/mutarex_ssp.design.toml"]
+include = ["signoff/mutarex_ssp.limits.toml", "signoff/mutarex_ssp.design.toml", "signoff/mutarex_ssp.grade_137.toml"]
 
 # Run from the patched tree that make metal-eco lays out in build/eco_drill/tree, whose build folder is
 # build/eco_drill.
