@@ -5,6 +5,13 @@ NETLIST_STAGE ?= synth
 POWER_STAGE ?= $(if $(wildcard $(BUILD)/route.odb),route,place)
 POWER_SDC := constraints/func.sdc
 
+# The speed grade of the checks that run at one, by its design file: 150 (the default, the grade the layout closes
+# at) or 137. The checks take core_clk's period from it, for their runs and for CORE_PERIOD_NS.
+GRADE ?= 150
+GRADE_DESIGN_150 := designs/mutarex_ssp_150.json
+GRADE_DESIGN_137 := design.json
+export DESIGN_FILE := $(or $(GRADE_DESIGN_$(GRADE)),$(error GRADE is 150 or 137, not $(GRADE)))
+
 # ports that the layout adds or rewires, held or left out when the netlist is compared with the RTL
 export EQUIV_HOLD := scan_en=0
 export EQUIV_ADDED_OUTPUTS := scan_out
@@ -54,7 +61,7 @@ POWER_NETLIST := $(call stage_netlist,$(POWER_STAGE))
 POWER_PARASITICS := $(call stage_parasitics,$(POWER_STAGE))
 
 power-ratios: $(POWER_DATABASE) $(POWER_NETLIST) $(POWER_SDC) $(POWER_PARASITICS)
-	scripts/power_ratios $(CHECK_DIR)/$(POWER_STAGE)/power_ratios $(POWER_DATABASE) $(POWER_NETLIST) $(POWER_SDC) \
+	scripts/power_ratios $(CHECK_DIR)/$(POWER_STAGE)/power_ratios_$(GRADE) $(POWER_DATABASE) $(POWER_NETLIST) $(POWER_SDC) \
 	  $(POWER_PARASITICS)
 
 # Reports by unit and group for the four workloads, from the same runs as the ratios, on the final layout unless
@@ -65,7 +72,7 @@ POWER_REPORT_NETLIST := $(call stage_netlist,$(POWER_REPORT_STAGE))
 POWER_REPORT_PARASITICS := $(call stage_parasitics,$(POWER_REPORT_STAGE))
 
 power-reports: $(POWER_REPORT_DATABASE) $(POWER_REPORT_NETLIST) $(POWER_SDC) $(POWER_REPORT_PARASITICS)
-	scripts/power_ratios $(CHECK_DIR)/$(POWER_REPORT_STAGE)/power_reports $(POWER_REPORT_DATABASE) \
+	scripts/power_ratios $(CHECK_DIR)/$(POWER_REPORT_STAGE)/power_reports_$(GRADE) $(POWER_REPORT_DATABASE) \
 	  $(POWER_REPORT_NETLIST) $(POWER_SDC) $(POWER_REPORT_PARASITICS) -reports
 
 # Checks on the synthesized netlist, or on another stage's with NETLIST_STAGE. Scan shift fails until the chains
@@ -123,3 +130,21 @@ correlate: $(CORRELATION_TABLES) $(FINAL).def
 	scripts/correlate report $(CORRELATION_DIR) $(FINAL).def $(CORRELATION_DIR) $(VIEWS) $(CORRELATION_RUN)
 
 .PHONY: correlate
+
+# setup slack by path class at the period of CORE_PERIOD_NS (the flow's by default), for the speed grade's records:
+# a stage's database with the placement's estimate (ideal clocks before the tree, propagated after), or the final
+# layout with the flow's extracted slow parasitics
+CLASS_STAGE ?= place
+CLASS_DATABASE = $(if $(filter final,$(CLASS_STAGE)),$(FINAL).odb,$(BUILD)/$(CLASS_STAGE).odb)
+CLASS_CLOCKS = $(if $(filter floorplan scan pdn place_global place,$(CLASS_STAGE)),ideal,propagated)
+CLASS_SPEF = $(if $(filter final,$(CLASS_STAGE)),$(BUILD)/parasitics/final_slow.spef)
+CLASS_REPORT = $(CHECK_DIR)/path_classes/$(CLASS_STAGE)_$(CORE_PERIOD_NS).rpt
+
+path-classes: $$(CLASS_DATABASE) scripts/path_classes.tcl constraints/func.sdc
+	@mkdir -p $(dir $(CLASS_REPORT))
+	DATABASE=$(CLASS_DATABASE) CLOCKS=$(CLASS_CLOCKS) SPEF=$(CLASS_SPEF) OUT=$(CLASS_REPORT) \
+	  TITLE="path classes, stage $(CLASS_STAGE)" $(LAYOUT) -threads 4 -no_splash -exit scripts/path_classes.tcl \
+	  > $(CLASS_REPORT:.rpt=.log) 2>&1 || { tail -5 $(CLASS_REPORT:.rpt=.log); exit 1; }
+	@sed -n '1,/^worst ten/p' $(CLASS_REPORT)
+
+.PHONY: path-classes

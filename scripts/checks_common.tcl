@@ -41,14 +41,36 @@ proc need_file {path} {
   return [file normalize $path]
 }
 
+# The design file of the speed grade that a check runs at: DESIGN_FILE, from the project's root, else design.json
+# (the 137 MHz grade).
+proc design_file {} {
+  if {[info exists ::env(DESIGN_FILE)] && [string trim $::env(DESIGN_FILE)] ne ""} {
+    return [need_file [file join $::repository $::env(DESIGN_FILE)]]
+  }
+  return [need_file [file join $::repository design.json]]
+}
+
 proc design_entry {args} {
-  set file [open [file join $::repository design.json]]
+  set path [design_file]
+  set file [open $path]
   set design [json::json2dict [read $file]]
   close $file
   if {![dict exists $design {*}$args]} {
-    fail "design.json has no entry [join $args .]"
+    fail "[file tail $path] has no entry [join $args .]"
   }
   return [dict get $design {*}$args]
+}
+
+# core_clk's period in the design file; the SDC files read it as CORE_PERIOD_NS, which is set to it here.
+proc core_period {} {
+  foreach clock [design_entry clocks] {
+    if {[dict get $clock port] eq "core_clk"} {
+      set period [dict get $clock period_ns]
+      set ::env(CORE_PERIOD_NS) $period
+      return $period
+    }
+  }
+  fail "[file tail [design_file]] names no core_clk"
 }
 
 # The display testbench runs with the main testbench's files, less the file of the main top.

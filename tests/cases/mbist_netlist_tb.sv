@@ -3,7 +3,8 @@ module mbist_netlist_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD = 7.299;
+  // core_clk's period, that of the speed grade from +period_ns (7.299 ns at 137 MHz unless given)
+  real core_period = 7.299;
   localparam real REG_PERIOD = 40.0;
   localparam int SETTLE_CYCLES = 20;
   localparam int ACK_LIMIT = 64;
@@ -70,7 +71,10 @@ module mbist_netlist_tb;
 
   bind RM_IHPSG13_1P_256x64_c2_bm_bist mbist_macro_probe probe (.*);
 
-  always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) $display("core_clk period %.3f ns", core_period);
+    forever #(core_period / 2) core_clk = !core_clk;
+  end
 
   initial begin
     #1.3;
