@@ -1,7 +1,7 @@
 # core clock
-# The period in the functional and memory test modes is that of the speed grade: 7.299 ns at 137 MHz, 6.667 ns at
-# 150 MHz. The sign-off configuration of each grade and the layout flow give it as CORE_PERIOD_NS, and the crossing
-# bounds below follow it. Without it the 137 MHz grade is timed.
+# The period is the speed grade's, 7.299 ns at 137 MHz or 6.667 ns at 150 MHz, given as CORE_PERIOD_NS by each
+# grade's sign-off configuration and by the flow. The crossing bounds below follow it. Without the variable the
+# 137 MHz grade is timed.
 if {[info exists ::CORE_PERIOD_NS]} {
   set core_period $::CORE_PERIOD_NS
 } elseif {[info exists ::env(CORE_PERIOD_NS)]} {

@@ -1,18 +1,5 @@
-# Setup slack by path class, for the speed grade's trial and final records.
-#
-# Reads one layout database and times it in the functional mode at the slow corner, at the period that
-# CORE_PERIOD_NS gives. Every setup endpoint of core_clk and of the register port crossings is put in the first
-# class whose start and end patterns it matches, and the class's worst slack and count of failing endpoints are
-# written as a table, with the report lines of the worst ten paths.
-#
-#   DATABASE  the layout (.odb)
-#   SPEF      extracted parasitics; without it the placement's estimate is used
-#   CLOCKS    ideal (placement: clocks ideal, as the placement stage times) or propagated (after the clock tree)
-#   OUT       the report file
-#   TITLE     a line for the report's head
-#
-# Any endpoint that no class takes stands in the class "other", so the table covers every endpoint. A missing
-# setting, file or an empty timing graph stops the script with an error.
+# setup slack by path class at CORE_PERIOD_NS, func mode, slow corner
+# DATABASE, CLOCKS (ideal or propagated), OUT and TITLE are required; SPEF is optional, else the placement estimate
 
 foreach name {DATABASE CLOCKS OUT TITLE CORE_PERIOD_NS CELL_LIB_SLOW SRAM_LIB_SLOW RC_SETTINGS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "path_classes: $name is not set" }
@@ -38,8 +25,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
-# Classes in the order in which they are tried: {name start-pattern end-pattern}. A pattern is matched against the
-# full name of the path's start point (a pin or a port) and end point pin; "*" takes any.
+# classes in the order tried, each {name start end} with glob patterns on the full start and end names
+# an endpoint that no class takes counts as other, so the table covers every endpoint
 set sram_out {u_buffer_*.u_bank_*.u_macro/A_DOUT*}
 set macro_in {u_buffer_*.u_bank_*.u_macro/A_*}
 set classes [list \
@@ -56,6 +43,7 @@ set classes [list \
   [list "other inputs" {in_*} *] \
   [list "other inputs" {out*_credit} *] \
   [list "reset and other gate enables" {u_core_reset_sync.*} *] \
+  [list "reset and other gate enables" {core_rst_n} *] \
   [list "reset and other gate enables" * {*/GATE}] \
   [list "drain through the room counters to the stall flop" {u_packetizer_*.drain_*} {u_parser.u_rate_model.*}] \
   [list "capture to transfer" {u_buffer_*.capture_*} {u_packetizer_*.transfer*}] \
@@ -64,6 +52,9 @@ set classes [list \
   [list "parser to writer and the write bus to the macros" {u_parser.*} {u_buffer_*.u_writer.*}] \
   [list "parser to writer and the write bus to the macros" {u_buffer_*.u_writer.*} $macro_in] \
   [list "parser to writer and the write bus to the macros" {u_parser.*} $macro_in] \
+  [list "parser to packetizers" {u_parser.*} {u_packetizer_*}] \
+  [list "writer to packetizer" {u_buffer_*} {u_packetizer_*}] \
+  [list "within a packetizer" {u_packetizer_*} {u_packetizer_*}] \
   [list "outputs" * {out*}] \
   [list "outputs" * {in_ready}] \
 ]
@@ -79,7 +70,7 @@ proc class_of {start end} {
   return other
 }
 
-# one path for each endpoint, every endpoint of the setup checks
+# one path for each setup endpoint
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 if {![llength $paths]} { error "path_classes: no setup paths in the timing graph" }
 foreach name $order { dict set worst $name {} ; dict set failing $name 0 ; dict set endpoints $name 0 }
