@@ -27,7 +27,7 @@ package ssp_model_pkg;
   // identification, as the interface specification gives it. The metal revision follows the RTL's
   // release package, so that a metal-only change needs no edit here.
   localparam bit [15:0] ID_BLOCK_CODE = 16'h5350;
-  localparam bit [7:0] ID_RELEASE = 8'h12;
+  localparam bit [7:0] ID_RELEASE = 8'h13;
   localparam bit [7:0] ID_METAL_REVISION = ssp_release_pkg::METAL_REVISION;
   localparam bit [31:0] ID_VALUE = {ID_BLOCK_CODE, ID_RELEASE, ID_METAL_REVISION};
 

@@ -1,7 +1,7 @@
 package ssp_release_pkg;
 
   localparam logic [15:0] BLOCK_CODE = 16'h5350;
-  localparam logic [7:0]  RELEASE    = 8'h12;
+  localparam logic [7:0]  RELEASE    = 8'h13;
 
   // A metal-only change raises this, and the layout moves each changed bit to its other tie cell.
   localparam logic [7:0]  METAL_REVISION = 8'h00;
