@@ -45,6 +45,11 @@ mbist-faults: $(CHECK_NETLIST)
 	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_2 -with tests/cases/mbist_stuck_display_2.sv -fails 2 1
 	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_3 -with tests/cases/mbist_stuck_display_3.sv -fails 3 1
 
+# no macro read and written in one cycle, in the full-load workload on the RTL and on a stage's netlist
+macro-access: $(CHECK_NETLIST) $(RTL_FILES)
+	scripts/macro_access $(CHECK_DIR)/macro_access/rtl rtl
+	scripts/macro_access $(CHECK_WORK)/macro_access $<
+
 equiv: $(CHECK_NETLIST) $(BUILD)/synth/$(DESIGN).v $(RTL_FILES)
 	$(CHECK_EQUIV) $< $(CHECK_WORK)/equiv
 
@@ -110,7 +115,7 @@ VIEW_SDC_FUNC := constraints/func.sdc
 check-views: $(VIEW_FILES) $(FINAL).def $(VIEW_SDC_FUNC)
 	scripts/check_views $(CHECK_DIR)/views $(VIEWS) $(FINAL).def $(BUILD)/parasitics $(VIEW_SDC_FUNC)
 
-.PHONY: scan-shift reset-xcheck mbist-netlist mbist-faults equiv display-runs power-ratios power-reports checks-front checks-selftest bench-cases check-views
+.PHONY: macro-access scan-shift reset-xcheck mbist-netlist mbist-faults equiv display-runs power-ratios power-reports checks-front checks-selftest bench-cases check-views
 
 # The flow's parasitics and timing against a sign-off timing run of the same layout. Each mode and corner is timed
 # in a session of its own, with the parasitics of the corner's timing view.
