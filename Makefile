@@ -199,10 +199,11 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def flow/$(DESIGN)/gds.py $(CELL_GDS) $(SRAM_GDS)
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 	@grep -h "^gds:" $(ECO_DIR)/logs/gds.log
 
-# Sign-off of the changed tree, with the change's own configuration. Its figures are written to the tree's copy of
-# runs/signoff.csv rather than compared, because the change moves them from the release's.
+# Sign-off of the changed tree at both grades, each with the change's own configuration. Their figures are written
+# to the tree's copy of runs/signoff.csv rather than compared, because the change moves them from the release's.
 metal-eco-signoff: metal-eco
 	cd $(ECO_TREE) && signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(THREADS) --record --out ../signoff
+	cd $(ECO_TREE) && signoff run signoff/$(DESIGN)_150_$(ECO_NAME).toml -j $(THREADS) --record --out ../signoff_150
 
 include tools/eco.mk
 
