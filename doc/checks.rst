@@ -81,6 +81,15 @@ Running the checks
      - scripts/bench_cases
      - The RTL and testbench files listed in design.json, the patches in tests/cases
      - 4 s (four-state)
+   * - make macro-access
+     - scripts/macro_access
+     - The RTL and the netlist of NETLIST_STAGE, the testbench, tests/cases/macro_access_probe.sv
+     - 3 s
+   * - make path-classes
+     - scripts/path_classes.tcl
+     - The database of CLASS_STAGE (final for the finished layout, with its extracted slow parasitics), the
+       functional constraints at CORE_PERIOD_NS
+     - 30 s
 
 The run times were measured with four threads on the netlist of the first global placement (check-views on
 the final views), about 29,000
@@ -94,6 +103,14 @@ stage by its own target (make place-global, make place).
    * - Variable
      - Default
      - Meaning
+   * - GRADE
+     - 150
+     - The speed grade of the checks that run at one (memory BIST, reset check, display runs, power, macro
+       access): 150 reads designs/mutarex_ssp_150.json, 137 reads design.json, and core_clk's period in the runs
+       and in CORE_PERIOD_NS is that file's
+   * - CLASS_STAGE
+     - place
+     - The stage of make path-classes: a layout stage, or final
    * - LEVEL
      - two-state
      - The design of make display-runs: two-state or four-state for the RTL, or a stage as for NETLIST_STAGE
@@ -269,7 +286,8 @@ Each run must flag that macro alone and end with BIST_PASS 0, while every other 
 holds. The runs show that a BIST read of each display reaches the capture register of its bank, whose clock gate
 a functional read alone would not open.
 
-Not covered: the macro's own faults, since the model is behavioural, the timing of BIST at 137 MHz, and the
+Not covered: the macro's own faults, since the model is behavioural, the timing of BIST, which sign-off's mbist
+mode times at each grade, and the
 rules that refuse a start or an enable, which the testbench's mbist run checks on the RTL.
 
 Display runs
@@ -299,6 +317,26 @@ tools/bench.mk with the display testbench as top, in build/tb/display. A netlist
 models, as in the BIST check, with the RTL files that declare a package ahead of the testbench's files, because
 the reference model imports the release package. The check fails when a run fails, prints no one_display line or times out, and
 when the four runs differ in their words or cycles. Logs are written to build/checks/display_runs/LEVEL.
+
+Macro access
+------------
+
+Every macro is single-ported, so it must never see a read and a write in the same cycle. The RTL asserts this in
+the chunk buffer, and the netlists carry no assertions, so the macro access check binds a probe to the macro's
+model and runs the testbench's full-load workload on the RTL and on a netlist, at the period of GRADE. The probe
+counts the functional accesses of each macro at A_CLK (A_MEN high, A_BIST_EN low) as reads, writes, or both. The
+check fails if any macro counts a cycle with both, if any of the twelve was not both read and written, if a probe
+line is missing or unparsed, or if the run does not print BENCH PASS. tests/cases/macro_read_write.sv forces one
+macro's A_REN high, and the self-test expects the check to fail on it.
+
+Path classes
+------------
+
+make path-classes is a report, not a check. It times the functional mode at the slow corner at CORE_PERIOD_NS
+(the flow's period unless given) and puts each setup endpoint in the first class whose start and end names
+match, with "other" for the rest, so the table covers every endpoint. Before the clock tree the clocks are ideal.
+From the tree on they are propagated, so each gate enable is timed against its own gate's clock pin. It stops with
+an error if a setting or file is missing or the timing graph has no setup path.
 
 Testbench cases
 ---------------
@@ -718,6 +756,12 @@ layout equals that of commit 1b1678e, except those of the chain and spare cases,
    * - metal-eco-skew
      - The ECO drill's plan and cells with a skew limit of 0.3 ns for the new clock sink, on the same layout
      - The new sink of u_regs.frame_rejected_seen misses its limits (skew 0.542 ns)
+   * - macro-access
+     - macro_read_write.sv: A_REN of display 1, bank 2 forced high, on the synthesized netlist
+     - That macro read and written in one cycle 21 times (the testbench fails too)
+   * - design-grade
+     - design_150_period_stale.json: the 150 MHz design file with core_clk at 6.7 ns
+     - The file differs from design.json with core_clk at 6.667 ns
 
 The floorplan check holds the outline frozen at RTL freeze (Mutarex-SSP specification, section Outline), the macro places, halos and channels, the port edges, the supply taps and the scan chains. The final layout must lie between 52.5% and 53.5% utilization, and an earlier stage only below 53.5%, because the tree and repair still add cells.
 

@@ -3,6 +3,8 @@ Mutarex-SSP interface
 
 Mutarex-SSP receives one DSC 1.2 super-frame on a 64-bit valid/ready stream and sends each display's share of it on one of four 32-bit credit-based streams. This document specifies everything that is visible at the block's ports and registers. NUM_SLICES is the synthesis parameter that sets the number of slice columns tracked (8, 12, 16, 20 or 24, with 20 as the default). All ports are synchronous to core_clk except the register port, which is synchronous to reg_clk.
 
+One layout serves two speed grades. The 137 MHz grade runs core_clk at up to 137 MHz (7.299 ns) and the 150 MHz grade at up to 150 MHz (6.667 ns), which carries 9.6 Gbit/s at the input. Ports, registers, packet formats and every latency counted in core_clk cycles are the same at both grades, and so are the timing budgets outside the block, which are absolute figures (Mutarex-SSP integration notes, section Port budgets). reg_clk runs at up to 25 MHz at either grade.
+
 Ports
 -----
 
@@ -18,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 137 MHz
+     - Core clock, up to 137 MHz or 150 MHz by speed grade
    * - core_rst_n
      - in
      - 1
@@ -340,8 +342,8 @@ Addresses are register numbers. Addresses not listed read 0 and ignore writes. W
    * - 0x0C
      - ID
      - R
-     - Bits 7:0 METAL_REVISION, bits 15:8 RELEASE (0x12), bits 31:16 BLOCK_CODE (0x5350)
-     - 0x5350_1200 in the base layers
+     - Bits 7:0 METAL_REVISION, bits 15:8 RELEASE (0x13), bits 31:16 BLOCK_CODE (0x5350)
+     - 0x5350_1300 in the base layers
 
 ID identifies the block to software. BLOCK_CODE and RELEASE change only with a new mask set. METAL_REVISION is 0 in the base layers and is raised by each metal-only change, which sets its bits by moving tie connections in the metal layers. ID holds its value through both resets, and writes to it are ignored.
 

@@ -3,7 +3,7 @@ Mutarex-SSP specification
 
 Mutarex-SSP splits one DSC 1.2 super-frame into four display streams for a four-display automotive serializer. The head unit sends a super-frame whose slices tile up to four displays side by side. The block copies the chunks of each slice, without decoding them, into the chunk buffer of the display that the slice-to-display map names. Each display's packetizer then sends a picture parameter set (PPS) carrying that display's picture width, followed by one packet per line with a CRC-32. Input is one 64-bit valid/ready stream, and each display has a 32-bit credit-based output stream to the serializer's link layer.
 
-The block is implemented flat in IHP SG13G2 at 137 MHz (7.299 ns at the slow corner, 1.08 V and 125 °C). It contains twelve RM_IHPSG13_1P_256x64_c2_bm_bist single-port SRAM macros and about 32,000 standard cells. Its ports, packet formats, registers and reset behaviour are specified in the Mutarex-SSP interface specification and are not repeated here.
+The block is implemented flat in IHP SG13G2, and one layout serves two speed grades, 137 MHz (7.299 ns) and 150 MHz (6.667 ns), at the slow corner (1.08 V and 125 °C). The layout is closed at 6.667 ns (section Speed grades). It contains twelve RM_IHPSG13_1P_256x64_c2_bm_bist single-port SRAM macros and about 32,000 standard cells. Its ports, packet formats, registers and reset behaviour are specified in the Mutarex-SSP interface specification and are not repeated here.
 
 Units and hierarchy
 -------------------
@@ -797,3 +797,69 @@ Port budgets count from the mean clock arrival at the block's registers, so the 
      - 19.8 ns
 
 Each figure left inside is the period less the outside budget and the 0.22 ns setup uncertainty. Minimum input and output delays are 0 ns. in_data and outD_credit therefore go to registers at the pins through at most a load multiplexer. in_valid takes the rate loop path above, and in_sof and in_eol enter the parser's decisions for the stall flop and its clock gate enable within the same 4.2 ns. Each stream output comes straight from a register at its pins (the stall flop for in_ready, the output register for outD_*).
+
+Speed grades
+------------
+
+The layout is closed at 6.667 ns and signed off at both grades, each with its own sign-off configuration (signoff/mutarex_ssp.toml at 7.299 ns, signoff/mutarex_ssp_150.toml at 6.667 ns). The constraints take core_clk's period in the func and mbist modes from the variable CORE_PERIOD_NS, and the crossing bounds follow it. Scan shift stays at 40 ns and reg_clk at 40 ns. The port budgets, the uncertainty (0.22 ns setup, 50 ps hold) and the 5% OCV are the same at both grades, because the receiver and the link layer are the same parts at either rate. The function, the ports and the two fixed latencies do not change with the grade.
+
+The budgets at 6.667 ns follow. Each figure left is the period less the fixed delays and the 0.22 ns setup uncertainty, and the measured slack is that of the release 1.3 layout on the flow's extraction (run record 150 MHz grade: path classes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 6.667 ns
+     - At 7.299 ns
+     - Slack measured at 6.667 ns
+   * - SRAM A_DOUT to capture register
+     - 0.85 ns after 5.6 ns of clock to A_DOUT (late derate included), about 0.75 ns after the derate on unshared clock branches, plus the macro clock lead of about 0.37 ns, for wire, skew and a 0.3 ns scan flop setup
+     - 1.4 ns plus the lead
+     - +0.792 ns
+   * - in_valid to a flop (stall flop, room registers)
+     - 6.667 - 2.9 - 0.22 = 3.55 ns, less the flop's setup
+     - 4.18 ns
+     - +0.237 ns
+   * - in_valid to a clock gate enable
+     - About 3.1 ns, because the gate's clock pin arrives about 0.4 ns ahead of the mean flop arrival, less the gate's setup of 0.2 to 0.43 ns
+     - About 3.8 ns
+     - +0.305 ns
+   * - Other clock gate enables, the synchronized core reset among them
+     - One cycle less the gate's earlier clock (about 0.4 ns, and about 0.75 ns at the gates of the macros and BIST collars) and the gate's setup
+     - 0.63 ns more
+     - +0.297 ns
+   * - Drain counts to the room counters and the stall flop
+     - One cycle, with about 3.4 ns for the 2 mm wire and about 3 ns for the add, compare, OR and multiplexer
+     - About 4 ns for the wire
+     - +0.350 ns
+   * - Capture register to transfer register
+     - 6.45 ns less setup, for up to 2.1 mm (about 2.2 ns by estimate)
+     - 7.08 ns
+     - +1.410 ns
+   * - Register port crossings, reset to its synchronizer
+     - Bounded by set_max_delay to one core period, 6.667 ns
+     - 7.299 ns
+     - +1.670 ns
+
+The ports leave less inside the block at 150 MHz, because their outside budgets are absolute figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Left inside at 6.667 ns
+     - Left inside at 7.299 ns
+   * - in_valid, in_data, in_sof, in_eol, outD_credit
+     - 3.55 ns to the first register, less its setup
+     - 4.18 ns
+   * - in_ready, outD_valid, outD_data, outD_last
+     - 3.15 ns from the clock at the output register to the pin
+     - 3.78 ns
+   * - Register port, and all ports in shift mode
+     - 19.8 ns
+     - 19.8 ns
+
+At 150 MHz the input carries 9.6 Gbit/s and each output port up to 4.8 Gbit/s. Memory BIST runs at the core_clk rate of the grade, so a run lasts about 68 us at 150 MHz. Power scales with the clock rate at a given load, and the ratios of the power budget hold at both grades.
+
+A faster grade keeps every margin of the slower one. Hold keeps 0.1 ns at the fast corner, insertion stays at most 3.0 ns and skew within 0.6 ns at every flop and macro pin, and the spare clusters and their 200 um reach stay as they are. The release 1.2 RTL met 6.667 ns once the flow repaired at that period, so release 1.3 adds no register and no pipeline stage.
+
