@@ -1,7 +1,7 @@
 Mutarex-SSP design review
 =========================
 
-Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, and rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
+Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2, and rows DR-19 to DR-23 from the review of the 150 MHz grade of release 1.3. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,29 @@ Each row is a fault shown with a concrete case, with the change made to the desi
      - Serious
      - Each cluster holds an antenna diode and a delay cell, which the ECO stage uses for these repairs alone. The base hold margin keeps an allowance for a metal fix, measured on the drill's rerouted paths.
      - the ECO drill's sign-off (antenna, hold at the fast corner, frozen base layers) and its run record
+   * - DR-19
+     - A 150 MHz configuration named like the 137 MHz one shares its rows in runs/signoff.csv, so the period (8.7%), the setup slack (about 0.63 ns against an allowance of 0.14 ns) and the power (about 9%) fail the record check in whichever grade ran second. The testbench runs at the design file's 7.299 ns, so the grade's power would be measured at 137 MHz. The drill's configuration proves a metal fix only at 7.299 ns, while its change took 0.569 ns from access_rdata[9].
+     - Serious
+     - signoff/mutarex_ssp_150.toml keeps its own name, names the design file designs/mutarex_ssp_150.json with core_clk at 6.667 ns, and holds the grade by a goal of period_ns at most 6.667. The drill has a configuration for each grade.
+     - both configurations with --record and --release on one build; the drill's sign-off at 7.299 ns and at 6.667 ns (run record ECO drill)
+   * - DR-20
+     - A write stage added beside display 2's macros delays the write of the word held in cycle k-1 to cycle k+1, while busy_banks already announces the next word's bank for cycle k. The packetizer reads the bank being written, the single-port macro takes a read and a write in one cycle, and a wrong payload leaves with a valid CRC.
+     - Serious
+     - No write stage was needed, because the release 1.2 RTL meets 6.667 ns. The rule stands for any later one: an added write stage carries busy_banks and the ring count with it.
+     - the chunk buffer's assertion that no bank is read and written in one cycle, in every testbench run on the RTL; the macro access check on the full-load workload on the RTL and on both netlists
+   * - DR-21
+     - Release 1.2 leaves about 8,259 um2 below 53.5%. Two 74-flop write slots for one display take about 9,400 um2, and the same on four displays about 37,600 um2 (about 54.4%). The hold buffers are no source, since trimming hold repair cost 0.076 ns at sign-off, the corrected extraction added 85 buffers, and faster data paths need more hold repair.
+     - Serious
+     - Fixes without new flops came first and sufficed. The timing repair at 6.667 ns took 3,149 um2 of repeaters and upsized cells, and no hold buffer was removed.
+     - floorplan check at the trial and at final, with the area of each kind of cell in the run record 150 MHz grade: path classes
+   * - DR-22
+     - A local reset register for each display is an ordinary scan flop. A 0 shifted through it asserts RESET_B on about 895 flops and clears every chain segment through them, so scan shift fails. It also moves the display units' release from the third edge to the fourth, which the interface specification (Credits) does not allow.
+     - Serious
+     - No reset register was added. The reset fan-out to the gate enables was closed by buffering and sizing alone, so the test_mode bypass of the reset synchronizers and the release edges stay.
+     - scan shift on the final netlist; the core_reset run of the locked testbench at both grades
+   * - DR-23
+     - Every class measured at a trial placement with ideal clocks misses the gate enables. A gate's clock pin arrives about 0.4 ns ahead of its flops, and about 0.76 ns for a macro's gate, so in_valid has about 3.1 ns to a gate enable, not 3.55 ns. At release 1.1 no gate enable was among the worst paths at placement (+0.84 ns), and the routed worst was a gate enable at +0.254 ns.
+     - Serious
+     - Data paths are judged at the trial placement, and gate enables and macro pins at the trial clock tree, each enable against its own gate's clock pin.
+     - the trial's table of path classes in the run record 150 MHz grade: path classes, where only the clock tree showed the three failing classes
+
