@@ -3,7 +3,7 @@ Mutarex-SSP integration notes
 
 Mutarex-SSP is a hard block that sits between the video receiver on its west edge and the serializer's link layer on its east edge. The control block reaches it through the register port from across the die. The block is flat, with a die of 2,211.84 x 1,474.20 um (3:2) and a core of 2,188.80 x 1,459.08 um inset by 11.52 um on the east and west and 7.56 um on the north and south. It contains twelve SRAM macros and is built with NUM_SLICES at its default of 20, so a super-frame may have up to 20 slices and each display up to five, and FRAME_SLICES reports the value. Its behaviour at the ports is specified in the Mutarex-SSP interface specification, and its design in the Mutarex-SSP specification.
 
-The figures below were measured on the final layout built from commit 41a1469, the layout of release 1.2 that ``make signoff`` signed off on that commit, unless a figure names another source. Coordinates are in um from the south-west corner of the die.
+The block comes in two speed grades from the same layout, 137 MHz and 150 MHz, with the same ports, pins, views and budgets outside the block. The figures below were measured on the final layout built from commit 19d1985, the layout of release 1.3 that ``make signoff`` signed off at both grades on that commit, unless a figure names another source. Coordinates are in um from the south-west corner of the die.
 
 Ports
 -----
@@ -84,13 +84,13 @@ Port budgets
      - Held at 0
      - Held at 1
    * - core_rst_n
-     - Input delay 0 to 2.9 ns, core_clk, to the core reset synchronizer only, within 7.299 ns
+     - Input delay 0 to 2.9 ns, core_clk, to the core reset synchronizer only, within one core_clk period
      - Input delay 0 to 20 ns, core_clk, to every core register within 40 ns
    * - reg_rst_n
      - Input delay 0 to 20 ns, reg_clk, to the register port reset synchronizer within 40 ns
      - Input delay 0 to 20 ns, core_clk, to every register port register within 40 ns
 
-The budgets are those of the block's constraints for each mode, at the block's pins. An input delay is the time from the mean clock arrival at the block's registers to the arrival of the data at the pin, and its lower bound is the hold budget. An output delay is the time that the outside needs after the pin, including its setup and its clock skew. The block is timed with an sg13g2_buf_4 driving each input and a load of 10 fF on each output. A weaker driver or a heavier load must be covered by timing at chip level with the block's Liberty view. In the mbist mode the BIST controller runs and every port keeps its functional budget.
+The budgets are those of the block's constraints for each mode, at the block's pins. An input delay is the time from the mean clock arrival at the block's registers to the arrival of the data at the pin, and its lower bound is the hold budget. An output delay is the time that the outside needs after the pin, including its setup and its clock skew. The block is timed with an sg13g2_buf_4 driving each input and a load of 10 fF on each output. A weaker driver or a heavier load must be covered by timing at chip level with the block's Liberty view. In the mbist mode the BIST controller runs and every port keeps its functional budget. The budgets are the same at both grades, so at 150 MHz the block leaves less time inside: 3.55 ns from the mean clock arrival to the first register behind an input, and 3.15 ns from the clock at an output register to its pin, against 4.18 ns and 3.78 ns at 137 MHz (Mutarex-SSP specification, section Speed grades).
 
 Clocks
 ------
@@ -104,7 +104,7 @@ Clocks
      - Use
    * - core_clk
      - North, x 1,100.16
-     - 7.299 ns (137 MHz)
+     - 7.299 ns (137 MHz grade) or 6.667 ns (150 MHz grade)
      - Functional operation, memory BIST and the stream ports
    * - core_clk
      - North, x 1,100.16
@@ -115,11 +115,11 @@ Clocks
      - 40 ns (25 MHz), asynchronous to core_clk
      - Register port. Held low while test_mode is 1
 
-The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, which must cover the jitter of the chip's clock sources. reg_clk and core_clk need no phase relation. reg_clk clocks only the 81 flops of the register port, and each request and acknowledge crosses to core_clk and back through a two-flop synchronizer, with the data paths between the domains bounded to one core_clk period. In test mode the register port's flops take core_clk through the block's clock mux, and reg_clk must be held low.
+The block allows 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, which must cover the jitter of the chip's clock sources. reg_clk and core_clk need no phase relation. reg_clk clocks only the 81 flops of the register port, and each request and acknowledge crosses to core_clk and back through a two-flop synchronizer, with the data paths between the domains bounded to one core_clk period of the grade. In test mode the register port's flops take core_clk through the block's clock mux, and reg_clk must be held low.
 
 The port budgets count from the mean arrival of the port's clock at the block's flops, measured from its pin. The chip's clock tree must therefore clock the receiver's and the link layer's registers at the arrival of core_clk at the block's pin plus the mean insertion at the flops below, and the control block's register port registers likewise for reg_clk, so that both sides keep their budgets.
 
-.. list-table:: Clock insertion, final layout on commit 41a1469, functional constraints
+.. list-table:: Clock insertion, final layout on commit 19d1985, functional constraints
    :header-rows: 1
 
    * - Corner
@@ -128,24 +128,24 @@ The port budgets count from the mean arrival of the port's clock at the block's 
      - core_clk, skew over flops and macros
      - reg_clk, mean at the flops
    * - Slow (1.08 V, 125 °C)
-     - 2.016 ns
-     - 1.670 ns
-     - 0.508 ns
-     - 0.517 ns
+     - 1.888 ns
+     - 1.533 ns
+     - 0.544 ns
+     - 0.528 ns
    * - Typical (1.20 V, 25 °C)
-     - 1.267 ns
-     - 1.036 ns
-     - 0.335 ns
-     - 0.331 ns
+     - 1.186 ns
+     - 0.952 ns
+     - 0.341 ns
+     - 0.336 ns
    * - Fast (1.32 V, -40 °C)
-     - 0.850 ns
-     - 0.684 ns
-     - 0.255 ns
-     - 0.227 ns
+     - 0.795 ns
+     - 0.627 ns
+     - 0.244 ns
+     - 0.229 ns
 
-Each corner was measured in a session of its own by the clock tree check (``make check-clock-tree CLOCK_CORNER=slow``, ``typical`` or ``fast``), on the parasitics of that corner's timing view, with core_clk and reg_clk driven by an sg13g2_buf_4 as in the constraints. A mean lies midway between the early and late arrivals of the 5% derates, which is how the port budgets count. Skew is taken on the late arrivals. The 4,553 core_clk flops and the 81 reg_clk flops are all 4,634 registers of the design. The 48 spare flops are left out while unused, because their clock pins are tied off. The macros are clocked about 0.35 ns ahead of the flops at the slow corner, on purpose, and no port is timed from a macro. reg_clk reaches its 81 flops within 0.010 ns of one another at every corner.
+Each corner was measured in a session of its own by the clock tree check (``make check-clock-tree CLOCK_CORNER=slow``, ``typical`` or ``fast``), on the parasitics of that corner's timing view, with core_clk and reg_clk driven by an sg13g2_buf_4 as in the constraints. A mean lies midway between the early and late arrivals of the 5% derates, which is how the port budgets count. Skew is taken on the late arrivals. The 4,553 core_clk flops and the 81 reg_clk flops are all 4,634 registers of the design. The 48 spare flops are left out while unused, because their clock pins are tied off. The macros are clocked about 0.36 ns ahead of the flops at the slow corner, on purpose, and no port is timed from a macro. reg_clk reaches its 81 flops within 0.016 ns of one another at every corner. The clock tree is the same at both grades.
 
-The sign-off's clocks check, which extracts the layout afresh, puts the mean arrival of core_clk in the func mode at 2.011, 1.264 and 0.848 ns at the slow, typical and fast corners, and every one of the 847 core_clk port registers lies within 0.089 ns of it. Each Liberty view carries in its comment the insertion measured with the functional drivers on the clock pins: core_clk 2.015, 1.266 and 0.850 ns and reg_clk 0.516, 0.331 and 0.227 ns, midway between the early and late arrivals of the constraints' reference register.
+The sign-off's clocks check, which extracts the layout afresh, puts the mean arrival of core_clk in the func mode at 1.883, 1.183 and 0.794 ns at the slow, typical and fast corners, and every one of the 848 core_clk port registers lies within 0.073 ns of it. Each Liberty view carries in its comment the insertion measured with the functional drivers on the clock pins: core_clk 1.887, 1.185 and 0.795 ns and reg_clk 0.522, 0.333 and 0.228 ns, midway between the early and late arrivals of the constraints' reference register.
 
 Resets
 ------
@@ -171,7 +171,7 @@ Supply
 
 The block has ten supply taps on TopMetal2, five on the north edge and five on the south, each 20 um wide and centred at a sixth of the core width. The rails alternate along each edge. Two edge straps run along the north and south edges of the core, VSS on the outer one and VDD on the inner one, and each tap runs from its rail's strap out to the die edge. The VSS strap is cut 6 um either side of each VDD tap, so that every tap meets the die edge on TopMetal2 and the chip's grid connects to it there by abutment. The chip's grid must connect to every tap.
 
-.. list-table:: Supply taps, final DEF and LEF of commit 41a1469, with the current at full load
+.. list-table:: Supply taps, final DEF and LEF of commit 19d1985, with the current at full load at 150 MHz
    :header-rows: 1
 
    * - Rail
@@ -183,78 +183,81 @@ The block has ten supply taps on TopMetal2, five on the north edge and five on t
      - North
      - 376.32
      - 1,441.64 to 1,474.20
-     - 4.14 mA
+     - 4.51 mA
    * - VSS
      - North
      - 741.12
      - 1,454.64 to 1,474.20
-     - 4.72 mA
+     - 5.15 mA
    * - VDD
      - North
      - 1,105.92
      - 1,441.64 to 1,474.20
-     - 2.67 mA
+     - 2.91 mA
    * - VSS
      - North
      - 1,470.72
      - 1,454.64 to 1,474.20
-     - 4.60 mA
+     - 5.03 mA
    * - VDD
      - North
      - 1,835.52
      - 1,441.64 to 1,474.20
-     - 4.02 mA
+     - 4.39 mA
    * - VSS
      - South
      - 376.32
      - 0.00 to 15.56
-     - 4.30 mA
+     - 4.68 mA
    * - VDD
      - South
      - 741.12
      - 0.00 to 28.56
-     - 4.94 mA
+     - 5.38 mA
    * - VSS
      - South
      - 1,105.92
      - 0.00 to 15.56
-     - 2.82 mA
+     - 3.07 mA
    * - VDD
      - South
      - 1,470.72
      - 0.00 to 28.56
-     - 4.64 mA
+     - 5.04 mA
    * - VSS
      - South
      - 1,835.52
      - 0.00 to 15.56
-     - 3.96 mA
+     - 4.30 mA
 
-Full load is the testbench's workload run, with all 20 slices at chunk_size 600 and one input word per cycle. The sign-off's power check on this layout gives 24.50 mW for it at the typical corner (1.20 V, 25 °C) in the func mode, which is 20.4 mA on each rail. The currents above divide that total as the sign-off's static IR analysis divides it with every tap held at the ideal supply (``make tap-currents``). The middle taps carry less, because no TopMetal1 strap runs below them over the centre channel. The sign-off analyses power only at the typical corner, so the current at the fast corner (1.32 V), which is expected to be higher, has not been measured.
+Full load is the testbench's workload run, with all 20 slices at chunk_size 600 and one input word per cycle. The sign-off's power check on this layout gives 26.68 mW for it at 150 MHz and 24.48 mW at 137 MHz at the typical corner (1.20 V, 25 °C) in the func mode, which is 22.2 mA and 20.4 mA on each rail. The currents above divide that total as the sign-off's static IR analysis divides it with every tap held at the ideal supply (``make tap-currents``). The middle taps carry less, because no TopMetal1 strap runs below them over the centre channel. The sign-off analyses power only at the typical corner, so the current at the fast corner (1.32 V), which is expected to be higher, has not been measured.
 
-.. list-table:: Static IR drop, sign-off on the final layout of commit 41a1469, typical corner
+.. list-table:: Static IR drop, sign-off on the final layout of commit 19d1985, typical corner
    :header-rows: 1
 
    * - Rail
-     - At full load (sign-off)
-     - At 1.25 times full load
+     - At full load, 137 MHz (sign-off)
+     - At full load, 150 MHz (sign-off)
+     - At 1.25 times full load, 150 MHz
    * - VDD
+     - 0.53% (6.40 mV)
      - 0.58% (6.98 mV)
      - 0.73% (8.73 mV)
    * - VSS
-     - 0.53% (6.37 mV)
-     - 0.66% (7.96 mV)
+     - 0.53% (6.40 mV)
+     - 0.58% (6.98 mV)
+     - 0.73% (8.73 mV)
 
-The chip's IR budget is 2% of the supply at 1.25 times full load, and the drop of the block's own grid and the chip's grid up to the taps add up against it. The sign-off analyses the block at full load, so its drop was scaled by 1.25, since static drop is proportional to current. The block takes at most 0.73% of the budget on each rail, and the chip's grid gets the remaining 1.27% (15 mV at 1.20 V) from its supply to the taps.
+The chip's IR budget is 2% of the supply at 1.25 times full load, and the drop of the block's own grid and the chip's grid up to the taps add up against it. The sign-off analyses the block at full load, so its drop at 150 MHz was scaled by 1.25, since static drop is proportional to current. The block takes at most 0.73% of the budget on each rail at the faster grade, and the chip's grid gets the remaining 1.27% (15 mV at 1.20 V) from its supply to the taps.
 
-The project's own power checks on the final netlist of commit 41a1469, with slow-corner parasitics, put the standard-cell power at 11.3% of its full-load figure (16.522 mW) with the link up and no video and at most 37.6% with one display at its full-load rate (display 1 alone, the worst of the four), against budgets of 15% and 40%. Memory BIST draws 25.6% of full-load power, macros included, so it needs no more of the grid.
+The project's own power checks on the final netlist of commit 19d1985, with slow-corner parasitics, put the standard-cell power at 150 MHz at 11.2% of its full-load figure (17.904 mW) with the link up and no video and at most 38.0% with one display at its full-load rate (display 1 alone, the worst of the four), against budgets of 15% and 40%. At 137 MHz the figures are 11.3% and 38.0% of 16.362 mW. Memory BIST draws 25.4% of full-load power at either grade, macros included, so it needs no more of the grid.
 
 Layers
 ------
 
 Signals inside the block use Metal1 to Metal5, and signal pins are on Metal3 on the east and west edges and on Metal4 on the north edge. The block's grid uses the Metal1 rails, Metal5 straps over the macros (2.0 um wide every 20 um), TopMetal1 and TopMetal2:
 
-.. list-table:: Top metal straps, final DEF of commit 41a1469
+.. list-table:: Top metal straps, final DEF of commit 19d1985
    :header-rows: 1
 
    * - Layer
@@ -291,7 +294,7 @@ Test
    * - Functional and memory BIST
      - 0
      - 0
-     - 7.299 ns
+     - 7.299 ns or 6.667 ns by grade
      - 40 ns
      - As under Resets
    * - Scan shift
@@ -307,9 +310,9 @@ Test
      - Held low
      - Held high
 
-test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off of the layout of commit 41a1469 found 11.96 ns of setup slack and 11.12 ns of recovery slack there at the slow corner. scan_en and test_mode change only while core_clk is stopped.
+test_mode is held at 1 for the whole scan test. It switches the register port's flops to core_clk and bypasses both reset synchronizers, so the reset pins act on the flops directly. The shift constraints time shift and capture at a core_clk period of 40 ns (25 MHz), which is the fastest rate allowed, and the whole sign-off of the layout of commit 19d1985 found 11.54 ns of setup slack there at the slow corner. Shift does not depend on the grade. scan_en and test_mode change only while core_clk is stopped.
 
-The eight chains hold all 4,634 flops of the design, the spare flops aside, are stitched by location and do not invert. The scan shift check traced them on the final netlist of commit 41a1469 and shifted patterns through them:
+The eight chains hold all 4,634 flops of the design, the spare flops aside, are stitched by location and do not invert. The scan shift check traced them on the final netlist of commit 19d1985 and shifted patterns through them:
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +334,7 @@ A load therefore takes 580 shift cycles, 23.2 us at 40 ns. In the RTL scan_out i
 
 Shift is timed flat, not with the Liberty views, which model the func mode with test_mode and scan_en at 0. In shift mode the register port's flops run on core_clk through the clock mux, and the views carry neither that tree nor the paths between scan flops. The chip team times shift with the block's netlist, its SPEF read under the block's instance (read_spef -path) and the shift constraints delivered with the views, read with the block's instance as the current instance, so that their reference register resolves inside the block. Each corner is timed in a session of its own, at the slow and fast corners. Hold binds at the fast corner, so the chip's scan routing into scan_in and from scan_out must be hold-clean on its own side.
 
-Memory BIST runs at 137 MHz in functional mode and is controlled through the register port, with the registers of the interface specification, section Registers:
+Memory BIST runs at the grade's core_clk rate in functional mode and is controlled through the register port, with the registers of the interface specification, section Registers:
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +364,7 @@ Memory BIST runs at 137 MHz in functional mode and is controlled through the reg
      - Read STATE (0x03)
      - Bit 8 BIST_PASS is 1 if all twelve macros pass
 
-The controller runs March C- on one display's three macros at a time, 2,560 core_clk cycles for each display and 7 idle cycles around each change of display, so a run lasts about 10,270 core_clk cycles (75 us at 137 MHz). The memory BIST check on the final netlist of commit 41a1469 counted 10,356 core_clk cycles from the write of step 4 to the end of the read that first returned BIST_DONE, which includes the register port's accesses. The buffers hold no valid data after a run, and traffic restarts at the next in_sof once CTRL.ENABLE is set again.
+The controller runs March C- on one display's three macros at a time, 2,560 core_clk cycles for each display and 7 idle cycles around each change of display, so a run lasts about 10,270 core_clk cycles (75 us at 137 MHz, 68 us at 150 MHz). The memory BIST check on the final netlist of commit 19d1985 counted 10,356 core_clk cycles at 137 MHz and 10,378 at 150 MHz from the write of step 4 to the end of the read that first returned BIST_DONE, which includes the register port's accesses, whose reg_clk cycles take more core_clk cycles at the faster grade. The buffers hold no valid data after a run, and traffic restarts at the next in_sof once CTRL.ENABLE is set again.
 
 Metal fixes
 -----------
@@ -372,10 +375,10 @@ For a metal fix the chip team must:
 
 1. Write the change as a patch to the committed tree of the release, with the RTL, the reference model and the bench changed together, and raise METAL_REVISION in the release package.
 2. Run ``make metal-eco CHANGE=FILE.patch THREADS=4``. It builds the changed netlist and the ECO layout in build/NAME, NAME being the patch's file name, with the final DEF, GDS, netlist and database in build/NAME/final and the spares used, the nets routed again and the timing before and after in build/NAME/reports/metal_eco.rpt.
-3. Copy the drill's sign-off configuration (signoff/mutarex_ssp_eco_drill.toml) for the change, with the spare flops that the report names under the frozen exceptions, and run it from build/NAME/tree (``make metal-eco-signoff CHANGE=FILE.patch``). It must reach SIGNOFF PASS.
+3. Copy the drill's sign-off configurations (signoff/mutarex_ssp_eco_drill.toml at 137 MHz and signoff/mutarex_ssp_150_eco_drill.toml at 150 MHz) for the change, with the spare flops that the report names under the frozen exceptions, and run both from build/NAME/tree (``make metal-eco-signoff CHANGE=FILE.patch``). Both must reach SIGNOFF PASS for a fix that serves both grades.
 4. Take the new GDS. Only the metal and via masks differ from the release, which the frozen check of the base layers confirms. The chip is timed again with the ECO's netlist and the sign-off's parasitics, since the stage writes no new hand-off views.
 
-The spares are placed after the first global placement in clusters that leave every flop within 200 um of one. The layout of commit 41a1469 has 24 clusters. Cluster k holds the cells below, named spare_k_KIND, and a tie cell spare_k_tie (sg13g2_tielo) whose net spare_k_low ties every input of the cluster, the flops' CLK, D, SCD, SCE and RESET_B included. Outputs are left open. A spare is free while all its inputs are on spare_k_low. The gates, the tie cells and the tie-off nets are dont_touch, and the flops are not, because the clock tree builder stops on a dont_touch flop. The database records the number of clusters in its property spare_clusters, and the clusters are found in the DEF or netlist by their instance names.
+The spares are placed after the first global placement in clusters that leave every flop within 200 um of one. The layout of commit 19d1985 has 24 clusters. Cluster k holds the cells below, named spare_k_KIND, and a tie cell spare_k_tie (sg13g2_tielo) whose net spare_k_low ties every input of the cluster, the flops' CLK, D, SCD, SCE and RESET_B included. Outputs are left open. A spare is free while all its inputs are on spare_k_low. The gates, the tie cells and the tie-off nets are dont_touch, and the flops are not, because the clock tree builder stops on a dont_touch flop. The database records the number of clusters in its property spare_clusters, and the clusters are found in the DEF or netlist by their instance names.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +419,7 @@ A used spare flop joins a leaf of its register's gated clock and its register's 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database, in about two minutes with four threads. They are generated files and are delivered from the build, not kept in the repository. The views of commit 41a1469 were built and read back by the view check (``make check-views``).
+``make views`` builds the views from the final routed database, in about two minutes with four threads. They are generated files and are delivered from the build, not kept in the repository. The views of commit 19d1985 were built and read back by the view check (``make check-views``). One set of views serves both grades. The func and mbist constraints delivered with them are written at 6.667 ns. A 137 MHz chip may time the block with them as they are, since they are stricter. For constraints at 137 MHz, core_clk's period and the three set_max_delay bounds of one core_clk period are set to 7.299 ns and nothing else changes, as in the block's own constraints with CORE_PERIOD_NS at 7.299 ns.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,56 @@
 ECO drill
 =========
 
-The drill proves the metal-only ECO stage on the release 1.2 layout, the spare clusters included. Its change
+The drill proves the metal-only ECO stage on the released layout, the spare clusters included. Its change
 (tests/cases/eco_drill.patch) is deliberate and never shipped. It raises METAL_REVISION to 1 and adds STATE
 bit 9, a flag that the first rejected frame sets and only reset clears, with the reference model and the
 registers run expecting it.
+
+Release 1.3
+-----------
+
+On the release 1.3 layout (commit 19d1985, the same layout as the build from commit 1ef2203 on which the drill
+ran) the stage made the same patch as on release 1.2: one spare flop, five spare gates and one tie move, 15
+nets routed again, 0 diodes, 0 delay cells, with no base cell added, removed or moved. The new register joined
+clknet_leaf_7_u_regs__390069063450_ at 1.922 ns, with core_clk skew 0.544 ns before and after. Its sign-off ran
+at both grades from the patched tree (``make metal-eco-signoff CHANGE=tests/cases/eco_drill.patch THREADS=7``,
+commit 8981e38)::
+
+  SIGNOFF PASS mutarex_ssp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  figures: period_ns=7.299 setup_slack_ns=0.9306 hold_slack_ns=0.13208 power_mw=24.485
+  SIGNOFF PASS mutarex_ssp_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  figures: period_ns=6.667 setup_slack_ns=0.2986 hold_slack_ns=0.13208 power_mw=26.68
+  frozen 6 of 6 (clock_tree: frozen.except allows 1 change), equiv, rtl 7 of 7, gatesim 22 of 22, antenna, drc,
+  lvs passed at each grade
+
+The changed endpoint access_rdata[9] is a register port crossing, bounded by one core_clk period:
+
+.. list-table:: Sign-off slack at the changed endpoints, before and after the drill (ns)
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at 6.667 ns
+     - Setup at 7.299 ns
+     - Hold, fast corner
+   * - u_regs.access_rdata[9]
+     - 2.954 to 2.383
+     - 3.586 to 3.015
+     - 0.262 to 0.303
+   * - spare_0_flop_1 (new)
+     - 4.149
+     - 4.781
+     - 0.239
+
+The change took 0.571 ns of setup from access_rdata[9] at 6.667 ns, as at 7.299 ns, and left it 2.383 ns. A
+metal fix on the register path can therefore take the same logic at the faster grade. Elsewhere a fix at 150 MHz
+has the slack of the path class it touches, which for the tightest classes is 0.24 to 0.35 ns on the flow's
+extraction (run record 150 MHz grade: path classes), against 0.9 ns or more at 137 MHz.
+
+The slacks were read with the drill's and the base's sign-off databases and parasitics, by the functional
+constraints at each period, in sessions of their own.
+
+Release 1.2
+-----------
 
 The figures below come from ``make metal-eco-signoff CHANGE=tests/cases/eco_drill.patch THREADS=4`` on commit
 7fe89b5, on the final layout of that commit. The figures before the change come from the whole sign-off of

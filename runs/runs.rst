@@ -171,3 +171,39 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 53.2%
      - eco_drill
+   * - Release 1.2 layout timed at 6.667 ns
+     - final layout of release 1.2, flow extraction
+     - -0.370 ns at 6.667 ns
+     - -34.814 ns
+     - not run
+     - not run
+     - not run
+     - 53.24%
+     - speed_grade
+   * - Trial at 6.667 ns, release 1.2 RTL
+     - clock tree (placement estimate), then GDS
+     - -0.163 ns at the tree; routed +0.058 ns (flow), +0.093 ns (sign-off timing)
+     - -0.497 ns at the tree, 0 routed
+     - +0.130 ns (sign-off timing)
+     - 0
+     - not run
+     - 53.2%
+     - speed_grade
+   * - Release 1.3, closed at 6.667 ns
+     - GDS, make signoff from a fresh clone, SIGNOFF PASS at both grades
+     - +0.299 ns at 6.667 ns, +0.931 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.132 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.22%
+     - release_1_3
+   * - ECO drill on the release 1.3 layout, at both grades
+     - GDS, sign-off of the drill from its patched tree, SIGNOFF PASS at both grades
+     - +0.299 ns at 6.667 ns, +0.931 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.132 ns (sign-off)
+     - not run, incremental route
+     - 0 (deck with the extra rules)
+     - 53.2%
+     - eco_drill

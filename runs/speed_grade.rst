@@ -163,6 +163,9 @@ Fixes
 -----
 
 One attempt was needed: the flow closing at 6.667 ns with no RTL change other than the release constant. The
+trial itself, routed and finished by the same flow, read +0.058 ns on the flow's extraction and +0.093 ns in
+sign-off's timing at 6.667 ns (hold +0.130 ns). With the release constant the layout came out differently and
+read +0.237 ns on the flow's extraction and +0.299 ns at sign-off. The
 tree stage repairs setup against the propagated clocks (sizing and repeaters), and the routing and ECO stages
 repair again on the routed parasitics. On the release 1.3 layout the same endpoints read::
 
