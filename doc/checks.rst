@@ -770,6 +770,6 @@ From global placement on, the check also holds the spare clusters and the metal 
 Whole run
 ---------
 
-make signoff rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off, and runs the floorplan, clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, display runs, power and hand-off view checks on the final layout and netlist. The display runs are also run on the RTL in two and four states and on the synthesized netlist. The power step writes the power reports, and judges the ratios. The sign-off runs on THREADS threads beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. Logs are written to build/signoff_flow/.
+make signoff rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off at both grades, and runs the grade design file comparison and the floorplan, clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, macro access, display runs, power and hand-off view checks on the final layout and netlist, at the 150 MHz grade. The display runs are also run on the RTL in two and four states and on the synthesized netlist, and the macro access check on the RTL and the synthesized netlist. The power step writes the power reports and judges the ratios, once at each grade. The two sign-off runs take SIGNOFF_THREADS threads each (five unless set) beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. Logs are written to build/signoff_flow/.
 
 Results are recorded in runs/.

@@ -1,8 +1,48 @@
 # Mutarex-SSP
 
-Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive serializer. It takes one 64-bit valid/ready byte stream whose slices tile up to four displays side by side, routes each slice's chunks to its display without decoding them, rewrites the picture parameter set and line sizes for each display, and sends each display's packets with a CRC-32 on a 32-bit credit-based stream. Twelve 256x64 single-port SRAM macros hold two lines for each display. The block is one flat layout in IHP SG13G2 at 137 MHz (slow corner, 1.08 V, 125 °C), with full scan in eight chains and a memory BIST controller behind a 25 MHz register port.
+Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive serializer. It takes one 64-bit valid/ready byte stream whose slices tile up to four displays side by side, routes each slice's chunks to its display without decoding them, rewrites the picture parameter set and line sizes for each display, and sends each display's packets with a CRC-32 on a 32-bit credit-based stream. Twelve 256x64 single-port SRAM macros hold two lines for each display. The block is one flat layout in IHP SG13G2 that is signed off at two speed grades, 137 MHz and 150 MHz (slow corner, 1.08 V, 125 °C), with full scan in eight chains and a memory BIST controller behind a 25 MHz register port.
 
 ![Routed layout](runs/mutarex_ssp_routed.png)
+
+## Release 1.3
+
+Release 1.3 is signed off from commit 19d1985 at both speed grades. It adds a 150 MHz grade (6.667 ns) to the 137 MHz one, from the same layout in the same outline, with nothing changed at the ports or in the function. The ID register's release field is 0x13. The reason is that release 1.2 signed off at 137 MHz with 0.215 ns of setup slack, so a chip that runs its input stream at 150 MHz (9.6 Gbit/s) could not use it.
+
+- Constraints and configurations: the SDC files take core_clk's period in the func and mbist modes, and the crossing bounds of one core period, from CORE_PERIOD_NS. The flow closes at 6.667 ns. signoff/mutarex_ssp.toml times 7.299 ns as before, and signoff/mutarex_ssp_150.toml times 6.667 ns with its own name, its own design file (designs/mutarex_ssp_150.json, written from design.json by scripts/design_grade) so that the testbench and its power run at 150 MHz, and a goal of period_ns at most 6.667. Both sign off the same build. The own checks take their grade from GRADE (memory BIST at 6.667 ns by default, power at both grades).
+- Trial and fixes: the release 1.2 layout timed at 6.667 ns missed by 0.370 ns (flow extraction) with 253 failing endpoints. The release 1.2 RTL synthesized and placed at 6.667 ns met every path class with 0.43 ns or more, and the trial clock tree showed three failing classes, all into clock gates or the stall flop (reset to the collar gates -0.163 ns, drain to its gate -0.155 ns, drain to in_ready -0.105 ns), each a driver too weak for its load. The flow's repair at the tree, routing and ECO stages closed them with repeaters and sizing, so no register, pipeline stage or reset register was added (runs/speed_grade.rst, `make path-classes`). The fixes took 3,149 um2.
+- New check: the macro access check runs the full-load workload with a probe on every macro and fails on a macro read and written in one cycle, on the RTL and both netlists (DR-20). The specification has a section Speed grades with the budgets at 6.667 ns, and the interface specification and integration notes give what a chip gets at each grade. DR-19 to DR-23 are in doc/design_review.rst with their runs.
+
+`make signoff` rebuilt commit 19d1985 from a fresh clone with an empty build folder and gave SIGNOFF PASS for both configurations (30 checks each, the kit's extra DRC rules included) with every own check passing: 27 steps passed, 0 failed, 0 open, in 19 minutes on eight threads. `signoff run --record` for both on the same build passed and left runs/signoff.csv unchanged, and `signoff run --release` passed for both (30 checks each). The self-test gave 24 cases failing as they must. `.ci/run` passed on a clean clone of commit 8f15388 with an empty HOME in 5 minutes (12 passed). The record is runs/release_1_3.rst, and later commits change documents and run records only. The ECO drill on the release layout used the same spare flop, five spare gates and one tie move as on release 1.2, routed 15 nets again, changed no base cell, and reached SIGNOFF PASS with its configuration for each grade. Its change took 0.571 ns of setup from access_rdata[9], which kept 2.383 ns at 6.667 ns (runs/eco_drill.rst).
+
+| Figure | Release 1.2 (41a1469) | Release 1.3 (19d1985) |
+|---|---|---|
+| Setup slack at 7.299 ns, slow corner | +0.215 ns | +0.931 ns |
+| Setup slack at 6.667 ns, slow corner | -0.42 ns (the release 1.2 layout on sign-off's parasitics) | +0.299 ns |
+| Hold slack, fast corner | +0.124 ns | +0.132 ns |
+| core_clk insertion and skew, slow corner | 1.684 to 2.192 ns, 0.508 ns | 1.554 to 2.098 ns, 0.544 ns |
+| Utilization | 53.24% | 53.22% |
+| Cells, synthesized and final | 26,848 and 34,944 | 26,911 and 34,787 |
+| Spare clusters | 24, 6,445 um2, farthest flop 192.7 um | 24, 6,445 um2, farthest flop 193.4 um |
+| Standard-cell power at full load, slow corner, 137 MHz | 16.522 mW | 16.533 mW |
+| Idle and worst display alone, 137 MHz | 11.3%, 37.6% (display 1) | 11.3%, 38.1% (display 1) |
+| Standard-cell power at full load, 150 MHz | not measured | 18.090 mW |
+| Idle and worst display alone, 150 MHz | not measured | 11.2%, 38.0% (display 1) |
+| Memory BIST, total power | 25.6% | 25.5% at 137 MHz, 25.4% at 150 MHz |
+| Power at full load, sign-off, typical corner | 24.50 mW | 24.48 mW at 137 MHz, 26.68 mW at 150 MHz |
+| IR drop, VDD and VSS, sign-off at full load | 0.58%, 0.53% | 0.53%, 0.53% at 137 MHz; 0.58%, 0.58% at 150 MHz (0.73% at 1.25 times) |
+| Scan chains | 579 to 580 flops | 579 to 580 flops |
+| Memory BIST on the final netlist | passes at 7.299 ns | passes at 6.667 ns and 7.299 ns, stuck bits fail their macro alone |
+| Equivalence, reset check, display runs | pass | pass |
+| Coverage, lines and branches | 99.66%, 97.79% | 99.66%, 97.79% |
+| Mutants, general and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+
+The worst display alone at 137 MHz rose by 0.44 points (6.214 to 6.291 mW of display 1's run against 16.522 and 16.533 mW at full load), within the 0.5 points allowed. The 137 MHz setup slack rose by 0.72 ns because the layout now closes at 6.667 ns.
+
+Open with release 1.3:
+
+- The 150 MHz grade has +0.299 ns of setup slack at sign-off. A metal fix at that grade has the slack of the class it touches, 0.24 to 0.35 ns in the tightest classes on the flow's extraction, against 0.9 ns or more at 137 MHz (runs/eco_drill.rst).
+- The hold delay cells fell from 2,357 to 1,879 with the new layout. None was removed to make room, and the cause was not analysed.
+- The items of release 1.2 below stay open: survivors 23 and 99 argued, not proved; the ECO stage's spare-diode antenna repair never ran and its delay-cell hold repair only with a forced margin; spare tie-off nets drive up to 31 pins; short-net capacitance over sign-off's; density rules not run; the abstract obstructs all layers; SCIP for the cluster sites.
 
 ## Release 1.2
 
@@ -86,29 +126,31 @@ Open with release 1.0, and closed or changed by release 1.1 where noted:
 
 ## Targets and results
 
-The figures come from `make signoff` on commit 41a1469 (sign-off figures in runs/signoff.csv) and from its own checks on the final netlist and layout.
+The figures come from `make signoff` on commit 19d1985 (sign-off figures in runs/signoff.csv, rows mutarex_ssp and mutarex_ssp_150) and from its own checks on the final netlist and layout.
 
 | Target | Required | Measured |
 |---|---|---|
-| Clock | 137 MHz (7.299 ns) at the slow corner | setup slack +0.215 ns (func and mbist, slow), +11.96 ns (shift, 40 ns) |
-| Hold | no violation at any corner | +0.124 ns (func, shift and mbist, fast corner) |
-| Clock tree | insertion at most 3.0 ns, skew at most 0.6 ns | core_clk 1.684 to 2.192 ns, skew 0.508 ns over 4,565 pins (slow); reg_clk skew 0.007 ns |
-| Macro clock schedule | about 0.3 ns ahead of the flops | macros mean 1.753 ns, flops mean 2.117 ns (0.36 ns ahead, slow, late) |
-| Throughput | 1.0 input word per cycle at full load | 1.0 (workload run) |
-| Cells | about 32,000 placed | 26,848 synthesized, 34,944 after the clock tree, repair and spares |
-| Outline and utilization | 53%, 3:2, die at most 3,270,000 um2 | 2,211.84 x 1,474.20 um (3,260,693 um2, frozen), 53.24% with the spares |
-| Standard-cell power, idle | at most 15% of full load | 11.3% (own power check, slow corner, extracted parasitics) |
-| Standard-cell power, one display | at most 40% of full load, worst display alone | 37.6% (display 1 alone); 36.5%, 37.5% and 36.7% for displays 0, 2 and 3 |
-| Memory BIST power | below full load | 25.6% of full load |
-| Power at full load | reported | 24.50 mW (sign-off, typical corner) |
-| IR drop | at most 1.6% | VDD 0.58%, VSS 0.53% |
+| Clock, 137 MHz grade | 7.299 ns at the slow corner | setup slack +0.931 ns (func), +0.949 ns (mbist), +11.54 ns (shift, 40 ns) |
+| Clock, 150 MHz grade | 6.667 ns at the slow corner, the same layout | setup slack +0.299 ns (func), +0.317 ns (mbist) |
+| Hold | at least +0.1 ns at the fast corner, the allowance of a metal fix | +0.132 ns (func, shift and mbist) |
+| Clock tree | insertion at most 3.0 ns, skew at most 0.6 ns | core_clk 1.554 to 2.098 ns, skew 0.544 ns over 4,565 pins (slow); reg_clk skew 0.010 ns |
+| Macro clock schedule | about 0.3 ns ahead of the flops | macros mean 1.610 ns, flops mean 1.982 ns (0.37 ns ahead, slow, late) |
+| Throughput | 1.0 input word per cycle at full load | 1.0 (workload run, at both grades) |
+| Cells | about 32,000 placed | 26,911 synthesized, 34,787 after the clock tree, repair and spares |
+| Outline and utilization | 53%, 3:2, die at most 3,270,000 um2 | 2,211.84 x 1,474.20 um (3,260,693 um2, frozen), 53.22% with the spares |
+| Standard-cell power, idle | at most 15% of full load | 11.3% at 137 MHz, 11.2% at 150 MHz (own power check, slow corner, extracted parasitics) |
+| Standard-cell power, one display | at most 40% of full load, worst display alone | 38.1% at 137 MHz, 38.0% at 150 MHz (display 1 alone) |
+| Memory BIST power | below full load | 25.5% and 25.4% of full load |
+| Power at full load | reported | 24.48 mW at 137 MHz, 26.68 mW at 150 MHz (sign-off, typical corner) |
+| IR drop | at most 1.6%, at 1.25 times the 150 MHz full load | 0.58% on each rail at the 150 MHz full load, 0.73% at 1.25 times |
 | DRC | no marker | 0 markers, 862 rules of the kit's deck with the extra rules (density not checked) |
 | LVS | clean | 0 opens, 0 shorts, 0 port faults |
-| Equivalence | final netlist equal to the RTL | proved by the own check; the sign-off's RTL check proves 4,624 of 4,638 registers' next states and rests the rest on 64 random runs of 20,000 cycles |
+| Equivalence | final netlist equal to the RTL | proved by the own check; the sign-off's RTL check proves 4,626 of 4,638 registers' next states and rests the rest on 64 random runs of 20,000 cycles |
+| Macro access | no macro read and written in one cycle | none in the full-load workload on the RTL and both netlists |
 | Coverage | 90% of lines and branches | 99.7% lines, 97.8% branches |
 | Mutants | at the locked bars | 29 of 30 (96.7%) and 19 of 20 control (95%); the survivors are argued equivalent in runs/mutants.rst |
 | Scan | eight chains within one flop | 579 to 580 flops, shifted on the final netlist; the 48 spare flops are on no chain |
-| Memory BIST | all twelve macros pass, a stuck bit fails its macro alone | March C- passes on all twelve on the final netlist; a stuck bit in a macro of each display fails that macro alone |
+| Memory BIST | all twelve macros pass, a stuck bit fails its macro alone | March C- passes on all twelve on the final netlist at 6.667 ns; a stuck bit in a macro of each display fails that macro alone |
 | Hand-off views | read back as the chip reads them | abstract and three Liberty views agree with the layout (runs/views.rst) |
 
 ## Documents
@@ -129,8 +171,8 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 
 | Command | Result |
 |---|---|
-| `make signoff` | Everything from a clean checkout: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off beside the own checks on the final layout and netlist, ending with a count of passed, failed and open steps (18.5 minutes on eight threads) |
-| `make ci` | The test command: front-end sign-off checks (lock, design, bench, coverage, mutants), synthesis, placement, the own checks on the synthesized and placed netlists, the display runs on the RTL, the floorplan check and the early constraint check (4 minutes on a clean clone) |
+| `make signoff` | Everything from a clean checkout: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off at both grades (signoff/mutarex_ssp.toml and signoff/mutarex_ssp_150.toml) beside the own checks on the final layout and netlist, ending with a count of passed, failed and open steps |
+| `make ci` | The test command: the grade's design file against design.json, front-end sign-off checks (lock, design, bench, coverage, mutants at 137 MHz; design and bench at 150 MHz), synthesis, placement, the own checks on the synthesized and placed netlists, the display runs and the macro access check, the floorplan check and the early constraint check (5 minutes on a clean clone) |
 | `make synth`, `make place` | Synthesized netlist; floorplan, scan flops, grid and placement |
 | `make views` | Every hand-off view below |
 | `make gds` | Clock tree, routing, ECO and finishing, and the GDS, build/mutarex_ssp/final/mutarex_ssp.gds |
@@ -138,19 +180,21 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 | `make liberty` | Liberty at the slow, typical and fast corners, build/mutarex_ssp/views/mutarex_ssp_CORNER.lib |
 | `make netlist`, `make spef` | Final netlist and its parasitics, build/mutarex_ssp/views/ |
 | `make sdc` | Constraints of the func, shift and mbist modes, build/mutarex_ssp/views/ |
-| `make power-reports` | Power by unit and group of the eight workloads (full load, one display, each display alone, idle, BIST), build/checks/final/power_reports/ |
+| `make power-reports GRADE=150` | Power by unit and group of the eight workloads (full load, one display, each display alone, idle, BIST) at the grade's clock (150 or 137), build/checks/final/power_reports_GRADE/ |
+| `make macro-access NETLIST_STAGE=final` | The full-load workload with a probe on every macro, on the RTL and the stage's netlist |
+| `make path-classes CLASS_STAGE=place` | Setup slack by path class at a stage, at the flow's period (runs/speed_grade.rst) |
 | `make display-runs LEVEL=two-state` | The display testbench with each display alone, on the RTL (two-state or four-state) or a stage's netlist (synth, final) |
 | `make mbist-faults NETLIST_STAGE=final` | Memory BIST with one stuck bit in a macro of each display, which must fail that macro alone |
 | `make check-views`, `make check-floorplan CHECK_STAGE=final`, `make check-clock-tree` | Own checks of the views, the floorplan and the clock tree (doc/checks.rst) |
 | `make pictures` | Layout pictures in runs/ |
 | `make metal-eco CHANGE=FILE.patch` | Metal-only ECO of the final layout for a change given as a patch, on spare cells and with the base layers kept, in build/NAME/ (Mutarex-SSP specification, section Metal-only ECO) |
-| `make metal-eco-signoff CHANGE=FILE.patch` | The ECO's sign-off, run from its patched tree with signoff/mutarex_ssp_NAME.toml |
+| `make metal-eco-signoff CHANGE=FILE.patch` | The ECO's sign-off at both grades, run from its patched tree with signoff/mutarex_ssp_NAME.toml and signoff/mutarex_ssp_150_NAME.toml |
 
 `.ci/run` installs what the build needs beyond the installed tools and calls `make ci`. A failed step whose key stands in signoff/pending is reported as open, and signoff/pending is empty.
 
 ## Status
 
-RTL freeze was declared at commit 6934ce3. Since then the RTL has changed twice: in the parser, because the extra_words run showed that words after a frame's last line set EXTRA_WORDS while ENABLE was cleared (runs/mutants.rst), in release 1.1 for the register-group clock gating, because of the power record of release 1.0, and in release 1.2 for the ID register. The assertions of three units were also made to accept an unknown first past value, or a first edge after a random start, which left the synthesized netlist unchanged. The outline is frozen in the specification.
+RTL freeze was declared at commit 6934ce3. Since then the RTL has changed four times: in the parser, because the extra_words run showed that words after a frame's last line set EXTRA_WORDS while ENABLE was cleared (runs/mutants.rst), in release 1.1 for the register-group clock gating, because of the power record of release 1.0, in release 1.2 for the ID register, and in release 1.3 for the release field only. The assertions of three units were also made to accept an unknown first past value, or a first edge after a random start, which left the synthesized netlist unchanged. The outline is frozen in the specification.
 
 Closed:
 
@@ -159,5 +203,6 @@ Closed:
 - Hand-off: power reports, views read back as the chip reads them, integration notes, and release 1.0.
 - Release 1.1: register-group clock gating, the one-display power of each display alone before and after, DR-12 and DR-13 with their runs, and the release run from a fresh clone.
 - Release 1.2: the correlation of the flow's extraction with sign-off's, spare cells, the ID register, the metal-only ECO stage and its drill, the test-mode sequence in the testbench, DR-14 to DR-18 with their runs, and the release run from a fresh clone.
+- Release 1.3: the 150 MHz grade from the same layout, with both grades signed off on one build, the trial's path classes, the macro access check, the drill at both grades, DR-19 to DR-23 with their runs, and the release run from a fresh clone.
 
-Open: the 36% aim for one display, and the items listed under Release 1.2.
+Open: the 36% aim for one display, and the items listed under Release 1.3.
