@@ -49,6 +49,10 @@ extraction (run record 150 MHz grade: path classes), against 0.9 ns or more at 1
 The slacks were read with the drill's and the base's sign-off databases and parasitics, by the functional
 constraints at each period, in sessions of their own.
 
+The drill was repeated on the release commit 19d1985 in the fresh clone of the release run: the same 6 spares
+and 15 nets, and SIGNOFF PASS at both grades (29 passed each; not applicable: lock, rebuilt, levels, faults,
+record), on three threads beside the release runs.
+
 Release 1.2
 -----------
 
