@@ -1,6 +1,10 @@
 DESIGN := mutarex_ssp
+# The layout: the block (mutarex_ssp) or its compact derivative (mutarex_ssp_compact), each with its own files in
+# flow/BLOCK and its own build folder. The stages in flow/stages and the procedures in flow/lib are shared.
+BLOCK ?= mutarex_ssp
+export BLOCK
 THREADS := 8
-BUILD := build/$(DESIGN)
+BUILD := build/$(BLOCK)
 RUNS := runs
 
 .DEFAULT_GOAL := place
@@ -35,7 +39,10 @@ export FLOW_SDC := constraints/flow.sdc
 # The SDC files read it as CORE_PERIOD_NS.
 FLOW_PERIOD ?= 6.667
 export CORE_PERIOD_NS := $(FLOW_PERIOD)
-FLOW_COMMON := flow/$(DESIGN)/setup.tcl $(wildcard flow/lib/*.tcl) tools/tools.mk $(KIT_FILES)
+$(if $(wildcard flow/$(BLOCK)/setup.tcl),,$(error BLOCK names no layout: flow/$(BLOCK)/setup.tcl is missing))
+FLOW_COMMON := flow/stages/setup.tcl flow/$(BLOCK)/setup.tcl $(wildcard flow/lib/*.tcl) tools/tools.mk $(KIT_FILES)
+# a layout's own copy of a stage's step, or the shared one
+flow_file = $(firstword $(wildcard flow/$(BLOCK)/$1) flow/stages/$1)
 LAYOUT_STAGES := floorplan scan pdn place_global place
 REPORTS := place
 
@@ -62,9 +69,9 @@ $(BUILD)/synth.sig: $$(INPUTS_synth) FORCE
 	$(call sign,$(RTL_PARAMETERS))
 
 # floorplan, scan flops and power grid
-STAGE_SCRIPT_floorplan := flow/$(DESIGN)/floorplan.tcl
-STAGE_SCRIPT_scan := flow/$(DESIGN)/scan.tcl
-STAGE_SCRIPT_pdn := flow/$(DESIGN)/pdn.tcl
+STAGE_SCRIPT_floorplan := flow/stages/floorplan.tcl
+STAGE_SCRIPT_scan := flow/stages/scan.tcl
+STAGE_SCRIPT_pdn := flow/stages/pdn.tcl
 INPUTS_floorplan := $(BUILD)/synth/$(DESIGN).v $(STAGE_SCRIPT_floorplan) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_scan := $(BUILD)/floorplan.odb $(STAGE_SCRIPT_scan) $(FLOW_COMMON)
 INPUTS_pdn := $(BUILD)/scan.odb $(STAGE_SCRIPT_pdn) $(FLOW_COMMON)
@@ -72,28 +79,29 @@ INPUTS_pdn := $(BUILD)/scan.odb $(STAGE_SCRIPT_pdn) $(FLOW_COMMON)
 floorplan: $(BUILD)/pdn.odb
 
 # placement
-STAGE_SCRIPT_place_global := flow/$(DESIGN)/place.tcl
-STAGE_SCRIPT_place := flow/$(DESIGN)/place.tcl
+STAGE_SCRIPT_place_global := flow/stages/place.tcl
+STAGE_SCRIPT_place := flow/stages/place.tcl
 # solver of the set cover that places the spare clusters
 export COVER_SOLVER ?= /opt/or-tools/bin/scip
-PLACE_GLOBAL_SCRIPTS := $(addprefix flow/$(DESIGN)/,regions.tcl stitch.tcl scan_tree.tcl capture.tcl ports.tcl spares.tcl)
+PLACE_GLOBAL_SCRIPTS := $(addprefix flow/stages/,regions.tcl stitch.tcl scan_tree.tcl capture.tcl ports.tcl) \
+  $(call flow_file,spares.tcl)
 INPUTS_place_global := $(BUILD)/pdn.odb $(STAGE_SCRIPT_place_global) $(PLACE_GLOBAL_SCRIPTS) $(FLOW_SDC) $(FLOW_COMMON)
-INPUTS_place := $(BUILD)/place_global.odb $(STAGE_SCRIPT_place) flow/$(DESIGN)/macro_ties.tcl $(FLOW_SDC) $(FLOW_COMMON)
+INPUTS_place := $(BUILD)/place_global.odb $(STAGE_SCRIPT_place) flow/stages/macro_ties.tcl $(FLOW_SDC) $(FLOW_COMMON)
 
 place-global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb $(BUILD)/reports/place.rpt
 
 # reports, timed with the functional mode's constraints
-REPORT_SCRIPT := flow/$(DESIGN)/report.tcl
+REPORT_SCRIPT := flow/stages/report.tcl
 INPUTS_report_place := $(BUILD)/place.odb $(REPORT_SCRIPT) constraints/func.sdc $(FLOW_COMMON)
 
 # clock tree, routing, ECO and finishing
 BACKEND_STAGES := cts route eco finish
-STAGE_SCRIPT_cts := flow/$(DESIGN)/cts.tcl
-STAGE_SCRIPT_route := flow/$(DESIGN)/route.tcl
-STAGE_SCRIPT_eco := flow/$(DESIGN)/eco.tcl
-STAGE_SCRIPT_finish := flow/$(DESIGN)/finish.tcl
-INPUTS_cts := $(BUILD)/place.odb $(STAGE_SCRIPT_cts) $(FLOW_SDC) $(FLOW_COMMON)
+STAGE_SCRIPT_cts := flow/stages/cts.tcl
+STAGE_SCRIPT_route := flow/stages/route.tcl
+STAGE_SCRIPT_eco := flow/stages/eco.tcl
+STAGE_SCRIPT_finish := flow/stages/finish.tcl
+INPUTS_cts := $(BUILD)/place.odb $(STAGE_SCRIPT_cts) $(call flow_file,clock_plan.tcl) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_route := $(BUILD)/cts.odb $(STAGE_SCRIPT_route) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_eco := $(BUILD)/route.odb $(STAGE_SCRIPT_eco) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_finish := $(BUILD)/eco.odb $(STAGE_SCRIPT_finish) $(FLOW_SDC) $(FLOW_COMMON)
@@ -108,15 +116,15 @@ FINAL := $(BUILD)/final/$(DESIGN)
 
 gds: $(FINAL).gds
 
-$(FINAL).gds: $(FINAL).def flow/$(DESIGN)/gds.py $(CELL_GDS) $(SRAM_GDS)
-	klayout -zz -r flow/$(DESIGN)/gds.py -rd def_file=$< -rd gds_file=$@ \
+$(FINAL).gds: $(FINAL).def flow/stages/gds.py $(CELL_GDS) $(SRAM_GDS)
+	klayout -zz -r flow/stages/gds.py -rd def_file=$< -rd gds_file=$@ \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
 	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@grep -h "^gds:" $(BUILD)/logs/gds.log
 
 # hand-off views: abstract, timing views at three corners, netlist, parasitics and the constraints of each mode
 VIEWS := $(BUILD)/views
-VIEW_SCRIPT := flow/$(DESIGN)/views.tcl
+VIEW_SCRIPT := flow/stages/views.tcl
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift mbist
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
@@ -150,9 +158,9 @@ $(patsubst %,$(BUILD)/%.sig,$(LAYOUT_STAGES) $(BACKEND_STAGES) $(REPORTS:%=repor
 # final layout, whose base layers the ECO keeps.
 CHANGE ?=
 ECO_NAME = $(basename $(notdir $(CHANGE)))
-ECO_DIR = build/$(ECO_NAME)
+ECO_DIR = $(BUILD)/$(ECO_NAME)
 ECO_TREE = $(ECO_DIR)/tree
-ECO_SYNTH = $(ECO_DIR)/$(DESIGN)/synth/$(DESIGN).v
+ECO_SYNTH = $(ECO_DIR)/$(BLOCK)/synth/$(DESIGN).v
 ECO_PATCH = $(ECO_DIR)/patch
 ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
 SPARE_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 \
@@ -180,7 +188,7 @@ $(ECO_TREE)/design.json: $(ECO_DIR)/tree.sig
 	touch $@
 
 $(ECO_SYNTH): $(ECO_TREE)/design.json
-	$(MAKE) -C $(ECO_TREE) synth THREADS=$(THREADS)
+	$(MAKE) -C $(ECO_TREE) synth BLOCK=$(BLOCK) THREADS=$(THREADS)
 
 $(ECO_PATCH)/plan.tcl: $(FINAL).def $(ECO_SYNTH) scripts/eco_patch
 	@mkdir -p $(@D)
@@ -193,8 +201,8 @@ $(ECO_DIR)/base/$(DESIGN).def: $(FINAL).def
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_FINAL).gds: $(ECO_FINAL).def flow/$(DESIGN)/gds.py $(CELL_GDS) $(SRAM_GDS)
-	klayout -zz -r flow/$(DESIGN)/gds.py -rd def_file=$< -rd gds_file=$@ \
+$(ECO_FINAL).gds: $(ECO_FINAL).def flow/stages/gds.py $(CELL_GDS) $(SRAM_GDS)
+	klayout -zz -r flow/stages/gds.py -rd def_file=$< -rd gds_file=$@ \
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 	@grep -h "^gds:" $(ECO_DIR)/logs/gds.log
@@ -202,8 +210,8 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def flow/$(DESIGN)/gds.py $(CELL_GDS) $(SRAM_GDS)
 # Sign-off of the changed tree at both grades, each with the change's own configuration. Their figures are written
 # to the tree's copy of runs/signoff.csv rather than compared, because the change moves them from the release's.
 metal-eco-signoff: metal-eco
-	cd $(ECO_TREE) && signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(THREADS) --record --out ../signoff
-	cd $(ECO_TREE) && signoff run signoff/$(DESIGN)_150_$(ECO_NAME).toml -j $(THREADS) --record --out ../signoff_150
+	cd $(ECO_TREE) && signoff run signoff/$(BLOCK)_$(ECO_NAME).toml -j $(THREADS) --record --out ../signoff
+	cd $(ECO_TREE) && signoff run signoff/$(BLOCK)_150_$(ECO_NAME).toml -j $(THREADS) --record --out ../signoff_150
 
 include tools/eco.mk
 
@@ -223,20 +231,20 @@ check-clock-tree: $(VIEWS)/$(DESIGN)_$(CLOCK_CORNER).lib
 	  openroad -no_splash -exit scripts/check_clock_tree.tcl
 
 # current of each supply tap, from the ir folder of a sign-off run with the ir check
-IR_RUN ?= build/signoff/ir_power
+IR_RUN ?= $(BUILD)/signoff/ir_power
 
 tap-currents: $(FINAL).def
 	scripts/tap_currents $(FINAL).def $(IR_RUN)/ir
 
-pictures: $(RUNS)/$(DESIGN)_placed.png $(RUNS)/$(DESIGN)_routed.png
+pictures: $(RUNS)/$(BLOCK)_placed.png $(RUNS)/$(BLOCK)_routed.png
 
-$(RUNS)/$(DESIGN)_placed.png: $(BUILD)/place.odb flow/$(DESIGN)/picture.tcl
+$(RUNS)/$(BLOCK)_placed.png: $(BUILD)/place.odb flow/stages/picture.tcl
 	@mkdir -p $(@D)
-	DEF=$(BUILD)/place.def IMAGE=$@ RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(DESIGN)/picture.tcl > $(BUILD)/logs/picture_placed.log 2>&1
+	DEF=$(BUILD)/place.def IMAGE=$@ RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/stages/picture.tcl > $(BUILD)/logs/picture_placed.log 2>&1
 
-$(RUNS)/$(DESIGN)_routed.png: $(FINAL).def flow/$(DESIGN)/picture.tcl
+$(RUNS)/$(BLOCK)_routed.png: $(FINAL).def flow/stages/picture.tcl
 	@mkdir -p $(@D)
-	DEF=$(FINAL).def IMAGE=$@ RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/$(DESIGN)/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+	DEF=$(FINAL).def IMAGE=$@ RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/stages/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -1,5 +1,5 @@
 # own checks, for the targets that sign-off does not measure
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= $(BUILD)/checks
 THREADS ?= 4
 NETLIST_STAGE ?= synth
 POWER_STAGE ?= $(if $(wildcard $(BUILD)/route.odb),route,place)
@@ -91,7 +91,7 @@ checks-front: $(CHECK_NETLIST)
 # Every check must fail on its bad input from tests/cases. SELFTEST_CASES picks some of them.
 SELFTEST_CASES ?=
 # The metal-only ECO cases take the plan and cells of the drill's build (make metal-eco CHANGE=tests/cases/eco_drill.patch).
-SELFTEST_ECO ?= build/eco_drill
+SELFTEST_ECO ?= $(BUILD)/eco_drill
 
 SELFTEST_VIEWS := $(if $(SELFTEST_CASES),$(if $(filter views-%,$(SELFTEST_CASES)),$(VIEW_FILES)),$(VIEW_FILES))
 
@@ -119,7 +119,7 @@ check-views: $(VIEW_FILES) $(FINAL).def $(VIEW_SDC_FUNC)
 
 # The flow's parasitics and timing against a sign-off timing run of the same layout. Each mode and corner is timed
 # in a session of its own, with the parasitics of the corner's timing view.
-CORRELATION_RUN ?= build/signoff/correlation
+CORRELATION_RUN ?= $(BUILD)/signoff/correlation
 CORRELATION_DIR ?= $(CHECK_DIR)/correlation
 CORRELATION_CORNERS := slow typical fast
 CORRELATION_TABLES := $(foreach mode,$(VIEW_MODES),$(CORRELATION_CORNERS:%=$(CORRELATION_DIR)/$(mode)_%.tsv))

@@ -82,7 +82,7 @@ proc run_checks {} {
     if {![info exists ::env($name)]} { error "$name is not set" }
   }
   if {![file readable $::env(DEF)]} { error "cannot read $::env(DEF)" }
-  source flow/mutarex_ssp/setup.tcl
+  source flow/$::env(BLOCK)/setup.tcl
   read_def $::env(DEF)
 
   set block [ord::get_db_block]

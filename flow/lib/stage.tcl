@@ -18,3 +18,10 @@ proc dbu {microns} {
 proc master_area {master} {
   expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
+
+# A layout's own copy of a step, or the one that the layouts share.
+proc flow_file {name} {
+  set own $::flow_dir/$name
+  if {[file exists $own]} { return $own }
+  return flow/stages/$name
+}

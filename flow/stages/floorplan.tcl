@@ -1,4 +1,4 @@
-source flow/mutarex_ssp/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 read_verilog $build_dir/synth/$design.v
 link_design $design
@@ -31,15 +31,11 @@ set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$core_sites * $site_width}]
 
 # macro stack
-# Each column holds three facing pairs, 10 um below the north edge and 10 um above the south edge, with 30 um
-# between the backs of neighbouring pairs. The three logic channels share the rest of the height, and the two
-# strips share the width that the columns and the 80 um centre channel leave.
+# Each column holds three facing pairs. The three logic channels share the height that the macros, the edge
+# margins and the gaps between macro backs leave, and the two strips share the width that the columns and the
+# centre channel leave.
 set macro_width 784.48
 set macro_height 118.78
-set north_margin 10.0
-set south_margin 10.0
-set back_gap 30.0
-set centre_channel 80.0
 set logic_channel [expr {0.01 * floor(100 * ($core_height - $north_margin - $south_margin - 6 * $macro_height \
   - 2 * $back_gap) / 3)}]
 set strip_width [expr {($core_width - 2 * $macro_width - $centre_channel) / 2}]
@@ -89,11 +85,7 @@ for {set row 0} {$row < 6} {incr row} {
   set edge [expr {[lindex $row_bottom end] - ($row % 2 == 0 ? $logic_channel : $back_gap)}]
 }
 
-# Display of the macro in each row, west column then east column. Banks of a display fill its places in order.
-set column_displays {
-  west {0 0 1 2 2 3}
-  east {0 1 1 2 3 3}
-}
+# Banks of a display fill its places in order.
 set places {}
 foreach column {west east} {
   set row 0

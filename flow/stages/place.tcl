@@ -1,4 +1,4 @@
-source flow/mutarex_ssp/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 set step $::env(STAGE)
 load_stage [expr {$step eq "place_global" ? "pdn" : "place_global"}]
@@ -16,20 +16,20 @@ if {$step eq "place_global"} {
   set_dont_touch [get_nets -of_objects $sram_outputs]
 
   buffer_ports
-  source flow/mutarex_ssp/regions.tcl
-  global_placement -timing_driven -routability_driven -density 0.45
-  source flow/mutarex_ssp/stitch.tcl
-  source flow/mutarex_ssp/scan_tree.tcl
-  source flow/mutarex_ssp/capture.tcl
+  source flow/stages/regions.tcl
+  global_placement -timing_driven -routability_driven -density $placement_density
+  source flow/stages/stitch.tcl
+  source flow/stages/scan_tree.tcl
+  source flow/stages/capture.tcl
 
-  source flow/mutarex_ssp/ports.tcl
-  source flow/mutarex_ssp/spares.tcl
+  source flow/stages/ports.tcl
+  source [flow_file spares.tcl]
 
   global_connect
   check_spares place_global
   save_stage place_global
 } else {
-  source flow/mutarex_ssp/macro_ties.tcl
+  source flow/stages/macro_ties.tcl
   estimate_parasitics -placement
   repair_design
   repair_timing -setup

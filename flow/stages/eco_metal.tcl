@@ -1,4 +1,4 @@
-source flow/mutarex_ssp/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 define_timing_scenes
 
 read_db $::env(ECO_BASE)

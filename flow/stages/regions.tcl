@@ -5,9 +5,6 @@ set core_right [microns [$core xMax]]
 set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 
-# Each region is sized for its cells at this density.
-set region_density 0.6
-
 # macro columns, pin edges and display bands
 set macros [sram_instances]
 set columns [lsort -real -unique [lmap macro $macros { microns [[[lindex $macro 0] getBBox] xMin] }]]
@@ -109,7 +106,7 @@ foreach macro $macros {
   if {![dict exists $input_hosts $inst]} { lappend patterns u_buffer_${display}.u_bank_${bank}.* }
   set cells [unit_cells $patterns]
   set width [microns [[$inst getBBox] getDX]]
-  set depth [expr {max(12.0, [cells_area $cells] / ($region_density * $width))}]
+  set depth [expr {max($capture_depth_min, [cells_area $cells] / ($region_density * $width))}]
   dict set edge_depths $inst $depth
   create_region capture_${display}_${bank} $cells [list [pin_edge_box $inst $depth]]
 }
@@ -139,12 +136,12 @@ proc channel_at {y} {
   return {}
 }
 
-# Free span of a channel's west end, between the rows along the pin edges of the west column's macros.
-proc channel_span {channel} {
+# Free span of a channel's west end in a column, between the rows along the pin edges of the column's macros.
+proc channel_span {channel {column west}} {
   lassign $channel bottom top
   foreach macro $::macros {
     set inst [lindex $macro 0]
-    if {[microns [[$inst getBBox] xMin]] != $::west_column} continue
+    if {[column_of $inst] ne $column} continue
     set box [pin_edge_box $inst [dict get $::edge_depths $inst]]
     if {[$inst getOrient] eq "R0" && abs([lindex $box 3] + $::macro_halo - $top) < 1.0} {
       set top [lindex $box 1]
@@ -155,16 +152,21 @@ proc channel_span {channel} {
   list $bottom $top
 }
 
-proc channel_end_box {cells bottom top} {
+proc channel_end_box {cells bottom top {column west}} {
   set length [expr {[cells_area $cells] / ($::region_density * ($top - $bottom))}]
-  list $::west_strip_right $bottom [expr {$::west_column + $length}] $top
+  set left [expr {$column eq "west" ? $::west_column : $::east_column}]
+  list [expr {$left - $::macro_halo}] $bottom [expr {$left + $length}] $top
 }
 
+# A layout may name a writer's place instead, as a column and a channel counted from the north.
 for {set display 0} {$display < 4} {incr display} {
   set cells [unit_cells [list u_buffer_${display}.u_writer.*]]
   set band [dict get $bands $display]
   set channel [channel_at $band]
-  if {[llength $channel]} {
+  if {[info exists writer_places] && [dict exists $writer_places $display]} {
+    lassign [dict get $writer_places $display] column index
+    set box [channel_end_box $cells {*}[channel_span [lindex $channels $index] $column] $column]
+  } elseif {[llength $channel]} {
     set box [channel_end_box $cells {*}[channel_span $channel]]
   } else {
     set nearest ""
@@ -185,7 +187,6 @@ for {set display 0} {$display < 4} {incr display} {
 # The parser fills the west strip behind the input pins, below the register block. It leaves a lane along the
 # east edge of the strip, where the wires from the logic channels turn north and south.
 set cells [unit_cells {u_parser.*}]
-set parser_lane 40.0
 set box [strip_box $cells $core_left [expr {$west_strip_right - $parser_lane}] [ports_height [port_names {in_*}]]]
 if {[lindex $box 3] > [lindex $registers_box 1]} {
   set shift [expr {[lindex $box 3] - [lindex $registers_box 1]}]
@@ -226,3 +227,8 @@ foreach inst [$block getInsts] {
   incr glue
 }
 puts "regions: $glue top-level cells joined the region of the cells they are wired to"
+
+# a layout's own regions
+if {[file exists $flow_dir/regions.tcl]} {
+  source $flow_dir/regions.tcl
+}

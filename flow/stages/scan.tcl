@@ -1,4 +1,4 @@
-source flow/mutarex_ssp/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 load_stage floorplan
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-source flow/mutarex_ssp/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 load_stage scan
 set block [ord::get_db_block]
@@ -21,19 +21,17 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # The TopMetal1 straps leave out the centre channel between the macro columns, which has rows only where the
-# logic channels cross it, and those are fed from both sides. The offset keeps the straps, and the via stacks
-# under them, out of the lane that the regions leave along the east edge of the west strip.
-set column_offset 32.5
+# logic channels cross it, and those are fed from both sides.
 set core_left [microns [$core xMin]]
 set columns [lsort -real -unique [lmap macro [sram_instances] { microns [[[lindex $macro 0] getBBox] xMin] }]]
 set channel_left [expr {[lindex $columns 0] + [microns [[[lindex [sram_instances] 0 0] getMaster] getWidth]] - $core_left}]
 set channel_right [expr {[lindex $columns 1] - $core_left}]
-set west_straps [expr {int(floor(($channel_left - $column_offset - $strap_pitch / 2 - $strap_width) / $strap_pitch)) + 1}]
-set east_first [expr {int(ceil(($channel_right + $strap_width - $column_offset) / $strap_pitch))}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $column_offset \
+set west_straps [expr {int(floor(($channel_left - $grid_column_offset - $strap_pitch / 2 - $strap_width) / $strap_pitch)) + 1}]
+set east_first [expr {int(ceil(($channel_right + $strap_width - $grid_column_offset) / $strap_pitch))}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $grid_column_offset \
   -number_of_straps $west_straps
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-  -offset [expr {$column_offset + $east_first * $strap_pitch}]
+  -offset [expr {$grid_column_offset + $east_first * $strap_pitch}]
 
 # An edge strap of each rail runs along the north and south edges of the core, and the taps stand on them.
 # Wide TopMetal2 needs 5 um of spacing, which also keeps the core straps clear of the edge pairs.
