@@ -107,6 +107,17 @@ INPUTS_eco := $(BUILD)/route.odb $(STAGE_SCRIPT_eco) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_finish := $(BUILD)/eco.odb $(STAGE_SCRIPT_finish) $(FLOW_SDC) $(FLOW_COMMON)
 
 cts: $(BUILD)/cts.odb
+
+# A floorplan is judged on its clock tree stage: the global route's overflow and a congestion map from its
+# guides, and the setup slack by path class.
+trial: $(BUILD)/reports/trial_congestion.png
+	$(MAKE) --no-print-directory path-classes CLASS_STAGE=cts
+
+$(BUILD)/reports/trial_congestion.png: $(BUILD)/cts.odb flow/stages/trial.tcl scripts/congestion_map
+	@mkdir -p $(BUILD)/logs $(@D)
+	STAGE=trial $(LAYOUT) $(BACKEND_FLAGS) flow/stages/trial.tcl > $(BUILD)/logs/trial.log 2>&1 || { tail -30 $(BUILD)/logs/trial.log; exit 1; }
+	@grep -h "^trial:\|GRT-9012" $(BUILD)/logs/trial.log
+	scripts/congestion_map $(BUILD)/reports/trial_guides.txt $(BUILD)/cts.def $@ --report $(BUILD)/reports/trial_congestion.txt
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final/$(DESIGN).def
@@ -249,7 +260,7 @@ $(RUNS)/$(BLOCK)_routed.png: $(FINAL).def flow/stages/picture.tcl
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan place-global place cts route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree tap-currents pictures clean \
+.PHONY: synth floorplan place-global place cts trial route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree tap-currents pictures clean \
   metal-eco metal-eco-signoff
 
 # own checks

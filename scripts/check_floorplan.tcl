@@ -1,10 +1,29 @@
-# The outline is frozen, so the utilization follows from the cells. The tree and repair still add cells after
-# placement, so a stage before the final one can only be held to the upper bound.
+# The outlines are frozen, so the utilization follows from the cells. The tree and repair still add cells after
+# placement, so a stage before the final one can only be held to the upper bound. Each layout has its outline
+# and utilization window, and shares the rest.
+set layout_targets {
+  mutarex_ssp {
+    die {0 0 2211.84 1474.20}
+    core {11.52 7.56 2200.32 1466.64}
+    utilization_min 0.525
+    utilization_max 0.535
+    macro_displays {
+      west {0 0 1 2 2 3}
+      east {0 1 1 2 3 3}
+    }
+  }
+  mutarex_ssp_compact {
+    die {0 0 2004.48 1334.34}
+    core {11.52 7.56 1992.96 1326.78}
+    utilization_min 0.645
+    utilization_max 0.655
+    macro_displays {
+      west {0 0 0 2 2 2}
+      east {1 1 1 3 3 3}
+    }
+  }
+}
 set targets {
-  die {0 0 2211.84 1474.20}
-  core {11.52 7.56 2200.32 1466.64}
-  utilization_min 0.525
-  utilization_max 0.535
   aspect 1.5
   aspect_tolerance 0.005
   macro_count 12
@@ -25,9 +44,6 @@ set targets {
   spare_spread 40.0
   revision_gap 1.44
 }
-set column_displays {
-  west {0 0 1 2 2 3}
-  east {0 1 1 2 3 3}
 }
 
 set failures {}
@@ -77,11 +93,15 @@ proc chain_next {net} {
 
 
 proc run_checks {} {
-  global targets column_displays
+  global targets layout_targets
   foreach name {TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW BUILD DEF STAGE} {
     if {![info exists ::env($name)]} { error "$name is not set" }
   }
   if {![file readable $::env(DEF)]} { error "cannot read $::env(DEF)" }
+  if {![info exists ::env(BLOCK)] || ![dict exists $layout_targets $::env(BLOCK)]} {
+    error "BLOCK names no layout with targets: [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : {unset}}]"
+  }
+  set targets [dict merge $targets [dict get $layout_targets $::env(BLOCK)]]
   source flow/$::env(BLOCK)/setup.tcl
   read_def $::env(DEF)
 
@@ -225,7 +245,7 @@ proc run_checks {} {
           {$column row $row ($name) stands [format %.2f $gap] um below its neighbour, not $expected}
         set orientation [expr {$row % 2 == 0 ? "R0" : "MX"}]
         check {[$inst getOrient] eq $orientation} {$column row $row ($name) is [$inst getOrient], not $orientation}
-        set display [lindex [dict get $column_displays $column] $row]
+        set display [lindex [dict get [target macro_displays] $column] $row]
         check {[regexp "u_buffer_${display}\\W" $name]} {$column row $row holds $name, not a macro of display $display}
         set previous_bottom [$box yMin]
         incr row

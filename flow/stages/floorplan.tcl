@@ -155,7 +155,11 @@ place_pin_group $test_ports north Metal4 [expr {$core_left + $core_width - $stri
 place_pin_group [port_names {in_*}] west Metal3 $die_middle 4.2
 
 # Each display's output group is centred on the mean height of its macros' pin edges, which is the band that
-# its packetizer serves.
+# its packetizer serves. Displays whose groups would overlap there, because their macros stand side by side in
+# the two columns, share the mean of their bands and are stacked in display order, 20 um apart.
+set output_pitch 4.2
+set output_gap 20.0
+set groups {}
 for {set display 0} {$display < 4} {incr display} {
   set heights {}
   foreach macro [sram_instances] {
@@ -164,8 +168,25 @@ for {set display 0} {$display < 4} {incr display} {
     set box [$inst getBBox]
     lappend heights [microns [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]]
   }
+  set names [port_names [list out${display}_*]]
+  set length [expr {([llength $names] - 1) * $output_pitch}]
   set band [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
-  place_pin_group [port_names [list out${display}_*]] east Metal3 $band 4.2
+  set last [lindex $groups end]
+  if {[llength $last] && [lindex $last end 1] - $band < ([lindex $last end 2] + $length) / 2 + $output_gap} {
+    lset groups end end+1 [list $names $band $length]
+  } else {
+    lappend groups [list [list $names $band $length]]
+  }
+}
+foreach group $groups {
+  set band [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+  set stack [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] + $output_gap * ([llength $group] - 1)}]
+  set top [expr {$band + $stack / 2}]
+  foreach entry $group {
+    lassign $entry names - length
+    place_pin_group $names east Metal3 [expr {$top - $length / 2}] $output_pitch
+    set top [expr {$top - $length - $output_gap}]
+  }
 }
 
 set_routing_layers -signal $signal_layers

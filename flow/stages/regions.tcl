@@ -200,10 +200,26 @@ set centre [expr {($core_bottom + $core_top) / 2}]
 create_region mbist $cells [list [strip_box $cells $centre_left $centre_right $centre]]
 
 # packetizers, in the east strip at the height of their output pins
+# Where two boxes would overlap, because the output groups are stacked, they meet at the middle of their
+# centres instead.
+set boxes {}
 for {set display 0} {$display < 4} {incr display} {
   set cells [unit_cells [list u_packetizer_${display}.*]]
   set centre [ports_height [port_names [list out${display}_*]]]
-  create_region packetizer_$display $cells [list [strip_box $cells $east_strip_left $core_right $centre]]
+  set box [strip_box $cells $east_strip_left $core_right $centre]
+  if {$display > 0 && [lindex $boxes end 1] < [lindex $box 3]} {
+    lassign [lindex $boxes end] left bottom right top
+    set previous_height [expr {$top - $bottom}]
+    set height [expr {[lindex $box 3] - [lindex $box 1]}]
+    set meet [expr {([lindex $boxes end 4] + $centre) / 2 - ($previous_height - $height) / 2}]
+    lset boxes end [list $left $meet $right [expr {$meet + $previous_height}] [lindex $boxes end 4]]
+    set box [list $left [expr {$meet - $height}] $right $meet]
+  }
+  lappend boxes [list {*}$box $centre]
+}
+for {set display 0} {$display < 4} {incr display} {
+  set cells [unit_cells [list u_packetizer_${display}.*]]
+  create_region packetizer_$display $cells [list [lrange [lindex $boxes $display] 0 3]]
 }
 
 # Synthesis moved some logic out of the modules into the top level, where no name ties it to a unit. Each such

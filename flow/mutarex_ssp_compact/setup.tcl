@@ -1,0 +1,48 @@
+source flow/stages/setup.tcl
+set flow_dir flow/mutarex_ssp_compact
+
+# The standard cells fill about 48% of the rows here, against 32% in the block.
+set placement_density 0.55
+
+# outline
+# The core holds the release 1.3 content at 65% utilization, with the block's margins and a 3:2 aspect.
+set core_sites 4128
+set core_rows 349
+
+# macro stack, as in the block
+set north_margin 10.0
+set south_margin 10.0
+set back_gap 30.0
+set centre_channel 80.0
+
+# display of the macro in each row, north to south
+# Each display keeps its three banks in one column, so that no writer's bank bus crosses the centre channel.
+# Displays 0 and 1, and 2 and 3, then share their bands, and their output groups are stacked.
+set column_displays {
+  west {0 0 0 2 2 2}
+  east {1 1 1 3 3 3}
+}
+
+# region density and the parser's lane
+set region_density 0.65
+set parser_lane 20.0
+
+# A pin edge box is moved to the nearest row boundaries, and on this core's row grid a 12 um box lost one of
+# its three rows to the halo.
+set capture_depth_min 16.0
+
+# The writers of the west column stand at the west end of its channels 0 and 2, as in the block. Those of the
+# east column stand at the west end of its channels 0 and 2, near the parser's bus.
+set writer_places {
+  0 {west 0}
+  1 {east 0}
+  2 {west 2}
+  3 {east 2}
+}
+
+# The offset of the grid's TopMetal1 straps keeps them, and the via stacks under them, out of the parser's lane.
+set grid_column_offset 32.5
+
+# cell area growth over the synthesized scan netlist, as measured on the block
+set placement_growth 0.12
+set final_growth 0.03
