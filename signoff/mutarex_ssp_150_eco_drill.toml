@@ -1,8 +1,8 @@
 name = "mutarex_ssp_150"
 include = ["signoff/mutarex_ssp.limits.toml", "signoff/mutarex_ssp.design.toml", "signoff/mutarex_ssp.grade_150.toml"]
 
-# The drill at the 150 MHz grade. Run from the patched tree that make metal-eco lays out in build/eco_drill/tree,
-# whose build folder is build/eco_drill.
+# The drill at the 150 MHz grade. Run from the patched tree that make metal-eco lays out in
+# build/mutarex_ssp/eco_drill/tree, whose build folder is build/mutarex_ssp/eco_drill.
 
 # the grade
 [[goal]]

@@ -1,8 +1,8 @@
 name = "mutarex_ssp"
 include = ["signoff/mutarex_ssp.limits.toml", "signoff/mutarex_ssp.design.toml", "signoff/mutarex_ssp.grade_137.toml"]
 
-# Run from the patched tree that make metal-eco lays out in build/eco_drill/tree, whose build folder is
-# build/eco_drill.
+# Run from the patched tree that make metal-eco lays out in build/mutarex_ssp/eco_drill/tree, whose build folder is
+# build/mutarex_ssp/eco_drill.
 [files]
 synth = "build/mutarex_ssp/synth/mutarex_ssp.v"
 def = "build/final/mutarex_ssp.def"
