@@ -84,7 +84,7 @@ STAGE_SCRIPT_place := flow/stages/place.tcl
 # solver of the set cover that places the spare clusters
 export COVER_SOLVER ?= /opt/or-tools/bin/scip
 PLACE_GLOBAL_SCRIPTS := $(addprefix flow/stages/,regions.tcl stitch.tcl scan_tree.tcl capture.tcl ports.tcl) \
-  $(call flow_file,spares.tcl)
+  $(wildcard flow/$(BLOCK)/regions.tcl) $(call flow_file,spares.tcl)
 INPUTS_place_global := $(BUILD)/pdn.odb $(STAGE_SCRIPT_place_global) $(PLACE_GLOBAL_SCRIPTS) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_place := $(BUILD)/place_global.odb $(STAGE_SCRIPT_place) flow/stages/macro_ties.tcl $(FLOW_SDC) $(FLOW_COMMON)
 
@@ -101,7 +101,8 @@ STAGE_SCRIPT_cts := flow/stages/cts.tcl
 STAGE_SCRIPT_route := flow/stages/route.tcl
 STAGE_SCRIPT_eco := flow/stages/eco.tcl
 STAGE_SCRIPT_finish := flow/stages/finish.tcl
-INPUTS_cts := $(BUILD)/place.odb $(STAGE_SCRIPT_cts) $(call flow_file,clock_plan.tcl) $(FLOW_SDC) $(FLOW_COMMON)
+INPUTS_cts := $(BUILD)/place.odb $(STAGE_SCRIPT_cts) $(call flow_file,clock_plan.tcl) $(wildcard flow/$(BLOCK)/gates.tcl) \
+  flow/stages/scan_tree.tcl $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_route := $(BUILD)/cts.odb $(STAGE_SCRIPT_route) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_eco := $(BUILD)/route.odb $(STAGE_SCRIPT_eco) $(FLOW_SDC) $(FLOW_COMMON)
 INPUTS_finish := $(BUILD)/eco.odb $(STAGE_SCRIPT_finish) $(FLOW_SDC) $(FLOW_COMMON)

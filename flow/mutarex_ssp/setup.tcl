@@ -34,6 +34,9 @@ set capture_depth_min 12.0
 # The offset of the grid's TopMetal1 straps keeps them, and the via stacks under them, out of the parser's lane.
 set grid_column_offset 32.5
 
+# share of each layer that global routing keeps free at the routing stage, over the clock tree stage's
+set route_adjustments {Metal2 0.2}
+
 # cell area growth over the synthesized scan netlist
 # Measured on the first routed run: port buffers, the scan enable tree and repair added 12% by the end of
 # placement, and the clock tree, hold buffers and the later repairs 3% more.

@@ -13,5 +13,7 @@ foreach inst $cells {
 }
 set mbist_box [lindex [[$block findRegion mbist] getBoundaries] 0]
 set reset_top [expr {[microns [$mbist_box yMin]] - 2 * [microns [[[lindex [$block getRows] 0] getSite] getHeight]]}]
-set height [expr {max(8.0, [cells_area $cells] / ($region_density * ($centre_right - $centre_left)))}]
+# The box leaves room for the first buffers of the reset tree, which join the region once placed in it.
+set height 30.0
 create_region core_reset $cells [list [list $centre_left [expr {$reset_top - $height}] $centre_right $reset_top]]
+

@@ -31,8 +31,8 @@ set parser_lane 20.0
 # its three rows to the halo.
 set capture_depth_min 16.0
 
-# The writers of the west column stand at the west end of its channels 0 and 2, as in the block. Those of the
-# east column stand at the west end of its channels 0 and 2, near the parser's bus.
+# The writers stand at the west end of each column's channels 0 and 2, those of the east column near the
+# parser's bus.
 set writer_places {
   0 {west 0}
   1 {east 0}
@@ -42,6 +42,11 @@ set writer_places {
 
 # The offset of the grid's TopMetal1 straps keeps them, and the via stacks under them, out of the parser's lane.
 set grid_column_offset 32.5
+
+# Global routing left edges a track over their adjusted capacity, with free tracks beside them (GRT-9010), in
+# the west strip beside the west column, where display 0's bus turns south to its bank in channel 1, and in
+# the east strip. Metal2 to Metal4 keep more of their tracks at the routing stage here.
+set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05}
 
 # cell area growth over the synthesized scan netlist, as measured on the block
 set placement_growth 0.12

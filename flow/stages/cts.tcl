@@ -23,6 +23,11 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   incr moved
 }
+
+# a layout's own steps after the move
+if {[file exists $flow_dir/gates.tcl]} {
+  source $flow_dir/gates.tcl
+}
 detailed_placement
 check_placement
 puts "cts: $moved clock gates moved beside their loads"

@@ -152,20 +152,26 @@ proc channel_span {channel {column west}} {
   list $bottom $top
 }
 
-proc channel_end_box {cells bottom top {column west}} {
+proc channel_end_box {cells bottom top {column west} {end west}} {
   set length [expr {[cells_area $cells] / ($::region_density * ($top - $bottom))}]
   set left [expr {$column eq "west" ? $::west_column : $::east_column}]
+  if {$end eq "east"} {
+    set right [expr {$left + [microns [[[lindex $::macros 0 0] getBBox] getDX]]}]
+    return [list [expr {$right - $length}] $bottom [expr {$right + $::macro_halo}] $top]
+  }
   list [expr {$left - $::macro_halo}] $bottom [expr {$left + $length}] $top
 }
 
-# A layout may name a writer's place instead, as a column and a channel counted from the north.
+# A layout may name a writer's place instead, as a column, a channel counted from the north and the end of
+# the channel (west unless named).
 for {set display 0} {$display < 4} {incr display} {
   set cells [unit_cells [list u_buffer_${display}.u_writer.*]]
   set band [dict get $bands $display]
   set channel [channel_at $band]
   if {[info exists writer_places] && [dict exists $writer_places $display]} {
-    lassign [dict get $writer_places $display] column index
-    set box [channel_end_box $cells {*}[channel_span [lindex $channels $index] $column] $column]
+    lassign [dict get $writer_places $display] column index end
+    set box [channel_end_box $cells {*}[channel_span [lindex $channels $index] $column] $column \
+      [expr {$end eq "" ? "west" : $end}]]
   } elseif {[llength $channel]} {
     set box [channel_end_box $cells {*}[channel_span $channel]]
   } else {

@@ -10,7 +10,9 @@ set_routing_resources
 
 # Several layouts of release 1.2 left one Metal2 edge at a macro pin edge a track over its adjusted capacity,
 # with free tracks beside it (GRT-9010) and Metal2 under a fifth used, so Metal2 keeps more of its tracks here.
-set_global_routing_layer_adjustment Metal2 0.2
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 file mkdir $build_dir/reports

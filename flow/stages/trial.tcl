@@ -7,7 +7,9 @@ read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_dont_use $dont_use_cells
 set_routing_resources
-set_global_routing_layer_adjustment Metal2 0.2
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
