@@ -44,7 +44,6 @@ set targets {
   spare_spread 40.0
   revision_gap 1.44
 }
-}
 
 set failures {}
 set passed 0
