@@ -37,6 +37,9 @@ set grid_column_offset 32.5
 # share of each layer that global routing keeps free at the routing stage, over the clock tree stage's
 set route_adjustments {Metal2 0.2}
 
+# setup margin of the repair on the extracted wires at the ECO stage
+set eco_setup_margin 0.02
+
 # cell area growth over the synthesized scan netlist
 # Measured on the first routed run: port buffers, the scan enable tree and repair added 12% by the end of
 # placement, and the clock tree, hold buffers and the later repairs 3% more.

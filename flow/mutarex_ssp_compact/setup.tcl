@@ -48,6 +48,11 @@ set grid_column_offset 32.5
 # the east strip. Metal2 to Metal4 keep more of their tracks at the routing stage here.
 set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05}
 
+# At a margin of 0.02 ns the ECO stage's repair left a packetizer's drain count to the stall flop at -0.019 ns on
+# the flow's extraction (+0.052 ns at sign-off), and the metal-only ECO stage needs a base without negative slack.
+# At 0.15 ns the repair buffers the drain wires and the flow reads +0.126 ns.
+set eco_setup_margin 0.15
+
 # cell area growth over the synthesized scan netlist, as measured on the block
 set placement_growth 0.12
 set final_growth 0.03

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 balance_clock $clock_net
 repair_design
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.1
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin 0.1
 
 # cells larger than their paths need
 # Earlier repairs sized cells for estimated wires, and many keep far more slack on the extracted ones. Each cell
