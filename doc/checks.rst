@@ -338,6 +338,26 @@ match, with "other" for the rest, so the table covers every endpoint. Before the
 From the tree on they are propagated, so each gate enable is timed against its own gate's clock pin. It stops with
 an error if a setting or file is missing or the timing graph has no setup path.
 
+Floorplan trial and congestion map
+----------------------------------
+
+make trial is a report, not a check. It runs the flow through the clock tree stage, routes that database globally
+with the routing stage's settings, prints the overflow count, draws a congestion map from the route guides
+(scripts/congestion_map) and prints the path classes at the clock tree. The map colours each 7.2 um gcell by the
+highest ratio of used to free tracks over Metal2 to Metal5, with the router's reserve taken off and no track of
+Metal2 to Metal4 over a macro, and counts a via stack as half a track. It reads higher than the router's own count,
+which works on gcell edges. It stops with an error, and writes no picture, on a missing or empty file, a guide or
+DEF line it cannot parse, or a guide file with no nets. A guide file cut off in the middle of a line was seen to
+stop it.
+
+GDS comparison
+--------------
+
+scripts/gds_xor compares two GDS files layer by layer, each flattened from its top cell, and fails if any layer
+differs by any area or if no layer was compared. It shows the block unchanged from release 1.3 without comparing
+the write time that each GDS carries. It was seen to fail on the GDS of the compact derivative against that of
+the block.
+
 Testbench cases
 ---------------
 
@@ -763,13 +783,13 @@ layout equals that of commit 1b1678e, except those of the chain and spare cases,
      - design_150_period_stale.json: the 150 MHz design file with core_clk at 6.7 ns
      - The file differs from design.json with core_clk at 6.667 ns
 
-The floorplan check holds the outline frozen at RTL freeze (Mutarex-SSP specification, section Outline), the macro places, halos and channels, the port edges, the supply taps and the scan chains. The final layout must lie between 52.5% and 53.5% utilization, and an earlier stage only below 53.5%, because the tree and repair still add cells.
+The floorplan check holds each layout, named by BLOCK, to its own outline, utilization window and macro order, and both to the same halos, channels, port edges, supply taps and scan chains. The block's outline was frozen at RTL freeze (Mutarex-SSP specification, section Outline) and the derivative's is that of section Compact derivative. The block's final layout must lie between 52.5% and 53.5% utilization and the derivative's between 64.5% and 65.5%, and an earlier stage only below the upper bound, because the tree and repair still add cells.
 
 From global placement on, the check also holds the spare clusters and the metal revision ties to the rules of the specification, section Spare cells. Clusters must be numbered from 0 without a gap, each must be complete and lie within 40 um of its centre, and each metal revision bit must keep both tie cells, one of them driving the bit, side by side in one row. Once the cells are legal, every flop must lie within 200 um of the centre of a complete cluster. The chains are counted against the scan flops less the spare flops. The check prints the number of complete clusters, their area and share of the standard-cell area, and the farthest flop.
 
 Whole run
 ---------
 
-make signoff rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off at both grades, and runs the grade design file comparison and the floorplan, clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, macro access, display runs, power and hand-off view checks on the final layout and netlist, at the 150 MHz grade. The display runs are also run on the RTL in two and four states and on the synthesized netlist, and the macro access check on the RTL and the synthesized netlist. The power step writes the power reports and judges the ratios, once at each grade. The two sign-off runs take SIGNOFF_THREADS threads each (five unless set) beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. Logs are written to build/signoff_flow/.
+make signoff builds both layouts, the block and then its compact derivative, each in its own build folder. For each it rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off at both grades, and runs the grade design file comparison and the floorplan, clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, macro access, display runs, power and hand-off view checks on the final layout and netlist, at the 150 MHz grade. The display runs are also run once on the RTL in two and four states, and for each layout on its synthesized netlist, and the macro access check on the RTL and the synthesized netlist. The power step writes the power reports and judges the ratios, once at each grade. The two sign-off runs take SIGNOFF_THREADS threads each (five unless set) beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. The derivative's step keys start with compact-. Logs are written to build/BLOCK/signoff_flow/, and those of the RTL runs to build/signoff_flow/.
 
 Results are recorded in runs/.

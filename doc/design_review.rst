@@ -1,7 +1,7 @@
 Mutarex-SSP design review
 =========================
 
-Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2, and rows DR-19 to DR-23 from the review of the 150 MHz grade of release 1.3. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
+Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2, rows DR-19 to DR-23 from the review of the 150 MHz grade of release 1.3, and rows DR-24 to DR-28 from the review of the compact derivative of release 1.4. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +158,28 @@ Each row is a fault shown with a concrete case, with the change made to the desi
      - Data paths are judged at the trial placement, and gate enables and macro pins at the trial clock tree, each enable against its own gate's clock pin.
      - the trial's table of path classes in the run record 150 MHz grade: path classes, where only the clock tree showed the three failing classes
 
+   * - DR-24
+     - The plan's 1,980 x 1,320 um outline for the compact derivative was the core that 65% needs, given as the die. With the block's core margins the core would be 1,956.96 x 1,304.10 um, and release 1.3's content 66.60% of it, outside 64.5% to 65.5%. The largest 3:2 die under the first limit of 2,640,000 um2 still gives 65.89%, so the window and the limit could not both hold.
+     - Serious
+     - Utilization is counted over the core. The core is 4,128 sites by 349 rows, 1,981.44 x 1,319.22 um (65.02% at the release 1.3 content), and the die 2,004.48 x 1,334.34 um (2,674,658 um2), under the locked limit of 2,700,000 um2.
+     - the floorplan check with the derivative's outline and window at the placement and at final; the sign-off goal on die_area_um2 (run record Compact derivative)
+   * - DR-25
+     - A 65% layout that closes at 7.299 ns but misses 6.667 ns would be traded for a larger outline, which then fails die_area_um2 at 137 MHz as well. A pending row under mutarex_ssp_compact does not cover mutarex_ssp_compact_150, and the floorplan check's window had no place in the fallback.
+     - Serious
+     - The outline is decided at 137 MHz. A miss at 150 MHz alone would put only period_ns in the pending list under mutarex_ssp_compact_150 and keep the layout. An outline fallback would list die_area_um2 under both names and the window as a listed miss. Neither was needed.
+     - both configurations of the derivative on one build with --release (run record Release 1.4)
+   * - DR-26
+     - Floorplans judged at global route with placed timing. At the release 1.3 trial the block read +0.431 ns at placement and -0.163 ns after the clock tree, and the compact moves exactly these paths, so an attempt could be counted closed, or spent as failed, on evidence about 0.6 ns off.
+     - Serious
+     - Each floorplan is judged at its trial clock tree with the planned macro lead, from the overflow of a global route, a congestion map and the path classes, each gate enable against its own gate's clock pin (make trial). The first trial read -1.548 ns there on the core reset.
+     - the trial record of each floorplan (run record Compact derivative)
+   * - DR-27
+     - West of the centre channel about 315,000 um2 of cells meet about 580,000 um2 of rows at 65%, about the density of the 53% west strip when it overflowed, and writers 1 and 2 would each need a region longer than a macro column.
+     - Serious
+     - The specification gives an area budget for each part of the core and a track count for each channel, mouth and strip before the floorplan. Writers 1 and 3 stand in the east column. The macro order changed so that each display keeps its banks in one column and no write bus crosses the centre channel, after the block's order overflowed on 985 and 730 edges.
+     - the region areas and the global route overflow of each attempt, and no overflow before detailed routing (run record Compact derivative)
+   * - DR-28
+     - The ECO drill's folder was build/CHANGE and the own checks' folder build/checks, so the two layouts shared them. The drill of the second layout could skip its ECO by file dates and sign off the first layout's result. The GDS carries its write time, so a byte comparison of the block's GDS can never pass.
+     - Serious
+     - Every folder of a layout, its checks, sign-off runs and ECO changes included, is under build/BLOCK, and each layout has its own drill configurations. The block is shown unchanged by its final DEF and by a layer XOR of its GDS (scripts/gds_xor).
+     - the block's DEF compared with release 1.3's and its GDS XOR; the drill on each layout (run record Release 1.4)

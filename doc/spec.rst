@@ -863,3 +863,223 @@ At 150 MHz the input carries 9.6 Gbit/s and each output port up to 4.8 Gbit/s. M
 
 A faster grade keeps every margin of the slower one. Hold keeps 0.1 ns at the fast corner, insertion stays at most 3.0 ns and skew within 0.6 ns at every flop and macro pin, and the spare clusters and their 200 um reach stay as they are. The release 1.2 RTL met 6.667 ns once the flow repaired at that period, so release 1.3 adds no register and no pipeline stage.
 
+Compact derivative
+------------------
+
+mutarex_ssp_compact is a second layout of the block for a chip with a smaller slot. It has the same RTL, macros, ports, pin edges and targets, and the same flow builds it from settings of its own. Its outline is 3:2 at 65% utilization over the core, and its sign-off configurations at both grades take the block's limits with a die area of at most 2,700,000 um2. The block itself is unchanged at 53%. The derivative keeps the block's stack of macros but not its macro order. Where this section gives no rule, the derivative follows the sections above.
+
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The core is sized for the release 1.3 content at 65%, and the die adds the margins of the block, 24 sites at the west and east and 2 rows at the north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area or size
+   * - Macros, 12 x 784.48 um x 118.78 um
+     - 1,118,166 um2
+   * - Standard cells of release 1.3, spares included
+     - 581,428 um2
+   * - Core for 65% utilization
+     - 2,614,761 um2, or 1,980.44 um x 1,320.29 um at 3:2
+   * - Core, 349 rows of 3.78 um by 4,128 sites of 0.48 um
+     - 1,981.44 um x 1,319.22 um (2,613,955 um2)
+   * - Die, with 11.52 um at the west and east and 7.56 um at the north and south
+     - 2,004.48 um x 1,334.34 um (2,674,658 um2)
+
+The 349.3 rows of the ideal core are rounded down to 349, and 4,128 sites then put the release 1.3 content at 65.02% with an aspect of 1.502. The die is 18% smaller than that of the block and 25,342 um2 (0.9%) below the limit. The final layout must stay between 64.5% and 65.5%, spares included, which allows standard cells of 567,835 um2 to 593,974 um2. Release 1.3 lies 13,593 um2 above the lower bound and 12,546 um2 below the upper one, about 2.3% and 2.2%.
+
+Derivative macro stack
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stack keeps the rules of the block: 10 um margins at the north and south, 30 um between macro backs, an 80 um centre channel and a 10 um halo. The three logic channels share the height that the margins, the six macro rows and the two back gaps leave, (1,319.22 - 20 - 6 x 118.78 - 60) / 3 = 175.51 um. The two strips share the width that the columns and the centre channel leave, (1,981.44 - 2 x 784.48 - 80) / 2 = 166.24 um. The west column stands on the 7.2 um grid of global routing, at 180.00 um, which makes the west strip 2.24 um wider than this and the east strip 2.24 um narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Derivative
+   * - Logic channel, macro to macro
+     - 222.13 um
+     - 175.51 um
+   * - Logic channel between the halos
+     - 202.13 um
+     - 155.51 um
+   * - Cell rows in channels 0, 1 and 2
+     - 53, 52, 53
+     - 40, 41, 40
+   * - West and east strip, core edge to macro
+     - 269.28 um, 270.56 um
+     - 168.48 um, 164.00 um
+   * - Parser lane
+     - 40 um
+     - 20 um
+
+The channels lose 21% of their height and the strips 38% of their width. Each capture row is four cell rows deep in both layouts. The derivative asks for at least 16 um against 12 um in the block, because on its row grid a 12 um box lost one of its rows to the halo.
+
+Each display keeps its three banks in one column, displays 0 and 2 in the west column and displays 1 and 3 in the east column. As in the block, the upper macro of each facing pair is placed in R0 with its pins down and the lower one in MX with its pins up. Rows 0 and 1 face logic channel 0, rows 2 and 3 channel 1 and rows 4 and 5 channel 2, and a display's banks are numbered north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - West column (display, bank)
+     - East column (display, bank)
+   * - 0
+     - 0, 0
+     - 1, 0
+   * - 1
+     - 0, 1
+     - 1, 1
+   * - 2
+     - 0, 2
+     - 1, 2
+   * - 3
+     - 2, 0
+     - 3, 0
+   * - 4
+     - 2, 1
+     - 3, 1
+   * - 5
+     - 2, 2
+     - 3, 2
+
+Channel 0 is thus faced by two banks of display 0 in the west column and two of display 1 in the east column, and channel 2 by two banks each of displays 2 and 3. Channel 1 is faced by one bank of each display, and these four are called the lone banks below. The block's order was not kept. With it, the write bus of every display crossed the centre channel to reach a bank in the other column, 73 wires for each such bank. The trial global routes of the first two floorplans of the derivative overflowed on 985 and 730 gcell edges, almost all of them in channel 1 and where it meets the centre channel. With the banks of a display in one column no write bus crosses the centre channel. Only the parser's broadcast bus to two of the writers and the read buses cross it, and the trial of this order overflowed on 5 edges (run record Compact derivative).
+
+Writer places
+~~~~~~~~~~~~~
+
+Each writer stands at the west end of the channel that holds two of its banks, between the capture rows. Writers 0 and 2 take channels 0 and 2 of the west column, where the block also places its writers. Writers 1 and 3 take channels 0 and 2 of the east column, next to the centre channel, where the parser's bus arrives from the west. Their bus from the parser is about 0.86 mm longer than that to writers 0 and 2, about 0.35 ns more at 6.667 ns by estimate. With all four writers in the west column the west half would fill 65% of its rows and the east half 36% (section Area budget by half).
+
+A lone bank of the west column (bank 2 of display 0, bank 0 of display 2) is written across the west strip, as in the block. Its input cells stand in its capture row, and its 73 write wires turn north or south in the parser lane. A lone bank of the east column (bank 2 of display 1, bank 0 of display 3) would have its write bus turn in the centre channel, next to its writer. Its input cells are therefore placed in the east third of its display's other channel, at mid-height, and only its 75 macro inputs (64 data, 8 address, enable, write and read) leave that channel. They cross to channel 1 in the east strip. The block applies the same rule to its one lone bank in the east column. A trial placed writers 0 and 2 at the east end of their channels and wrote their lone banks through the centre channel. Its global route overflowed on 617 edges in the centre channel, and the west ends were kept.
+
+The core reset synchronizer and its test-mode bypass stand in a region 30 um high in the middle of the centre channel, just below the BIST controller, at the hub of the clock spine. The synchronized reset reaches a clock gate enable in every unit. In the first trial the two stood at the north end of the west strip, and the reset path to the macro gate of display 1 had a slack of -1.548 ns at the trial clock tree, on a route of 2.2 mm for 1.25 mm of distance. From the middle of the centre channel no gate is more than about 1.2 mm away. The region is higher than its three cells need, to leave room for the first buffers of the reset tree, which join it once placed there.
+
+Area budget by half
+~~~~~~~~~~~~~~~~~~~
+
+The derivative sizes its placement regions at a density of 0.65, against 0.6 in the block. The region lines of the global placement of this arrangement hold 493,715 um2 of the 501,322 um2 of the synthesized netlist with scan flops, and the rest are top-level cells that join a region later or cells in no region. Release 1.3 finished with 581,428 um2, spares included, which is 16.0% over its scan netlist and 17.8% over its region cells. The final area of each part below is therefore its region cells times 1.178, an estimate. The rows are counted in the floorplan: the west strip inside its halo, each column's three channels between the halos, the east strip, and the centre channel only where the logic channels cross it (121 rows of 80 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells in regions
+     - Final, by estimate
+     - Rows
+     - Filled
+   * - West strip: parser, register block
+     - 117,902 um2
+     - 138,848 um2
+     - 209,001 um2
+     - 66.4%
+   * - Channels of the west column: writers 0 and 2, capture rows of displays 0 and 2
+     - 122,652 um2
+     - 144,442 um2
+     - 363,379 um2
+     - 39.7%
+   * - West half
+     - 240,554 um2
+     - 283,291 um2
+     - 572,380 um2
+     - 49.5%
+   * - Centre channel: BIST controller, core reset
+     - 3,384 um2
+     - 3,985 um2
+     - 36,590 um2
+     - 10.9%
+   * - Channels of the east column: writers 1 and 3, capture rows of displays 1 and 3, input cells of the lone banks
+     - 122,700 um2
+     - 144,499 um2
+     - 363,379 um2
+     - 39.8%
+   * - East strip: packetizers
+     - 127,077 um2
+     - 149,653 um2
+     - 202,815 um2
+     - 73.8%
+   * - East half
+     - 249,777 um2
+     - 294,152 um2
+     - 566,194 um2
+     - 52.0%
+
+With all four writers in the west column, the west half would fill 65.1% of its rows (372,876 um2) and the east half 36.1% (204,566 um2). Writers 1 and 3 take 76,071 um2 of cells east and leave the halves at 49.5% and 52.0%, close to the 49.5% of all rows. The strips stay the fullest parts. The regions of the parser and the register block cover 87% of the rows of the west strip, and the four packetizer regions 96% of those of the east strip.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+Metal2 and Metal4 run vertically at a pitch of 0.48 um, and Metal3 and Metal5 horizontally at 0.42 um. In the trial global route and at the routing stage, the router keeps 10% of Metal2 and Metal3, 5% of Metal4 and 10% of Metal5 free, where the block keeps 20% of Metal2 and Metal3 and 10% of Metal4 and Metal5. The global routes of this arrangement at the routing stage left one to three edges a track or two over the reserved capacity, with free tracks beside them, most in the west strip where display 0's bus turns south to its lone bank. Each smaller reserve moved the edge rather than removing it, until the reserve above gave none, and detailed routing then finished without a violation. The clock tree stage keeps 25% of Metal2 and 20% of Metal3, as in the block. The macros block Metal1 to Metal3 and much of Metal4. Wires therefore cross a column lengthwise in its logic channels or on Metal5 over the macros, and they turn north or south in the strips and the centre channel. Each TopMetal1 strap has a via stack down to each rail of its net, which takes about one track of each signal layer where it stands. The centre channel has no TopMetal1 straps. Over each macro the 12 Metal5 straps of the macro grid, 2 um wide, take about 72 of the 282 tracks.
+
+The wire counts come from the RTL. The parser sends each writer 158 wires, and the 132 of write_data, pps_data and pps_index among them are shared by all four writers. A writer sends each bank 73 (64 data, 8 row and the write strobe). The byte mask is tied at the macro, and the BIST inputs come from the collar beside it. A packetizer sends 11 read request wires to its banks and receives 64 from each capture register, and a writer sends its packetizer 14. The BIST controller sends 14 wires to all collars and 2 to each display, and receives a fail flag from each bank. About 22 of these run north and south from the controller, and about 20 turn into each side of each logic channel. Between the halves run 88 drain, idle and pending wires from the packetizers to the parser, 128 configuration wires back, 36 credit wires to the register block and 16 between the register block and the BIST controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Tracks
+     - Wires to pass
+   * - Mouth of channel 0 or 2, Metal3 and Metal5 across 175.51 um
+     - 417 a layer, 729 free
+     - 311: the bus to writer 1 or 3 (158), two captures of display 0 or 2 (128), writer 0 or 2 status (14), a read request (11)
+   * - Mouth of channel 1
+     - 417 a layer, 729 free
+     - 150: the captures of the two lone banks of the west column (128), two read requests (22)
+   * - Logic channel under a TopMetal1 strap
+     - About 397 a layer, about 694 free
+     - At most about 360, near the east end of the east column's channels 0 and 2: the west captures (128), the captures of the display's two banks there (128), the 75 macro inputs of its lone bank, status and read request (25)
+   * - Centre channel, Metal2 and Metal4 across 80 um
+     - 166 a layer, 290 free
+     - About 22 BIST wires each way from the controller, and the core reset tree
+   * - West strip lane with the halo, Metal2 and Metal4 across 30 um
+     - 62 a layer, about 105 free
+     - 73 from writer 0 south to bank 2 of display 0, and 73 from writer 2 north to bank 0 of display 2
+   * - East strip, Metal2 and Metal4 across 164.00 um
+     - 341 a layer, about 589 free
+     - About 290 on each side of channel 1: the 75 macro inputs of a lone bank of the east column, the 64 capture wires of a lone bank, the 128 of display 1's banks in channel 0 or of display 2's in channel 2, a writer's status and a read request (25)
+   * - Metal5 over the six macro rows
+     - 282 a row, about 190 free
+     - The 268 wires between the halves
+
+The mouths carry 311, 150 and 311 wires, and the centre channel carries little but the BIST wires along its length. The lane of the west strip has the smallest margin, with 73 write wires among about 105 free tracks before the parser's own wiring, and two of the three edges that the first route left over capacity lay beside it. These counts take the shortest route for each bus, by estimate, and leave out the wiring within each region and the buffers that repair adds.
+
+Derivative pins and grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins follow the rules of section Floorplan, and no north pin stands over a macro. Positions are measured along the edge from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - core_clk, core_rst_n
+     - North
+     - 999.36 um and 1,009.44 um, over the centre channel (964.48 um to 1,044.48 um)
+   * - reg_* (77)
+     - North
+     - 26.40 um to 163.20 um at a pitch of 1.8 um, over the west strip
+   * - test_mode, scan_en, scan_in, scan_out (18)
+     - North
+     - 1,838.40 um to 1,981.44 um at a pitch of 8.4 um (a 143 um span), over the east strip
+   * - in_* (68)
+     - West
+     - 526.68 um to 808.08 um at a pitch of 4.2 um, centred on the die
+   * - outD_* (35 each)
+     - East
+     - At a pitch of 4.2 um, from 1,001.70 um to 1,144.50 um, 839.16 um to 981.96 um, 352.38 um to 495.18 um and 189.84 um to 332.64 um for displays 0 to 3
+
+Displays 0 and 1 have the same band, the mean of their macro pin edges at 991.81 um, and displays 2 and 3 share the band at 342.54 um. The output groups of each pair are therefore stacked in display order, 20 um apart (19.74 um on the track grid), and centred on the mean of the two bands. Along the east edge the order stays display 0 to 3, north to south. The packetizer regions of a pair would overlap, and they meet at the middle of the two group centres instead, on the row grid at 990.36 um and 343.98 um. Packetizer 1 thus lies mostly between channels 0 and 1, and packetizer 2 mostly between channels 1 and 2. The longest capture wire runs from the west end of bank 2 of display 0 to packetizer 0, about 1.9 mm, within the 2.1 mm of section Speed grades.
+
+The grid follows the rules of the block, with signals on Metal1 to Metal5 and the grid on Metal5, TopMetal1 and TopMetal2. TopMetal1 straps of 2.2 um alternate between VSS and VDD every 37.8 um from 44.02 um, 24 west and 24 east of the centre channel. One of them, at 157.42 um, stands in the parser lane. TopMetal2 carries the edge strap pairs and 34 core straps from 41.47 um to 1,288.87 um. Each rail has five taps on TopMetal2, 20 um wide, centred at 341.76, 672.00, 1,002.24, 1,332.48 and 1,662.72 um on the north and south edges, VDD three on the north and two on the south and VSS the other way round.
+
+Derivative spares and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters follow section Spare cells. They aim at about 1.1% of the standard-cell area and count in the utilization, and each flop must lie within 200 um of the centre of a complete cluster. The rule of 20 um clear of the macro halos leaves 115.5 um of the 155.51 um between the halos of a channel for cluster sites. The number of clusters follows from the placement and is that of the final layout in the run record Compact derivative.
+
+The clock structure is that of the block, with the spine down the centre channel and ribs along the three logic channels and the two strips. A display's banks face two channels here, so a gate moved to the centre of its loads can stand 300 um from its enable logic and from the scan enable leaf that placement gave it. After the move the scan enable tree is built again for the gates' new places, and a gate more than 100 um from the driver of its enable gets a buffer beside that driver. The spine reaches the rib of channel 2 after about 1.11 mm instead of 1.23 mm, and the strip ribs are 140 um shorter. The channel ribs keep their length, because the columns are as wide as in the block. The budgets of section Clock insertion stay as they are, and the shorter spine adds to the margin of the segment from the pin to the rib tap. The measured insertion and skew are given in the run record Compact derivative.
