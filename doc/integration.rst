@@ -440,3 +440,48 @@ Hand-off views
      - Constraints of the func, shift and mbist modes, written for the final netlist
 
 The fast Liberty view uses the macro's fast library, which the PDK gives at -55 °C, beside the cells' at -40 °C.
+
+Compact derivative
+------------------
+
+mutarex_ssp_compact is the same block in a smaller outline, for a chip with a smaller slot. Its ports, their
+edges and order, the port budgets, the clocks, resets, register port, test access, metal fix procedure and the
+kinds of hand-off views are those above. What differs is the outline, the pin places, the taps and the figures
+below, which were measured on the derivative's final layout built from a fresh clone of commit 109f71e. Its
+views are written by ``make views BLOCK=mutarex_ssp_compact`` to build/mutarex_ssp_compact/views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+   * - Die, core
+     - 2,004.48 x 1,334.34 um, core 1,981.44 x 1,319.22 um inset by 11.52 um east and west and 7.56 um north and south
+   * - Input stream pins, west edge, Metal3
+     - y 526.68 to 808.08 um
+   * - Output pins, east edge, Metal3
+     - display 0 at y 1,001.70 to 1,144.50 um, display 1 at 839.16 to 981.96 um, display 2 at 352.38 to 495.18 um, display 3 at 189.84 to 332.64 um
+   * - Register port pins, north edge, Metal4
+     - x 26.40 to 163.20 um
+   * - Test pins, north edge, Metal4
+     - x 1,838.40 to 1,981.44 um
+   * - core_clk and core_rst_n, north edge, Metal4
+     - x 999.36 and 1,009.44 um
+   * - Supply taps, TopMetal2, 20 um wide
+     - centred at 341.76, 672.00, 1,002.24, 1,332.48 and 1,662.72 um on the north and south edges, in the block's order of rails
+   * - core_clk insertion, slow corner
+     - flops 2.031 to 2.226 ns (mean 2.131 ns late), macros 1.695 to 1.871 ns, skew 0.531 ns
+   * - Setup and hold slack at sign-off
+     - +0.817 ns at 7.299 ns, +0.185 ns at 6.667 ns, hold +0.117 ns
+   * - Power at full load, sign-off, typical corner
+     - 25.65 mW at 137 MHz, 27.95 mW at 150 MHz
+   * - IR drop of the block's grid at the 150 MHz full load
+     - 0.77% on VDD and 0.69% on VSS, 0.97% and 0.87% at 1.25 times, so the chip's grid gets at least 1.03% of the 2% budget
+   * - Standard-cell power, own check, slow corner
+     - idle 10.7% and 10.6%, worst display alone 37.3% and 37.2% (display 2), at 137 and 150 MHz
+   * - Spare clusters
+     - 22, named as in the block, every flop within 190.9 um of one
+
+Displays 0 and 1 share a band of macros, as do displays 2 and 3, so their output groups stand one above the
+other, 20 um apart, in display order. The chip must connect its grid to every tap of the derivative as for the
+block, and its 150 MHz margin of +0.185 ns leaves less room for a metal fix than the block's +0.299 ns.

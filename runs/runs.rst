@@ -207,3 +207,48 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 53.2%
      - eco_drill
+   * - Compact attempt 1, the block's macro order, writers 1 and 3 in the east column, reset at the hub
+     - trial clock tree and global route
+     - -0.137 ns at 6.667 ns (path classes, placement estimate)
+     - -0.210 ns
+     - +0.171 ns (flow)
+     - 985 gcell edges
+     - not routed
+     - 64.0% placed
+     - compact
+   * - Compact attempt 2, writer 3 back in the west column
+     - trial clock tree and global route
+     - -0.619 ns at 6.667 ns (path classes)
+     - -8.345 ns
+     - +0.110 ns (flow)
+     - 730 gcell edges
+     - not routed
+     - 64.0% placed
+     - compact
+   * - Compact attempt 3, each display's banks in one column
+     - GDS, routed after the routing reserve, scan enable and gate enable steps
+     - +0.185 ns at 6.667 ns, +0.817 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.117 ns (sign-off)
+     - 0 at the routing stage
+     - 0 (deck with the extra rules)
+     - 65.36%
+     - compact
+   * - Release 1.4, make signoff on a fresh clone of 109f71e, both layouts
+     - GDS, SIGNOFF PASS for the block at both grades, the derivative's record added by --record
+     - as above for each layout
+     - 0
+     - +0.132 ns and +0.117 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.22% and 65.36%
+     - release_1_4
+   * - ECO drill on the compact derivative, at both grades
+     - GDS, sign-off of the drill from its patched tree, SIGNOFF PASS at both grades
+     - +0.185 ns at 6.667 ns, +0.817 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.117 ns (sign-off)
+     - not run, incremental route
+     - 0 (deck with the extra rules)
+     - 65.4%
+     - release_1_4
