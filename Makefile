@@ -135,19 +135,25 @@ $(FINAL).gds: $(FINAL).def flow/stages/gds.py $(CELL_GDS) $(SRAM_GDS)
 	@grep -h "^gds:" $(BUILD)/logs/gds.log
 
 # hand-off views: abstract, timing views at three corners, netlist, parasitics and the constraints of each mode
+# at each speed grade
 VIEWS := $(BUILD)/views
 VIEW_SCRIPT := flow/stages/views.tcl
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift mbist
+# The constraints are written for each speed grade, at core_clk's period of the grade.
+VIEW_GRADES := 137 150
+VIEW_PERIOD_137 := 7.299
+VIEW_PERIOD_150 := 6.667
+VIEW_SDC_FILES := $(foreach grade,$(VIEW_GRADES),$(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%_$(grade).sdc))
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
-  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_SDC_FILES)
 
 views: $(VIEW_FILES) $(FINAL).gds
 lef: $(VIEWS)/$(DESIGN).lef
 liberty: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 netlist: $(VIEWS)/$(DESIGN).v
 spef: $(VIEWS)/$(DESIGN).spef
-sdc: $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+sdc: $(VIEW_SDC_FILES)
 
 # The timing views are written without the driving cells, so that their arcs take the chip's own drivers. The
 # clock insertion given with them is measured with the drivers.

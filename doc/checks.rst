@@ -551,10 +551,13 @@ and the view is compared with the second figure. The check fails when:
   more than 30 ps
 * a group has no setup or hold path on either side, or a session does not write a figure for it
 * the view's worst slack of a group differs from the block's by more than 30 ps
+* a mode's constraints at a grade (mutarex_ssp_MODE_137.sdc, mutarex_ssp_MODE_150.sdc) create no core_clk,
+  give it another period than the grade's (7.299 or 6.667 ns; 40 ns in shift mode at both), or, in the func
+  and mbist modes, hold a value equal to the other grade's period
 
 The table of slacks is written to build/checks/views/report.txt, and each session's log beside it.
 
-Not covered: the mbist and shift modes, the resets, whose paths are bounded by set_max_delay, the GDS, and a
+Not covered: the mbist and shift modes beyond their periods, the resets, whose paths are bounded by set_max_delay, the GDS, and a
 chip's own drivers and loads beyond those of the constraints.
 
 Power reports
@@ -760,6 +763,9 @@ layout equals that of commit 1b1678e, except those of the chain and spare cases,
    * - views-liberty
      - views_arc_removed.tcl: every timing arc of in_ready taken out of the slow Liberty view
      - No setup or hold path for in_ready at the slow corner
+   * - views-sdc-grade
+     - views_sdc_grade.tcl: core_clk set to 6.667 ns in the 137 MHz functional constraints
+     - mutarex_ssp_func_137.sdc sets core_clk's period to 6.6670 ns, not the grade's 7.299 ns
    * - power-reports-units
      - power_units_stale.txt: a unit list in which the rate model stands at the top level, on the placed database
      - No cell matches the unit rate_model, before any simulation

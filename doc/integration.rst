@@ -419,7 +419,7 @@ A used spare flop joins a leaf of its register's gated clock and its register's 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database, in about two minutes with four threads. They are generated files and are delivered from the build, not kept in the repository. The views of commit 19d1985 were built and read back by the view check (``make check-views``). One set of views serves both grades. The func and mbist constraints delivered with them are written at 6.667 ns. A 137 MHz chip may time the block with them as they are, since they are stricter. For constraints at 137 MHz, core_clk's period and the three set_max_delay bounds of one core_clk period are set to 7.299 ns and nothing else changes, as in the block's own constraints with CORE_PERIOD_NS at 7.299 ns.
+``make views`` builds the views from the final routed database, in about two minutes with four threads. They are generated files and are delivered from the build, not kept in the repository. The views of commit 19d1985 were built and read back by the view check (``make check-views``). One set of views serves both grades, except the constraints, which are written for each grade: mutarex_ssp_MODE_137.sdc with core_clk at 7.299 ns and mutarex_ssp_MODE_150.sdc at 6.667 ns, MODE being func, shift or mbist. In the func and mbist constraints the two grades differ only in core_clk's period and the three set_max_delay bounds of one core_clk period; the shift constraints, at 40 ns, are the same at both. The view check reads the period of each of the six files. Up to release 1.3 only the 6.667 ns constraints were written, as mutarex_ssp_MODE.sdc.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ Hand-off views
    * - SPEF
      - Parasitics of the routed block, nominal and for each corner
    * - SDC
-     - Constraints of the func, shift and mbist modes, written for the final netlist
+     - Constraints of the func, shift and mbist modes at each grade, written for the final netlist
 
 The fast Liberty view uses the macro's fast library, which the PDK gives at -55 °C, beside the cells' at -40 °C.
 

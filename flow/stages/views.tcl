@@ -78,7 +78,8 @@ switch $view {
       puts -nonewline $file [string map [list {comment : "";} "comment : \"[join $figures {; }]\";"] $text]
       close $file
     } else {
-      write_sdc -map_hpins $views_dir/${design}_$::env(VIEW_MODE).sdc
+      # one file for each mode and speed grade, core_clk's period being the grade's CORE_PERIOD_NS
+      write_sdc -map_hpins $views_dir/${design}_$::env(VIEW_MODE)_$::env(VIEW_GRADE).sdc
     }
   }
 }
