@@ -153,3 +153,14 @@ path-classes: $$(CLASS_DATABASE) scripts/path_classes.tcl constraints/func.sdc
 	@sed -n '1,/^worst ten/p' $(CLASS_REPORT)
 
 .PHONY: path-classes
+
+# hold delay cells of the final layout by the endpoints of their chains, a report without a limit
+HOLD_REPORT := $(CHECK_DIR)/hold_cells.txt
+
+hold-cells: $(FINAL).def scripts/hold_cells.tcl
+	@mkdir -p $(CHECK_DIR)
+	DATABASE=$(FINAL).odb OUT=$(HOLD_REPORT) $(LAYOUT) -threads 1 -no_splash -exit scripts/hold_cells.tcl \
+	  > $(CHECK_DIR)/hold_cells.log 2>&1 || { tail -5 $(CHECK_DIR)/hold_cells.log; exit 1; }
+	@cat $(HOLD_REPORT)
+
+.PHONY: hold-cells

@@ -85,6 +85,10 @@ Running the checks
      - scripts/macro_access
      - The RTL and the netlist of NETLIST_STAGE, the testbench, tests/cases/macro_access_probe.sv
      - 3 s
+   * - make hold-cells
+     - scripts/hold_cells.tcl
+     - The final database
+     - 10 s
    * - make path-classes
      - scripts/path_classes.tcl
      - The database of CLASS_STAGE (final for the finished layout, with its extracted slow parasitics), the
@@ -337,6 +341,16 @@ make path-classes is a report, not a check. It times the functional mode at the 
 match, with "other" for the rest, so the table covers every endpoint. Before the clock tree the clocks are ideal.
 From the tree on they are propagated, so each gate enable is timed against its own gate's clock pin. It stops with
 an error if a setting or file is missing or the timing graph has no setup path.
+
+Hold cells
+----------
+
+make hold-cells is a report, not a check. It reads the final database (scripts/hold_cells.tcl), follows each
+chain of hold delay cells, which the repair names hold*, from its first cell to the cells that it drives, and
+counts the chain's cells by the kind of those endpoints: a flop's data or scan input, a macro input bus, logic
+ahead of a register, a port, or several kinds. The cells of the chains that end at a macro's data inputs are also
+counted by macro. It writes build/BLOCK/checks/hold_cells.txt and stops with an error if the database is missing
+or holds no hold cell.
 
 Floorplan trial and congestion map
 ----------------------------------

@@ -241,8 +241,78 @@ Final figures beside the block
      - SIGNOFF PASS, spare_0_flop_1 and five spare gates, 15 nets routed again, setup and hold as on the base
 
 The derivative's standard-cell power at full load is 7.4% above the block's, and it has 29% more hold delay
-cells. The longer extracted wires of the denser layout and the added enable and scan enable buffers are the
-likely causes, which were not analysed further.
+cells. Both were traced on the layouts of the release run (commit 39e7bfe, run record Release 1.4).
+
+Power. The power reports of the full load at 150 MHz put the difference in the combinational logic (7.483 mW
+against 6.236 mW) and nearly all of it in the parser's, which doubles (2.403 mW against 1.211 mW). The
+registers take 0.187 mW more and the clock tree 0.090 mW less. The parser's output words go to all four
+writers. In the block all four writers stand in the west column, near the parser. In the derivative writers 1
+and 3 stand in the east column next to the centre channel, so that the parser's bus to them is about 0.86 mm
+longer (Mutarex-SSP specification, section Writer places), and the parser drives the longer wires. The writers'
+own combinational power falls by 0.31 mW in total.
+
+.. list-table:: Standard-cell power at full load, 150 MHz, by group (power reports of the release run)
+   :header-rows: 1
+
+   * - Group
+     - Block
+     - Derivative
+   * - Clock network
+     - 4.983 mW
+     - 4.893 mW
+   * - Registers
+     - 6.837 mW
+     - 7.024 mW
+   * - Combinational logic
+     - 6.236 mW
+     - 7.483 mW
+   * - of which the parser
+     - 1.211 mW
+     - 2.403 mW
+   * - Macros
+     - 2.750 mW
+     - 2.750 mW
+
+Hold cells. ``make hold-cells`` counts the hold delay cells of the final layout by the endpoints at which each
+chain of them ends. Of the 529 more cells, 185 end at the macros' data inputs (631 against 446), where the
+derivative's chains spread over 11 of the 12 macros and the block's over 8, most of them on seven: with each
+writer beside its banks, more write-data paths are short. 283 more end in logic ahead of a register (522
+against 239), 51 more at flop data inputs and 37 more at macro address inputs; the scan inputs take about as
+many as in the block (445 against 424), and the BIST inputs fewer (172 against 214 at A_BIST_ADDR).
+
+.. list-table:: Hold delay cells by the endpoints of their chains (make hold-cells on the layouts of the release run)
+   :header-rows: 1
+
+   * - Endpoints
+     - Block
+     - Derivative
+   * - Macro data inputs (A_DIN)
+     - 446
+     - 631
+   * - Logic ahead of a register
+     - 239
+     - 522
+   * - Flop data inputs (D)
+     - 255
+     - 306
+   * - Flop scan inputs (SCD)
+     - 424
+     - 445
+   * - Macro address inputs (A_ADDR)
+     - 30
+     - 67
+   * - Macro BIST inputs
+     - 282
+     - 239
+   * - Macro enables (A_MEN, A_WEN)
+     - 1
+     - 2
+   * - Chains with endpoints of several kinds
+     - 126
+     - 120
+   * - Total
+     - 1,803
+     - 2,332
 
 What was not run or stays open
 ------------------------------
