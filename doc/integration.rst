@@ -447,7 +447,8 @@ Compact derivative
 mutarex_ssp_compact is the same block in a smaller outline, for a chip with a smaller slot. Its ports, their
 edges and order, the port budgets, the clocks, resets, register port, test access, metal fix procedure and the
 kinds of hand-off views are those above. What differs is the outline, the pin places, the taps and the figures
-below, which were measured on the derivative's final layout built from a fresh clone of commit 109f71e. Its
+below, which were measured on the derivative's final layout built from a fresh clone of commit 109f71e. The
+release run on commit 39e7bfe gave the same sign-off figures and the same runs/signoff.csv rows. Its
 views are written by ``make views BLOCK=mutarex_ssp_compact`` to build/mutarex_ssp_compact/views.
 
 .. list-table::

@@ -182,7 +182,7 @@ The flow's extraction reads the worst endpoint (u_packetizer_1.drain_bytes[1] to
 Final figures beside the block
 ------------------------------
 
-.. list-table:: Final figures, sign-off and own checks on the layouts built from a fresh clone of commit 109f71e
+.. list-table:: Final figures, sign-off and own checks on the layouts built from fresh clones of commits 109f71e and 39e7bfe, which gave the same sign-off figures
    :header-rows: 1
 
    * - Figure
@@ -237,11 +237,13 @@ Final figures beside the block
      - pass
      - pass
    * - ECO drill, both grades
-     - see run record Release 1.4
+     - SIGNOFF PASS, spare_0_flop_1 and five spare gates, 15 nets routed again, setup and hold as on the base
      - SIGNOFF PASS, spare_0_flop_1 and five spare gates, 15 nets routed again, setup and hold as on the base
 
 The derivative's standard-cell power at full load is 7.4% above the block's, and it has 29% more hold delay
-cells. Both were traced on the layouts of the release run (commit 39e7bfe, run record Release 1.4).
+cells. The power reports below are those of the release run (commit 39e7bfe, run record Release 1.4).
+``make hold-cells`` ran on the main checkout's build, whose final DEFs have the release run's
+MD5 sums.
 
 Power. The power reports of the full load at 150 MHz put the difference in the combinational logic (7.483 mW
 against 6.236 mW) and nearly all of it in the parser's, which doubles (2.403 mW against 1.211 mW). The
@@ -280,7 +282,7 @@ writer beside its banks, more write-data paths are short. 283 more end in logic 
 against 239), 51 more at flop data inputs and 37 more at macro address inputs; the scan inputs take about as
 many as in the block (445 against 424), and the BIST inputs fewer (172 against 214 at A_BIST_ADDR).
 
-.. list-table:: Hold delay cells by the endpoints of their chains (make hold-cells on the layouts of the release run)
+.. list-table:: Hold delay cells by the endpoints of their chains (make hold-cells, layouts of commit 39e7bfe)
    :header-rows: 1
 
    * - Endpoints
@@ -317,8 +319,11 @@ many as in the block (445 against 424), and the BIST inputs fewer (172 against 2
 What was not run or stays open
 ------------------------------
 
-- No single ``make signoff`` run shows all four configurations at SIGNOFF PASS, because the derivative's record
-  rows were written after the fresh clone's run (run record Release 1.4).
+- The release run on commit 39e7bfe shows all four configurations at SIGNOFF PASS in one ``make signoff`` (run
+  record Release 1.4). The first release run, on commit 109f71e, had not, because the derivative's record rows
+  were written after it.
 - The trial of the final database overflows on 16 edges, against 5 before the scan enable and gate enable
   steps, and the routing stage's repair and rerouting bring it to 0. The map reads higher than the router.
-- The derivative has 22 spare clusters, 1.00% of the standard-cell area, against the aim of about 1.1%.
+- The derivative has 22 spare clusters, 1.00% of the standard-cell area, against the aim of about 1.1%. The
+  count is the smallest that keeps every flop within 200 um of a cluster; a layout with more clusters was not
+  tried.

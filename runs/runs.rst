@@ -243,6 +243,15 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 53.22% and 65.36%
      - release_1_4
+   * - Release 1.4, make signoff on a fresh clone of 39e7bfe, both layouts
+     - GDS, SIGNOFF PASS for all four configurations on one build, then --record and --release
+     - +0.931 and +0.299 ns (block), +0.817 and +0.185 ns (derivative) at 7.299 and 6.667 ns (sign-off)
+     - 0
+     - +0.132 ns and +0.117 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.22% and 65.36%
+     - release_1_4
    * - ECO drill on the compact derivative, at both grades
      - GDS, sign-off of the drill from its patched tree, SIGNOFF PASS at both grades
      - +0.185 ns at 6.667 ns, +0.817 ns at 7.299 ns (sign-off)

@@ -4,17 +4,18 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ![Routed layout](runs/mutarex_ssp_routed.png)
 
-## Release 1.4 (in progress)
+## Release 1.4
 
-Release 1.4 adds the compact derivative mutarex_ssp_compact: the release 1.3 block, with the same RTL, macros, ports, pin edges and targets, laid out at 65% utilization in a 2,004.48 x 1,334.34 um die (core 1,981.44 x 1,319.22 um), 18% less die area than the block's 2,211.84 x 1,474.20 um. The block's layout stays as it is and is built from the same commit. The RTL and the ID register (release field 0x13) are unchanged. The reason is a cost-down chip with a smaller slot for the splitter.
+Release 1.4 is signed off from commit 39e7bfe. It adds the compact derivative mutarex_ssp_compact: the release 1.3 block, with the same RTL, macros, ports, pin edges and targets, laid out at 65% utilization in a 2,004.48 x 1,334.34 um die (core 1,981.44 x 1,319.22 um), 18% less die area than the block's 2,211.84 x 1,474.20 um. The block's layout stays as it is and is built from the same commit. The RTL and the ID register (release field 0x13) are unchanged. The reason is a cost-down chip with a smaller slot for the splitter.
 
 - Flow: the stages and their shared steps are in flow/stages and the procedures in flow/lib, and each layout's own settings in flow/BLOCK (make takes BLOCK, mutarex_ssp by default). Every folder of a layout, its checks, sign-off runs and ECO drill included, is under build/BLOCK. The block rebuilt from the new flow gives release 1.3's final DEF byte for byte and a GDS with no XOR difference on any of its 36 layers (scripts/gds_xor).
 - Floorplan: three floorplans were judged at their trial clock trees (`make trial`). The block's macro order overflowed global routing on 985 and 730 gcell edges, where the write buses of all four displays crossed the centre channel. With each display's three banks in one column (west column displays 0 0 0 2 2 2, east column 1 1 1 3 3 3) no write bus crosses it and the trial overflowed on 5 edges. The core reset synchronizer stands at the clock spine's hub, the routing stage keeps a smaller reserve of Metal2 to Metal4, and after the gates move beside their loads the scan enable tree is built again and long gate enables are buffered (runs/compact.rst, Mutarex-SSP specification, section Compact derivative).
 - Sign-off: signoff/mutarex_ssp_compact.toml (137 MHz) and signoff/mutarex_ssp_compact_150.toml (150 MHz, goal period_ns at most 6.667) sign off one build with the locked limits of the derivative (die area at most 2,700,000 um2). `make signoff` builds and signs off both layouts at both grades beside the own checks of each. DR-24 to DR-28 are in doc/design_review.rst.
+- Hand-off views: the constraints of each mode are now written at each grade, mutarex_ssp_MODE_137.sdc and mutarex_ssp_MODE_150.sdc, for both layouts, and the view check reads their periods (doc/integration.rst, section Hand-off views).
 
-`make signoff` on a fresh clone of commit 109f71e with an empty build folder gave SIGNOFF PASS for mutarex_ssp and mutarex_ssp_150 and passed every own check of both layouts (49 steps passed), in 53 minutes on eight threads. mutarex_ssp_compact and mutarex_ssp_compact_150 passed every check but the record, which failed because runs/signoff.csv had no rows for them yet. `signoff run --record` for both on that build gave SIGNOFF PASS and wrote their rows, and `--release` on the same build gave SIGNOFF PASS for all four configurations (29 checks each, the kit's extra DRC rules included). `.ci/run` passed on a clean clone of commit 974cedd with an empty HOME in 10 minutes (16 passed). The ECO drill reached SIGNOFF PASS at both grades on the derivative (the same spare flop, six spares, 15 nets routed again) and SIGNOFF PASS at 137 MHz on the block from its new folder, whose 150 MHz sign-off had passed every check but DRC, still running, when this section was written. The record is runs/release_1_4.rst.
+`make signoff` on a fresh clone of commit 39e7bfe with an empty build folder gave SIGNOFF PASS for all four configurations (29 checks each, the kit's extra DRC rules included) and passed every own check of both layouts: 51 steps passed, 0 failed, 0 open, in 59 minutes on eight threads. `signoff run --record` for the four on that build passed and left runs/signoff.csv unchanged, and `signoff run --release` passed for all four (29 checks each). The ECO drill reached SIGNOFF PASS at both grades on both layouts of that build (spare_0_flop_1 and five spare gates, 15 nets routed again, figures as on the base). The bench cases passed in two-state and four-state (12 cases each), and the self-test gave 25 cases failing as they must. `.ci/run` passed on a clean clone of commit b4d77a5 with an empty HOME in 8 minutes (16 passed). Commit b4d77a5 adds the hold cell report (`make hold-cells`), which changes no build step, and later commits change documents and run records only. The record is runs/release_1_4.rst.
 
-| Figure | Block, release 1.3 layout (commit 109f71e) | Compact derivative (commit 109f71e) |
+| Figure | Block, release 1.3 layout (commit 39e7bfe) | Compact derivative (commit 39e7bfe) |
 |---|---|---|
 | Die, core | 2,211.84 x 1,474.20 um (3,260,693 um2), 2,188.80 x 1,459.08 um | 2,004.48 x 1,334.34 um (2,674,658 um2), 1,981.44 x 1,319.22 um |
 | Utilization with the spares | 53.22% | 65.36% |
@@ -32,12 +33,14 @@ Release 1.4 adds the compact derivative mutarex_ssp_compact: the release 1.3 blo
 | IR drop at the 150 MHz full load, VDD and VSS | 0.58%, 0.58% (0.73% at 1.25 times) | 0.77%, 0.69% (0.97% and 0.87% at 1.25 times) |
 | Scan chains, memory BIST | 579 to 580 flops; March C- at 6.667 ns, 10,378 cycles | 579 to 580 flops; March C- at 6.667 ns, 10,378 cycles |
 | Equivalence, reset check, display runs, macro access | pass | pass |
+| ECO drill, 137 and 150 MHz | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS |
+
+The derivative's full-load standard-cell power is 7.4% above the block's, almost all of it in the parser's combinational logic, which drives its words to writers 1 and 3 in the east column (2.403 mW against 1.211 mW at 150 MHz). Its 529 more hold delay cells end mostly at the macros' data inputs (185 more) and in logic ahead of registers (283 more), counted by `make hold-cells` (runs/compact.rst, section Final figures beside the block).
 
 Open with release 1.4:
 
-- `make signoff` has not yet been run on a fresh clone of a commit that holds the derivative's record rows. The four configurations stand at SIGNOFF PASS on one build only through the --record and --release runs that followed it. The bench cases passed in four-state (12 cases) and were not run in two-state for this release.
 - The derivative's 150 MHz margin is +0.185 ns at sign-off, on a drain count's path from a packetizer to the stall flop. The flow's extraction read it at -0.019 ns until the ECO stage's repair margin was raised to 0.15 ns for the derivative.
-- The derivative has 22 spare clusters (1.00% of the standard-cell area) against the aim of about 1.1%, with every flop within 200 um of one. Its hold delay cells rose by 29% over the block's, and its full-load standard-cell power by 7.4%. Neither was analysed further.
+- The derivative has 22 spare clusters (1.00% of the standard-cell area) against the aim of about 1.1%, with every flop within 200 um of one. The cluster count is the smallest that keeps every flop within 200 um; no layout with more clusters was tried.
 - The routing stage's reserve of Metal2 to Metal4 was lowered for the derivative in five steps, each of which moved a one- or two-track overflow rather than removing it (runs/compact.rst). Detailed routing then finished with no violation, but the west strip at the mouth of channel 0 is the derivative's tightest place.
 - The items of release 1.3 stay open.
 
@@ -163,7 +166,7 @@ Open with release 1.0, and closed or changed by release 1.1 where noted:
 
 ## Targets and results
 
-The figures are those of the block and come from `make signoff` on commit 19d1985 (sign-off figures in runs/signoff.csv, rows mutarex_ssp and mutarex_ssp_150) and from its own checks on the final netlist and layout. The release 1.4 run on commit 109f71e gave the same layout and sign-off figures. The compact derivative's figures are in section Release 1.4 and in runs/compact.rst (rows mutarex_ssp_compact and mutarex_ssp_compact_150).
+The figures are those of the block and come from `make signoff` on commit 19d1985 (sign-off figures in runs/signoff.csv, rows mutarex_ssp and mutarex_ssp_150) and from its own checks on the final netlist and layout. The release 1.4 run on commit 39e7bfe gave the same layout and sign-off figures. The compact derivative's figures are in section Release 1.4 and in runs/compact.rst (rows mutarex_ssp_compact and mutarex_ssp_compact_150).
 
 | Target | Required | Measured |
 |---|---|---|
@@ -188,7 +191,7 @@ The figures are those of the block and come from `make signoff` on commit 19d198
 | Mutants | at the locked bars | 29 of 30 (96.7%) and 19 of 20 control (95%); the survivors are argued equivalent in runs/mutants.rst |
 | Scan | eight chains within one flop | 579 to 580 flops, shifted on the final netlist; the 48 spare flops are on no chain |
 | Memory BIST | all twelve macros pass, a stuck bit fails its macro alone | March C- passes on all twelve on the final netlist at 6.667 ns; a stuck bit in a macro of each display fails that macro alone |
-| Hand-off views | read back as the chip reads them | abstract and three Liberty views agree with the layout (runs/views.rst) |
+| Hand-off views | read back as the chip reads them | abstract and three Liberty views agree with the layout (runs/views.rst); constraints at each grade with the grade's period (release 1.4) |
 
 ## Documents
 
@@ -208,7 +211,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 
 | Command | Result |
 |---|---|
-| `make signoff` | Everything from a clean checkout, for the block and then the compact derivative: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off at both grades (signoff/mutarex_ssp.toml and signoff/mutarex_ssp_150.toml, signoff/mutarex_ssp_compact.toml and signoff/mutarex_ssp_compact_150.toml) beside the own checks on each final layout and netlist, ending with a count of passed, failed and open steps (about 53 minutes on eight threads) |
+| `make signoff` | Everything from a clean checkout, for the block and then the compact derivative: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off at both grades (signoff/mutarex_ssp.toml and signoff/mutarex_ssp_150.toml, signoff/mutarex_ssp_compact.toml and signoff/mutarex_ssp_compact_150.toml) beside the own checks on each final layout and netlist, ending with a count of passed, failed and open steps (about 60 minutes on eight threads) |
 | `make trial BLOCK=mutarex_ssp_compact` | A floorplan judged at its clock tree: the global route's overflow, a congestion map and the path classes (runs/compact.rst) |
 | `make ci` | The test command: the grade's design file against design.json, front-end sign-off checks (lock, design, bench, coverage, mutants at 137 MHz; design and bench at 150 MHz), synthesis, placement, the own checks on the synthesized and placed netlists, the display runs and the macro access check, the floorplan check and the early constraint check, then the compact derivative's placement, floorplan check, equivalence and early constraint check (10 minutes on a clean clone) |
 | `make synth`, `make place` | Synthesized netlist; floorplan, scan flops, grid and placement |
@@ -217,9 +220,10 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 | `make lef` | LEF abstract, build/mutarex_ssp/views/mutarex_ssp.lef |
 | `make liberty` | Liberty at the slow, typical and fast corners, build/mutarex_ssp/views/mutarex_ssp_CORNER.lib |
 | `make netlist`, `make spef` | Final netlist and its parasitics, build/mutarex_ssp/views/ |
-| `make sdc` | Constraints of the func, shift and mbist modes, build/mutarex_ssp/views/ |
+| `make sdc` | Constraints of the func, shift and mbist modes at each grade, build/BLOCK/views/mutarex_ssp_MODE_137.sdc and mutarex_ssp_MODE_150.sdc |
 | `make power-reports GRADE=150` | Power by unit and group of the eight workloads (full load, one display, each display alone, idle, BIST) at the grade's clock (150 or 137), build/BLOCK/checks/final/power_reports_GRADE/ |
 | `make macro-access NETLIST_STAGE=final` | The full-load workload with a probe on every macro, on the RTL and the stage's netlist |
+| `make hold-cells` | The hold delay cells of the final layout by the endpoints of their chains, build/BLOCK/checks/hold_cells.txt |
 | `make path-classes CLASS_STAGE=place` | Setup slack by path class at a stage, at the flow's period (runs/speed_grade.rst) |
 | `make display-runs LEVEL=two-state` | The display testbench with each display alone, on the RTL (two-state or four-state) or a stage's netlist (synth, final) |
 | `make mbist-faults NETLIST_STAGE=final` | Memory BIST with one stuck bit in a macro of each display, which must fail that macro alone |
@@ -242,6 +246,6 @@ Closed:
 - Release 1.1: register-group clock gating, the one-display power of each display alone before and after, DR-12 and DR-13 with their runs, and the release run from a fresh clone.
 - Release 1.2: the correlation of the flow's extraction with sign-off's, spare cells, the ID register, the metal-only ECO stage and its drill, the test-mode sequence in the testbench, DR-14 to DR-18 with their runs, and the release run from a fresh clone.
 - Release 1.3: the 150 MHz grade from the same layout, with both grades signed off on one build, the trial's path classes, the macro access check, the drill at both grades, DR-19 to DR-23 with their runs, and the release run from a fresh clone.
-- Release 1.4, in part: the compact derivative in the shared flow, its three floorplan trials, its sign-off at both grades with every own check passing, the block shown unchanged, the drill on both layouts at both grades, and DR-24 to DR-28 with their runs.
+- Release 1.4: the compact derivative in the shared flow, its three floorplan trials, its sign-off at both grades with every own check passing, the block shown unchanged, the drill on both layouts at both grades, the hand-off constraints at each grade, the causes of the derivative's power and hold cells, DR-24 to DR-28 with their runs, and the release run from a fresh clone.
 
-Open: a `make signoff` on a fresh clone of a commit that holds the derivative's record rows, the two-state bench cases for release 1.4, the 36% aim for one display, and the items listed under Release 1.4 and Release 1.3.
+Open: the 36% aim for one display, and the items listed under Release 1.4 and Release 1.3.
