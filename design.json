@@ -21,7 +21,9 @@
     "rtl/ssp_mbist.sv",
     "rtl/mutarex_ssp.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

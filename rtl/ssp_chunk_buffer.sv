@@ -1,4 +1,9 @@
-module ssp_chunk_buffer (
+module ssp_chunk_buffer #(
+  parameter int RING_ROWS       = 250,
+  parameter int ROW_BITS        = 8,
+  parameter int RING_COUNT_BITS = 10,
+  parameter int READ_CYCLES     = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,13 +19,13 @@ module ssp_chunk_buffer (
   input  logic [15:0] pps_width,
   output logic        writer_idle,
 
-  output logic [9:0]  ring_words,
+  output logic [RING_COUNT_BITS-1:0] ring_words,
   output logic [2:0]  busy_banks,
   output logic        pps_ready,
 
   input  logic        read_valid,
   input  logic [1:0]  read_bank,
-  input  logic [7:0]  read_row,
+  input  logic [ROW_BITS-1:0] read_row,
   output logic [63:0] capture_0,
   output logic [63:0] capture_1,
   output logic [63:0] capture_2,
@@ -29,7 +34,7 @@ module ssp_chunk_buffer (
   input  logic        bist_access,
   input  logic        bist_write,
   input  logic        bist_read,
-  input  logic [7:0]  bist_addr,
+  input  logic [ROW_BITS-1:0] bist_addr,
   input  logic        bist_data,
   input  logic        bist_check,
   input  logic        bist_expect,
@@ -46,31 +51,37 @@ module ssp_chunk_buffer (
   logic             collar_load;
   logic [2:0]       read_done;
   logic [2:0]       read_done_next;
+  logic [2:0]       read_sampled;
+  logic             read_pending;
   logic [2:0]       bist_bank_read;
 
   logic [2:0]       bank_write;
-  logic [2:0][7:0]  bank_row;
+  logic [2:0][ROW_BITS-1:0] bank_row;
   logic [2:0][63:0] bank_data;
   logic [2:0]       bank_read;
   logic [2:0]       macro_enable;
-  logic [2:0][7:0]  macro_addr;
+  logic [2:0][ROW_BITS-1:0] macro_addr;
   logic [2:0][63:0] read_data;
 
   logic [2:0]       sram_bist_enable;
   logic [2:0]       sram_bist_memory_enable;
   logic [2:0]       sram_bist_write;
   logic [2:0]       sram_bist_read;
-  logic [2:0][7:0]  sram_bist_addr;
+  logic [2:0][ROW_BITS-1:0] sram_bist_addr;
   logic [2:0][63:0] sram_bist_data;
   logic [2:0]       collar_busy;
   logic             collar_write;
   logic             collar_read;
-  logic [7:0]       collar_addr;
+  logic [ROW_BITS-1:0] collar_addr;
   logic             collar_data;
   logic             collar_expect;
   logic [2:0]       collar_changing;
 
-  ssp_chunk_writer u_writer (
+  ssp_chunk_writer #(
+    .RING_ROWS       (RING_ROWS),
+    .ROW_BITS        (ROW_BITS),
+    .RING_COUNT_BITS (RING_COUNT_BITS)
+  ) u_writer (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -94,11 +105,11 @@ module ssp_chunk_buffer (
 
   // register group clocks
   // The macros are clocked on the cycles that access them, and in BIST while their collars are busy.
-  // A bank's capture gate opens on the edge after that bank was read, functionally or by BIST.
+  // A bank's capture gate opens on the edge after that bank was read, functionally or by BIST, and with a
+  // two-cycle read one edge later.
   assign bist_bank_read = sram_bist_memory_enable & sram_bist_read;
-  assign read_done_next = bank_read | bist_bank_read;
   assign macro_load     = (|bank_write) | read_valid | bist_select | (|collar_busy);
-  assign flags_load     = read_valid | (|bist_bank_read) | (|read_done);
+  assign flags_load     = read_valid | (|bist_bank_read) | (|read_done) | read_pending;
   assign collar_load    = bist_select | bist_clear | (|collar_busy);
 
   ssp_clock_gate u_clock_gate_macros (
@@ -201,6 +212,28 @@ module ssp_chunk_buffer (
   );
 
   // read flags
+  // A_DOUT of a two-cycle read settles only in the second cycle after the macro samples the read, so
+  // the flag waits one edge in read_wait before it opens the capture gate.
+  if (READ_CYCLES == 2) begin : g_read_wait
+    logic [2:0] read_wait;
+
+    always_ff @(posedge flags_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_wait <= 3'b000;
+      end else begin
+        read_wait <= bank_read | bist_bank_read;
+      end
+    end
+
+    assign read_done_next = read_wait;
+    assign read_sampled   = read_wait;
+    assign read_pending   = |read_wait;
+  end else begin : g_read_once
+    assign read_done_next = bank_read | bist_bank_read;
+    assign read_sampled   = read_done;
+    assign read_pending   = 1'b0;
+  end
+
   always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 3'b000;
@@ -241,11 +274,14 @@ module ssp_chunk_buffer (
   // display is selected and hold zeros otherwise. The expected value is kept only with a check.
   assign collar_write  = bist_write & bist_select;
   assign collar_read   = bist_read & bist_select;
-  assign collar_addr   = bist_addr & {8{bist_select}};
+  assign collar_addr   = bist_addr & {ROW_BITS{bist_select}};
   assign collar_data   = bist_data & bist_select;
   assign collar_expect = bist_expect & bist_access & bist_check;
 
-  ssp_mbist_collar u_collar_0 (
+  ssp_mbist_collar #(
+    .ROW_BITS    (ROW_BITS),
+    .READ_CYCLES (READ_CYCLES)
+  ) u_collar_0 (
     .clk                     (collar_clk),
     .rst_n                   (rst_n),
     .bist_select             (bist_select),
@@ -269,7 +305,10 @@ module ssp_chunk_buffer (
     .changing                (collar_changing[0])
   );
 
-  ssp_mbist_collar u_collar_1 (
+  ssp_mbist_collar #(
+    .ROW_BITS    (ROW_BITS),
+    .READ_CYCLES (READ_CYCLES)
+  ) u_collar_1 (
     .clk                     (collar_clk),
     .rst_n                   (rst_n),
     .bist_select             (bist_select),
@@ -293,7 +332,10 @@ module ssp_chunk_buffer (
     .changing                (collar_changing[1])
   );
 
-  ssp_mbist_collar u_collar_2 (
+  ssp_mbist_collar #(
+    .ROW_BITS    (ROW_BITS),
+    .READ_CYCLES (READ_CYCLES)
+  ) u_collar_2 (
     .clk                     (collar_clk),
     .rst_n                   (rst_n),
     .bist_select             (bist_select),
@@ -337,11 +379,26 @@ module ssp_chunk_buffer (
   assert property (@(posedge clk) disable iff (!rst_n) collar_load || collar_changing == 3'b000);
 
   // A capture register takes A_DOUT, which keeps its word across a core reset and changes only at a read, so
-  // its gate must be open in each cycle after A_DOUT has changed.
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[0]) || read_done[0]);
+  // its gate must be open in each cycle after the read that changed A_DOUT.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[0]) || read_sampled[0]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[1]) || read_done[1]);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[1]) || read_sampled[1]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[2]) || read_done[2]);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[2]) || read_sampled[2]);
+
+  // two-cycle read
+  // The capture registers are timed over two cycles from A_CLK, which holds only while no bank is read on
+  // the edge after a read of it and A_DOUT does not change in between.
+  if (READ_CYCLES == 2) begin : g_read_checks
+    logic [2:0] macro_read;
+
+    assign macro_read = bank_read | bist_bank_read;
+
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || (macro_read & $past(macro_read)) == 3'b000);
+
+    assert property (@(posedge clk) disable iff (!rst_n) (sram_bist_memory_enable & sram_bist_write & sram_bist_read) == 3'b000);
+
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n, 2) !== 1'b1 || read_done == $past(macro_read, 2));
+  end
 
 endmodule

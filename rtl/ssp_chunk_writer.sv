@@ -1,4 +1,8 @@
-module ssp_chunk_writer (
+module ssp_chunk_writer #(
+  parameter int RING_ROWS       = 250,
+  parameter int ROW_BITS        = 8,
+  parameter int RING_COUNT_BITS = 10
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -14,26 +18,26 @@ module ssp_chunk_writer (
   input  logic [15:0]      pps_width,
 
   output logic [2:0]       bank_write,
-  output logic [2:0][7:0]  bank_row,
+  output logic [2:0][ROW_BITS-1:0] bank_row,
   output logic [2:0][63:0] bank_data,
 
   output logic [2:0]       busy_banks,
-  output logic [9:0]       ring_words,
+  output logic [RING_COUNT_BITS-1:0] ring_words,
   output logic             pps_ready,
   output logic             writer_idle
 );
 
-  localparam logic [7:0] LAST_RING_ROW = 8'd249;
-  localparam logic [7:0] FIRST_PPS_ROW = 8'd250;
+  localparam logic [ROW_BITS-1:0] LAST_RING_ROW = ROW_BITS'(RING_ROWS - 1);
+  localparam logic [ROW_BITS-1:0] FIRST_PPS_ROW = ROW_BITS'(RING_ROWS);
 
-  function automatic logic [9:0] next_position(input logic [1:0] bank, input logic [7:0] row);
-    logic [9:0] position;
+  function automatic logic [ROW_BITS+1:0] next_position(input logic [1:0] bank, input logic [ROW_BITS-1:0] row);
+    logic [ROW_BITS+1:0] position;
     if (bank != 2'd2) begin
       position = {bank + 2'd1, row};
     end else if (row == LAST_RING_ROW) begin
-      position = {2'd0, 8'd0};
+      position = {2'd0, ROW_BITS'(0)};
     end else begin
-      position = {2'd0, row + 8'd1};
+      position = {2'd0, row + ROW_BITS'(1)};
     end
     return position;
   endfunction
@@ -54,7 +58,7 @@ module ssp_chunk_writer (
   logic [63:0]      partial;
   logic [3:0]       partial_count;
   logic [1:0]       ring_bank;
-  logic [7:0]       ring_row;
+  logic [ROW_BITS-1:0] ring_row;
 
   logic             line_end;
   logic [3:0]       new_count;
@@ -73,19 +77,19 @@ module ssp_chunk_writer (
   logic [63:0]      partial_next;
   logic [3:0]       partial_count_next;
   logic [1:0]       step_bank;
-  logic [7:0]       step_row;
+  logic [ROW_BITS-1:0] step_row;
   logic [1:0]       skip_bank;
-  logic [7:0]       skip_row;
+  logic [ROW_BITS-1:0] skip_row;
   logic [1:0]       ring_bank_next;
-  logic [7:0]       ring_row_next;
+  logic [ROW_BITS-1:0] ring_row_next;
 
   logic [1:0]       pps_bank;
-  logic [7:0]       pps_row;
+  logic [ROW_BITS-1:0] pps_row;
   logic [63:0]      pps_word;
 
   logic [1:0]       slot_valid;
   logic [1:0][1:0]  slot_bank;
-  logic [1:0][7:0]  slot_row;
+  logic [1:0][ROW_BITS-1:0] slot_row;
   logic [1:0][63:0] slot_data;
   logic [2:0]       slot_banks;
 
@@ -93,28 +97,28 @@ module ssp_chunk_writer (
   logic             announce_pps;
   logic             announce_pps_last;
   logic [1:0][1:0]  announce_bank;
-  logic [1:0][7:0]  announce_row;
+  logic [1:0][ROW_BITS-1:0] announce_row;
   logic [1:0][63:0] announce_data;
   logic [1:0]       announce_bank_0;
-  logic [7:0]       announce_row_0;
+  logic [ROW_BITS-1:0] announce_row_0;
   logic [63:0]      announce_data_0;
   logic [1:0]       announce_bank_1;
-  logic [7:0]       announce_row_1;
+  logic [ROW_BITS-1:0] announce_row_1;
   logic [63:0]      announce_data_1;
 
   logic [1:0]       macro_valid;
   logic [1:0][1:0]  macro_bank;
-  logic [1:0][7:0]  macro_row;
+  logic [1:0][ROW_BITS-1:0] macro_row;
   logic [1:0][63:0] macro_data;
   logic [1:0]       macro_bank_0;
-  logic [7:0]       macro_row_0;
+  logic [ROW_BITS-1:0] macro_row_0;
   logic [63:0]      macro_data_0;
   logic [1:0]       macro_bank_1;
-  logic [7:0]       macro_row_1;
+  logic [ROW_BITS-1:0] macro_row_1;
   logic [63:0]      macro_data_1;
   logic [2:0]       second_hit;
-  logic [9:0]       ring_words_step;
-  logic [9:0]       ring_words_next;
+  logic [RING_COUNT_BITS-1:0] ring_words_step;
+  logic [RING_COUNT_BITS-1:0] ring_words_next;
   logic             pps_ready_next;
 
   // register group clocks
@@ -224,7 +228,7 @@ module ssp_chunk_writer (
       partial       <= 64'd0;
       partial_count <= 4'd0;
       ring_bank     <= 2'd0;
-      ring_row      <= 8'd0;
+      ring_row      <= '0;
     end else begin
       partial       <= partial_next;
       partial_count <= partial_count_next;
@@ -235,7 +239,7 @@ module ssp_chunk_writer (
 
   // pps word placement and pic_width
   assign pps_bank = 2'(pps_index % 4'd3);
-  assign pps_row  = FIRST_PPS_ROW + 8'(pps_index / 4'd3);
+  assign pps_row  = FIRST_PPS_ROW + ROW_BITS'(pps_index / 4'd3);
 
   assign pps_word[7:0]   = (pps_index == 4'd1) ? pps_width[15:8] : pps_data[7:0];
   assign pps_word[15:8]  = (pps_index == 4'd1) ? pps_width[7:0] : pps_data[15:8];
@@ -348,13 +352,13 @@ module ssp_chunk_writer (
   // Both step as the write register loads, a cycle before the macro samples the write. A read issued
   // on the new count loads its request at the next edge, so the macro reads the word a cycle after
   // writing it.
-  assign ring_words_step = {9'd0, announce_valid[1]} + {9'd0, announce_valid[0] & ~announce_pps};
+  assign ring_words_step = RING_COUNT_BITS'(announce_valid[1]) + RING_COUNT_BITS'(announce_valid[0] & ~announce_pps);
   assign ring_words_next = ring_words + ring_words_step;
   assign pps_ready_next  = announce_valid[0] & announce_pps_last;
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_words <= 10'd0;
+      ring_words <= '0;
       pps_ready  <= 1'b0;
     end else begin
       ring_words <= ring_words_next;

@@ -1,4 +1,7 @@
-module ssp_mbist (
+module ssp_mbist #(
+  parameter int ROW_BITS    = 8,
+  parameter int READ_CYCLES = 1
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
@@ -13,7 +16,7 @@ module ssp_mbist (
   output logic [3:0]      bist_access,
   output logic            bist_write,
   output logic            bist_read,
-  output logic [7:0]      bist_addr,
+  output logic [ROW_BITS-1:0] bist_addr,
   output logic            bist_data,
   output logic            bist_check,
   output logic            bist_expect,
@@ -25,17 +28,20 @@ module ssp_mbist (
   localparam logic [2:0] DRAIN = 3'd6;
   localparam logic [2:0] SETUP = 3'd7;
 
-  // the idle phases reuse the row counter. Setup counts rows 254 and 255 after bist_select
+  // the idle phases reuse the row counter. Setup counts the last two rows after bist_select
   // rises, and drain counts rows 0 to 4, so the fail flags are sampled five cycles after the
-  // last read
-  localparam logic [7:0] SETUP_ROW = 8'd254;
-  localparam logic [7:0] DRAIN_ROW = 8'd4;
+  // last read, or six with a two-cycle read
+  localparam logic [ROW_BITS-1:0] SETUP_ROW = {{(ROW_BITS - 1){1'b1}}, 1'b0};
+  localparam logic [ROW_BITS-1:0] DRAIN_ROW = ROW_BITS'(4);
+  // With a two-cycle read, element 5 leaves an idle cycle after each read, so that no macro is read on
+  // two consecutive edges.
+  localparam logic [2:0] PAIRED_END = (READ_CYCLES == 2) ? 3'd6 : 3'd5;
 
   logic       gated_clk;
 
   logic [2:0] element;
   logic       second;
-  logic [7:0] row;
+  logic [ROW_BITS-1:0] row;
 
   logic       testing;
   logic       two_ops;
@@ -57,12 +63,12 @@ module ssp_mbist (
 
   // element decode
   assign testing    = !(element[2] && element[1]);
-  assign two_ops    = (element != 3'd0) && (element < 3'd5);
+  assign two_ops    = (element != 3'd0) && (element < PAIRED_END);
   assign descending = (element == 3'd3) || (element == 3'd4);
 
   // sequencing
   assign step        = running && (!two_ops || second);
-  assign row_last    = (element == DRAIN) ? (row == DRAIN_ROW) : (row == {8{!descending}});
+  assign row_last    = (element == DRAIN) ? (row == DRAIN_ROW) : (row == {ROW_BITS{!descending}});
   assign element_end = step && row_last;
   // elements 3 and 5 start on the row where the one before ended
   assign hold_row    = element_end && ((element == 3'd2) || (element == 3'd4));
@@ -86,7 +92,7 @@ module ssp_mbist (
       if (element_end && (element == DRAIN)) begin
         row <= SETUP_ROW;
       end else if (step && !hold_row) begin
-        row <= descending ? row - 8'd1 : row + 8'd1;
+        row <= descending ? row - ROW_BITS'(1) : row + ROW_BITS'(1);
       end
     end
   end
@@ -125,7 +131,7 @@ module ssp_mbist (
 
   // bus
   assign bist_access = bist_select & {4{testing}};
-  assign bist_write  = testing && ((element == 3'd0) || second);
+  assign bist_write  = testing && ((element == 3'd0) || (second && (READ_CYCLES == 1 || element != 3'd5)));
   assign bist_read   = testing && (element != 3'd0) && !second;
   assign bist_check  = bist_read;
   assign bist_addr   = row;

@@ -1,22 +1,27 @@
 module ssp_packetizer #(
-  parameter int DISPLAY_LIMIT = 4
+  parameter int DISPLAY_LIMIT   = 4,
+  parameter int CHUNK_BITS      = 12,
+  parameter int RING_ROWS       = 250,
+  parameter int ROW_BITS        = 8,
+  parameter int RING_COUNT_BITS = 10,
+  parameter int READ_CYCLES     = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic [11:0] chunk_size,
+  input  logic [CHUNK_BITS-1:0] chunk_size,
   input  logic [2:0]  slices,
   input  logic [9:0]  line_words,
   input  logic [15:0] line_bytes,
 
-  input  logic [9:0]  ring_words,
+  input  logic [RING_COUNT_BITS-1:0] ring_words,
   input  logic [2:0]  busy_banks,
   input  logic        pps_ready,
 
   output logic        read_valid,
   output logic [1:0]  read_bank,
-  output logic [7:0]  read_row,
+  output logic [ROW_BITS-1:0] read_row,
   input  logic [63:0] capture_0,
   input  logic [63:0] capture_1,
   input  logic [63:0] capture_2,
@@ -37,19 +42,19 @@ module ssp_packetizer #(
   localparam logic [1:0]  PACKET_IDLE    = 2'd0;
   localparam logic [1:0]  PACKET_PAYLOAD = 2'd1;
   localparam logic [1:0]  PACKET_CRC     = 2'd2;
-  localparam logic [7:0]  LAST_RING_ROW  = 8'd249;
-  localparam logic [7:0]  FIRST_PPS_ROW  = 8'd250;
+  localparam logic [ROW_BITS-1:0] LAST_RING_ROW = ROW_BITS'(RING_ROWS - 1);
+  localparam logic [ROW_BITS-1:0] FIRST_PPS_ROW = ROW_BITS'(RING_ROWS);
   localparam logic [9:0]  PPS_READS      = 10'd16;
   localparam logic [31:0] PPS_HEADER     = {4'd1, 4'd0, 8'd0, 16'd128};
 
-  function automatic logic [9:0] next_position(input logic [1:0] bank, input logic [7:0] row);
-    logic [9:0] position;
+  function automatic logic [ROW_BITS+1:0] next_position(input logic [1:0] bank, input logic [ROW_BITS-1:0] row);
+    logic [ROW_BITS+1:0] position;
     if (bank != 2'd2) begin
       position = {bank + 2'd1, row};
     end else if (row == LAST_RING_ROW) begin
-      position = {2'd0, 8'd0};
+      position = {2'd0, ROW_BITS'(0)};
     end else begin
-      position = {2'd0, row + 8'd1};
+      position = {2'd0, row + ROW_BITS'(1)};
     end
     return position;
   endfunction
@@ -68,24 +73,24 @@ module ssp_packetizer #(
   logic        packet_pps;
   logic [9:0]  reads_left;
   logic [1:0]  ring_bank;
-  logic [7:0]  ring_row;
-  logic [9:0]  read_count;
-  logic [9:0]  pps_mark;
+  logic [ROW_BITS-1:0] ring_row;
+  logic [RING_COUNT_BITS-1:0] read_count;
+  logic [RING_COUNT_BITS-1:0] pps_mark;
   logic [2:0]  slice_index;
-  logic [11:0] chunk_left;
+  logic [CHUNK_BITS-1:0] chunk_left;
 
   logic [1:0]  packet_state_next;
   logic        packet_pps_next;
   logic [9:0]  reads_left_next;
   logic [1:0]  ring_bank_next;
-  logic [7:0]  ring_row_next;
-  logic [9:0]  read_count_next;
+  logic [ROW_BITS-1:0] ring_row_next;
+  logic [RING_COUNT_BITS-1:0] read_count_next;
   logic        pps_pending_next;
-  logic [9:0]  pps_mark_next;
+  logic [RING_COUNT_BITS-1:0] pps_mark_next;
   logic [2:0]  slice_index_next;
-  logic [11:0] chunk_left_next;
+  logic [CHUNK_BITS-1:0] chunk_left_next;
   logic [1:0]  read_bank_next;
-  logic [7:0]  read_row_next;
+  logic [ROW_BITS-1:0] read_row_next;
   logic [3:0]  pps_header_stage_next;
   logic [3:0]  line_header_stage_next;
   logic [3:0]  crc_stage_next;
@@ -98,9 +103,9 @@ module ssp_packetizer #(
   logic        last_read;
   logic [3:0]  pps_index;
   logic [1:0]  pps_bank;
-  logic [7:0]  pps_row;
+  logic [ROW_BITS-1:0] pps_row;
   logic [1:0]  next_bank;
-  logic [7:0]  next_row;
+  logic [ROW_BITS-1:0] next_row;
   logic [3:0]  busy_lookup;
   logic        bank_free;
   logic        word_credit;
@@ -110,11 +115,11 @@ module ssp_packetizer #(
   logic        issue_crc;
   logic        issue_line_read;
   logic [1:0]  step_bank;
-  logic [7:0]  step_row;
+  logic [ROW_BITS-1:0] step_row;
 
   logic        chunk_over;
-  logic [11:0] chunk_after;
-  logic [11:0] chunk_next;
+  logic [CHUNK_BITS-1:0] chunk_after;
+  logic [CHUNK_BITS-1:0] chunk_next;
   logic [3:0]  bytes_a;
   logic        more_slices;
   logic [3:0]  bytes_b;
@@ -137,6 +142,8 @@ module ssp_packetizer #(
   logic [31:0]     remainder;
   logic [31:0]     remainder_next;
   logic [31:0]     remainder_update;
+  logic [31:0]     crc_data;
+  logic            crc_step;
   logic [DISPLAY_LIMIT-1:0][3:0] drain_bytes_next;
   logic [63:0]     transfer_next;
   logic [31:0]     out_data_next;
@@ -156,7 +163,6 @@ module ssp_packetizer #(
   assign request_load  = issue_header | issue_read | issue_crc | pps_ready | header_busy;
   assign drain_load    = issue_line_read | drain_report;
   assign transfer_load = read_stage[2];
-  assign crc_load      = pps_header_stage[3] | line_header_stage[3] | high_pending | read_stage[3];
 
   ssp_clock_gate u_clock_gate_request (
     .clk         (clk),
@@ -207,7 +213,7 @@ module ssp_packetizer #(
   // reads_left counts the 16 pps reads down, so its negation is the pps word index
   assign pps_index = 4'd0 - reads_left[3:0];
   assign pps_bank  = 2'(pps_index % 4'd3);
-  assign pps_row   = FIRST_PPS_ROW + 8'(pps_index / 4'd3);
+  assign pps_row   = FIRST_PPS_ROW + ROW_BITS'(pps_index / 4'd3);
 
   assign next_bank   = packet_pps ? pps_bank : ring_bank;
   assign next_row    = packet_pps ? pps_row : ring_row;
@@ -258,7 +264,7 @@ module ssp_packetizer #(
     if (issue_line_read) begin
       ring_bank_next  = step_bank;
       ring_row_next   = step_row;
-      read_count_next = read_count + 10'd1;
+      read_count_next = read_count + RING_COUNT_BITS'(1);
     end else begin
       ring_bank_next  = ring_bank;
       ring_row_next   = ring_row;
@@ -279,12 +285,12 @@ module ssp_packetizer #(
   end
 
   // drained bytes per local slice
-  assign chunk_over  = chunk_left > 12'd8;
-  assign chunk_after = chunk_left - 12'd8;
+  assign chunk_over  = chunk_left > CHUNK_BITS'(8);
+  assign chunk_after = chunk_left - CHUNK_BITS'(8);
   assign chunk_next  = chunk_over ? chunk_after : chunk_size + chunk_after;
-  assign bytes_a     = (chunk_left < 12'd8) ? {1'b0, chunk_left[2:0]} : 4'd8;
+  assign bytes_a     = (chunk_left < CHUNK_BITS'(8)) ? {1'b0, chunk_left[2:0]} : 4'd8;
   assign more_slices = {1'b0, slice_index} + 4'd1 < {1'b0, slices};
-  assign bytes_b     = (chunk_left < 12'd8 && more_slices) ? 4'd8 - bytes_a : 4'd0;
+  assign bytes_b     = (chunk_left < CHUNK_BITS'(8) && more_slices) ? 4'd8 - bytes_a : 4'd0;
 
   always_comb begin
     if (issue_header) begin
@@ -312,14 +318,14 @@ module ssp_packetizer #(
       packet_pps        <= 1'b0;
       reads_left        <= 10'd0;
       ring_bank         <= 2'd0;
-      ring_row          <= 8'd0;
-      read_count        <= 10'd0;
+      ring_row          <= '0;
+      read_count        <= '0;
       pps_pending       <= 1'b0;
-      pps_mark          <= 10'd0;
+      pps_mark          <= '0;
       slice_index       <= 3'd0;
-      chunk_left        <= 12'd0;
+      chunk_left        <= '0;
       read_bank         <= 2'd0;
-      read_row          <= 8'd0;
+      read_row          <= '0;
       pps_header_stage  <= 4'b0000;
       line_header_stage <= 4'b0000;
       crc_stage         <= 4'b0000;
@@ -381,31 +387,54 @@ module ssp_packetizer #(
     end
   end
 
-  // transfer register
-  always_comb begin
-    if (!read_stage[2]) begin
-      transfer_next = transfer;
-    end else begin
-      case (bank_stage[2])
-        2'd0: transfer_next = capture_0;
-        2'd1: transfer_next = capture_1;
-        default: transfer_next = capture_2;
-      endcase
+  // payload source
+  // With a one-cycle read a transfer register in the east strip takes the read word from the bank's capture
+  // register. With a two-cycle read the capture register is loaded a cycle later, so the output register
+  // takes both halves from it across the die, and the transfer gate clocks only the bank select.
+  if (READ_CYCLES == 1) begin : g_transfer
+    always_comb begin
+      if (!read_stage[2]) begin
+        transfer_next = transfer;
+      end else begin
+        case (bank_stage[2])
+          2'd0: transfer_next = capture_0;
+          2'd1: transfer_next = capture_1;
+          default: transfer_next = capture_2;
+        endcase
+      end
     end
-  end
 
-  always_ff @(posedge transfer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      transfer <= 64'd0;
-    end else begin
-      transfer <= transfer_next;
+    always_ff @(posedge transfer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        transfer <= 64'd0;
+      end else begin
+        transfer <= transfer_next;
+      end
     end
+
+    assign payload_word = high_pending ? transfer[63:32] : transfer[31:0];
+
+    assert property (@(posedge clk) disable iff (!rst_n) transfer_load || transfer_next == transfer);
+  end else begin : g_capture_select
+    logic [2:0]  payload_bank;
+    logic [63:0] payload_read;
+
+    // one-hot, so that each capture register's bus meets one AND-OR level
+    always_ff @(posedge transfer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        payload_bank <= 3'b000;
+      end else begin
+        payload_bank <= {bank_stage[2] == 2'd2, bank_stage[2] == 2'd1, bank_stage[2] == 2'd0};
+      end
+    end
+
+    assign payload_read = ({64{payload_bank[0]}} & capture_0) | ({64{payload_bank[1]}} & capture_1)
+                        | ({64{payload_bank[2]}} & capture_2);
+    assign payload_word = high_pending ? payload_read[63:32] : payload_read[31:0];
   end
 
   // output register
   assign header_word = pps_header_stage[3] ? PPS_HEADER : {4'd2, 4'd0, line_number, line_bytes};
-
-  assign payload_word = high_pending ? transfer[63:32] : transfer[31:0];
 
   always_comb begin
     if (high_pending | read_stage[3]) begin
@@ -440,16 +469,41 @@ module ssp_packetizer #(
   end
 
   // crc
+  // With a two-cycle read the CRC takes each payload word from the output register, a cycle after the word
+  // loads there, so that the path across the die ends at the output register. The CRC word then includes
+  // the update by the last payload word, which the output register still holds.
+  if (READ_CYCLES == 1) begin : g_crc_direct
+    assign crc_data = payload_word;
+    assign crc_step = high_pending | read_stage[3];
+    assign crc_load = pps_header_stage[3] | line_header_stage[3] | high_pending | read_stage[3];
+    assign crc      = ~remainder;
+  end else begin : g_crc_output
+    logic payload_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        payload_held <= 1'b0;
+      end else begin
+        payload_held <= high_pending | read_stage[3];
+      end
+    end
+
+    assign crc_data = out_data;
+    assign crc_step = payload_held;
+    assign crc_load = pps_header_stage[3] | line_header_stage[3] | payload_held;
+    assign crc      = payload_held ? ~remainder_update : ~remainder;
+  end
+
   ssp_crc32 u_crc (
     .remainder      (remainder),
-    .data           (payload_word),
+    .data           (crc_data),
     .remainder_next (remainder_update)
   );
 
   always_comb begin
     if (pps_header_stage[3] | line_header_stage[3]) begin
       remainder_next = 32'hFFFFFFFF;
-    end else if (high_pending | read_stage[3]) begin
+    end else if (crc_step) begin
       remainder_next = remainder_update;
     end else begin
       remainder_next = remainder;
@@ -463,8 +517,6 @@ module ssp_packetizer #(
       remainder <= remainder_next;
     end
   end
-
-  assign crc = ~remainder;
 
   // output control, ungated
   always_ff @(posedge clk or negedge rst_n) begin
@@ -521,8 +573,6 @@ module ssp_packetizer #(
            chunk_left, read_bank, read_row, pps_header_stage, line_header_stage, crc_stage});
 
   assert property (@(posedge clk) disable iff (!rst_n) drain_load || drain_bytes_next == drain_bytes);
-
-  assert property (@(posedge clk) disable iff (!rst_n) transfer_load || transfer_next == transfer);
 
   assert property (@(posedge clk) disable iff (!rst_n) output_load
     || {out_data_next, line_number_next} == {out_data, line_number});

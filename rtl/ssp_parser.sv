@@ -1,5 +1,7 @@
 module ssp_parser #(
-  parameter int NUM_SLICES = 20
+  parameter int NUM_SLICES = 20,
+  parameter int CHUNK_BITS = 12,
+  parameter int RING_WORDS = 750
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -24,7 +26,7 @@ module ssp_parser #(
   output logic [15:0]             frame_pic_height,
   output logic [4:0]              frame_slices,
 
-  output logic [11:0]             chunk_size,
+  output logic [CHUNK_BITS-1:0]   chunk_size,
   output logic [3:0][2:0]         display_slices,
   output logic [3:0][9:0]         display_line_words,
   output logic [3:0][15:0]        display_line_bytes,
@@ -81,7 +83,7 @@ module ssp_parser #(
   logic [3:0]                           pps_count;
   logic                                 frame_enable;
   logic [4:0]                           slice_index;
-  logic [11:0]                          bytes_left;
+  logic [CHUNK_BITS-1:0]                bytes_left;
   logic [15:0]                          line_count;
   logic                                 line_open;
   logic                                 completing;
@@ -97,7 +99,7 @@ module ssp_parser #(
   logic [3:0]                           bytes_second;
   logic [4:0]                           next_index;
   logic [4:0]                           advance_index;
-  logic [11:0]                          advance_left;
+  logic [CHUNK_BITS-1:0]                advance_left;
   logic [3:0][2:0]                      advance_rank;
   logic [1:0]                           display_first;
   logic [1:0]                           display_second;
@@ -184,15 +186,17 @@ module ssp_parser #(
     end
   endfunction
 
-  // largest chunk_size for n slices with 2 x ceil(n x chunk_size / 8) <= 750
-  function automatic logic [11:0] chunk_limit(input logic [4:0] count);
+  // largest chunk_size for n slices with 2 x ceil(n x chunk_size / 8) within the ring
+  localparam int LINE_BYTES_MAX = RING_WORDS / 2 * 8;
+
+  function automatic logic [CHUNK_BITS-1:0] chunk_limit(input logic [4:0] count);
     case (count)
-      5'd0, 5'd1: chunk_limit = 12'd3000;
-      5'd2: chunk_limit = 12'd1500;
-      5'd3: chunk_limit = 12'd1000;
-      5'd4: chunk_limit = 12'd750;
-      5'd5: chunk_limit = 12'd600;
-      default: chunk_limit = 12'd500;
+      5'd0, 5'd1: chunk_limit = CHUNK_BITS'(LINE_BYTES_MAX);
+      5'd2: chunk_limit = CHUNK_BITS'(LINE_BYTES_MAX / 2);
+      5'd3: chunk_limit = CHUNK_BITS'(LINE_BYTES_MAX / 3);
+      5'd4: chunk_limit = CHUNK_BITS'(LINE_BYTES_MAX / 4);
+      5'd5: chunk_limit = CHUNK_BITS'(LINE_BYTES_MAX / 5);
+      default: chunk_limit = CHUNK_BITS'(LINE_BYTES_MAX / 6);
     endcase
   endfunction
 
@@ -232,9 +236,9 @@ module ssp_parser #(
   assign bytes_first = chunk_ends ? bytes_left[3:0] : 4'd8;
   assign bytes_second = has_second ? 4'd8 - bytes_left[3:0] : 4'd0;
   assign advance_index = !chunk_ends ? slice_index : last_slice ? 5'd0 : next_index;
-  assign advance_left = !chunk_ends ? bytes_left - 12'd8
+  assign advance_left = !chunk_ends ? bytes_left - CHUNK_BITS'(8)
                       : last_slice ? chunk_size
-                      : chunk_size + bytes_left - 12'd8;
+                      : chunk_size + bytes_left - CHUNK_BITS'(8);
 
   always_comb begin
     advance_rank = display_rank;
@@ -265,12 +269,12 @@ module ssp_parser #(
     end else if (apply_now) begin
       display_first <= new_map[0];
       display_second <= new_map[1];
-      chunk_ends <= new_chunk_size[11:0] <= 12'd8;
+      chunk_ends <= new_chunk_size[CHUNK_BITS-1:0] <= CHUNK_BITS'(8);
       last_slice <= quotient[4:0] == 5'd1;
     end else if (write_now) begin
       display_first <= slice_owner(slice_display, advance_index);
       display_second <= slice_owner(slice_display, advance_index + 5'd1);
-      chunk_ends <= advance_left <= 12'd8;
+      chunk_ends <= advance_left <= CHUNK_BITS'(8);
       last_slice <= advance_index + 5'd1 == frame_slices;
     end
   end
@@ -338,7 +342,7 @@ module ssp_parser #(
       pps_count <= 4'd0;
       frame_enable <= 1'b0;
       slice_index <= 5'd0;
-      bytes_left <= 12'd0;
+      bytes_left <= '0;
       display_rank <= '0;
       line_count <= 16'd0;
       line_open <= 1'b0;
@@ -439,7 +443,7 @@ module ssp_parser #(
 
       if (apply_now) begin
         slice_index <= 5'd0;
-        bytes_left <= new_chunk_size[11:0];
+        bytes_left <= new_chunk_size[CHUNK_BITS-1:0];
         display_rank <= '0;
         line_count <= 16'd0;
       end
@@ -554,7 +558,7 @@ module ssp_parser #(
       end
     end
     crowded = most > 5'(DISPLAY_LIMIT);
-    oversize = new_chunk_size > {4'd0, chunk_limit(most)};
+    oversize = new_chunk_size > 16'(chunk_limit(most));
     if (new_chunk_size < 16'd8) begin
       cause = 4'd1;
     end else if (new_slice_width == 16'd0 || new_pic_width == 16'd0 || remainder != 16'd0) begin
@@ -607,12 +611,12 @@ module ssp_parser #(
     end
   end
 
-  assign chunk_size = frame_chunk_size[11:0];
+  assign chunk_size = frame_chunk_size[CHUNK_BITS-1:0];
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       logic [15:0] line_bytes;
-      line_bytes = scale(display_slices[d], {4'd0, chunk_size});
+      line_bytes = scale(display_slices[d], 16'(chunk_size));
       display_line_bytes[d] = line_bytes;
       display_line_words[d] = 10'(line_bytes[15:3] + 13'(line_bytes[2:0] != 3'd0));
     end
@@ -655,7 +659,8 @@ module ssp_parser #(
 
   ssp_rate_model #(
     .DISPLAY_LIMIT (DISPLAY_LIMIT),
-    .RANK_BITS     (RANK_BITS)
+    .RANK_BITS     (RANK_BITS),
+    .CHUNK_BITS    (CHUNK_BITS)
   ) u_rate_model (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -681,7 +686,7 @@ module ssp_parser #(
     .chunk_size           (chunk_size),
     .display_slices       (display_slices),
     .config_load          (config_load),
-    .load_chunk_size      (new_chunk_size[11:0]),
+    .load_chunk_size      (new_chunk_size[CHUNK_BITS-1:0]),
     .drain_bytes          (drain_bytes)
   );
 
@@ -717,7 +722,7 @@ module ssp_parser #(
   // the decoded position follows the position registers
   assert property (@(posedge clk) disable iff (!rst_n)
     display_first == slice_owner(slice_display, slice_index) && display_second == slice_owner(slice_display, next_index)
-    && chunk_ends == (bytes_left <= 12'd8) && last_slice == (next_index == frame_slices));
+    && chunk_ends == (bytes_left <= CHUNK_BITS'(8)) && last_slice == (next_index == frame_slices));
 
   // checks are ready before the last pps word, and a frame is applied only when idle or unchanged
   assert property (@(posedge clk) disable iff (!rst_n) !pps_last || setup_step == STEP_READY);

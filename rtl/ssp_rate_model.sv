@@ -1,6 +1,7 @@
 module ssp_rate_model #(
   parameter int DISPLAY_LIMIT = 4,
-  parameter int RANK_BITS     = 2
+  parameter int RANK_BITS     = 2,
+  parameter int CHUNK_BITS    = 12
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -26,20 +27,23 @@ module ssp_rate_model #(
   input  logic [3:0][2:0]      passed_if_written,
   input  logic [3:0][2:0]      passed_if_held,
 
-  input  logic [11:0]          chunk_size,
+  input  logic [CHUNK_BITS-1:0] chunk_size,
   input  logic [3:0][2:0]      display_slices,
   input  logic                 config_load,
-  input  logic [11:0]          load_chunk_size,
+  input  logic [CHUNK_BITS-1:0] load_chunk_size,
 
   input  logic [3:0][DISPLAY_LIMIT-1:0][3:0] drain_bytes
 );
 
+  // room for two chunks of a slice
+  localparam int ROOM_BITS = CHUNK_BITS + 1;
+
   logic                                        model_clk;
   logic                                        model_enable;
   logic                                        drain_any;
-  logic [3:0][DISPLAY_LIMIT-1:0][12:0]         room;
-  logic [3:0][DISPLAY_LIMIT-1:0][12:0]         room_if_written;
-  logic [3:0][DISPLAY_LIMIT-1:0][12:0]         room_if_held;
+  logic [3:0][DISPLAY_LIMIT-1:0][ROOM_BITS-1:0] room;
+  logic [3:0][DISPLAY_LIMIT-1:0][ROOM_BITS-1:0] room_if_written;
+  logic [3:0][DISPLAY_LIMIT-1:0][ROOM_BITS-1:0] room_if_held;
   logic [3:0][DISPLAY_LIMIT-1:0][3:0]          written;
   logic [3:0][DISPLAY_LIMIT-1:0][4:0]          drained;
   logic [3:0][DISPLAY_LIMIT-1:0]               short_if_written;
@@ -89,7 +93,7 @@ module ssp_rate_model #(
         logic signed [6:0] need_written;
         logic signed [6:0] need_held;
         active = 3'(r) < display_slices[d];
-        low = room[d][r][12:4] == 9'd0;
+        low = room[d][r][ROOM_BITS-1:4] == '0;
         need_written = 7'sd8 + $signed({3'b0, written[d][r]}) - $signed({2'b0, drained[d][r]});
         need_held = 7'sd8 - $signed({2'b0, drained[d][r]});
         short_if_written[d][r] = active & low & (3'(r) >= passed_if_written[d])
@@ -125,15 +129,15 @@ module ssp_rate_model #(
   // Both next values are formed from registered state and the drains, so that write_now, which
   // carries in_valid, only selects between them at the register. The late byte counts pass a
   // five-bit add, whose carry or borrow selects the upper bits stepped from the register.
-  function automatic logic [12:0] step_room(input logic [12:0] value, input logic signed [5:0] change);
+  function automatic logic [ROOM_BITS-1:0] step_room(input logic [ROOM_BITS-1:0] value, input logic signed [5:0] change);
     logic signed [5:0] low;
     low = $signed({2'b00, value[3:0]}) + change;
     if (low[5]) begin
-      step_room = {value[12:4] - 9'd1, low[3:0]};
+      step_room = {value[ROOM_BITS-1:4] - (ROOM_BITS - 4)'(1), low[3:0]};
     end else if (low[4]) begin
-      step_room = {value[12:4] + 9'd1, low[3:0]};
+      step_room = {value[ROOM_BITS-1:4] + (ROOM_BITS - 4)'(1), low[3:0]};
     end else begin
-      step_room = {value[12:4], low[3:0]};
+      step_room = {value[ROOM_BITS-1:4], low[3:0]};
     end
   endfunction
 
@@ -171,11 +175,12 @@ module ssp_rate_model #(
   // fullness follows written and drained bytes, and stays within capacity
   for (genvar d = 0; d < 4; d++) begin : g_display_checks
     for (genvar r = 0; r < DISPLAY_LIMIT; r++) begin : g_slice_checks
-      logic [12:0] fullness;
+      logic [ROOM_BITS-1:0] fullness;
       assign fullness = {chunk_size, 1'b0} - room[d][r];
 
       assert property (@(posedge clk) disable iff (!rst_n)
-        $past(rst_n) !== 1'b1 || fullness == $past(fullness + (write_now ? 13'(written[d][r]) : 13'd0) - 13'(drained[d][r])));
+        $past(rst_n) !== 1'b1
+        || fullness == $past(fullness + (write_now ? ROOM_BITS'(written[d][r]) : '0) - ROOM_BITS'(drained[d][r])));
 
       assert property (@(posedge clk) disable iff (!rst_n)
         room[d][r] <= {chunk_size, 1'b0});

@@ -1,5 +1,7 @@
 module ssp_regs #(
-  parameter int NUM_SLICES = 20
+  parameter int          NUM_SLICES = 20,
+  parameter logic [15:0] BLOCK_CODE = ssp_release_pkg::BLOCK_CODE,
+  parameter logic [7:0]  RELEASE    = ssp_release_pkg::RELEASE
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -207,7 +209,7 @@ module ssp_regs #(
                                         1'b0, display_slices[0],
                                         3'b0, frame_slices};
       ADDR_FRAME_COUNT:   read_value = {rejected_frames, accepted_frames};
-      ADDR_ID:            read_value = {ssp_release_pkg::BLOCK_CODE, ssp_release_pkg::RELEASE, metal_revision};
+      ADDR_ID:            read_value = {BLOCK_CODE, RELEASE, metal_revision};
       default:            read_value = 32'b0;
     endcase
   end
