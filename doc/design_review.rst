@@ -1,7 +1,7 @@
 Mutarex-SSP design review
 =========================
 
-Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2, rows DR-19 to DR-23 from the review of the 150 MHz grade of release 1.3, and rows DR-24 to DR-28 from the review of the compact derivative of release 1.4. A covering test or run is named only once it exists and passes. Runs are those of the top-level testbench.
+Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2, rows DR-19 to DR-23 from the review of the 150 MHz grade of release 1.3, and rows DR-24 to DR-28 from the review of the compact derivative of release 1.4. In this table a covering test or run is named only once it exists and passes. The review of the wide-ring derivative of release 1.5 follows in a section of its own. Runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,33 @@ Each row is a fault shown with a concrete case, with the change made to the desi
      - Serious
      - Every folder of a layout, its checks, sign-off runs and ECO changes included, is under build/BLOCK, and each layout has its own drill configurations. The block is shown unchanged by its final DEF and by a layer XOR of its GDS (scripts/gds_xor).
      - the block's DEF compared with release 1.3's and its GDS XOR; the drill on each layout (run record Release 1.4)
+
+Release 1.5 plan review
+-----------------------
+
+The plan of the wide-ring derivative was reviewed against the requirements for ordinary operation, for limits and mode changes, and for budgets, with the block's specification, RTL and constraints and the macro's datasheet, Liberty and behavioural model at hand. Three serious faults were shown, and each was confirmed in the RTL or the constraint files. The review also recomputed, and found sound, the five-cycle latency and word order of the two-cycle read, busy_banks and a read after a write, the BIST idle cycles (5,632 cycles per display), the ring and counter sizes, hold at the launch edge, the power of a BIST run (about 27 mW of SRAM power, against about 37 mW at full load) and the outline (a die of about 4.59 mm2, or 4.63 mm2 at 52.5% utilization, against the limit of 4.75 mm2). The covering runs are named before they exist and are marked until they have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-29
+     - Four displays with one slice each at chunk_size 6,000 pass the derivative's check 6 (1,500 of 1,518 ring words). chunk_size is 12 bits wide from the parser on (frame_chunk_size, bytes_left, the chunk_size ports of the rate model and the packetizers, chunk_limit), so the units run at 1,904 bytes, cut the chunks in the wrong places and send bytes to the wrong displays under valid CRCs. A boundary case at five slices cannot show it.
+     - Serious
+     - chunk_size is 13 bits wide in the derivative (CHUNK_BITS) through the parser, the check 6 table (6,072 down to 1,214 bytes), the rate model's load value and assertions and the packetizer's chunk count, and the room counters have 14 bits.
+     - display runs of the derivative with one slice on each display, chunk_size 4,096 and 6,072 accepted and 6,073 rejected; a mutant on bit 12 of chunk_size. Not yet run.
+   * - DR-30
+     - Without the transfer register the CRC would take its word from the half select in the cycle in which the output register does, so the CRC remainder becomes an endpoint of the path from a west-column capture register, with about 2.4 mm of wire, the bank and half selects and a 32-bit CRC update. In the block high_pending to the remainder is already the packetizer's worst path (+0.610 ns at 7.299 ns at release 1.0), and the wire adds about 2.5 to 2.8 ns.
+     - Serious
+     - The CRC takes each payload word from the output register a cycle later, so the path across the die ends at the output register alone. The CRC word is the complement of the remainder updated with the word that the output register still holds, which keeps the block's packets. The budget of the path starts from the block's capture to transfer slack (Mutarex-SSP specification, section Capture to output path).
+     - path classes of the derivative's trial clock tree and final layout, with the capture to output class apart from the class within a packetizer; the CRC checks of the display runs. Not yet run.
+   * - DR-31
+     - Written into the shared func and mbist constraint files with a pattern like that of the A_DOUT capacitance line (u_buffer_*.u_bank_*.u_macro), the two-cycle exception also matches the 256x64 macros. The one-cycle read of the block and of the compact derivative would then be timed over two cycles, and their hand-off constraints would carry the relaxation. Restricted to the 512x64 cell, the same line matches nothing in those layouts, which the flow rejects.
+     - Serious
+     - The exception stands in a constraint file of its own, read only by the derivative's design file, flow setup, sign-off configuration and hand-off constraints, with a reason that cites the kit's behavioural model of the macro.
+     - the view check counting the exception's endpoints, 768 capture register inputs in the derivative and none in the constraints of the block and the compact derivative at either grade, and seen to fail once on a bad input. Not yet run.

@@ -486,3 +486,29 @@ views are written by ``make views BLOCK=mutarex_ssp_compact`` to build/mutarex_s
 Displays 0 and 1 share a band of macros, as do displays 2 and 3, so their output groups stand one above the
 other, 20 um apart, in display order. The chip must connect its grid to every tap of the derivative as for the
 block, and its 150 MHz margin of +0.185 ns leaves less room for a metal fix than the block's +0.299 ns.
+
+Wide-ring derivative
+--------------------
+
+mutarex_ssp_wide is a third layout, for displays whose compressed lines are longer than the block's ring allows. It is a cell of its own name, mutarex_ssp_wide, in its GDS, LEF, Liberty and netlist, and it has one speed grade, 137 MHz. It contains twelve RM_IHPSG13_1P_512x64_c2_bm_bist macros. The ports and their edges and order, the port budgets, the clocks at the 137 MHz grade, the resets, the register port, test access and the metal fix procedure are those of the block. The ring, the limits of frame check 6, the length of a BIST run (about 165 us at 137 MHz) and the ID are given in the interface specification, section Wide-ring derivative. Its views are written by ``make views BLOCK=mutarex_ssp_wide`` to build/mutarex_ssp_wide/views, with constraints at 137 MHz only (mutarex_ssp_wide_MODE_137.sdc).
+
+No layout of the derivative has been built yet. Its outline, pin places, taps, clock insertion, slack and power will be given here from its final layout.
+
+Read multicycle path
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative reads each macro over two cycles (Mutarex-SSP specification, section Two-cycle read). Its func and mbist constraints time the path from a macro's A_CLK through A_DOUT to the capture register beside it over two cycles for setup, with hold at the launch edge, at the 768 capture register inputs and nowhere else. The hand-off constraints of the derivative carry this exception with its reason. A chip that times the derivative flat, with its netlist and SPEF, must read these constraints or the exception in them, or the 768 paths will show as failing by about one cycle. The Liberty views time the ports only and do not depend on it. The constraints of the block and of the compact derivative have no such exception.
+
+The exception rests on properties of the macro that the chip team must hold against any later release of the PDK:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Source
+   * - A_DOUT holds its value from one read to the next, through writes with A_REN low and cycles without access
+     - Not stated in the macro's datasheet. The design relies on the kit's behavioural model of the macro core, whose output register loads only on a read or a write-through
+   * - Clock to A_DOUT is at least 2.32 ns at the fast corner, which covers hold at the launch edge
+     - The macro's fast Liberty in the PDK
+
+Should a later PDK or a measurement of the macro show A_DOUT changing between reads, the derivative's read is no longer covered by its constraints and must be timed again. The design itself never writes through and never reads a macro on two consecutive edges, which assertions check in every testbench run on the RTL and the final netlist. Nothing of this is visible at the ports, and the chip adds nothing for it.

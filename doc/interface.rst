@@ -1,7 +1,7 @@
 Mutarex-SSP interface
 =====================
 
-Mutarex-SSP receives one DSC 1.2 super-frame on a 64-bit valid/ready stream and sends each display's share of it on one of four 32-bit credit-based streams. This document specifies everything that is visible at the block's ports and registers. NUM_SLICES is the synthesis parameter that sets the number of slice columns tracked (8, 12, 16, 20 or 24, with 20 as the default). All ports are synchronous to core_clk except the register port, which is synchronous to reg_clk.
+Mutarex-SSP receives one DSC 1.2 super-frame on a 64-bit valid/ready stream and sends each display's share of it on one of four 32-bit credit-based streams. This document specifies everything that is visible at the block's ports and registers. NUM_SLICES is the synthesis parameter that sets the number of slice columns tracked (8, 12, 16, 20 or 24, with 20 as the default). All ports are synchronous to core_clk except the register port, which is synchronous to reg_clk. The wide-ring derivative mutarex_ssp_wide has the same ports and registers with a larger ring, and the figures in which it differs are given in section Wide-ring derivative.
 
 One layout serves two speed grades. The 137 MHz grade runs core_clk at up to 137 MHz (7.299 ns) and the 150 MHz grade at up to 150 MHz (6.667 ns), which carries 9.6 Gbit/s at the input. Ports, registers, packet formats and every latency counted in core_clk cycles are the same at both grades, and so are the timing budgets outside the block, which are absolute figures (Mutarex-SSP integration notes, section Port budgets). reg_clk runs at up to 25 MHz at either grade.
 
@@ -402,3 +402,38 @@ test_mode selects the clock of the register-port flip-flops and the path of both
 3. Restart both clocks, each with a full low phase before its first rising edge.
 
 Registers keep their values through the sequence. A register access must not be in progress while test_mode changes: reg_ack must be low and reg_req must stay low until the clocks run again. scan_en changes only between shift and capture, with core_clk stopped low.
+
+Wide-ring derivative
+--------------------
+
+mutarex_ssp_wide holds 1,518 words in the ring of each display, where the block holds 750. Its ports, input framing, packet formats, credits, register map, resets and test access are those of the block, and so are the five-cycle read latency and the order of the words in each packet. It has one speed grade, 137 MHz. The figures in which it differs are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Wide-ring derivative
+   * - Ring of each display
+     - 750 words (6,000 bytes)
+     - 1,518 words (12,144 bytes)
+   * - Frame check 6 (cause 6) rejects a display with n slices when
+     - 2 x ceil(n x chunk_size / 8) is greater than 750
+     - 2 x ceil(n x chunk_size / 8) is greater than 1,518
+   * - Largest chunk_size for one, two, three, four and five slices on a display
+     - 3,000, 1,500, 1,000, 750 and 600 bytes
+     - 6,072, 3,036, 2,024, 1,518 and 1,214 bytes
+   * - Capacity of a slice (2 x chunk_size)
+     - Up to 6,000 bytes
+     - Up to 12,144 bytes
+   * - Memory BIST run
+     - About 10,400 core_clk cycles
+     - About 22,600 core_clk cycles
+   * - ID in the base layers
+     - 0x5350_1300 (BLOCK_CODE 0x5350, RELEASE 0x13)
+     - 0x5357_1500 (BLOCK_CODE 0x5357, RELEASE 0x15)
+   * - core_clk
+     - Up to 137 MHz or 150 MHz by speed grade
+     - Up to 137 MHz
+
+On a display with one slice the derivative therefore accepts a chunk_size of 6,072 and rejects 6,073 with REJECT_CAUSE 6. FRAME_SIZE reports chunk_size in its 16 bits as in the block, and FRAME_SLICES reports NUM_SLICES 20.

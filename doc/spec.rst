@@ -1083,3 +1083,272 @@ Derivative spares and clock
 The spare clusters follow section Spare cells. They aim at about 1.1% of the standard-cell area and count in the utilization, and each flop must lie within 200 um of the centre of a complete cluster. The rule of 20 um clear of the macro halos leaves 115.5 um of the 155.51 um between the halos of a channel for cluster sites. The number of clusters follows from the placement and is that of the final layout in the run record Compact derivative.
 
 The clock structure is that of the block, with the spine down the centre channel and ribs along the three logic channels and the two strips. A display's banks face two channels here, so a gate moved to the centre of its loads can stand 300 um from its enable logic and from the scan enable leaf that placement gave it. After the move the scan enable tree is built again for the gates' new places, and a gate more than 100 um from the driver of its enable gets a buffer beside that driver. The spine reaches the rib of channel 2 after about 1.11 mm instead of 1.23 mm, and the strip ribs are 140 um shorter. The channel ribs keep their length, because the columns are as wide as in the block. The budgets of section Clock insertion stay as they are, and the shorter spine adds to the margin of the segment from the pin to the rib tap. The measured insertion and skew are given in the run record Compact derivative.
+
+Wide-ring derivative
+--------------------
+
+mutarex_ssp_wide is a derivative of the block for displays with longer compressed lines. Frame check 6 refuses a display whose two lines do not fit its ring of 750 words, so no display line of the block can be longer than 3,000 bytes. A head unit that sends wider slices, or more bits per pixel at a lower line rate with the input still at one word per cycle, cannot use the block. The derivative doubles the line storage with an RM_IHPSG13_1P_512x64_c2_bm_bist macro (784.48 x 191.34 um) in each of the twelve banks. Its units, ports, pin edges, register map, NUM_SLICES (20) and targets are those of the block at 137 MHz, which is its only speed grade. Its sign-off configuration, mutarex_ssp_wide, takes the block's limits with a die area of at most 4,750,000 um2. The block and the compact derivative do not change and are built from the same commit. Where this section gives no rule, the derivative follows the sections above.
+
+Ring and frame check 6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has 512 rows. Rows 0 to 505 hold the ring and rows 506 to 511 the PPS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Bank
+     - Row
+   * - Ring word w (0 to 1,517)
+     - w mod 3
+     - w div 3 (0 to 505)
+   * - PPS word j (0 to 15)
+     - j mod 3
+     - 506 + j div 3 (506 to 511)
+
+The ring holds 3 x 506 = 1,518 words, or 12,144 bytes, for each display. The row wraps from 505 to 0, and A_ADDR and A_BIST_ADDR have nine bits.
+
+Frame check 6 keeps 2 x ceil(n x chunk_size / 8) at or below 1,518 for a display with n slices, which holds exactly when n x chunk_size is at most 759 x 8 = 6,072 bytes. The argument of section Slice capacity does not depend on the ring size, so an accepted frame cannot overflow the ring at any credit rate. In the block and the derivative the bound on n x chunk_size is 12 x RING_ROWS bytes, because three banks of eight-byte words must hold two lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slices on the display (n)
+     - Largest chunk_size, block (bytes)
+     - Largest chunk_size, derivative (bytes)
+     - Ring words per line, derivative
+   * - 1
+     - 3,000
+     - 6,072
+     - 759
+   * - 2
+     - 1,500
+     - 3,036
+     - 759
+   * - 3
+     - 1,000
+     - 2,024
+     - 759
+   * - 4
+     - 750
+     - 1,518
+     - 759
+   * - 5
+     - 600
+     - 1,214
+     - 759
+
+The derivative is built with NUM_SLICES at 20, so a display has at most five slices.
+
+Counter widths
+~~~~~~~~~~~~~~
+
+The block carries chunk_size in 12 bits from the parser on, which holds its largest value of 3,000. In the derivative a display with one slice may take 6,072 bytes, which 12 bits would wrap. Four displays of one slice each at chunk_size 6,000 pass check 6 (1,500 of 1,518 words), but units of 12 bits would run at 6,000 - 4,096 = 1,904 bytes, cut the chunks in the wrong places and send bytes to the wrong displays under valid CRCs. chunk_size is therefore 13 bits wide in the derivative from the parser on: the active configuration (frame_chunk_size), the byte count of the current chunk (bytes_left), the check 6 table (chunk_limit), the rate model's load value and assertions, and the packetizer's chunk count (chunk_left). Check 6 compares the whole 16-bit PPS field with the table, so every accepted value fits in 13 bits. Line words (at most 759) and line bytes (at most 6,072) keep the block's 10 and 16 bits.
+
+Each room counter is loaded with 2 x chunk_size, up to 12,144 bytes, so it has 14 bits where the block's has 13. A cycle changes the room by -8 to +8 bytes whatever the counter's width, so the late drain counts still pass the same five-bit add on the low four bits. Its carry or borrow selects the upper field, bits 13:4, stepped by one from the register. Only this registered step widens by a bit, and it stays off the drain path. The flags keep their shortcut. A word writes at most eight bytes to a slice, so a room of 16 bytes or more cannot fall below eight in one cycle, and the compare with the drain counts matters only while bits 13:4 are all zero.
+
+ring_words counts modulo 2,048 (11 bits), where the block counts modulo 1,024. The packetizer finds unread words by comparing its read count with ring_words, so the modulus must exceed the most words that can be unread, which is the whole ring. The read count and the PPS mark have 11 bits as well.
+
+Full load of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's full load is all 20 slices, five on each display, at the largest chunk_size of 1,214 bytes and one input word per cycle. The one-display and idle workloads use the same sizes, and bench_input_words_per_cycle is measured on the full-load run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Block
+     - Derivative
+   * - Input line
+     - 20 x 600 = 12,000 bytes, 1,500 words
+     - 20 x 1,214 = 24,280 bytes, 3,035 words
+   * - One display's line
+     - 3,000 bytes, 375 ring words
+     - 6,070 bytes, 759 ring words with 2 bytes of padding
+   * - Two lines of one display
+     - 750 words, the whole ring
+     - 1,518 words, the whole ring
+   * - Capacity of one slice
+     - 1,200 bytes
+     - 2,428 bytes
+   * - Output port use
+     - 752 words in 1,500 cycles, about 50%
+     - 1,520 words in 3,035 cycles, about 50%
+
+Two-cycle read
+~~~~~~~~~~~~~~
+
+The kit's slow Liberty gives the 512x64 macro a clock to A_DOUT of 6.42 to 6.73 ns, against 5.15 to 5.46 ns for the 256x64 macro, and the same input setup and hold times. With the 5% late derate that is about 6.9 ns at the loads and clock slews of this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, 7.299 ns
+     - Block, one cycle
+     - 512x64, one cycle
+     - 512x64, two cycles
+   * - Clock to A_DOUT with the late derate
+     - 5.6 ns
+     - About 6.9 ns
+     - About 6.9 ns
+   * - Time to the capture edge, less the 0.22 ns setup uncertainty
+     - 7.08 ns
+     - 7.08 ns
+     - 14.38 ns
+   * - Left for the wire, the capture flop's setup (about 0.3 ns) and the derate on unshared clock branches (about 0.1 ns)
+     - About 1.5 ns
+     - About 0.2 ns
+     - About 7.5 ns
+
+A one-cycle read would miss. Even the whole 0.6 ns skew limit spent as macro clock lead would leave almost nothing, and no skew for the rest of the tree. The read therefore takes two cycles, and the transfer register is removed so that the latency stays at five cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Block
+     - Derivative
+   * - k
+     - The request register holds bank and row
+     - The request register holds bank and row
+   * - k+1
+     - The macro has sampled the request, and A_DOUT settles
+     - The macro has sampled the request, and A_DOUT starts to settle
+   * - k+2
+     - Capture register beside the macro
+     - A_DOUT settles
+   * - k+3
+     - Transfer register in the east strip, with the bank select
+     - Capture register beside the macro
+   * - k+4
+     - Output register drives the low 32 bits on outD_data
+     - Output register drives the low 32 bits, taken from the capture register through the bank and half selects
+   * - k+5
+     - Output register drives the high 32 bits
+     - Output register drives the high 32 bits
+
+The capture register still loads from A_DOUT with no logic between, through its bank's own clock gate, whose read flag now waits one more edge. It then holds until the next read of its bank. That read comes at least two cycles later, so its capture edge is no earlier than the edge at which the output register takes the high word. The bank select is registered one-hot in the packetizer, so that each capture bus meets one AND-OR level. Header and CRC words keep the delay of the block, and packets leave with the block's word order and timing.
+
+Read multicycle path
+~~~~~~~~~~~~~~~~~~~~
+
+The path from each macro's A_CLK through A_DOUT to its capture register is timed over two cycles for setup, with hold at the launch edge, in the func and mbist modes. The exception ends at the capture registers u_buffer_*.capture_*[*] alone, 768 endpoints (four displays, three banks, 64 bits), and no other path from a macro is relaxed. It stands in a constraint file of its own (constraints/wide_read.sdc), which only the derivative's design file, flow setup, sign-off configuration and hand-off constraints read. The block and the compact derivative share the other constraint files, where a pattern on u_buffer_*.u_bank_*.u_macro would also match their 256x64 macros and relax their one-cycle read. The view check counts the endpoints of the exception, 768 in the derivative and none in the constraints of the other two layouts at either grade. The shift mode, at 40 ns, needs no exception.
+
+The exception is safe only while A_DOUT holds from the macro's sampling edge until the capture edge two cycles later. In the kit's behavioural model of the macro core, the output register loads only on a read or on a write with A_REN high (a write-through). A write with A_REN low, or a cycle without access, leaves A_DOUT as it was. The macro's datasheet does not state this, so the Mutarex-SSP integration notes list it as an assumption of the design. The derivative keeps two rules, on the functional and on the BIST port:
+
+* No macro is read on two consecutive edges.
+* No macro writes through, so A_REN and A_WEN are never both high while the port is enabled.
+
+Functional reads keep the first rule by construction. Each read brings two output words and the port takes one a cycle, so a display reads at most every other cycle, and consecutive reads of a display go to different banks. The BIST controller keeps it with an idle cycle after each read of the last March element (section BIST timing of the derivative). A bank's port is busy only at its sampling edge, so the writer may write the bank between a read and its capture, and busy_banks, the bank choice and the write priority stay as in the block. A word written at one edge can still be read at the next (section Chunk writer).
+
+Hold is checked at the launch edge, where the next access of the bank may change A_DOUT. The kit's fast Liberty gives a clock to A_DOUT of at least 2.32 ns, far more than the capture flop's hold time, the hold uncertainty and the macros' clock lead together.
+
+Three assertions hold the rules in every testbench run on the RTL and on the final netlist. No macro is read on two consecutive edges, A_REN and A_WEN are never both high with the port enabled, and each capture register loads exactly at the second edge after its bank's read.
+
+Capture to output path
+~~~~~~~~~~~~~~~~~~~~~~
+
+Without the transfer register, the word crosses the die in one cycle from the capture register to the packetizer's output register, through the bank select and the half select. The farthest such path, from a west-column macro to the east strip, is about 2.4 mm long by estimate from the planned outline, against 2.1 mm to the block's transfer register.
+
+The path ends at the output register alone. The CRC takes each payload word from the output register (outD_data) one cycle after it loads there, not from the half select, so the CRC update stays inside the east strip. In the block, high_pending to the CRC remainder is already the packetizer's worst path (+0.610 ns at 7.299 ns, run record Final layout and whole sign-off), and the wire across the die would add about 2.5 to 2.8 ns to it. The CRC word that follows the last payload word is the complement of the remainder updated with the word that the output register then holds, so it equals the block's.
+
+The budget of the path starts from the block's capture to transfer figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slack
+   * - Capture register to transfer register, release 1.3 layout at 6.667 ns (run record 150 MHz grade: path classes)
+     - +1.410 ns
+   * - The longer cycle at 7.299 ns
+     - +0.632 ns
+   * - About 0.3 mm more wire, at the block's 2.2 ns for 2.1 mm
+     - About -0.3 ns
+   * - Two more multiplexer levels, the half select and the output word select, at about 0.25 ns each for a two-input multiplexer of the kit at the slow corner
+     - About -0.5 ns
+   * - Capture register to output register at 7.299 ns, by estimate
+     - About +1.2 ns
+
+The path classes of the trial clock tree and of the final layout give the capture to output class apart from the class within a packetizer.
+
+BIST timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+u_mbist runs the block's March C- over rows 0 to 511, ten operations per row. Elements up(r0, w1) to down(r1, w0) follow each read with a write, so their reads of a macro are two edges apart. The last element, up(r0), reads every cycle in the block, so the derivative's controller leaves an idle cycle after each of its 512 reads. A display then takes 10 x 512 + 512 = 5,632 cycles, and a run with the idle cycles around each change of display takes about 22,600 core_clk cycles. The collars compare the capture register four cycles after the controller issues a read, where the block's compare after three, because the capture register loads one cycle later. A display's fail flags are sampled six cycles after its last read, against five in the block.
+
+Identification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's ID reads 0x5357_1500 in its base layers (BLOCK_CODE 0x5357, RELEASE 0x15, METAL_REVISION 0), so software can tell it from the block and knows its larger limit of check 6. The block and the compact derivative keep 0x5350_1300. ssp_release_pkg holds both pairs of values, and each top passes its own to u_regs as parameters. METAL_REVISION and its tie cells are as in section Identification.
+
+Selection in the RTL
+~~~~~~~~~~~~~~~~~~~~
+
+One RTL serves the three layouts. The shared units take the sizes that differ as parameters whose defaults are the block's values, and each top sets them as local parameters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Block
+     - Derivative
+     - Sets
+   * - RING_ROWS
+     - 250
+     - 506
+     - Ring rows, the row wrap and the first PPS row. The parser takes 3 x RING_ROWS as its ring size for check 6
+   * - ROW_BITS
+     - 8
+     - 9
+     - A_ADDR, A_BIST_ADDR, the row pointers and the BIST row counter
+   * - RING_COUNT_BITS
+     - 10
+     - 11
+     - ring_words, the packetizer's read count and PPS mark
+   * - CHUNK_BITS
+     - 12
+     - 13
+     - chunk_size from the parser on, and one bit more for the room counters
+   * - READ_CYCLES
+     - 1
+     - 2
+     - The capture edge, the transfer register, the CRC's source, the BIST idle cycle and the collars' compare delay
+   * - BLOCK_CODE, RELEASE
+     - 0x5350, 0x13
+     - 0x5357, 0x15
+     - The ID register
+
+The top module mutarex_ssp_wide has the ports of mutarex_ssp with the same names, widths and directions, and NUM_SLICES is 20 by default in both. The two tops include the same port list and body from rtl/, so every instance of the derivative has the block's name (u_parser, u_buffer_D.u_writer, u_buffer_D.u_bank_B.u_macro, u_buffer_D.capture_B, u_packetizer_D, u_regs, u_mbist and so on), and the layout scripts, checks and constraint patterns find it as in the block.
+
+The SRAM wrapper ssp_sram of the derivative is rtl/ssp_sram_wide.sv, which places the 512x64 macro at u_macro. A parameter could select the macro only inside a generate scope, which would rename the block's macro instances, while the block's synthesized netlist must stay byte for byte that of release 1.4. The wrapper is therefore chosen by the file list. The derivative's design file lists the block's files with rtl/ssp_sram_wide.sv in place of rtl/ssp_sram.sv and rtl/mutarex_ssp_wide.sv in place of rtl/mutarex_ssp.sv, with rtl/ on the include path.
+
+Floorplan, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outline of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The outline, the utilization window and the area of each part are derived with the derivative's floorplan and are not given here yet.
+
+Macro stack and routing tracks of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The macro order, the writer places and the track count of each channel, mouth and strip are derived with the derivative's floorplan and are not given here yet.
+
+Pins and grid of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pin places, straps and taps are derived with the derivative's floorplan and are not given here yet.
+
+Clock structure of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The insertion budget by segment and the places of the clock gates are derived with the derivative's clock plan and are not given here yet.
+
+Power and IR drop of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The power budget and the IR drop at full load and in a BIST run are derived with the derivative's floorplan and are not given here yet.
