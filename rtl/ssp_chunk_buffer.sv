@@ -51,7 +51,7 @@ module ssp_chunk_buffer #(
   logic             collar_load;
   logic [2:0]       read_done;
   logic [2:0]       read_done_next;
-  logic [2:0]       read_sampled;
+  logic [2:0]       read_window;
   logic             read_pending;
   logic [2:0]       bist_bank_read;
 
@@ -226,11 +226,11 @@ module ssp_chunk_buffer #(
     end
 
     assign read_done_next = read_wait;
-    assign read_sampled   = read_wait;
+    assign read_window    = read_wait | read_done;
     assign read_pending   = |read_wait;
   end else begin : g_read_once
     assign read_done_next = bank_read | bist_bank_read;
-    assign read_sampled   = read_done;
+    assign read_window    = read_done;
     assign read_pending   = 1'b0;
   end
 
@@ -378,13 +378,13 @@ module ssp_chunk_buffer #(
 
   assert property (@(posedge clk) disable iff (!rst_n) collar_load || collar_changing == 3'b000);
 
-  // A capture register takes A_DOUT, which keeps its word across a core reset and changes only at a read, so
-  // its gate must be open in each cycle after the read that changed A_DOUT.
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[0]) || read_sampled[0]);
+  // A capture register takes A_DOUT, which keeps its word across a core reset and changes only after a read, in
+  // the first cycle after it or, with a two-cycle read, in either of the two.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[0]) || read_window[0]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[1]) || read_sampled[1]);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[1]) || read_window[1]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[2]) || read_sampled[2]);
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) !== 1'b1 || !$changed(read_data[2]) || read_window[2]);
 
   // two-cycle read
   // The capture registers are timed over two cycles from A_CLK, which holds only while no bank is read on
