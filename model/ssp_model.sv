@@ -4,10 +4,12 @@ package ssp_model_pkg;
   timeprecision 1ps;
 
   localparam int DISPLAYS = 4;
-  localparam int RING_WORDS = 750;
+  localparam int BANKS = 3;
+  localparam int PPS_ROWS = 6;
   localparam int PPS_BYTES = 128;
   localparam int PPS_WORDS = 16;
   localparam int MAX_SLICES = 32;
+  localparam int MARCH_OPERATIONS = 10;
 
   // register addresses
   localparam bit [7:0] REG_CTRL = 8'h00;
@@ -24,12 +26,9 @@ package ssp_model_pkg;
   localparam bit [7:0] REG_FRAME_COUNT = 8'h0B;
   localparam bit [7:0] REG_ID = 8'h0C;
 
-  // identification, as the interface specification gives it. The metal revision follows the RTL's
-  // release package, so that a metal-only change needs no edit here.
-  localparam bit [15:0] ID_BLOCK_CODE = 16'h5350;
-  localparam bit [7:0] ID_RELEASE = 8'h13;
+  // The metal revision follows the RTL's release package, so that a metal-only change needs no edit
+  // here. Block code and release are the model's parameters, from the interface specification.
   localparam bit [7:0] ID_METAL_REVISION = ssp_release_pkg::METAL_REVISION;
-  localparam bit [31:0] ID_VALUE = {ID_BLOCK_CODE, ID_RELEASE, ID_METAL_REVISION};
 
   // status bits
   localparam int FRAME_REJECTED = 0;
@@ -81,7 +80,18 @@ package ssp_model_pkg;
     REJECTED
   } input_state_t;
 
-  class ssp_model;
+  // sizes of one design, the block's by default
+  class ssp_model #(
+    int RING_ROWS = 250,
+    int CHUNK_BITS = 12,
+    int READ_CYCLES = 1,
+    bit [15:0] BLOCK_CODE = 16'h5350,
+    bit [7:0] RELEASE = 8'h13
+  );
+
+    localparam int RING_WORDS = BANKS * RING_ROWS;
+    localparam int BANK_ROWS = RING_ROWS + PPS_ROWS;
+    localparam bit [31:0] ID_VALUE = {BLOCK_CODE, RELEASE, ID_METAL_REVISION};
 
     int num_slices;
 
@@ -143,8 +153,23 @@ package ssp_model_pkg;
     bit line_filled;
 
     function new(int num_slices = 16);
+      // every chunk_size that check 6 can accept must fit the datapath's width
+      if (largest_chunk(1) >= 2 ** CHUNK_BITS)
+        $fatal(1, "model: chunk_size %0d passes check 6 but not %0d bits", largest_chunk(1), CHUNK_BITS);
       this.num_slices = num_slices;
       reset();
+    endfunction
+
+    // largest chunk_size that check 6 accepts on a display with this many slices
+    static function int largest_chunk(int slices);
+      return RING_WORDS / 2 * 8 / slices;
+    endfunction
+
+    // March C- over every row of one display's banks, then the next display. Each read of the last
+    // element is followed by READ_CYCLES - 1 idle cycles, so that no macro is read on two consecutive
+    // edges. Setup, drain and the register port come on top.
+    static function int bist_cycles();
+      return DISPLAYS * BANK_ROWS * (MARCH_OPERATIONS + READ_CYCLES - 1);
     endfunction
 
     function bit [31:0] default_map(int first);

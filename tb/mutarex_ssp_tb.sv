@@ -44,7 +44,11 @@ module mutarex_ssp_tb;
   logic test_mode = 0;
   logic [7:0] scan_out;
 
+`ifdef MUTAREX_SSP_WIDE
+  mutarex_ssp_wide dut (
+`else
   mutarex_ssp dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .in_valid(in_valid),
@@ -109,7 +113,7 @@ module mutarex_ssp_tb;
     );
   end
 
-  ssp_model model = new();
+  design_model_t model = new();
   string test_name = "workload";
   int seed = 1;
   int num_slices = 16;
@@ -599,7 +603,7 @@ module mutarex_ssp_tb;
   // Largest chunk_size at which two lines of a display with this many slices fill at most its
   // ring, which is the last frame check.
   function automatic int largest_chunk(int slices);
-    return RING_WORDS / 2 * 8 / slices;
+    return design_model_t::largest_chunk(slices);
   endfunction
 
   task automatic write_map(int display[]);
@@ -936,7 +940,7 @@ module mutarex_ssp_tb;
     rejected_frame(make_setup(num_slices, 8, 2), 5);
     write_default_map();
     rejected_frame(make_setup(num_slices, largest_chunk(num_slices / 4) + 1, 2), 6);
-    rejected_frame(make_setup(1, 3001, 2), 6);
+    rejected_frame(make_setup(1, largest_chunk(1) + 1, 2), 6);
 
     // in_sof inside a line
     words.delete();
@@ -1421,6 +1425,9 @@ module mutarex_ssp_tb;
     if (change_waits == waits) bench_fail("registers: the changed frame's wait was not checked");
   endtask
 
+  // setup and drain of four displays, the start and the STATUS polling on the register port
+  localparam int BIST_OVERHEAD = 300;
+
   task automatic bist_wait(output longint finished);
     bit [31:0] value;
     do begin
@@ -1497,6 +1504,12 @@ module mutarex_ssp_tb;
     clear_status();
     bist_wait(finished);
     $display("mbist: run seen done %0d cycles after its start", finished - started);
+    // The derivative's run also has its length checked, because without the idle cycles of the last
+    // element a zero-delay macro still passes. The block's run keeps its release 1.4 checks.
+    if (WIDE && (finished - started < design_model_t::bist_cycles()
+                 || finished - started > design_model_t::bist_cycles() + BIST_OVERHEAD))
+      bench_fail($sformatf("mbist: run took %0d cycles, expected %0d to %0d", finished - started,
+                           design_model_t::bist_cycles(), design_model_t::bist_cycles() + BIST_OVERHEAD));
     expect_status(12'h080);
     check_registers('{REG_BIST_RESULT, REG_STATE, REG_CTRL});
     clear_status();
@@ -1616,6 +1629,71 @@ module mutarex_ssp_tb;
     clear_status();
   endtask
 
+  // Check 6 both ways on one and on five slices of display 0, with data through the largest chunk_size
+  // and the one whose top bit alone is set, then one slice on each display near the one-slice limit
+  // (6,000 bytes in the derivative, which a chunk_size a bit short would wrap to 1,904).
+  task automatic test_chunk_limit();
+    int display[];
+    int slices = num_slices / 4;
+
+    watchdog_cycles = 150000;
+    set_links(2, 8);
+    enable_input();
+
+    send_frame(make_setup(1, 2 ** (CHUNK_BITS - 1), 2));
+    send_frame(make_setup(1, largest_chunk(1), 2));
+    wait_settled();
+    check_registers('{REG_STATUS, REG_FRAME_SIZE, REG_FRAME_SLICES, REG_FRAME_COUNT});
+    rejected_frame(make_setup(1, largest_chunk(1) + 1, 2), 6);
+
+    send_frame(make_setup(slices, largest_chunk(slices), 2));
+    wait_settled();
+    check_registers('{REG_STATUS, REG_FRAME_SIZE, REG_FRAME_SLICES, REG_FRAME_COUNT});
+    rejected_frame(make_setup(slices, largest_chunk(slices) + 1, 2), 6);
+
+    display = new[num_slices];
+    foreach (display[i]) display[i] = i % DISPLAYS;
+    write_map(display);
+    send_frame(make_setup(DISPLAYS, largest_chunk(1) - 72, 2));
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_SIZE, REG_FRAME_SLICES});
+
+    // stalls at capacity, 2 x chunk_size in a slice
+    write_default_map();
+    held_slice(0, 0, make_setup(1, largest_chunk(1), 3));
+    held_slice(0, 0, make_setup(slices, largest_chunk(slices), 3));
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+  endtask
+
+  // One slice on each display with lines of 300 ring words, so that display 0's row wraps to 0 inside the
+  // frame's last line. Display 0 returns credits late and holds two lines, so the next frame's PPS is written
+  // while the words on both sides of the wrap are unread, and ring_words passes its modulus. Then a change of
+  // configuration from a line of the full load, held in display 0, to one slice on each display.
+  task automatic test_row_wrap();
+    int display[];
+    frame_setup_t setup = make_setup(DISPLAYS, 2400, design_model_t::RING_WORDS / 300 + 1);
+
+    watchdog_cycles = 100000;
+    set_links(2, 8);
+    link_delay_min[0] = 40;
+    link_delay_max[0] = 40;
+    enable_input();
+    display = new[num_slices];
+    foreach (display[i]) display[i] = i % DISPLAYS;
+    write_map(display);
+
+    send_frame(setup);
+    send_frame(make_setup(DISPLAYS, 2400, 2));
+    wait_settled();
+    $display("row_wrap: display 0 received %0d words", link_received[0]);
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+
+    set_links(2, 8);
+    changed_frame(make_setup(num_slices, largest_chunk(num_slices / 4), 1),
+                  make_setup(DISPLAYS, largest_chunk(1) - 72, 2), display);
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
+  endtask
+
   task automatic wait_input_quiet(int cycles);
     longint last = words_accepted;
     int quiet = 0;
@@ -1669,6 +1747,8 @@ module mutarex_ssp_tb;
       "mbist": test_mbist();
       "limits": test_limits();
       "extra_words": test_extra_words();
+      "chunk_limit": test_chunk_limit();
+      "row_wrap": test_row_wrap();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -7,6 +7,33 @@ package ssp_bench_pkg;
   // edge, so the bench has no race with zero-delay netlists.
   localparam real DRIVE_DELAY = 0.1;
 
+  // sizes and identification of the design under test
+`ifdef MUTAREX_SSP_WIDE
+  localparam bit WIDE = 1;
+  localparam int RING_ROWS = 506;
+  localparam int CHUNK_BITS = 13;
+  localparam int READ_CYCLES = 2;
+  localparam bit [15:0] ID_BLOCK_CODE = 16'h5357;
+  localparam bit [7:0] ID_RELEASE = 8'h15;
+`else
+  localparam bit WIDE = 0;
+  localparam int RING_ROWS = 250;
+  localparam int CHUNK_BITS = 12;
+  localparam int READ_CYCLES = 1;
+  localparam bit [15:0] ID_BLOCK_CODE = 16'h5350;
+  localparam bit [7:0] ID_RELEASE = 8'h13;
+`endif
+
+  typedef ssp_model_pkg::ssp_model #(
+    .RING_ROWS(RING_ROWS),
+    .CHUNK_BITS(CHUNK_BITS),
+    .READ_CYCLES(READ_CYCLES),
+    .BLOCK_CODE(ID_BLOCK_CODE),
+    .RELEASE(ID_RELEASE)
+  ) design_model_t;
+
+  localparam bit [31:0] ID_VALUE = {ID_BLOCK_CODE, ID_RELEASE, ssp_release_pkg::METAL_REVISION};
+
   typedef struct {
     bit [63:0] data;
     bit sof;

@@ -43,7 +43,11 @@ module ssp_display_tb;
   logic test_mode = 0;
   logic [7:0] scan_out;
 
+`ifdef MUTAREX_SSP_WIDE
+  mutarex_ssp_wide dut (
+`else
   mutarex_ssp dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .in_valid(in_valid),
@@ -108,7 +112,7 @@ module ssp_display_tb;
     );
   end
 
-  ssp_model model = new();
+  design_model_t model = new();
   string test_name = "one_display";
   int seed = 1;
   int active_display = 0;
@@ -459,7 +463,7 @@ module ssp_display_tb;
   endfunction
 
   function automatic int largest_chunk(int slices);
-    return RING_WORDS / 2 * 8 / slices;
+    return design_model_t::largest_chunk(slices);
   endfunction
 
   // The first NUM_SLICES/4 slices go to the display under test. The default map's group of
