@@ -29,8 +29,8 @@ $(VIEWS)/$(DESIGN)_%.lib: $(FINAL).def $(VIEW_SCRIPT) $(VIEWS)/func.nodrive.sdc 
 	VIEW=lib VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/func.nodrive.sdc VIEW_DRIVE_SDC=$(VIEWS)/func.drive.sdc $(VIEW_RUN)
 	@grep -h "^views:" $(BUILD)/logs/view_$(notdir $@).log
 
-$(VIEWS)/$(DESIGN)_%_137.sdc: constraints/%.sdc $(FINAL).def $(VIEW_SCRIPT)
-	CORE_PERIOD_NS=$(VIEW_PERIOD_137) VIEW=sdc VIEW_MODE=$* VIEW_GRADE=137 VIEW_SDC=$< $(VIEW_RUN)
+$(VIEWS)/$(DESIGN)_%_137.sdc: $$(call mode_sdc,$$*) $(FINAL).def $(VIEW_SCRIPT)
+	CORE_PERIOD_NS=$(GRADE_PERIOD_137) VIEW=sdc VIEW_MODE=$* VIEW_GRADE=137 VIEW_SDC=$< $(VIEW_RUN)
 
-$(VIEWS)/$(DESIGN)_%_150.sdc: constraints/%.sdc $(FINAL).def $(VIEW_SCRIPT)
-	CORE_PERIOD_NS=$(VIEW_PERIOD_150) VIEW=sdc VIEW_MODE=$* VIEW_GRADE=150 VIEW_SDC=$< $(VIEW_RUN)
+$(VIEWS)/$(DESIGN)_%_150.sdc: $$(call mode_sdc,$$*) $(FINAL).def $(VIEW_SCRIPT)
+	CORE_PERIOD_NS=$(GRADE_PERIOD_150) VIEW=sdc VIEW_MODE=$* VIEW_GRADE=150 VIEW_SDC=$< $(VIEW_RUN)

@@ -5,13 +5,19 @@ BENCH_THREADS ?= 4
 BENCH_DESIGN ?= design.json
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+BENCH_INCLUDES ?= $(shell python3 -c 'import json; design = json.load(open("$(BENCH_DESIGN)")); \
+  print(" ".join(design["inc"] + design["bench"]["inc"]))')
+BENCH_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"].get("defines", [])))')
 
 # kit models, with the SRAM's behavioural view
 BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_PRIMITIVES := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_CELLS := $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-BENCH_MACROS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_MACRO ?= $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["macros"][0])')
+# a macro model named in the design's bench part replaces the kit's view
+BENCH_MACRO_MODEL ?= $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"].get("macro_model", ""))')
+BENCH_MACROS := $(or $(BENCH_MACRO_MODEL),$(BENCH_KIT)/sg13g2_sram/verilog/$(BENCH_MACRO).v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 # Verilator ignores specify blocks, which leaves the cells' delayed_* nets undriven and every
 # flop in reset. A copy of the cell models outside the repository ties each to its pin.
@@ -36,7 +42,7 @@ BENCH_TWO_STATE := $(BENCH_DIR)/two_state/V$(BENCH_TOP)
 
 $(BENCH_TWO_STATE): $(BENCH_PRIMITIVES) $(BENCH_TWO_STATE_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D)/obj -o ../V$(BENCH_TOP) $^ > $(@D)/build.log 2>&1 \
+	$(VERILATOR) $(VERILATOR_FLAGS) $(BENCH_DEFINES:%=-D%) $(BENCH_INCLUDES:%=+incdir+%) --Mdir $(@D)/obj -o ../V$(BENCH_TOP) $^ > $(@D)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
 bench-build-two-state: $(BENCH_TWO_STATE)
@@ -51,7 +57,7 @@ BENCH_FOUR_STATE_LIST := $(BENCH_DIR)/four_state/bench.f
 
 $(BENCH_FOUR_STATE_LIST): $(BENCH_RTL) $(BENCH_FILES) $(MAKEFILE_LIST)
 	@mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(BENCH_PRIMITIVES) -v $(BENCH_CELLS) \
+	printf '%s\n' -DFUNCTIONAL $(BENCH_DEFINES:%=-D%) -nospecify --timescale 1ns/1ps $(BENCH_INCLUDES:%=+incdir+%) $(BENCH_PRIMITIVES) -v $(BENCH_CELLS) \
 	  $(BENCH_MACROS:%=-v %) $(BENCH_RTL) $(BENCH_FILES) > $@
 
 bench-build-four-state: $(BENCH_FOUR_STATE_LIST)

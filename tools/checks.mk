@@ -6,9 +6,10 @@ CHECK_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export CHECK_SIMULATE := poppy sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 -nospecify -DFUNCTIONAL
 export CHECK_TOP := --top
 export CHECK_DEFINE := -D
+export CHECK_INCLUDE := -I
 export CHECK_CELL_MODELS := $(CHECK_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(CHECK_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  -v $(CHECK_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  -v $(CHECK_KIT_MODELS)/sg13g2_sram/verilog/$(SRAM_MACRO).v \
   -v $(CHECK_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # netlists and power analysis

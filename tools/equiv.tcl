@@ -15,6 +15,10 @@ if {![file isdirectory $hints]} {
 set budget [setting EQUIV_BUDGET]
 set top [design_entry top]
 set rtl_files [lmap path [design_entry files] { need_file [file join $repository $path] }]
+set includes {}
+foreach path [design_entry inc] {
+  lappend includes -I [file join $repository $path]
+}
 set clocks [lmap clock [design_entry clocks] { dict get $clock port }]
 foreach program {gatesyn eqcheck} {
   if {[auto_execok $program] eq ""} {
@@ -39,7 +43,7 @@ foreach port [setting EQUIV_ADDED_OUTPUTS] {
   lappend removed --remove-port $port
 }
 set status [run 600 reference.log gatesyn ref --threads [setting THREADS] --top $top --lib $cell_lib --lib $sram_lib \
-  {*}$parameters {*}$removed --findings in/reference.findings -o in/reference.v {*}$rtl_files]
+  {*}$parameters {*}$includes {*}$removed --findings in/reference.findings -o in/reference.v {*}$rtl_files]
 if {$status || ![file isfile in/reference.v]} {
   show_tail reference.log
   fail "the reference could not be written (log $work/reference.log)"

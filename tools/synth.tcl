@@ -15,7 +15,11 @@ set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfr
 # sources
 set parameters {}
 foreach assignment $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $assignment }
-read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
+set includes {}
+if {[info exists ::env(RTL_INCLUDES)]} {
+  foreach folder $::env(RTL_INCLUDES) { lappend includes -include $folder }
+}
+read_rtl -top $top {*}$includes {*}$parameters {*}$::env(SYNTH_FILES)
 
 # Logic is optimised across module borders and then grouped back into the modules, whose paths begin the cell
 # names of the flat netlist. The layout finds each unit's cells by that prefix.
