@@ -1,11 +1,37 @@
-DESIGN := mutarex_ssp
-# The layout: the block (mutarex_ssp) or its compact derivative (mutarex_ssp_compact), each with its own files in
-# flow/BLOCK and its own build folder. The stages in flow/stages and the procedures in flow/lib are shared.
+# The layout: the block (mutarex_ssp), its compact derivative (mutarex_ssp_compact) or its wide-ring derivative
+# (mutarex_ssp_wide), each with its own files in flow/BLOCK and its own build folder. The stages in flow/stages and
+# the procedures in flow/lib are shared.
 BLOCK ?= mutarex_ssp
 export BLOCK
 THREADS := 8
 BUILD := build/$(BLOCK)
 RUNS := runs
+
+# layouts
+# A layout's design file gives its top, RTL files, include folders and macro. Its speed grades come with the one it
+# closes at first. The wide-ring derivative reads its macros over two cycles and times that with constraints of its
+# own, which the block and the compact derivative must not read.
+LAYOUT_DESIGN_mutarex_ssp := design.json
+LAYOUT_DESIGN_mutarex_ssp_compact := design.json
+LAYOUT_DESIGN_mutarex_ssp_wide := designs/mutarex_ssp_wide.json
+LAYOUT_GRADES_mutarex_ssp := 150 137
+LAYOUT_GRADES_mutarex_ssp_compact := 150 137
+LAYOUT_GRADES_mutarex_ssp_wide := 137
+LAYOUT_READ_CYCLES_mutarex_ssp_wide := 2
+LAYOUT_SDC_mutarex_ssp_wide := constraints/wide_read.sdc
+
+$(if $(wildcard flow/$(BLOCK)/setup.tcl),,$(error BLOCK names no layout: flow/$(BLOCK)/setup.tcl is missing))
+LAYOUT_DESIGN := $(or $(LAYOUT_DESIGN_$(BLOCK)),$(error BLOCK $(BLOCK) has no design file in the Makefile))
+LAYOUT_GRADES := $(LAYOUT_GRADES_$(BLOCK))
+LAYOUT_READ_CYCLES := $(or $(LAYOUT_READ_CYCLES_$(BLOCK)),1)
+LAYOUT_SDC := $(LAYOUT_SDC_$(BLOCK))
+
+# an entry of the layout's design file, a list as words
+design_entry = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+  print(" ".join(value) if isinstance(value, list) else value)' $(LAYOUT_DESIGN) $1 2>/dev/null)
+
+export DESIGN := $(or $(call design_entry,top),$(error $(LAYOUT_DESIGN) gives no top))
+export SRAM_MACRO := $(or $(firstword $(call design_entry,macros)),$(error $(LAYOUT_DESIGN) lists no macro))
 
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
@@ -16,30 +42,43 @@ RUNS := runs
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF := $(KIT)/lef/sg13g2_tech.lef
 export CELL_LEF := $(KIT)/lef/sg13g2_stdcell.lef
-export SRAM_LEF := $(KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+export SRAM_LEF := $(KIT)/lef/$(SRAM_MACRO).lef
 export CELL_LIB_SLOW := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export SRAM_LIB_SLOW := $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export SRAM_LIB_SLOW := $(KIT)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 export CELL_LIB_TYPICAL := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-export SRAM_LIB_TYPICAL := $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+export SRAM_LIB_TYPICAL := $(KIT)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
 export CELL_LIB_FAST := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export SRAM_LIB_FAST := $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+export SRAM_LIB_FAST := $(KIT)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
 export RC_SETTINGS := $(KIT)/setRC.tcl
 export RC_RULES := $(KIT)/IHP_rcx_patterns.rules
 CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds
-SRAM_GDS := $(KIT)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+SRAM_GDS := $(KIT)/gds/$(SRAM_MACRO).gds
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) \
   $(RC_SETTINGS) $(RC_RULES)
 export BUILD
 
 # design
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES ?= $(call design_entry,files)
+export RTL_INCLUDES := $(call design_entry,inc)
 RTL_PARAMETERS ?= NUM_SLICES=20
-export FLOW_SDC := constraints/flow.sdc
-# core_clk period at which the layout closes, that of the 150 MHz grade; the 137 MHz grade signs off the same layout.
-# The SDC files read it as CORE_PERIOD_NS.
-FLOW_PERIOD ?= 6.667
+
+# The flow and each mode read one constraint file. Where a layout has constraints of its own for the flow, the
+# functional and the memory test mode, they are added at the end of a copy of the shared file.
+mode_sdc = $(if $(and $(LAYOUT_SDC),$(filter flow func mbist,$1)),$(BUILD)/constraints/$1.sdc,constraints/$1.sdc)
+export FLOW_SDC := $(call mode_sdc,flow)
+export FUNC_SDC := $(call mode_sdc,func)
+
+$(BUILD)/constraints/%.sdc: constraints/%.sdc $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# core_clk period at which the layout closes, that of its first grade: 6.667 ns for the block and the compact
+# derivative, whose 137 MHz grade signs off the same layout, and 7.299 ns for the wide-ring derivative. The SDC
+# files read it as CORE_PERIOD_NS.
+GRADE_PERIOD_137 := 7.299
+GRADE_PERIOD_150 := 6.667
+FLOW_PERIOD ?= $(GRADE_PERIOD_$(firstword $(LAYOUT_GRADES)))
 export CORE_PERIOD_NS := $(FLOW_PERIOD)
-$(if $(wildcard flow/$(BLOCK)/setup.tcl),,$(error BLOCK names no layout: flow/$(BLOCK)/setup.tcl is missing))
 FLOW_COMMON := flow/stages/setup.tcl flow/$(BLOCK)/setup.tcl $(wildcard flow/lib/*.tcl) tools/tools.mk $(KIT_FILES)
 # a layout's own copy of a stage's step, or the shared one
 flow_file = $(firstword $(wildcard flow/$(BLOCK)/$1) flow/stages/$1)
@@ -60,12 +99,14 @@ FORCE:
 .PHONY: FORCE
 
 # synthesis
-INPUTS_synth := $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) $(KIT_FILES)
+# the include folders' headers are inputs too
+RTL_HEADERS := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh))
+INPUTS_synth := $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(FLOW_SDC) $(KIT_FILES)
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth.sig: $$(INPUTS_synth) FORCE
-	$(if $(RTL_FILES),,$(error no RTL files: design.json lists none, and RTL_FILES is not set))
+	$(if $(RTL_FILES),,$(error no RTL files: $(LAYOUT_DESIGN) lists none, and RTL_FILES is not set))
 	$(call sign,$(RTL_PARAMETERS))
 
 # floorplan, scan flops and power grid
@@ -93,7 +134,7 @@ place: $(BUILD)/place.odb $(BUILD)/reports/place.rpt
 
 # reports, timed with the functional mode's constraints
 REPORT_SCRIPT := flow/stages/report.tcl
-INPUTS_report_place := $(BUILD)/place.odb $(REPORT_SCRIPT) constraints/func.sdc $(FLOW_COMMON)
+INPUTS_report_place := $(BUILD)/place.odb $(REPORT_SCRIPT) $(FUNC_SDC) $(FLOW_COMMON)
 
 # clock tree, routing, ECO and finishing
 BACKEND_STAGES := cts route eco finish
@@ -140,10 +181,8 @@ VIEWS := $(BUILD)/views
 VIEW_SCRIPT := flow/stages/views.tcl
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift mbist
-# The constraints are written for each speed grade, at core_clk's period of the grade.
-VIEW_GRADES := 137 150
-VIEW_PERIOD_137 := 7.299
-VIEW_PERIOD_150 := 6.667
+# The constraints are written for each speed grade of the layout, at core_clk's period of the grade.
+VIEW_GRADES := $(sort $(LAYOUT_GRADES))
 VIEW_SDC_FILES := $(foreach grade,$(VIEW_GRADES),$(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%_$(grade).sdc))
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
   $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_SDC_FILES)
@@ -225,11 +264,14 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def flow/stages/gds.py $(CELL_GDS) $(SRAM_GDS)
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 	@grep -h "^gds:" $(ECO_DIR)/logs/gds.log
 
-# Sign-off of the changed tree at both grades, each with the change's own configuration. Their figures are written
-# to the tree's copy of runs/signoff.csv rather than compared, because the change moves them from the release's.
+# Sign-off of the changed tree at each grade of the layout, each with the change's own configuration. Their
+# figures are written to the tree's copy of runs/signoff.csv rather than compared, because the change moves them
+# from the release's.
 metal-eco-signoff: metal-eco
 	cd $(ECO_TREE) && signoff run signoff/$(BLOCK)_$(ECO_NAME).toml -j $(THREADS) --record --out ../signoff
+ifneq ($(filter 150,$(LAYOUT_GRADES)),)
 	cd $(ECO_TREE) && signoff run signoff/$(BLOCK)_150_$(ECO_NAME).toml -j $(THREADS) --record --out ../signoff_150
+endif
 
 include tools/eco.mk
 

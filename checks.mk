@@ -5,12 +5,17 @@ NETLIST_STAGE ?= synth
 POWER_STAGE ?= $(if $(wildcard $(BUILD)/route.odb),route,place)
 POWER_SDC := constraints/func.sdc
 
-# The speed grade of the checks that run at one, by its design file: 150 (the default, the grade the layout closes
-# at) or 137. The checks take core_clk's period from it, for their runs and for CORE_PERIOD_NS.
-GRADE ?= 150
+# The speed grade of the checks that run at one, by its design file: by default the grade the layout closes at,
+# 150 for the block and the compact derivative, which also have 137, and 137 for the wide-ring derivative. The
+# checks take core_clk's period from it, for their runs and for CORE_PERIOD_NS.
+GRADE ?= $(firstword $(LAYOUT_GRADES))
 GRADE_DESIGN_150 := designs/mutarex_ssp_150.json
-GRADE_DESIGN_137 := design.json
-export DESIGN_FILE := $(or $(GRADE_DESIGN_$(GRADE)),$(error GRADE is 150 or 137, not $(GRADE)))
+GRADE_DESIGN_137 := $(LAYOUT_DESIGN)
+export DESIGN_FILE := $(if $(filter $(GRADE),$(LAYOUT_GRADES)),$(GRADE_DESIGN_$(GRADE)),\
+  $(error GRADE $(GRADE) is no grade of $(BLOCK), whose grades are $(LAYOUT_GRADES)))
+
+# core_clk edges from a macro's read to its capture register
+export CHECK_READ_CYCLES := $(LAYOUT_READ_CYCLES)
 
 # ports that the layout adds or rewires, held or left out when the netlist is compared with the RTL
 export EQUIV_HOLD := scan_en=0
@@ -38,12 +43,28 @@ reset-xcheck: $(CHECK_NETLIST) $(RTL_FILES)
 mbist-netlist: $(CHECK_NETLIST)
 	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_netlist
 
-# one stuck read bit in a macro of each display, which must fail that macro alone
+# One stuck read bit in a macro of each display must fail that macro alone. In 512-row macros a stuck cell below
+# row 256 and one from row 256 on are tried in every macro, in runs of six macros that must fail those alone.
 mbist-faults: $(CHECK_NETLIST)
+ifeq ($(filter %_512x64_c2_bm_bist,$(SRAM_MACRO)),)
 	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_0 -with tests/cases/mbist_stuck_display_0.sv -fails 0 0
 	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_1 -with tests/cases/mbist_stuck_display_1.sv -fails 1 2
 	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_2 -with tests/cases/mbist_stuck_display_2.sv -fails 2 1
 	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/display_3 -with tests/cases/mbist_stuck_display_3.sv -fails 3 1
+else
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/low_even -with tests/cases/mbist_stuck_rows.sv \
+	  +stuck_half=low +stuck_macros=555 $(MBIST_EVEN_MACROS)
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/low_odd -with tests/cases/mbist_stuck_rows.sv \
+	  +stuck_half=low +stuck_macros=aaa $(MBIST_ODD_MACROS)
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/high_even -with tests/cases/mbist_stuck_rows.sv \
+	  +stuck_half=high +stuck_macros=555 $(MBIST_EVEN_MACROS)
+	scripts/mbist_netlist $< $(CHECK_WORK)/mbist_faults/high_odd -with tests/cases/mbist_stuck_rows.sv \
+	  +stuck_half=high +stuck_macros=aaa $(MBIST_ODD_MACROS)
+endif
+
+# the macros of even and of odd index, 3 * display + bank
+MBIST_EVEN_MACROS := -fails 0 0 -fails 0 2 -fails 1 1 -fails 2 0 -fails 2 2 -fails 3 1
+MBIST_ODD_MACROS := -fails 0 1 -fails 1 0 -fails 1 2 -fails 2 1 -fails 3 0 -fails 3 2
 
 # no macro read and written in one cycle, in the full-load workload on the RTL and on a stage's netlist
 macro-access: $(CHECK_NETLIST) $(RTL_FILES)
@@ -111,6 +132,9 @@ bench-cases:
 # hand-off views, each read in a fresh session as the chip reads it
 export CHECK_VIEW_READER := openroad -threads $(THREADS) -no_splash -exit
 VIEW_SDC_FUNC := constraints/func.sdc
+export VIEW_GRADES
+# capture register inputs of the two-cycle read, twelve macros of 64 outputs where the layout has one
+export VIEW_READ_ENDPOINTS := $(if $(filter-out 1,$(LAYOUT_READ_CYCLES)),768,0)
 
 check-views: $(VIEW_FILES) $(FINAL).def $(VIEW_SDC_FUNC)
 	scripts/check_views $(CHECK_DIR)/views $(VIEWS) $(FINAL).def $(BUILD)/parasitics $(VIEW_SDC_FUNC)
@@ -125,7 +149,7 @@ CORRELATION_CORNERS := slow typical fast
 CORRELATION_TABLES := $(foreach mode,$(VIEW_MODES),$(CORRELATION_CORNERS:%=$(CORRELATION_DIR)/$(mode)_%.tsv))
 
 $(CORRELATION_DIR)/%.tsv: $(FINAL).def $$(VIEWS)/$(DESIGN)_$$(word 2,$$(subst _, ,$$*)).lib \
-    constraints/$$(word 1,$$(subst _, ,$$*)).sdc scripts/correlate_timing.tcl
+    $$(call mode_sdc,$$(word 1,$$(subst _, ,$$*))) scripts/correlate_timing.tcl
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DATABASE=$(FINAL).odb SDC=$(word 3,$^) \
 	  SPEF=$(VIEWS)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef RESULT=$@ $(LAYOUT) -threads 1 -no_splash -exit scripts/correlate_timing.tcl > $(@:.tsv=.log) 2>&1 \
@@ -145,9 +169,9 @@ CLASS_CLOCKS = $(if $(filter floorplan scan pdn place_global place,$(CLASS_STAGE
 CLASS_SPEF = $(if $(filter final,$(CLASS_STAGE)),$(BUILD)/parasitics/final_slow.spef)
 CLASS_REPORT = $(CHECK_DIR)/path_classes/$(CLASS_STAGE)_$(CORE_PERIOD_NS).rpt
 
-path-classes: $$(CLASS_DATABASE) scripts/path_classes.tcl constraints/func.sdc
+path-classes: $$(CLASS_DATABASE) scripts/path_classes.tcl $(FUNC_SDC)
 	@mkdir -p $(dir $(CLASS_REPORT))
-	DATABASE=$(CLASS_DATABASE) CLOCKS=$(CLASS_CLOCKS) SPEF=$(CLASS_SPEF) OUT=$(CLASS_REPORT) \
+	DATABASE=$(CLASS_DATABASE) SDC=$(FUNC_SDC) CLOCKS=$(CLASS_CLOCKS) SPEF=$(CLASS_SPEF) OUT=$(CLASS_REPORT) \
 	  TITLE="path classes, stage $(CLASS_STAGE)" $(LAYOUT) -threads 4 -no_splash -exit scripts/path_classes.tcl \
 	  > $(CLASS_REPORT:.rpt=.log) 2>&1 || { tail -5 $(CLASS_REPORT:.rpt=.log); exit 1; }
 	@sed -n '1,/^worst ten/p' $(CLASS_REPORT)

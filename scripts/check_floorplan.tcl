@@ -22,6 +22,16 @@ set layout_targets {
       east {1 1 1 3 3 3}
     }
   }
+  mutarex_ssp_wide {
+    die {0 0 2624.64 1750.14}
+    core {11.52 7.56 2613.12 1742.58}
+    utilization_min 0.525
+    utilization_max 0.535
+    macro_displays {
+      west {0 0 0 2 2 2}
+      east {1 1 1 3 3 3}
+    }
+  }
 }
 set targets {
   aspect 1.5

@@ -61,6 +61,51 @@ proc design_entry {args} {
   return [dict get $design {*}$args]
 }
 
+# an entry that a design file may leave out, else empty
+proc design_optional {args} {
+  set file [open [design_file]]
+  set design [json::json2dict [read $file]]
+  close $file
+  expr {[dict exists $design {*}$args] ? [dict get $design {*}$args] : {}}
+}
+
+# the defines of the design file's RTL and testbench, as options of the simulator
+proc bench_defines {} {
+  set option [setting CHECK_DEFINE]
+  set options {}
+  foreach name [concat [design_optional defines] [design_optional bench defines]] {
+    lappend options $option $name
+  }
+  return $options
+}
+
+# The check harnesses take the top, the macro and its address width from the design file.
+proc macro_rows {} {
+  set macro [lindex [design_entry macros] 0]
+  if {![regexp {_1P_(\d+)x\d+_} $macro -> rows]} {
+    fail "the macro name $macro gives no row count"
+  }
+  return $rows
+}
+
+proc harness_defines {} {
+  set option [setting CHECK_DEFINE]
+  set row_bits 0
+  while {(1 << $row_bits) < [macro_rows]} { incr row_bits }
+  list $option SSP_TOP=[design_entry top] $option SSP_MACRO=[lindex [design_entry macros] 0] \
+    $option SSP_ROW_BITS=$row_bits
+}
+
+# include folders of the design file's RTL, as options of the simulator
+proc design_includes {} {
+  set option [setting CHECK_INCLUDE]
+  set options {}
+  foreach path [design_entry inc] {
+    lappend options $option [file join $::repository $path]
+  }
+  return $options
+}
+
 # core_clk's period in the design file; the SDC files read it as CORE_PERIOD_NS, which is set to it here.
 proc core_period {} {
   foreach clock [design_entry clocks] {

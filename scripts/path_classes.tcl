@@ -1,10 +1,11 @@
 # setup slack by path class at CORE_PERIOD_NS, func mode, slow corner
-# DATABASE, CLOCKS (ideal or propagated), OUT and TITLE are required; SPEF is optional, else the placement estimate
+# DATABASE, SDC, CLOCKS (ideal or propagated), OUT and TITLE are required; SPEF is optional, else the placement
+# estimate
 
-foreach name {DATABASE CLOCKS OUT TITLE CORE_PERIOD_NS CELL_LIB_SLOW SRAM_LIB_SLOW RC_SETTINGS} {
+foreach name {DATABASE SDC CLOCKS OUT TITLE CORE_PERIOD_NS CELL_LIB_SLOW SRAM_LIB_SLOW RC_SETTINGS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "path_classes: $name is not set" }
 }
-foreach name {DATABASE CELL_LIB_SLOW SRAM_LIB_SLOW RC_SETTINGS} {
+foreach name {DATABASE SDC CELL_LIB_SLOW SRAM_LIB_SLOW RC_SETTINGS} {
   if {![file readable $::env($name)]} { error "path_classes: $name names no readable file: $::env($name)" }
 }
 if {$::env(CLOCKS) ni {ideal propagated}} { error "path_classes: CLOCKS is ideal or propagated, not $::env(CLOCKS)" }
@@ -13,7 +14,7 @@ read_liberty $::env(CELL_LIB_SLOW)
 read_liberty $::env(SRAM_LIB_SLOW)
 read_db $::env(DATABASE)
 set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   if {![file readable $::env(SPEF)]} { error "path_classes: SPEF names no readable file: $::env(SPEF)" }
   read_spef $::env(SPEF)
@@ -47,6 +48,7 @@ set classes [list \
   [list "reset and other gate enables" * {*/GATE}] \
   [list "drain through the room counters to the stall flop" {u_packetizer_*.drain_*} {u_parser.u_rate_model.*}] \
   [list "capture to transfer" {u_buffer_*.capture_*} {u_packetizer_*.transfer*}] \
+  [list "capture to output register" {u_buffer_*.capture_*} {u_packetizer_*}] \
   [list "request to macro pins" {u_packetizer_*} $macro_in] \
   [list "request to macro pins" {u_buffer_*.read_*} $macro_in] \
   [list "parser to writer and the write bus to the macros" {u_parser.*} {u_buffer_*.u_writer.*}] \

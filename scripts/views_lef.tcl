@@ -1,4 +1,4 @@
-set design mutarex_ssp
+set design $::env(DESIGN)
 set side $::env(VIEW_SIDE)
 set result $::env(VIEW_RESULT)
 

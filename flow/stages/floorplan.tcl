@@ -34,8 +34,9 @@ set core_width [expr {$core_sites * $site_width}]
 # Each column holds three facing pairs. The three logic channels share the height that the macros, the edge
 # margins and the gaps between macro backs leave, and the two strips share the width that the columns and the
 # centre channel leave.
-set macro_width 784.48
-set macro_height 118.78
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_width [microns [$sram getWidth]]
+set macro_height [microns [$sram getHeight]]
 set logic_channel [expr {0.01 * floor(100 * ($core_height - $north_margin - $south_margin - 6 * $macro_height \
   - 2 * $back_gap) / 3)}]
 set strip_width [expr {($core_width - 2 * $macro_width - $centre_channel) / 2}]

@@ -2,7 +2,7 @@ source flow/$::env(BLOCK)/setup.tcl
 
 set step $::env(STAGE)
 load_stage [expr {$step eq "place_global" ? "pdn" : "place_global"}]
-read_sdc constraints/flow.sdc
+read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers

@@ -2,7 +2,8 @@ source flow/$::env(BLOCK)/setup.tcl
 
 set stage $::env(STAGE)
 load_stage $stage
-read_sdc constraints/func.sdc
+# A layout with constraints of its own gives its functional mode's file.
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 source $::env(RC_SETTINGS)
 estimate_parasitics -placement
 
@@ -58,8 +59,15 @@ set capture_registers [get_cells u_buffer_*.capture_*]
 set drain_registers [get_cells u_packetizer_*.drain_*]
 report_named_path $paths_report "SRAM read, macro output to capture register" \
   -through $macro_outputs -to $capture_registers
-report_named_path $paths_report "far transfer, capture register to transfer register" \
-  -from $capture_registers -to [get_cells u_packetizer_*.transfer*]
+# Without a transfer register the capture register's word crosses the die to the output register.
+set transfer_registers [get_cells -quiet u_packetizer_*.transfer*]
+if {[llength $transfer_registers]} {
+  report_named_path $paths_report "far transfer, capture register to transfer register" \
+    -from $capture_registers -to $transfer_registers
+} else {
+  report_named_path $paths_report "far read, capture register to output register" \
+    -from $capture_registers -to [get_cells u_packetizer_*.out_data*]
+}
 report_named_path $paths_report "drain, drain register to stall flop" \
   -from $drain_registers -to [get_cells u_parser.u_rate_model.in_ready*]
 report_named_path $paths_report "drain, drain register to any rate model register" \

@@ -1,4 +1,4 @@
-set design mutarex_ssp
+set design $::env(DESIGN)
 set build_dir $::env(BUILD)
 set view $::env(VIEW)
 set views_dir $build_dir/views

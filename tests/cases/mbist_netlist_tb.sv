@@ -31,7 +31,7 @@ module mbist_netlist_tb;
   // the probes count macro accesses only while this is set
   bit armed = 0;
 
-  mutarex_ssp dut (
+  `SSP_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .in_valid    (1'b0),
@@ -69,7 +69,7 @@ module mbist_netlist_tb;
     .scan_out    ()
   );
 
-  bind RM_IHPSG13_1P_256x64_c2_bm_bist mbist_macro_probe probe (.*);
+  bind `SSP_MACRO mbist_macro_probe probe (.*);
 
   initial begin
     if ($value$plusargs("period_ns=%f", core_period)) $display("core_clk period %.3f ns", core_period);
@@ -154,34 +154,42 @@ module mbist_netlist_tb;
 endmodule
 
 module mbist_macro_probe (
-  input logic       A_CLK,
-  input logic       A_MEN,
-  input logic       A_BIST_EN,
-  input logic       A_BIST_MEN,
-  input logic       A_BIST_WEN,
-  input logic       A_BIST_REN,
-  input logic [7:0] A_BIST_ADDR
+  input logic                    A_CLK,
+  input logic                    A_MEN,
+  input logic                    A_BIST_EN,
+  input logic                    A_BIST_MEN,
+  input logic                    A_BIST_WEN,
+  input logic                    A_BIST_REN,
+  input logic [`SSP_ROW_BITS-1:0] A_BIST_ADDR
 );
 
   int writes = 0;
   int reads = 0;
   int functional = 0;
   int unknown = 0;
-  bit [255:0] rows_written = '0;
-  bit [255:0] rows_read = '0;
+  int both = 0;
+  int back_to_back = 0;
+  bit [2**`SSP_ROW_BITS-1:0] rows_written = '0;
+  bit [2**`SSP_ROW_BITS-1:0] rows_read = '0;
+  realtime last_read = -1.0;
 
-  // A_CLK and A_BIST_CLK are one net in this design
+  // A_CLK and A_BIST_CLK are one net in this design. The macro's clock is gated, so reads on two consecutive
+  // edges are found by their distance in time.
   always @(posedge A_CLK) begin
     if (mbist_netlist_tb.armed) begin
       if (A_BIST_EN === 1'b1) begin
         if ($isunknown({A_BIST_MEN, A_BIST_WEN, A_BIST_REN}) || (A_BIST_MEN && $isunknown(A_BIST_ADDR))) begin
           unknown++;
+        end else if (A_BIST_MEN && A_BIST_WEN && A_BIST_REN) begin
+          both++;
         end else if (A_BIST_MEN && A_BIST_WEN) begin
           writes++;
           rows_written[A_BIST_ADDR] = 1;
         end else if (A_BIST_MEN && A_BIST_REN) begin
           reads++;
           rows_read[A_BIST_ADDR] = 1;
+          if (last_read >= 0 && $realtime - last_read < 1.5 * mbist_netlist_tb.core_period) back_to_back++;
+          last_read = $realtime;
         end
         if (A_MEN !== 1'b0) functional++;
       end else if (A_BIST_EN !== 1'b0) begin
@@ -191,7 +199,7 @@ module mbist_macro_probe (
   end
 
   final
-    $display("MBIST MACRO %m writes %0d reads %0d rows_written %0d rows_read %0d functional %0d unknown %0d",
-             writes, reads, $countones(rows_written), $countones(rows_read), functional, unknown);
+    $display("MBIST MACRO %m writes %0d reads %0d rows_written %0d rows_read %0d functional %0d unknown %0d both %0d back_to_back %0d",
+             writes, reads, $countones(rows_written), $countones(rows_read), functional, unknown, both, back_to_back);
 
 endmodule

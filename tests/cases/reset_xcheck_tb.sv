@@ -32,7 +32,7 @@ module reset_xcheck_tb;
   logic [31:0] reg_rdata;
   logic [7:0] scan_out;
 
-  mutarex_ssp dut (
+  `SSP_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .in_valid    (1'b0),

@@ -14,7 +14,7 @@ module scan_shift_tb;
   int cycles;
 
   // functional inputs idle, resets released, register clock held low
-  mutarex_ssp dut (
+  `SSP_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (1'b1),
     .in_valid    (1'b0),
