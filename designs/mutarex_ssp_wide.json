@@ -76,7 +76,8 @@
     ],
     "defines": [
       "MUTAREX_SSP_WIDE"
-    ]
+    ],
+    "macro_model": "tb/sram_512x64_two_cycle_model.sv"
   },
   "spec": "doc/spec.rst",
   "model": "model/ssp_model.sv",

@@ -284,3 +284,182 @@ by the first clock edge after a reset, for example a flop cleared by rst_n and s
 in the RTL. The testbench was left as it is. From commit 3e9a1be both assertions pass while the first past
 value of rst_n is not 1 (``$past(rst_n) !== 1'b1``), which changes no synthesized cell, and core_reset passes
 in four states, with the other ten runs.
+
+Release 1.5
+-----------
+
+Commit 5f1b4bd gives the shared units the sizes of the wide-ring derivative as parameters, with the block's
+values as defaults, and leaves the block's synthesized netlist as it was. The draw comes from the text of each
+expression, so it moved with the new parameter names, and one new control mutant survived in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.4 sources (39e7bfe)
+     - After 5f1b4bd
+     - With the slice stop step
+     - Bar
+   * - All modules
+     - 29 of 30 caught (96.7%), 4 others proved equivalent
+     - 29 of 30 caught (96.7%), 4 others proved equivalent
+     - 29 of 30 caught (96.7%), 4 others proved equivalent
+     - 85%
+   * - Control logic
+     - 19 of 20 caught (95%), 1 other proved equivalent
+     - 18 of 20 caught (90%), 1 other proved equivalent, 1 set aside
+     - 19 of 20 caught (95%), 1 other proved equivalent, 1 set aside
+     - 70%
+   * - Survivors
+     - 23, 99
+     - 23, 99, 100
+     - 23, 99
+     -
+
+Survivor 100 is bit 8 of ``value[ROOM_BITS-1:4] - 1`` stuck at 1 in room_if_written of the rate model, at line
+136, in the room counter of display 2's fourth slice (local rank 3). The counter sets its bit 12 whenever a
+written word borrows from the upper field, so it soon reads about 4,096 bytes more than the slice has, and that
+slice never stalls the input. The input waits while any slice that the line has not yet passed lacks room for
+a word. A display sends its slices in order, so its fourth slice is the only short one only when it is the
+display's last slice and the link stops inside its chunk. No run did that. The limits run held only the first
+slice of each display and the first two of display 3, the backpressure run holds a random display at random
+times, and the full load never stalls.
+
+The limits run now ends with a step in which every local rank of every display in turn is the only short
+slice. The display takes the frame's first r + 1 slices at chunk_size 160, so that rank r is its last slice,
+and its link is held two words into rank r's chunk of the first line. The third line then finds room in every
+slice but that one, and the input must stop inside its chunk with the slice full. The step adds 20 frames and
+takes the limits run from 13,305 to 27,060 cycles in the block. The checks that the run made before are
+unchanged. The bench case room_borrow_top_bit.patch makes the mutant by hand in the rate model, with the
+model's two assertions removed as the sign-off's mutant check removes them, and the limits run fails on it:
+
+.. code-block:: text
+
+   room-borrow-top-bit      pass    3.0 s  BENCH FAIL limits: slice 3 holds 328 bytes at cycle 20213, capacity 320
+   100,control,caught,test=limits,"rtl/ssp_rate_model.sv:136: bit 8 of 'value[ROOM_BITS-1:4] - ...
+   all      96.667 % (at least 85), 29 of 30 caught (4 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Survivors 23 and 99 are the mutants of release 1.1 at lines 374 and 47 of the new files, and the block's
+netlist is unchanged, so the arguments above still hold. The rule of the sign-off set mutant 108
+(u_packetizer_0.high_pending stuck at 1 in crc_step) aside without proof. Coverage stayed at 891 of 894 lines
+and 399 of 408 branches, and every bench run passed.
+
+Wide-ring derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's behavioural model of the 512x64 macro puts the read word on A_DOUT at the sampling edge. A capture
+register that loads one edge early then takes the same word as at the right edge, and no run can see the fault
+that the read multicycle path would hide. The derivative's bench therefore uses a model of the macro written
+for the project, tb/sram_512x64_two_cycle_model.sv, which the [[macro]] entry of the derivative's sign-off
+configuration and the bench part of its design file (macro_model) name. From the sampling edge it shows the
+read word inverted, and the true word half a cycle after the next edge, so the early word is wrong in two and
+in four states. The bank clocks are gated, so that next edge may not come, and the model times it from the
+length of the clock's high phase after the sampling edge. A write with the read enable low leaves A_DOUT as it is. The block keeps the kit's model.
+
+The derivative's own logic is covered by eight bench cases, which fail in four states as they must. The runs
+of the unchanged sources pass with the same model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Run
+     - First BENCH line
+   * - wide_capture_one_edge_early
+     - The capture gates open on read_done_next, one edge early
+     - workload
+     - ``display 1 packet 0 word 1 at cycle 329: received 32daacc4 last 0, expected cd25533b last 0``
+   * - wide_bist_no_gap
+     - No idle cycle after the reads of up(r0)
+     - mbist
+     - ``mbist: run took 20557 cycles, expected 22528 to 22828``
+   * - wide_row_wrap_506
+     - The ring wraps after row 506
+     - row_wrap
+     - ``display 0 packet 6 word 37 at cycle 9575: received 2eef0c2e last 0, expected 3798db57 last 0``
+   * - wide_room_bit_13_lost
+     - Room counters of 13 bits
+     - chunk_limit
+     - ``chunk_limit: in_ready rose at cycle 2504 after a configuration change, expected 2503``
+   * - wide_chunk_bit_12_lost
+     - chunk_size bit 12 cleared at the parser's output
+     - chunk_limit
+     - ``display 0 packet 1 word 0 at cycle 249: received 20000000 last 0, expected 20001000 last 0``
+   * - wide_chunk_bits_12
+     - chunk_size of 12 bits in the derivative
+     - chunk_limit
+     - ``chunk_limit: in_ready rose at cycle 1239 after a configuration change, expected 1246``
+   * - wide_check_6_above
+     - Check 6 accepts 6,073 bytes on one slice
+     - chunk_limit
+     - ``display 0 packet 6 word 1 at cycle 6205: received ba6314b0 last 0, expected 6eebb691 last 0``
+   * - wide_check_6_below
+     - Check 6 refuses the largest chunk_size
+     - chunk_limit
+     - ``chunk_limit: in_ready rose at cycle 1239 after a configuration change, expected 1246``
+
+With the kit's model in place of the project's, wide_capture_one_edge_early ends with BENCH PASS, so the case
+fails in scripts/bench_cases. In wide_room_bit_13_lost the room of a 4,096-byte chunk wraps to 0 at 8,192
+bytes, so the drained slice reads as full and in_ready rises one cycle late at the next configuration change.
+
+The sign-off's mutant check on the derivative caught 29 of 30 mutants over all modules and 19 of 20 in control
+logic. Most of the draw falls in code that the block shares. Mutant 1 is in the derivative's capture select
+(bank_stage[3] inverted in payload_bank of u_packetizer_3) and was caught by core_reset. Mutant 100 is the
+block's survivor 100 at the 14-bit counter (bit 8 of 10) and was caught by the new limits step.
+
+.. code-block:: text
+
+   all      96.667 % (at least 85), 29 of 30 caught (4 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+   1,all,caught,test=core_reset,"rtl/ssp_packetizer.sv:427: u_packetizer_3.bank_stage[3] inverted in ...
+   100,control,caught,test=limits,"rtl/ssp_rate_model.sv:136: bit 8 of 'value[ROOM_BITS-1:4] - ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Module
+     - Line
+     - Change
+     - Answer
+   * - 24
+     - ssp_chunk_writer (display 3)
+     - 374
+     - ``~write_valid`` stuck at 1 in writer_idle
+     - Equivalent, by the argument for survivor 3 of release 1.0. The writer's idle logic does not depend on
+       the derivative's parameters.
+   * - 99
+     - ssp_mbist_collar (display 2, bank 1)
+     - 47
+     - sram_bist_memory_enable without its reset
+     - Equivalent, by the argument for survivor 99 of release 1.1. The extra compare cycle of the two-cycle read
+       does not change it, because the flop sets no read flag and no capture register loads.
+   * - 98 (set aside)
+     - ssp_mbist_collar (display 2, bank 0)
+     - 44
+     - ``bist_write | bist_read`` stuck at 1 in operation_next
+     - Set aside by the sign-off's rule for changes at a RAM's idle pins
+
+Coverage of the derivative beside the block's, from the same sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Lines
+     - Branches
+   * - mutarex_ssp
+     - 891 of 894 (99.66%)
+     - 399 of 408 (97.79%)
+   * - mutarex_ssp_wide
+     - 894 of 897 (99.67%)
+     - 400 of 409 (97.80%)
+
+Both leave out the same three lines (rtl/ssp_packetizer.sv:256 and 257, rtl/ssp_parser.sv:439) and the same
+nine branches. The derivative's twelve runs passed in the sign-off's bench check with 6.8 s of simulation in
+all, the longest being mbist at 47,885 cycles.
+
+The bench cases were not run in two states, where the testbench build takes about 15 minutes. The model has
+not been run on a netlist. Survivors 24 and 99 of the derivative are argued and were not proved.

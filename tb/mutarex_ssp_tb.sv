@@ -1627,6 +1627,20 @@ module mutarex_ssp_tb;
     wait_settled();
     expect_status(12'h004);
     clear_status();
+
+    // Every local rank of every display in turn is the only short slice. The display takes the frame's
+    // slices, that rank being the last, and is stopped inside its chunk of the first line. The input waits
+    // for any short slice ahead of the line, so a full slice with later slices of its display behind it
+    // would hide its own room counter.
+    set_links(2, 8);
+    for (int d = 0; d < DISPLAYS; d++) begin
+      foreach (display[i]) display[i] = i < num_slices / 4 ? d : default_display(i);
+      write_map(display);
+      for (int slice = 0; slice < num_slices / 4; slice++)
+        stopped_in_slice(d, slice, make_setup(slice + 1, 160, 3));
+    end
+    write_default_map();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
   endtask
 
   // Check 6 both ways on one and on five slices of display 0, with data through the largest chunk_size
@@ -1702,6 +1716,31 @@ module mutarex_ssp_tb;
       quiet = words_accepted == last ? quiet + 1 : 0;
       last = words_accepted;
     end
+  endtask
+
+  // The display is stopped two words into the slice's chunk of the frame's first line, after the slices
+  // before it have each sent a chunk. chunk_size must be a multiple of four.
+  task automatic stopped_in_slice(int display, int slice, frame_setup_t setup);
+    word_queue_t words;
+    int stop = link_received[display] + 2 * PPS_WORDS + 2 + 1 + slice * setup.chunk_size / 4 + 2;
+
+    append_frame(setup, words);
+    fork
+      send_words(words);
+      begin
+        wait_received(display, stop);
+        link_hold[display] = 1;
+        stall_check = 1;
+        wait_input_quiet(300);
+        stall_check = 0;
+        if (model.written_bytes[slice] - model.sent_bytes[slice] <= 2 * setup.chunk_size - 8)
+          bench_fail($sformatf("limits: input stopped with %0d bytes in slice %0d of display %0d, capacity %0d",
+                               model.written_bytes[slice] - model.sent_bytes[slice], slice, display,
+                               2 * setup.chunk_size));
+        link_hold[display] = 0;
+      end
+    join
+    wait_settled();
   endtask
 
   // The display is stopped inside its PPS packet, so the slice fills and the input must wait
