@@ -108,10 +108,10 @@ stage by its own target (make place-global, make place).
      - Default
      - Meaning
    * - GRADE
-     - 150
+     - 150, or 137 for the wide-ring derivative
      - The speed grade of the checks that run at one (memory BIST, reset check, display runs, power, macro
-       access): 150 reads designs/mutarex_ssp_150.json, 137 reads design.json, and core_clk's period in the runs
-       and in CORE_PERIOD_NS is that file's
+       access): 150 reads designs/mutarex_ssp_150.json, 137 reads the layout's design file (design.json, or
+       designs/mutarex_ssp_wide.json), and core_clk's period in the runs and in CORE_PERIOD_NS is that file's
    * - CLASS_STAGE
      - place
      - The stage of make path-classes: a layout stage, or final
@@ -254,15 +254,20 @@ an unknown BIST control. The check passes when all of these hold:
    * - BIST_RESULT
      - 0
    * - Writes and reads of each of the 12 macros
-     - 1,280 each (five of each for every row in March C-)
+     - Five of each for every row in March C-, 1,280 each with 256 rows and 2,560 with 512
    * - Rows written and read in each macro
-     - All 256
+     - All of the macro's rows, 256 or 512
    * - Cycles with A_MEN high, or with an unknown BIST control
      - 0
+   * - Reads of a macro on two consecutive edges, where the layout reads over two cycles
+     - 0
 
-A register value with unknown bits fails the check. The access counts keep a run that reports a pass without
-reaching the macros from passing. A failing macro is reported by its display and bank, from bit 3D + B of
-BIST_RESULT.
+The row count comes from the macro named in the design file, so the wide-ring derivative is held to 512 rows and
+2,560 accesses of each kind. Its controller leaves an idle cycle after each read of the last March element, and the
+probe counts the reads that follow another within one and a half core_clk periods, which must be none (Mutarex-SSP
+specification, section Read multicycle path). A register value with unknown bits fails the check. The access counts
+keep a run that reports a pass without reaching the macros from passing. A failing macro is reported by its display
+and bank, from bit 3D + B of BIST_RESULT.
 
 ``make mbist-faults`` repeats the run four times, each with one read data bit stuck in a macro of another
 display, forced at the macro's A_DOUT pin by a module from tests/cases/:
@@ -287,8 +292,36 @@ display, forced at the macro's A_DOUT pin by a module from tests/cases/:
      - 0x400
 
 Each run must flag that macro alone and end with BIST_PASS 0, while every other figure of the table above still
-holds. The runs show that a BIST read of each display reaches the capture register of its bank, whose clock gate
-a functional read alone would not open.
+holds.
+
+In the wide-ring derivative a stuck cell must be found in both halves of a 512-row macro, so ``make mbist-faults``
+binds tests/cases/mbist_stuck_rows.sv instead. It sticks one cell in each macro of a chosen set, in row
+37 + 17i with +stuck_half=low or row 275 + 17i with +stuck_half=high, where i is 3D + B. The cell's bit is
+(5i + 3) mod 64 and is stuck at i mod 2. The bit is forced in the word on A_DOUT from half a cycle after a BIST
+read of that row to half a cycle after the next read, because the macro holds its output between reads. The four
+runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stuck cells
+     - BIST_RESULT required
+   * - low_even
+     - Rows below 256 of the macros with even i
+     - 0x555
+   * - low_odd
+     - Rows below 256 of the macros with odd i
+     - 0xaaa
+   * - high_even
+     - Rows from 256 on of the macros with even i
+     - 0x555
+   * - high_odd
+     - Rows from 256 on of the macros with odd i
+     - 0xaaa
+
+Each run must flag its six macros and no other. The runs show that a BIST read of each display reaches the capture
+register of its bank, whose clock gate a functional read alone would not open.
 
 Not covered: the macro's own faults, since the model is behavioural, the timing of BIST, which sign-off's mbist
 mode times at each grade, and the
@@ -327,11 +360,24 @@ Macro access
 
 Every macro is single-ported, so it must never see a read and a write in the same cycle. The RTL asserts this in
 the chunk buffer, and the netlists carry no assertions, so the macro access check binds a probe to the macro's
-model and runs the testbench's full-load workload on the RTL and on a netlist, at the period of GRADE. The probe
-counts the functional accesses of each macro at A_CLK (A_MEN high, A_BIST_EN low) as reads, writes, or both. The
-check fails if any macro counts a cycle with both, if any of the twelve was not both read and written, if a probe
-line is missing or unparsed, or if the run does not print BENCH PASS. tests/cases/macro_read_write.sv forces one
-macro's A_REN high, and the self-test expects the check to fail on it.
+model and runs the testbench's full-load workload and its memory BIST run on the RTL and on a netlist, at the
+period of GRADE. The probe counts the accesses of each macro at A_CLK on either port, the functional one (A_MEN
+high, A_BIST_EN low) and the BIST one, as reads, writes, or both. A second probe, on every clock gate cell, counts
+the pulses of each capture register's gate and matches each with a read of its macro. A load is due a number of
+core_clk periods after the read, given by the layout's read cycles (CHECK_READ_CYCLES), and is matched within a
+quarter period.
+
+The check fails if any macro counts a cycle with both, if any of the twelve was not both read and written, if a
+capture register loads at no due edge or misses a read, if a probe line is missing or unparsed, or if a run does
+not print BENCH PASS. In the wide-ring derivative, which reads over two cycles, each capture register must load at
+the second edge after its macro sampled the read, and the check also fails if a macro is read on two consecutive
+edges, found as two reads less than one and a half periods apart because the macro's clock is gated. These are
+the rules on which the derivative's read multicycle path rests (Mutarex-SSP specification, section Read
+multicycle path), checked here on the netlist as well.
+
+tests/cases/macro_read_write.sv forces one macro's A_REN high, and the self-test expects the check to fail on it.
+tests/cases/macro_capture_open.sv forces the gate of display 0, bank 0's capture register open, and the self-test
+expects the derivative's check to fail on loads at no due edge.
 
 Path classes
 ------------
@@ -568,6 +614,18 @@ and the view is compared with the second figure. The check fails when:
 * a mode's constraints at a grade (mutarex_ssp_MODE_137.sdc, mutarex_ssp_MODE_150.sdc) create no core_clk,
   give it another period than the grade's (7.299 or 6.667 ns; 40 ns in shift mode at both), or, in the func
   and mbist modes, hold a value equal to the other grade's period
+* a layout that reads its macros in one cycle (the block and the compact derivative) has a multicycle path in
+  any mode's constraints, or the wide-ring derivative has one in its shift constraints
+* the wide-ring derivative's func or mbist constraints do not hold exactly the two paths of the two-cycle read,
+  setup with a multiplier of 2 and hold with 1, or either of them does not cover 768 endpoints, all of them
+  capture register inputs (u_buffer_D.capture_B), from 768 macro data outputs (A_DOUT)
+
+The endpoints of a multicycle path are counted in a session of their own for each constraint file. The session
+reads the hand-off netlist and the file, runs each set_multicycle_path line again to note its options, and finds
+the worst path to each endpoint that the line's -from, -through and -to select. The count that is required, 768
+or none, comes from the layout's read cycles (VIEW_READ_ENDPOINTS in checks.mk), not from the constraints. The
+self-test case views-read-exception writes the two-cycle read into the block's 137 MHz func constraints, and
+views-read-exception-cut leaves one capture register out of the setup path of the derivative's.
 
 The table of slacks is written to build/checks/views/report.txt, and each session's log beside it.
 
@@ -803,13 +861,40 @@ layout equals that of commit 1b1678e, except those of the chain and spare cases,
      - design_150_period_stale.json: the 150 MHz design file with core_clk at 6.7 ns
      - The file differs from design.json with core_clk at 6.667 ns
 
-The floorplan check holds each layout, named by BLOCK, to its own outline, utilization window and macro order, and both to the same halos, channels, port edges, supply taps and scan chains. The block's outline was frozen at RTL freeze (Mutarex-SSP specification, section Outline) and the derivative's is that of section Compact derivative. The block's final layout must lie between 52.5% and 53.5% utilization and the derivative's between 64.5% and 65.5%, and an earlier stage only below the upper bound, because the tree and repair still add cells.
+The cases views-read-exception-cut, macro-access-capture and mbist-rows need the wide-ring derivative.
+make checks-selftest BLOCK=mutarex_ssp_wide runs these three, and the other cases run on the block's layout.
+mbist-rows sticks a cell in the upper half of display 0, bank 0 and requires display 0, bank 1 to fail alone. No
+failure of these three cases or of views-read-exception is recorded yet.
+
+The floorplan check holds each layout, named by BLOCK, to its own outline, utilization window and macro order, and all three to the same halos, margins, back gaps, centre channel, port edges, supply taps and scan chains. It reads the layout's settings from flow/BLOCK/setup.tcl and fails on a BLOCK that it has no targets for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Die
+     - Final utilization
+     - Macro order, west and east column, north to south (display)
+   * - mutarex_ssp
+     - 2,211.84 x 1,474.20 um
+     - 52.5% to 53.5%
+     - 0 0 1 2 2 3, and 0 1 1 2 3 3
+   * - mutarex_ssp_compact
+     - 2,004.48 x 1,334.34 um
+     - 64.5% to 65.5%
+     - 0 0 0 2 2 2, and 1 1 1 3 3 3
+   * - mutarex_ssp_wide
+     - 2,624.64 x 1,750.14 um
+     - 52.5% to 53.5%
+     - 0 0 0 2 2 2, and 1 1 1 3 3 3
+
+Each core is inset by 11.52 um at the west and east and 7.56 um at the north and south. The block's outline was frozen at RTL freeze (Mutarex-SSP specification, section Outline), and the derivatives' are derived in sections Compact derivative and Wide-ring derivative. Utilization counts the standard cells, spares included, and the macros over the core. An earlier stage is held only below the upper bound, because the tree and repair still add cells. Each output group must stand within the band of its display's macro pin edges, widened by half a logic channel, so the stacked groups of the two derivatives are checked against their own macro places.
 
 From global placement on, the check also holds the spare clusters and the metal revision ties to the rules of the specification, section Spare cells. Clusters must be numbered from 0 without a gap, each must be complete and lie within 40 um of its centre, and each metal revision bit must keep both tie cells, one of them driving the bit, side by side in one row. Once the cells are legal, every flop must lie within 200 um of the centre of a complete cluster. The chains are counted against the scan flops less the spare flops. The check prints the number of complete clusters, their area and share of the standard-cell area, and the farthest flop.
 
 Whole run
 ---------
 
-make signoff builds both layouts, the block and then its compact derivative, each in its own build folder. For each it rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off at both grades, and runs the grade design file comparison and the floorplan, clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, macro access, display runs, power and hand-off view checks on the final layout and netlist, at the 150 MHz grade. The display runs are also run once on the RTL in two and four states, and for each layout on its synthesized netlist, and the macro access check on the RTL and the synthesized netlist. The power step writes the power reports and judges the ratios, once at each grade. The two sign-off runs take SIGNOFF_THREADS threads each (five unless set) beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. The derivative's step keys start with compact-. Logs are written to build/BLOCK/signoff_flow/, and those of the RTL runs to build/signoff_flow/.
+make signoff builds the three layouts one after the other, the block, its compact derivative and its wide-ring derivative, each in its own build folder. For each it rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off at each grade of the layout (137 and 150 MHz for the block and the compact derivative, 137 MHz for the wide-ring derivative, five configurations in all), and runs the floorplan, clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, macro access, display runs, power and hand-off view checks on the final layout and netlist, at the layout's first grade (150 MHz, or 137 MHz for the wide-ring derivative). The grade design file comparison runs once. The display runs are also run on the RTL in two and four states, once for the block's RTL and once with the wide-ring derivative's sizes, and for each layout on its synthesized netlist. The macro access check also runs on the synthesized netlist, and each of its runs covers the RTL as well. The power step writes the power reports and judges the ratios, once at each grade. The sign-off runs take SIGNOFF_THREADS threads each (five unless set) beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. The step keys of the derivatives start with compact- and wide-. Logs are written to build/BLOCK/signoff_flow/, and those of the block's RTL runs and the grade comparison to build/signoff_flow/.
 
 Results are recorded in runs/.

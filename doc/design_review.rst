@@ -202,14 +202,14 @@ The plan of the wide-ring derivative was reviewed against the requirements for o
      - Four displays with one slice each at chunk_size 6,000 pass the derivative's check 6 (1,500 of 1,518 ring words). chunk_size is 12 bits wide from the parser on (frame_chunk_size, bytes_left, the chunk_size ports of the rate model and the packetizers, chunk_limit), so the units run at 1,904 bytes, cut the chunks in the wrong places and send bytes to the wrong displays under valid CRCs. A boundary case at five slices cannot show it.
      - Serious
      - chunk_size is 13 bits wide in the derivative (CHUNK_BITS) through the parser, the check 6 table (6,072 down to 1,214 bytes), the rate model's load value and assertions and the packetizer's chunk count, and the room counters have 14 bits.
-     - display runs of the derivative with one slice on each display, chunk_size 4,096 and 6,072 accepted and 6,073 rejected; a mutant on bit 12 of chunk_size. Not yet run.
+     - the derivative's chunk_limit run, with check 6 both ways at 6,072 and 6,073 bytes on one slice and at the limit of five slices, 4,096 bytes on one slice, one slice on each display at 6,000 bytes and a stall at capacity, which passed with the derivative's other bench runs in the sign-off's bench check; the bench cases wide-chunk-bits-12 (chunk_size of 12 bits) and wide-chunk-bit-12-lost (bit 12 cleared at the parser's output), on which the chunk_limit run fails in four states (run record Surviving mutants and words after the last line, section Release 1.5). Not yet run: the two bench cases in two states.
    * - DR-30
      - Without the transfer register the CRC would take its word from the half select in the cycle in which the output register does, so the CRC remainder becomes an endpoint of the path from a west-column capture register, with about 2.4 mm of wire, the bank and half selects and a 32-bit CRC update. In the block high_pending to the remainder is already the packetizer's worst path (+0.610 ns at 7.299 ns at release 1.0), and the wire adds about 2.5 to 2.8 ns.
      - Serious
      - The CRC takes each payload word from the output register a cycle later, so the path across the die ends at the output register alone. The CRC word is the complement of the remainder updated with the word that the output register still holds, which keeps the block's packets. The budget of the path starts from the block's capture to transfer slack (Mutarex-SSP specification, section Capture to output path).
-     - path classes of the derivative's trial clock tree and final layout, with the capture to output class apart from the class within a packetizer; the CRC checks of the display runs. Not yet run.
+     - the derivative's bench runs, which compare every output word and CRC with the reference model and passed in the sign-off's bench check (run record Surviving mutants and words after the last line, section Release 1.5). Not yet run: the capture to output class and the class within a packetizer at the derivative's trial clock tree and final layout, and the display runs of the derivative.
    * - DR-31
      - Written into the shared func and mbist constraint files with a pattern like that of the A_DOUT capacitance line (u_buffer_*.u_bank_*.u_macro), the two-cycle exception also matches the 256x64 macros. The one-cycle read of the block and of the compact derivative would then be timed over two cycles, and their hand-off constraints would carry the relaxation. Restricted to the 512x64 cell, the same line matches nothing in those layouts, which the flow rejects.
      - Serious
      - The exception stands in a constraint file of its own, read only by the derivative's design file, flow setup, sign-off configuration and hand-off constraints, with a reason that cites the kit's behavioural model of the macro.
-     - the view check counting the exception's endpoints, 768 capture register inputs in the derivative and none in the constraints of the block and the compact derivative at either grade, and seen to fail once on a bad input. Not yet run.
+     - the view check, which counts the endpoints of each multicycle path in the hand-off constraints and requires the two-cycle read at 768 capture register inputs in the derivative's func and mbist constraints and no multicycle path in those of the block and the compact derivative at either grade, with the self-test cases views-read-exception (the exception written into the block's 137 MHz func constraints) and views-read-exception-cut (one capture register left out of the derivative's). Not yet run: the check on the views of the three layouts, and the two self-test cases.

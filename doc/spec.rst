@@ -1328,27 +1328,261 @@ The SRAM wrapper ssp_sram of the derivative is rtl/ssp_sram_wide.sv, which place
 Floorplan, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The derivative is one flat layout with the block's stack of macro columns, logic channels and strips, grown to the 512x64 macro. Its floorplan was planned before the first floorplan was drawn (run record Wide-ring derivative, section Plan) and then judged at trial clock trees. The values below are those of the final layout, which was built from the third floorplan tried. Where the final layout differs from the plan, the reason is given here, and the floorplans tried and the routing attempts are in the same record, sections Floorplans tried and Routing the third floorplan.
+
 Outline of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The outline, the utilization window and the area of each part are derived with the derivative's floorplan and are not given here yet.
+The core is sized for the twelve macros and about 590,000 um2 of standard cells at 53% utilization over the core, the block's figure. The die adds the block's margins, 24 sites at the west and east and 2 rows at the north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area or size
+   * - Macros, 12 x 784.48 um x 191.34 um
+     - 1,801,229 um2
+   * - Standard cells by estimate, release 1.3 less the four transfer registers, plus the wider counters and the repair on longer wires
+     - About 590,000 um2
+   * - Core for 53% utilization
+     - 4,511,753 um2, or 2,601.47 um x 1,734.31 um at 3:2
+   * - Core, 459 rows of 3.78 um by 5,420 sites of 0.48 um
+     - 2,601.60 um x 1,735.02 um (4,513,828 um2)
+   * - Die, with 11.52 um at the west and east and 7.56 um at the north and south
+     - 2,624.64 um x 1,750.14 um (4,593,487 um2)
+
+The 458.8 rows of the ideal core are rounded up to 459, and 5,420 sites then give an aspect of 1.4995 and put 590,000 um2 of cells at 52.98%. The die is 156,513 um2 (3.3%) below the limit of 4,750,000 um2. The final layout must stay between 52.5% and 53.5% utilization, spares included, which allows standard cells of 568,531 um2 to 613,669 um2.
+
+The area of each part is estimated from the cells in regions, which are those of the synthesized netlist with scan flops as the first global placement grouped them. Release 1.3 finished with 17.8% more than its region cells, so the final area of each part is its region cells times 1.178. The rows are counted in the floorplan: each strip inside its halo, each column's channels and back gaps, and the centre channel between the halos where the logic channels cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells in regions
+     - Final, by estimate
+     - Rows
+     - Filled
+   * - West strip: parser with rate model and re-encoder, register block, writers 0 and 2
+     - 199,845 um2
+     - 235,417 um2
+     - 812,025 um2
+     - 29.0%
+   * - Channels of the west column: capture rows of displays 0 and 2
+     - 49,027 um2
+     - 57,754 um2
+     - 355,789 um2
+     - 16.2%
+   * - Centre channel: BIST controller, core reset
+     - 3,527 um2
+     - 4,155 um2
+     - 26,536 um2
+     - 15.7%
+   * - Channels of the east column: capture rows of displays 1 and 3, with the input cells of their lone banks
+     - 49,011 um2
+     - 57,735 um2
+     - 355,789 um2
+     - 16.2%
+   * - East strip: packetizers
+     - 112,637 um2
+     - 132,686 um2
+     - 805,504 um2
+     - 16.5%
+   * - Writers 1 and 3, in the east strip
+     - 78,181 um2
+     - 92,097 um2
+     - The east strip's rows, which the writers and packetizers together fill to 27.9%
+     -
+   * - Total
+     - 492,228 um2
+     - 579,845 um2
+     - 2,355,643 um2
+     - 24.6%
+
+Every region is sized at a density of 0.6, as in the block. The capture rows are at least 16 um deep, four cell rows, as in the compact derivative. The estimate of 579,845 um2 lies 11,314 um2 above the bottom of the window and 33,824 um2 below its top.
 
 Macro stack and routing tracks of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The macro order, the writer places and the track count of each channel, mouth and strip are derived with the derivative's floorplan and are not given here yet.
+The stack keeps the rules of the block: 10 um margins at the north and south, 30 um between macro backs, an 80 um centre channel and a 10 um halo. The three logic channels share the height that the margins, the six macro rows and the two back gaps leave, (1,735.02 - 20 - 6 x 191.34 - 60) / 3 = 168.99 um. The two strips share the width that the columns and the centre channel leave, (2,601.60 - 2 x 784.48 - 80) / 2 = 476.32 um. The west column stands on the 7.2 um grid of global routing at 489.60 um, which makes the west strip 1.76 um wider and the east strip 1.76 um narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Compact derivative
+     - Wide derivative
+   * - Macro column, six macros and two back gaps
+     - 772.68 um
+     - 772.68 um
+     - 1,208.04 um
+   * - Logic channel, macro to macro
+     - 222.13 um
+     - 175.51 um
+     - 168.99 um
+   * - Cell rows in each channel, between the halos
+     - 53, 52, 53
+     - 40, 41, 40
+     - 39
+   * - West and east strip, core edge to macro
+     - 269.28 um, 270.56 um
+     - 168.48 um, 164.00 um
+     - 478.08 um, 474.56 um
+
+The channels are 4% narrower than the compact derivative's, and the strips are 77% wider than the block's. The logic therefore moves from the channels to the strips.
+
+Each display keeps its three banks in one column, as in the compact derivative, displays 0 and 2 in the west column and displays 1 and 3 in the east column, each display's banks numbered north to south. With the block's order every display's write bus crossed the centre channel, and the compact derivative's trial global routes of that order overflowed on 985 and 730 gcell edges in its 175.51 um channels (run record Compact derivative). With this order no write bus crosses the centre channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Orientation
+     - West column (display, bank)
+     - East column (display, bank)
+   * - 0
+     - R0
+     - 0, 0
+     - 1, 0
+   * - 1
+     - MX
+     - 0, 1
+     - 1, 1
+   * - 2
+     - R0
+     - 0, 2
+     - 1, 2
+   * - 3
+     - MX
+     - 2, 0
+     - 3, 0
+   * - 4
+     - R0
+     - 2, 1
+     - 3, 1
+   * - 5
+     - MX
+     - 2, 2
+     - 3, 2
+
+Writers 0 and 2 stand in the west strip against the parser lane, each centred on the channel that two of its banks face. With the parser and the register block they fill 29% of the strip's rows, and the west column's channels are left to the capture rows, the read buses and the parser's bus to the east.
+
+Writers 1 and 3 stand in the west half of the east strip, beside the east lane, each against the packetizers of its band on the side of its channel. The plan first placed them at the west end of the east column's channels 0 and 2, as in the compact derivative, next to where the parser's bus crosses the centre channel. There the writer regions filled 42% of the channel rows, the trial global route overflowed on 2 gcell edges just east of them, and the congestion map showed both east channels hot over their whole length. In the east strip the parser's bus to these writers grows from about 0.9 mm to 1.7 mm, yet at the trial clock tree the parser to writer class rose from +0.371 to +0.689 ns, and the gcells over 100% on the map fell from 2,836 to 1,967 (run record Wide-ring derivative, section Floorplans tried). All six channels then hold only capture rows. The input cells of a lone bank of the east column (bank 2 of display 1, bank 0 of display 3) stand in its own capture row, because its writer's bus now arrives from the east strip at the east mouth of channel 1.
+
+The east strip has a lane of 40 um along the east column, the match of the 40 um parser lane in the west strip, and the packetizer and writer regions begin at its east side. Without the lane the capture buses and the writers' buses turned north and south inside the regions at the channel mouths. With it the trial map had 1,382 gcells over 100%, the fewest of the floorplans tried.
+
+The packetizers of a band stand side by side in the east strip. Displays 0 and 1, and 2 and 3, share a band (the mean of their macro pin edges, 1,291.0 um and 459.1 um), so their output groups are stacked on the east edge in display order. The packetizer of the west-column display (0 or 2) takes the west half of the strip, because its capture bus crosses the die and its drain wires run to the rate model in the west strip. The packetizer of the east-column display takes the east half, next to its output pins. The core reset synchronizer and its test-mode bypass stand in a region at the hub of the clock spine below the BIST controller, as in the compact derivative.
+
+Metal2 and Metal4 run vertically at a pitch of 0.48 um, and Metal3 and Metal5 horizontally at 0.42 um. The wire counts come from the RTL. A writer sends each bank 74 wires (64 data, 9 row and the write strobe), and the parser sends each writer about 160, of which 132 are shared by all four. A packetizer sends 12 read request wires to its banks and receives 64 from each capture register, and a writer sends its packetizer 15. Between the halves run 88 drain, idle and pending wires, 128 configuration wires, 36 credit wires and 16 between the register block and the BIST controller. The free tracks below are those left by the block's reserve, 20% of Metal2 and Metal3 and 10% of Metal4 and Metal5, against which the plan was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Tracks
+     - Wires to pass
+   * - West mouth of channel 0 or 2, Metal3 and Metal5 across 168.99 um
+     - 402 a layer, 683 free
+     - 343: a west writer to its two banks there (148), the parser's bus east (160), a writer's status (15), BIST (about 20)
+   * - East mouth of the east column's channel 0 or 2
+     - 402 a layer, 683 free
+     - About 330: the captures of the west display's two banks (128) and of the east display's two (128), an east writer's bus to its two banks from the east strip (148), less the parser's bus, read requests and status (about 50)
+   * - East mouth of channel 1
+     - 402 a layer, 683 free
+     - About 430: the captures of the four lone banks (256), the buses of the two east lone banks from the east strip (148), read requests (24)
+   * - Centre channel, Metal2 and Metal4 across 80 um
+     - 166 a layer, 282 free
+     - About 22 BIST wires each way from the controller, and the core reset tree
+   * - West and east strip, Metal2 and Metal4
+     - 996 and 988 a layer, about 1,690 free
+     - At most about 300 on either side of a channel mouth
+   * - Metal5 over a macro row
+     - 455 a row, about 355 free beside the 10 straps of the macro grid
+     - The 268 wires between the halves
+
+The mouths are the narrow places, at half to two thirds of their free tracks before the wiring inside the capture rows and the repair buffers. The counts take the shortest route of each bus and are an estimate.
+
+The routing stage keeps the compact derivative's reserve, 10% of Metal2 and Metal3 and 5% of Metal4, with 10% of Metal5 as in the block. With the block's reserve its global route left 3 edges one track over the adjusted capacity, and detailed routing could not start. None of the other changes tried on the same floorplan cleared the overflow (run record Wide-ring derivative, section Routing the third floorplan). With the compact derivative's reserve the global route of the routing stage has no edge over capacity, and detailed routing finishes with no violation. The trial of the final database shows 2 edges over and 1,980 gcells over 100% on the map.
+
+The tightest place is the corner under display 3's bank 1 (row 4), at x = 2,135 um. Its pin edge lies 3.5 um inside a gcell, the most of the six macro rows, and global routing gives the vertical edge into that gcell 3 tracks, two of which the macro's last data pins take.
 
 Pins and grid of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The pin places, straps and taps are derived with the derivative's floorplan and are not given here yet.
+The pins follow the rules of section Floorplan, and no north pin stands over a macro. Positions are measured along the edge from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - core_clk, core_rst_n
+     - North
+     - 1,308.96 um and 1,319.04 um, over the centre channel (1,274.08 um to 1,354.08 um)
+   * - reg_* (77)
+     - North
+     - 25.44 um to 473.76 um, over the west strip
+   * - test_mode, scan_en, scan_in, scan_out (18)
+     - North
+     - 2,303.52 um to 2,446.56 um at a pitch of 8.4 um, over the east strip
+   * - in_* (68)
+     - West
+     - 734.58 um to 1,015.98 um at a pitch of 4.2 um, centred on the die
+   * - outD_* (35 each)
+     - East
+     - 1,301.16 um to 1,443.96 um, 1,138.20 um to 1,281.00 um, 469.14 um to 611.94 um and 306.18 um to 448.98 um for displays 0 to 3
+
+The grid keeps the block's layers, widths and pitches, so its strap count grows with the die. TopMetal1 straps of 2.2 um alternate between VSS and VDD every 37.8 um from 44.02 um, 32 west and 32 east of the centre channel, and one of them (459.82 um) stands in the parser lane. TopMetal2 carries the edge strap pairs and 44 core straps from 60.37 um to 1,685.77 um. Each rail has five taps on TopMetal2, 20 um wide, centred at 445.12, 878.72, 1,312.32, 1,745.92 and 2,179.52 um on the north and south edges, VDD three on the north and two on the south and VSS the other way round. Metal5 straps of 2 um every 20 um cross each macro's Metal4 supply pins.
+
+Each TopMetal1 strap has a via stack down to each rail, which takes a track in each cell row. The strap at 2,123.02 um stands over the east ends of the east capture rows of channels 0 and 2, where the first global routes of the chosen floorplan overflowed. Moving the straps 18.5 um east, so that the east column's last strap stood in its halo, only moved the overflow to the corner under display 3's bank 1, so the straps keep the block's places.
 
 Clock structure of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The insertion budget by segment and the places of the clock gates are derived with the derivative's clock plan and are not given here yet.
+The clock structure is the block's, with the spine down the centre channel and ribs along the three logic channels and the two strips. The trunk runs 875 um from the pin to the hub in channel 1. The channel ribs reach 582 um to channels 0 and 2 and 694 um along them, and the strip ribs 1,063 um from the hub to the middle of each strip and 723 um along it. The farthest tap, at a strip's end, is 2.66 mm from the pin, about 0.36 mm farther than in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment, slow corner
+     - Block
+     - Wide derivative
+   * - Pin to rib tap, buffered wire
+     - 1.0 ns
+     - 1.2 ns
+   * - Clock gate
+     - 0.4 ns
+     - 0.4 ns
+   * - Below the gate
+     - 0.8 ns
+     - 0.8 ns
+   * - Balancing
+     - 0.2 ns
+     - 0.2 ns
+   * - Insertion at any flop or macro pin
+     - 2.4 ns
+     - 2.6 ns, against the 3.0 ns limit
+   * - Skew among the flops
+     - 0.4 ns
+     - 0.4 ns, against the 0.6 ns limit
+
+The macro clock pins lead the mean flop arrival by 0.3 ns, as in the block. The two-cycle read no longer needs the lead, but the macro's input hold times are those of the 256x64 macro (up to 1.05 ns on A_DIN and 0.85 ns on A_ADDR at the slow corner), and the lead saves delay cells there. A larger lead would take skew from the flops.
+
+The macro and collar gates of each display serve its two banks in one channel and its lone bank in the next. Moved to the centre of their loads, they would stand over a macro, and each lone bank's clock would run from there across a macro row. Each of these eight gates therefore has a clone with the same clock, enable and test enable, which takes the lone bank's loads and stands in the lone bank's channel. The ungated ribs end at gates beside their loads, and no gated net crosses a macro row. The gates of the writers, capture rows and packetizers stand each in one region.
+
+A clone's enable comes from the enable logic beside the original gate, a channel away. As in the compact derivative, a gate more than 100 um from the driver of its enable gets a buffer beside that driver, and the scan enable tree is built again after the gates move. A scan enable leaf whose loads lie in two channels runs round a macro row, and two such buf_1 leaves drove 0.37 and 0.38 pF against their 0.30 pF limit. The 12 leaves whose loads lie more than 200 um apart in height are therefore buf_2.
+
+At the trial clock tree of the chosen floorplan the tree reached the flops at 1.860 to 2.070 ns and the macros at 1.627 to 1.714 ns (0.443 ns over all pins), within the budget (run record Wide-ring derivative, section Attempt 3: a lane in the east strip).
 
 Power and IR drop of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The power budget and the IR drop at full load and in a BIST run are derived with the derivative's floorplan and are not given here yet.
+The derivative's full load is about 37 mW, about 8% more per unit of core area than the block's.
+
+Static drop grows with the current density and with the square of the distance to the taps. The block dropped 0.53% at its 137 MHz full load (24.48 mW). The derivative's core is 19% taller, so its drop is expected at about 1.08 x 1.41 x 0.53% = 0.8%, and 1.0% at 1.25 times full load, against the limits of 1.6% and 2% of section IR drop.
+
+A BIST run drives three macros of one display every cycle, about 27 mW of SRAM power. The three macros stand within about 800 um of the edge whose taps feed them, and the current of the run is about three quarters of the full load's, so its drop is expected below the full load's.
+
+The power and the drop of the final layout, at full load and in a BIST run, have not yet been measured.
