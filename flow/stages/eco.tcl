@@ -38,7 +38,12 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires
 global_route -start_incremental
 balance_clock $clock_net
-repair_design
+# A layout may keep a margin (percent) under each capacitance limit, where sign-off extracts its long nets heavier.
+if {[info exists eco_cap_margin]} {
+  repair_design -cap_margin $eco_cap_margin
+} else {
+  repair_design
+}
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin 0.1
 
 # cells larger than their paths need

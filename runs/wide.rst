@@ -1,0 +1,476 @@
+Wide-ring derivative
+====================
+
+mutarex_ssp_wide is the block with a 512x64 macro (RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um) in each
+of its twelve banks, a two-cycle read and the block's ports, pin edges and targets at 137 MHz. This record gives
+the floorplan plan of the derivative, each floorplan tried as judged at its trial clock tree, and the layout
+through routing to sign-off. The RTL, the ring sizes and the read timing are derived in the Mutarex-SSP
+specification, section Wide-ring derivative.
+
+Plan
+----
+
+Outline
+~~~~~~~
+
+The core is sized for the twelve macros and about 590,000 um2 of standard cells at 53% utilization over the core,
+with the block's margins of 24 sites at the west and east and 2 rows at the north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area or size
+   * - Macros, 12 x 784.48 um x 191.34 um
+     - 1,801,229 um2
+   * - Standard cells, by estimate (release 1.3 less the four transfer registers, plus the wider counters and the
+       repair on longer wires)
+     - About 590,000 um2
+   * - Core for 53% utilization
+     - 4,511,753 um2, or 2,601.47 um x 1,734.31 um at 3:2
+   * - Core, 459 rows of 3.78 um by 5,420 sites of 0.48 um
+     - 2,601.60 um x 1,735.02 um (4,513,828 um2)
+   * - Die, with 11.52 um at the west and east and 7.56 um at the north and south
+     - 2,624.64 um x 1,750.14 um (4,593,487 um2)
+
+The 458.8 rows of the ideal core are rounded up to 459, and 5,420 sites then give an aspect of 1.4995 and put
+590,000 um2 of cells at 52.98%. The die is 156,513 um2 (3.3%) below the limit of 4,750,000 um2. Utilization with
+the spares must stay between 52.5% and 53.5%, which allows standard cells of 568,531 um2 to 613,669 um2.
+
+Macro stack
+~~~~~~~~~~~
+
+The stack keeps the rules of the block: 10 um margins at the north and south, 30 um between macro backs, an 80 um
+centre channel and a 10 um halo. The three logic channels share the height that the margins, the six macro rows
+and the two back gaps leave, (1,735.02 - 20 - 6 x 191.34 - 60) / 3 = 168.99 um. The two strips share the width
+that the columns and the centre channel leave, (2,601.60 - 2 x 784.48 - 80) / 2 = 476.32 um. The west column
+stands on the 7.2 um grid of global routing at 489.60 um, which makes the west strip 1.76 um wider and the east
+strip 1.76 um narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Compact derivative
+     - Wide derivative
+   * - Macro column, six macros and two back gaps
+     - 772.68 um
+     - 772.68 um
+     - 1,208.04 um
+   * - Logic channel, macro to macro
+     - 222.13 um
+     - 175.51 um
+     - 168.99 um
+   * - Cell rows in each channel, between the halos
+     - 53, 52, 53
+     - 40, 41, 40
+     - 39
+   * - West and east strip, core edge to macro
+     - 269.28 um, 270.56 um
+     - 168.48 um, 164.00 um
+     - 478.08 um, 474.56 um
+
+The channels are 4% narrower than the compact derivative's, and the strips are 77% wider than the block's. The
+logic therefore moves from the channels to the strips.
+
+Macro order and writer places
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each display keeps its three banks in one column, as in the compact derivative: displays 0 and 2 in the west
+column and displays 1 and 3 in the east column, each display's banks numbered north to south. With the block's
+order every display's write bus crossed the centre channel, and the compact derivative's trial global routes
+overflowed on 985 and 730 gcell edges in its 175.51 um channels (run record Compact derivative). With this order
+only the read buses of the west column and a writer's own bus to the east column cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Orientation
+     - West column (display, bank)
+     - East column (display, bank)
+   * - 0
+     - R0
+     - 0, 0
+     - 1, 0
+   * - 1
+     - MX
+     - 0, 1
+     - 1, 1
+   * - 2
+     - R0
+     - 0, 2
+     - 1, 2
+   * - 3
+     - MX
+     - 2, 0
+     - 3, 0
+   * - 4
+     - R0
+     - 2, 1
+     - 3, 1
+   * - 5
+     - MX
+     - 2, 2
+     - 3, 2
+
+Writers 0 and 2 stand in the west strip, against the parser lane, centred on channels 0 and 2. The strip holds
+them and the parser and register block with 29% of its rows filled, and the west column's channels are left to
+the capture rows, the read buses and the parser's bus to the east. Writers 1 and 3 were planned at the west end
+of the east column's channels 0 and 2, as in the compact derivative, next to where the parser's bus crosses the
+centre channel. The east strip was the alternative, at the cost of a parser bus of about 1.7 mm instead of
+0.9 mm. The trials decided between the two (attempts 1 and 2 below).
+
+The packetizers of a band stand side by side in the east strip. Displays 0 and 1, and 2 and 3, share a band (the
+mean of their macro pin edges, 1,291.0 um and 459.1 um), so their output groups are stacked on the east edge in
+display order. The packetizer of the west-column display (0 or 2) takes the west half of the strip, because its
+capture bus crosses the die and its drain wires run to the rate model in the west strip. The packetizer of the
+east-column display takes the east half, next to its output pins. The core reset synchronizer and its test-mode
+bypass stand in a region at the hub of the clock spine below the BIST controller, as in the compact derivative.
+
+Area budget
+~~~~~~~~~~~
+
+The cells in regions are those of the synthesized netlist with scan flops, as the first global placement grouped
+them. Release 1.3 finished with 17.8% more than its region cells, so the final area of each part is its region
+cells times 1.178, an estimate. The rows are counted in the floorplan: each strip inside its halo, each column's
+channels and back gaps, and the centre channel between the halos where the logic channels cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells in regions
+     - Final, by estimate
+     - Rows
+     - Filled
+   * - West strip: parser with rate model and re-encoder, register block, writers 0 and 2
+     - 199,845 um2
+     - 235,417 um2
+     - 812,025 um2
+     - 29.0%
+   * - Channels of the west column: capture rows of displays 0 and 2
+     - 49,027 um2
+     - 57,754 um2
+     - 355,789 um2
+     - 16.2%
+   * - Centre channel: BIST controller, core reset
+     - 3,527 um2
+     - 4,155 um2
+     - 26,536 um2
+     - 15.7%
+   * - Channels of the east column: capture rows of displays 1 and 3, with the input cells of their lone banks
+     - 49,011 um2
+     - 57,735 um2
+     - 355,789 um2
+     - 16.2%
+   * - East strip: packetizers
+     - 112,637 um2
+     - 132,686 um2
+     - 805,504 um2
+     - 16.5%
+   * - Writers 1 and 3
+     - 78,181 um2
+     - 92,097 um2
+     - in the east column's channels (then 42.1%) or the east strip (then 27.9%)
+     -
+   * - Total
+     - 492,228 um2
+     - 579,845 um2
+     - 2,355,643 um2
+     - 24.6%
+
+Every region is sized at a density of 0.6, as in the block. The capture rows are 16 um deep at least, four cell
+rows, as in the compact derivative. The estimate of 579,845 um2 lies 11,314 um2 above the bottom of the window and
+33,824 um2 below its top.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+Metal2 and Metal4 run vertically at a pitch of 0.48 um, and Metal3 and Metal5 horizontally at 0.42 um. The
+routing stage keeps the block's reserve, 20% of Metal2 and Metal3 and 10% of Metal4 and Metal5. The wire counts
+come from the RTL: a writer sends each bank 74 wires (64 data, 9 row and the write strobe), the parser sends each
+writer about 160, of which 132 are shared by all four, a packetizer sends 12 read request wires to its banks and
+receives 64 from each capture register, and a writer sends its packetizer 15. Between the halves run 88 drain,
+idle and pending wires, 128 configuration wires, 36 credit wires and 16 between the register block and the BIST
+controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Tracks
+     - Wires to pass
+   * - West mouth of channel 0 or 2, Metal3 and Metal5 across 168.99 um
+     - 402 a layer, 683 free
+     - 343: a west writer to its two banks there (148), the parser's bus east (160), a writer's status (15), BIST
+       (about 20)
+   * - East mouth of the east column's channel 0 or 2
+     - 402 a layer, 683 free
+     - About 330: the captures of the west display's two banks (128) and of the east display's two (128), an
+       east writer's bus to its two banks when it stands in the east strip (148), less the parser's bus, read
+       requests and status (about 50)
+   * - East mouth of channel 1
+     - 402 a layer, 683 free
+     - About 430: the captures of the four lone banks (256), the buses of the two east lone banks from the east
+       strip (148), read requests (24)
+   * - Centre channel, Metal2 and Metal4 across 80 um
+     - 166 a layer, 282 free
+     - About 22 BIST wires each way from the controller, and the core reset tree
+   * - West and east strip, Metal2 and Metal4
+     - 996 and 988 a layer, about 1,690 free
+     - At most about 300 on either side of a channel mouth
+   * - Metal5 over a macro row
+     - 455 a row, about 355 free beside the 10 straps of the macro grid
+     - The 268 wires between the halves
+
+The mouths are the narrow places, at half to two thirds of their free tracks before the wiring inside the
+capture rows and the repair buffers. The counts take the shortest route of each bus and are an estimate, so the
+trials' global routes judge them.
+
+Clock
+~~~~~
+
+The clock structure is the block's, with the spine down the centre channel and ribs along the three logic
+channels and the two strips. The trunk runs 875 um from the pin to the hub in channel 1. The channel ribs reach
+582 um to channels 0 and 2 and 694 um along them, and the strip ribs 1,063 um from the hub to the middle of each
+strip and 723 um along it. The farthest tap, at a strip's end, is 2.66 mm from the pin, about 0.36 mm farther
+than in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment, slow corner
+     - Block
+     - Wide derivative
+   * - Pin to rib tap, buffered wire
+     - 1.0 ns
+     - 1.2 ns
+   * - Clock gate
+     - 0.4 ns
+     - 0.4 ns
+   * - Below the gate
+     - 0.8 ns
+     - 0.8 ns
+   * - Balancing
+     - 0.2 ns
+     - 0.2 ns
+   * - Insertion at any flop or macro pin
+     - 2.4 ns
+     - 2.6 ns, against the 3.0 ns limit
+   * - Skew among the flops
+     - 0.4 ns
+     - 0.4 ns, against the 0.6 ns limit
+
+The macro clock pins lead the mean flop arrival by 0.3 ns, as in the block. The two-cycle read no longer needs the
+lead, but the macro's input hold times are those of the 256x64 macro (up to 1.05 ns on A_DIN and 0.85 ns on
+A_ADDR at the slow corner), and the lead saves delay cells there. A larger lead would take skew from the flops.
+
+The macro and collar gates of each display serve its two banks in one channel and its lone bank in the next. Moved
+to the centre of their loads, they stood over a macro, and each lone bank's clock ran from there across a macro
+row. Each of these eight gates gets a clone with the same clock, enable and test enable, which takes the lone
+bank's loads and stands in the lone bank's channel. The ungated ribs then end at gates beside their loads, and no
+gated net crosses a macro row. The gates of the writers, capture rows and packetizers already stand each in one
+region.
+
+Pins, grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins follow the rules of the block, with no north pin over a macro. Positions are measured from the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - core_clk, core_rst_n
+     - North
+     - 1,308.96 um and 1,319.04 um, over the centre channel (1,274.08 um to 1,354.08 um)
+   * - reg_* (77)
+     - North
+     - 25.44 um to 473.76 um, over the west strip
+   * - test_mode, scan_en, scan_in, scan_out (18)
+     - North
+     - 2,303.52 um to 2,446.56 um at a pitch of 8.4 um, over the east strip
+   * - in_* (68)
+     - West
+     - 734.58 um to 1,015.98 um at a pitch of 4.2 um, centred on the die
+   * - outD_* (35 each)
+     - East
+     - 1,301.16 um to 1,443.96 um, 1,138.20 um to 1,281.00 um, 469.14 um to 611.94 um and 306.18 um to 448.98 um
+       for displays 0 to 3
+
+The grid keeps the block's layers, widths and pitches, so its strap count grows with the die. TopMetal1 straps of
+2.2 um alternate between VSS and VDD every 37.8 um from 44.02 um, 32 west and 32 east of the centre channel, one
+of them (459.82 um) in the parser lane. TopMetal2 carries the edge strap pairs and 44 core straps from 60.37 um to
+1,685.77 um. Each rail has five taps on TopMetal2, 20 um wide, centred at 445.12, 878.72, 1,312.32, 1,745.92 and
+2,179.52 um on the north and south edges, VDD three on the north and two on the south and VSS the other way
+round. Metal5 straps of 2 um every 20 um cross each macro's Metal4 supply pins.
+
+Static drop grows with the current density and with the square of the distance to the taps. The block dropped
+0.53% at its 137 MHz full load (24.48 mW). The derivative's full load is about 37 mW, about 8% more per unit of
+core area than the block's, and the core is 19% taller, so the drop is about 1.08 x 1.41 x 0.53% = 0.8%, and 1.0%
+at 1.25 times full load, against 1.6% and 2%. A BIST run drives three macros of one display every cycle, about
+27 mW of SRAM power. The three macros stand within about 800 um of the edge whose taps feed them, and the
+current of the run is about three quarters of the full load's, so its drop is expected below the full load's. The
+drop of the BIST run is measured on the final layout.
+
+Floorplans tried
+----------------
+
+Each floorplan was judged with ``make trial BLOCK=mutarex_ssp_wide``: the flow through its clock tree stage, which
+builds the tree with the 0.3 ns macro lead and repairs on the global routes, a global route with the routing
+stage's settings (overflow count and guides), a congestion map drawn from the guides, and the path classes at
+7.299 ns with propagated clocks, each gate enable timed against its own gate's clock pin (placement estimate). The
+capture to output class counts only the endpoints whose worst path starts at a capture register, so the worst
+path from a capture register to an output register is also given from the placement report (far read).
+
+Attempt 1: writers 1 and 3 in the east column's channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan as first drawn, with writers 1 and 3 at the west end of the east column's channels 0 and 2. The tree
+reached the flops at 1.770 to 1.994 ns and the macros at 1.455 to 1.656 ns (0.539 ns over all pins), within the
+2.6 ns budget. The global route overflowed on 2 gcell edges, at x = 1,890 um in channels 0 and 2, just east of the
+writer regions. The map shows both east channels hot over their whole length, where the writer regions (126,585
+um2 of region cells in 213,568 um2 of boxes, 42% of the rows) meet the west column's capture buses and the lone
+banks' input cells. The worst path was a drain count to the rate model's gate (-0.183 ns at the placement
+estimate, +0.556 ns for the whole design on the global routes), through an inv_1 on 0.222 pF:
+
+::
+
+   1   -0.183  reset and other gate enables  u_packetizer_0.drain_bytes[19]$_DFF_PP0_/Q -> u_parser.u_rate_model.u_clock_gate.u_cell/GATE
+   2   -0.056  register port crossing        scan_in[3] -> u_reg_port.reg_rdata[9]$_DFFE_PP0P_/SCD
+   3    0.159  other                         u_parser.display_slices[0]$_DFFE_PP0P_/Q -> u_parser.u_rate_model.capacity_full$_DFF_PP0_/D
+
+.. image:: wide_attempt_1_placed.png
+   :width: 100%
+
+.. image:: wide_attempt_1_congestion.png
+   :width: 100%
+
+Attempt 2: writers 1 and 3 in the east strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writers 1 and 3 moved to the west half of the east strip, against the packetizers of their band on the side of
+their channel, and the input cells of the east lone banks went back to their own capture rows, since their buses
+now arrive from the east strip at the east mouth of channel 1. All six channels then hold only capture rows
+(16.2% of their rows), and the east strip 27.9%. The parser's bus to writers 1 and 3 grew from about 0.9 mm to
+1.7 mm, yet the parser to writer class rose from +0.371 to +0.689 ns, and the worst drain path to +0.087 ns. The
+tree reached the flops at 1.825 to 2.100 ns and the macros at 1.621 to 1.747 ns (0.479 ns). Gcells over 100% on
+the map fell from 2,836 to 1,967, and the global route still overflowed on 2 edges, now at the east ends of the
+east capture rows of channels 0 and 2 (x = 2,120 um), where those rows meet the east mouths.
+
+::
+
+   1   -0.100  register port crossing        scan_in[3] -> u_reg_port.reg_rdata[7]$_DFFE_PP0P_/SCD
+   2    0.087  reset and other gate enables  u_packetizer_0.drain_bytes[19]$_DFF_PP0_/Q -> u_packetizer_0.u_clock_gate_drain.u_cell/GATE
+   3    0.097  other                         u_parser.display_slices[5]$_DFFE_PP0P_/Q -> u_parser.u_rate_model.capacity_full$_DFF_PP0_/D
+
+The first path is a scan input to the first flop of a chain in the register port, timed in the functional mode
+against the register port's crossing bound of one core period. The test pins stand over the east strip and the
+register port at the north end of the west strip, 2.2 mm apart. The routing stage's repair met it on the global
+routes in every attempt.
+
+.. image:: wide_attempt_2_placed.png
+   :width: 100%
+
+.. image:: wide_attempt_2_congestion.png
+   :width: 100%
+
+Attempt 3: a lane in the east strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At attempt 2 the packetizers and the east writers stood against the east column's halo, so that the capture
+buses and the writers' buses turned north and south inside the regions at the mouths. The east strip got a lane of
+40 um along the column, the match of the parser lane in the west strip, and the regions beside it moved east by
+its width. Gcells over 100% fell to 1,382, the fewest of the attempts, the tree reached the flops at 1.860 to
+2.070 ns and the macros at 1.627 to 1.714 ns (0.443 ns), and the global routes read +0.202 ns. The overflow stayed
+at 2 edges at x = 2,120 um, in the gcells of a TopMetal1 strap at 2,123.02 um whose via stacks take a track in each
+cell row. This floorplan was kept.
+
+::
+
+   1   -0.258  register port crossing        scan_in[3] -> u_reg_port.reg_rdata[10]$_DFFE_PP0P_/SCD
+   2   -0.077  BIST                          u_buffer_2.u_collar_0.check_delay[3]$_DFF_PP0_/Q -> u_buffer_2.u_clock_gate_collars.u_cell_bank_0/GATE
+   3   -0.001  drain through the room counters to the stall flop u_packetizer_0.drain_bytes[9]$_DFF_PP0_/Q -> u_parser.u_rate_model.capacity_full$_DFF_PP0_/D
+
+The second path ends at the clone of display 2's collar gate for its lone bank in channel 1, whose enable comes
+from the enable logic beside the gate in channel 2 through a buf_4 on 0.216 pF. It met on the global routes.
+
+.. image:: wide_attempt_3_placed.png
+   :width: 100%
+
+.. image:: wide_attempt_3_congestion.png
+   :width: 100%
+
+Routing the third floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing stage refused to start detailed routing from the third floorplan's global route, which left 3 edges
+one track over the adjusted capacity, two at x = 2,120 um in channel 2 and one at the east end of channel 0. The
+changes below were tried on the same floorplan, each against the edges that the one before left:
+
+.. list-table:: Routing the third floorplan
+   :header-rows: 1
+
+   * - Change
+     - Overflow
+     - Where, and what else changed
+   * - None: the block's straps and reserve (20% of Metal2 and Metal3, 10% of Metal4 and Metal5)
+     - 3 edges at the routing stage
+     - x = 2,120 um in channels 0 and 2, under the TopMetal1 strap at 2,123.02 um, and x = 2,135 um in channel 0
+   * - TopMetal1 straps 18.5 um farther east, so that the east column's last strap stands in its halo
+     - 3 edges at the trial
+     - All at x = 2,135 um, one of them the vertical edge under the east corner of display 3's bank 1 (row 4),
+       with a capacity of 3 tracks
+   * - As above, with 10% of Metal3 kept
+     - 1 edge at the routing stage
+     - The corner of row 4, crossed by the nets of the macro's last two data pins, a scan enable leaf and a bank
+       control net of display 3
+   * - As above, with the east lane closed to all cells, which moved the scan enable buffer away
+     - 3 edges at the trial
+     - The same corner, now crossed by two repair nets of packetizer 2, and two more edges. Setup at the tree
+       stage fell to -0.462 ns, so the lane stayed open
+   * - The block's straps, with 10% of Metal3 kept
+     - 1 edge at the routing stage
+     - The same corner, crossed by the same scan enable leaf
+   * - The packetizers of each band centred on the east mouth of the channel that faces two banks of each of its
+       displays, so that those capture buses enter straight
+     - 24 edges at the trial
+     - Channel 1's east end, where the lone banks' buses then turned north and south. Setup -0.333 ns
+   * - The block's straps, with the compact derivative's reserve (10% of Metal2 and Metal3, 5% of Metal4)
+     - 2 edges at the trial, 0 at the routing stage
+     - Detailed routing then finished with no violation
+
+The last row is the derivative's routing stage. The corner under display 3's bank 1 is the tightest place of the
+layout. Its pin edge lies 3.5 um inside a gcell, the most of the six macro rows, and global routing gives the
+vertical edge into that gcell 3 tracks, two of which the macro's last data pins take.
+
+.. image:: wide_final_congestion.png
+   :width: 100%
+
+The map above is the trial of the final database: 2 edges at the trial, 1,980 gcells over 100% on the map, none
+at the routing stage.
+
+Final layout
+------------
+
+The layout was built from the floorplan of attempt 3 with the block's straps and the compact derivative's routing
+reserve. Two more settings of the derivative came from the routed layout:
+
+- The routing stage repairs on the global routes, which read the drain wires 0.37 ns better than their
+  extraction, and left three drain paths to the rate model at -0.248 ns. The ECO stage repairs on the extracted
+  wires with a setup margin of 0.15 ns, as in the compact derivative, and they then met with +0.284 ns.
+- A scan enable leaf whose loads lie in two channels runs round a macro row. Two such buf_1 leaves drove 0.37 and
+  0.38 pF against their 0.30 pF, so after the scan enable tree is built again at the clock tree stage, the 12
+  leaves whose loads lie more than 200 um apart in height are buf_2.
+- Sign-off read writer 3's write register u_buffer_3.u_writer.macro_data_0[37] at 300.4 fF against its 300 fF,
+  where the flow's extraction read 292 fF. Its net runs from the east strip to the input cells of all three
+  banks. The ECO stage's design repair keeps 5% below each capacitance limit for the derivative, and the
+  electrical check then passed.
+
+.. image:: wide_routed.png
+   :width: 100%
