@@ -459,7 +459,7 @@ Final layout
 ------------
 
 The layout was built from the floorplan of attempt 3 with the block's straps and the compact derivative's routing
-reserve. Two more settings of the derivative came from the routed layout:
+reserve. Three more settings of the derivative came from the routed layout:
 
 - The routing stage repairs on the global routes, which read the drain wires 0.37 ns better than their
   extraction, and left three drain paths to the rate model at -0.248 ns. The ECO stage repairs on the extracted
@@ -474,3 +474,73 @@ reserve. Two more settings of the derivative came from the routed layout:
 
 .. image:: wide_routed.png
    :width: 100%
+
+.. list-table:: Final layout of the derivative beside the block's release 1.3 layout
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Wide derivative
+   * - Die and core
+     - 2,211.84 x 1,474.20 um, 2,188.80 x 1,459.08 um
+     - 2,624.64 x 1,750.14 um (4,593,487 um2), 2,601.60 x 1,735.02 um
+   * - Utilization with the spares, standard-cell area
+     - 53.22%, 581,428 um2
+     - 52.77%, 580,849 um2 (35,620 cells)
+   * - Global route overflow before detailed routing, router violations, antennas
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Setup and hold slack at 7.299 ns, sign-off
+     - +0.931 ns, +0.132 ns
+     - +0.300 ns, +0.125 ns
+   * - Setup and hold slack, flow's extraction
+     -
+     - +0.262 ns, +0.127 ns
+   * - core_clk insertion, slow corner, flow's extraction
+     - 1.554 to 2.098 ns, 0.544 ns
+     - 1.584 to 2.089 ns (macros 1.584 to 1.668 ns, flops 1.917 to 2.089 ns), 0.505 ns
+   * - Capture register to output register, flow's extraction
+     - +1.41 ns at 6.667 ns to the transfer register
+     - +1.211 ns (u_buffer_0.capture_2[4] to u_packetizer_0.out_data[4])
+   * - Within a packetizer, to the CRC remainder
+     -
+     - +0.56 ns
+   * - Drain to the rate model, worst path class
+     -
+     - +0.284 ns
+   * - Spare clusters, farthest flop
+     - 24 (1.11%), 193.4 um
+     - 29 (7,787 um2, 1.34%), 192.6 um
+   * - Scan chains
+     - 579 to 580 flops
+     - 563 to 564 flops
+   * - Power at full load, sign-off, and IR drop VDD and VSS
+     - 24.49 mW, 0.53% and 0.53%
+     - 27.00 mW (macros 3.24 mW), 0.59% and 0.53%
+
+The floorplan check passed on the final DEF (5,319 checks). ``signoff run signoff/mutarex_ssp_wide.toml -j 5``
+on this build passed every check but one in 54 minutes:
+
+::
+
+   PASS  slack        60 of 60 items passed, 1023 s
+   PASS  drc          3 of 3 items passed, 3213 s
+   PASS  lvs          10 of 10 items passed, 1776 s
+   PASS  ir           2 of 2 items passed
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mutarex_ssp_wide: run once with --record, and commit it
+   SIGNOFF FAIL mutarex_ssp_wide (not signed off): 29 passed; failed: record
+
+The record check fails only because the derivative has no row in runs/signoff.csv yet. The drop was read at
+the full-load workload, 0.59% on VDD (0.74% at 1.25 times), near the 0.8% of the plan's estimate.
+
+Not run or open:
+
+- The drop of a BIST run was not measured. The plan expects it below the full load's.
+- The spares take 1.34% of the standard-cell area, against the aim of about 1.1%. The cover needs 29 clusters to
+  keep every flop within 200 um in the larger die. No layout with fewer clusters was tried.
+- The path classes place a capture register's path in the capture to output class only where it is the
+  endpoint's worst path, so the class shows 3 endpoints. The capture to output figure above comes from a query
+  of those paths alone.
+- The corner of display 3's bank 1 at the east mouth of channel 2 overflows at the trial, and its routing stage
+  clears it only with the compact derivative's reserve. A change that moves cells there can bring it back.
