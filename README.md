@@ -1,8 +1,41 @@
 # Mutarex-SSP
 
-Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive serializer. It takes one 64-bit valid/ready byte stream whose slices tile up to four displays side by side, routes each slice's chunks to its display without decoding them, rewrites the picture parameter set and line sizes for each display, and sends each display's packets with a CRC-32 on a 32-bit credit-based stream. Twelve 256x64 single-port SRAM macros hold two lines for each display. The block is one flat layout in IHP SG13G2 that is signed off at two speed grades, 137 MHz and 150 MHz (slow corner, 1.08 V, 125 °C), with full scan in eight chains and a memory BIST controller behind a 25 MHz register port. A compact derivative, mutarex_ssp_compact, lays out the same block at 65% utilization in an 18% smaller outline for a chip with a smaller slot.
+Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive serializer. It takes one 64-bit valid/ready byte stream whose slices tile up to four displays side by side, routes each slice's chunks to its display without decoding them, rewrites the picture parameter set and line sizes for each display, and sends each display's packets with a CRC-32 on a 32-bit credit-based stream. Twelve 256x64 single-port SRAM macros hold two lines for each display. The block is one flat layout in IHP SG13G2 that is signed off at two speed grades, 137 MHz and 150 MHz (slow corner, 1.08 V, 125 °C), with full scan in eight chains and a memory BIST controller behind a 25 MHz register port. A compact derivative, mutarex_ssp_compact, lays out the same block at 65% utilization in an 18% smaller outline for a chip with a smaller slot. A wide-ring derivative, mutarex_ssp_wide, holds two display lines of up to 6,072 bytes in twelve 512x64 macros at 137 MHz.
 
 ![Routed layout](runs/mutarex_ssp_routed.png)
+
+## Release 1.5
+
+Release 1.5 adds the wide-ring derivative mutarex_ssp_wide. Frame check 6 refuses a display whose two lines do not fit its ring of 750 words, so no display line of the block can be longer than 3,000 bytes. The derivative has the block's units, ports, pin edges, register map, NUM_SLICES (20) and targets at 137 MHz, with an RM_IHPSG13_1P_512x64_c2_bm_bist macro in each of the twelve banks. Each display's ring holds 1,518 words, so check 6 accepts n x chunk_size up to 6,072 bytes, and the ID register reads 0x5357_1500. The block and the compact derivative are built from the same commit and are unchanged.
+
+- RTL: one RTL serves the three layouts. The shared units take the ring rows, the row and ring-count widths, the chunk_size width (13 bits in the derivative), the read cycles and the ID as parameters whose defaults are the block's values, and both top modules include the same body. The derivative's SRAM wrapper is a file of its own, because a parameter-selected macro would need a generate scope that renames the block's macro instances. The block's synthesized netlist is byte for byte that of release 1.4 (MD5 09d739ee4c9303577fb876c7252b3623), and its final DEF keeps the MD5 e44737b11b3160269e1fcb620ba13df9 (the compact's cce1bf14a0bd26928e5e7a39ab46030d).
+- Two-cycle read: clock to A_DOUT of the 512x64 macro is 6.42 to 6.73 ns at the slow corner, so the capture register loads at the second edge after the macro samples a read, and the transfer register is removed so that a read still reaches the port in five cycles. The CRC takes its word from the output register. BIST leaves an idle cycle after each read of March C-'s last element, so that no macro is read on two consecutive edges (22,606 cycles a run). The multicycle exception stands in constraints/wide_read.sdc, which only the derivative reads (Mutarex-SSP specification, section Wide-ring derivative; integration notes, for the behavioural-model assumption it rests on).
+- Verification: the testbench and reference model run each design at its own sizes. The derivative adds the chunk_limit run (check 6 at its boundary both ways on one and on five slices, and a stall at capacity) and the row_wrap run. A model of the 512x64 macro whose A_DOUT settles only in the second cycle makes a one-cycle read visible at the ports. Bench cases for the two-cycle read, the BIST gap, the row wrap, the room counter's top bit, chunk_size bit 12 and both check 6 limits each fail their run (runs/mutants.rst, section Release 1.5).
+- Layout: three floorplans were judged at their trial clock trees (runs/wide.rst). Each display keeps its three banks in one column as in the compact derivative, writers 1 and 3 stand in the east strip beside a 40 um lane, and the routing stage keeps the compact's reserve.
+
+| Figure | Block, release 1.4 layout | Wide-ring derivative, commit 1507856 |
+|---|---|---|
+| Die, core | 2,211.84 x 1,474.20 um (3,260,693 um2) | 2,624.64 x 1,750.14 um (4,593,487 um2), core 2,601.60 x 1,735.02 um |
+| Utilization with the spares, standard-cell area | 53.22%, 581,428 um2 | 52.77%, 580,849 um2 (35,620 cells) |
+| Setup slack at 7.299 ns, sign-off | +0.931 ns | +0.300 ns |
+| Hold slack, fast corner | +0.132 ns | +0.125 ns |
+| core_clk insertion and skew, slow corner, flow's extraction | 1.554 to 2.098 ns, 0.544 ns | 1.584 to 2.089 ns, 0.505 ns |
+| Capture register to output register, flow's extraction | +1.41 ns to the transfer register at 6.667 ns | +1.211 ns |
+| Spare clusters | 24, 1.11%, farthest flop 193.4 um | 29, 1.34%, farthest flop 192.6 um |
+| Scan chains | 579 to 580 flops | 563 to 564 flops |
+| Power at full load, sign-off, typical corner; IR drop VDD, VSS | 24.49 mW; 0.53%, 0.53% | 27.00 mW; 0.59%, 0.53% |
+| Mutants, general and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Coverage, lines and branches | 99.66%, 97.79% | 99.67%, 97.80% |
+
+The derivative's figures come from its build of commit 1507856 in the main checkout and its sign-off run there, which passed every check but the record, as the derivative had no row in runs/signoff.csv yet. The block's mutation draw moved with the RTL's new text, and a new survivor (a room counter's top bit) is caught by a longer limits run, which restores 29 of 30 and 19 of 20.
+
+Open with release 1.5:
+
+- The release run from a fresh clone with every configuration at SIGNOFF PASS, `--record` and `--release`, and the derivative's ECO drill are not yet recorded here.
+- The derivative's spares are 1.34% of the standard-cell area against the aim of about 1.1%; 29 clusters keep every flop within 200 um in the larger die.
+- The corner under display 3's bank 1 at the east mouth of channel 2 is the derivative's tightest routing place: the trial's global route overflows there by 2 edges and only the routing stage's repair clears it.
+- The IR drop of a BIST run was not measured on the derivative; its power is below full load (about 25% of it on the scratch layout of the own checks).
+- The items of release 1.4 stay open.
 
 ## Release 1.4
 
@@ -207,13 +240,13 @@ The figures are those of the block and come from `make signoff` on commit 19d198
 
 ## Building
 
-The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' platform files in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, and the `signoff` command, which is the project's sign-off. All results are built under build/BLOCK/, where BLOCK is mutarex_ssp (the default) or mutarex_ssp_compact, given on make's command line.
+The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' platform files in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, and the `signoff` command, which is the project's sign-off. All results are built under build/BLOCK/, where BLOCK is mutarex_ssp (the default), mutarex_ssp_compact or mutarex_ssp_wide, given on make's command line. The wide-ring derivative's files are named after its top, mutarex_ssp_wide.
 
 | Command | Result |
 |---|---|
-| `make signoff` | Everything from a clean checkout, for the block and then the compact derivative: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off at both grades (signoff/mutarex_ssp.toml and signoff/mutarex_ssp_150.toml, signoff/mutarex_ssp_compact.toml and signoff/mutarex_ssp_compact_150.toml) beside the own checks on each final layout and netlist, ending with a count of passed, failed and open steps (about 60 minutes on eight threads) |
-| `make trial BLOCK=mutarex_ssp_compact` | A floorplan judged at its clock tree: the global route's overflow, a congestion map and the path classes (runs/compact.rst) |
-| `make ci` | The test command: the grade's design file against design.json, front-end sign-off checks (lock, design, bench, coverage, mutants at 137 MHz; design and bench at 150 MHz), synthesis, placement, the own checks on the synthesized and placed netlists, the display runs and the macro access check, the floorplan check and the early constraint check, then the compact derivative's placement, floorplan check, equivalence and early constraint check (10 minutes on a clean clone) |
+| `make signoff` | Everything from a clean checkout, for the block, the compact derivative and the wide-ring derivative in turn: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off (signoff/mutarex_ssp.toml and signoff/mutarex_ssp_150.toml, signoff/mutarex_ssp_compact.toml and signoff/mutarex_ssp_compact_150.toml, signoff/mutarex_ssp_wide.toml) beside the own checks on each final layout and netlist, ending with a count of passed, failed and open steps |
+| `make trial BLOCK=mutarex_ssp_wide` | A floorplan judged at its clock tree: the global route's overflow, a congestion map and the path classes (runs/compact.rst, runs/wide.rst) |
+| `make ci` | The test command: the grade's design file against design.json, front-end sign-off checks (lock, design, bench, coverage, mutants at 137 MHz; design and bench at 150 MHz), synthesis, placement, the own checks on the synthesized and placed netlists, the display runs and the macro access check, the floorplan check and the early constraint check, then the compact derivative's placement, floorplan check, equivalence and early constraint check, and the wide-ring derivative's front-end checks (design, bench, coverage, mutants), placement, floorplan check, macro access check, equivalence and early constraint check (24 minutes on a clean clone of commit 1dbdd40 with the derivative's layout files added, when its front-end checks still ran in line) |
 | `make synth`, `make place` | Synthesized netlist; floorplan, scan flops, grid and placement |
 | `make views` | Every hand-off view below |
 | `make gds` | Clock tree, routing, ECO and finishing, and the GDS, build/mutarex_ssp/final/mutarex_ssp.gds |
@@ -230,13 +263,13 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 | `make check-views`, `make check-floorplan CHECK_STAGE=final`, `make check-clock-tree` | Own checks of the views, the floorplan and the clock tree (doc/checks.rst) |
 | `make pictures` | Layout pictures in runs/ |
 | `make metal-eco CHANGE=FILE.patch` | Metal-only ECO of the final layout for a change given as a patch, on spare cells and with the base layers kept, in build/BLOCK/NAME/ (Mutarex-SSP specification, section Metal-only ECO) |
-| `make metal-eco-signoff CHANGE=FILE.patch` | The ECO's sign-off at both grades, run from its patched tree with signoff/BLOCK_NAME.toml and signoff/BLOCK_150_NAME.toml |
+| `make metal-eco-signoff CHANGE=FILE.patch` | The ECO's sign-off at each grade of the layout, run from its patched tree with signoff/BLOCK_NAME.toml and signoff/BLOCK_150_NAME.toml |
 
 `.ci/run` installs what the build needs beyond the installed tools and calls `make ci`. A failed step whose key stands in signoff/pending is reported as open, and signoff/pending is empty.
 
 ## Status
 
-RTL freeze was declared at commit 6934ce3. Since then the RTL has changed four times: in the parser, because the extra_words run showed that words after a frame's last line set EXTRA_WORDS while ENABLE was cleared (runs/mutants.rst), in release 1.1 for the register-group clock gating, because of the power record of release 1.0, in release 1.2 for the ID register, and in release 1.3 for the release field only. The assertions of three units were also made to accept an unknown first past value, or a first edge after a random start, which left the synthesized netlist unchanged. The outline is frozen in the specification.
+RTL freeze was declared at commit 6934ce3. Since then the RTL has changed four times: in the parser, because the extra_words run showed that words after a frame's last line set EXTRA_WORDS while ENABLE was cleared (runs/mutants.rst), in release 1.1 for the register-group clock gating, because of the power record of release 1.0, in release 1.2 for the ID register, in release 1.3 for the release field only, and in release 1.5 for the parameters of the wide-ring derivative, which leave the block's synthesized netlist unchanged. The assertions of three units were also made to accept an unknown first past value, or a first edge after a random start, which left the synthesized netlist unchanged. The outline is frozen in the specification.
 
 Closed:
 
