@@ -93,6 +93,17 @@ puts $file "clock: \[[join $clocks {, }]\]"
 # Two asynchronous clocks need the pulse rule off. Glitches and crossings are left to the sign-off checks.
 puts $file "control_rule: off"
 puts $file "constants: {[join $constants {, }]}"
+if {[info exists ::env(EQUIV_RESET)] && [string trim $::env(EQUIV_RESET)] ne ""} {
+  set resets {}
+  foreach assignment $::env(EQUIV_RESET) {
+    lassign [split $assignment =] port value
+    lappend resets "$port: $value"
+  }
+  puts $file "reset: {[join $resets {, }]}"
+  puts $file "reset_cycles: [setting EQUIV_RESET_CYCLES]"
+  # core_clk and reg_clk tick apart, so the reset counts rounds in which each clock ticks
+  puts $file "settle_on: each_clock"
+}
 puts $file "hints: \['in/hints'\]"
 puts $file "budget_wall_s: $budget"
 puts $file "threads: [setting THREADS]"
