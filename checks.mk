@@ -20,6 +20,12 @@ export CHECK_READ_CYCLES := $(LAYOUT_READ_CYCLES)
 # ports that the layout adds or rewires, held or left out when the netlist is compared with the RTL
 export EQUIV_HOLD := scan_en=0
 export EQUIV_ADDED_OUTPUTS := scan_out
+# The wide-ring derivative's layout clones clock gates for its lone banks. A clone's latch may power up apart from
+# its original's and agrees with it once the reset has opened both gates, so that layout is compared from the
+# reset, held for four cycles of core_clk. The other layouts are compared from every power-up.
+EQUIV_RESET_mutarex_ssp_wide := core_rst_n=0 reg_rst_n=0
+export EQUIV_RESET := $(EQUIV_RESET_$(BLOCK))
+export EQUIV_RESET_CYCLES := 4
 export RTL_PARAMETERS
 
 include tools/checks.mk
