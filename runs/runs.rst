@@ -261,3 +261,39 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 65.4%
      - release_1_4
+   * - Wide-ring derivative, trial clock trees of three floorplans
+     - Clock tree stage, global route of the trial
+     - -0.183 ns at attempt 1 (flow, placement parasitics)
+     - not recorded
+     - see the record
+     - 2 edges at each trial
+     - not run
+     - 52.0% at placement
+     - wide
+   * - Wide-ring derivative, commit 1507856, main checkout
+     - GDS, sign-off: every check but the record, then --record and --release at SIGNOFF PASS
+     - +0.300 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.125 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 52.77%
+     - wide, release_1_5
+   * - Release 1.5, make signoff on a fresh clone of 1507856, three layouts
+     - GDS, five configurations signed off on one build (the derivative's verdict in the record)
+     - +0.931 and +0.299 ns (block), +0.817 and +0.185 ns (compact), +0.300 ns (wide) (sign-off)
+     - 0
+     - +0.132, +0.117 and +0.125 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.22%, 65.36% and 52.77%
+     - release_1_5
+   * - ECO drill on the wide-ring derivative
+     - GDS, sign-off of the drill from its patched tree, SIGNOFF PASS
+     - +0.262 ns at 7.299 ns (flow's extraction)
+     - 0
+     - +0.127 ns (flow's extraction)
+     - not run, incremental route
+     - 0 (deck with the extra rules)
+     - 52.8%
+     - release_1_5
