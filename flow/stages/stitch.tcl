@@ -46,6 +46,39 @@ dict for {name inst} $flops {
 }
 set units [lsort -integer -index 0 $units]
 
+# The clock port that reaches a flop in functional mode, traced back from its clock pin through buffers,
+# inverters, clock gates (their clock input) and the register port's clock mux (its input A0, which test_mode
+# at 0 selects).
+proc clock_source {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "stitch: the clock of [$inst getName] is open" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { error "stitch: the clock of [$inst getName] has no driver" }
+    set cell [$driver getInst]
+    set iterm ""
+    foreach pin {A0 CLK A} {
+      if {[$cell findITerm $pin] ne "NULL"} { set iterm [$cell findITerm $pin]; break }
+    }
+    if {$iterm eq ""} { error "stitch: no clock input on [$cell getName] ([[$cell getMaster] getName])" }
+  }
+  error "stitch: the clock of [$inst getName] reaches no port"
+}
+
+# The scan ports are timed against core_clk. A chain that begins or ends on a flop of another clock turns the
+# port path into a crossing, whose bound ignores clock latency; a Liberty view folds the block's own clock
+# insertion into its arcs and cannot carry that bound. So each chain begins and ends on a core_clk flop: a unit
+# in another clock's domain that would come first or last waits for a place further on.
+set units [lmap unit $units {
+  set clocks [lsort -unique [lmap flop [lindex $unit 1] { clock_source $flop }]]
+  linsert $unit end [expr {$clocks eq "core_clk"}]
+}]
+
 # Cut the curve into chains of equal length, or one flop longer. A pair that would straddle a cut waits for the
 # next chain, and the next single flop takes its place.
 set flop_count [dict size $flops]
@@ -58,7 +91,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   while {[llength $members] < $length} {
     set room [expr {$length - [llength $members]}]
     set position 0
-    while {[llength [lindex $units $position 1]] > $room} {
+    while {[llength [lindex $units $position 1]] > $room
+           || (![lindex $units $position 2] && (![llength $members] || [llength [lindex $units $position 1]] == $room))} {
       if {[incr position] >= [llength $units]} { error "stitch: no flop left to fill chain $chain" }
     }
     lappend members {*}[lindex $units $position 1]
