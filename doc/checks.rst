@@ -425,8 +425,9 @@ make bench-cases runs the testbench on copies of the RTL or of the testbench in 
 has planted a fault, in four states, or in two with BENCH_CASES_MODE=two-state. BENCH_CASES picks some of the
 cases. Each case names one testbench run and the first BENCH line that the run must print. That run must first
 pass on the unchanged sources. A patch that does not apply, a run that prints no BENCH line or another line, and
-a run that times out after 15 minutes fail the target. The two-state mode builds each copy, which takes about
-five minutes a case.
+a run that times out after 15 minutes fail the target. The two-state mode builds each copy first, under a limit
+of one hour: in release 1.5 a case took 12 to 13 minutes, build and run, with the machine about half loaded,
+and over an hour with twice as many threads running as cores.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +631,12 @@ views-read-exception-cut leaves one capture register out of the setup path of th
 The table of slacks is written to build/checks/views/report.txt, and each session's log beside it.
 
 Not covered: the mbist and shift modes beyond their periods, the resets, whose paths are bounded by set_max_delay, the GDS, and a
-chip's own drivers and loads beyond those of the constraints.
+chip's own drivers and loads beyond those of the constraints. The groups are compared by their worst path only, so a path
+of a group to another clock than its worst path's is not compared. Such a path from a port is a crossing bounded
+with -ignore_clock_latency, which a Liberty view cannot carry: its arc holds the block's insertion of the capture
+clock. The release 1.5 build of the wide-ring derivative had one, scan_in[3] to the register port's reg_rdata[7],
+and the check failed there only because it was the group's worst path (405 ps at the slow corner). Since commit
+b87708f each chain begins and ends on a core_clk flop, so no scan port crosses into reg_clk.
 
 Power reports
 -------------

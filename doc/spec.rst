@@ -677,7 +677,7 @@ test_mode switches the register port flops to core_clk through u_reg_clock_mux a
 Test
 ----
 
-All flops are scan flops, swapped in after the floorplan. They form eight chains whose lengths differ by at most one flop (about 580 flops each for the 4,634 flops of the RTL), stitched by location after the first global placement. The scan ports are declared in the RTL, with scan_out tied low until the chains are stitched. scan_en is driven by a separate buffer tree. No chain ends on the first stage of a synchronizer, because a chain's last flop drives scan_out and a synchronizer's first stage may drive nothing but its second stage. Shift runs at 25 MHz on core_clk, and capture is timed at the same 40 ns period.
+All flops are scan flops, swapped in after the floorplan. They form eight chains whose lengths differ by at most one flop (about 580 flops each for the 4,634 flops of the RTL), stitched by location after the first global placement. The scan ports are declared in the RTL, with scan_out tied low until the chains are stitched. scan_en is driven by a separate buffer tree. No chain ends on the first stage of a synchronizer, because a chain's last flop drives scan_out and a synchronizer's first stage may drive nothing but its second stage. Each chain begins and ends on a flop of core_clk's domain, traced from its clock pin with test_mode at 0, because the scan ports are timed against core_clk: a chain that began on a register-port flop would make its scan_in a crossing into reg_clk, whose bound ignores clock latency, and a Liberty view folds the block's own reg_clk insertion into that arc, so that the chip would read it late by that insertion (about 0.5 ns at the slow corner). Shift runs at 25 MHz on core_clk, and capture is timed at the same 40 ns period.
 
 Memory BIST is started from the register port and runs at 137 MHz on one display's three macros at a time. Testing all twelve macros at once would draw about 93 mW of SRAM power by estimate, about three times full load, which the grid is not sized for. BIST starts only while the datapath is disabled and idle, and the interface specification, section Enable and memory BIST, gives the rules and the run length.
 
@@ -1585,4 +1585,4 @@ Static drop grows with the current density and with the square of the distance t
 
 A BIST run drives three macros of one display every cycle, about 27 mW of SRAM power. The three macros stand within about 800 um of the edge whose taps feed them, and the current of the run is about three quarters of the full load's, so its drop is expected below the full load's.
 
-The power and the drop of the final layout, at full load and in a BIST run, have not yet been measured.
+On the final layout of commit b87708f the sign-off read 27.29 mW at full load with a drop of 0.60% on VDD and 0.49% on VSS (0.75% on VDD at 1.25 times), and 7.90 mW in a BIST run with 0.50% on VDD and 0.39% on VSS (run record Wide-ring derivative, section Power and drop of a memory BIST run). The BIST run's drop peaks at the clock trunk in the middle of the die, not at the macros.

@@ -536,7 +536,8 @@ the full-load workload, 0.59% on VDD (0.74% at 1.25 times), near the 0.8% of the
 
 Not run or open:
 
-- The drop of a BIST run was not measured. The plan expects it below the full load's.
+- The drop of a BIST run was not measured on this build. It was measured on the build of commit b87708f (section
+  Power and drop of a memory BIST run below).
 - The spares take 1.34% of the standard-cell area, against the aim of about 1.1%. The cover needs 29 clusters to
   keep every flop within 200 um in the larger die. No layout with fewer clusters was tried.
 - The path classes place a capture register's path in the capture to output class only where it is the
@@ -544,3 +545,83 @@ Not run or open:
   of those paths alone.
 - The corner of display 3's bank 1 at the east mouth of channel 2 overflows at the trial, and its routing stage
   clears it only with the compact derivative's reserve. A change that moves cells there can bring it back.
+
+The view check: a chain that began in reg_clk
+---------------------------------------------
+
+The release 1.5 build (commit 1507856) failed the view check on one group: its Liberty views read scan_in setup
+405 ps (slow), 203 ps (typical) and 52 ps (fast) later than the derivative's own timing.
+
+The cause. The chains are cut from a Hilbert curve over the flop places, and chain 3 of that build began on the
+register port's u_reg_port.reg_rdata[7], a reg_clk flop. scan_in is timed against core_clk, so the path from
+scan_in[3] to that flop's SCD pin was a crossing, bounded by the functional constraints'
+``set_max_delay -ignore_clock_latency`` from core_clk to reg_clk. The block's own timing gave it 0.838 ns at the
+slow corner, the group's worst. A Liberty view writes the path as a setup arc to its reg_clk pin, and the arc
+holds the block's reg_clk insertion to that flop (about 0.5 ns at the slow corner) as a credit, which the bound's
+-ignore_clock_latency cannot take back at the chip. The view read the path at 1.307 ns, and the group's worst
+there became a core_clk path of scan_in[1] at 1.243 ns, equal to the block's own 1.240 ns. In functional mode the
+path carries no data, since scan_en holds the scan multiplexers off, but its figure was wrong. The block's and the
+compact derivative's chains all begin and end on core_clk flops, so their views never met such a path.
+
+The fix (commit b87708f). Each chain begins and ends on a core_clk flop, traced from its clock pin through
+buffers, clock gates and the register port's clock multiplexer at test_mode 0; a reg_clk unit that would come
+first or last waits for a later place on the curve. Chain 3 now begins on u_regs.access_rdata[6], and the other
+seven chains have the same ends as before. The block's and compact derivative's placed databases are unchanged,
+and so are their final DEFs (e44737b11b3160269e1fcb620ba13df9, cce1bf14a0bd26928e5e7a39ab46030d). The
+derivative's layout moved with the new chain order. The view check on the new build:
+
+::
+
+   slow     scan_in      setup      1.190     1.190     1.192     +2     +2
+   typical  scan_in      setup      2.367     2.367     2.369     +2     +2
+   fast     scan_in      setup      2.996     2.996     2.997     +1     +1
+   check_views: PASS, abstract and 3 timing views agree with the layout and the block's own timing, and the
+     constraints of 3 modes give core_clk the period of each grade and hold the two-cycle read at 768 capture
+     registers
+
+The check compares each group's worst path only, so a crossing from a port behind a worse path of the same group
+would still go unseen (Mutarex-SSP checks, section Hand-off views).
+
+Layout of commit b87708f
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stages from the first global placement on ran again with the same settings. At the flow's extraction the
+routing stage ended at +0.063 ns and the ECO stage at +0.140 ns setup (slow) and +0.129 ns hold (fast); flops
+1.923 to 2.080 ns and macros 1.594 to 1.696 ns at the slow corner; 35,500 cells, 583,355 um2, 52.8%; no global
+route overflow. ``signoff run signoff/mutarex_ssp_wide.toml -j 6 --record`` on the main checkout's build:
+
+::
+
+   slack setup/func/slow_1p08V_125C 0.13103 ns (at least 0), u_packetizer_2.drain_bytes[19]$_DFF_PP0_/Q to
+     u_parser.u_rate_model.u_clock_gate.u_cell/GATE
+   slack hold/func/fast_1p32V_m40C 0.13099 ns (at least 0), reg_addr[0] to u_reg_port.capture_addr[0]$_DFFE_PP_/D
+   ir drop/VDD 0.59742 % (at most 1.6), 7.17 mV
+   ir drop/VSS 0.49142 % (at most 1.6), 5.9 mV
+   figures: ... cell_area_um2=5.8336e+05 power_mw=27.292 setup_slack_ns=0.13103 hold_slack_ns=0.13024 ...
+   SIGNOFF PASS mutarex_ssp_wide: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path is now in the drain class (packetizer 2's drain count to the rate model's clock gate
+enable), +0.131 ns against +0.300 ns on the release 1.5 build, where the drain class had +0.284 ns at the flow's
+extraction. The picture above is this layout's.
+
+Power and drop of a memory BIST run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+signoff/mutarex_ssp_wide_bist_power.toml takes the derivative's configuration with the bench's mbist run as the
+power workload, in the memory test mode. ``signoff run signoff/mutarex_ssp_wide_bist_power.toml --only power,ir``
+on the build of commit b87708f:
+
+::
+
+   PASS  power        4 of 4 items passed
+         total: 7.899 mW on the run +test=mbist, mode mbist, corner typ_1p20V_25C
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 0.49592 % (at most 1.6), 5.95 mV at clock_trunk_112139 (1312.28, 1530.45)
+         drop/VSS: 0.39367 % (at most 1.6), 4.72 mV at clock_delay12286 (1326.68, 877.172)
+   SIGNOFF PARTIAL mutarex_ssp_wide (not signed off): 2 passed
+
+A BIST run takes 7.90 mW over the whole run (macros 1.46 mW, clock 2.64 mW), 29% of the full load's 27.29 mW,
+and drops 0.50% on VDD, 0.62% at 1.25 times, below the full load's 0.60% (0.75% at 1.25 times). The larger of
+the two loads is the full load, so the own limit of 2% at 1.25 times is judged on it. The drop of the BIST run
+peaks at the clock trunk in the middle of the die rather than at the macros, whose current is small beside the
+clock's.
