@@ -461,5 +461,23 @@ Both leave out the same three lines (rtl/ssp_packetizer.sv:256 and 257, rtl/ssp_
 nine branches. The derivative's twelve runs passed in the sign-off's bench check with 6.8 s of simulation in
 all, the longest being mbist at 47,885 cycles.
 
-The bench cases were not run in two states, where the testbench build takes about 15 minutes. The model has
-not been run on a netlist. Survivors 24 and 99 of the derivative are argued and were not proved.
+The bench cases in two states (``scripts/bench_cases two-state``, commit a4fdaca, in six clones of the
+repository, each with its build of the unchanged sources; 12 to 15 minutes a case): 19 of the 21 cases end with
+their expected BENCH line, metal-revision-1 with BENCH PASS. Two of the derivative's cases stop earlier, on an
+assertion of the RTL that Verilator evaluates, and print no BENCH line, so the script counts them as failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Two-state run
+   * - wide_chunk_bit_12_lost
+     - chunk_limit stops at 1,449 ns: ``ssp_rate_model.sv:185: Assertion failed`` (room no larger than twice
+       chunk_size), exit 2, no BENCH line
+   * - wide_bist_no_gap
+     - mbist stops at 43,177 ns: ``ssp_chunk_buffer.sv:397: Assertion failed`` (no bank read on two consecutive
+       edges), exit 2, no BENCH line
+
+Both faults are caught in two states, by the design's own assertions, but not with the line that each case
+names, which the four-state run prints. The cases stay as they are and these two stand as misses of the
+two-state mode. The model has not been run on a netlist. Survivors 24 and 99 of the derivative are argued and were not proved.

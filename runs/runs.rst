@@ -297,3 +297,30 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 52.8%
      - release_1_5
+   * - Wide-ring derivative, commit b87708f (chains begin and end on core_clk flops), main checkout
+     - GDS, sign-off with --record, then --release at SIGNOFF PASS; BIST power and drop (--only power,ir)
+     - +0.131 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.130 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 52.83%
+     - wide, release_1_5
+   * - Release 1.5, second run: make signoff on a fresh clone of b87708f, three layouts
+     - GDS, five configurations signed off on one build, 75 steps passed; --release of all five on the main build
+     - +0.931 and +0.299 ns (block), +0.817 and +0.185 ns (compact), +0.131 ns (wide) (sign-off)
+     - 0
+     - +0.132, +0.117 and +0.130 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.22%, 65.36% and 52.83%
+     - release_1_5
+   * - ECO drill on the wide-ring derivative of commit b87708f
+     - GDS, sign-off of the drill from its patched tree, SIGNOFF PASS
+     - +0.131 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.130 ns (sign-off)
+     - not run, incremental route
+     - 0 (deck with the extra rules)
+     - 52.8%
+     - release_1_5

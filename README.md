@@ -6,39 +6,41 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ## Release 1.5
 
-Release 1.5 is signed off from commit 1507856. It adds the wide-ring derivative mutarex_ssp_wide. Frame check 6 refuses a display whose two lines do not fit its ring of 750 words, so no display line of the block can be longer than 3,000 bytes. The derivative has the block's units, ports, pin edges, register map, NUM_SLICES (20) and targets at 137 MHz, with an RM_IHPSG13_1P_512x64_c2_bm_bist macro in each of the twelve banks. Each display's ring holds 1,518 words, so check 6 accepts n x chunk_size up to 6,072 bytes, and the ID register reads 0x5357_1500. The block and the compact derivative are built from the same commit and are unchanged.
+Release 1.5 is signed off from commit 7c72fbb (build inputs of commit b87708f). It adds the wide-ring derivative mutarex_ssp_wide. Frame check 6 refuses a display whose two lines do not fit its ring of 750 words, so no display line of the block can be longer than 3,000 bytes. The derivative has the block's units, ports, pin edges, register map, NUM_SLICES (20) and targets at 137 MHz, with an RM_IHPSG13_1P_512x64_c2_bm_bist macro in each of the twelve banks. Each display's ring holds 1,518 words, so check 6 accepts n x chunk_size up to 6,072 bytes, and the ID register reads 0x5357_1500. The block and the compact derivative are built from the same commit and are unchanged.
 - RTL: one RTL serves the three layouts. The shared units take the ring rows, the row and ring-count widths, the chunk_size width (13 bits in the derivative), the read cycles and the ID as parameters whose defaults are the block's values, and both top modules include the same body. The derivative's SRAM wrapper is a file of its own, because a parameter-selected macro would need a generate scope that renames the block's macro instances. The block's synthesized netlist is byte for byte that of release 1.4 (MD5 09d739ee4c9303577fb876c7252b3623), and its final DEF keeps the MD5 e44737b11b3160269e1fcb620ba13df9 (the compact's cce1bf14a0bd26928e5e7a39ab46030d).
 - Two-cycle read: clock to A_DOUT of the 512x64 macro is 6.42 to 6.73 ns at the slow corner, so the capture register loads at the second edge after the macro samples a read, and the transfer register is removed so that a read still reaches the port in five cycles. The CRC takes its word from the output register. BIST leaves an idle cycle after each read of March C-'s last element, so that no macro is read on two consecutive edges (22,606 cycles a run). The multicycle exception stands in constraints/wide_read.sdc, which only the derivative reads (Mutarex-SSP specification, section Wide-ring derivative; integration notes, for the behavioural-model assumption it rests on).
 - Verification: the testbench and reference model run each design at its own sizes. The derivative adds the chunk_limit run (check 6 at its boundary both ways on one and on five slices, and a stall at capacity) and the row_wrap run. A model of the 512x64 macro whose A_DOUT settles only in the second cycle makes a one-cycle read visible at the ports. Bench cases for the two-cycle read, the BIST gap, the row wrap, the room counter's top bit, chunk_size bit 12 and both check 6 limits each fail their run (runs/mutants.rst, section Release 1.5).
 - Layout: three floorplans were judged at their trial clock trees (runs/wide.rst). Each display keeps its three banks in one column as in the compact derivative, writers 1 and 3 stand in the east strip beside a 40 um lane, and the routing stage keeps the compact's reserve.
+- Scan chains (commit b87708f): each chain begins and ends on a core_clk flop. The first release run's build began chain 3 on the register port's reg_rdata[7], which made scan_in[3] a crossing into reg_clk; its bound ignores clock latency, while the Liberty view folds the block's reg_clk insertion into the arc, so the view read that path 405 ps late at the slow corner and the view check failed. With the new rule the view check passes, and the block's and compact's chains, which already began and ended on core_clk flops, are unchanged to the byte (runs/wide.rst, section The view check: a chain that began in reg_clk).
 
-| Figure | Block, release 1.4 layout | Wide-ring derivative, commit 1507856 |
+| Figure | Block, release 1.4 layout | Wide-ring derivative, commit b87708f |
 |---|---|---|
 | Die, core | 2,211.84 x 1,474.20 um (3,260,693 um2) | 2,624.64 x 1,750.14 um (4,593,487 um2), core 2,601.60 x 1,735.02 um |
-| Utilization with the spares, standard-cell area | 53.22%, 581,428 um2 | 52.77%, 580,849 um2 (35,620 cells) |
-| Setup slack at 7.299 ns, sign-off | +0.931 ns | +0.300 ns |
-| Hold slack, fast corner | +0.132 ns | +0.125 ns |
-| core_clk insertion and skew, slow corner, flow's extraction | 1.554 to 2.098 ns, 0.544 ns | 1.584 to 2.089 ns, 0.505 ns |
-| Capture register to output register, flow's extraction | +1.41 ns to the transfer register at 6.667 ns | +1.211 ns |
-| Spare clusters | 24, 1.11%, farthest flop 193.4 um | 29, 1.34%, farthest flop 192.6 um |
+| Utilization with the spares, standard-cell area | 53.22%, 581,428 um2 | 52.83%, 583,355 um2 (35,500 cells) |
+| Setup slack at 7.299 ns, sign-off | +0.931 ns | +0.131 ns (drain class, packetizer 2 to the rate model's gate) |
+| Hold slack, fast corner, sign-off | +0.132 ns | +0.130 ns |
+| core_clk insertion and skew, slow corner, flow's extraction | 1.554 to 2.098 ns, 0.544 ns | 1.594 to 2.080 ns, 0.486 ns |
+| Idle, worst display alone, memory BIST (share of full load) | 11.3%, 38.1%, 25.5% | 11.2%, 37.4% (display 2), 24.2% |
+| Spare clusters | 24, 1.11%, farthest flop 193.4 um | 29, 1.33%, farthest flop 192.6 um |
 | Scan chains | 579 to 580 flops | 563 to 564 flops |
-| Power at full load, sign-off, typical corner; IR drop VDD, VSS | 24.49 mW; 0.53%, 0.53% | 27.00 mW; 0.59%, 0.53% |
+| Power at full load, sign-off, typical corner; IR drop VDD, VSS | 24.49 mW; 0.53%, 0.53% | 27.29 mW; 0.60%, 0.49% (0.75% on VDD at 1.25 times) |
+| Memory BIST run, sign-off power and drop | | 7.90 mW; 0.50%, 0.39% |
 | Mutants, general and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | Coverage, lines and branches | 99.66%, 97.79% | 99.67%, 97.80% |
 
-`make signoff` on a fresh clone of commit 1507856 with an empty build folder gave SIGNOFF PASS for all five configurations (mutarex_ssp, mutarex_ssp_150, mutarex_ssp_compact, mutarex_ssp_compact_150 and mutarex_ssp_wide, 29 checks each, the kit's extra DRC rules included) on one build: 73 steps passed and 2 failed, in 2 hours 29 minutes. The derivative's rows in runs/signoff.csv come from commit ffa99e3, which changes no build input and was pulled into the clone before the derivative's sign-off. The block's and compact's final DEFs keep release 1.4's MD5 sums and their GDS files show no XOR difference on any of 36 layers. The derivative's layout in the clone equals the main checkout's build (DEF MD5 280e5da8), where `signoff run --record` and then `signoff run --release` passed (30 checks). Its ECO drill reached SIGNOFF PASS. `.ci/run` passed on a clean clone of commit ffa99e3 with an empty HOME (22 passed, 21 minutes). The derivative's figures above are those of that build and of the release run's own checks. The record is runs/release_1_5.rst.
+`make signoff` on a fresh clone of commit b87708f with an empty build folder gave SIGNOFF PASS for all five configurations (mutarex_ssp, mutarex_ssp_150, mutarex_ssp_compact, mutarex_ssp_compact_150 and mutarex_ssp_wide, 29 checks each, the kit's extra DRC rules included) on one build, and passed every own check of the three layouts: 75 steps passed, 0 failed, 0 open, in 3 hours 9 minutes beside other runs. Commits a4fdaca and 7c72fbb, which change no build input (the bench cases' build limit, and the derivative's rows in runs/signoff.csv from `signoff run --record` on the main checkout's build of b87708f), were pulled into the clone before the derivative's sign-off. The final DEFs equal the main checkout's build; the block's and compact's keep release 1.4's MD5 sums and their GDS files show no XOR difference. `signoff run --release` gave SIGNOFF PASS (30 checks) for all five configurations on the main checkout's build, and the derivative's ECO drill reached SIGNOFF PASS on its new layout. The derivative's figures above come from that build and the release run's own checks. The bench cases ran in two states (19 of 21 as expected, below) and four states (21 of 21, first release run), and `.ci/run` passed on a clean clone of commit 7c72fbb with an empty HOME (22 passed, 18 minutes). The first release run, on commit 1507856, failed the derivative's equivalence (since fixed) and view check; its record is kept in runs/release_1_5.rst, which also holds this run's.
 
-The two failed steps are the derivative's. Its equivalence from every power-up ended undecided, because the layout's cloned clock gates hold latches that may power up apart from their originals'; compared from a reset (commit 48087cb) the same final netlist is proved equal to the RTL. Its view check fails on scan_in setup, and stands in signoff/pending (below). The derivative's own checks otherwise passed: insertion 1.584 to 2.089 ns and skew 0.506 ns, idle 11.2% and the worst display alone 37.3% (display 2) of full load, memory BIST in 22,630 cycles with stuck bits in the lower and upper rows failing their macros alone, the macro access check with the two-cycle assertions on the RTL and both netlists, scan shift, the reset check and the display runs.
+The derivative's own checks passed: insertion 1.594 to 2.080 ns and skew 0.486 ns, the floorplan check with its outline and window (52.83%), eight chains of 563 and 564 flops shifted on the final netlist, memory BIST in 22,630 cycles with stuck bits in the lower and upper rows failing their macros alone, the macro access check with the two-cycle assertions on the RTL and both netlists, equivalence from a reset, the reset check, the display runs, the power ratios and the view check (768 capture registers under the two-cycle read, scan_in within 2 ps of its own timing). A memory BIST run takes 7.90 mW and drops 0.50% on VDD (sign-off's power and drop with that run as the workload).
 
 The block's mutation draw moved with the RTL's new text, and a new survivor (a room counter's top bit) is caught by a longer limits run, which restores 29 of 30 and 19 of 20.
 
 Open with release 1.5:
 
-- The derivative's view check (signoff/pending): its Liberty views read scan_in setup 405 ps more optimistic than its own timing at the slow corner, where the scan inputs cross the die to the first flops of their chains. The cause was not analysed.
-- `signoff run --record` and `--release` were not run again for the block and the compact derivative, whose layouts are release 1.4's to the byte. The bench cases were run in four states only (21 cases).
-- The derivative's spares are 1.34% of the standard-cell area against the aim of about 1.1%; 29 clusters keep every flop within 200 um in the larger die.
+- The bench cases in two states: 19 of 21 end with their expected line. wide-chunk-bit-12-lost and wide-bist-no-gap stop earlier on an assertion of the RTL (the room bound and the two-cycle read's no-consecutive-read rule), which catches the fault but prints no BENCH line, so the case script counts them as failed (runs/mutants.rst). In four states all 21 end as expected.
+- The view check compares each port group's worst path only, so a crossing from a port hidden behind a worse path of the same group would not be seen (Mutarex-SSP checks, section Hand-off views).
+- The derivative's spares are 1.33% of the standard-cell area against the aim of about 1.1%; 29 clusters keep every flop within 200 um in the larger die, and each has the block's set of cells.
 - The corner under display 3's bank 1 at the east mouth of channel 2 is the derivative's tightest routing place: the trial's global route overflows there by 2 edges and only the routing stage's repair clears it.
-- The IR drop of a BIST run was not measured on the derivative. Its total power is 24.2% of full load, whose drop at 1.25 times is 0.74% on VDD.
+- The derivative's setup margin is +0.131 ns at sign-off (drain class), against +0.300 ns on the first release run's layout; the flow's results move with small input changes, here the new chain order.
 - The items of release 1.4 stay open.
 
 ## Release 1.4
@@ -203,7 +205,7 @@ Open with release 1.0, and closed or changed by release 1.1 where noted:
 
 ## Targets and results
 
-The figures are those of the block and come from `make signoff` on commit 19d1985 (sign-off figures in runs/signoff.csv, rows mutarex_ssp and mutarex_ssp_150) and from its own checks on the final netlist and layout. The release 1.4 run on commit 39e7bfe gave the same layout and sign-off figures. The compact derivative's figures are in section Release 1.4 and in runs/compact.rst (rows mutarex_ssp_compact and mutarex_ssp_compact_150). The release 1.5 run on commit 1507856 gave the same layouts again. The wide-ring derivative's figures are in section Release 1.5 and in runs/wide.rst (row mutarex_ssp_wide).
+The figures are those of the block and come from `make signoff` on commit 19d1985 (sign-off figures in runs/signoff.csv, rows mutarex_ssp and mutarex_ssp_150) and from its own checks on the final netlist and layout. The release 1.4 run on commit 39e7bfe gave the same layout and sign-off figures. The compact derivative's figures are in section Release 1.4 and in runs/compact.rst (rows mutarex_ssp_compact and mutarex_ssp_compact_150). The release 1.5 runs on commits 1507856 and b87708f gave the same layouts again. The wide-ring derivative's figures are in section Release 1.5 and in runs/wide.rst (row mutarex_ssp_wide).
 
 | Target | Required | Measured |
 |---|---|---|
@@ -285,6 +287,6 @@ Closed:
 - Release 1.3: the 150 MHz grade from the same layout, with both grades signed off on one build, the trial's path classes, the macro access check, the drill at both grades, DR-19 to DR-23 with their runs, and the release run from a fresh clone.
 - Release 1.4: the compact derivative in the shared flow, its three floorplan trials, its sign-off at both grades with every own check passing, the block shown unchanged, the drill on both layouts at both grades, the hand-off constraints at each grade, the causes of the derivative's power and hold cells, DR-24 to DR-28 with their runs, and the release run from a fresh clone.
 
-- Release 1.5: the wide-ring derivative on one RTL with the block's netlist unchanged, its testbench runs, macro model and bench cases, its three floorplan trials, its layout and sign-off, its own checks and ECO drill, the block and compact shown unchanged, DR-29 to DR-31 with their runs, and the release run from a fresh clone.
+- Release 1.5: the wide-ring derivative on one RTL with the block's netlist unchanged, its testbench runs, macro model and bench cases, its three floorplan trials, its layout and sign-off, its own checks and ECO drill, the block and compact shown unchanged, DR-29 to DR-31 with their runs, the view check (chains begin and end on core_clk flops), the drop of a BIST run, `--release` for all five configurations, and the release run from a fresh clone.
 
-Open: the derivative's view check (signoff/pending), the 36% aim for one display, and the items listed under Release 1.5, Release 1.4 and Release 1.3.
+Open: the 36% aim for one display, and the items listed under Release 1.5, Release 1.4 and Release 1.3.
