@@ -11,5 +11,5 @@ gds = "build/final/mutarex_ssp_wide.gds"
 [frozen]
 start = "build/base/mutarex_ssp_wide.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_1_flop_1"]
-reason = "the drill's new register is spare_1_flop_1, which joins a leaf of the register block's gated clock"
+except = ["spare_1_flop_0"]
+reason = "the drill's new register is spare_1_flop_0, which joins a leaf of the register block's gated clock"
