@@ -686,7 +686,7 @@ Scan shift through each chain and a complete BIST run must pass in simulation on
 Spare cells
 -----------
 
-Spare cells stand in clusters across the core, so that a metal-only change can add or alter logic near any register. Every cluster holds the same cells, named spare_<k>_<kind>, where k numbers the clusters from 0, north to south:
+Spare cells stand in clusters across the core, so that a metal-only change can add or alter logic near any register. Every cluster of a layout holds the same cells, named spare_<k>_<kind>, where k numbers the clusters from 0, north to south. The block and the compact derivative hold the set below; the wide-ring derivative's set differs in its flops and two-input gates (section Wide-ring derivative, Spares of the derivative):
 
 .. list-table::
    :header-rows: 1
@@ -737,7 +737,7 @@ Spare cells stand in clusters across the core, so that a metal-only change can a
      - 17 cells
      - 268.53 um2, 71.04 um of row
 
-The tie-off spare_<k>_tie drives the net spare_<k>_low, which ties every input of the cluster's gates, the diode's pin and the CLK, D, SCD, SCE and RESET_B pins of both flops. Every output is left open, so the spare flops are held in reset with their clock low. The gates, the diode, the tie cells, the tie-off and the low net are dont_touch. The flops are not, because the tree builder stops on a dont_touch flop. Tied off, they have no timing path for repair to change. The placement, clock tree, routing and ECO stages stop if a spare cell, its connections or its dont_touch differ from what the spare step made.
+The tie-off spare_<k>_tie drives the net spare_<k>_low, which ties every input of the cluster's gates, the diode's pin and the CLK, D, SCD, SCE and RESET_B pins of its flops. Every output is left open, so the spare flops are held in reset with their clock low. The gates, the diode, the tie cells, the tie-off and the low net are dont_touch. The flops are not, because the tree builder stops on a dont_touch flop. Tied off, they have no timing path for repair to change. The placement, clock tree, routing and ECO stages stop if a spare cell, its connections or its dont_touch differ from what the spare step made.
 
 Every flop of the design must lie within 200 um of the centre of a complete cluster. A cluster's centre is the mean of its cells' centres, and the distance is the straight-line distance from that centre to the centre of the flop. A cluster is complete when it holds every kind with its cell, every input on its low net, which only the tie-off drives, and every other output open. Each cell of a cluster must lie within 40 um of the cluster's centre.
 
@@ -1575,6 +1575,54 @@ The macro and collar gates of each display serve its two banks in one channel an
 A clone's enable comes from the enable logic beside the original gate, a channel away. As in the compact derivative, a gate more than 100 um from the driver of its enable gets a buffer beside that driver, and the scan enable tree is built again after the gates move. A scan enable leaf whose loads lie in two channels runs round a macro row, and two such buf_1 leaves drove 0.37 and 0.38 pF against their 0.30 pF limit. The 12 leaves whose loads lie more than 200 um apart in height are therefore buf_2.
 
 At the trial clock tree of the chosen floorplan the tree reached the flops at 1.860 to 2.070 ns and the macros at 1.627 to 1.714 ns (0.443 ns over all pins), within the budget (run record Wide-ring derivative, section Attempt 3: a lane in the east strip).
+
+Spares of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spare clusters follow section Spare cells, aiming at about 1.1% of the standard-cell area with every flop within 200 um of a cluster's centre. The set cover at the planned reach of 187 um needs 29 sites in the derivative's core, against 24 in the block, since the core is 41% larger and its flops are spread along six macro rows. With the block's set of 268.53 um2 a cluster the spares came to 7,787 um2, 1.33% of the standard-cell area of the layout of commit b87708f. A reach cannot be traded for area, and fewer sites leave flops beyond 200 um, so the cluster is made lighter instead.
+
+Each cluster of the derivative keeps every gate kind of the block's set, so that a patch is mapped onto the same cells in all three layouts and the metal-only ECO stage takes the same spare kinds. It holds one flop in place of two and a second nand2 and nor2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area
+   * - inv_0, inv_1
+     - sg13g2_inv_1
+     - 2 x 5.44 um2
+   * - nand2_0, nand2_1
+     - sg13g2_nand2_1
+     - 2 x 7.26 um2
+   * - nor2_0, nor2_1
+     - sg13g2_nor2_1
+     - 2 x 7.26 um2
+   * - and_or, or_and, mux2, xor2
+     - sg13g2_a21o_1, sg13g2_o21ai_1, sg13g2_mux2_1, sg13g2_xor2_1
+     - 12.70, 9.07, 18.14 and 14.52 um2
+   * - buf_0, buf_1
+     - sg13g2_buf_2
+     - 2 x 9.07 um2
+   * - delay, diode
+     - sg13g2_dlygate4sd3_1, sg13g2_antennanp
+     - 16.33 and 5.44 um2
+   * - tiehi, tielo
+     - sg13g2_tiehi, sg13g2_tielo
+     - 2 x 7.26 um2
+   * - flop_0
+     - sg13g2_sdfrbpq_1
+     - 63.50 um2
+   * - tie (tie-off)
+     - sg13g2_tielo
+     - 7.26 um2
+   * - Cluster
+     - 18 cells
+     - 219.55 um2, 58.08 um of row
+
+The 29 clusters take 6,367 um2. A metal fix most often needs gates, and the nand2 and nor2 are the kinds into which a patch is mapped most; a new register is rarer, and every flop still has a spare flop within 200 um. The derivative carries 29 spare flops against the block's 48. A change that needs more new registers near one place than the clusters there hold needs a new layout (section Metal-only ECO).
+
+On the final layout of commit 8b217c7 the 29 clusters hold 1.10% of the 581,316 um2 of standard cells, the farthest flop lies 191.5 um from a cluster centre, and the utilization is 52.78% (run record Wide-ring derivative, section Spares at about 1.1%).
 
 Power and IR drop of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
