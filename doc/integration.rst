@@ -492,7 +492,7 @@ Wide-ring derivative
 
 mutarex_ssp_wide is a third layout, for displays whose compressed lines are longer than the block's ring allows. It is a cell of its own name, mutarex_ssp_wide, in its GDS, LEF, Liberty and netlist, and it has one speed grade, 137 MHz. It contains twelve RM_IHPSG13_1P_512x64_c2_bm_bist macros. The ports and their edges and order, the port budgets, the clocks at the 137 MHz grade, the resets, the register port, test access and the metal fix procedure are those of the block. The ring, the limits of frame check 6, the length of a BIST run (about 165 us at 137 MHz) and the ID are given in the interface specification, section Wide-ring derivative. Its views are written by ``make views BLOCK=mutarex_ssp_wide`` to build/mutarex_ssp_wide/views, with constraints at 137 MHz only (mutarex_ssp_wide_MODE_137.sdc).
 
-The derivative's layout has a die of 2,624.64 x 1,750.14 um (4,593,487 um2) and a core of 2,601.60 x 1,735.02 um, inset by 11.52 um at the west and east and 7.56 um at the north and south, sized for 53% utilization. Its pin places and supply taps are given in the Mutarex-SSP specification, section Wide-ring derivative, and the figures of its floorplans and final layout in the run record Wide-ring derivative. On its final layout of commit b87708f the sign-off gave setup +0.131 ns at 7.299 ns and hold +0.130 ns, 27.29 mW at full load (typical corner) and 7.90 mW in a memory BIST run, and its Liberty views give core_clk insertions of 1.895 ns (slow), 1.197 ns (typical) and 0.806 ns (fast) and reg_clk insertions of 0.538, 0.340 and 0.229 ns, as means over the registers. Its eight chains hold 563 or 564 flops each, and each begins and ends on a core_clk flop, as in the block, so the scan ports reach no reg_clk flop and the Liberty views' scan arcs agree with the block's own timing.
+The derivative's layout has a die of 2,624.64 x 1,750.14 um (4,593,487 um2) and a core of 2,601.60 x 1,735.02 um, inset by 11.52 um at the west and east and 7.56 um at the north and south, sized for 53% utilization. Its pin places and supply taps are given in the Mutarex-SSP specification, section Wide-ring derivative, and the figures of its floorplans and final layout in the run record Wide-ring derivative. On its final layout of commit 8b217c7 the sign-off gave setup +0.247 ns at 7.299 ns and hold +0.129 ns, 27.22 mW at full load (typical corner) and 7.87 mW in a memory BIST run, and its Liberty views give core_clk insertions of 1.867 ns (slow), 1.182 ns (typical) and 0.798 ns (fast) and reg_clk insertions of 0.536, 0.339 and 0.229 ns, as means over the registers. Its 29 spare clusters each hold one spare flop and every gate kind of the block's clusters, with a second nand2 and nor2 (Mutarex-SSP specification, section Spares of the derivative); the metal fix procedure is the block's, with the derivative's own drill configuration. Its eight chains hold 563 or 564 flops each, and each begins and ends on a core_clk flop, as in the block, so the scan ports reach no reg_clk flop and the Liberty views' scan arcs agree with the block's own timing.
 
 Read multicycle path
 ~~~~~~~~~~~~~~~~~~~~

@@ -1633,4 +1633,4 @@ Static drop grows with the current density and with the square of the distance t
 
 A BIST run drives three macros of one display every cycle, about 27 mW of SRAM power. The three macros stand within about 800 um of the edge whose taps feed them, and the current of the run is about three quarters of the full load's, so its drop is expected below the full load's.
 
-On the final layout of commit b87708f the sign-off read 27.29 mW at full load with a drop of 0.60% on VDD and 0.49% on VSS (0.75% on VDD at 1.25 times), and 7.90 mW in a BIST run with 0.50% on VDD and 0.39% on VSS (run record Wide-ring derivative, section Power and drop of a memory BIST run). The BIST run's drop peaks at the clock trunk in the middle of the die, not at the macros.
+On the final layout of commit 8b217c7 the sign-off read 27.22 mW at full load with a drop of 0.59% on VDD and 0.54% on VSS (0.73% on VDD at 1.25 times), and 7.87 mW in a BIST run with 0.49% on VDD and 0.37% on VSS (run record Wide-ring derivative, section Spares at about 1.1%; the layout of commit b87708f read 27.29 mW, 0.60% and 0.49%, and 7.90 mW, 0.50% and 0.39%). The BIST run's drop peaks at the clock trunk in the middle of the die, not at the macros.

@@ -2,8 +2,81 @@ Release 1.5
 ===========
 
 Release 1.5 adds the wide-ring derivative mutarex_ssp_wide beside the unchanged block and compact derivative.
-It was run twice from a fresh clone. The second run, on commit b87708f, is the one signed off: its build differs
-from the first only in the derivative's scan chain order, which the first run's view check showed to be needed.
+It was run three times from a fresh clone. The third run, on commit 8b217c7, is the one signed off: its build
+differs from the second only in the derivative's spare set, which brings the derivative's spares to about 1.1% of
+its standard-cell area. The second run's build differed from the first only in the derivative's scan chain order,
+which the first run's view check showed to be needed.
+
+Third release run, commit 8b217c7
+---------------------------------
+
+The clone was made from commit 8b217c7 with an empty build folder and ran ``make signoff THREADS=8`` beside the
+derivative's sign-off runs in the main checkout, from 10:02 to 12:28:
+
+::
+
+   FAIL  wide-signoff-137 (1870 s)
+   74 passed, 1 failed, 0 open
+
+The one failing step is the derivative's sign-off, and in it only the record check:
+
+::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 12836, recorded as 12830 (within 0.02)
+   figures: bench_input_words_per_cycle=1 bench_cycles=26178 synth_cells=27205 die_area_um2=4.5935e+06
+     core_area_um2=4.5138e+06 cell_area_um2=5.8132e+05 wire_length_um=5.052e+06 power_mw=27.22 period_ns=7.299
+     setup_slack_ns=0.24706 hold_slack_ns=0.12887 timed_endpoints=51280 exceptions=27 excepted_endpoints=12836
+     max_delays_ns=47.299 multicycles=3
+   SIGNOFF FAIL mutarex_ssp_wide (not signed off): 28 passed; failed: record
+
+The clone's commit holds the rows of the layout of commit b87708f. ``signoff run --record`` on the main
+checkout's build of commit 8b217c7 gave SIGNOFF PASS (29 checks) and wrote the new rows (commit da3c71d), and the
+clone's 16 figures above equal them one for one. The record check alone cannot be run again in the clone, since it
+needs the figures of the other checks; the derivative's full sign-off was not run again there. The four other
+configurations gave SIGNOFF PASS with their record checks passing (17 of 17 items).
+
+Final DEFs of the clone, equal to the main checkout's build of the same commit; the block's and compact's equal
+release 1.4's:
+
+::
+
+   e44737b11b3160269e1fcb620ba13df9  mutarex_ssp
+   cce1bf14a0bd26928e5e7a39ab46030d  mutarex_ssp_compact
+   17a4226d5ad37a8c69cebfd84acc0331  mutarex_ssp_wide
+
+The derivative's own checks on the clone's build:
+
+::
+
+   core_clk slow corner, insertion 1.576 to 2.078 ns, skew 0.502 ns over 4439 pins
+   reg_clk  slow corner, insertion 0.559 to 0.570 ns, skew 0.011 ns over 81 pins
+   idle           cell power  11.1 % of full load, limit 15 %, pass
+   worst display  cell power  37.3 % of full load at display 2, limit 40 %, pass
+   mbist          total power  24.1 % of full load, limit below 100 %, pass
+   scan_shift: PASS, 8 chains of 563 to 564 flops
+   mbist_netlist: PASS, March C- on all 12 macros of 512 rows through the register port in 22630 cycles
+   insertion: slow    core_clk mean 1.867 ns, reference register 1.774 to 1.961 ns
+   check_views: PASS, abstract and 3 timing views agree with the layout and the block's own timing, ...
+
+The floorplan check gave 29 complete clusters, 6,367 um2, 1.10% of the standard-cell area, farthest flop
+191.5 um, utilization 52.78% (runs/wide.rst, section Spares at about 1.1%, for the layout and its sign-off
+excerpts).
+
+The derivative's ECO drill on the main checkout's build of commit da3c71d (``make metal-eco-signoff
+BLOCK=mutarex_ssp_wide CHANGE=tests/cases/eco_drill.patch``): spare_1_flop_0 for the new register, 6 spares used,
+15 nets routed again, 0 routing and antenna violations, clock tree unchanged apart from the new sink, and
+
+::
+
+   SIGNOFF PASS mutarex_ssp_wide: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``signoff run --release`` for the derivative on the main checkout's build of commit da3c71d: see the end of this
+section. For the block, mutarex_ssp_150, the compact derivative and mutarex_ssp_compact_150 it passed on the build
+of commit 7c72fbb (second run below), whose layouts these are byte for byte, and was not run again. The bench cases,
+the self-test and ``.ci/run`` were not run again for this run: the RTL, the testbench and the checks are those of
+the second run.
+
 
 Second release run, commit b87708f
 ----------------------------------

@@ -324,3 +324,30 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 0 (deck with the extra rules)
      - 52.8%
      - release_1_5
+   * - Wide-ring derivative, commit 8b217c7 (one spare flop a cluster, second nand2 and nor2), main checkout
+     - GDS, sign-off with --record at SIGNOFF PASS; BIST power and drop (--only power,ir); --release started
+     - +0.247 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.129 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 52.78%
+     - wide, release_1_5
+   * - Release 1.5, third run: make signoff on a fresh clone of 8b217c7, three layouts
+     - GDS, 74 steps passed, 1 failed (the derivative's record check, rows not yet in the clone's commit)
+     - +0.931 and +0.299 ns (block), +0.817 and +0.185 ns (compact), +0.247 ns (wide) (sign-off)
+     - 0
+     - +0.132, +0.117 and +0.129 ns (sign-off)
+     - 0
+     - 0 (deck with the extra rules)
+     - 53.22%, 65.36% and 52.78%
+     - release_1_5
+   * - ECO drill on the wide-ring derivative of commit da3c71d (layout of 8b217c7)
+     - GDS, sign-off of the drill from its patched tree, SIGNOFF PASS
+     - +0.247 ns at 7.299 ns (sign-off)
+     - 0
+     - +0.129 ns (sign-off)
+     - not run, incremental route
+     - 0 (deck with the extra rules)
+     - 52.8%
+     - release_1_5

@@ -602,7 +602,8 @@ route overflow. ``signoff run signoff/mutarex_ssp_wide.toml -j 6 --record`` on t
 
 The worst setup path is now in the drain class (packetizer 2's drain count to the rate model's clock gate
 enable), +0.131 ns against +0.300 ns on the release 1.5 build, where the drain class had +0.284 ns at the flow's
-extraction. The picture above is this layout's.
+extraction. The picture in section Final layout was this layout's until commit 8b217c7, whose layout it now
+shows (section Spares at about 1.1%).
 
 Power and drop of a memory BIST run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -625,3 +626,100 @@ and drops 0.50% on VDD, 0.62% at 1.25 times, below the full load's 0.60% (0.75% 
 the two loads is the full load, so the own limit of 2% at 1.25 times is judged on it. The drop of the BIST run
 peaks at the clock trunk in the middle of the die rather than at the macros, whose current is small beside the
 clock's.
+
+Spares at about 1.1%
+--------------------
+
+The layout of commit b87708f carried 29 clusters of the block's set (268.53 um2 each), 7,787 um2 or 1.33% of the
+standard-cell area, against the aim of about 1.1%. The number of clusters is the least that the exact set cover
+finds at the planned reach of 187 um (section Spare insertion of the run record Spare cells and area recovery),
+and the reach of 200 um is a target, so the number cannot fall. The first attempt makes each cluster lighter
+(commit 8b217c7, flow/mutarex_ssp_wide/setup.tcl): every gate kind of the block's set stays, so that a patch maps
+onto the same cells in all three layouts, with one flop in place of two and a second nand2 and nor2, 219.55 um2
+and 18 cells a cluster (Mutarex-SSP specification, section Spares of the derivative). The block's and the compact
+derivative's set is unchanged, and so are their layouts.
+
+The stages from the floorplan on ran again with the same settings (``make finish BLOCK=mutarex_ssp_wide
+THREADS=8``, 38 minutes):
+
+::
+
+   spares: 29 clusters cover 4508 flops within 186.8 um, from 4627 candidate sites
+   spares: 29 clusters of 18 cells, 6367 um2
+   finish: 35538 cells, 581316 um2 of cells, utilization 52.8%
+   finish: clock arrivals, late at the slow corner: flops 1.877 to 2.078 ns, mean 1.962 ns; macros 1.576 to 1.685 ns, mean 1.619 ns
+   finish: slow setup 0.219 ns, tns 0.000 ns, hold 0.333 ns
+   finish: fast setup 2.637 ns, tns 0.000 ns, hold 0.091 ns
+
+   utilization 52.78% at final (cells 581316 um2, macros 1801229 um2)
+   scan chains: 8, lengths 564 564 564 564 563 563 563 563
+   spares: 29 complete clusters, 6367 um2, 1.10% of the standard-cell area; farthest flop 191.5 um (u_buffer_0.capture_1\[7\]$_DFF_PP0_)
+   check_floorplan: 5319 passed, 0 failed
+
+The flow's fast hold of 0.091 ns is the output reg_ack against its port budget on the flow's extraction; the ECO
+stage read 0.130 ns before the fill, and the sign-off reads 0.129 ns at its worst endpoint. ``signoff run
+signoff/mutarex_ssp_wide.toml -j 6 --record`` on the main checkout's build:
+
+::
+
+   slack setup/func/slow_1p08V_125C 0.24706 ns (at least 0), u_buffer_1.u_collar_1.expect_delay[3]$_DFF_PP0_/Q to
+     u_buffer_1.u_collar_1.fail$_DFF_PP0_/D
+   slack hold/func/fast_1p32V_m40C 0.12887 ns (at least 0), u_buffer_0.u_collar_2.sram_bist_read$_DFF_PP0_/Q to
+     u_buffer_0.u_bank_2.u_macro/A_BIST_REN
+   ir drop/VDD 0.58683 % (at most 1.6), 7.04 mV
+   ir drop/VSS 0.53942 % (at most 1.6), 6.47 mV
+   figures: ... cell_area_um2=5.8132e+05 power_mw=27.22 setup_slack_ns=0.24706 hold_slack_ns=0.12887 ...
+   SIGNOFF PASS mutarex_ssp_wide: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutant draw left survivors 24 and 99 as before (run record Surviving mutants and words after the last line, section Wide-ring derivative).
+``signoff run signoff/mutarex_ssp_wide_bist_power.toml --only power,ir -j 4`` on the same build:
+
+::
+
+   total: 7.869 mW on the run +test=mbist, mode mbist, corner typ_1p20V_25C
+   drop/VDD: 0.49283 % (at most 1.6), 5.91 mV at clock_trunk_112004 (1312.28, 1530.45)
+   drop/VSS: 0.36675 % (at most 1.6), 4.4 mV at u_buffer_2.capture_2[62]$_DFF_PP0_ (1248.42, 219.542)
+
+.. list-table:: The derivative's layouts before and after the lighter clusters
+   :header-rows: 1
+
+   * - Figure
+     - Commit b87708f
+     - Commit 8b217c7
+   * - Spare clusters, area, share of the standard-cell area
+     - 29 x 268.53 um2, 7,787 um2, 1.33%
+     - 29 x 219.55 um2, 6,367 um2, 1.10%
+   * - Farthest flop from a cluster centre
+     - 192.6 um
+     - 191.5 um
+   * - Spare flops; spare gates, the diode and tie cells aside
+     - 58; 319
+     - 29; 377
+   * - Standard-cell area, cells, utilization
+     - 583,355 um2, 35,500, 52.83%
+     - 581,316 um2, 35,538, 52.78%
+   * - Setup and hold slack, sign-off
+     - +0.131 ns (drain class), +0.130 ns
+     - +0.247 ns (BIST collar), +0.129 ns
+   * - core_clk late arrival at the flops and macros, slow corner, flow's extraction
+     - 1.923 to 2.080 ns, 1.594 to 1.696 ns
+     - 1.877 to 2.078 ns, 1.576 to 1.685 ns
+   * - Full load power, sign-off; drop VDD, VSS
+     - 27.29 mW; 0.60%, 0.49%
+     - 27.22 mW; 0.59%, 0.54%
+   * - Memory BIST run, sign-off power; drop VDD, VSS
+     - 7.90 mW; 0.50%, 0.39%
+     - 7.87 mW; 0.49%, 0.37%
+
+The standard-cell area fell by 2,039 um2, 1,420 um2 of it in the spares. The drain class that bound setup on
+commit b87708f is no longer the worst; the layout moved with the new cluster contents, as each change of the
+derivative's placement has moved it (section Layout of commit b87708f).
+
+The ECO drill on this layout (``make metal-eco-signoff BLOCK=mutarex_ssp_wide CHANGE=tests/cases/eco_drill.patch``)
+took spare_1_flop_0 for the new register, which the drill's configuration now excepts from the frozen clock tree:
+
+::
+
+   metal_eco: u_regs.frame_rejected_seen$_DFFE_PP0P_ as spare_1_flop_0: clock clknet_leaf_11_u_regs__390069063450_, insertion 2.007 ns, skew 0.502 ns, fanout 8
+   metal_eco: 6 spares used, 15 nets rerouted, 0 diodes, 0 delay cells
+

@@ -6,31 +6,33 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ## Release 1.5
 
-Release 1.5 is signed off from commit 7c72fbb (build inputs of commit b87708f). It adds the wide-ring derivative mutarex_ssp_wide. Frame check 6 refuses a display whose two lines do not fit its ring of 750 words, so no display line of the block can be longer than 3,000 bytes. The derivative has the block's units, ports, pin edges, register map, NUM_SLICES (20) and targets at 137 MHz, with an RM_IHPSG13_1P_512x64_c2_bm_bist macro in each of the twelve banks. Each display's ring holds 1,518 words, so check 6 accepts n x chunk_size up to 6,072 bytes, and the ID register reads 0x5357_1500. The block and the compact derivative are built from the same commit and are unchanged.
+Release 1.5 is signed off from commit da3c71d (build inputs of commit 8b217c7, whose only layout change is the wide-ring derivative's spare set; the block's and compact's layouts are those of commit b87708f, byte for byte). It adds the wide-ring derivative mutarex_ssp_wide. Frame check 6 refuses a display whose two lines do not fit its ring of 750 words, so no display line of the block can be longer than 3,000 bytes. The derivative has the block's units, ports, pin edges, register map, NUM_SLICES (20) and targets at 137 MHz, with an RM_IHPSG13_1P_512x64_c2_bm_bist macro in each of the twelve banks. Each display's ring holds 1,518 words, so check 6 accepts n x chunk_size up to 6,072 bytes, and the ID register reads 0x5357_1500. The block and the compact derivative are built from the same commit and are unchanged.
 - RTL: one RTL serves the three layouts. The shared units take the ring rows, the row and ring-count widths, the chunk_size width (13 bits in the derivative), the read cycles and the ID as parameters whose defaults are the block's values, and both top modules include the same body. The derivative's SRAM wrapper is a file of its own, because a parameter-selected macro would need a generate scope that renames the block's macro instances. The block's synthesized netlist is byte for byte that of release 1.4 (MD5 09d739ee4c9303577fb876c7252b3623), and its final DEF keeps the MD5 e44737b11b3160269e1fcb620ba13df9 (the compact's cce1bf14a0bd26928e5e7a39ab46030d).
 - Two-cycle read: clock to A_DOUT of the 512x64 macro is 6.42 to 6.73 ns at the slow corner, so the capture register loads at the second edge after the macro samples a read, and the transfer register is removed so that a read still reaches the port in five cycles. The CRC takes its word from the output register. BIST leaves an idle cycle after each read of March C-'s last element, so that no macro is read on two consecutive edges (22,606 cycles a run). The multicycle exception stands in constraints/wide_read.sdc, which only the derivative reads (Mutarex-SSP specification, section Wide-ring derivative; integration notes, for the behavioural-model assumption it rests on).
 - Verification: the testbench and reference model run each design at its own sizes. The derivative adds the chunk_limit run (check 6 at its boundary both ways on one and on five slices, and a stall at capacity) and the row_wrap run. A model of the 512x64 macro whose A_DOUT settles only in the second cycle makes a one-cycle read visible at the ports. Bench cases for the two-cycle read, the BIST gap, the row wrap, the room counter's top bit, chunk_size bit 12 and both check 6 limits each fail their run (runs/mutants.rst, section Release 1.5).
 - Layout: three floorplans were judged at their trial clock trees (runs/wide.rst). Each display keeps its three banks in one column as in the compact derivative, writers 1 and 3 stand in the east strip beside a 40 um lane, and the routing stage keeps the compact's reserve.
 - Scan chains (commit b87708f): each chain begins and ends on a core_clk flop. The first release run's build began chain 3 on the register port's reg_rdata[7], which made scan_in[3] a crossing into reg_clk; its bound ignores clock latency, while the Liberty view folds the block's reg_clk insertion into the arc, so the view read that path 405 ps late at the slow corner and the view check failed. With the new rule the view check passes, and the block's and compact's chains, which already began and ended on core_clk flops, are unchanged to the byte (runs/wide.rst, section The view check: a chain that began in reg_clk).
 
-| Figure | Block, release 1.4 layout | Wide-ring derivative, commit b87708f |
+| Figure | Block, release 1.4 layout | Wide-ring derivative, commit 8b217c7 |
 |---|---|---|
 | Die, core | 2,211.84 x 1,474.20 um (3,260,693 um2) | 2,624.64 x 1,750.14 um (4,593,487 um2), core 2,601.60 x 1,735.02 um |
-| Utilization with the spares, standard-cell area | 53.22%, 581,428 um2 | 52.83%, 583,355 um2 (35,500 cells) |
-| Setup slack at 7.299 ns, sign-off | +0.931 ns | +0.131 ns (drain class, packetizer 2 to the rate model's gate) |
-| Hold slack, fast corner, sign-off | +0.132 ns | +0.130 ns |
-| core_clk insertion and skew, slow corner, flow's extraction | 1.554 to 2.098 ns, 0.544 ns | 1.594 to 2.080 ns, 0.486 ns |
-| Idle, worst display alone, memory BIST (share of full load) | 11.3%, 38.1%, 25.5% | 11.2%, 37.4% (display 2), 24.2% |
-| Spare clusters | 24, 1.11%, farthest flop 193.4 um | 29, 1.33%, farthest flop 192.6 um |
+| Utilization with the spares, standard-cell area | 53.22%, 581,428 um2 | 52.78%, 581,316 um2 (35,538 cells) |
+| Setup slack at 7.299 ns, sign-off | +0.931 ns | +0.247 ns (a BIST collar's expect_delay to its fail flag) |
+| Hold slack, fast corner, sign-off | +0.132 ns | +0.129 ns |
+| core_clk insertion and skew, slow corner, flow's extraction | 1.554 to 2.098 ns, 0.544 ns | 1.576 to 2.078 ns, 0.502 ns |
+| Idle, worst display alone, memory BIST (share of full load) | 11.3%, 38.1%, 25.5% | 11.1%, 37.3% (display 2), 24.1% |
+| Spare clusters | 24, 1.11%, farthest flop 193.4 um | 29 of one flop and 16 gates, diode and tie cells, 1.10%, farthest flop 191.5 um |
 | Scan chains | 579 to 580 flops | 563 to 564 flops |
-| Power at full load, sign-off, typical corner; IR drop VDD, VSS | 24.49 mW; 0.53%, 0.53% | 27.29 mW; 0.60%, 0.49% (0.75% on VDD at 1.25 times) |
-| Memory BIST run, sign-off power and drop | | 7.90 mW; 0.50%, 0.39% |
+| Power at full load, sign-off, typical corner; IR drop VDD, VSS | 24.49 mW; 0.53%, 0.53% | 27.22 mW; 0.59%, 0.54% (0.73% on VDD at 1.25 times) |
+| Memory BIST run, sign-off power and drop | | 7.87 mW; 0.49%, 0.37% |
 | Mutants, general and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | Coverage, lines and branches | 99.66%, 97.79% | 99.67%, 97.80% |
 
-`make signoff` on a fresh clone of commit b87708f with an empty build folder gave SIGNOFF PASS for all five configurations (mutarex_ssp, mutarex_ssp_150, mutarex_ssp_compact, mutarex_ssp_compact_150 and mutarex_ssp_wide, 29 checks each, the kit's extra DRC rules included) on one build, and passed every own check of the three layouts: 75 steps passed, 0 failed, 0 open, in 3 hours 9 minutes beside other runs. Commits a4fdaca and 7c72fbb, which change no build input (the bench cases' build limit, and the derivative's rows in runs/signoff.csv from `signoff run --record` on the main checkout's build of b87708f), were pulled into the clone before the derivative's sign-off. The final DEFs equal the main checkout's build; the block's and compact's keep release 1.4's MD5 sums and their GDS files show no XOR difference. `signoff run --release` gave SIGNOFF PASS (30 checks) for all five configurations on the main checkout's build, and the derivative's ECO drill reached SIGNOFF PASS on its new layout. The derivative's figures above come from that build and the release run's own checks. The bench cases ran in two states (19 of 21 as expected, below) and four states (21 of 21, first release run), and `.ci/run` passed on a clean clone of commit 7c72fbb with an empty HOME (22 passed, 18 minutes). The first release run, on commit 1507856, failed the derivative's equivalence (since fixed) and view check; its record is kept in runs/release_1_5.rst, which also holds this run's.
+- Spares (commit 8b217c7): the derivative's 29 clusters, the least number that keeps every flop within 200 um, each keep every gate kind of the block's set with one flop in place of two and a second nand2 and nor2 (219.55 um2 a cluster). The spares fell from 1.33% to 1.10% of the standard-cell area (Mutarex-SSP specification, section Spares of the derivative; runs/wide.rst, section Spares at about 1.1%).
 
-The derivative's own checks passed: insertion 1.594 to 2.080 ns and skew 0.486 ns, the floorplan check with its outline and window (52.83%), eight chains of 563 and 564 flops shifted on the final netlist, memory BIST in 22,630 cycles with stuck bits in the lower and upper rows failing their macros alone, the macro access check with the two-cycle assertions on the RTL and both netlists, equivalence from a reset, the reset check, the display runs, the power ratios and the view check (768 capture registers under the two-cycle read, scan_in within 2 ps of its own timing). A memory BIST run takes 7.90 mW and drops 0.50% on VDD (sign-off's power and drop with that run as the workload).
+`make signoff` on a fresh clone of commit 8b217c7 with an empty build folder built the three layouts, ran every own check of each and signed off the five configurations: 74 steps passed and 1 failed, in 2 hours 26 minutes on eight threads beside other runs. The failed step is the derivative's sign-off, whose only failing check was the record (excepted_endpoints 12,836 against the 12,830 of the rows then committed), since the clone's commit predates the derivative's new rows. `signoff run --record` on the main checkout's build of the same commit wrote those rows (SIGNOFF PASS, 29 checks, commit da3c71d), and the clone's 16 figures equal them one for one. The other four configurations gave SIGNOFF PASS with the record check passing. The three final DEFs equal the main checkout's build; the block's and compact's keep release 1.4's MD5 sums (e44737b1..., cce1bf14...). The derivative's ECO drill reached SIGNOFF PASS on the new layout (spare_1_flop_0 and five spare gates, 15 nets routed again). `signoff run --release` was run for the derivative on the main checkout's build of commit da3c71d (result in runs/release_1_5.rst); for the four others it passed on the build of commit 7c72fbb, whose layouts are these byte for byte, and was not run again. The bench cases were not run again for this commit (RTL and testbench unchanged since commit b87708f: 19 of 21 as expected in two states, 21 of 21 in four). The record is runs/release_1_5.rst, which keeps the first and second runs.
+
+The derivative's own checks passed on the release clone's build: insertion 1.576 to 2.078 ns and skew 0.502 ns, the floorplan check with its outline and window (52.78%), eight chains of 563 and 564 flops shifted on the final netlist, memory BIST in 22,630 cycles with stuck bits in the lower and upper rows failing their macros alone, the macro access check with the two-cycle assertions on the RTL and both netlists, equivalence from a reset, the reset check, the display runs, the power ratios and the view check (768 capture registers under the two-cycle read). A memory BIST run takes 7.87 mW and drops 0.49% on VDD (sign-off's power and drop with that run as the workload).
 
 The block's mutation draw moved with the RTL's new text, and a new survivor (a room counter's top bit) is caught by a longer limits run, which restores 29 of 30 and 19 of 20.
 
@@ -38,9 +40,9 @@ Open with release 1.5:
 
 - The bench cases in two states: 19 of 21 end with their expected line. wide-chunk-bit-12-lost and wide-bist-no-gap stop earlier on an assertion of the RTL (the room bound and the two-cycle read's no-consecutive-read rule), which catches the fault but prints no BENCH line, so the case script counts them as failed (runs/mutants.rst). In four states all 21 end as expected.
 - The view check compares each port group's worst path only, so a crossing from a port hidden behind a worse path of the same group would not be seen (Mutarex-SSP checks, section Hand-off views).
-- The derivative's spares are 1.33% of the standard-cell area against the aim of about 1.1%; 29 clusters keep every flop within 200 um in the larger die, and each has the block's set of cells.
+- The derivative carries 29 spare flops, one a cluster, against the block's 48; a metal fix that needs more new registers near one place than the clusters there hold needs a new layout.
 - The corner under display 3's bank 1 at the east mouth of channel 2 is the derivative's tightest routing place: the trial's global route overflows there by 2 edges and only the routing stage's repair clears it.
-- The derivative's setup margin is +0.131 ns at sign-off (drain class), against +0.300 ns on the first release run's layout; the flow's results move with small input changes, here the new chain order.
+- The derivative's setup margin moves with small input changes: +0.300 ns (first release run), +0.131 ns (new chain order, drain class), +0.247 ns (new spare set, BIST collar).
 - The items of release 1.4 stay open.
 
 ## Release 1.4
