@@ -71,8 +71,15 @@ BLOCK=mutarex_ssp_wide CHANGE=tests/cases/eco_drill.patch``): spare_1_flop_0 for
 
    SIGNOFF PASS mutarex_ssp_wide: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-``signoff run --release`` for the derivative on the main checkout's build of commit da3c71d: see the end of this
-section. For the block, mutarex_ssp_150, the compact derivative and mutarex_ssp_compact_150 it passed on the build
+``signoff run --release`` for the derivative on the main checkout's build of commit da3c71d, whose record check
+now compares the new rows:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mutarex_ssp_wide: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+For the block, mutarex_ssp_150, the compact derivative and mutarex_ssp_compact_150 it passed on the build
 of commit 7c72fbb (second run below), whose layouts these are byte for byte, and was not run again. The bench cases,
 the self-test and ``.ci/run`` were not run again for this run: the RTL, the testbench and the checks are those of
 the second run.

@@ -325,7 +325,7 @@ markers of the kit's deck, or the router's checker where the deck did not run.
      - 52.8%
      - release_1_5
    * - Wide-ring derivative, commit 8b217c7 (one spare flop a cluster, second nand2 and nor2), main checkout
-     - GDS, sign-off with --record at SIGNOFF PASS; BIST power and drop (--only power,ir); --release started
+     - GDS, sign-off with --record at SIGNOFF PASS; BIST power and drop (--only power,ir); --release at SIGNOFF PASS
      - +0.247 ns at 7.299 ns (sign-off)
      - 0
      - +0.129 ns (sign-off)

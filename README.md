@@ -30,7 +30,7 @@ Release 1.5 is signed off from commit da3c71d (build inputs of commit 8b217c7, w
 
 - Spares (commit 8b217c7): the derivative's 29 clusters, the least number that keeps every flop within 200 um, each keep every gate kind of the block's set with one flop in place of two and a second nand2 and nor2 (219.55 um2 a cluster). The spares fell from 1.33% to 1.10% of the standard-cell area (Mutarex-SSP specification, section Spares of the derivative; runs/wide.rst, section Spares at about 1.1%).
 
-`make signoff` on a fresh clone of commit 8b217c7 with an empty build folder built the three layouts, ran every own check of each and signed off the five configurations: 74 steps passed and 1 failed, in 2 hours 26 minutes on eight threads beside other runs. The failed step is the derivative's sign-off, whose only failing check was the record (excepted_endpoints 12,836 against the 12,830 of the rows then committed), since the clone's commit predates the derivative's new rows. `signoff run --record` on the main checkout's build of the same commit wrote those rows (SIGNOFF PASS, 29 checks, commit da3c71d), and the clone's 16 figures equal them one for one. The other four configurations gave SIGNOFF PASS with the record check passing. The three final DEFs equal the main checkout's build; the block's and compact's keep release 1.4's MD5 sums (e44737b1..., cce1bf14...). The derivative's ECO drill reached SIGNOFF PASS on the new layout (spare_1_flop_0 and five spare gates, 15 nets routed again). `signoff run --release` was run for the derivative on the main checkout's build of commit da3c71d (result in runs/release_1_5.rst); for the four others it passed on the build of commit 7c72fbb, whose layouts are these byte for byte, and was not run again. The bench cases were not run again for this commit (RTL and testbench unchanged since commit b87708f: 19 of 21 as expected in two states, 21 of 21 in four). The record is runs/release_1_5.rst, which keeps the first and second runs.
+`make signoff` on a fresh clone of commit 8b217c7 with an empty build folder built the three layouts, ran every own check of each and signed off the five configurations: 74 steps passed and 1 failed, in 2 hours 26 minutes on eight threads beside other runs. The failed step is the derivative's sign-off, whose only failing check was the record (excepted_endpoints 12,836 against the 12,830 of the rows then committed), since the clone's commit predates the derivative's new rows. `signoff run --record` on the main checkout's build of the same commit wrote those rows (SIGNOFF PASS, 29 checks, commit da3c71d), and the clone's 16 figures equal them one for one. The other four configurations gave SIGNOFF PASS with the record check passing. The three final DEFs equal the main checkout's build; the block's and compact's keep release 1.4's MD5 sums (e44737b1..., cce1bf14...). The derivative's ECO drill reached SIGNOFF PASS on the new layout (spare_1_flop_0 and five spare gates, 15 nets routed again). `signoff run --release` gave SIGNOFF PASS (30 checks, record 18 of 18) for the derivative on the main checkout's build of commit da3c71d; for the four others it passed on the build of commit 7c72fbb, whose layouts are these byte for byte, and was not run again. The bench cases were not run again for this commit (RTL and testbench unchanged since commit b87708f: 19 of 21 as expected in two states, 21 of 21 in four). The record is runs/release_1_5.rst, which keeps the first and second runs.
 
 The derivative's own checks passed on the release clone's build: insertion 1.576 to 2.078 ns and skew 0.502 ns, the floorplan check with its outline and window (52.78%), eight chains of 563 and 564 flops shifted on the final netlist, memory BIST in 22,630 cycles with stuck bits in the lower and upper rows failing their macros alone, the macro access check with the two-cycle assertions on the RTL and both netlists, equivalence from a reset, the reset check, the display runs, the power ratios and the view check (768 capture registers under the two-cycle read). A memory BIST run takes 7.87 mW and drops 0.49% on VDD (sign-off's power and drop with that run as the workload).
 
