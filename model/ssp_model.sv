@@ -86,7 +86,7 @@ package ssp_model_pkg;
     int CHUNK_BITS = 12,
     int READ_CYCLES = 1,
     bit [15:0] BLOCK_CODE = 16'h5350,
-    bit [7:0] RELEASE = 8'h13
+    bit [7:0] RELEASE = 8'h16
   );
 
     localparam int RING_WORDS = BANKS * RING_ROWS;

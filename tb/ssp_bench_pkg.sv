@@ -14,14 +14,14 @@ package ssp_bench_pkg;
   localparam int CHUNK_BITS = 13;
   localparam int READ_CYCLES = 2;
   localparam bit [15:0] ID_BLOCK_CODE = 16'h5357;
-  localparam bit [7:0] ID_RELEASE = 8'h15;
+  localparam bit [7:0] ID_RELEASE = ssp_release_pkg::WIDE_RELEASE;
 `else
   localparam bit WIDE = 0;
   localparam int RING_ROWS = 250;
   localparam int CHUNK_BITS = 12;
   localparam int READ_CYCLES = 1;
   localparam bit [15:0] ID_BLOCK_CODE = 16'h5350;
-  localparam bit [7:0] ID_RELEASE = 8'h13;
+  localparam bit [7:0] ID_RELEASE = ssp_release_pkg::RELEASE;
 `endif
 
   typedef ssp_model_pkg::ssp_model #(
