@@ -15,11 +15,30 @@ set spare_kinds {
   tielo sg13g2_tielo
   flop_0 sg13g2_sdfrbpq_1
   flop_1 sg13g2_sdfrbpq_1
-  tie sg13g2_tielo
+  tie_0 sg13g2_tielo
+  tie_1 sg13g2_tielo
+  tie_2 sg13g2_tielo
+  tie_3 sg13g2_tielo
 }
 
-# Stops the stage if any spare cell, its tie net or a metal revision tie cell is no longer as the spare step
-# made it: same master, inputs on the cluster's tie net, outputs open and dont_touch on all but the flops.
+# Each tie_N cell drives the tie-off net spare_CLUSTER_low_N, which holds at most this many input pins, so that no
+# tie net exceeds the kit's default fanout limit. The inputs fill the nets in the order of the kinds above.
+set spare_tie_pins 8
+
+# tie-off nets of a cluster, by their number
+proc spare_tie_nets {cluster} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {kind cell} $::spare_kinds {
+    if {![regexp {^tie_(\d+)$} $kind -> index]} continue
+    lappend nets [$block findNet spare_${cluster}_low_$index]
+  }
+  return $nets
+}
+
+# Stops the stage if any spare cell, its tie nets or a metal revision tie cell is no longer as the spare step
+# made it: same master, inputs on the cluster's tie nets, each net driven by its tie cell alone and holding at most
+# spare_tie_pins inputs, outputs open and dont_touch on all but the flops.
 proc check_spares {stage} {
   set block [ord::get_db_block]
   set problems {}
@@ -29,12 +48,11 @@ proc check_spares {stage} {
   }
   set clusters [$property getValue]
   for {set cluster 0} {$cluster < $clusters} {incr cluster} {
-    set low [$block findNet spare_${cluster}_low]
-    if {$low eq "NULL"} {
-      lappend problems "net spare_${cluster}_low is gone"
+    set nets [spare_tie_nets $cluster]
+    if {"NULL" in $nets} {
+      lappend problems "cluster $cluster has lost a tie-off net"
       continue
     }
-    if {![$low isDoNotTouch]} { lappend problems "net spare_${cluster}_low lost dont_touch" }
     set tied 0
     foreach {kind cell} $::spare_kinds {
       set name spare_${cluster}_$kind
@@ -46,18 +64,29 @@ proc check_spares {stage} {
       if {[[$inst getMaster] getName] ne $cell} { lappend problems "$name is [[$inst getMaster] getName], not $cell" }
       if {[$inst isDoNotTouch] != ![string match flop_* $kind]} { lappend problems "$name has dont_touch [$inst isDoNotTouch]" }
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] || ($kind eq "tie" && [$iterm isOutputSignal])} {
-          if {[$iterm getNet] ne $low} { lappend problems "$name/[[$iterm getMTerm] getName] is not on spare_${cluster}_low" }
+        set net [$iterm getNet]
+        if {[regexp {^tie_(\d+)$} $kind -> index] && [$iterm isOutputSignal]} {
+          if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low_$index"} {
+            lappend problems "$name does not drive spare_${cluster}_low_$index"
+          }
+        } elseif {[$iterm isInputSignal]} {
+          if {$net ni $nets} { lappend problems "$name/[[$iterm getMTerm] getName] is on no tie-off net of cluster $cluster" }
           incr tied
-        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend problems "$name/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          lappend problems "$name/[[$iterm getMTerm] getName] drives [$net getName]"
         }
       }
     }
-    set pins [llength [lmap iterm [$low getITerms] { if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue; set iterm }]]
-    if {$pins != $tied} { lappend problems "net spare_${cluster}_low has $pins pins, not $tied" }
+    set pins 0
+    foreach net $nets {
+      if {![$net isDoNotTouch]} { lappend problems "net [$net getName] lost dont_touch" }
+      set inputs [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+      if {$inputs > $::spare_tie_pins} { lappend problems "net [$net getName] holds $inputs inputs" }
+      incr pins $inputs
+    }
+    if {$pins != $tied} { lappend problems "the tie-off nets of cluster $cluster hold $pins inputs, not $tied" }
   }
-  if {[$block findNet spare_${clusters}_low] ne "NULL"} { lappend problems "more than $clusters spare clusters" }
+  if {[$block findInst spare_${clusters}_tie_0] ne "NULL"} { lappend problems "more than $clusters spare clusters" }
 
   for {set bit 0} {$bit < 8} {incr bit} {
     foreach kind {low high} {

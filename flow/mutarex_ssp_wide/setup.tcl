@@ -63,27 +63,12 @@ set eco_cap_margin 5
 # The 200 um reach takes 29 clusters in this core, against 24 in the block. With the block's set of 268.53 um2 a
 # cluster they came to 1.33% of the standard-cell area. Each cluster here keeps every kind of gate of the block's
 # set, so that a patch maps onto the same cells, with one flop in place of two and a second nand2 and nor2, the
-# kinds that patches take most: 219.55 um2 a cluster, about 1.1% of the standard-cell area.
-set spare_kinds {
-  inv_0 sg13g2_inv_1
-  inv_1 sg13g2_inv_1
-  nand2_0 sg13g2_nand2_1
-  nand2_1 sg13g2_nand2_1
-  nor2_0 sg13g2_nor2_1
-  nor2_1 sg13g2_nor2_1
-  and_or sg13g2_a21o_1
-  or_and sg13g2_o21ai_1
-  mux2 sg13g2_mux2_1
-  xor2 sg13g2_xor2_1
-  buf_0 sg13g2_buf_2
-  buf_1 sg13g2_buf_2
-  delay sg13g2_dlygate4sd3_1
-  diode sg13g2_antennanp
-  tiehi sg13g2_tiehi
-  tielo sg13g2_tielo
-  flop_0 sg13g2_sdfrbpq_1
-  tie sg13g2_tielo
-}
+# kinds that patches take most.
+set spare_kinds [dict remove $spare_kinds nand2 nor2 flop_1]
+dict set spare_kinds nand2_0 sg13g2_nand2_1
+dict set spare_kinds nand2_1 sg13g2_nand2_1
+dict set spare_kinds nor2_0 sg13g2_nor2_1
+dict set spare_kinds nor2_1 sg13g2_nor2_1
 
 # cell area growth over the synthesized scan netlist, as measured on the block
 set placement_growth 0.12

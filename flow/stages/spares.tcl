@@ -177,27 +177,37 @@ foreach row [$block getRows] {
   dict set row_orients [[$row getBBox] yMin] [$row getOrient]
 }
 
-# Each cluster fills two rows about its site, wide cells first, each into the row that has less so far. Every
-# input is tied low by the cluster's own tie cell, and every output is left open.
+# Each cluster fills two rows about its site, wide cells first, each into the row that has less so far. The inputs
+# are tied low by the cluster's own tie cells, at most spare_tie_pins to each, and every output is left open.
 set db [ord::get_db]
 set spare_area 0.0
 set cluster 0
 foreach site $sites {
   lassign $site x y
-  set low [odb::dbNet_create $block spare_${cluster}_low]
   set insts {}
+  set ties {}
+  set inputs {}
   foreach {kind cell} $spare_kinds {
     set master [$db findMaster $cell]
     set inst [odb::dbInst_create $block $master spare_${cluster}_$kind]
+    if {[regexp {^tie_(\d+)$} $kind -> index]} {
+      set net [odb::dbNet_create $block spare_${cluster}_low_$index]
+      [output_iterm $inst] connect $net
+      lappend ties $net
+    }
     foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      if {[$mterm getIoType] eq "INPUT" || ($kind eq "tie" && [$mterm getIoType] eq "OUTPUT")} {
-        $iterm connect $low
-      }
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
     }
     lappend insts [list $inst [$master getWidth]]
     set spare_area [expr {$spare_area + [master_area $master]}]
+  }
+  if {[llength $inputs] > $spare_tie_pins * [llength $ties]} {
+    error "spares: [llength $inputs] spare inputs need more than the [llength $ties] tie cells of a cluster"
+  }
+  set index 0
+  foreach iterm $inputs {
+    $iterm connect [lindex $ties [expr {$index / $spare_tie_pins}]]
+    incr index
   }
 
   set bottom [expr {[$core yMin] + $row_height * int(round(([dbu $y] - [$core yMin]) / double($row_height) - 1))}]
@@ -224,7 +234,7 @@ foreach site $sites {
     set inst [lindex $entry 0]
     if {![string match *_flop_* [$inst getName]]} { $inst setDoNotTouch 1 }
   }
-  $low setDoNotTouch 1
+  foreach net $ties { $net setDoNotTouch 1 }
   incr cluster
 }
 odb::dbIntProperty_create $block spare_clusters $cluster
