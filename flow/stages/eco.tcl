@@ -3,14 +3,16 @@ define_timing_scenes
 
 load_stage route
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_dont_use $dont_use_cells
 set_routing_resources
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 
+# The port budgets are read after the extraction, so that they take the register at the mean clock arrival of
+# the routed wires, as sign-off does, and not the one of a timer without wires.
 extract_scenes eco_before
+read_sdc $::env(FLOW_SDC)
 report_clock_arrivals eco_before $clock_net
 report_scenes eco_before
 

@@ -3,7 +3,6 @@ define_timing_scenes
 
 load_stage eco
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
 # fill
@@ -40,6 +39,7 @@ puts [format "finish: %d cells, %.0f um2 of cells, utilization %.1f%%" $cells $c
   [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 extract_scenes final
+read_sdc $::env(FLOW_SDC)
 report_clock_arrivals finish [[$block findBTerm core_clk] getNet]
 report_scenes finish
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} > $build_dir/reports/final_setup.rpt
