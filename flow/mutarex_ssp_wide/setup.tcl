@@ -46,8 +46,10 @@ set grid_column_offset 32.5
 
 # The routing stage's global routes left one track over the adjusted capacity on one to three gcell edges, with
 # free tracks beside them (GRT-9010), where the east capture rows meet the east mouths of channels 0 and 2.
-# Metal2 to Metal4 keep the compact derivative's smaller reserve here.
-set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05}
+# Metal2 to Metal4 keep the compact derivative's smaller reserve here. With four tie cells a spare cluster, the
+# last global route left one Metal5 edge two tracks over its capacity in the same way, so Metal5 keeps half of
+# the shared reserve too.
+set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 
 # The drain counts run about 2 mm from the packetizers to the rate model. Their wires read 0.37 ns worse extracted
 # than on the global routes, so the routing stage, which repairs on the global routes, left three drain paths at
