@@ -41,7 +41,7 @@ foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   set inst_name [get_full_name [get_cells -of_objects $pin]]
   if {![llength $clocks] && [string match {spare_*_flop_*} $inst_name]
-      && [string match {spare_*_low} [get_full_name [get_nets -of_objects $pin]]]} {
+      && [string match {spare_*_low_*} [get_full_name [get_nets -of_objects $pin]]]} {
     incr spare_flops
     continue
   }

@@ -52,6 +52,7 @@ set targets {
   chain_spread 1
   spare_reach 200.0
   spare_spread 40.0
+  tie_fanout 8
   revision_gap 1.44
 }
 
@@ -399,7 +400,8 @@ proc run_checks {} {
 
   # spare clusters
   # Clusters are numbered from 0 without gaps. A cluster counts only if it is complete: every kind with its cell,
-  # every input on the cluster's low net, which the tie-off alone drives, and every other output open.
+  # every input on one of the cluster's tie-off nets, each of which its own tie cell alone drives, and every other
+  # output open.
   set spare_members {}
   set spare_area 0.0
   foreach inst [$block getInsts] {
@@ -419,10 +421,16 @@ proc run_checks {} {
     }
     set members [dict get $spare_members $cluster]
     set complete 1
-    set low [$block findNet spare_${cluster}_low]
-    if {$low eq "NULL"} {
-      lappend ::failures "spare cluster $cluster has no net spare_${cluster}_low"
-      set complete 0
+    set tie_nets {}
+    foreach {kind cell} $spare_kinds {
+      if {![regexp {^tie_(\d+)$} $kind -> index]} continue
+      set net [$block findNet spare_${cluster}_low_$index]
+      if {$net eq "NULL"} {
+        lappend ::failures "spare cluster $cluster has no net spare_${cluster}_low_$index"
+        set complete 0
+        continue
+      }
+      dict set tie_nets $net spare_${cluster}_$kind
     }
     set tied 0
     foreach {kind cell} $spare_kinds {
@@ -439,10 +447,15 @@ proc run_checks {} {
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
-        if {[$iterm isInputSignal] || ($kind eq "tie" && [$iterm isOutputSignal])} {
+        if {[regexp {^tie_(\d+)$} $kind -> index] && [$iterm isOutputSignal]} {
+          if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low_$index"} {
+            lappend ::failures "[$inst getName] does not drive spare_${cluster}_low_$index"
+            set complete 0
+          }
+        } elseif {[$iterm isInputSignal]} {
           incr tied
-          if {$low eq "NULL" || $net ne $low} {
-            lappend ::failures "[$inst getName]/[[$iterm getMTerm] getName] is not tied to spare_${cluster}_low"
+          if {$net eq "NULL" || ![dict exists $tie_nets $net]} {
+            lappend ::failures "[$inst getName]/[[$iterm getMTerm] getName] is on no tie-off net of cluster $cluster"
             set complete 0
           }
         } elseif {$net ne "NULL"} {
@@ -456,12 +469,19 @@ proc run_checks {} {
         lappend ::failures "spare cluster $cluster holds [[dict get $members $kind] getName], which is no spare kind"
       }
     }
-    if {$low ne "NULL"} {
-      set pins [llength [lmap iterm [$low getITerms] { if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue; set iterm }]]
-      if {$pins != $tied || [llength [$low getBTerms]]} {
-        lappend ::failures "spare_${cluster}_low has $pins pins and [llength [$low getBTerms]] ports, not the cluster's $tied pins"
+    set inputs 0
+    dict for {net tie} $tie_nets {
+      set pins [lmap iterm [$net getITerms] { if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue; set iterm }]
+      set loads [llength [lmap iterm $pins { if {![$iterm isInputSignal]} continue; set iterm }]]
+      incr inputs $loads
+      if {[llength $pins] != $loads + 1 || [llength [$net getBTerms]]} {
+        lappend ::failures "[$net getName] has [llength $pins] pins and [llength [$net getBTerms]] ports, not $tie and its inputs"
         set complete 0
       }
+    }
+    if {$inputs != $tied} {
+      lappend ::failures "the tie-off nets of spare cluster $cluster hold $inputs inputs, not the cluster's $tied"
+      set complete 0
     }
     if {!$complete} continue
 
@@ -507,6 +527,24 @@ proc run_checks {} {
       [llength $spare_centres] $spare_area [expr {100 * $spare_area / $cell_area}] $farthest $farthest_flop \
       [expr {$legal ? "" : ", not judged before legalization"}]]
   }
+
+  # tie fanout
+  # No tie cell may drive more inputs than the kit's default fanout limit, which sign-off does not count on
+  # constant nets.
+  set largest 0
+  set largest_tie ""
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
+    if {$net eq "NULL"} continue
+    set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+    if {$loads > $largest} {
+      set largest $loads
+      set largest_tie [$inst getName]
+    }
+    check {$loads <= [target tie_fanout]} {tie cell [$inst getName] drives $loads inputs, over [target tie_fanout]}
+  }
+  puts "tie fanout: largest $largest ($largest_tie), limit [target tie_fanout]"
 
   # metal revision ties
   # Each bit keeps a tie cell of either value, one of which drives the bit, side by side in one row.
