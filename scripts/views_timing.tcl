@@ -3,21 +3,9 @@ set side $::env(VIEW_SIDE)
 set corner $::env(VIEW_CORNER)
 set result $::env(VIEW_RESULT)
 
-# port groups, with the direction whose paths are measured
-set port_groups {
-  in_stream   {from {in_valid in_data[*] in_sof in_eol}}
-  in_ready    {to {in_ready}}
-  credits     {from {out*_credit}}
-  out_stream  {to {out*_valid out*_data[*] out*_last}}
-  reg_inputs  {from {reg_req reg_we reg_addr[*] reg_wdata[*]}}
-  reg_outputs {to {reg_ack reg_rdata[*]}}
-  scan_in     {from {scan_in[*]}}
-  scan_out    {to {scan_out[*]}}
-}
-
-proc worst_slack {direction ports delay} {
+proc worst_slack {direction port delay} {
   set worst ""
-  foreach path [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 1] {
+  foreach path [find_timing_paths -$direction $port -path_delay $delay -group_path_count 1] {
     set slack [get_property $path slack]
     if {$slack eq "" || [string is double -strict $slack] == 0} continue
     if {$worst eq "" || $slack < $worst} { set worst $slack }
@@ -123,19 +111,21 @@ dict for {clock values} $insertion {
 
 # The block's own timing credits the clock path that a port's register shares with the reference register.
 # A chip's tree shares none of it, so the block is also timed without that credit, for the comparison.
+set ports [lsort -dictionary -index 0 [lmap port [get_ports *] { list [get_full_name $port] $port }]]
+if {![llength $ports]} { error "no ports in the design" }
 set kinds {slack}
 if {$side eq "block"} { lappend kinds slack_nocrpr }
 foreach kind $kinds {
   set ::sta_crpr_enabled [expr {$kind eq "slack"}]
-  dict for {group entry} $port_groups {
-    lassign $entry direction patterns
-    set ports [get_ports -quiet $patterns]
-    if {![llength $ports]} { error "no ports for $group" }
+  foreach entry $ports {
+    lassign $entry name port
+    set direction [get_property $port direction]
+    set figures {}
     foreach delay {max min} {
-      set slack [worst_slack $direction $ports $delay]
-      puts $file [format "%s %s %s %s" $kind $group [expr {$delay eq "max" ? "setup" : "hold"}] \
-        [expr {$slack eq "" ? "none" : [format %.4f $slack]}]]
+      set slack [worst_slack [expr {$direction eq "input" ? "from" : "to"}] $port $delay]
+      if {$slack eq ""} { lappend figures none } else { lappend figures [format %.4f $slack] }
     }
+    puts $file [format "%s %s %s %s %s" $kind $name $direction {*}$figures]
   }
 }
 close $file
