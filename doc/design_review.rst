@@ -1,7 +1,7 @@
 Mutarex-SSP design review
 =========================
 
-Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2, rows DR-19 to DR-23 from the review of the 150 MHz grade of release 1.3, and rows DR-24 to DR-28 from the review of the compact derivative of release 1.4. In this table a covering test or run is named only once it exists and passes. The review of the wide-ring derivative of release 1.5 follows in a section of its own. Runs are those of the top-level testbench.
+Each row is a fault shown with a concrete case, with the change made to the design or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 come from the review of the specification before design work, rows R2-1 to R2-6 from a second reading of it, rows DR-12 and DR-13 from the review of the register-group clock gating of release 1.1, rows DR-14 to DR-18 from the review of the ECO readiness of release 1.2, rows DR-19 to DR-23 from the review of the 150 MHz grade of release 1.3, and rows DR-24 to DR-28 from the review of the compact derivative of release 1.4. In this table a covering test or run is named only once it exists and passes. The reviews of the wide-ring derivative of release 1.5 and of the hand-off hardening of release 1.6 follow in sections of their own. Runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +213,43 @@ The plan of the wide-ring derivative was reviewed against the requirements for o
      - Serious
      - The exception stands in a constraint file of its own, read only by the derivative's design file, flow setup, sign-off configuration and hand-off constraints, with a reason that cites the kit's behavioural model of the macro.
      - the view check, which counts the endpoints of each multicycle path in the hand-off constraints and requires the two-cycle read at 768 capture register inputs in the derivative's func and mbist constraints and no multicycle path in those of the block and the compact derivative at either grade, with the self-test cases views-read-exception (the exception written into the block's 137 MHz func constraints) and views-read-exception-cut (one capture register left out of the derivative's). Not yet run: the check on the views of the three layouts, and the two self-test cases.
+
+Release 1.6 plan review
+-----------------------
+
+The plan of release 1.6, which hardens the hand-off of the three layouts, was reviewed against the requirements for ordinary operation, for limits and mode changes, and for budgets, with the Makefile, the spare, ECO, macro tie and view stages, the own check and bench case scripts, the sign-off configurations and the ID patches at hand. Four serious faults and one minor one were shown, and each was confirmed in the project's files. The review also recomputed, and found sound, the tie-off split (31 tied inputs a cluster in the block and the compact derivative and 30 in the wide-ring derivative, four TIELO a cluster, about 520, 480 and 630 um2, each layout within its utilization window and the compact derivative with about 3,600 um2 to spare), the kit's default_max_fanout of 8 and the tolerance of the sign-off's record check. Two weaker points were taken into the plan as well. The ECO stage repairs hold only below zero, so a hold drill on one clock leaf would place no delay cell, and the floorplan and clock tree checks find the tie-off net by its name. The covering runs are open until they have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-32
+     - RELEASE 0x16 changes the release lines of the RTL's release package, which stand as context in the ECO drill's patch and in the metal revision and ID patches, and one ID patch deletes the 0x13 line. The drill applies its patch with git apply and the case script with patch --fuzz=0, so none of them applies, every drill sign-off stops before synthesis, and four expected ID values of the case script are written as numbers.
+     - Serious
+     - The patches of tests/cases and the drill follow the ID change, with their context clear of the release lines, and the case script takes the expected release from the release package.
+     - Open
+   * - DR-33
+     - The constraints are written with the writer's date in their header, so a rebuilt comparison of the SDC files fails in every configuration and their MD5 cannot be reproduced. The drill configurations include the base design file and run in the drill's own tree, which holds no base views. A make target that wrote straight into handoff/ would compare each file with itself.
+     - Serious
+     - No handed-off file holds a date or a path. make writes the views to build/BLOCK/views, and a target of its own copies them into handoff/. The rebuilt check stands only in the five base sign-off configurations.
+     - Open
+   * - DR-34
+     - The plan committed the final netlists of the three layouts (34,787 to 35,673 cells each), replaced at every new layout, while the repository holds no netlists, routed databases, GDS or SPEF.
+     - Serious
+     - Only the LEF abstract, the Liberty views and the constraints are committed. The netlist stays in the build folder, and the manifest of the integration notes gives its MD5 and make target.
+     - Open
+   * - DR-35
+     - A lock that stops any second make on a build folder also stops the project's own sub-makes. The front checks call make on the same BLOCK, and make trial calls make path-classes, so the synthesis and placement check steps of CI and every trial clock tree would fail.
+     - Serious
+     - Only the top-level make takes the lock, its sub-makes share it, and it ends when its holder exits.
+     - Open
+   * - DR-36
+     - The plan put sign-off's hold on reg_ack in the wide-ring derivative at +0.129 ns. That figure is sign-off's worst hold anywhere, on a BIST collar's read enable, and the flow read reg_ack at about +0.13 ns after the ECO stage and +0.091 ns after finishing, so the drop lies inside the flow, not between the flow and sign-off.
+     - Minor
+     - reg_ack's own hold is compared at the ECO and finishing stages and in sign-off, and the cause is fixed or recorded.
+     - Open

@@ -378,7 +378,7 @@ For a metal fix the chip team must:
 3. Copy the drill's sign-off configurations (signoff/mutarex_ssp_eco_drill.toml at 137 MHz and signoff/mutarex_ssp_150_eco_drill.toml at 150 MHz) for the change, with the spare flops that the report names under the frozen exceptions, and run both from build/NAME/tree (``make metal-eco-signoff CHANGE=FILE.patch``). Both must reach SIGNOFF PASS for a fix that serves both grades.
 4. Take the new GDS. Only the metal and via masks differ from the release, which the frozen check of the base layers confirms. The chip is timed again with the ECO's netlist and the sign-off's parasitics, since the stage writes no new hand-off views.
 
-The spares are placed after the first global placement in clusters that leave every flop within 200 um of one. The layout of commit 19d1985 has 24 clusters. Cluster k holds the cells below, named spare_k_KIND, and a tie cell spare_k_tie (sg13g2_tielo) whose net spare_k_low ties every input of the cluster, the flops' CLK, D, SCD, SCE and RESET_B included. Outputs are left open. A spare is free while all its inputs are on spare_k_low. The gates, the tie cells and the tie-off nets are dont_touch, and the flops are not, because the clock tree builder stops on a dont_touch flop. The database records the number of clusters in its property spare_clusters, and the clusters are found in the DEF or netlist by their instance names.
+The spares are placed after the first global placement in clusters that leave every flop within 200 um of one. The block has 24 clusters. Cluster k holds the cells below, named spare_k_KIND, and four tie cells spare_k_tie_0 to spare_k_tie_3 (sg13g2_tielo). Each drives one of the tie-off nets spare_k_low_0 to spare_k_low_3, which tie every input of the cluster, the flops' CLK, D, SCD, SCE and RESET_B included, at most eight to a net. Up to release 1.5 a single tie cell spare_k_tie drove all of them on the net spare_k_low. Outputs are left open. A spare is free while all its inputs are on its cluster's tie-off nets. The gates, the tie cells and the tie-off nets are dont_touch, and the flops are not, because the clock tree builder stops on a dont_touch flop. The database records the number of clusters in its property spare_clusters, and the clusters are found in the DEF or netlist by their instance names.
 
 .. list-table::
    :header-rows: 1

@@ -171,6 +171,8 @@ The ID register has no flip-flops of its own. Its read value is a constant of th
 
 BLOCK_CODE and RELEASE are ordinary constants that synthesis folds into the multiplexer. METAL_REVISION is not, because a metal-only change must be able to alter it without new gates. u_metal_revision gives each of its eight bits two tie cells, u_tie_high (sg13g2_tiehi) and u_tie_low (sg13g2_tielo), under g_bit[i]. The parameter connects one of them to the bit, and the other output is left open. Both are kit instances, so synthesis keeps them and cannot propagate the constant into the multiplexer, and the layout keeps both as dont_touch cells placed side by side. A metal-only change sets a bit by moving the bit's net from one tie cell's output to the other's, which changes wiring alone.
 
+RELEASE is 0x16 in every layout, so the block and the compact derivative read 0x5350_1600 in their base layers. It was 0x13 in the block and the compact derivative and 0x15 in the wide-ring derivative up to release 1.5, and is raised for release 1.6 because the split tie-off nets of the spare clusters change the base layers of all three layouts (section Spare cells).
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -730,16 +732,18 @@ Spare cells stand in clusters across the core, so that a metal-only change can a
    * - flop_0, flop_1
      - sg13g2_sdfrbpq_1
      - 2 x 63.50 um2
-   * - tie (tie-off)
+   * - tie_0 to tie_3 (tie-offs)
      - sg13g2_tielo
-     - 7.26 um2
+     - 4 x 7.26 um2
    * - Cluster
-     - 17 cells
-     - 268.53 um2, 71.04 um of row
+     - 20 cells
+     - 290.30 um2, 76.80 um of row
 
-The tie-off spare_<k>_tie drives the net spare_<k>_low, which ties every input of the cluster's gates, the diode's pin and the CLK, D, SCD, SCE and RESET_B pins of its flops. Every output is left open, so the spare flops are held in reset with their clock low. The gates, the diode, the tie cells, the tie-off and the low net are dont_touch. The flops are not, because the tree builder stops on a dont_touch flop. Tied off, they have no timing path for repair to change. The placement, clock tree, routing and ECO stages stop if a spare cell, its connections or its dont_touch differ from what the spare step made.
+The cluster's 31 spare inputs, those of its gates, the diode's pin and the CLK, D, SCD, SCE and RESET_B pins of its flops, are tied low on four tie-off nets, spare_<k>_low_0 to spare_<k>_low_3. Each net is driven by its own tie-off, spare_<k>_tie_0 to spare_<k>_tie_3, and holds at most eight inputs. The inputs fill the nets in the order of the table, so the first three hold eight and the last seven. Every output is left open, so the spare flops are held in reset with their clock low. The gates, the diode, the tie cells, the tie-offs and the tie-off nets are dont_touch. The flops are not, because the tree builder stops on a dont_touch flop. Tied off, they have no timing path for repair to change. The placement, clock tree, routing and ECO stages stop if a spare cell, its connections or its dont_touch differ from what the spare step made.
 
-Every flop of the design must lie within 200 um of the centre of a complete cluster. A cluster's centre is the mean of its cells' centres, and the distance is the straight-line distance from that centre to the centre of the flop. A cluster is complete when it holds every kind with its cell, every input on its low net, which only the tie-off drives, and every other output open. Each cell of a cluster must lie within 40 um of the cluster's centre.
+Up to release 1.5 one tie-off drove all the inputs of its cluster on one net, 31 in the block and the compact derivative and 30 in the wide-ring derivative. That is over the kit's default_max_fanout of 8, which the sign-off does not count on constant nets but a chip's own checks may. The split adds three tie cells to each cluster, 72 in the block, 66 in the compact derivative and 87 in the wide-ring derivative (522, 479 and 631 um2).
+
+Every flop of the design must lie within 200 um of the centre of a complete cluster. A cluster's centre is the mean of its cells' centres, and the distance is the straight-line distance from that centre to the centre of the flop. A cluster is complete when it holds every kind with its cell, each of its four tie-off nets driven by its own tie-off alone, every spare input on one of those nets, and every other output open. Each cell of a cluster must lie within 40 um of the cluster's centre.
 
 The clusters are placed after global placement and the stitching of the chains, so they join no chain, in the standard-cell rows at least 20 um clear of the macro halos, which keeps the rows along the pin edges free for the capture registers. The sites are the fewest that reach every flop within 187 um, found as an exact set cover on the flop places of a trial legalization. The later stages moved flops and cluster centres apart by up to 8 um. Each cluster fills two rows about its site and is legalized with the other cells.
 
@@ -748,6 +752,36 @@ The spare flops are scan flops of the design's own type but belong to no chain. 
 Each bit i of the metal revision in the identification register has a tie cell of either value, u_regs.u_metal_revision.g_bit[i].u_tie_high and u_tie_low, of which one drives the bit and the other's output is open. Both are dont_touch, with their nets, so that repair neither removes the unloaded one nor merges them with other ties. The two stand side by side in one row, at most 1.44 um (three sites) apart, so that a metal-only change moves one connection. They are placed on legal sites after global placement and held there (FIRM), since the legalizer had parted some pairs by eight sites.
 
 The spares aim at 1% of the standard-cell area and count in the utilization, which must stay between 52.5% and 53.5% (section Outline). The 200 um rule sets their number. In the layout of commit 3481e5c it takes 24 clusters of 6,445 um2, 1.10% of the 584,937 um2 of standard cells, and the utilization is 53.33%. The farthest flop lies 192.6 um from a cluster centre. Release 1.1 had left 2,900 um2 below the upper bound. The rest came from area recovery in the layout stages, which took 15,100 um2 off a layout with the same spares and the earlier flow settings (Spare cells and area recovery, section Area recovery).
+
+The layouts built from commit d04e43a, with four tie-offs in each cluster, hold the spares below (run record Release 1.6). The compact and wide-ring derivatives aim at about 1.1% (sections Derivative spares and clock, Spares of the derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clusters
+     - Spare area
+     - Share of the standard cells
+     - Farthest flop from a cluster centre
+     - Utilization
+   * - mutarex_ssp
+     - 24
+     - 6,967 um2
+     - 1.20% of 581,795 um2
+     - 192.8 um
+     - 53.23%
+   * - mutarex_ssp_compact
+     - 22
+     - 6,387 um2
+     - 1.08% of 592,213 um2
+     - 193.6 um
+     - 65.43%
+   * - mutarex_ssp_wide
+     - 29
+     - 6,998 um2
+     - 1.20% of 581,194 um2
+     - 190.4 um
+     - 52.78%
 
 Metal-only ECO
 --------------
@@ -759,13 +793,24 @@ The change is a patch to the committed tree that carries the release, with the R
 1. Both netlists are simulated on the same 16,384 random samples of their cut points (register, clock gate and macro outputs, and input ports), drawn by name. A register input, macro input or output port whose samples differ between the two is a changed sink, and a register that the base lacks is a new register.
 2. A tied pin in the fan-in of a changed sink is moved to a tie of the other level where that move alone explains the change. A revision tie that the new netlist loads and the base does not is taken first.
 3. A remaining sink of an existing register is written as a function of its old value and of at most three signals that the base already carries, the new registers first. Where no such function fits every sample, its fan-in in the new netlist is copied down to the signals that the base carries, or their complements.
-4. The patch logic is synthesized onto the spare gate kinds and each cell goes to the nearest free spare of its kind. A spare is free while all its inputs are on its cluster's tie-off net. Each patch input takes, among the base nets that carry its signal, the one nearest its readers whose fanout stays within 8, passing over port and clock nets.
-5. A new register takes the nearest free spare flop. Its clock is a leaf of its RTL module's gated branch with fewer than 8 loads, nearest the flop, and its reset is a net of its register's reset tree. Its SCE and SCD stay on the tie-off net, so it joins no scan chain and loads its D in shift mode.
+4. The patch logic is synthesized onto the spare gate kinds and each cell goes to the nearest free spare of its kind. A spare is free while all its inputs are on its cluster's tie-off nets. Each patch input takes, among the base nets that carry its signal, the one nearest its readers whose fanout stays within 8, passing over port and clock nets.
+5. A new register takes the nearest free spare flop. Its clock is a leaf of its RTL module's gated branch with fewer than 8 loads, nearest the flop, and its reset is a net of its register's reset tree. Its SCE and SCD stay on their tie-off nets, so it joins no scan chain and loads its D in shift mode.
 6. The edits are made inside an incremental global route, the wires of every touched net are removed, and the detailed router routes those nets again without curing antennas itself. An antenna violation is repaired only by joining the nearest free spare diode to the net, and a hold violation on a touched path only by putting the nearest free spare delay cell in front of its endpoint.
 
 The stage stops if a base cell was added, removed, moved or changed, if the route has a violation or an antenna violation, if setup or hold slack is negative, if a touched net drives more than 8 loads, or if a new clock sink's late insertion at the slow corner is over 3.0 ns or the skew of core_clk with it is over 0.6 ns. The samples prove nothing, so the ECO is signed off with a configuration of its own, run from the patched tree, whose equivalence check proves the final netlist against the change's netlist and whose frozen check compares the base layers, pins, outline and clock tree with the base's final DEF. The used spare flops are excepted from the clock tree, with the reason.
 
 The stage refuses a change that removes a register, needs a constant at a sink, or needs more spares of a kind than the clusters hold. Logic that does not reduce to the spare kinds within these limits needs a new layout.
+
+Drills
+~~~~~~
+
+The stage is exercised by drills, changes held as patches in tests/cases that are never shipped. Each drill is laid out with ``make metal-eco`` on a base layout and signs off with configurations of its own at each grade of that layout, with the base layers, pins, outline and clock tree frozen. Its record gives the spares used, the nets routed again, and the hold or antenna figures before and after any repair. The first drill raises METAL_REVISION to 1 and adds a sticky flag at STATE bit 9, and runs on all three layouts. It takes one spare flop and five spare gates and needs neither repair of step 6.
+
+Two more drills run on the block at both grades, one for each repair.
+
+The hold drill adds a register on a spare flop late in the clock tree and feeds it with a short wire from a flop early in it. The stage repairs hold only below zero and adds no margin of its own, so a new path between two flops of one leaf would keep its clock-to-output and wire delay as positive slack and place no delay cell. With the launching flop's clock early and the capturing flop's late, the rerouted path has a real hold violation at the fast corner, which the stage must repair with spare delay cells until hold meets. The drill fails if the stage's report lists no delay cell, and its sign-off must meet hold like that of any layout.
+
+The antenna drill joins a register about a millimetre away to a spare gate input, as a real metal fix may when the free spares stand far from the signal. A net of that length can break the antenna rule at the gate input unless the router's layer changes break it up. The stage must join a spare diode to each net on which its antenna check finds a violation, and it stops if a violation remains. If the router's own layer changes leave no violation, the drill passes without the repair, its record gives the net's length and layers, and the spare-diode repair stays listed as untried.
 
 Port timing
 -----------
@@ -1282,7 +1327,7 @@ u_mbist runs the block's March C- over rows 0 to 511, ten operations per row. El
 Identification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's ID reads 0x5357_1500 in its base layers (BLOCK_CODE 0x5357, RELEASE 0x15, METAL_REVISION 0), so software can tell it from the block and knows its larger limit of check 6. The block and the compact derivative keep 0x5350_1300. ssp_release_pkg holds both pairs of values, and each top passes its own to u_regs as parameters. METAL_REVISION and its tie cells are as in section Identification.
+The derivative's ID reads 0x5357_1600 in its base layers (BLOCK_CODE 0x5357, RELEASE 0x16, METAL_REVISION 0), so software can tell it from the block and knows its larger limit of check 6. RELEASE follows the base layers as in section Identification. ssp_release_pkg holds both pairs of values, and each top passes its own to u_regs as parameters. METAL_REVISION and its tie cells are as in section Identification.
 
 Selection in the RTL
 ~~~~~~~~~~~~~~~~~~~~
@@ -1317,8 +1362,8 @@ One RTL serves the three layouts. The shared units take the sizes that differ as
      - 2
      - The capture edge, the transfer register, the CRC's source, the BIST idle cycle and the collars' compare delay
    * - BLOCK_CODE, RELEASE
-     - 0x5350, 0x13
-     - 0x5357, 0x15
+     - 0x5350, 0x16
+     - 0x5357, 0x16
      - The ID register
 
 The top module mutarex_ssp_wide has the ports of mutarex_ssp with the same names, widths and directions, and NUM_SLICES is 20 by default in both. The two tops include the same port list and body from rtl/, so every instance of the derivative has the block's name (u_parser, u_buffer_D.u_writer, u_buffer_D.u_bank_B.u_macro, u_buffer_D.capture_B, u_packetizer_D, u_regs, u_mbist and so on), and the layout scripts, checks and constraint patterns find it as in the block.
@@ -1503,7 +1548,7 @@ Metal2 and Metal4 run vertically at a pitch of 0.48 um, and Metal3 and Metal5 ho
 
 The mouths are the narrow places, at half to two thirds of their free tracks before the wiring inside the capture rows and the repair buffers. The counts take the shortest route of each bus and are an estimate.
 
-The routing stage keeps the compact derivative's reserve, 10% of Metal2 and Metal3 and 5% of Metal4, with 10% of Metal5 as in the block. With the block's reserve its global route left 3 edges one track over the adjusted capacity, and detailed routing could not start. None of the other changes tried on the same floorplan cleared the overflow (run record Wide-ring derivative, section Routing the third floorplan). With the compact derivative's reserve the global route of the routing stage has no edge over capacity, and detailed routing finishes with no violation. The trial of the final database shows 2 edges over and 1,980 gcells over 100% on the map.
+The routing stage keeps the compact derivative's reserve, 10% of Metal2 and Metal3 and 5% of Metal4, and 5% of Metal5, half of the block's. With the block's reserve its global route left 3 edges one track over the adjusted capacity, and detailed routing could not start. None of the other changes tried on the same floorplan cleared the overflow (run record Wide-ring derivative, section Routing the third floorplan). With the compact derivative's reserve the global route of the routing stage of release 1.5 had no edge over capacity, and detailed routing finished with no violation. The trial of that final database showed 2 edges over and 1,980 gcells over 100% on the map. The layout with four tie-offs in each spare cluster left one Metal5 edge two tracks over its adjusted capacity at the final global route, with free tracks beside it, which stopped the routing stage, so Metal5 keeps half of the block's reserve.
 
 The tightest place is the corner under display 3's bank 1 (row 4), at x = 2,135 um. Its pin edge lies 3.5 um inside a gcell, the most of the six macro rows, and global routing gives the vertical edge into that gcell 3 tracks, two of which the macro's last data pins take.
 
@@ -1581,7 +1626,7 @@ Spares of the derivative
 
 The spare clusters follow section Spare cells, aiming at about 1.1% of the standard-cell area with every flop within 200 um of a cluster's centre. The set cover at the planned reach of 187 um needs 29 sites in the derivative's core, against 24 in the block, since the core is 41% larger and its flops are spread along six macro rows. With the block's set of 268.53 um2 a cluster the spares came to 7,787 um2, 1.33% of the standard-cell area of the layout of commit b87708f. A reach cannot be traded for area, and fewer sites leave flops beyond 200 um, so the cluster is made lighter instead.
 
-Each cluster of the derivative keeps every gate kind of the block's set, so that a patch is mapped onto the same cells in all three layouts and the metal-only ECO stage takes the same spare kinds. It holds one flop in place of two and a second nand2 and nor2:
+Each cluster of the derivative keeps every gate kind of the block's set, so that a patch is mapped onto the same cells in all three layouts and the metal-only ECO stage takes the same spare kinds. It holds one flop in place of two and a second nand2 and nor2. Its list is the shared list of section Spare cells with flop_1, nand2 and nor2 taken out and nand2_0, nand2_1, nor2_0 and nor2_1 added:
 
 .. list-table::
    :header-rows: 1
@@ -1613,16 +1658,16 @@ Each cluster of the derivative keeps every gate kind of the block's set, so that
    * - flop_0
      - sg13g2_sdfrbpq_1
      - 63.50 um2
-   * - tie (tie-off)
+   * - tie_0 to tie_3 (tie-offs)
      - sg13g2_tielo
-     - 7.26 um2
+     - 4 x 7.26 um2
    * - Cluster
-     - 18 cells
-     - 219.55 um2, 58.08 um of row
+     - 21 cells
+     - 241.32 um2, 63.84 um of row
 
-The 29 clusters take 6,367 um2. A metal fix most often needs gates, and the nand2 and nor2 are the kinds into which a patch is mapped most; a new register is rarer, and every flop still has a spare flop within 200 um. The derivative carries 29 spare flops against the block's 48. A change that needs more new registers near one place than the clusters there hold needs a new layout (section Metal-only ECO).
+A cluster of the derivative has 30 spare inputs, which fill its four tie-off nets with eight, eight, eight and six. A metal fix most often needs gates, and the nand2 and nor2 are the kinds into which a patch is mapped most; a new register is rarer, and every flop still has a spare flop within 200 um. The derivative carries 29 spare flops against the block's 48. A change that needs more new registers near one place than the clusters there hold needs a new layout (section Metal-only ECO).
 
-On the final layout of commit 8b217c7 the 29 clusters hold 1.10% of the 581,316 um2 of standard cells, the farthest flop lies 191.5 um from a cluster centre, and the utilization is 52.78% (run record Wide-ring derivative, section Spares at about 1.1%).
+On the final layout of commit 8b217c7, with one tie-off in each cluster, the 29 clusters took 6,367 um2, 1.10% of the 581,316 um2 of standard cells, the farthest flop lay 191.5 um from a cluster centre, and the utilization was 52.78% (run record Wide-ring derivative, section Spares at about 1.1%). The three more tie-offs in each cluster of release 1.6 add 631 um2 and bring the spares to 1.20% in the layout of commit d04e43a (section Spare cells).
 
 Power and IR drop of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
