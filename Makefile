@@ -26,6 +26,15 @@ LAYOUT_GRADES := $(LAYOUT_GRADES_$(BLOCK))
 LAYOUT_READ_CYCLES := $(or $(LAYOUT_READ_CYCLES_$(BLOCK)),1)
 LAYOUT_SDC := $(LAYOUT_SDC_$(BLOCK))
 
+# build folder lock
+# Each make holds build/BLOCK until it exits, so that a second make on the same folder from another shell stops at
+# once instead of rebuilding under the first one's stages. A make started below the holder, such as the front
+# checks' or make trial's, shares its lock. ci and signoff build every layout, so they hold every folder.
+LAYOUTS := $(sort $(patsubst LAYOUT_DESIGN_%,%,$(filter LAYOUT_DESIGN_%,$(.VARIABLES))))
+LOCK_FOLDERS := $(if $(filter ci signoff,$(MAKECMDGOALS)),$(LAYOUTS:%=build/%),$(BUILD))
+LOCK_REFUSAL := $(shell scripts/build_lock $$PPID $(LOCK_FOLDERS))
+$(if $(filter-out 0,$(.SHELLSTATUS)),$(error $(or $(LOCK_REFUSAL),scripts/build_lock could not lock $(LOCK_FOLDERS))))
+
 # an entry of the layout's design file, a list as words
 design_entry = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
   print(" ".join(value) if isinstance(value, list) else value)' $(LAYOUT_DESIGN) $1 2>/dev/null)
@@ -206,6 +215,22 @@ $(VIEWS)/func.drive.sdc: constraints/func.sdc
 
 include tools/backend.mk
 
+# hand-off package
+# The views that a chip reads into its own timing and layout are copied into handoff/BLOCK, which is committed.
+# The netlist, the parasitics and the GDS stay in the build folder. The copy fails on a time of day or an absolute
+# path of the machine in any file, since either would keep the committed files from equalling a later build.
+HANDOFF := handoff/$(BLOCK)
+HANDOFF_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_SDC_FILES)
+HANDOFF_STAMP := [0-9]:[0-5][0-9]:[0-5][0-9]|(^|[^[:alnum:]_.])/(home|opt|root|tmp|usr|var|work)/
+
+handoff: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $^ $(HANDOFF)/
+	@if grep -nE '$(HANDOFF_STAMP)' $(HANDOFF)/*; then \
+	  echo "handoff: the lines above hold a time or an absolute path"; rm -rf $(HANDOFF); exit 1; fi
+	@ls $(HANDOFF)
+
 $(patsubst %,$(BUILD)/%.sig,$(LAYOUT_STAGES) $(BACKEND_STAGES) $(REPORTS:%=report_%)): $(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
 	$(call sign)
 
@@ -309,8 +334,8 @@ $(RUNS)/$(BLOCK)_routed.png: $(FINAL).def flow/stages/picture.tcl
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan place-global place cts trial route eco finish gds views lef liberty netlist spef sdc check-floorplan check-clock-tree tap-currents pictures clean \
-  metal-eco metal-eco-signoff
+.PHONY: synth floorplan place-global place cts trial route eco finish gds views lef liberty netlist spef sdc handoff \
+  check-floorplan check-clock-tree tap-currents pictures clean metal-eco metal-eco-signoff
 
 # own checks
 include checks.mk
@@ -319,7 +344,10 @@ include checks.mk
 ci:
 	scripts/ci
 
+# SIGNOFF_FLAGS=--release runs each sign-off with the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff:
-	scripts/signoff_flow $(THREADS)
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_flow $(THREADS)
 
 .PHONY: ci signoff
