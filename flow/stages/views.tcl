@@ -20,9 +20,38 @@ foreach library [lsort [glob flow/lib/*.tcl]] {
 read_db $build_dir/final/$design.odb
 source $::env(RC_SETTINGS)
 
+# The writers open a view with comment lines that name them and their version. Those above the first statement
+# are dropped, so that a handed-off view depends on the layout alone and equals its committed copy byte for byte.
+proc drop_header {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  while {1} {
+    set text [string trimleft $text]
+    if {[string match "#*" $text]} {
+      set end [string first "\n" $text]
+    } elseif {[string match "/\\**" $text]} {
+      set end [string first "*/" $text]
+      if {$end >= 0} {
+        incr end
+      }
+    } else {
+      break
+    }
+    if {$end < 0} {
+      error "views: $path holds nothing but comments"
+    }
+    set text [string range $text [expr {$end + 1}] end]
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 switch $view {
   lef {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    drop_header $views_dir/$design.lef
   }
   netlist {
     write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $views_dir/$design.v
@@ -77,9 +106,12 @@ switch $view {
       set file [open $liberty w]
       puts -nonewline $file [string map [list {comment : "";} "comment : \"[join $figures {; }]\";"] $text]
       close $file
+      drop_header $liberty
     } else {
       # one file for each mode and speed grade, core_clk's period being the grade's CORE_PERIOD_NS
-      write_sdc -map_hpins $views_dir/${design}_$::env(VIEW_MODE)_$::env(VIEW_GRADE).sdc
+      set sdc $views_dir/${design}_$::env(VIEW_MODE)_$::env(VIEW_GRADE).sdc
+      write_sdc -map_hpins -no_timestamp $sdc
+      drop_header $sdc
     }
   }
 }
