@@ -40,6 +40,35 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires
 global_route -start_incremental
 balance_clock $clock_net
+
+# scan enable leaves
+# The scan enable tree is kept out of repair, and its leaves are grouped at global placement, before legalization
+# spreads some of their flops by a few hundred um along the pin edges. A leaf buffer whose load on the extracted
+# wires comes within 10% of its capacitance limit takes the next size up, since sign-off read two such nets of the
+# block at 303 and 319 fF against buf_1's 300 fF.
+set file [open $::env(CELL_LIB_SLOW)]
+set liberty [read $file]
+close $file
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match scan_en_buffer_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $larger $master]} continue
+  set at [string first "cell ($master)" $liberty]
+  if {$at < 0 || ![regexp -start $at {pin \(X\)[^:]*?\{[^\}]*?max_capacitance : ([0-9.]+);} $liberty -> limit]} {
+    error "eco: no capacitance limit for $master/X in $::env(CELL_LIB_SLOW)"
+  }
+  set load [get_property [get_nets [[[$inst findITerm X] getNet] getName]] capacitance]
+  if {$load > 0.9 * $limit} {
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] [dict get $larger $master]
+    $inst setDoNotTouch 1
+    incr upsized
+  }
+}
+puts "eco: $upsized scan enable buffers made larger"
+
 # A layout may keep a margin (percent) under each capacitance limit, where sign-off extracts its long nets heavier.
 if {[info exists eco_cap_margin]} {
   repair_design -cap_margin $eco_cap_margin
@@ -149,6 +178,11 @@ save_stage eco
 extract_scenes eco
 report_clock_arrivals eco $clock_net
 report_scenes eco
+
+# reg_ack's own hold, against the core_clk budget of the register port's outputs, for correlation with sign-off
+set path [lindex [find_timing_paths -path_delay min -to [get_ports reg_ack] -scenes fast] 0]
+puts [format "eco: reg_ack hold %.3f ns at the fast corner" [get_property $path slack]]
+
 report_checks -path_delay max -scenes slow -format end -group_path_count 10 > $build_dir/reports/eco_setup.rpt
 report_checks -path_delay min -scenes fast -format end -group_path_count 10 > $build_dir/reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco_electrical.rpt

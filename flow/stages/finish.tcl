@@ -42,5 +42,10 @@ extract_scenes final
 read_sdc $::env(FLOW_SDC)
 report_clock_arrivals finish [[$block findBTerm core_clk] getNet]
 report_scenes finish
+
+# reg_ack's own hold, against the core_clk budget of the register port's outputs, for correlation with sign-off
+set path [lindex [find_timing_paths -path_delay min -to [get_ports reg_ack] -scenes fast] 0]
+puts [format "finish: reg_ack hold %.3f ns at the fast corner" [get_property $path slack]]
+
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} > $build_dir/reports/final_setup.rpt
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} > $build_dir/reports/final_hold.rpt
