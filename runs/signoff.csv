@@ -31,34 +31,34 @@ mutarex_ssp_150,timed_endpoints,52436
 mutarex_ssp_150,wire_length_um,4.15543e+06
 mutarex_ssp_compact,bench_cycles,13437
 mutarex_ssp_compact,bench_input_words_per_cycle,1
-mutarex_ssp_compact,cell_area_um2,590270
+mutarex_ssp_compact,cell_area_um2,592213
 mutarex_ssp_compact,core_area_um2,2.61396e+06
 mutarex_ssp_compact,die_area_um2,2.67466e+06
-mutarex_ssp_compact,excepted_endpoints,10058
+mutarex_ssp_compact,excepted_endpoints,10026
 mutarex_ssp_compact,exceptions,25
-mutarex_ssp_compact,hold_slack_ns,0.116657
+mutarex_ssp_compact,hold_slack_ns,0.10836
 mutarex_ssp_compact,max_delays_ns,47.299
 mutarex_ssp_compact,period_ns,7.299
-mutarex_ssp_compact,power_mw,25.6533
-mutarex_ssp_compact,setup_slack_ns,0.816737
-mutarex_ssp_compact,synth_cells,26911
+mutarex_ssp_compact,power_mw,25.8825
+mutarex_ssp_compact,setup_slack_ns,0.757619
+mutarex_ssp_compact,synth_cells,26818
 mutarex_ssp_compact,timed_endpoints,52433
-mutarex_ssp_compact,wire_length_um,4.31963e+06
+mutarex_ssp_compact,wire_length_um,4.35009e+06
 mutarex_ssp_compact_150,bench_cycles,13500
 mutarex_ssp_compact_150,bench_input_words_per_cycle,1
-mutarex_ssp_compact_150,cell_area_um2,590270
+mutarex_ssp_compact_150,cell_area_um2,592213
 mutarex_ssp_compact_150,core_area_um2,2.61396e+06
 mutarex_ssp_compact_150,die_area_um2,2.67466e+06
-mutarex_ssp_compact_150,excepted_endpoints,10058
+mutarex_ssp_compact_150,excepted_endpoints,10026
 mutarex_ssp_compact_150,exceptions,25
-mutarex_ssp_compact_150,hold_slack_ns,0.116657
+mutarex_ssp_compact_150,hold_slack_ns,0.10836
 mutarex_ssp_compact_150,max_delays_ns,46.667
 mutarex_ssp_compact_150,period_ns,6.667
-mutarex_ssp_compact_150,power_mw,27.9536
-mutarex_ssp_compact_150,setup_slack_ns,0.184737
-mutarex_ssp_compact_150,synth_cells,26911
+mutarex_ssp_compact_150,power_mw,28.2037
+mutarex_ssp_compact_150,setup_slack_ns,0.125619
+mutarex_ssp_compact_150,synth_cells,26818
 mutarex_ssp_compact_150,timed_endpoints,52433
-mutarex_ssp_compact_150,wire_length_um,4.31963e+06
+mutarex_ssp_compact_150,wire_length_um,4.35009e+06
 mutarex_ssp_wide,bench_cycles,26178
 mutarex_ssp_wide,bench_input_words_per_cycle,1
 mutarex_ssp_wide,cell_area_um2,581316
