@@ -6,3 +6,17 @@ include = ["signoff/mutarex_ssp_wide.limits.toml", "signoff/mutarex_ssp_wide.des
 synth = "build/mutarex_ssp_wide/synth/mutarex_ssp_wide.v"
 def = "build/mutarex_ssp_wide/final/mutarex_ssp_wide.def"
 gds = "build/mutarex_ssp_wide/final/mutarex_ssp_wide.gds"
+
+# hand-off package, each view against the one of this build
+[[rebuilt]]
+committed = "handoff/mutarex_ssp_wide/*.lef"
+built = "build/mutarex_ssp_wide/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/mutarex_ssp_wide/*.lib"
+built = "build/mutarex_ssp_wide/views/*.lib"
+
+# The views folder also holds the functional constraints split by driving cells, which are not handed off.
+[[rebuilt]]
+committed = "handoff/mutarex_ssp_wide/*.sdc"
+built = "build/mutarex_ssp_wide/views/mutarex_ssp_wide_*.sdc"
