@@ -172,6 +172,76 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/antenna_eco.rpt
+
+# capacitance on the new wires
+# Routing a net again can lengthen it past what the repair saw: in the wide-ring derivative a writer's register
+# drove 189 fF on the routed wires and 310 fF once its net was routed again. The driver of each net over its
+# limit, less the layout's margin, takes the next size up, and its nets are routed again. Macros keep their pins.
+extract_scenes eco_wires
+set margin [expr {[info exists eco_cap_margin] ? $eco_cap_margin / 100.0 : 0.0}]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+set before [net_pins]
+set limits {}
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> kind drive]} continue
+  set output [output_iterm $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set pin_name [[$output getMTerm] getName]
+  if {![dict exists $limits [$master getName] $pin_name]} {
+    set at [string first "cell ([$master getName])" $liberty]
+    set found ""
+    if {$at >= 0} {
+      regexp -start $at "pin \\($pin_name\\)\[^:\]*?\\{\[^\\}\]*?max_capacitance : (\[0-9.\]+);" $liberty -> found
+    }
+    dict set limits [$master getName] $pin_name $found
+  }
+  set limit [dict get $limits [$master getName] $pin_name]
+  if {$limit eq ""} continue
+  set load [get_property [get_nets -of_objects [sta::db_to_sta_pin $output]] capacitance]
+  if {$load <= (1.0 - $margin) * $limit} continue
+  foreach size {2 4 8 16} {
+    if {$size > $drive && [[ord::get_db] findMaster ${kind}_$size] ne "NULL"} {
+      puts [format "eco: %s drives %.1f fF against %.0f fF, made %s" [$inst getName] [expr {1000 * $load}] \
+        [expr {1000 * $limit}] ${kind}_$size]
+      replace_cell [$inst getName] ${kind}_$size
+      incr upsized
+      break
+    }
+  }
+}
+if {$upsized} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict get $placed [$inst getName]] eq [list PLACED [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  set touched 0
+  dict for {name places} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  puts "eco: $upsized drivers made larger for their wires, $touched nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  check_antennas -report_file $build_dir/reports/antenna_eco.rpt
+}
 check_spares eco
 save_stage eco
 
