@@ -1,34 +1,34 @@
 name,figure,value
 mutarex_ssp,bench_cycles,13437
 mutarex_ssp,bench_input_words_per_cycle,1
-mutarex_ssp,cell_area_um2,581428
+mutarex_ssp,cell_area_um2,581800
 mutarex_ssp,core_area_um2,3.19363e+06
 mutarex_ssp,die_area_um2,3.26069e+06
-mutarex_ssp,excepted_endpoints,10072
+mutarex_ssp,excepted_endpoints,10066
 mutarex_ssp,exceptions,25
-mutarex_ssp,hold_slack_ns,0.132079
+mutarex_ssp,hold_slack_ns,0.131015
 mutarex_ssp,max_delays_ns,47.299
 mutarex_ssp,period_ns,7.299
-mutarex_ssp,power_mw,24.4847
-mutarex_ssp,setup_slack_ns,0.93058
-mutarex_ssp,synth_cells,26911
-mutarex_ssp,timed_endpoints,52436
-mutarex_ssp,wire_length_um,4.15543e+06
+mutarex_ssp,power_mw,24.3242
+mutarex_ssp,setup_slack_ns,0.879706
+mutarex_ssp,synth_cells,26818
+mutarex_ssp,timed_endpoints,52433
+mutarex_ssp,wire_length_um,4.15159e+06
 mutarex_ssp_150,bench_cycles,13500
 mutarex_ssp_150,bench_input_words_per_cycle,1
-mutarex_ssp_150,cell_area_um2,581428
+mutarex_ssp_150,cell_area_um2,581800
 mutarex_ssp_150,core_area_um2,3.19363e+06
 mutarex_ssp_150,die_area_um2,3.26069e+06
-mutarex_ssp_150,excepted_endpoints,10072
+mutarex_ssp_150,excepted_endpoints,10066
 mutarex_ssp_150,exceptions,25
-mutarex_ssp_150,hold_slack_ns,0.132079
+mutarex_ssp_150,hold_slack_ns,0.131015
 mutarex_ssp_150,max_delays_ns,46.667
 mutarex_ssp_150,period_ns,6.667
-mutarex_ssp_150,power_mw,26.6796
-mutarex_ssp_150,setup_slack_ns,0.29858
-mutarex_ssp_150,synth_cells,26911
-mutarex_ssp_150,timed_endpoints,52436
-mutarex_ssp_150,wire_length_um,4.15543e+06
+mutarex_ssp_150,power_mw,26.5043
+mutarex_ssp_150,setup_slack_ns,0.247706
+mutarex_ssp_150,synth_cells,26818
+mutarex_ssp_150,timed_endpoints,52433
+mutarex_ssp_150,wire_length_um,4.15159e+06
 mutarex_ssp_compact,bench_cycles,13437
 mutarex_ssp_compact,bench_input_words_per_cycle,1
 mutarex_ssp_compact,cell_area_um2,592213
