@@ -61,17 +61,17 @@ mutarex_ssp_compact_150,timed_endpoints,52433
 mutarex_ssp_compact_150,wire_length_um,4.35009e+06
 mutarex_ssp_wide,bench_cycles,26178
 mutarex_ssp_wide,bench_input_words_per_cycle,1
-mutarex_ssp_wide,cell_area_um2,581316
+mutarex_ssp_wide,cell_area_um2,581196
 mutarex_ssp_wide,core_area_um2,4.51383e+06
 mutarex_ssp_wide,die_area_um2,4.59349e+06
-mutarex_ssp_wide,excepted_endpoints,12836
+mutarex_ssp_wide,excepted_endpoints,12886
 mutarex_ssp_wide,exceptions,27
-mutarex_ssp_wide,hold_slack_ns,0.128869
+mutarex_ssp_wide,hold_slack_ns,0.116271
 mutarex_ssp_wide,max_delays_ns,47.299
 mutarex_ssp_wide,multicycles,3
 mutarex_ssp_wide,period_ns,7.299
-mutarex_ssp_wide,power_mw,27.2203
-mutarex_ssp_wide,setup_slack_ns,0.24706
-mutarex_ssp_wide,synth_cells,27205
-mutarex_ssp_wide,timed_endpoints,51280
-mutarex_ssp_wide,wire_length_um,5.05204e+06
+mutarex_ssp_wide,power_mw,27.0241
+mutarex_ssp_wide,setup_slack_ns,0.267034
+mutarex_ssp_wide,synth_cells,26817
+mutarex_ssp_wide,timed_endpoints,51277
+mutarex_ssp_wide,wire_length_um,5.05947e+06
