@@ -1,0 +1,375 @@
+Release 1.6
+===========
+
+Release 1.6 hardens the hand-off of all three layouts with nothing changed in the function or at the ports. Each
+spare cluster's tie-off is split over four tie cells, the ID register's release field becomes 0x16, the ECO and
+finishing stages read their constraints after extraction, and the committed hand-off views, the per-port view
+check, the bench case expectations, two new ECO drills and a build folder lock are added.
+
+Release 1.5 as found
+--------------------
+
+Figures taken from the release 1.5 build (layouts of commits b87708f and 8b217c7) before any change.
+
+Tie fanout
+^^^^^^^^^^
+
+Every spare cluster tied all of its spare inputs to one TIELO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clusters
+     - Inputs on each cluster's tie net
+   * - mutarex_ssp
+     - 24
+     - 31
+   * - mutarex_ssp_compact
+     - 22
+     - 31
+   * - mutarex_ssp_wide
+     - 29
+     - 30
+
+The floorplan check with its new tie fanout rule fails on the derivative's release 1.5 final DEF, as it must:
+
+::
+
+   tie fanout: largest 30 (spare_0_tie), limit 8
+   check_floorplan: FAIL tie cell spare_0_tie drives 30 inputs, over 8
+   ...
+   check_floorplan: 5510 passed, 1189 failed
+
+The other failures of that run are the cluster rules, which look for the new tie nets and cells.
+
+reg_ack hold
+^^^^^^^^^^^^
+
+reg_ack's hold at the fast corner, against the core_clk budget that the flow's constraints add to the register
+port's outputs, on each stage's own database and wires. The budget is counted from the register nearest the mean
+clock arrival, which each stage chose when it read the constraints. Both stages read them before their
+extraction, so the ECO stage chose on the routed database and the finishing stage on the ECO database, each on a
+timer without wires. The third column takes the register from the final wires, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ECO stage
+     - Finishing stage
+     - Final wires, reference from the final wires
+   * - mutarex_ssp
+     - 0.244 ns
+     - 0.208 ns
+     - 0.182 ns
+   * - mutarex_ssp_compact
+     - 0.189 ns
+     - 0.235 ns
+     - 0.189 ns
+   * - mutarex_ssp_wide
+     - 0.138 ns
+     - 0.091 ns
+     - 0.095 ns
+
+In the derivative the ECO stage took u_buffer_0.u_writer.macro_data_0[5] as its reference, the finishing stage
+u_parser.u_reencoder.pps_index[0], and the final wires give u_parser.u_reencoder.word_1[46]. The 47 ps between
+the first two is the difference of those registers' clock arrivals, not a change of the path, which both stages
+time on the same cells. Sign-off times the register port's outputs against core_clk only in the shift mode, where
+test mode passes core_clk to the register port: its release 1.5 run of the derivative read reg_ack's hold at
+0.183 ns there, and 0.234 ns against reg_clk in the functional and memory test modes. Its worst hold anywhere,
+0.129 ns, is a BIST collar's read enable.
+
+Bench cases and mutants
+^^^^^^^^^^^^^^^^^^^^^^^
+
+As recorded for release 1.5 (run record Release 1.5, and the mutation record, section Release 1.5): the 21 bench
+cases ended with their expected line in four states; in two states 19 did, and wide-chunk-bit-12-lost and
+wide-bist-no-gap stopped on an RTL assertion before the bench's own check. The block's mutation draw caught 29 of
+30 mutants of all modules and 19 of 20 of the control logic.
+
+Layouts
+-------
+
+The three layouts were built again from synthesis, since the release field changes the netlist and the tie cells
+change every stage from global placement on. Figures of the flow's finishing stage, at the flow's period (6.667 ns
+for the block and the compact derivative, 7.299 ns for the wide-ring derivative), against release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cells
+     - Standard cells
+     - Utilization
+     - Spares
+     - Setup
+     - Hold
+   * - mutarex_ssp
+     - 34,874 (34,787)
+     - 581,800 um2 (581,428)
+     - 53.23%
+     - 6,967 um2, 1.20% (6,445, 1.10%)
+     - 0.179 ns (0.280)
+     - 0.132 ns (0.106)
+   * - mutarex_ssp_compact
+     - 35,725 (35,673)
+     - 592,213 um2 (590,270)
+     - 65.43%
+     - 6,387 um2, 1.08% (5,908, 1.00%)
+     - 0.084 ns (0.126)
+     - 0.107 ns (0.118)
+   * - mutarex_ssp_wide
+     - 35,722 (35,538)
+     - 581,194 um2 (581,316)
+     - 52.78%
+     - 6,998 um2, 1.20% (6,367, 1.10%)
+     - 0.203 ns (0.219)
+     - 0.120 ns (0.091)
+
+The tie cells add 72, 66 and 87 cells of 7.26 um2 (522, 479 and 631 um2). Each layout stays inside its
+utilization window (52.5 to 53.5% for the block and the wide-ring derivative, 64.5 to 65.5% for the compact
+derivative), and the farthest flop lies 192.8, 193.6 and 190.4 um from a cluster centre. The floorplan check on
+each final DEF reads ``tie fanout: largest 8 (spare_0_tie_0), limit 8`` and passes (5,757, 5,747 and 5,656
+items).
+
+Three changes besides the tie cells went into these layouts, each for a failure that the first build showed:
+
+- The wide-ring derivative's routing stage stopped on its final global route, which left one Metal5 edge at
+  (2116.8, 345.6) two tracks over its adjusted capacity, 28 against 26, with free tracks beside it (GRT-9010). It
+  is the derivative's known tight corner under display 3's bank 1. A trial of the routing stage from the clock
+  tree database with Metal5's reserve at 0.05 in place of 0.1 left no overflow (0.0 and 0.05 on Metal3 as well
+  did the same), and the derivative now keeps that reserve (commit d04e43a).
+- The block's first sign-off failed its capacitance rule in the shift mode: scan_en_buffer_0_363 drove 318.6 fF
+  and scan_en_buffer_0_429 303 fF against buf_1's 300 fF. The scan enable tree is built at global placement and
+  kept out of repair, and legalization had spread the flops of these two leaves over 450 by 300 um. The flow's
+  own extraction read them at 323 and 304 fF. The ECO stage now gives a leaf buffer within 10% of its limit the
+  next size up (commit ecdbee1). It took three of the block's leaves to buf_2 and none in the derivatives, whose
+  final DEFs are byte for byte those before the change.
+- The ECO and finishing stages read their constraints after extraction (commit 6984ceb), see below.
+
+The block's setup at the flow's period fell by 101 ps. Its worst path runs from u_parser.frame_chunk_size[1]
+through a chain of inverters to u_packetizer_0.chunk_left[11]; the ECO stage's area recovery took four of these
+inverters from inv_2 to inv_1 on the routed wires, each keeping 0.35 ns of setup, and the path read 0.179 ns once
+its nets were routed again. The next path reads 0.31 ns. The compact derivative's worst path at 150 MHz is a
+BIST collar's compare, from u_buffer_2.u_collar_1.expect_delay[2] to its fail flag, in which two minimum-size
+gates drive 70 and 90 fF of wire (slews of 1.2 and 1.55 ns at the slow corner): the collar's compare logic and
+its fail flag were placed farther apart than in release 1.5.
+
+reg_ack hold
+------------
+
+The ECO and finishing stages now read the constraints after their extraction, so that the register at the mean
+clock arrival, from which the port budgets count, is chosen on routed wires as sign-off chooses it, and each
+stage prints reg_ack's own hold. On the layouts of commit ecdbee1, at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ECO stage
+     - Finishing stage
+     - Worst hold, ECO and finishing
+   * - mutarex_ssp
+     - 0.255 ns
+     - 0.300 ns
+     - 0.132 and 0.132 ns
+   * - mutarex_ssp_compact
+     - 0.221 ns
+     - 0.201 ns
+     - 0.107 and 0.107 ns
+   * - mutarex_ssp_wide
+     - 0.188 ns
+     - 0.165 ns
+     - 0.120 and 0.120 ns
+
+The two stages now agree on the worst hold of each layout, where the derivative's finishing stage read 39 ps less
+than its ECO stage before. reg_ack itself still moves by 20 to 45 ps between them. The ECO stage chooses its
+reference on the routed wires before its own repair, and the repair balances the clock tree first, which moves
+the flops' mean arrival by up to 83 ps (the block's from 1.870 to 1.953 ns late at the slow corner), so the
+finishing stage, reading the final tree, takes another register. The ECO stage's hold repair therefore acts on
+the budget of the tree before balancing. The move stays: reading the constraints a second time after the
+balancing would stack the exceptions and delays of one file on those of the first reading in the same session,
+and the finishing stage, whose figure is the one compared with sign-off, already reads the final tree. Sign-off
+times the register port's outputs against core_clk only in the shift mode, with test mode's clock; its reg_ack
+figures are in the sign-off section below.
+
+Build folder lock
+-----------------
+
+Each make runs scripts/build_lock while it reads the Makefile. The lock is a flock on build/BLOCK.lock, held by a
+process that waits for the make's own pid, so it ends when the make ends, killed or not. A make whose recorded
+holder is one of its ancestors shares the lock. make ci and make signoff hold all three folders. Seen on a
+scratch clone of commit d04e43a with the lock:
+
+::
+
+   make checks-front NETLIST_STAGE=synth FRONT_CHECKS='reset-xcheck mbist-netlist'   sub-makes pass
+   make synth (second shell)
+   Makefile:36: *** build/mutarex_ssp is in use by make process 4237 (make checks-front NETLIST_STAGE=synth
+   FRONT_CHECKS=reset-xcheck mbist-netlist THREADS=4), started in /var/cache/mutarex/h_infra/repo; wait for it
+   or end it.  Stop.
+   make place-global, killed with kill -9; make synth 0.3 s later runs and exits 0
+
+During make ci a make on the wide-ring derivative's folder from another shell was refused in the same way, naming
+make ci. A recipe that was running when its make was killed keeps running outside the lock until it ends. The
+front checks and make trial's path classes run as sub-makes under the lock; make trial itself was not run.
+
+``.ci/run`` on a clean clone of commit fdfda94 with an empty HOME, beside three sign-off runs and the drills:
+
+::
+
+   22 passed, 0 failed, 0 open
+   real    32m38.774s
+
+Hand-off package
+----------------
+
+The views are written without the writers' comment lines and time stamps (the constraints with write_sdc
+-no_timestamp), so that a rebuild of the same layout gives the same bytes. ``make handoff`` copies the LEF, the
+Liberty views at three corners and the constraints of each mode at each grade into handoff/BLOCK and fails on a
+time of day or an absolute path in any of them, which it was seen to do once on each. The five base sign-off
+configurations compare handoff/BLOCK with the build's views. On a scratch clone with the derivative's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - rebuilt
+   * - Package made from the same views
+     - PASS, 7 of 7
+   * - One committed constraints line edited (``-setup 0.22`` to ``0.12``)
+     - FAIL, 6 of 7, the func constraints differ
+   * - Drill and BIST power configurations
+     - N/A, no [[rebuilt]] view is listed
+
+The package of commit 57e2b2d holds 10, 10 and 7 files (12 MB). git ls-files handoff lists no netlist, SPEF, GDS
+or database.
+
+Sign-off
+--------
+
+``signoff run --record`` on the main build, each configuration with the committed hand-off views compared
+([[rebuilt]], 10, 10 and 7 files). The first runs of the block failed their capacitance rule and the derivative's
+first run failed it too (sections Layouts and Capacitance after the reroute); the runs below are on the layouts
+that the rows of runs/signoff.csv now hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Final DEF
+     - Verdict
+     - Setup
+     - Hold
+     - Power
+     - Release 1.5
+   * - mutarex_ssp
+     - ac358d69
+     - SIGNOFF PASS, 30 checks
+     - 0.880 ns
+     - 0.131 ns
+     - 24.32 mW
+     - 0.931, 0.132, 24.48
+   * - mutarex_ssp_150
+     - ac358d69
+     - SIGNOFF PASS, 30 checks
+     - 0.248 ns
+     - 0.131 ns
+     - 26.50 mW
+     - 0.299, 0.132, 26.68
+   * - mutarex_ssp_compact
+     - 3fd8b2af
+     - SIGNOFF PASS, 29 checks
+     - 0.758 ns
+     - 0.108 ns
+     - 25.88 mW
+     - 0.817, 0.117, 25.65
+   * - mutarex_ssp_compact_150
+     - 3fd8b2af
+     - SIGNOFF PASS, 29 checks
+     - 0.126 ns
+     - 0.108 ns
+     - 28.20 mW
+     - 0.185, 0.117, 27.95
+   * - mutarex_ssp_wide
+     - 281970bc
+     - SIGNOFF PASS, 30 checks
+     - 0.267 ns
+     - 0.116 ns
+     - 27.02 mW
+     - 0.247, 0.129, 27.22
+
+The compact runs predate the [[rebuilt]] entries and read rebuilt as not applicable; their layout and views are
+those that the package holds, since ``make handoff`` rebuilt them byte for byte. Setup moved by more than 50 ps
+in three configurations. The block's worst path at both grades is u_parser.frame_chunk_size[1] to
+u_packetizer_0.chunk_left[11] (section Layouts), 51 ps below release 1.5. The compact derivative's is the BIST
+collar's compare in display 2, 59 ps below, at both grades. No hold figure moved by more than 13 ps.
+
+reg_ack's hold at sign-off, fast corner: 0.347 ns (block), 0.278 ns (compact) and 0.227 ns (wide-ring) in the
+shift mode against core_clk, and 0.465, 0.522 ns and more against reg_clk in the functional and memory test
+modes.
+
+Capacitance after the reroute
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's first sign-off of this release failed one pin in all three modes:
+
+::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_buffer_0.u_writer.macro_data_0[29]$_DFF_PP0_/Q
+   317.8 fF (at most 300)
+
+The flow read its net at 189 fF on the routed wires, where the ECO stage repairs, and at 310 fF after the stage
+routed it again; the stage did not look again. It now extracts the new wires, gives the driver of each net over
+its limit, less the layout's margin, the next size up and routes its nets again (commit 47fc075):
+
+::
+
+   eco: u_buffer_0.u_writer.macro_data_0\[29\]$_DFF_PP0_ drives 309.7 fF against 300 fF, made sg13g2_sdfrbpq_2
+   eco: 1 drivers made larger for their wires, 6 nets to route again
+
+The block and the compact derivative had no such net, and their final DEFs did not change.
+
+Own checks
+----------
+
+View check (``make check-views``) on the layouts above, every port at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Ports compared at each corner
+     - Largest difference
+     - Verdict
+   * - mutarex_ssp
+     - 299 of 305
+     - -35 ps (reg_wdata[27] setup, slow)
+     - FAIL, 15 differences over 30 ps
+   * - mutarex_ssp_compact
+     - 299 of 305
+     - -18 ps (reg_wdata[26] setup, slow)
+     - PASS
+   * - mutarex_ssp_wide
+     - 299 of 305
+     - -20 ps (in_data[22] setup, slow)
+     - PASS
+
+The block's failures are on seven reg_wdata bits, each with setup worse and hold better in the view by the same
+30 to 35 ps, which the group comparison of release 1.5 did not show. It stands in signoff/pending (key
+views-check), with the cause not analysed. The new self-test case views-port-behind fails the check as it must on
+the derivative's release 1.5 views (in_eol setup, view 0.971 ns against the block's 1.972 ns), and the old group
+comparison passed that view.
+
+``make checks-selftest`` on the block's layout of commit ecdbee1: 25 cases failed as they must, among them
+floorplan-tie-fanout (``tie cell spare_0_tie_0 drives 16 inputs, over 8``), the new floorplan-spare-missing on the
+four tie nets, and views-read-exception, seen to fail for the first time. metal-eco-kind and metal-eco-skew gave
+no verdict, because they read the ECO drill's plan from the main build, where the drill was not run. The
+derivative's self-test cases were not run.
+
+Floorplan and clock tree checks: the floorplan check passed on the placed and final DEFs of all three layouts; the
+clock tree check was not run again in this release.
+
+Not run in this release so far: ``make signoff`` from a fresh clone, ``signoff run --release``, the ECO drill on
+the compact and wide-ring derivatives, the hand-off manifest, and the derivative's self-test.

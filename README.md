@@ -22,17 +22,31 @@ Release 1.5 is the signed-off release. Release 1.6 is in progress, and the layou
 
 Setup slack is taken at the grade's period at the slow corner and hold slack at the fast corner, with the sign-off's extraction. Power is the full-load workload at the typical corner. Utilization counts the standard cells, spares included, and the macros over the core. Commit da3c71d holds the build inputs of commit 8b217c7, and the block's and compact's layouts are those of release 1.4, byte for byte. The wide-ring derivative's verdict is that of `signoff run --record` and `--release` on the build of that commit, because the fresh clone's run predated the derivative's new rows and failed only the record check. Each layout also passed every own check in the release run (run record Release 1.5).
 
+The layouts of release 1.6 (tie-off split, RELEASE 0x16) have passed `signoff run --record` on the main build, with the committed hand-off views compared ([[rebuilt]]), but not yet the release run from a fresh clone or `signoff run --release`, so release 1.5 stays the signed-off release. Their figures, in runs/signoff.csv:
+
+| Layout | Grade | Layout of commit | Verdict | Setup slack | Hold slack | Power | Utilization |
+|---|---|---|---|---|---|---|---|
+| mutarex_ssp | 137 MHz | ecdbee1 | SIGNOFF PASS | +0.880 ns | +0.131 ns | 24.32 mW | 53.23% |
+| mutarex_ssp | 150 MHz | ecdbee1 | SIGNOFF PASS | +0.248 ns | +0.131 ns | 26.50 mW | 53.23% |
+| mutarex_ssp_compact | 137 MHz | d04e43a | SIGNOFF PASS | +0.758 ns | +0.108 ns | 25.88 mW | 65.43% |
+| mutarex_ssp_compact | 150 MHz | d04e43a | SIGNOFF PASS | +0.126 ns | +0.108 ns | 28.20 mW | 65.43% |
+| mutarex_ssp_wide | 137 MHz | 47fc075 | SIGNOFF PASS | +0.267 ns | +0.116 ns | 27.02 mW | 52.78% |
+
+The final DEFs (ac358d69, 3fd8b2af, 281970bc) have not changed since those commits. The compact derivative's 150 MHz setup fell by 59 ps, on a BIST collar's compare to its fail flag, and the block's by 51 ps, on a chunk-size path to packetizer 0 whose inverters the ECO stage's area recovery made smaller (run record Release 1.6).
+
 ## Open
 
-- Release 1.6 is not signed off. Its layouts carry the split tie-off nets and RELEASE 0x16, and none of the five configurations has been signed off on them. A fix takes `make signoff` from a fresh clone of the release commit, with `signoff run --record` and `--release` for each configuration.
+- Release 1.6 is not signed off. Its five configurations passed `signoff run --record` on the main build (table above), but `make signoff` from a fresh clone of the release commit, `signoff run --release` for each configuration, the ECO drill on the compact and wide-ring derivatives and the hand-off manifest of the integration notes were not run. A fix takes those runs, about four hours on this machine.
 - The metal-only ECO stage has never repaired an antenna with a spare diode, and has tried its hold repair with spare delay cells only once, under a forced margin. Each drill so far (one spare flop, five spare gates and 15 nets routed again on each layout) met hold and the antenna rule without them, so the first metal fix that needs either would be its first run. A fix takes the two drills of the Mutarex-SSP specification, section Metal-only ECO, on the block at both grades.
 - In two states 19 of the 21 bench cases end with their expected line. wide-chunk-bit-12-lost and wide-bist-no-gap stop earlier on an assertion of the RTL, which catches the fault but prints no BENCH line, so the case script counts them as failed. In four states all 21 end as expected (run record Surviving mutants and words after the last line, section Release 1.5). A fix takes each case naming the line that must end it, a BENCH line or the message of one named assertion.
-- Four self-test cases have never been seen to fail: views-read-exception on the block, and views-read-exception-cut, macro-access-capture and mbist-rows on the wide-ring derivative. `make checks-selftest` last ran at release 1.4 (25 cases). A fix takes `make checks-selftest` on the block and with BLOCK=mutarex_ssp_wide.
+- `make checks-selftest` on the block's release 1.6 layout: 25 of 27 cases failed as they must, views-read-exception for the first time, and the two metal-only ECO cases (metal-eco-kind, metal-eco-skew) gave no verdict, because they read the ECO drill's plan from build/mutarex_ssp/eco_drill, which the main build did not hold. The derivative's cases views-read-exception-cut, views-port-behind, macro-access-capture and mbist-rows were not run on its release 1.6 layout, and macro-access-capture and mbist-rows have never been seen to fail. A fix takes the ECO drill on the main build before the self-test, and `make checks-selftest BLOCK=mutarex_ssp_wide`.
+- The block's view check fails once every port is compared: its Liberty views read seven reg_wdata bits' setup up to 35 ps worse and their hold up to 34 ps better than the block's own timing at the slow corner, against a tolerance of 30 ps (signoff/pending, key views-check). The shift is the same for setup and hold of a port, as if the view took the capture registers' clock about 33 ps early; the derivatives agree within 20 ps. The cause in the view's model was not analysed, and a fix starts there.
+- reg_ack's own hold moves by 20 to 45 ps between the ECO and finishing stages, since the ECO stage counts the port budgets from the clock tree before its own balancing (run record Release 1.6, section reg_ack hold). The worst hold of each layout agrees between the two stages. A fix would read the constraints again after the balancing in a session of their own.
 - The wide-ring derivative carries 29 spare flops, one a cluster, against the block's 48 and the compact's 44. A metal fix that needs more new registers near one place than the clusters there hold needs a new layout. A second flop in each cluster would take 1,842 um2 more (29 x 63.50 um2).
 - The compact derivative's 22 spare clusters held 1.00% of the standard-cell area at release 1.5, against the aim of about 1.1%, and the four tie cells a cluster of release 1.6 bring them to 1.08% without a spare gate more. 22 is the smallest count that keeps every flop within 200 um of a cluster. A fix takes more clusters, each 290 um2 (0.05 points), and no layout with more was tried.
-- The wide-ring derivative's setup margin moves with small input changes: +0.300 ns on the first release run, +0.131 ns with the new chain order (a drain path) and +0.247 ns with the lighter spares (a BIST collar's expect_delay to its fail flag). A steadier margin would take closing the layout at a shorter period than its grade, as the block closes at 6.667 ns, which was not tried.
-- The compact derivative has +0.185 ns of setup at 150 MHz, on a drain count path from a packetizer to the stall flop. The flow's extraction read it at -0.019 ns until the ECO stage's repair margin was raised to 0.15 ns for the derivative. More margin would take a closing period below 6.667 ns or a new floorplan.
-- The block's 150 MHz grade has +0.299 ns of setup. A metal fix at that grade has the slack of the path class it touches, 0.24 to 0.35 ns in the tightest classes on the flow's extraction, against 0.9 ns or more at 137 MHz (run record ECO drill). A fix for the 150 MHz grade must be timed at 6.667 ns before it is taken.
+- The wide-ring derivative's setup margin moves with small input changes: +0.300 ns on the first release run, +0.131 ns with the new chain order (a drain path) +0.247 ns with the lighter spares (a BIST collar's expect_delay to its fail flag) and +0.267 ns with four tie cells a cluster (u_parser.display_slices[9] to u_packetizer_3.out_data[14]). A steadier margin would take closing the layout at a shorter period than its grade, as the block closes at 6.667 ns, which was not tried.
+- The compact derivative has +0.126 ns of setup at 150 MHz (+0.185 ns at release 1.5), on a BIST collar's compare from u_buffer_2.u_collar_1.expect_delay[2] to its fail flag, in which two minimum-size gates drive 70 and 90 fF of wire. More margin would take placing the collar's compare beside its fail flag, a closing period below 6.667 ns or a new floorplan.
+- The block's 150 MHz grade has +0.248 ns of setup (+0.299 ns at release 1.5), on u_parser.frame_chunk_size[1] to u_packetizer_0.chunk_left[11], whose four inverters the ECO stage's area recovery took to inv_1. A metal fix at that grade has the slack of the path class it touches, 0.24 to 0.35 ns in the tightest classes on the flow's extraction, against 0.9 ns or more at 137 MHz (run record ECO drill). A fix for the 150 MHz grade must be timed at 6.667 ns before it is taken.
 - The wide-ring derivative's tightest routing place is the corner under display 3's bank 1 at the east mouth of channel 2, whose pin edge lies 3.5 um inside a gcell. The trial's global route overflows there by 2 edges, and only the routing stage's repair, with the compact derivative's smaller reserve of Metal2 to Metal4, clears it. The layout with four tie cells a cluster also needed half of the Metal5 reserve. A change that moves cells there can bring the overflow back. A lasting fix would need a floorplan change at that corner, which was not tried.
 - The compact derivative's routing reserve of Metal2 to Metal4 was lowered in five steps, each of which moved a one- or two-track overflow rather than removing it (run record Compact derivative). Detailed routing then finished with no violation, but the west strip at the mouth of channel 0 is the derivative's tightest place. More room would need a larger outline, and the die limit of 2,700,000 um2 leaves 25,342 um2.
 - The worst display alone draws 38.1% of the full-load standard-cell power in the block (display 1, 137 MHz) and 37.3% in both derivatives (display 2), against the aim of 36% and the limit of 40%. Three attempts missed the aim (run record Power of the final layout). The rest of the ratio is held by the ungated clock tree, by the shared units, which draw 30% of their full-load share in one display's workload, and by the idle writers, which see the shared write bus switch. By the power record, the block would meet the aim only with 0.52 mW, 39% of the ungated tree, taken out of the idle power.
