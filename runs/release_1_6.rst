@@ -307,8 +307,8 @@ u_packetizer_0.chunk_left[11] (section Layouts), 51 ps below release 1.5. The co
 collar's compare in display 2, 59 ps below, at both grades. No hold figure moved by more than 13 ps.
 
 reg_ack's hold at sign-off, fast corner: 0.347 ns (block), 0.278 ns (compact) and 0.227 ns (wide-ring) in the
-shift mode against core_clk, and 0.465, 0.522 ns and more against reg_clk in the functional and memory test
-modes.
+shift mode against core_clk, and 0.465 ns (block) and 0.522 ns (compact) against reg_clk in the functional and
+memory test modes.
 
 Capacitance after the reroute
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
