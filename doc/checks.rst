@@ -423,11 +423,26 @@ Testbench cases
 
 make bench-cases runs the testbench on copies of the RTL or of the testbench in which a patch from tests/cases
 has planted a fault, in four states, or in two with BENCH_CASES_MODE=two-state. BENCH_CASES picks some of the
-cases. Each case names one testbench run and the first BENCH line that the run must print. That run must first
-pass on the unchanged sources. A patch that does not apply, a run that prints no BENCH line or another line, and
-a run that times out after 15 minutes fail the target. The two-state mode builds each copy first, under a limit
-of one hour: in release 1.5 a case took 12 to 13 minutes, build and run, with the machine about half loaded,
-and over an hour with twice as many threads running as cores.
+cases. The builds of the unchanged sources and of every case are placed under build/tb, or under the folder that
+BENCH_CASES_DIR names. Each case names one testbench run and the line that must end it, which is either the
+first BENCH line or the failure of one RTL assertion. That run must first pass on the unchanged sources. A patch
+that does not apply with patch --fuzz=0, a run that ends on any other line or on none, and a run that times out
+after 15 minutes fail the target. The two-state mode builds each copy first, under a limit of one hour.
+TIMING_SENTENCE
+
+The line that ends a run is the first BENCH line or assertion failure in its log. The two-state simulator stops
+at the first failed assertion, while the four-state simulator reports it and runs on to the testbench's own
+check. A case whose fault an RTL assertion catches therefore names that assertion, and is judged on it in both
+modes. The RTL assertions carry no labels, so a case names one by its source file and a piece of its property
+that occurs once in that file, and the script finds the line of its assert keyword in the patched copy.
+Failures of other assertions in the same file may come first, because one clock edge can fail several
+assertions of a unit and the two simulators report them in different orders. In wide-chunk-bit-12-lost the rate
+model's room bound and its fullness check fail on the same edge.
+
+The expected ID values follow RELEASE in rtl/ssp_release_pkg.sv. The script stops with exit code 2 when it
+finds no single RELEASE line with a two-digit hexadecimal value there, as it did on a copy with the value 8'h1G
+and on one with a second RELEASE line. No patch holds a RELEASE or WIDE_RELEASE line of the package, even as
+context, so a new release leaves every patch applying.
 
 .. list-table::
    :header-rows: 1
@@ -435,23 +450,23 @@ and over an hour with twice as many threads running as cores.
    * - Case
      - Patch
      - Run
-     - Failure seen
+     - Line that ends the run
    * - id-release
-     - id_release_wrong.patch: RELEASE 0x13 in the release package
+     - id_release_wrong.patch: the ID read value carries RELEASE + 1
      - registers
-     - ID.RELEASE read 13, expected 12
+     - ID.RELEASE read RELEASE + 1, expected RELEASE
    * - id-block-code
-     - id_block_code_bit.patch: bit 3 of BLOCK_CODE set
+     - id_block_code_bit.patch: bit 3 of BLOCK_CODE set in the ID read value
      - registers
      - ID.BLOCK_CODE read 5358, expected 5350
    * - id-writable
      - id_writable.patch: ID held in a register that a write loads
      - registers
-     - Register 0x0c read ffffffff after the writes to read-only addresses
+     - Register 0x0c read ffffffff, expected the ID value
    * - id-decode-alias
      - id_decode_alias.patch: ID also read at 0x0D
      - registers
-     - Register 0x0d read 53501200, expected 0
+     - Register 0x0d read the ID value, expected 0
    * - id-decode-lost
      - id_decode_lost.patch: the ID item of the read decode returns 0
      - registers
@@ -475,7 +490,7 @@ and over an hour with twice as many threads running as cores.
    * - metal-revision-1
      - metal_revision_1.patch: METAL_REVISION 1 in the package, with no other change
      - registers
-     - None, the run must pass
+     - BENCH PASS
    * - test-mode-running
      - test_mode_running.patch: the testbench changes test_mode without stopping the clocks
      - reg_reset
@@ -484,10 +499,53 @@ and over an hour with twice as many threads running as cores.
      - test_mode_settle.patch: the clocks restart 10 ns after test_mode changes at start-up
      - core_reset
      - core_clk rose 15.649 ns after test_mode changed
+   * - room-borrow-top-bit
+     - room_borrow_top_bit.patch: the top bit of slice 3's room on display 2 set by a borrow from its low bits,
+       with the rate model's two assertions removed
+     - limits
+     - limits: slice 3 holds more than its capacity of 320 bytes
+   * - wide-chunk-bits-12
+     - wide_chunk_bits_12.patch: chunk_size of 12 bits in the wide-ring derivative
+     - chunk_limit
+     - chunk_limit: in_ready rose early after a configuration change
+   * - wide-chunk-bit-12-lost
+     - wide_chunk_bit_12_lost.patch: chunk_size bit 12 cleared at the parser's output
+     - chunk_limit
+     - Failure of the room bound in ssp_rate_model.sv (``room[d][r] <= {chunk_size, 1'b0}``)
+   * - wide-check-6-above
+     - wide_check_6_above.patch: check 6 accepts 6,073 bytes on one slice
+     - chunk_limit
+     - A wrong word of display 0
+   * - wide-check-6-below
+     - wide_check_6_below.patch: check 6 refuses the largest chunk_size
+     - chunk_limit
+     - chunk_limit: in_ready rose early after a configuration change
+   * - wide-row-wrap-506
+     - wide_row_wrap_506.patch: the ring wraps after row 506
+     - row_wrap
+     - A wrong word 37 of display 0's packet 6
+   * - wide-bist-no-gap
+     - wide_bist_no_gap.patch: no idle cycle after the reads of March C-'s last element
+     - mbist
+     - Failure of the two-cycle read's rule in ssp_chunk_buffer.sv that no bank is read on two consecutive edges
+       (``(macro_read & $past(macro_read)) == 3'b000``)
+   * - wide-capture-one-edge-early
+     - wide_capture_one_edge_early.patch: the capture gates open on read_done_next, one edge early
+     - workload
+     - A wrong word of any display
+   * - wide-room-bit-13-lost
+     - wide_room_bit_13_lost.patch: room counters of 13 bits
+     - chunk_limit
+     - chunk_limit: in_ready rose late after a configuration change
 
-The failures were seen on commit 186850d in four states, and those of id-release, id-writable, id-decode-alias,
-test-mode-running and test-mode-settle also in two states, with the same lines. A revision bit stuck at 0 changes nothing while the
-package holds revision 0, so id-revision-stuck-low raises the package to 1.
+A revision bit stuck at 0 changes nothing while the package holds revision 0, so id-revision-stuck-low raises
+the package to 1.
+
+The case wrong-assertion is not among these and runs only when BENCH_CASES names it. It plants the fault of
+wide_chunk_bit_12_lost.patch but names the two-cycle read's assertion in ssp_chunk_buffer.sv, so the target
+must fail on it, as it did in both modes:
+
+WRONG_ASSERTION_BLOCK
 
 Power ratios
 ------------
@@ -579,29 +637,27 @@ an output delay earlier. The insertion is that of the reference register of the 
 an input's setup check and at an output's hold check, and early at the other two, as the block's own timing
 takes it.
 
-These groups of ports are compared, each for setup and hold:
+Every input and output port is compared at each of the three corners. The timing session on each side finds the
+worst setup path and the worst hold path from each input port and to each output port, and the view's slack is
+compared with the block's. The ports below have no data check in the functional mode and are held out by name.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Ports
-   * - in_stream
-     - in_valid, in_data, in_sof, in_eol
-   * - in_ready
-     - in_ready
-   * - credits
-     - outD_credit
-   * - out_stream
-     - outD_valid, outD_data, outD_last
-   * - reg_inputs
-     - reg_req, reg_we, reg_addr, reg_wdata
-   * - reg_outputs
-     - reg_ack, reg_rdata
-   * - scan_in
-     - scan_in
-   * - scan_out
-     - scan_out
+   * - Port
+     - Held out because
+   * - core_clk, reg_clk
+     - They are clocks and start no data path.
+   * - test_mode, scan_en
+     - The functional constraints hold them at 0.
+   * - core_rst_n, reg_rst_n
+     - Their hold is a false path, and their setup is bounded with -ignore_clock_latency. A Liberty arc cannot
+       carry such a bound because it holds the block's insertion of the capture clock, so the setup path must be
+       found on both sides but is not compared.
+
+The view gives each reset more setup slack than the block, by about the insertion of its synchronizer's clock
+(1.68 ns on core_rst_n and 0.50 ns on reg_rst_n at the slow corner of the wide-ring derivative's release 1.5
+layout). Both figures are listed in the report and marked as not compared.
 
 The block's own timing credits an output path with the clock path that its register shares with the reference
 register, and a chip's tree shares none of it. The block is therefore timed twice, with and without that credit,
@@ -610,11 +666,13 @@ and the view is compared with the second figure. The check fails when:
 * a view, the netlist, the SPEF, a mode's constraints or a corner's parasitics is missing
 * a Liberty view gives no insertion for core_clk or reg_clk, or its insertion differs from the block's own by
   more than 30 ps
-* a group has no setup or hold path on either side, or a session does not write a figure for it
-* the view's worst slack of a group differs from the block's by more than 30 ps
+* a port is timed on one side only, has another direction in the view, or a session writes no figure for it
+* a compared port has no setup or no hold path on either side, a reset has no setup path, or a held-out port
+  has a path that the functional mode does not give it
+* the view's worst setup or worst hold slack of a port differs from the block's by more than 30 ps
 * a mode's constraints at a grade (mutarex_ssp_MODE_137.sdc, mutarex_ssp_MODE_150.sdc) create no core_clk,
-  give it another period than the grade's (7.299 or 6.667 ns; 40 ns in shift mode at both), or, in the func
-  and mbist modes, hold a value equal to the other grade's period
+  give it another period than the grade's (7.299 or 6.667 ns, and 40 ns in shift mode at both), or, in the
+  func and mbist modes, hold a value equal to the other grade's period
 * a layout that reads its macros in one cycle (the block and the compact derivative) has a multicycle path in
   any mode's constraints, or the wide-ring derivative has one in its shift constraints
 * the wide-ring derivative's func or mbist constraints do not hold exactly the two paths of the two-cycle read,
@@ -628,15 +686,41 @@ or none, comes from the layout's read cycles (VIEW_READ_ENDPOINTS in checks.mk),
 self-test case views-read-exception writes the two-cycle read into the block's 137 MHz func constraints, and
 views-read-exception-cut leaves one capture register out of the setup path of the derivative's.
 
-The table of slacks is written to build/checks/views/report.txt, and each session's log beside it.
+The check prints the number of ports compared at each corner and the largest difference. The slack of every port
+on both sides is written to build/BLOCK/checks/views/report.txt, and each session's log beside it. On the
+wide-ring derivative's release 1.5 layout (final DEF MD5 17a4226d5ad37a8c69cebfd84acc0331) the check gave:
 
-Not covered: the mbist and shift modes beyond their periods, the resets, whose paths are bounded by set_max_delay, the GDS, and a
-chip's own drivers and loads beyond those of the constraints. The groups are compared by their worst path only, so a path
-of a group to another clock than its worst path's is not compared. Such a path from a port is a crossing bounded
-with -ignore_clock_latency, which a Liberty view cannot carry: its arc holds the block's insertion of the capture
-clock. The release 1.5 build of the wide-ring derivative had one, scan_in[3] to the register port's reg_rdata[7],
-and the check failed there only because it was the group's worst path (405 ps at the slow corner). Since commit
-b87708f each chain begins and ends on a core_clk flop, so no scan port crosses into reg_clk.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Ports compared
+     - Largest setup difference
+     - Largest hold difference
+   * - slow
+     - 299 of 305 (121 inputs, 178 outputs)
+     - -24 ps (in_data[16])
+     - +21 ps (in_data[16])
+   * - typical
+     - 299 of 305
+     - -16 ps (in_data[16])
+     - +14 ps (in_data[16])
+   * - fast
+     - 299 of 305
+     - -12 ps (in_data[16])
+     - +11 ps (in_data[16])
+
+On the layouts of commit ecdbee1 the compact and wide-ring derivatives pass, with largest differences of 18 and
+20 ps, both on a register port input at the slow corner. The block fails on seven reg_wdata bits, whose view reads
+setup up to 35 ps worse and hold up to 34 ps better than the block's own timing at the slow corner. That failure
+stands as an open item of the release flow (key views-check), and its cause in the view's model was not analysed.
+
+Not covered: the mbist and shift modes beyond their periods, the GDS, and a chip's own drivers and loads beyond
+those of the constraints. Each port is compared by its worst path, so a second path from the same port to another
+clock is not compared. Such a path is a crossing bounded with -ignore_clock_latency, which a Liberty view cannot
+carry. The release 1.5 build of the wide-ring derivative had one, scan_in[3] to the register port's
+reg_rdata[7], which the view read 405 ps late at the slow corner. Since commit b87708f each chain begins and ends
+on a core_clk flop, so no scan port crosses into reg_clk.
 
 Power reports
 -------------
@@ -833,8 +917,12 @@ layout equals that of commit 1b1678e, except those of the chain and spare cases,
      - chain_flop_bypassed_def.tcl: the same bypass of a parser flop in the placed DEF, its SCD left open
      - The chains hold 4,633 of 4,634 scan flops
    * - floorplan-spare-missing
-     - spare_cluster_removed.tcl: the cells and low net of spare cluster 0 taken out of the placed DEF
-     - Spare cluster 0 of 0 to 23 is missing, and 221 flops lie over 200 um from a complete cluster
+     - spare_cluster_removed.tcl: the cells and the four tie-off nets of spare cluster 0 taken out of the placed
+       DEF
+     - Spare cluster 0 of 0 to 23 is missing
+   * - floorplan-tie-fanout
+     - spare_ties_joined.tcl: the inputs of spare_0_low_1 moved onto spare_0_low_0 in the placed DEF
+     - Tie cell spare_0_tie_0 drives 16 inputs, over 8
    * - views-lef
      - views_port_east.tcl: the pin of in_valid moved to the east edge of the abstract
      - The pin differs from the DEF, and in_valid is on the east edge
@@ -844,6 +932,11 @@ layout equals that of commit 1b1678e, except those of the chain and spare cases,
    * - views-sdc-grade
      - views_sdc_grade.tcl: core_clk set to 6.667 ns in the 137 MHz functional constraints
      - mutarex_ssp_func_137.sdc sets core_clk's period to 6.6670 ns, not the grade's 7.299 ns
+   * - views-port-behind
+     - views_port_behind.tcl: the setup arc of in_eol made 1 ns longer in the wide-ring derivative's slow Liberty
+       view, which leaves in_valid the worst input of the input stream (0.337 against 0.971 ns of slack)
+     - in_eol setup at the slow corner, view 0.971 ns against the block's 1.972 ns, -1001 ps, on the wide-ring
+       derivative's release 1.5 layout. The comparison by port group passed this view.
    * - power-reports-units
      - power_units_stale.txt: a unit list in which the rate model stands at the top level, on the placed database
      - No cell matches the unit rate_model, before any simulation
@@ -867,10 +960,12 @@ layout equals that of commit 1b1678e, except those of the chain and spare cases,
      - design_150_period_stale.json: the 150 MHz design file with core_clk at 6.7 ns
      - The file differs from design.json with core_clk at 6.667 ns
 
-The cases views-read-exception-cut, macro-access-capture and mbist-rows need the wide-ring derivative.
-make checks-selftest BLOCK=mutarex_ssp_wide runs these three, and the other cases run on the block's layout.
-mbist-rows sticks a cell in the upper half of display 0, bank 0 and requires display 0, bank 1 to fail alone. No
-failure of these three cases or of views-read-exception is recorded yet.
+The cases views-read-exception-cut, views-port-behind, macro-access-capture and mbist-rows need the wide-ring
+derivative. make checks-selftest BLOCK=mutarex_ssp_wide runs these four, and the other cases run on the block's
+layout. mbist-rows sticks a cell in the upper half of display 0, bank 0 and requires display 0, bank 1 to fail
+alone. views-read-exception-cut failed as it must on the derivative's release 1.5 layout, with the setup path
+covering 767 endpoints and starting at 767 macro outputs. No failure of macro-access-capture, mbist-rows or
+views-read-exception is recorded yet.
 
 The floorplan check holds each layout, named by BLOCK, to its own outline, utilization window and macro order, and all three to the same halos, margins, back gaps, centre channel, port edges, supply taps and scan chains. It reads the layout's settings from flow/BLOCK/setup.tcl and fails on a BLOCK that it has no targets for.
 
@@ -896,7 +991,9 @@ The floorplan check holds each layout, named by BLOCK, to its own outline, utili
 
 Each core is inset by 11.52 um at the west and east and 7.56 um at the north and south. The block's outline was frozen at RTL freeze (Mutarex-SSP specification, section Outline), and the derivatives' are derived in sections Compact derivative and Wide-ring derivative. Utilization counts the standard cells, spares included, and the macros over the core. An earlier stage is held only below the upper bound, because the tree and repair still add cells. Each output group must stand within the band of its display's macro pin edges, widened by half a logic channel, so the stacked groups of the two derivatives are checked against their own macro places.
 
-From global placement on, the check also holds the spare clusters and the metal revision ties to the rules of the specification, section Spare cells. Clusters must be numbered from 0 without a gap, each must be complete and lie within 40 um of its centre, and each metal revision bit must keep both tie cells, one of them driving the bit, side by side in one row. Once the cells are legal, every flop must lie within 200 um of the centre of a complete cluster. The chains are counted against the scan flops less the spare flops. The check prints the number of complete clusters, their area and share of the standard-cell area, and the farthest flop.
+From global placement on, the check also holds the spare clusters and the metal revision ties to the rules of the specification, section Spare cells. Clusters must be numbered from 0 without a gap, each must be complete and lie within 40 um of its centre, and each metal revision bit must keep both tie cells, one of them driving the bit, side by side in one row. A cluster is complete only if it has its four tie-off nets, spare_N_low_0 to spare_N_low_3, each driven by its own tie cell (spare_N_tie_0 to spare_N_tie_3) alone, with every spare input of the cluster on one of them. Once the cells are legal, every flop must lie within 200 um of the centre of a complete cluster. The chains are counted against the scan flops less the spare flops. The check prints the number of complete clusters, their area and share of the standard-cell area, and the farthest flop.
+
+At every stage the check also counts the inputs on the net of each tie cell of the layout, spare or not, and prints the largest as ``tie fanout: largest N (CELL), limit 8``. It fails on any tie cell that drives more than eight inputs, the kit's default_max_fanout, which the sign-off does not count on constant nets. On the wide-ring derivative's release 1.5 final DEF, whose clusters each tied 30 inputs to one tie cell, it failed with ``tie fanout: largest 30 (spare_0_tie), limit 8`` and ``check_floorplan: FAIL tie cell spare_0_tie drives 30 inputs, over 8`` (run record Release 1.6).
 
 Whole run
 ---------

@@ -342,10 +342,10 @@ Addresses are register numbers. Addresses not listed read 0 and ignore writes. W
    * - 0x0C
      - ID
      - R
-     - Bits 7:0 METAL_REVISION, bits 15:8 RELEASE (0x13), bits 31:16 BLOCK_CODE (0x5350)
-     - 0x5350_1300 in the base layers
+     - Bits 7:0 METAL_REVISION, bits 15:8 RELEASE (0x16), bits 31:16 BLOCK_CODE (0x5350)
+     - 0x5350_1600 in the base layers
 
-ID identifies the block to software. BLOCK_CODE and RELEASE change only with a new mask set. METAL_REVISION is 0 in the base layers and is raised by each metal-only change, which sets its bits by moving tie connections in the metal layers. ID holds its value through both resets, and writes to it are ignored.
+ID identifies the block to software. The compact derivative is laid out from the same RTL and reads the same ID. BLOCK_CODE and RELEASE change only with a new mask set. METAL_REVISION is 0 in the base layers and is raised by each metal-only change, which sets its bits by moving tie connections in the metal layers. ID holds its value through both resets, and writes to it are ignored.
 
 STATE.IDLE is 1 when no line is being received or completed and every display has sent all that it has buffered, with no packet open and no read in flight.
 
@@ -430,8 +430,8 @@ mutarex_ssp_wide holds 1,518 words in the ring of each display, where the block 
      - About 10,400 core_clk cycles
      - About 22,600 core_clk cycles
    * - ID in the base layers
-     - 0x5350_1300 (BLOCK_CODE 0x5350, RELEASE 0x13)
-     - 0x5357_1500 (BLOCK_CODE 0x5357, RELEASE 0x15)
+     - 0x5350_1600 (BLOCK_CODE 0x5350, RELEASE 0x16)
+     - 0x5357_1600 (BLOCK_CODE 0x5357, RELEASE 0x16)
    * - core_clk
      - Up to 137 MHz or 150 MHz by speed grade
      - Up to 137 MHz
