@@ -373,3 +373,13 @@ clock tree check was not run again in this release.
 
 Not run in this release so far: ``make signoff`` from a fresh clone, ``signoff run --release``, the ECO drill on
 the compact and wide-ring derivatives, the hand-off manifest, and the derivative's self-test.
+
+Bench cases
+^^^^^^^^^^^
+
+``scripts/bench_cases`` on the release 1.6 sources, each case ending on its named line. Four states: 21 of 21 as
+expected (``bench_cases: PASS``), with wide-chunk-bit-12-lost ending on the rate model's assertion at
+ssp_rate_model.sv:185 and wide-bist-no-gap on the two-cycle read's assertion at ssp_chunk_buffer.sv:397. Two
+states, in four groups of two to seven cases on their own build folders: 19 cases ended as expected, the same two
+on the same assertions, and wide-capture-one-edge-early and wide-room-bit-13-lost had not finished when this
+record was written. The script's failing case wrong-assertion was not run.
