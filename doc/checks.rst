@@ -428,7 +428,8 @@ BENCH_CASES_DIR names. Each case names one testbench run and the line that must 
 first BENCH line or the failure of one RTL assertion. That run must first pass on the unchanged sources. A patch
 that does not apply with patch --fuzz=0, a run that ends on any other line or on none, and a run that times out
 after 15 minutes fail the target. The two-state mode builds each copy first, under a limit of one hour.
-TIMING_SENTENCE
+In release 1.6 a two-state case took 11 to 18 minutes, build and run, on four threads beside other
+runs, so the 21 cases take about five and a half hours. The four-state mode runs them in under two minutes.
 
 The line that ends a run is the first BENCH line or assertion failure in its log. The two-state simulator stops
 at the first failed assertion, while the four-state simulator reports it and runs on to the testbench's own
@@ -543,9 +544,15 @@ the package to 1.
 
 The case wrong-assertion is not among these and runs only when BENCH_CASES names it. It plants the fault of
 wide_chunk_bit_12_lost.patch but names the two-cycle read's assertion in ssp_chunk_buffer.sv, so the target
-must fail on it, as it did in both modes:
+must fail on it. It failed in both modes, in two states on this line:
 
-WRONG_ASSERTION_BLOCK
+.. code-block:: text
+
+   wrong-assertion             FAIL 1049.2 s  exit 2, ended on [1449000] %Error: ssp_rate_model.sv:185: Assertion
+   failed in mutarex_ssp_tb.dut.u_parser.u_rate_model.g_display_checks[0].g_slice_checks[0]: 'assert' failed.,
+   expected an assertion failure at ssp_chunk_buffer.sv:397:
+
+In four states it ended on the fullness check at ssp_rate_model.sv:181, which is reported first there.
 
 Power ratios
 ------------

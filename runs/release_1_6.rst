@@ -377,9 +377,8 @@ the compact and wide-ring derivatives, the hand-off manifest, and the derivative
 Bench cases
 ^^^^^^^^^^^
 
-``scripts/bench_cases`` on the release 1.6 sources, each case ending on its named line. Four states: 21 of 21 as
-expected (``bench_cases: PASS``), with wide-chunk-bit-12-lost ending on the rate model's assertion at
-ssp_rate_model.sv:185 and wide-bist-no-gap on the two-cycle read's assertion at ssp_chunk_buffer.sv:397. Two
-states, in four groups of two to seven cases on their own build folders: 19 cases ended as expected, the same two
-on the same assertions, and wide-capture-one-edge-early and wide-room-bit-13-lost had not finished when this
-record was written. The script's failing case wrong-assertion was not run.
+``scripts/bench_cases`` on the release 1.6 sources, each case ending on its named line: 21 of 21 as expected in
+four states (1 min 50 s) and in two states (11 to 18 minutes a case, in five groups on their own build folders).
+wide-chunk-bit-12-lost ends on the rate model's assertion at ssp_rate_model.sv:185 and wide-bist-no-gap on the
+two-cycle read's assertion at ssp_chunk_buffer.sv:397. The script's failing case wrong-assertion, which plants the
+first fault but names the second assertion, failed the script in both modes.

@@ -38,7 +38,7 @@ The final DEFs (ac358d69, 3fd8b2af, 281970bc) have not changed since those commi
 
 - Release 1.6 is not signed off. Its five configurations passed `signoff run --record` on the main build (table above), but `make signoff` from a fresh clone of the release commit, `signoff run --release` for each configuration, the ECO drill on the compact and wide-ring derivatives and the hand-off manifest of the integration notes were not run. A fix takes those runs, about four hours on this machine.
 - The metal-only ECO stage has never repaired an antenna with a spare diode, and its delay-cell hold repair has run without a forced margin only in a trial. Trials of the two new drills on the block's layout before its scan enable fix placed one spare delay cell for the hold drill and left no antenna violation for the antenna drill (0 diodes); neither drill, nor the ECO stage's change for the four tie-off nets, has landed, and their sign-offs were not finished. A fix takes both drills on the release layout at both grades, and the ECO drill on the compact and wide-ring derivatives.
-- Each bench case now names the line that must end it, a BENCH line or one named RTL assertion, so wide-chunk-bit-12-lost and wide-bist-no-gap count as caught in two states. On the release 1.6 sources all 21 cases ended as expected in four states; in two states 19 had been seen to, and wide-capture-one-edge-early and wide-room-bit-13-lost had not finished. The script's own failing case (wrong-assertion, a case that stops on another assertion than the one it names) has not been seen to fail yet. A fix takes those runs.
+- Each bench case now names the line that must end it, a BENCH line or one named RTL assertion, so wide-chunk-bit-12-lost and wide-bist-no-gap count as caught in two states. On the release 1.6 sources all 21 cases ended as expected in four and in two states, and the script's own failing case (wrong-assertion) failed it in both. The RTL assertions carry no labels, so a case names its assertion by file and property text; labels would take an RTL change.
 - `make checks-selftest` on the block's release 1.6 layout: 25 of 27 cases failed as they must, views-read-exception for the first time, and the two metal-only ECO cases (metal-eco-kind, metal-eco-skew) gave no verdict, because they read the ECO drill's plan from build/mutarex_ssp/eco_drill, which the main build did not hold. The derivative's cases views-read-exception-cut, views-port-behind, macro-access-capture and mbist-rows were not run on its release 1.6 layout, and macro-access-capture and mbist-rows have never been seen to fail. A fix takes the ECO drill on the main build before the self-test, and `make checks-selftest BLOCK=mutarex_ssp_wide`.
 - The block's view check fails once every port is compared: its Liberty views read seven reg_wdata bits' setup up to 35 ps worse and their hold up to 34 ps better than the block's own timing at the slow corner, against a tolerance of 30 ps (signoff/pending, key views-check). The shift is the same for setup and hold of a port, as if the view took the capture registers' clock about 33 ps early; the derivatives agree within 20 ps. The cause in the view's model was not analysed, and a fix starts there.
 - reg_ack's own hold moves by 20 to 45 ps between the ECO and finishing stages, since the ECO stage counts the port budgets from the clock tree before its own balancing (run record Release 1.6, section reg_ack hold). The worst hold of each layout agrees between the two stages. A fix would read the constraints again after the balancing in a session of their own.
