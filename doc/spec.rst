@@ -158,9 +158,11 @@ pps_pending is high from pps_ready until the last PPS payload read request has l
 Register port
 ~~~~~~~~~~~~~
 
-u_reg_port has a reg_clk side and a core side. On the reg_clk side, capture flops for reg_we, reg_addr and reg_wdata load when a new request is taken. They have no reset, so a register-port reset cannot alter a request that the core side has already taken. A request level flop passes through a synchronizer (ssp_sync) to the core side. On its rising edge the core side pulses access_valid for one cycle, with access_write, access_addr and access_wdata taken from the capture flops, which are stable while the synchronized level is high. u_regs returns access_rdata in the next cycle into a held response register, and the core side raises a done level that returns through a second synchronizer. The reg_clk side then loads reg_rdata and raises reg_ack. When reg_req falls, the request level falls, the core side lowers done, and reg_ack falls once the synchronized done is low.
+u_reg_port has a reg_clk side and a core side. On the reg_clk side, capture flops for reg_we, reg_addr and reg_wdata load when a new request is taken. They have no reset, so a register-port reset cannot alter a request that the core side has already taken. A request level (request_n, active low) passes through a synchronizer (ssp_sync) to the core side. When the synchronized level falls, the core side pulses access_valid for one cycle, with access_write, access_addr and access_wdata taken from the capture flops, which are stable while the synchronized request is active. u_regs returns access_rdata in the next cycle into a held response register, and the core side lowers a done level (done_n) that returns through a second synchronizer. The reg_clk side then loads reg_rdata and raises reg_ack, which leaves a reg_clk flip-flop. When reg_req falls, the request is withdrawn, the core side raises done_n, and reg_ack falls once the synchronized done_n is high.
 
-The reg_clk side takes a new request only while its synchronized done is low. After a register-port reset it therefore waits until the core side has finished the request it had taken. A core reset alone clears the core side, so reg_ack falls, or does not rise, until the core is out of reset, and a request that is still held high is then completed. An assertion checks that the capture flops do not change while the synchronized request is high on the core side.
+The reg_clk side takes a new request only while its synchronized done_n is high and core_ready is high. After a register-port reset, which sets the synchronized done_n low, it therefore waits until the core side has finished the request it had taken. core_ready is the core reset brought into reg_clk. It falls with the synchronized core reset and rises two reg_clk edges after its release. While core_ready is low the reg_clk side withdraws its request and drops reg_ack at the next reg_clk edge.
+
+Both levels are active low so that a core reset leaves the core side in the served state. The synchronized request resets to active and done_n resets low, so after a core reset the core side performs no access until it has seen the request withdrawn. An access whose reg_ack the master has seen and answered is therefore never performed again, and one that the master still holds is taken afresh once core_ready is high, performed and acknowledged. An assertion checks that the capture flops do not change while the synchronized request is active on the core side.
 
 u_regs holds the registers of the interface specification, section Registers, in the core domain, and applies the rules of its section Enable and memory BIST.
 

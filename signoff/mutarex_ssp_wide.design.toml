@@ -35,7 +35,7 @@ reason = "the synchronized core reset clears core_ready at once and its release 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request", "u_reg_port.done_n"]
+from = ["u_reg_port.request_n", "u_reg_port.done_n"]
 modes = ["func", "mbist"]
 reason = "request and done are levels of the four-phase handshake, each through a two-flop synchronizer"
 
