@@ -81,6 +81,8 @@ The active configuration is chunk_size and, for each display, its slice count n 
 
 An in_sof word that is accepted while a display still has its previous PPS packet to read (pps_pending) is held, with in_ready low, until all pps_pending bits are low. The new PPS would otherwise overwrite the rows that packet is read from.
 
+A clear of ENABLE stops the frame even where the parser acts on it only later: at the end of a line's completion that waits for room, at the end of the wait for an idle datapath, and at the end of the hold for a pending PPS packet. The flag that records the in_sof word's ENABLE (frame_enable) is cleared by any clear of ENABLE and is tested at each of those points, so setting ENABLE again before the next in_sof does not resume the frame. The parser's clock gate opens for the cycle in which the flag is cleared.
+
 While BIST runs, the parser treats ENABLE as 0.
 
 Rate-buffer model

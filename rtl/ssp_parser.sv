@@ -82,6 +82,7 @@ module ssp_parser #(
   frame_state_t                         state;
   logic [3:0]                           pps_count;
   logic                                 frame_enable;
+  logic                                 frame_live;
   logic [4:0]                           slice_index;
   logic [CHUNK_BITS-1:0]                bytes_left;
   logic [15:0]                          line_count;
@@ -203,13 +204,19 @@ module ssp_parser #(
   assign accept = in_valid & in_ready;
   assign enable_active = cfg_enable & ~bist_running;
 
+  // A clear of ENABLE stops the frame even where the parser acts on it only later, at the end of a line's
+  // completion or of a wait. frame_enable keeps the clear, so that setting ENABLE again before the next
+  // in_sof does not resume the frame.
+  assign frame_live = enable_active & frame_enable;
+
   // clock gate
   // It also opens in reset, because a simulation that starts in reset must still load the reset values.
   assign parser_enable = !rst_n | sof_word | pps_word | write_now | release_hold
                        | (setup_step != STEP_IDLE && setup_step != STEP_READY)
                        | ((state == PPS || state == DONE) && !enable_active)
                        | (state == APPLY_WAIT && datapath_idle)
-                       | (line_state & ~completing & ~enable_active);
+                       | (line_state & ~completing & ~enable_active)
+                       | (frame_enable & ~enable_active);
 
   ssp_clock_gate u_clock_gate (
     .clk         (clk),
@@ -326,7 +333,7 @@ module ssp_parser #(
 
   // next word can write slice bytes
   assign lines_if_idle = (completing & ~(generating & line_ends))
-                       | (completing & generating & line_ends & ~completion_for_sof & enable_active & ~frame_ends)
+                       | (completing & generating & line_ends & ~completion_for_sof & frame_live & ~frame_ends)
                        | expect_line
                        | (state == APPLY_WAIT);
 
@@ -351,6 +358,8 @@ module ssp_parser #(
     end else begin
       if (sof_word) begin
         frame_enable <= enable_active;
+      end else if (!enable_active) begin
+        frame_enable <= 1'b0;
       end
 
       if (completing) begin
@@ -364,7 +373,7 @@ module ssp_parser #(
             line_count <= line_count + 16'd1;
             if (completion_for_sof) begin
               state <= HOLD;
-            end else if (!enable_active) begin
+            end else if (!frame_live) begin
               state <= DISCARD;
             end else if (frame_done) begin
               state <= DONE;
@@ -403,7 +412,7 @@ module ssp_parser #(
           end
           APPLY_WAIT: begin
             if (datapath_idle) begin
-              state <= enable_active ? LINES : DISCARD;
+              state <= frame_live ? LINES : DISCARD;
             end
           end
           LINES: begin
