@@ -555,12 +555,16 @@ module ssp_packetizer #(
     end
   end
 
-  // both words of a read reach the port within five cycles, once five cycles have passed since reset
+  // both words of a read reach the port within five cycles where no reset voided the read
+  // A reset released inside the window leaves a read that never reaches the port, so each check holds only
+  // where rst_n was high at every edge of its window.
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n, 5) !== 1'b1 || $past(read_valid, 4) !== 1'b1 || (out_valid && !out_last));
+    $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1 || $past(rst_n, 3) !== 1'b1 || $past(rst_n, 4) !== 1'b1
+    || $past(rst_n, 5) !== 1'b1 || $past(read_valid, 4) !== 1'b1 || (out_valid && !out_last));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n, 5) !== 1'b1 || $past(read_valid, 5) !== 1'b1 || (out_valid && !out_last));
+    $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1 || $past(rst_n, 3) !== 1'b1 || $past(rst_n, 4) !== 1'b1
+    || $past(rst_n, 5) !== 1'b1 || $past(read_valid, 5) !== 1'b1 || (out_valid && !out_last));
 
   assert property (@(posedge clk) disable iff (!rst_n) credit_count >= {6'd0, credit_used});
 
