@@ -35,7 +35,9 @@ set capture_depth_min 12.0
 set grid_column_offset 32.5
 
 # share of each layer that global routing keeps free at the routing stage, over the clock tree stage's
-set route_adjustments {Metal2 0.2}
+# With the port buffers held at their pins, one Metal2 edge in the parser's lane stayed a track over at 0.2, with
+# Metal2 16% used.
+set route_adjustments {Metal2 0.15}
 
 # setup margin of the repair on the extracted wires at the ECO stage
 set eco_setup_margin 0.02

@@ -45,8 +45,10 @@ set grid_column_offset 32.5
 
 # Global routing left edges a track over their adjusted capacity, with free tracks beside them (GRT-9010), in
 # the west strip beside the west column, where display 0's bus turns south to its bank in channel 1, and in
-# the east strip. Metal2 to Metal4 keep more of their tracks at the routing stage here.
-set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05}
+# the east strip. Metal2 to Metal4 keep more of their tracks at the routing stage here. With the port buffers
+# held at their pins, one Metal2 edge at the north-east corner of display 2's bank 0, with a capacity of three
+# tracks, was a track over at 0.1.
+set route_adjustments {Metal2 0.05 Metal3 0.1 Metal4 0.05}
 
 # At a margin of 0.02 ns the ECO stage's repair left a packetizer's drain count to the stall flop at -0.019 ns on
 # the flow's extraction (+0.052 ns at sign-off), and the metal-only ECO stage needs a base without negative slack.

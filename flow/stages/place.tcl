@@ -16,8 +16,41 @@ if {$step eq "place_global"} {
   set_dont_touch [get_nets -of_objects $sram_outputs]
 
   buffer_ports
+
+  # port buffers at their pins
+  # Left to the placer, a register-port input's buffer moved 800 um towards its loads. The timing view then gave
+  # the chip 0.18 pF at the pin, lumped, where the block's own timing saw the wire's resistance shield it, and the
+  # two disagreed by up to 35 ps. Each buffer is held at its pin through global placement and legalized later.
+  set core [$block getCoreArea]
+  set anchored {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set ends {}
+    foreach iterm [$net getITerms] {
+      if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} { lappend ends $iterm }
+    }
+    if {[llength $ends] != 1} continue
+    set inst [[lindex $ends 0] getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+  }
+  puts "place: [llength $anchored] port buffers held at their pins"
+
   source flow/stages/regions.tcl
   global_placement -timing_driven -routability_driven -density $placement_density
+  foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+  }
   source flow/stages/stitch.tcl
   source flow/stages/scan_tree.tcl
   source flow/stages/capture.tcl
