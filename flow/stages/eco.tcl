@@ -69,6 +69,46 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized scan enable buffers made larger"
 
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# macro clock buffers
+# Each macro's clock buffer stands beside its bank's clock gate, which can lie a few hundred um from the macro's
+# pin edge. In the compact derivative one drove 0.23 pF of wire, and its macro's clock pins saw 0.607 ns against
+# the macro's 0.595 ns slew limit. A buffer whose macro pins come within 5% of that limit takes the next size up.
+set file [open $::env(SRAM_LIB_SLOW)]
+set sram_liberty [read $file]
+close $file
+set at [string first "pin(A_CLK)" $sram_liberty]
+if {$at < 0 || ![regexp -start $at {max_transition\s*:\s*"?([0-9.]+)"?} $sram_liberty -> clock_slew_limit]} {
+  error "eco: no slew limit for A_CLK in $::env(SRAM_LIB_SLOW)"
+}
+set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized 0
+foreach macro [sram_instances] {
+  set driver [[[[lindex $macro 0] findITerm A_CLK] getNet] getFirstOutput]
+  set buffer [$driver getInst]
+  set master [[$buffer getMaster] getName]
+  set slew [worst_load_slew [$driver getNet]]
+  if {$slew > 0.95 * $clock_slew_limit && [dict exists $larger $master]} {
+    puts [format "eco: %s gives its macro %.3f ns of slew against %.3f ns, made %s" [$buffer getName] $slew \
+      $clock_slew_limit [dict get $larger $master]]
+    set held [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    replace_cell [$buffer getName] [dict get $larger $master]
+    $buffer setDoNotTouch $held
+    incr upsized
+  }
+}
+puts "eco: $upsized macro clock buffers made larger"
+
 # A layout may keep a margin (percent) under each capacitance limit, where sign-off extracts its long nets heavier.
 if {[info exists eco_cap_margin]} {
   repair_design -cap_margin $eco_cap_margin
@@ -89,15 +129,6 @@ proc worst_pin_slack {cell type} {
     set slack [get_property $pin [expr {$type eq "setup" ? "slack_max" : "slack_min"}]]
     if {$slack eq "INF"} continue
     if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-proc worst_load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [sta::db_to_sta_pin $iterm]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
   return $worst
 }
