@@ -71,7 +71,11 @@
       "+test=registers",
       "+test=mbist",
       "+test=limits",
-      "+test=extra_words"
+      "+test=extra_words",
+      "+test=enable_in_completion",
+      "+test=reset_after_write",
+      "+test=ack_at_reset",
+      "+test=reset_in_reads"
     ]
   },
   "spec": "doc/spec.rst",

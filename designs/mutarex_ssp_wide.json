@@ -72,7 +72,11 @@
       "+test=mbist",
       "+test=limits",
       "+test=chunk_limit",
-      "+test=row_wrap"
+      "+test=row_wrap",
+      "+test=enable_in_completion",
+      "+test=reset_after_write",
+      "+test=ack_at_reset",
+      "+test=reset_in_reads"
     ],
     "defines": [
       "MUTAREX_SSP_WIDE"

@@ -325,13 +325,27 @@ module mutarex_ssp_tb;
   bit ack_previous = 0;
   bit [31:0] rdata_previous = 0;
   bit reset_since_ack = 0;
+  int core_reset_reg_edges = 0;
+
+  // A core reset reaches reg_ack through reg_clk, so reg_ack may stay high until the second
+  // rising reg_clk edge after core_rst_n falls.
+  always @(negedge core_rst_n) begin
+    core_reset_reg_edges = 0;
+    reset_since_ack = 1;
+  end
+
+  always @(posedge reg_clk) begin
+    if (!core_rst_n) core_reset_reg_edges++;
+  end
 
   always @(negedge reg_clk) begin
     if (!reg_rst_n) reg_reset_applied = 1;
     if (reg_reset_applied && core_reset_applied) begin
       if ($isunknown(reg_ack)) bench_fail("reg_ack unknown");
       if (!reg_rst_n && reg_ack) bench_fail("reg_ack high during register-port reset");
-      if (!core_rst_n && reg_ack) bench_fail("reg_ack high during core reset");
+      if (!core_rst_n && core_reset_reg_edges >= 2 && reg_ack)
+        bench_fail($sformatf("reg_ack high during core reset, %0d rising reg_clk edges after core_rst_n fell",
+                             core_reset_reg_edges));
       if (reg_ack && !ack_previous && !reg_req)
         bench_fail($sformatf("reg_ack rose with no request (address 0x%02h)", reg_addr));
       if (reg_ack && ack_previous && !reg_we && reg_rdata !== rdata_previous)
@@ -367,6 +381,17 @@ module mutarex_ssp_tb;
     reg_clk_rise = $realtime;
     assert ($realtime - test_mode_change >= TEST_MODE_SETTLE)
       else bench_fail($sformatf("reg_clk rose %0.3f ns after test_mode changed", $realtime - test_mode_change));
+  end
+
+  // reg_ack leaves a reg_clk flip-flop. The tolerance covers the clock-to-output delay of the
+  // two-state cell models. A register-port reset clears it at once, which is allowed.
+  localparam real ACK_CHANGE_WINDOW = 1.0;
+
+  always @(reg_ack) begin
+    if (reg_reset_applied && core_reset_applied && test_mode === 1'b0 && reg_rst_n === 1'b1
+        && $realtime - reg_clk_rise > ACK_CHANGE_WINDOW)
+      bench_fail($sformatf("reg_ack changed to %b at %0.3f ns, %0.3f ns after the last rising reg_clk edge",
+                           reg_ack, $realtime, $realtime - reg_clk_rise));
   end
 
   always @(test_mode) begin
@@ -738,13 +763,17 @@ module mutarex_ssp_tb;
     model.set_num_slices(num_slices);
   endtask
 
-  // Core reset asserted at an arbitrary point inside a cycle, released after an edge.
-  task automatic core_reset_assert();
-    #($urandom_range(6000, 500) / 1000.0);
+  task automatic core_reset_now();
     core_rst_n = 0;
     abort_input = 1;
     model.reset();
     flush_outputs();
+  endtask
+
+  // Core reset asserted at an arbitrary point inside a cycle, released after an edge.
+  task automatic core_reset_assert();
+    #($urandom_range(6000, 500) / 1000.0);
+    core_reset_now();
   endtask
 
   task automatic core_reset_release(int cycles);
@@ -1043,6 +1072,46 @@ module mutarex_ssp_tb;
     check_registers('{REG_STATE, REG_FRAME_COUNT, REG_CREDITS});
   endtask
 
+  // ENABLE cleared while display 0 is stopped and a word of line 1 waits for room in slice 0,
+  // then set again while the zero completion of that line still waits. The rest of the frame
+  // must be discarded, so display 0 goes on with the next frame's PPS packet.
+  task automatic test_enable_in_completion();
+    int sizes[] = '{12, 20, 28, 36, 44, 14, 22, 30, 38, 46};
+    word_queue_t words;
+
+    watchdog_cycles = 150000;
+    set_links(2, 8);
+    enable_input();
+
+    foreach (sizes[i]) begin
+      frame_setup_t setup = make_setup(num_slices, sizes[i], 4, 3);
+      int delay = i == 0 ? 0 : $urandom_range(200, 0);
+
+      words.delete();
+      append_frame(setup, words);
+      append_frame(setup, words);
+      link_hold[0] = 1;
+      fork
+        send_words(words);
+        begin
+          wait_input_quiet(200);
+          if (!(model.state == IN_LINES && model.line_number == 1 && model.line_word > 0 && in_ready === 1'b0))
+            bench_fail($sformatf("enable_in_completion: chunk_size %0d, input stopped at line %0d word %0d",
+                                 sizes[i], model.line_number, model.line_word));
+          reg_write(REG_CTRL, 0);
+          wait_cycles(delay);
+          enable_input();
+          link_hold[0] = 0;
+        end
+      join
+      wait_settled();
+      expect_status(12'h000);
+      $display("enable_in_completion: chunk_size %0d, ENABLE set again %0d cycles after the clear", sizes[i],
+               delay);
+    end
+    check_registers('{REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
+  endtask
+
   task automatic test_core_reset();
     bit [31:0] value;
     bit [31:0] old_map;
@@ -1122,6 +1191,142 @@ module mutarex_ssp_tb;
     check_registers('{REG_CREDITS, REG_STATE, REG_STATUS, REG_FRAME_COUNT});
     enable_input();
     set_links(1, 30);
+    send_frame(setup);
+    wait_settled();
+    check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
+  endtask
+
+  // Short core resets around a MAP_LO write. A reset before the master has seen reg_ack must
+  // leave the write done after the reset. A reset just after the master has seen reg_ack and
+  // lowered reg_req finds the write over, so MAP_LO must read its reset value.
+  task automatic test_reset_after_write();
+    real phases[] = '{0.0, 2.5, 5.0, 7.5, 10.0, 12.5};
+    bit [31:0] value;
+    int waited;
+    int completed = 0;
+
+    watchdog_cycles = 40000;
+
+    // reset before reg_ack
+    for (int step = 0; step < 4; step++)
+      for (int offset = 0; offset < 4; offset++) begin
+        int length = 1 + (step + offset) % 3;
+
+        reg_tick();
+        reg_start(1, REG_MAP_LO, 32'h0F0F0F0F);
+        repeat (step) reg_tick();
+
+        // the two-state simulator does not evaluate the design again after a zero delay
+        if (offset != 0) #(10.0 * offset);
+        if (reg_ack === 1'b0 && !reg_ack_seen) begin
+          core_reset_now();
+          #(length * core_period);
+          core_rst_n = 1;
+          abort_input = 0;
+          completed++;
+        end
+        reg_finish(value);
+        wait_cycles(16);
+        reg_read(REG_MAP_LO, value);
+        if (value != model.map_lo)
+          bench_fail($sformatf("reset_after_write: MAP_LO read %08h after a %0d-cycle core reset %0d reg_clk edges and %0d ns into the write, expected %08h",
+                               value, length, step, 10 * offset, model.map_lo));
+      end
+    $display("reset_after_write: %0d core resets before reg_ack", completed);
+    if (completed < 8)
+      bench_fail($sformatf("reset_after_write: only %0d resets came before reg_ack", completed));
+
+    // reset after the master has seen reg_ack
+    foreach (phases[p])
+      for (int length = 1; length <= 3; length++) begin
+        reg_tick();
+        reg_start(1, REG_MAP_LO, 32'h0F0F0F0F);
+        waited = 0;
+        do begin
+          reg_tick();
+          if (++waited > 400) bench_fail("reset_after_write: no reg_ack for MAP_LO");
+        end while (!reg_ack_seen);
+        model.write_register(REG_MAP_LO, reg_wdata);
+        reg_req = 0;
+
+        // phase 0 is the step in which reg_req falls
+        if (phases[p] > DRIVE_DELAY) #(phases[p] - DRIVE_DELAY);
+        core_reset_now();
+        #(length * core_period);
+        core_rst_n = 1;
+        abort_input = 0;
+
+        waited = 0;
+        while (reg_ack_seen) begin
+          reg_tick();
+          if (++waited > 400) bench_fail("reset_after_write: reg_ack stuck high for MAP_LO");
+        end
+        wait_cycles(16);
+        reg_read(REG_MAP_LO, value);
+        if (value != model.map_lo)
+          bench_fail($sformatf("reset_after_write: MAP_LO read %08h after a %0d-cycle core reset %0.1f ns after the reg_clk edge that saw reg_ack, expected %08h",
+                               value, length, phases[p], model.map_lo));
+      end
+  endtask
+
+  // Core resets at random phases while reg_ack is high, some before the master has seen it and
+  // some after it has lowered reg_req. The reg_ack monitor checks every change of reg_ack.
+  task automatic test_ack_at_reset();
+    bit [31:0] value;
+    int resets = 0;
+
+    watchdog_cycles = 40000;
+
+    for (int access = 0; access < 40; access++) begin
+      real delay = $urandom_range(150000, 1) / 1000.0;
+      int length = $urandom_range(12, 2);
+
+      reg_tick();
+      reg_start(0, REG_ID, 0);
+      fork
+        reg_finish(value);
+        begin
+          wait (reg_ack === 1'b1);
+          #(delay);
+          if (reg_ack === 1'b1) begin
+            core_reset_now();
+            core_reset_release(length);
+            resets++;
+          end
+        end
+      join
+      if (value != ID_VALUE)
+        bench_fail($sformatf("ack_at_reset: ID read %08h, expected %08h", value, ID_VALUE));
+    end
+    wait_cycles(16);
+    check_registers('{REG_CTRL, REG_MAP_LO, REG_MAP_HI, REG_STATUS, REG_ID});
+    $display("ack_at_reset: %0d core resets while reg_ack was high", resets);
+    if (resets < 20) bench_fail($sformatf("ack_at_reset: only %0d core resets while reg_ack was high", resets));
+  endtask
+
+  // Core resets while display 0 reads its PPS packet, each 0 to 11 cycles and a fraction after
+  // its third word, then traffic again from the start.
+  task automatic test_reset_in_reads();
+    frame_setup_t setup = make_setup(num_slices, 40, 2, 7);
+
+    watchdog_cycles = 100000;
+    set_links(2, 8);
+
+    for (int round = 0; round < 60; round++) begin
+      enable_input();
+      fork
+        send_frame(setup);
+        begin
+          wait_received(0, 3);
+          wait_cycles($urandom_range(11, 0));
+          core_reset_assert();
+          core_reset_release($urandom_range(12, 2));
+        end
+      join
+      wait_link_grants();
+    end
+
+    enable_input();
     send_frame(setup);
     wait_settled();
     check_registers('{REG_STATUS, REG_STATE, REG_CREDITS, REG_FRAME_COUNT});
@@ -1786,6 +1991,10 @@ module mutarex_ssp_tb;
       "mbist": test_mbist();
       "limits": test_limits();
       "extra_words": test_extra_words();
+      "enable_in_completion": test_enable_in_completion();
+      "reset_after_write": test_reset_after_write();
+      "ack_at_reset": test_ack_at_reset();
+      "reset_in_reads": test_reset_in_reads();
       "chunk_limit": test_chunk_limit();
       "row_wrap": test_row_wrap();
       default: bench_fail($sformatf("unknown test %s", test_name));
