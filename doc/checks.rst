@@ -694,33 +694,34 @@ self-test case views-read-exception writes the two-cycle read into the block's 1
 views-read-exception-cut leaves one capture register out of the setup path of the derivative's.
 
 The check prints the number of ports compared at each corner and the largest difference. The slack of every port
-on both sides is written to build/BLOCK/checks/views/report.txt, and each session's log beside it. On the
-wide-ring derivative's release 1.5 layout (final DEF MD5 17a4226d5ad37a8c69cebfd84acc0331) the check gave:
+on both sides is written to build/BLOCK/checks/views/report.txt, and each session's log beside it. On the layouts
+of commit e14d0a1 (final DEF MD5 a02bc831, 3683302e and 56ec0373) it passed on all three, with 299 of 305 ports
+compared at each corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Ports compared
-     - Largest setup difference
-     - Largest hold difference
-   * - slow
-     - 299 of 305 (121 inputs, 178 outputs)
-     - -24 ps (in_data[16])
-     - +21 ps (in_data[16])
-   * - typical
-     - 299 of 305
-     - -16 ps (in_data[16])
-     - +14 ps (in_data[16])
-   * - fast
-     - 299 of 305
-     - -12 ps (in_data[16])
-     - +11 ps (in_data[16])
+   * - Layout
+     - Largest difference, slow
+     - Typical
+     - Fast
+   * - mutarex_ssp
+     - -4 ps (out2_data[11] setup)
+     - -3 ps (scan_out[3] setup)
+     - -2 ps (in_ready setup)
+   * - mutarex_ssp_compact
+     - -4 ps (out0_last setup)
+     - -2 ps (in_ready setup)
+     - -2 ps (out0_data[0] setup)
+   * - mutarex_ssp_wide
+     - -5 ps (out0_data[3] setup)
+     - -3 ps (out0_data[0] setup)
+     - -3 ps (scan_out[2] setup)
 
-On the layouts of commit ecdbee1 the compact and wide-ring derivatives pass, with largest differences of 18 and
-20 ps, both on a register port input at the slow corner. The block fails on seven reg_wdata bits, whose view reads
-setup up to 35 ps worse and hold up to 34 ps better than the block's own timing at the slow corner. That failure
-stands as an open item of the release flow (key views-check), and its cause in the view's model was not analysed.
+The port buffers stand at their pins, so the view gives an input pin the buffer's own capacitance (8 fF or less,
+but 0.27 to 0.30 pF at scan_en, which drives its scan enable tree), and the block's timing sees the same load. A
+buffer placed far from its pin would give the view the wire's capacitance lumped at the pin, where the block's
+timing sees the wire's resistance shield it.
 
 Not covered: the mbist and shift modes beyond their periods, the GDS, and a chip's own drivers and loads beyond
 those of the constraints. Each port is compared by its worst path, so a second path from the same port to another

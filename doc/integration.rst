@@ -48,7 +48,7 @@ Ports
      - Metal4
      - core_clk
 
-The exact pin shapes are those of the LEF. Each display's east pins are grouped at the height of that display's macros, with display 0 northmost. Every signal port other than the two clocks has a buffer of its own (sg13g2_buf_4) beside its pin.
+The exact pin shapes are those of the LEF. Each display's east pins are grouped at the height of that display's macros, with display 0 northmost. Every signal port other than the two clocks has a buffer of its own within 35 um of its pin, most of them sg13g2_buf_1, and presents 8 fF or less. Two inputs differ: core_rst_n's buffer is legalized 140 to 220 um in from its pin over the centre channel (15 to 21 fF at the pin), and scan_en drives the root of its scan enable tree, 0.27 to 0.30 pF.
 
 Port budgets
 ------------

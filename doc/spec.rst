@@ -556,6 +556,8 @@ Each display's writer sits in the west strip at the height of its macros. Captur
 
 The top macros reach within 10 um of the north edge, so north pins stand only over the strips and the centre channel.
 
+Every signal port other than the clocks has a buffer of its own, placed at its pin and held there through global placement, so that the hand-off views give each pin the buffer's capacitance rather than a wire's. scan_en drives the root of its scan enable tree instead. core_rst_n's pin stands over the centre channel, and legalization takes its buffer 140 to 220 um in.
+
 The power grid uses Metal5, TopMetal1 and TopMetal2 and the Metal1 rails of the cell rows. Signals are routed on Metal1 to Metal5. Metal5 straps cross the macros' Metal4 supply pins and the cell rows. TopMetal1 straps run vertically and carry current between the north and south edges. TopMetal2 carries an edge strap of each rail along the north and south edges, under the taps, and horizontal straps across the core. Each rail has five taps on TopMetal2. VDD has three on the north edge and two on the south, VSS two on the north and three on the south, and the rails alternate along each edge.
 
 Clock structure
