@@ -213,7 +213,7 @@ Every error keeps the word stream aligned to lines, so the packets sent stay wel
      - Result
      - STATUS bit
    * - in_sof inside a line (not on a line's first word)
-     - The line is completed with zero bytes, then the in_sof word starts a new frame
+     - The in_sof word is accepted, in_ready is then low while the line is completed with zero bytes, and the in_sof word starts a new frame
      - SOF_EARLY
    * - in_sof on PPS word 1 to 15
      - The partial PPS is abandoned and the in_sof word starts a new frame
@@ -259,7 +259,7 @@ outD_data changes only in a cycle in which outD_valid is high. Between words it 
 Credits
 -------
 
-A display sends one word for each credit. After a core reset it holds no credits. The link layer grants credits by pulsing outD_credit high for one cycle per credit, and grants at least 16 after reset. It must not pulse outD_credit before the ninth rising edge of core_clk after core_rst_n rises. The block leaves reset through a two-stage synchronizer by the third edge, and a credit that arrives earlier is lost, so the ninth edge leaves a margin of several cycles. Each display's credit counter holds up to 255 credits. A credit that would take it past 255 is dropped and sets STATUS.CREDIT_OVERFLOW for that display. The number of words that a display has sent since reset never exceeds the credits it has received.
+A display sends one word for each credit. After a core reset it holds no credits. The link layer grants credits by pulsing outD_credit high for one cycle per credit, and grants at least 16 after reset. It must not pulse outD_credit before the ninth rising edge of core_clk after core_rst_n rises. The block leaves reset through a two-stage synchronizer by the third edge, and a credit that arrives earlier is lost, so the ninth edge leaves a margin of several cycles. Each display's credit counter holds up to 255 credits. A credit that would take it past 255 is dropped and sets STATUS.CREDIT_OVERFLOW for that display. A credit that meets a full counter in the same cycle as a word's use of a credit is counted and sets no CREDIT_OVERFLOW. The number of words that a display has sent since reset never exceeds the credits it has received.
 
 Register port
 -------------
@@ -269,7 +269,7 @@ The register port is a four-phase handshake on reg_clk. The master raises reg_re
 Registers
 ~~~~~~~~~
 
-Addresses are register numbers. Addresses not listed read 0 and ignore writes. Writes to read-only fields are ignored. Reset values apply after core_rst_n.
+Addresses are register numbers. Addresses not listed read 0 and ignore writes, and so do the bits that no field names. Writes to read-only fields are ignored. Reset values apply after core_rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -347,12 +347,14 @@ Addresses are register numbers. Addresses not listed read 0 and ignore writes. W
 
 ID identifies the block to software. The compact derivative is laid out from the same RTL and reads the same ID. BLOCK_CODE and RELEASE change only with a new mask set. METAL_REVISION is 0 in the base layers and is raised by each metal-only change, which sets its bits by moving tie connections in the metal layers. ID holds its value through both resets, and writes to it are ignored.
 
-STATE.IDLE is 1 when no line is being received or completed and every display has sent all that it has buffered, with no packet open and no read in flight.
+STATE.IDLE is 1 when no line is being received or completed and every display has sent all that it has buffered, with no packet open and no read in flight. It stays 1 during a memory BIST run, because no BIST access makes the datapath busy. STATE.IN_FRAME is 1 from the word after an in_sof that is taken with ENABLE at 1, or from the end of the hold for a pending PPS packet, until the frame is rejected or discarded or its last line has been received or completed.
+
+FRAME_SIZE, FRAME_PICTURE, FRAME_SLICES and the accepted count of FRAME_COUNT take a frame when it is applied, which is at PPS word 15 or, for a frame that waits for a configuration change, at the end of the wait.
 
 Enable and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Setting ENABLE takes effect at the next in_sof. Clearing ENABLE takes effect at the next word boundary: a line in progress is completed with zero bytes, and words are then discarded until ENABLE is set and an in_sof arrives. Packets already buffered are still sent.
+Setting ENABLE takes effect at the next in_sof. Clearing ENABLE takes effect at the next word boundary, also while no word arrives. A line in progress is completed with zero bytes, and words are then discarded until ENABLE is set and an in_sof arrives, so setting ENABLE again before the next in_sof does not resume the frame. Packets already buffered are still sent.
 
 Writing 1 to BIST_CTRL.START starts a memory BIST run only if ENABLE is 0, STATE.IDLE is 1 and no run is in progress. Otherwise the write sets STATUS.BIST_REFUSED and nothing else happens. A run tests the three macros of display 0, then of displays 1, 2 and 3, with March C- at the core clock, and takes about 10,400 core_clk cycles. It then sets STATUS.BIST_DONE, BIST_RESULT and STATE.BIST_PASS. Writing ENABLE to 1 while a run is in progress, or in the first core_clk cycle after it ends, leaves ENABLE at 0 and sets STATUS.ENABLE_REFUSED. The buffers hold no valid data after a run, and traffic restarts at the next in_sof.
 
@@ -371,7 +373,7 @@ Requests that meet
    * - ENABLE cleared inside a line
      - The line is completed with zero bytes before words are discarded
    * - A frame whose S, chunk_size, slice_width or map of slices 0 to S-1 differs from the previous accepted frame's
-     - in_ready is held low after PPS word 15 until the datapath is idle, so that the previous frame's lines are sent with their own sizes. in_ready rises in cycle max(L + 4, P + 8), where L is the core_clk cycle in which the last word of the earlier frames is sent (outD_valid and outD_last high on the last display to finish) and P is the cycle in which PPS word 15 is accepted. Output data are the same as with no wait. A change of pic_height or of any other PPS byte causes no wait
+     - in_ready is held low after PPS word 15 until the datapath is idle, so that the previous frame's lines are sent with their own sizes. in_ready rises in a cycle from max(L + 4, P + 2) to max(L + 4, P + 8), where L is the core_clk cycle in which the last word of the earlier frames is sent (outD_valid and outD_last high on the last display to finish) and P is the cycle in which PPS word 15 is accepted. The cycle within that range is free. Output data are the same as with no wait. A frame whose ENABLE is cleared during the wait is still applied and counted at the end of the wait, and its lines are then discarded. A change of pic_height or of any other PPS byte causes no wait
    * - The first accepted frame after a core reset
      - No wait for a configuration change, because nothing is buffered before it. The frame is applied at PPS word 15
    * - An in_sof while a display has not yet sent the previous frame's PPS packet
@@ -379,16 +381,16 @@ Requests that meet
    * - BIST start and ENABLE
      - As in Enable and memory BIST. The two never take effect together
    * - Writer and reader on one display's banks
-     - The writer stores at most two words per cycle, in different banks, and announces them a cycle ahead. The reader reads only a bank that is not written in that cycle. Neither waits for the other in a way that is visible at the ports, beyond the credit and rate rules
+     - The writer stores at most two words per cycle, in different banks, and announces them a cycle ahead. The reader reads only a bank that is not written in that cycle, so while the input writes a display's banks a read can wait one cycle for its bank, or two next to a PPS write. Each wait leaves as many idle cycles inside the packet, even with credits and data at hand. At full load this costs a line packet about one cycle in five while its display is written, and nothing once the writes have ended. The credit round trip counts the wait (Mutarex-SSP integration notes, section Resets)
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock domain.
 
-A core reset (core_rst_n low) resets every core register to the values above, including the map, ENABLE, the credit counters and all buffered data. While it lasts, and until its release has passed the synchronizer, in_ready, every outD_valid, every outD_last and reg_ack are low. The link layer's credit state must be reset with core_rst_n. A register access in progress at a core reset is either completed, with reg_ack rising after the core reset ends, or abandoned if the master lowers reg_req first. The first input word after a core reset can be accepted in the cycle in which in_ready first rises, and is discarded unless ENABLE has been set and it carries in_sof.
+A core reset (core_rst_n low) resets every core register to the values above, including the map, ENABLE, the credit counters and all buffered data. While it lasts, and until its release has passed the synchronizer, in_ready, every outD_valid and every outD_last are low. reg_ack leaves a reg_clk flip-flop. It falls at the first rising edge of reg_clk after core_rst_n falls, or at the second where the fall comes less than a setup time before the first, and stays low until the release has passed the synchronizers. The link layer's credit state must be reset with core_rst_n. No register access is taken while the core is in reset. A register access in progress at a core reset is either completed, with reg_ack rising about eight reg_clk cycles after the core reset ends, or abandoned if the master lowers reg_req first. A completed access is performed after the reset, so a write that the core had performed before it, but whose reg_ack the master had not seen, is performed again. An access whose reg_ack the master has seen and answered by lowering reg_req is never performed again. The first input word after a core reset can be accepted in the cycle in which in_ready first rises, and is discarded unless ENABLE has been set and it carries in_sof.
 
-A register-port reset (reg_rst_n low) alone resets the register port's request, synchronizer and response flip-flops, and leaves every core register unchanged. reg_ack is low while it lasts. A request that the core side had already taken when the reset began is completed inside the core with the address and data that were captured, so a write is never torn or redirected, but it is not acknowledged. After the reset ends, the port takes a new request once the core side has finished the earlier one, which takes at most eight core_clk cycles. A request raised in the first reg_clk cycle after the reset ends is then acknowledged normally.
+A register-port reset (reg_rst_n low) alone resets the register port's request, synchronizer and response flip-flops, and leaves every core register unchanged. reg_ack is low while it lasts. A request that the core side had already taken when the reset began is completed inside the core with the address and data that were captured, so a write is never torn or redirected, but it is not acknowledged. The reset ends when reg_rst_n rises at the pin. The port then takes a new request once the core side has finished the earlier one, which takes at most eight core_clk cycles. For a request raised in the first reg_clk cycle after the reset ends, after a register-port reset alone or after power-up, reg_ack rises about eight reg_clk cycles after reg_req, where an ordinary access takes about four.
 
 Test
 ----
