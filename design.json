@@ -71,11 +71,7 @@
       "+test=registers",
       "+test=mbist",
       "+test=limits",
-      "+test=extra_words",
-      "+test=enable_in_completion",
-      "+test=reset_after_write",
-      "+test=ack_at_reset",
-      "+test=reset_in_reads"
+      "+test=extra_words"
     ]
   },
   "spec": "doc/spec.rst",

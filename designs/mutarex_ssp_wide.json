@@ -72,11 +72,7 @@
       "+test=mbist",
       "+test=limits",
       "+test=chunk_limit",
-      "+test=row_wrap",
-      "+test=enable_in_completion",
-      "+test=reset_after_write",
-      "+test=ack_at_reset",
-      "+test=reset_in_reads"
+      "+test=row_wrap"
     ],
     "defines": [
       "MUTAREX_SSP_WIDE"

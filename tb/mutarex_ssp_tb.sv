@@ -615,6 +615,11 @@ module mutarex_ssp_tb;
     reg_write(REG_STATUS, 32'hFFF);
   endtask
 
+  task automatic next_test();
+    wait_settled();
+    clear_status();
+  endtask
+
   task automatic expect_status(bit [11:0] bits);
     if (model.status != bits)
       bench_fail($sformatf("%s: model status %03h, bench expected %03h", test_name, model.status, bits));
@@ -1108,6 +1113,98 @@ module mutarex_ssp_tb;
       expect_status(12'h000);
       $display("enable_in_completion: chunk_size %0d, ENABLE set again %0d cycles after the clear", sizes[i],
                delay);
+    end
+    check_registers('{REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
+  endtask
+
+  // ENABLE cleared and set again while a frame of a new chunk_size waits after PPS word 15 for the
+  // datapath to go idle, since one display is stopped inside the earlier frame's line. The waiting
+  // frame's PPS packets are still sent, its lines are discarded, and the frame after it goes on as usual.
+  task automatic test_enable_in_config_wait();
+    int old_sizes[] = '{24, 20, 32, 28, 40, 36};
+    int new_sizes[] = '{32, 28, 24, 36, 44, 30};
+    word_queue_t words;
+
+    watchdog_cycles = 100000;
+    set_links(2, 8);
+    enable_input();
+
+    foreach (old_sizes[i]) begin
+      frame_setup_t old_setup = make_setup(num_slices, old_sizes[i], 1);
+      frame_setup_t new_setup = make_setup(num_slices, new_sizes[i], 3);
+      int display = i % DISPLAYS;
+      int delay = i == 0 ? 0 : $urandom_range(200, 0);
+      int waits = change_waits;
+
+      words.delete();
+      append_frame(old_setup, words);
+      append_frame(new_setup, words);
+      append_frame(new_setup, words);
+      fork
+        send_words(words);
+        begin
+          // stop the display once its PPS packet is out, inside its line packet
+          wait_received(display, link_received[display] + 2 * PPS_WORDS + 2);
+          link_hold[display] = 1;
+          wait_input_quiet(200);
+          if (!(model.state == IN_LINES && model.line_number == 0 && model.line_word == 0
+                && change_cycle >= 0 && in_ready === 1'b0))
+            bench_fail($sformatf("enable_in_config_wait: chunk_size %0d, input stopped at line %0d word %0d, %s",
+                                 new_sizes[i], model.line_number, model.line_word, "not in the wait"));
+          reg_write(REG_CTRL, 0);
+          wait_cycles(delay);
+          enable_input();
+          link_hold[display] = 0;
+        end
+      join
+      wait_settled();
+      if (change_waits == waits) bench_fail("enable_in_config_wait: the configuration wait was not checked");
+      expect_status(12'h000);
+      $display("enable_in_config_wait: chunk_size %0d to %0d, display %0d stopped, %s %0d cycles after the clear",
+               old_sizes[i], new_sizes[i], display, "ENABLE set again", delay);
+    end
+    check_registers('{REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
+  endtask
+
+  // ENABLE cleared and set again while an in_sof word waits for a stopped display to read the
+  // previous frame's PPS packet. The held frame must be discarded up to the next in_sof.
+  task automatic test_enable_in_pps_hold();
+    int sizes[] = '{24, 16, 40, 28, 12, 36};
+    word_queue_t words;
+
+    watchdog_cycles = 100000;
+    set_links(2, 8);
+    enable_input();
+
+    foreach (sizes[i]) begin
+      frame_setup_t first_setup = make_setup(num_slices, sizes[i], 1);
+      frame_setup_t setup = make_setup(num_slices, sizes[i], 3);
+      int display = (i + 1) % DISPLAYS;
+      int delay = i == 0 ? 0 : $urandom_range(200, 0);
+
+      words.delete();
+      append_frame(first_setup, words);
+      append_frame(setup, words);
+      append_frame(setup, words);
+      link_hold[display] = 1;
+      fork
+        send_words(words);
+        begin
+          wait_input_quiet(200);
+          if (!(model.state == IN_PPS && model.pps_word == 1 && model.accepted_frames != 0
+                && in_ready === 1'b0))
+            bench_fail($sformatf("enable_in_pps_hold: chunk_size %0d, input stopped in state %s at PPS word %0d",
+                                 sizes[i], model.state.name(), model.pps_word));
+          reg_write(REG_CTRL, 0);
+          wait_cycles(delay);
+          enable_input();
+          link_hold[display] = 0;
+        end
+      join
+      wait_settled();
+      expect_status(12'h000);
+      $display("enable_in_pps_hold: chunk_size %0d, display %0d stopped, ENABLE set again %0d cycles after the clear",
+               sizes[i], display, delay);
     end
     check_registers('{REG_STATE, REG_CREDITS, REG_FRAME_COUNT, REG_FRAME_SIZE});
   endtask
@@ -1984,14 +2081,34 @@ module mutarex_ssp_tb;
       "one_display": test_one_display();
       "idle": test_idle();
       "backpressure": test_backpressure();
-      "errors": test_errors();
-      "core_reset": test_core_reset();
+      // The sign-off's bench takes at most twelve runs, so the ENABLE and core reset cases follow the error and
+      // reset runs in the same simulation.
+      "errors": begin
+        test_errors();
+        next_test();
+        test_enable_in_completion();
+        next_test();
+        test_enable_in_config_wait();
+        next_test();
+        test_enable_in_pps_hold();
+      end
+      "core_reset": begin
+        test_core_reset();
+        next_test();
+        test_reset_after_write();
+        next_test();
+        test_ack_at_reset();
+        next_test();
+        test_reset_in_reads();
+      end
       "reg_reset": test_reg_reset();
       "registers": test_registers();
       "mbist": test_mbist();
       "limits": test_limits();
       "extra_words": test_extra_words();
       "enable_in_completion": test_enable_in_completion();
+      "enable_in_config_wait": test_enable_in_config_wait();
+      "enable_in_pps_hold": test_enable_in_pps_hold();
       "reset_after_write": test_reset_after_write();
       "ack_at_reset": test_ack_at_reset();
       "reset_in_reads": test_reset_in_reads();
