@@ -305,8 +305,11 @@ CHECK_STAGE ?= place
 
 CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(FINAL).def,$(BUILD)/$(CHECK_STAGE).def)
 
+# FLOORPLAN_PART: all, window (the final utilization window) or rest (all but that window)
+FLOORPLAN_PART ?= all
+
 check-floorplan: $(if $(filter final,$(CHECK_STAGE)),$(FINAL).def,$(BUILD)/$(CHECK_STAGE).odb)
-	DEF=$(CHECK_DEF) STAGE=$(CHECK_STAGE) openroad -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) STAGE=$(CHECK_STAGE) FLOORPLAN_PART=$(FLOORPLAN_PART) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # insertion and skew at every flop and macro pin, on one corner's parasitics of the timing view
 CLOCK_CORNER ?= slow

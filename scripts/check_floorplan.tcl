@@ -68,6 +68,14 @@ proc check {condition message} {
 
 proc target {name} { dict get $::targets $name }
 
+# The final utilization window can be judged apart from the rest (FLOORPLAN_PART window or rest), so that an
+# open miss of the window leaves every other item of the check to fail.
+set part [expr {[info exists ::env(FLOORPLAN_PART)] ? $::env(FLOORPLAN_PART) : "all"}]
+if {$part ni {all window rest}} {
+  puts "check_floorplan: cannot run: FLOORPLAN_PART is $part, not all, window or rest"
+  exit 2
+}
+
 # Next scan steps after a net: the flops whose SCD it reaches and the scan_out ports, through buffers, delay
 # cells and the inverter pairs of timing repair, each with the count of inversions on the way.
 proc chain_next {net} {
@@ -160,7 +168,9 @@ proc run_checks {} {
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  if {$::env(STAGE) eq "final"} {
+  if {$::env(STAGE) eq "final" && $::part eq "rest"} {
+    puts "utilization window: judged by the check's window part"
+  } elseif {$::env(STAGE) eq "final"} {
     check {$utilization >= [target utilization_min] && $utilization <= [target utilization_max]} \
       {final utilization is [format %.2f [expr {100 * $utilization}]]%, outside\
         [format %.1f [expr {100 * [target utilization_min]}]] to [format %.1f [expr {100 * [target utilization_max]}]]%}
@@ -171,6 +181,7 @@ proc run_checks {} {
   }
   puts [format "utilization %.2f%% at %s (cells %.0f um2, macros %.0f um2)" \
     [expr {100 * $utilization}] $::env(STAGE) $cell_area $macro_area]
+  if {$::part eq "window"} return
 
   # macros
   check {[llength $macros] == [target macro_count]} {[llength $macros] macros, not [target macro_count]}
