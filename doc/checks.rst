@@ -997,6 +997,8 @@ The floorplan check holds each layout, named by BLOCK, to its own outline, utili
      - 52.5% to 53.5%
      - 0 0 0 2 2 2, and 1 1 1 3 3 3
 
+FLOORPLAN_PART=window judges only the final utilization window (with the outline's aspect), and FLOORPLAN_PART=rest every other item, so that an open miss of the window leaves the rest of the check to fail. The whole run calls both parts, under the keys floorplan and utilization. On the compact derivative's final layout of commit e14d0a1 the window part fails (``final utilization is 65.57%, outside 64.5 to 65.5%``), which stands in signoff/pending, and the rest passes (5,746 items).
+
 Each core is inset by 11.52 um at the west and east and 7.56 um at the north and south. The block's outline was frozen at RTL freeze (Mutarex-SSP specification, section Outline), and the derivatives' are derived in sections Compact derivative and Wide-ring derivative. Utilization counts the standard cells, spares included, and the macros over the core. An earlier stage is held only below the upper bound, because the tree and repair still add cells. Each output group must stand within the band of its display's macro pin edges, widened by half a logic channel, so the stacked groups of the two derivatives are checked against their own macro places.
 
 From global placement on, the check also holds the spare clusters and the metal revision ties to the rules of the specification, section Spare cells. Clusters must be numbered from 0 without a gap, each must be complete and lie within 40 um of its centre, and each metal revision bit must keep both tie cells, one of them driving the bit, side by side in one row. A cluster is complete only if it has its four tie-off nets, spare_N_low_0 to spare_N_low_3, each driven by its own tie cell (spare_N_tie_0 to spare_N_tie_3) alone, with every spare input of the cluster on one of them. Once the cells are legal, every flop must lie within 200 um of the centre of a complete cluster. The chains are counted against the scan flops less the spare flops. The check prints the number of complete clusters, their area and share of the standard-cell area, and the farthest flop.
@@ -1006,6 +1008,6 @@ At every stage the check also counts the inputs on the net of each tie cell of t
 Whole run
 ---------
 
-make signoff builds the three layouts one after the other, the block, its compact derivative and its wide-ring derivative, each in its own build folder. For each it rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off at each grade of the layout (137 and 150 MHz for the block and the compact derivative, 137 MHz for the wide-ring derivative, five configurations in all), and runs the floorplan, clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, macro access, display runs, power and hand-off view checks on the final layout and netlist, at the layout's first grade (150 MHz, or 137 MHz for the wide-ring derivative). The grade design file comparison runs once. The display runs are also run on the RTL in two and four states, once for the block's RTL and once with the wide-ring derivative's sizes, and for each layout on its synthesized netlist. The macro access check also runs on the synthesized netlist, and each of its runs covers the RTL as well. The power step writes the power reports and judges the ratios, once at each grade. The sign-off runs take SIGNOFF_THREADS threads each (five unless set) beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. The step keys of the derivatives start with compact- and wide-. Logs are written to build/BLOCK/signoff_flow/, and those of the block's RTL runs and the grade comparison to build/signoff_flow/.
+make signoff builds the three layouts one after the other, the block, its compact derivative and its wide-ring derivative, each in its own build folder. For each it rebuilds every stage from synthesis to GDS and the hand-off views, runs the whole sign-off at each grade of the layout (137 and 150 MHz for the block and the compact derivative, 137 MHz for the wide-ring derivative, five configurations in all), and runs the floorplan (in its two parts), clock tree, equivalence, reset, scan shift, memory BIST with and without stuck bits, macro access, display runs, power and hand-off view checks on the final layout and netlist, at the layout's first grade (150 MHz, or 137 MHz for the wide-ring derivative). The grade design file comparison runs once. The display runs are also run on the RTL in two and four states, once for the block's RTL and once with the wide-ring derivative's sizes, and for each layout on its synthesized netlist. The macro access check also runs on the synthesized netlist, and each of its runs covers the RTL as well. The power step writes the power reports and judges the ratios, once at each grade. The sign-off runs take SIGNOFF_THREADS threads each (five unless set) beside the own checks, which take four. The run goes on past a failure and ends with a count of passed, failed and open steps. It exits non-zero on a failed step, unless signoff/pending lists the step's key, and a check that cannot run because an earlier stage failed is counted as failed. The step keys of the derivatives start with compact- and wide-. Logs are written to build/BLOCK/signoff_flow/, and those of the block's RTL runs and the grade comparison to build/signoff_flow/.
 
 Results are recorded in runs/.
