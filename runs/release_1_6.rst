@@ -382,3 +382,159 @@ four states (1 min 50 s) and in two states (11 to 18 minutes a case, in five gro
 wide-chunk-bit-12-lost ends on the rate model's assertion at ssp_rate_model.sv:185 and wide-bist-no-gap on the
 two-cycle read's assertion at ssp_chunk_buffer.sv:397. The script's failing case wrong-assertion, which plants the
 first fault but names the second assertion, failed the script in both modes.
+
+Faults at the ports
+-------------------
+
+Four faults of the RTL were found at the block's ports with legal input, on the block, at NUM_SLICES 8 and on
+the wide-ring derivative alike. Each was mended in the one RTL of the three layouts, and each has a test that
+fails on the RTL before the mend (commit b6efd1d) and passes after it, on the block and the wide-ring derivative
+in both simulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause and mend
+     - Test, and its failure before the mend
+   * - A write that the master saw acknowledged was performed again after a short core reset
+     - The core side's done level reset to 1 and took the request level, still high for up to one reg_clk
+       period, as a new request. Request and done now travel active low, so a core reset leaves the core side
+       served until it sees the request withdrawn, and the reg_clk side withdraws it while core_ready is low
+       (commit a95ba6c)
+     - reset_after_write, in the core_reset run: ``MAP_LO read 0f0f0f0f after a 1-cycle core reset 0.0 ns after
+       the reg_clk edge that saw reg_ack, expected eaa55400`` (9 of 18 reset lengths and phases)
+   * - reg_ack fell asynchronously to reg_clk at a core reset
+     - reg_ack was acknowledge AND core_ready, and core_ready is cleared at once by the core reset. reg_ack is now
+       a reg_clk flop, which falls at the first or second reg_clk edge after core_rst_n falls (same commit)
+     - ack_at_reset, in the core_reset run, and a bench-wide monitor: ``reg_ack changed to 0 at 1126.850 ns,
+       5.550 ns after the last rising reg_clk edge``
+   * - ENABLE set again while a cleared line's zero completion waited for room let the stopped frame go on
+     - The end of the completion tested ENABLE in that cycle only. The same held for the wait for an idle
+       datapath and the hold for a pending PPS packet. frame_enable is now cleared by any clear of ENABLE and
+       tested at each of those points (commit 36b4765)
+     - enable_in_completion, enable_in_config_wait and enable_in_pps_hold, in the errors run: ``display 0
+       packet 3 word 0 at cycle 616: received 2002003c last 0, expected 10000080 last 0`` and two like it
+   * - The packetizer's five- and four-cycle latency assertions fired across a core reset
+     - They tested rst_n only at the edge five cycles back. Each now needs rst_n high at every edge of its window
+       (commit 4e7cc8d)
+     - reset_in_reads, in the core_reset run: ``ssp_packetizer.sv:562: Assertion failed``
+
+The sign-off's bench allows twelve runs, so the six new tests follow the errors and core_reset runs in the same
+simulations, each after the outputs settle and STATUS is cleared. The check 'reg_ack high during core reset' now
+allows the two reg_clk edges that the fall takes. On the fixed RTL every run passes in four states on the block,
+the wide-ring derivative and the 150 MHz design file, and in two states on the block and the derivative. The
+reference model already discarded a stopped frame's words and needed no change.
+
+A probe of the register port on the fixed RTL gave the same latencies as before the fix: reg_ack is seen high at
+the fifth reg_clk edge after reg_req rises in an ordinary access, and at the eighth for a request raised in the
+first cycle after reg_rst_n rises, after a register-port reset alone and after power-up. After a core reset
+with reg_ack high it is seen low at the second edge, and a request still held is acknowledged again eight edges
+after the release.
+
+Port buffers and the view check
+-------------------------------
+
+The block's view check had failed on seven reg_wdata bits, setup worse and hold better in the Liberty view by the
+same 30 to 35 ps. The difference moved from bit to bit (13 to 35 ps at the slow corner), so it lay in the data
+path, not in the clock. Global placement had pulled the input buffers of the register port's pins, which stand
+on the north edge at x = 90 to 280 um, towards the register port's logic: reg_wdata[27]'s buffer stood at
+(871.7, 1307.9) um, 786 um of wire from its pin. The view lumps that wire at the pin (0.18 pF for reg_wdata[27],
+up to 0.24 pF for reg_wdata[17]), so the chip's driving cell sees all of it, where the block's own timing sees
+the wire's resistance shield most of it from the driver.
+
+Each port buffer is now placed at its pin and held FIRM through global placement, then legalized with the other
+cells (commit e2c406d). The view check on the layouts below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Largest input pin capacitance, scan_en aside
+     - Largest difference, slow corner
+     - Before
+   * - mutarex_ssp
+     - 16.4 fF (core_rst_n), other inputs 6.6 fF or less
+     - -4 ps (out2_data[11] setup)
+     - 0.24 pF, -35 ps, FAIL
+   * - mutarex_ssp_compact
+     - 15.5 fF (core_rst_n), other inputs 7.6 fF or less
+     - -4 ps (out0_last setup)
+     - -18 ps
+   * - mutarex_ssp_wide
+     - 21.4 fF (core_rst_n), other inputs 5.0 fF or less
+     - -5 ps (out0_data[3] setup)
+     - -20 ps
+
+core_rst_n's pin stands over the centre channel, and legalization took its buffer 140 to 220 um in. scan_en
+drives the root of its scan enable tree and presents 0.27 to 0.30 pF, as before. The pending row views-check is
+removed.
+
+The new placement needed two more changes, each for a failure of the first build:
+
+- Global routing left one Metal2 edge a track over at the routing stage's final route, in the block in the
+  parser's lane at (273.6, 619.2) um (26 against 25), and in the compact derivative at the north-east corner of
+  display 2's bank 0 at (957.6, 576.0) um (4 against 3). The block's Metal2 reserve at routing went from 0.2 to
+  0.15 and the compact derivative's from 0.1 to 0.05. A global-route trial of the compact derivative from its
+  clock tree database left no overflow at 0.05, one Metal3 edge at 0.0 and the Metal2 edge at 0.1.
+- The compact derivative's first sign-off failed its slew rule on one macro:
+
+  ::
+
+     fail slew/func/slow_1p08V_125C: 2 pins over; worst u_buffer_2.u_bank_0.u_macro/A_BIST_CLK 0.6066 ns
+     (at most 0.5952), u_buffer_2.u_bank_0.u_macro/A_CLK 0.6066 ns (at most 0.5952)
+
+  The macro's clock buffer stands beside its bank's clock gate, 300 um from the macro's pin edge, and drove
+  0.23 pF of wire. The ECO stage now sizes up a macro clock buffer whose macro sees more than 95% of the
+  macro's slew limit (commit e14d0a1): ``eco: clock_u_buffer_2.u_bank_0.u_macro10393 gives its macro 0.644 ns
+  of slew against 0.595 ns, made sg13g2_buf_8``. The block's and the derivative's macros stay below 95%, and
+  their final DEFs did not change (a02bc831, 56ec0373).
+
+Compact derivative's utilization
+--------------------------------
+
+The compact derivative's final layout has 595,873 um2 of standard cells, 65.57% utilization against its window
+of 64.5 to 65.5%, 1,830 um2 over (``make check-floorplan CHECK_STAGE=final``: ``final utilization is 65.57%,
+outside 64.5 to 65.5%``). Release 1.6's first build had 592,213 um2 (65.43%). The block and the wide-ring
+derivative came out smaller than their first builds (578,868 against 581,800 um2, and 573,330 against 581,194).
+The flow's design area after each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - mutarex_ssp
+     - mutarex_ssp_compact
+   * - Placement
+     - 1,658,114 um2
+     - 1,666,168 um2
+   * - Clock tree and its repair (setup to 0.3 ns, hold to 0.1 ns at 6.667 ns)
+     - 1,687,215 um2, 517 hold cells, no setup buffer
+     - 1,703,388 um2, 897 hold cells, 570 setup buffers
+   * - ECO stage, after its area recovery
+     - 1,697,034 um2
+     - 1,714,039 um2
+
+The derivative ends with 2,570 hold cells (23,642 um2) where the block has 1,837 (16,473 um2), 719 of them on
+chains into macro data inputs against 431. Three attempts, each from the derivative's routed or placed database
+in a scratch folder, missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - The ECO stage's downsizing keeps 0.25 ns of setup in place of 0.35 ns
+     - 1,257 cells made smaller in place of 1,203, 171 um2 recovered (65.56%)
+   * - The ECO stage takes out hold cells whose paths keep 0.12 ns of hold without them, one cell of a chain at a
+       time, and repairs hold again on the extracted new wires
+     - 1,177 cells out (9,072 um2), but the rerouted nets lost wire as well, the fast corner's hold fell to
+       0.072 ns, and the repair on the new wires put 1,216 back: +731 um2. With 0.2 ns kept, 94 to 105 cells
+       came out (858 to 938 um2) and hold stayed at 0.124 ns
+   * - Setup repair to 0.2 ns in place of 0.3 ns at the clock tree stage
+     - 2,919 um2 less at the clock tree stage, but the final global route left five gcell edges over capacity
+
+The window therefore stands open in signoff/pending (key compact-utilization), and the floorplan check's other
+items are judged apart from it. Fewer spare cells a cluster (the second spare flop of each cluster is 1,397 um2
+in all, and the specification lets the spares shrink to fit the window) or a new floorplan would be the next
+attempts. None of the three attempts went into the layout.
