@@ -536,5 +536,4 @@ in a scratch folder, missed:
 
 The window therefore stands open in signoff/pending (key compact-utilization), and the floorplan check's other
 items are judged apart from it. Fewer spare cells a cluster (the second spare flop of each cluster is 1,397 um2
-in all, and the specification lets the spares shrink to fit the window) or a new floorplan would be the next
-attempts. None of the three attempts went into the layout.
+in all) or a new floorplan would be the next attempts. None of the three attempts went into the layout.
