@@ -66,20 +66,20 @@ foreach inst [$block getInsts] {
 }
 
 # spare cells
-# A spare is free while every input is on its cluster's tie-off net.
+# A spare is free while every input is on one of its cluster's tie-off nets, spare_CLUSTER_low_0 to _3.
 proc spare_free {inst} {
   if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} { return 0 }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low"} { return 0 }
+    if {$net eq "NULL" || ![regexp "^spare_${cluster}_low_\\d+\$" [$net getName]]} { return 0 }
   }
   return 1
 }
 
 set spares {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind] && $kind ne "tie"} {
+  if {[regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind] && ![regexp {^tie_\d+$} $kind]} {
     dict lappend spares [[$inst getMaster] getName] $inst
   }
 }
@@ -315,7 +315,7 @@ proc slacks {label nets pins} {
   set figures {}
   foreach name $nets {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [string match spare_*_low $name]} continue
+    if {$net eq "NULL" || [string match spare_*_low_* $name]} continue
     dict set figures "net $name" [list [path_slack -through [get_nets $name] -path_delay min -scenes fast] \
       [path_slack -through [get_nets $name] -path_delay max -scenes slow]]
   }
@@ -334,10 +334,10 @@ foreach edit $edits {
   if {![string match spare_* [$inst getName]]} {
     lappend moved_pins "[$inst getName]/$pin"
   }
-  if {$old ne "NULL" && ![string match spare_*_low [$old getName]]} {
+  if {$old ne "NULL" && ![string match spare_*_low_* [$old getName]]} {
     lappend old_nets [$old getName]
   }
-  if {[lindex $net 0] ne "new" && ![string match spare_*_low [$net getName]]} {
+  if {[lindex $net 0] ne "new" && ![string match spare_*_low_* [$net getName]]} {
     lappend old_nets [$net getName]
   }
 }
@@ -416,7 +416,7 @@ set delays {}
 for {set round 1} {$round <= 3} {incr round} {
   set failing {}
   foreach name [dict keys $touched] {
-    if {[string match spare_*_low $name]} continue
+    if {[string match spare_*_low_* $name]} continue
     foreach path [find_timing_paths -through [get_nets $name] -path_delay min -scenes fast -group_path_count 10 \
         -slack_max $hold_margin] {
       lappend failing [get_full_name [get_property $path endpoint]]
@@ -468,7 +468,7 @@ close $file
 set antennas [check_antennas -report_file $build_dir/reports/metal_eco_antenna.rpt]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [load_count $net] > $fanout_limit && ![string match spare_*_low $name]} {
+  if {$net ne "NULL" && [load_count $net] > $fanout_limit && ![string match spare_*_low_* $name]} {
     stop "$name drives [load_count $net] loads"
   }
 }
