@@ -80,7 +80,7 @@ Running the checks
    * - make bench-cases
      - scripts/bench_cases
      - The RTL and testbench files listed in design.json, the patches in tests/cases
-     - 4 s (four-state)
+     - 2 min for the 21 cases (four-state), about 5.5 h (two-state)
    * - make macro-access
      - scripts/macro_access
      - The RTL and the netlist of NETLIST_STAGE, the testbench, tests/cases/macro_access_probe.sv

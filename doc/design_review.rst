@@ -232,12 +232,12 @@ The plan of release 1.6, which hardens the hand-off of the three layouts, was re
      - RELEASE 0x16 changes the release lines of the RTL's release package, which stand as context in the ECO drill's patch and in the metal revision and ID patches, and one ID patch deletes the 0x13 line. The drill applies its patch with git apply and the case script with patch --fuzz=0, so none of them applies, every drill sign-off stops before synthesis, and four expected ID values of the case script are written as numbers.
      - Serious
      - The patches of tests/cases and the drill follow the ID change, with their context clear of the release lines, and the case script takes the expected release from the release package.
-     - Open
+     - Bench cases, 21 of 21 as expected in four states on the sources of commit 5eea1c8, with every patch of tests/cases applying (run record Release 1.6, Bench cases)
    * - DR-33
      - The constraints are written with the writer's date in their header, so a rebuilt comparison of the SDC files fails in every configuration and their MD5 cannot be reproduced. The drill configurations include the base design file and run in the drill's own tree, which holds no base views. A make target that wrote straight into handoff/ would compare each file with itself.
      - Serious
      - No handed-off file holds a date or a path. make writes the views to build/BLOCK/views, and a target of its own copies them into handoff/. The rebuilt check stands only in the five base sign-off configurations.
-     - Open
+     - [[rebuilt]] passes with 10, 10 and 7 files compared in the five base sign-off runs on the fixed layouts (run record Release 1.6, section Sign-off of the fixed layouts)
    * - DR-34
      - The plan committed the final netlists of the three layouts (34,787 to 35,673 cells each), replaced at every new layout, while the repository holds no netlists, routed databases, GDS or SPEF.
      - Serious
@@ -247,9 +247,9 @@ The plan of release 1.6, which hardens the hand-off of the three layouts, was re
      - A lock that stops any second make on a build folder also stops the project's own sub-makes. The front checks call make on the same BLOCK, and make trial calls make path-classes, so the synthesis and placement check steps of CI and every trial clock tree would fail.
      - Serious
      - Only the top-level make takes the lock, its sub-makes share it, and it ends when its holder exits.
-     - Open
+     - Run record Release 1.6, section Build folder lock (make trial itself not run)
    * - DR-36
      - The plan put sign-off's hold on reg_ack in the wide-ring derivative at +0.129 ns. That figure is sign-off's worst hold anywhere, on a BIST collar's read enable, and the flow read reg_ack at about +0.13 ns after the ECO stage and +0.091 ns after finishing, so the drop lies inside the flow, not between the flow and sign-off.
      - Minor
      - reg_ack's own hold is compared at the ECO and finishing stages and in sign-off, and the cause is fixed or recorded.
-     - Open
+     - Run record Release 1.6, section reg_ack hold: the move is recorded with its cause and stays
