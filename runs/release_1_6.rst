@@ -377,11 +377,13 @@ the compact and wide-ring derivatives, the hand-off manifest, and the derivative
 Bench cases
 ^^^^^^^^^^^
 
-``scripts/bench_cases`` on the release 1.6 sources, each case ending on its named line: 21 of 21 as expected in
+``scripts/bench_cases`` on release 1.6's first sources, each case ending on its named line: 21 of 21 as expected in
 four states (1 min 50 s) and in two states (11 to 18 minutes a case, in five groups on their own build folders).
 wide-chunk-bit-12-lost ends on the rate model's assertion at ssp_rate_model.sv:185 and wide-bist-no-gap on the
 two-cycle read's assertion at ssp_chunk_buffer.sv:397. The script's failing case wrong-assertion, which plants the
-first fault but names the second assertion, failed the script in both modes.
+first fault but names the second assertion, failed the script in both modes. On the sources of commit 5eea1c8,
+with the RTL fixes and the six new tests, the 21 cases again ended as expected in four states; the two-state run
+was not repeated on them.
 
 Faults at the ports
 -------------------
@@ -537,3 +539,103 @@ in a scratch folder, missed:
 The window therefore stands open in signoff/pending (key compact-utilization), and the floorplan check's other
 items are judged apart from it. Fewer spare cells a cluster (the second spare flop of each cluster is 1,397 um2
 in all) or a new floorplan would be the next attempts. None of the three attempts went into the layout.
+
+Sign-off of the fixed layouts
+-----------------------------
+
+``signoff run --record`` on the main build of the layouts with the register port, parser and packetizer fixes,
+the port buffers at their pins, the routing reserves and the macro clock buffer sizing above. Each run compared
+the committed hand-off views with the build ([[rebuilt]], 10, 10 and 7 files). The build inputs are those of
+commit 5eea1c8, and the builds repeat byte for byte: the final DEFs came out with the same MD5 when the build
+folders were made anew from the committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Final DEF
+     - Verdict
+     - Setup
+     - Hold
+     - Power
+     - Release 1.6's first layouts
+   * - mutarex_ssp
+     - a02bc831
+     - SIGNOFF PASS, 30 checks
+     - 0.751 ns
+     - 0.122 ns
+     - 24.52 mW
+     - 0.880, 0.131, 24.32
+   * - mutarex_ssp_150
+     - a02bc831
+     - SIGNOFF PASS, 30 checks
+     - 0.119 ns
+     - 0.122 ns
+     - 26.71 mW
+     - 0.248, 0.131, 26.50
+   * - mutarex_ssp_compact
+     - 3683302e
+     - SIGNOFF PASS, 30 checks
+     - 0.849 ns
+     - 0.123 ns
+     - 25.60 mW
+     - 0.758, 0.108, 25.88
+   * - mutarex_ssp_compact_150
+     - 3683302e
+     - SIGNOFF PASS, 30 checks
+     - 0.217 ns
+     - 0.123 ns
+     - 27.89 mW
+     - 0.126, 0.108, 28.20
+   * - mutarex_ssp_wide
+     - 56ec0373
+     - SIGNOFF PASS, 30 checks
+     - 0.188 ns
+     - 0.123 ns
+     - 26.58 mW
+     - 0.267, 0.116, 27.02
+
+The worst setup paths:
+
+- Block, both grades: u_packetizer_2.drain_bytes[16] to the enable of u_packetizer_2.u_clock_gate_drain, 129 ps
+  below the first layout's worst path. The gate's clock pin sets the required time, early in the tree.
+- Compact derivative, both grades: u_parser.write_fill to u_buffer_3.u_writer.announce_data_1[62], 91 ps above
+  the first layout's worst path, the BIST collar's compare, which no longer binds.
+- Wide-ring derivative: u_buffer_1.u_collar_1.expect_delay[3] to the collar's fail flag, 79 ps below.
+
+The compact derivative's worst hold is on a register-port input, reg_wdata[22] to
+u_reg_port.capture_wdata[22] (0.123 ns). Report lines of the compact derivative at 150 MHz:
+
+::
+
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  slack        60 of 60 items passed, 1554 s
+   PASS  electrical   28 of 28 items passed, 1554 s
+   PASS  drc          3 of 3 items passed, 1802 s
+   PASS  mutants      2 of 2 items passed, 1995 s
+   figures: ... power_mw=27.89 period_ns=6.667 setup_slack_ns=0.21723 hold_slack_ns=0.12303 ...
+   SIGNOFF PASS mutarex_ssp_compact_150: 30 passed; not applicable: frozen, levels, faults, record
+
+Mutants: 29 of 30 and 19 of 20 in each layout. The survivors are the chunk writer's writer_idle (24 in the block,
+25 in the wide-ring derivative) and the BIST collar's unreset memory enable (99), as before the fixes but for
+their numbers.
+
+ECO drill on the block
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make metal-eco CHANGE=tests/cases/eco_drill.patch`` on the block's final layout stopped with ``metal_eco: FAIL
+no free spare sg13g2_sdfrbpq_1 left``: the stage counted a spare as free only while its inputs were on the
+single tie-off net spare_N_low of release 1.5, so no spare of the four-tie layouts was free, and it would have
+taken a cluster's tie cells as spare tie cells. With both mended (commit 9858e2f):
+
+::
+
+   eco_patch: 1 tie moves, 3 changed sinks, 1 new registers, 1 gates copied, 6 inputs
+   metal_eco: patch centred at (107.2, 1374.0) um
+   metal_eco: 0 routing violations, 0 antenna violations
+   metal_eco: u_regs.frame_rejected_seen$_DFFE_PP0P_ as spare_0_flop_1: clock clknet_leaf_8_u_regs__390069063450_, insertion 1.929 ns, skew 0.506 ns, fanout 7
+   metal_eco: 6 spares used, 17 nets rerouted, 0 diodes, 0 delay cells
+
+``make metal-eco-signoff`` on that ECO: SIGNOFF PASS mutarex_ssp at 137 MHz (29 checks; setup +0.751 ns, hold
++0.122 ns, 52,438 timed endpoints against the base's 52,432) and SIGNOFF PASS mutarex_ssp_150 at 150 MHz (29
+checks; setup +0.119 ns, hold +0.122 ns), each with its record written in the drill's own tree. The drill was not run on the derivatives.
