@@ -10,47 +10,38 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ## Configurations
 
-Release 1.5 is the signed-off release. Release 1.6 is in progress, and the layouts of its commits have not been signed off yet, so the table gives the sign-off figures of release 1.5 (runs/signoff.csv).
+Release 1.5 is the last release signed off by a release run from a fresh clone. The layouts of release 1.6, with the register port, parser and packetizer fixes and the port buffers at their pins, have passed `signoff run --record` on the main build, each with the committed hand-off views compared ([[rebuilt]]). Their figures (runs/signoff.csv, run record Release 1.6, section Sign-off of the fixed layouts):
 
-| Layout | Grade | Signed-off commit | Verdict | Setup slack | Hold slack | Power | Die | Utilization |
+| Layout | Grade | Build inputs of commit | Verdict | Setup slack | Hold slack | Power | Die | Utilization |
 |---|---|---|---|---|---|---|---|---|
-| mutarex_ssp | 137 MHz (7.299 ns) | da3c71d | SIGNOFF PASS | +0.931 ns | +0.132 ns | 24.48 mW | 2,211.84 x 1,474.20 um | 53.22% |
-| mutarex_ssp | 150 MHz (6.667 ns) | da3c71d | SIGNOFF PASS | +0.299 ns | +0.132 ns | 26.68 mW | 2,211.84 x 1,474.20 um | 53.22% |
-| mutarex_ssp_compact | 137 MHz (7.299 ns) | da3c71d | SIGNOFF PASS | +0.817 ns | +0.117 ns | 25.65 mW | 2,004.48 x 1,334.34 um | 65.36% |
-| mutarex_ssp_compact | 150 MHz (6.667 ns) | da3c71d | SIGNOFF PASS | +0.185 ns | +0.117 ns | 27.95 mW | 2,004.48 x 1,334.34 um | 65.36% |
-| mutarex_ssp_wide | 137 MHz (7.299 ns) | da3c71d | SIGNOFF PASS | +0.247 ns | +0.129 ns | 27.22 mW | 2,624.64 x 1,750.14 um | 52.78% |
+| mutarex_ssp | 137 MHz (7.299 ns) | 9858e2f | SIGNOFF PASS | +0.751 ns | +0.122 ns | 24.52 mW | 2,211.84 x 1,474.20 um | 53.14% |
+| mutarex_ssp | 150 MHz (6.667 ns) | 9858e2f | SIGNOFF PASS | +0.119 ns | +0.122 ns | 26.71 mW | 2,211.84 x 1,474.20 um | 53.14% |
+| mutarex_ssp_compact | 137 MHz (7.299 ns) | 9858e2f | SIGNOFF PASS | +0.849 ns | +0.123 ns | 25.60 mW | 2,004.48 x 1,334.34 um | 65.57% |
+| mutarex_ssp_compact | 150 MHz (6.667 ns) | 9858e2f | SIGNOFF PASS | +0.217 ns | +0.123 ns | 27.89 mW | 2,004.48 x 1,334.34 um | 65.57% |
+| mutarex_ssp_wide | 137 MHz (7.299 ns) | 9858e2f | SIGNOFF PASS | +0.188 ns | +0.123 ns | 26.58 mW | 2,624.64 x 1,750.14 um | 52.61% |
 
-Setup slack is taken at the grade's period at the slow corner and hold slack at the fast corner, with the sign-off's extraction. Power is the full-load workload at the typical corner. Utilization counts the standard cells, spares included, and the macros over the core. Commit da3c71d holds the build inputs of commit 8b217c7, and the block's and compact's layouts are those of release 1.4, byte for byte. The wide-ring derivative's verdict is that of `signoff run --record` and `--release` on the build of that commit, because the fresh clone's run predated the derivative's new rows and failed only the record check. Each layout also passed every own check in the release run (run record Release 1.5).
+Setup slack is taken at the grade's period at the slow corner and hold slack at the fast corner, with the sign-off's extraction. Power is the full-load workload at the typical corner. Utilization counts the standard cells, spares included, and the macros over the core. The final DEFs are a02bc831 (block), 3683302e (compact) and 56ec0373 (wide-ring) by MD5, and the build inputs have not changed since commit 5eea1c8 but for the metal-only ECO stage (commit 9858e2f), which no base layout runs. The compact derivative's utilization is over its window of 64.5 to 65.5% (Open). The block's worst path at 150 MHz is a drain count to its clock gate's enable, u_packetizer_2.drain_bytes[16] to u_packetizer_2.u_clock_gate_drain, the compact derivative's a write fill to a writer, u_parser.write_fill to u_buffer_3.u_writer.announce_data_1[62], and the wide-ring derivative's a BIST collar's compare, u_buffer_1.u_collar_1.expect_delay[3] to its fail flag.
 
-The layouts of release 1.6 (tie-off split, RELEASE 0x16) have passed `signoff run --record` on the main build, with the committed hand-off views compared ([[rebuilt]]), but not yet the release run from a fresh clone or `signoff run --release`, so release 1.5 stays the signed-off release. Their figures, in runs/signoff.csv:
-
-| Layout | Grade | Layout of commit | Verdict | Setup slack | Hold slack | Power | Utilization |
-|---|---|---|---|---|---|---|---|
-| mutarex_ssp | 137 MHz | ecdbee1 | SIGNOFF PASS | +0.880 ns | +0.131 ns | 24.32 mW | 53.23% |
-| mutarex_ssp | 150 MHz | ecdbee1 | SIGNOFF PASS | +0.248 ns | +0.131 ns | 26.50 mW | 53.23% |
-| mutarex_ssp_compact | 137 MHz | d04e43a | SIGNOFF PASS | +0.758 ns | +0.108 ns | 25.88 mW | 65.43% |
-| mutarex_ssp_compact | 150 MHz | d04e43a | SIGNOFF PASS | +0.126 ns | +0.108 ns | 28.20 mW | 65.43% |
-| mutarex_ssp_wide | 137 MHz | 47fc075 | SIGNOFF PASS | +0.267 ns | +0.116 ns | 27.02 mW | 52.78% |
-
-The final DEFs (ac358d69, 3fd8b2af, 281970bc) have not changed since those commits. The compact derivative's 150 MHz setup fell by 59 ps, on a BIST collar's compare to its fail flag, and the block's by 51 ps, on a chunk-size path to packetizer 0 whose inverters the ECO stage's area recovery made smaller (run record Release 1.6).
+Release 1.5's figures, from commit da3c71d: block +0.931 and +0.299 ns of setup at 137 and 150 MHz, compact +0.817 and +0.185 ns, wide-ring +0.247 ns, hold +0.117 to +0.132 ns, utilization 53.22%, 65.36% and 52.78% (run record Release 1.5).
 
 ## Open
 
-- Release 1.6 is not signed off. Its five configurations passed `signoff run --record` on the main build (table above), but `make signoff` from a fresh clone of the release commit, `signoff run --release` for each configuration, the ECO drill on the compact and wide-ring derivatives and the hand-off manifest of the integration notes were not run. A fix takes those runs, about four hours on this machine.
-- The metal-only ECO stage has never repaired an antenna with a spare diode, and its delay-cell hold repair has run without a forced margin only in a trial. Trials of the two new drills on the block's layout before its scan enable fix placed one spare delay cell for the hold drill and left no antenna violation for the antenna drill (0 diodes); neither drill, nor the ECO stage's change for the four tie-off nets, has landed, and their sign-offs were not finished. A fix takes both drills on the release layout at both grades, and the ECO drill on the compact and wide-ring derivatives.
-- Each bench case now names the line that must end it, a BENCH line or one named RTL assertion, so wide-chunk-bit-12-lost and wide-bist-no-gap count as caught in two states. On the release 1.6 sources all 21 cases ended as expected in four and in two states, and the script's own failing case (wrong-assertion) failed it in both. The RTL assertions carry no labels, so a case names its assertion by file and property text; labels would take an RTL change.
-- `make checks-selftest` on the block's release 1.6 layout: 25 of 27 cases failed as they must, views-read-exception for the first time, and the two metal-only ECO cases (metal-eco-kind, metal-eco-skew) gave no verdict, because they read the ECO drill's plan from build/mutarex_ssp/eco_drill, which the main build did not hold. The derivative's cases views-read-exception-cut, views-port-behind, macro-access-capture and mbist-rows were not run on its release 1.6 layout, and macro-access-capture and mbist-rows have never been seen to fail. A fix takes the ECO drill on the main build before the self-test, and `make checks-selftest BLOCK=mutarex_ssp_wide`.
-- The block's view check fails once every port is compared: its Liberty views read seven reg_wdata bits' setup up to 35 ps worse and their hold up to 34 ps better than the block's own timing at the slow corner, against a tolerance of 30 ps (signoff/pending, key views-check). The shift is the same for setup and hold of a port, as if the view took the capture registers' clock about 33 ps early; the derivatives agree within 20 ps. The cause in the view's model was not analysed, and a fix starts there.
-- reg_ack's own hold moves by 20 to 45 ps between the ECO and finishing stages, since the ECO stage counts the port budgets from the clock tree before its own balancing (run record Release 1.6, section reg_ack hold). The worst hold of each layout agrees between the two stages. A fix would read the constraints again after the balancing in a session of their own.
+- Release 1.6 is not signed off by a release run. Its five configurations passed `signoff run --record` on the main build (table above), but `make signoff` from a fresh clone, `signoff run --release`, the ECO drill on the compact and wide-ring derivatives and the hand-off manifest of the integration notes were not run on its layouts.
+- The compact derivative's final utilization is 65.57%, over its window of 64.5 to 65.5% by 1,830 um2 of standard cells (signoff/pending, key compact-utilization; the floorplan check's other items pass apart from it). Port buffers held at their pins brought 570 setup buffers and 897 hold cells into its clock tree stage's repair at 6.667 ns, against none and 517 in the block. Three attempts missed: less downsizing margin in the ECO stage (65.56%), taking out hold cells that the extracted wires seemed not to need (1,216 came back), and less setup repair at the clock tree stage (five gcell edges over capacity). The next attempts would be fewer spare cells a cluster or a new floorplan (run record Release 1.6, section Compact derivative's utilization).
+- The metal-only ECO stage took no spare at all on the layouts with four tie-off nets a cluster (`no free spare sg13g2_sdfrbpq_1 left`), because it looked for the single tie-off net of release 1.5. With the stage fixed (commit 9858e2f) the block's ECO drill places its patch on 6 spares and 17 nets and passes sign-off at 137 and 150 MHz. The drill was not run on the derivatives, and the stage has never repaired an antenna with a spare diode; its delay-cell hold repair has run without a forced margin only in a trial.
+- Each bench case names the line that must end it, a BENCH line or one named RTL assertion. On the sources of commit 5eea1c8 all 21 cases ended as expected in four states; the two-state run (about five and a half hours) was last made on release 1.6's first sources. The RTL assertions carry no labels, so a case names its assertion by file and property text; labels would take an RTL change.
+- `make checks-selftest` was last run on the block's first release 1.6 layout (25 of 27 cases failed as they must; metal-eco-kind and metal-eco-skew gave no verdict without the ECO drill in the main build). It was not run on the present layouts, nor with BLOCK=mutarex_ssp_wide, and the derivative's cases macro-access-capture and mbist-rows have never been seen to fail.
+- The hold of reg_ack moves between the ECO and finishing stages, since the ECO stage counts the port budgets from the clock tree before its own balancing: 0.207 and 0.184 ns in the block, 0.259 and 0.291 ns in the compact derivative, 0.294 and 0.301 ns in the wide-ring derivative (run record Release 1.6, section reg_ack hold). The worst hold of each layout agrees between the two stages. A fix would read the constraints again after the balancing in a session of their own.
+- The block's 150 MHz grade has +0.119 ns of setup, on the drain count u_packetizer_2.drain_bytes[16] to the enable of its clock gate, whose required time the gate's own clock pin sets early. A metal fix at that grade has little room: it must be timed at 6.667 ns before it is taken.
 - The wide-ring derivative carries 29 spare flops, one a cluster, against the block's 48 and the compact's 44. A metal fix that needs more new registers near one place than the clusters there hold needs a new layout. A second flop in each cluster would take 1,842 um2 more (29 x 63.50 um2).
-- The compact derivative's 22 spare clusters held 1.00% of the standard-cell area at release 1.5, against the aim of about 1.1%, and the four tie cells a cluster of release 1.6 bring them to 1.08% without a spare gate more. 22 is the smallest count that keeps every flop within 200 um of a cluster. A fix takes more clusters, each 290 um2 (0.05 points), and no layout with more was tried.
-- The wide-ring derivative's setup margin moves with small input changes: +0.300 ns on the first release run, +0.131 ns with the new chain order (a drain path) +0.247 ns with the lighter spares (a BIST collar's expect_delay to its fail flag) and +0.267 ns with four tie cells a cluster (u_parser.display_slices[9] to u_packetizer_3.out_data[14]). A steadier margin would take closing the layout at a shorter period than its grade, as the block closes at 6.667 ns, which was not tried.
-- The compact derivative has +0.126 ns of setup at 150 MHz (+0.185 ns at release 1.5), on a BIST collar's compare from u_buffer_2.u_collar_1.expect_delay[2] to its fail flag, in which two minimum-size gates drive 70 and 90 fF of wire. More margin would take placing the collar's compare beside its fail flag, a closing period below 6.667 ns or a new floorplan.
-- The block's 150 MHz grade has +0.248 ns of setup (+0.299 ns at release 1.5), on u_parser.frame_chunk_size[1] to u_packetizer_0.chunk_left[11], whose four inverters the ECO stage's area recovery took to inv_1. A metal fix at that grade has the slack of the path class it touches, 0.24 to 0.35 ns in the tightest classes on the flow's extraction, against 0.9 ns or more at 137 MHz (run record ECO drill). A fix for the 150 MHz grade must be timed at 6.667 ns before it is taken.
-- The wide-ring derivative's tightest routing place is the corner under display 3's bank 1 at the east mouth of channel 2, whose pin edge lies 3.5 um inside a gcell. The trial's global route overflows there by 2 edges, and only the routing stage's repair, with the compact derivative's smaller reserve of Metal2 to Metal4, clears it. The layout with four tie cells a cluster also needed half of the Metal5 reserve. A change that moves cells there can bring the overflow back. A lasting fix would need a floorplan change at that corner, which was not tried.
-- The compact derivative's routing reserve of Metal2 to Metal4 was lowered in five steps, each of which moved a one- or two-track overflow rather than removing it (run record Compact derivative). Detailed routing then finished with no violation, but the west strip at the mouth of channel 0 is the derivative's tightest place. More room would need a larger outline, and the die limit of 2,700,000 um2 leaves 25,342 um2.
-- The worst display alone draws 38.1% of the full-load standard-cell power in the block (display 1, 137 MHz) and 37.3% in both derivatives (display 2), against the aim of 36% and the limit of 40%. Three attempts missed the aim (run record Power of the final layout). The rest of the ratio is held by the ungated clock tree, by the shared units, which draw 30% of their full-load share in one display's workload, and by the idle writers, which see the shared write bus switch. By the power record, the block would meet the aim only with 0.52 mW, 39% of the ungated tree, taken out of the idle power.
-- Survivors 23 (chunk writer, writer_idle) and 99 (BIST collar, an unreset memory enable) of the block, and 24 and 99 of the wide-ring derivative, leave the mutant scores at 29 of 30 and 19 of 20. They are argued to change no output, and the sign-off's proof stopped undecided on each (run record Surviving mutants and words after the last line). A fix takes a proof of each mutant against the RTL, or a test that tells it apart.
+- The compact derivative's 22 spare clusters hold 1.08% of the standard-cell area with the four tie cells a cluster, against the aim of about 1.1%. 22 is the smallest count that keeps every flop within 200 um of a cluster. A fix takes more clusters, each 290 um2 (0.05 points), and no layout with more was tried.
+- The wide-ring derivative's setup margin moves with small input changes: +0.300 ns on the first release run, +0.247 ns at release 1.5, +0.267 ns on release 1.6's first layout and +0.188 ns now, on a BIST collar's compare (u_buffer_1.u_collar_1.expect_delay[3] to its fail flag). A steadier margin would take closing the layout at a shorter period than its grade, as the block closes at 6.667 ns, which was not tried.
+- The wide-ring derivative's tightest routing place is the corner under display 3's bank 1 at the east mouth of channel 2, whose pin edge lies 3.5 um inside a gcell. Only the routing stage's repair, with a smaller reserve of Metal2 to Metal4 and half of the Metal5 reserve, clears its overflow. A lasting fix would need a floorplan change at that corner, which was not tried.
+- The compact derivative's routing reserve at the routing stage is now Metal2 0.05, Metal3 0.1 and Metal4 0.05. Each earlier lowering moved a one- or two-track overflow rather than removing it (run record Compact derivative), and with port buffers at their pins a Metal2 edge at the north-east corner of display 2's bank 0 overflowed at 0.1. Detailed routing finishes with no violation, but the derivative has almost no routing reserve left; more room would need a larger outline, and the die limit of 2,700,000 um2 leaves 25,342 um2.
+- The worst display alone draws 37.8% of the full-load standard-cell power in the block (display 1, 137 MHz) and 37.3% in the compact derivative (display 2), against the aim of 36% and the limit of 40%@WIDEPOWER. Three attempts missed the aim (run record Power of the final layout). The rest of the ratio is held by the ungated clock tree, by the shared units, which draw 30% of their full-load share in one display's workload, and by the idle writers, which see the shared write bus switch.
+- Survivors 24 (chunk writer, writer_idle) and 99 (BIST collar, an unreset memory enable) of the block, and 25 and 99 of the wide-ring derivative, leave the mutant scores at 29 of 30 and 19 of 20. They are argued to change no output, and the sign-off's proof stopped undecided on each (run record Surviving mutants and words after the last line). A fix takes a proof of each mutant against the RTL, or a test that tells it apart.
+- The testbench checks that in_ready rises after a configuration wait exactly in cycle max(L + 4, P + 8) of its own stimulus, where the interface specification allows a range from max(L + 4, P + 2); a block that rose earlier inside the range would fail the bench.
+- scan_en drives the root of its scan enable tree and presents 0.27 to 0.30 pF at its pin, where every other input but core_rst_n (15 to 21 fF) presents 8 fF or less (Mutarex-SSP integration notes, section Port budgets).
 - The release 1.3 layout placed 478 fewer hold delay cells than release 1.2's (1,879 against 2,357). None was removed to make room, and the cause was not analysed. `make hold-cells` on both layouts would show where the difference lies.
 - The flow's extraction gives nets under 5 um 23% more capacitance than sign-off's, so the flow reads setup at the slow corner up to 91 ps pessimistic (mean 46 to 55 ps), and the estimates of placement and the clock tree were not correlated (run record Extraction against sign-off). A fix needs extraction rules that count the metal at vias and pins, about 0.07 fF a net and 0.025 fF a via by a fit.
 - Density rules were not run, since fill is left to the chip. They need the chip's fill in place.
@@ -84,7 +75,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 | `make metal-eco CHANGE=FILE.patch` | Metal-only ECO of the final layout for a change given as a patch, on spare cells and with the base layers kept, in build/BLOCK/NAME/ (Mutarex-SSP specification, section Metal-only ECO) |
 | `make metal-eco-signoff CHANGE=FILE.patch` | The ECO's sign-off at each grade of the layout, run from its patched tree with signoff/BLOCK_NAME.toml and signoff/BLOCK_150_NAME.toml |
 
-`.ci/run` installs what the build needs beyond the installed tools and calls `make ci`. A failed step whose key stands in signoff/pending is reported as open, and signoff/pending is empty.
+`.ci/run` installs what the build needs beyond the installed tools and calls `make ci`. A failed step whose key stands in signoff/pending is reported as open; signoff/pending holds one row, compact-utilization (Open).
 
 ## Documents
 
@@ -104,18 +95,23 @@ The documents are in doc/ and the run records in runs/.
 
 ### Release 1.6
 
-Release 1.6 hardens the hand-off of all three layouts and is in progress, with no commit signed off by a release run yet. A chip team that takes a layout of release 1.5 into its own flow would meet spare tie-off nets over the kit's default fanout of 8, which the sign-off does not count on constant nets, an ECO stage whose spare-diode and delay-cell repairs have not been exercised, and views that exist only in the build folder. Nothing changes in the function or at the ports. So far the release has changed the following:
+Release 1.6 hardens the hand-off of all three layouts and mends four faults of the RTL at a core reset and at a clear of ENABLE. A chip team that takes a layout of release 1.5 into its own flow would meet spare tie-off nets over the kit's default fanout of 8, which the sign-off does not count on constant nets, an ECO stage whose spare-diode and delay-cell repairs have not been exercised, and views that exist only in the build folder. Its five configurations have passed `signoff run --record` on the main build (table above), and no release run has signed it off yet. The release has changed the following:
 
-- Tie-off split: each spare cluster ties its spare inputs to four nets, spare_N_low_0 to spare_N_low_3, of at most eight inputs each, each driven by a TIELO of its own inside the cluster (Mutarex-SSP specification, section Spare cells). The floorplan check reports the largest tie fanout of each layout and fails above eight (8 in every layout now, 30 and 31 at release 1.5).
-- ID register: RELEASE is 0x16 in every layout, because the base layers change, so the block and the compact derivative read 0x5350_1600 and the wide-ring derivative 0x5357_1600. The reference model and the testbench take the release from the release package.
+- Register port at a core reset: the request and done levels cross active low, so a core reset leaves the core side served until the request is withdrawn, and an access whose reg_ack the master has seen is never performed again. reg_ack is a reg_clk flop, which falls at the first or second reg_clk edge after core_rst_n falls (Mutarex-SSP interface, section Resets).
+- Parser: any clear of ENABLE stops the frame, also where the parser acts on it later, at the end of a line's zero completion that waits for room, of the wait for an idle datapath or of the hold for a pending PPS packet; setting ENABLE again before the next in_sof does not resume it.
+- Packetizer: its read latency assertions need rst_n high at every edge of their window, so they no longer fire across a core reset.
+- Testbench: six tests for these faults (reset_after_write, ack_at_reset, reset_in_reads in the core_reset run; enable_in_completion, enable_in_config_wait, enable_in_pps_hold in the errors run) and a monitor that fails on any change of reg_ack away from a rising reg_clk edge.
+- Port buffers: placement holds each port buffer at its pin, so the Liberty views no longer lump up to 0.24 pF of wire at a pin, and the view check passes on all three layouts with every port compared at each corner (largest difference 4 to 5 ps).
+- Routing reserves at the routing stage: the block's Metal2 0.15 (was 0.2), the compact derivative's Metal2 0.05, Metal3 0.1 and Metal4 0.05 (was 0.1 on each).
+- The ECO stage sizes up a macro clock buffer whose macro's clock pins see more than 95% of their slew limit, a scan enable leaf within 10% of its capacitance limit, and after its reroute the driver of any net over its limit.
+- Tie-off split: each spare cluster ties its spare inputs to four nets, spare_N_low_0 to spare_N_low_3, of at most eight inputs each, each driven by a TIELO of its own inside the cluster (Mutarex-SSP specification, section Spare cells). The floorplan check reports the largest tie fanout of each layout and fails above eight. The metal-only ECO stage takes spares on the four nets (the block's ECO drill passes sign-off).
+- ID register: RELEASE is 0x16 in every layout, because the base layers change, so the block and the compact derivative read 0x5350_1600 and the wide-ring derivative 0x5357_1600.
 - The ECO and finishing stages read their constraints after the extraction, so that the port budgets count from the register at the mean clock arrival of the routed wires, as the sign-off does, and both print reg_ack's own hold.
-- The ECO stage sizes up a scan enable leaf within 10% of its capacitance limit, and after its reroute the driver of any net over its limit (the block's first sign-off failed on two scan enable leaves, and the wide-ring derivative's on a writer's register).
-- The wide-ring derivative's routing stage keeps half of the Metal5 reserve, since its layout with four tie cells a cluster left one Metal5 edge over capacity at the final global route.
-- The view check compares every input and output port at each corner, not each group's worst path. It fails on the block's layout by up to 35 ps on seven reg_wdata bits (open).
 - The hand-off views are written without time stamps or the writers' headers, `make handoff` copies the LEF, Liberty and constraints into handoff/BLOCK, and the five base sign-off configurations compare them with their build.
+- The floorplan check judges the final utilization window apart from its other items, so that the compact derivative's open window leaves the rest to fail on its own.
 - Each make holds a lock on its build folder until it exits, which a second make from another shell meets at once.
 
-The five configurations passed `signoff run --record` on the main build (table above). The record is the run record Release 1.6.
+The record is the run record Release 1.6.
 
 ### Release 1.5
 
