@@ -38,7 +38,7 @@ Release 1.5's figures, from commit da3c71d: block +0.931 and +0.299 ns of setup 
 - The wide-ring derivative's setup margin moves with small input changes: +0.300 ns on the first release run, +0.247 ns at release 1.5, +0.267 ns on release 1.6's first layout and +0.188 ns now, on a BIST collar's compare (u_buffer_1.u_collar_1.expect_delay[3] to its fail flag). A steadier margin would take closing the layout at a shorter period than its grade, as the block closes at 6.667 ns, which was not tried.
 - The wide-ring derivative's tightest routing place is the corner under display 3's bank 1 at the east mouth of channel 2, whose pin edge lies 3.5 um inside a gcell. Only the routing stage's repair, with a smaller reserve of Metal2 to Metal4 and half of the Metal5 reserve, clears its overflow. A lasting fix would need a floorplan change at that corner, which was not tried.
 - The compact derivative's routing reserve at the routing stage is now Metal2 0.05, Metal3 0.1 and Metal4 0.05. Each earlier lowering moved a one- or two-track overflow rather than removing it (run record Compact derivative), and with port buffers at their pins a Metal2 edge at the north-east corner of display 2's bank 0 overflowed at 0.1. Detailed routing finishes with no violation, but the derivative has almost no routing reserve left; more room would need a larger outline, and the die limit of 2,700,000 um2 leaves 25,342 um2.
-- The worst display alone draws 37.8% of the full-load standard-cell power in the block (display 1, 137 MHz) and 37.3% in the compact derivative (display 2), against the aim of 36% and the limit of 40%@WIDEPOWER. Three attempts missed the aim (run record Power of the final layout). The rest of the ratio is held by the ungated clock tree, by the shared units, which draw 30% of their full-load share in one display's workload, and by the idle writers, which see the shared write bus switch.
+- The worst display alone draws 37.8% of the full-load standard-cell power in the block (display 1, 137 MHz) and 37.3% in the compact derivative (display 2), against the aim of 36% and the limit of 40% (the wide-ring derivative's ratio on this layout comes from the release run). Three attempts missed the aim (run record Power of the final layout). The rest of the ratio is held by the ungated clock tree, by the shared units, which draw 30% of their full-load share in one display's workload, and by the idle writers, which see the shared write bus switch.
 - Survivors 24 (chunk writer, writer_idle) and 99 (BIST collar, an unreset memory enable) of the block, and 25 and 99 of the wide-ring derivative, leave the mutant scores at 29 of 30 and 19 of 20. They are argued to change no output, and the sign-off's proof stopped undecided on each (run record Surviving mutants and words after the last line). A fix takes a proof of each mutant against the RTL, or a test that tells it apart.
 - The testbench checks that in_ready rises after a configuration wait exactly in cycle max(L + 4, P + 8) of its own stimulus, where the interface specification allows a range from max(L + 4, P + 2); a block that rose earlier inside the range would fail the bench.
 - scan_en drives the root of its scan enable tree and presents 0.27 to 0.30 pF at its pin, where every other input but core_rst_n (15 to 21 fF) presents 8 fF or less (Mutarex-SSP integration notes, section Port budgets).
