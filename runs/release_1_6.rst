@@ -639,3 +639,60 @@ taken a cluster's tie cells as spare tie cells. With both mended (commit 9858e2f
 ``make metal-eco-signoff`` on that ECO: SIGNOFF PASS mutarex_ssp at 137 MHz (29 checks; setup +0.751 ns, hold
 +0.122 ns, 52,438 timed endpoints against the base's 52,432) and SIGNOFF PASS mutarex_ssp_150 at 150 MHz (29
 checks; setup +0.119 ns, hold +0.122 ns), each with its record written in the drill's own tree. The drill was not run on the derivatives.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 461777e, with a build folder that began empty:
+77 steps passed, 0 failed, 1 open (compact-utilization, listed in signoff/pending), in about 95 minutes on this
+machine. The three layouts came out with the final DEFs of the main build by MD5 (a02bc831, 3683302e, 56ec0373),
+and each sign-off with the release bars compared its figures with runs/signoff.csv ([[record]], every figure
+equal):
+
+::
+
+   SIGNOFF PASS mutarex_ssp: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS mutarex_ssp_150: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS mutarex_ssp_compact: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS mutarex_ssp_compact_150: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS mutarex_ssp_wide: 30 passed; not applicable: lock, frozen, levels, faults
+   OPEN  compact-utilization (5 s, listed in signoff/pending)
+   77 passed, 0 failed, 1 open
+
+The lock check is not applicable in the clone, which holds no copy of the locked limits beside it; it passed in
+each ``--record`` run on the main build. Own checks of the run, each on the final layout and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - mutarex_ssp
+     - mutarex_ssp_compact
+     - mutarex_ssp_wide
+   * - Floorplan, all but the window
+     - 5,756 items passed
+     - 5,746 items passed
+     - 5,655 items passed
+   * - Utilization window
+     - 53.14%, pass
+     - 65.57%, FAIL (open)
+     - 52.61%, pass
+   * - Scan shift
+     - 8 chains of 579 to 580 flops
+     - 8 chains of 579 to 580 flops
+     - 8 chains of 563 to 564 flops
+   * - Power ratios at 137 MHz: idle, worst display alone
+     - 11.3%, 37.8% (display 1)
+     - 10.9%, 37.3% (display 2)
+     - 10.8%, 37.3% (display 2)
+   * - Clock tree, equivalence, reset X check, memory BIST with and without stuck bits, macro access (final and
+       synthesized), display runs (RTL in two and four states, synthesized, final), view check
+     - pass
+     - pass
+     - pass
+
+``make checks-selftest`` on the block's main build of the same layout, with the ECO drill above in place: 27 of
+27 cases failed as they must, metal-eco-kind (``metal_eco: FAIL no free spare sg13g2_and2_1 left``) and
+metal-eco-skew (``the new sink of u_regs.frame_rejected_seen$_DFFE_PP0P_ misses its limits``) among them.
+
+``.ci/run`` on a fresh clone of commit 461777e with an empty HOME: 22 steps passed, 0 failed, in 11 min 27 s.

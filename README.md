@@ -10,27 +10,27 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ## Configurations
 
-Release 1.5 is the last release signed off by a release run from a fresh clone. The layouts of release 1.6, with the register port, parser and packetizer fixes and the port buffers at their pins, have passed `signoff run --record` on the main build, each with the committed hand-off views compared ([[rebuilt]]). Their figures (runs/signoff.csv, run record Release 1.6, section Sign-off of the fixed layouts):
+Release 1.6 is the signed-off release, from commit 461777e: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone passed 77 steps with none failed and one open, the compact derivative's utilization window (Open), and each of the five configurations passed with the release bars, its figures equal to runs/signoff.csv and its hand-off views equal to the committed ones ([[rebuilt]]). Later commits change documents and run records only. The figures (run record Release 1.6, sections Sign-off of the fixed layouts and Release run):
 
-| Layout | Grade | Build inputs of commit | Verdict | Setup slack | Hold slack | Power | Die | Utilization |
+| Layout | Grade | Signed-off commit | Verdict | Setup slack | Hold slack | Power | Die | Utilization |
 |---|---|---|---|---|---|---|---|---|
-| mutarex_ssp | 137 MHz (7.299 ns) | 9858e2f | SIGNOFF PASS | +0.751 ns | +0.122 ns | 24.52 mW | 2,211.84 x 1,474.20 um | 53.14% |
-| mutarex_ssp | 150 MHz (6.667 ns) | 9858e2f | SIGNOFF PASS | +0.119 ns | +0.122 ns | 26.71 mW | 2,211.84 x 1,474.20 um | 53.14% |
-| mutarex_ssp_compact | 137 MHz (7.299 ns) | 9858e2f | SIGNOFF PASS | +0.849 ns | +0.123 ns | 25.60 mW | 2,004.48 x 1,334.34 um | 65.57% |
-| mutarex_ssp_compact | 150 MHz (6.667 ns) | 9858e2f | SIGNOFF PASS | +0.217 ns | +0.123 ns | 27.89 mW | 2,004.48 x 1,334.34 um | 65.57% |
-| mutarex_ssp_wide | 137 MHz (7.299 ns) | 9858e2f | SIGNOFF PASS | +0.188 ns | +0.123 ns | 26.58 mW | 2,624.64 x 1,750.14 um | 52.61% |
+| mutarex_ssp | 137 MHz (7.299 ns) | 461777e | SIGNOFF PASS | +0.751 ns | +0.122 ns | 24.52 mW | 2,211.84 x 1,474.20 um | 53.14% |
+| mutarex_ssp | 150 MHz (6.667 ns) | 461777e | SIGNOFF PASS | +0.119 ns | +0.122 ns | 26.71 mW | 2,211.84 x 1,474.20 um | 53.14% |
+| mutarex_ssp_compact | 137 MHz (7.299 ns) | 461777e | SIGNOFF PASS | +0.849 ns | +0.123 ns | 25.60 mW | 2,004.48 x 1,334.34 um | 65.57% |
+| mutarex_ssp_compact | 150 MHz (6.667 ns) | 461777e | SIGNOFF PASS | +0.217 ns | +0.123 ns | 27.89 mW | 2,004.48 x 1,334.34 um | 65.57% |
+| mutarex_ssp_wide | 137 MHz (7.299 ns) | 461777e | SIGNOFF PASS | +0.188 ns | +0.123 ns | 26.58 mW | 2,624.64 x 1,750.14 um | 52.61% |
 
-Setup slack is taken at the grade's period at the slow corner and hold slack at the fast corner, with the sign-off's extraction. Power is the full-load workload at the typical corner. Utilization counts the standard cells, spares included, and the macros over the core. The final DEFs are a02bc831 (block), 3683302e (compact) and 56ec0373 (wide-ring) by MD5, and the build inputs have not changed since commit 5eea1c8 but for the metal-only ECO stage (commit 9858e2f), which no base layout runs. The compact derivative's utilization is over its window of 64.5 to 65.5% (Open). The block's worst path at 150 MHz is a drain count to its clock gate's enable, u_packetizer_2.drain_bytes[16] to u_packetizer_2.u_clock_gate_drain, the compact derivative's a write fill to a writer, u_parser.write_fill to u_buffer_3.u_writer.announce_data_1[62], and the wide-ring derivative's a BIST collar's compare, u_buffer_1.u_collar_1.expect_delay[3] to its fail flag.
+Setup slack is taken at the grade's period at the slow corner and hold slack at the fast corner, with the sign-off's extraction. Power is the full-load workload at the typical corner. Utilization counts the standard cells, spares included, and the macros over the core. The final DEFs are a02bc831 (block), 3683302e (compact) and 56ec0373 (wide-ring) by MD5, the same in the main build and in the release run. The compact derivative's utilization is over its window of 64.5 to 65.5% (Open). The block's worst path at 150 MHz is a drain count to its clock gate's enable, u_packetizer_2.drain_bytes[16] to u_packetizer_2.u_clock_gate_drain, the compact derivative's a write fill to a writer, u_parser.write_fill to u_buffer_3.u_writer.announce_data_1[62], and the wide-ring derivative's a BIST collar's compare, u_buffer_1.u_collar_1.expect_delay[3] to its fail flag.
 
 Release 1.5's figures, from commit da3c71d: block +0.931 and +0.299 ns of setup at 137 and 150 MHz, compact +0.817 and +0.185 ns, wide-ring +0.247 ns, hold +0.117 to +0.132 ns, utilization 53.22%, 65.36% and 52.78% (run record Release 1.5).
 
 ## Open
 
-- Release 1.6 is not signed off by a release run. Its five configurations passed `signoff run --record` on the main build (table above), but `make signoff` from a fresh clone, `signoff run --release`, the ECO drill on the compact and wide-ring derivatives and the hand-off manifest of the integration notes were not run on its layouts.
+- The hand-off manifest of the integration notes, with the MD5 of the netlist that stays in the build folder, was not written.
 - The compact derivative's final utilization is 65.57%, over its window of 64.5 to 65.5% by 1,830 um2 of standard cells (signoff/pending, key compact-utilization; the floorplan check's other items pass apart from it). Port buffers held at their pins brought 570 setup buffers and 897 hold cells into its clock tree stage's repair at 6.667 ns, against none and 517 in the block. Three attempts missed: less downsizing margin in the ECO stage (65.56%), taking out hold cells that the extracted wires seemed not to need (1,216 came back), and less setup repair at the clock tree stage (five gcell edges over capacity). The next attempts would be fewer spare cells a cluster or a new floorplan (run record Release 1.6, section Compact derivative's utilization).
 - The metal-only ECO stage took no spare at all on the layouts with four tie-off nets a cluster (`no free spare sg13g2_sdfrbpq_1 left`), because it looked for the single tie-off net of release 1.5. With the stage fixed (commit 9858e2f) the block's ECO drill places its patch on 6 spares and 17 nets and passes sign-off at 137 and 150 MHz. The drill was not run on the derivatives, and the stage has never repaired an antenna with a spare diode; its delay-cell hold repair has run without a forced margin only in a trial.
 - Each bench case names the line that must end it, a BENCH line or one named RTL assertion. On the sources of commit 5eea1c8 all 21 cases ended as expected in four states; the two-state run (about five and a half hours) was last made on release 1.6's first sources. The RTL assertions carry no labels, so a case names its assertion by file and property text; labels would take an RTL change.
-- `make checks-selftest` was last run on the block's first release 1.6 layout (25 of 27 cases failed as they must; metal-eco-kind and metal-eco-skew gave no verdict without the ECO drill in the main build). It was not run on the present layouts, nor with BLOCK=mutarex_ssp_wide, and the derivative's cases macro-access-capture and mbist-rows have never been seen to fail.
+- `make checks-selftest` on the block's release layout: 27 of 27 cases failed as they must, with the ECO drill in place. It was not run with BLOCK=mutarex_ssp_wide, and the derivative's cases macro-access-capture and mbist-rows have never been seen to fail.
 - The hold of reg_ack moves between the ECO and finishing stages, since the ECO stage counts the port budgets from the clock tree before its own balancing: 0.207 and 0.184 ns in the block, 0.259 and 0.291 ns in the compact derivative, 0.294 and 0.301 ns in the wide-ring derivative (run record Release 1.6, section reg_ack hold). The worst hold of each layout agrees between the two stages. A fix would read the constraints again after the balancing in a session of their own.
 - The block's 150 MHz grade has +0.119 ns of setup, on the drain count u_packetizer_2.drain_bytes[16] to the enable of its clock gate, whose required time the gate's own clock pin sets early. A metal fix at that grade has little room: it must be timed at 6.667 ns before it is taken.
 - The wide-ring derivative carries 29 spare flops, one a cluster, against the block's 48 and the compact's 44. A metal fix that needs more new registers near one place than the clusters there hold needs a new layout. A second flop in each cluster would take 1,842 um2 more (29 x 63.50 um2).
@@ -38,7 +38,7 @@ Release 1.5's figures, from commit da3c71d: block +0.931 and +0.299 ns of setup 
 - The wide-ring derivative's setup margin moves with small input changes: +0.300 ns on the first release run, +0.247 ns at release 1.5, +0.267 ns on release 1.6's first layout and +0.188 ns now, on a BIST collar's compare (u_buffer_1.u_collar_1.expect_delay[3] to its fail flag). A steadier margin would take closing the layout at a shorter period than its grade, as the block closes at 6.667 ns, which was not tried.
 - The wide-ring derivative's tightest routing place is the corner under display 3's bank 1 at the east mouth of channel 2, whose pin edge lies 3.5 um inside a gcell. Only the routing stage's repair, with a smaller reserve of Metal2 to Metal4 and half of the Metal5 reserve, clears its overflow. A lasting fix would need a floorplan change at that corner, which was not tried.
 - The compact derivative's routing reserve at the routing stage is now Metal2 0.05, Metal3 0.1 and Metal4 0.05. Each earlier lowering moved a one- or two-track overflow rather than removing it (run record Compact derivative), and with port buffers at their pins a Metal2 edge at the north-east corner of display 2's bank 0 overflowed at 0.1. Detailed routing finishes with no violation, but the derivative has almost no routing reserve left; more room would need a larger outline, and the die limit of 2,700,000 um2 leaves 25,342 um2.
-- The worst display alone draws 37.8% of the full-load standard-cell power in the block (display 1, 137 MHz) and 37.3% in the compact derivative (display 2), against the aim of 36% and the limit of 40% (the wide-ring derivative's ratio on this layout comes from the release run). Three attempts missed the aim (run record Power of the final layout). The rest of the ratio is held by the ungated clock tree, by the shared units, which draw 30% of their full-load share in one display's workload, and by the idle writers, which see the shared write bus switch.
+- The worst display alone draws 37.8% of the full-load standard-cell power in the block (display 1, 137 MHz) and 37.3% in both derivatives (display 2), against the aim of 36% and the limit of 40%. Three attempts missed the aim (run record Power of the final layout). The rest of the ratio is held by the ungated clock tree, by the shared units, which draw 30% of their full-load share in one display's workload, and by the idle writers, which see the shared write bus switch.
 - Survivors 24 (chunk writer, writer_idle) and 99 (BIST collar, an unreset memory enable) of the block, and 25 and 99 of the wide-ring derivative, leave the mutant scores at 29 of 30 and 19 of 20. They are argued to change no output, and the sign-off's proof stopped undecided on each (run record Surviving mutants and words after the last line). A fix takes a proof of each mutant against the RTL, or a test that tells it apart.
 - The testbench checks that in_ready rises after a configuration wait exactly in cycle max(L + 4, P + 8) of its own stimulus, where the interface specification allows a range from max(L + 4, P + 2); a block that rose earlier inside the range would fail the bench.
 - scan_en drives the root of its scan enable tree and presents 0.27 to 0.30 pF at its pin, where every other input but core_rst_n (15 to 21 fF) presents 8 fF or less (Mutarex-SSP integration notes, section Port budgets).
@@ -56,7 +56,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the OpenROAD flow scripts' 
 |---|---|
 | `make signoff` | Everything from a clean checkout, for the block, the compact derivative and the wide-ring derivative in turn: synthesis, floorplan, scan, grid, placement, clock tree, routing, ECO, finishing, GDS and the hand-off views, then the whole sign-off (signoff/mutarex_ssp.toml and signoff/mutarex_ssp_150.toml, signoff/mutarex_ssp_compact.toml and signoff/mutarex_ssp_compact_150.toml, signoff/mutarex_ssp_wide.toml) beside the own checks on each final layout and netlist, ending with a count of passed, failed and open steps |
 | `make trial BLOCK=mutarex_ssp_wide` | A floorplan judged at its clock tree: the global route's overflow, a congestion map and the path classes (run records Compact derivative and Wide-ring derivative) |
-| `make ci` | The test command: the grade's design file against design.json, front-end sign-off checks (lock, design, bench, coverage, mutants at 137 MHz; design and bench at 150 MHz), synthesis, placement, the own checks on the synthesized and placed netlists, the display runs and the macro access check, the floorplan check and the early constraint check, then the compact derivative's placement, floorplan check, equivalence and early constraint check, and the wide-ring derivative's front-end checks (design, bench, coverage, mutants), placement, floorplan check, macro access check, equivalence and early constraint check (18 minutes on a clean clone of commit 7c72fbb) |
+| `make ci` | The test command: the grade's design file against design.json, front-end sign-off checks (lock, design, bench, coverage, mutants at 137 MHz; design and bench at 150 MHz), synthesis, placement, the own checks on the synthesized and placed netlists, the display runs and the macro access check, the floorplan check and the early constraint check, then the compact derivative's placement, floorplan check, equivalence and early constraint check, and the wide-ring derivative's front-end checks (design, bench, coverage, mutants), placement, floorplan check, macro access check, equivalence and early constraint check (11 minutes on a clean clone of commit 461777e with an empty HOME) |
 | `make synth`, `make place` | Synthesized netlist; floorplan, scan flops, grid and placement |
 | `make views` | Every hand-off view below |
 | `make gds` | Clock tree, routing, ECO and finishing, and the GDS, build/mutarex_ssp/final/mutarex_ssp.gds |
@@ -95,7 +95,7 @@ The documents are in doc/ and the run records in runs/.
 
 ### Release 1.6
 
-Release 1.6 hardens the hand-off of all three layouts and mends four faults of the RTL at a core reset and at a clear of ENABLE. A chip team that takes a layout of release 1.5 into its own flow would meet spare tie-off nets over the kit's default fanout of 8, which the sign-off does not count on constant nets, an ECO stage whose spare-diode and delay-cell repairs have not been exercised, and views that exist only in the build folder. Its five configurations have passed `signoff run --record` on the main build (table above), and no release run has signed it off yet. The release has changed the following:
+Release 1.6 hardens the hand-off of all three layouts and mends four faults of the RTL at a core reset and at a clear of ENABLE. A chip team that takes a layout of release 1.5 into its own flow would meet spare tie-off nets over the kit's default fanout of 8, which the sign-off does not count on constant nets, an ECO stage whose spare-diode and delay-cell repairs have not been exercised, and views that exist only in the build folder. It is signed off from commit 461777e (table above). The release has changed the following:
 
 - Register port at a core reset: the request and done levels cross active low, so a core reset leaves the core side served until the request is withdrawn, and an access whose reg_ack the master has seen is never performed again. reg_ack is a reg_clk flop, which falls at the first or second reg_clk edge after core_rst_n falls (Mutarex-SSP interface, section Resets).
 - Parser: any clear of ENABLE stops the frame, also where the parser acts on it later, at the end of a line's zero completion that waits for room, of the wait for an idle datapath or of the hold for a pending PPS packet; setting ENABLE again before the next in_sof does not resume it.
