@@ -11,5 +11,5 @@ gds = "build/final/mutarex_ssp.gds"
 [frozen]
 start = "build/base/mutarex_ssp.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_0_flop_1"]
-reason = "the drill's new register is spare_0_flop_1, which joins a leaf of the register block's gated clock"
+except = ["spare_0_flop_0"]
+reason = "the drill's new register is spare_0_flop_0, which joins a leaf of the register block's gated clock"
