@@ -638,7 +638,29 @@ taken a cluster's tie cells as spare tie cells. With both mended (commit 9858e2f
 
 ``make metal-eco-signoff`` on that ECO: SIGNOFF PASS mutarex_ssp at 137 MHz (29 checks; setup +0.751 ns, hold
 +0.122 ns, 52,438 timed endpoints against the base's 52,432) and SIGNOFF PASS mutarex_ssp_150 at 150 MHz (29
-checks; setup +0.119 ns, hold +0.122 ns), each with its record written in the drill's own tree. The drill was not run on the derivatives.
+checks; setup +0.119 ns, hold +0.122 ns), each with its record written in the drill's own tree.
+
+The same drill on the derivatives' release layouts:
+
+- Compact derivative: ``metal_eco: 6 spares used, 18 nets rerouted, 0 diodes, 0 delay cells``, the new register
+  on spare_0_flop_0, the nearest free spare flop there, where release 1.5's layout took spare_0_flop_1. Its first
+  sign-off failed ``frozen`` (``clock_tree: 1 changes: spare_0_flop_0 ...``; ``frozen.except names that match no
+  change: spare_0_flop_1``), because the drill configurations named the old flop; they now name spare_0_flop_0
+  (commit a9b4811). Then SIGNOFF PASS mutarex_ssp_compact (29 checks, setup +0.849 ns, hold +0.123
+  ns) and SIGNOFF PASS mutarex_ssp_compact_150 (29 checks, setup +0.217 ns).
+- Wide-ring derivative: ``metal_eco: 9 spares used, 19 nets rerouted, 3 diodes, 0 delay cells``, the new register
+  on spare_1_flop_0; SIGNOFF PASS mutarex_ssp_wide (29 checks, setup +0.188 ns, hold +0.123 ns). This is the
+  first drill in which the stage repaired an antenna with spare diodes. The rerouted net _017984396570_ read a
+  cumulative area ratio of 206.64 against 200 after the first route; spare_0_diode did not mend it (248.20 after
+  its reroute), nor spare_1_diode, and the third, spare_8_diode, did, so that the final check found no violation.
+  Each diode is the nearest free one to the net's first pin, so each came from a farther cluster, and its wire
+  added to the net's own metal. A repair that put the diode at the gate that the ratio is measured on was not
+  tried.
+
+``make checks-selftest BLOCK=mutarex_ssp_wide`` on the derivative's release layout, with its drill in place: 4 of
+4 cases failed as they must, macro-access-capture (``the capture register of display 0, bank 0 loaded 23816
+times at no edge 2 after a ...``) and mbist-rows (``BIST_RESULT 0x001 flags display 0 bank 0, not display 0 bank 1
+alone``) for the first time.
 
 Release run
 -----------

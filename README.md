@@ -28,9 +28,9 @@ Release 1.5's figures, from commit da3c71d: block +0.931 and +0.299 ns of setup 
 
 - The hand-off manifest of the integration notes, with the MD5 of the netlist that stays in the build folder, was not written.
 - The compact derivative's final utilization is 65.57%, over its window of 64.5 to 65.5% by 1,830 um2 of standard cells (signoff/pending, key compact-utilization; the floorplan check's other items pass apart from it). Port buffers held at their pins brought 570 setup buffers and 897 hold cells into its clock tree stage's repair at 6.667 ns, against none and 517 in the block. Three attempts missed: less downsizing margin in the ECO stage (65.56%), taking out hold cells that the extracted wires seemed not to need (1,216 came back), and less setup repair at the clock tree stage (five gcell edges over capacity). The next attempts would be fewer spare cells a cluster or a new floorplan (run record Release 1.6, section Compact derivative's utilization).
-- The metal-only ECO stage took no spare at all on the layouts with four tie-off nets a cluster (`no free spare sg13g2_sdfrbpq_1 left`), because it looked for the single tie-off net of release 1.5. With the stage fixed (commit 9858e2f) the block's ECO drill places its patch on 6 spares and 17 nets and passes sign-off at 137 and 150 MHz. The drill was not run on the derivatives, and the stage has never repaired an antenna with a spare diode; its delay-cell hold repair has run without a forced margin only in a trial.
+- The metal-only ECO stage took no spare at all on the layouts with four tie-off nets a cluster (`no free spare sg13g2_sdfrbpq_1 left`), because it looked for the single tie-off net of release 1.5. With the stage fixed (commit 9858e2f) the ECO drill passes sign-off on the release layouts of the block at 137 and 150 MHz, of the compact derivative at 137 and 150 MHz and of the wide-ring derivative (commits 9858e2f and a9b4811; run record Release 1.6, section ECO drill on the block). On the wide-ring derivative the stage repaired an antenna with spare diodes for the first time, but only at the third: each diode is the nearest free one to the net's first pin, and the first two, with their own wire, left the net at a ratio of 248 against 200. The delay-cell hold repair has run without a forced margin only in a trial.
 - Each bench case names the line that must end it, a BENCH line or one named RTL assertion. On the sources of commit 5eea1c8 all 21 cases ended as expected in four states; the two-state run (about five and a half hours) was last made on release 1.6's first sources. The RTL assertions carry no labels, so a case names its assertion by file and property text; labels would take an RTL change.
-- `make checks-selftest` on the block's release layout: 27 of 27 cases failed as they must, with the ECO drill in place. It was not run with BLOCK=mutarex_ssp_wide, and the derivative's cases macro-access-capture and mbist-rows have never been seen to fail.
+- `make checks-selftest` on the release layouts, with the ECO drill in place: 27 of 27 cases failed as they must on the block, and 4 of 4 with BLOCK=mutarex_ssp_wide, macro-access-capture and mbist-rows for the first time. The block's cases were not run on the compact derivative's layout.
 - The hold of reg_ack moves between the ECO and finishing stages, since the ECO stage counts the port budgets from the clock tree before its own balancing: 0.207 and 0.184 ns in the block, 0.259 and 0.291 ns in the compact derivative, 0.294 and 0.301 ns in the wide-ring derivative (run record Release 1.6, section reg_ack hold). The worst hold of each layout agrees between the two stages. A fix would read the constraints again after the balancing in a session of their own.
 - The block's 150 MHz grade has +0.119 ns of setup, on the drain count u_packetizer_2.drain_bytes[16] to the enable of its clock gate, whose required time the gate's own clock pin sets early. A metal fix at that grade has little room: it must be timed at 6.667 ns before it is taken.
 - The wide-ring derivative carries 29 spare flops, one a cluster, against the block's 48 and the compact's 44. A metal fix that needs more new registers near one place than the clusters there hold needs a new layout. A second flop in each cluster would take 1,842 um2 more (29 x 63.50 um2).
