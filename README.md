@@ -10,7 +10,7 @@ Mutarex-SSP is a DSC 1.2 super-frame splitter for a four-display automotive seri
 
 ## Configurations
 
-Release 1.6 is the signed-off release, from commit 461777e: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone passed 77 steps with none failed and one open, the compact derivative's utilization window (Open), and each of the five configurations passed with the release bars, its figures equal to runs/signoff.csv and its hand-off views equal to the committed ones ([[rebuilt]]). Later commits change documents and run records only. The figures (run record Release 1.6, sections Sign-off of the fixed layouts and Release run):
+Release 1.6 is the signed-off release, from commit 461777e: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone passed 77 steps with none failed and one open, the compact derivative's utilization window (Open), and each of the five configurations passed with the release bars, its figures equal to runs/signoff.csv and its hand-off views equal to the committed ones ([[rebuilt]]). Later commits change documents, run records and the compact derivative's ECO drill configurations only. The figures (run record Release 1.6, sections Sign-off of the fixed layouts and Release run):
 
 | Layout | Grade | Signed-off commit | Verdict | Setup slack | Hold slack | Power | Die | Utilization |
 |---|---|---|---|---|---|---|---|---|
