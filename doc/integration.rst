@@ -159,7 +159,7 @@ core_rst_n and reg_rst_n are active low. Each is asserted asynchronously and rel
 
 A credit pulsed before the core has left reset is lost. The core reset synchronizer has two stages, so the core leaves reset after the second rising edge of core_clk that follows the rise of core_rst_n, or after the third when the rise comes too close to an edge. The credit input flops can therefore count a credit from the third or fourth edge on. The rule of the ninth edge is a margin of several cycles over that release, which lets the link layer's reset be released without timing it against the block's synchronizer.
 
-At full load a display uses about half its port's word rate, so the 16 or more credits must cover the credit round trip at that rate. The round trip is the link layer's delay in returning a credit plus the block's own part. The block sends the word that a credit allows six core_clk cycles after the edge that samples the credit (its credit input flop and five-cycle read latency), or up to eight while the input writes that display's banks, because a read can then wait for its bank.
+At full load a display uses about half its port's word rate, so the 16 or more credits must cover the credit round trip at that rate. The round trip is the link layer's delay in returning a credit plus the block's own part. The block sends the word that a credit allows six core_clk cycles after the edge that samples the credit (its credit input flop and five-cycle read latency), or up to eight while the input writes that display's banks, because a read can then wait for its bank, and longer while in_sof words follow one another, because each writes PPS word 0 into the display's bank 0.
 
 Register port
 -------------

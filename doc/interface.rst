@@ -381,7 +381,7 @@ Requests that meet
    * - BIST start and ENABLE
      - As in Enable and memory BIST. The two never take effect together
    * - Writer and reader on one display's banks
-     - The writer stores at most two words per cycle, in different banks, and announces them a cycle ahead. The reader reads only a bank that is not written in that cycle, so while the input writes a display's banks a read can wait one cycle for its bank, or two next to a PPS write. Each wait leaves as many idle cycles inside the packet, even with credits and data at hand. At full load this costs a line packet about one cycle in five while its display is written, and nothing once the writes have ended. The credit round trip counts the wait (Mutarex-SSP integration notes, section Resets)
+     - The writer stores at most two words per cycle, in different banks, and announces them a cycle ahead. The reader reads only a bank that is not written in that cycle, so while the input writes a display's banks a read can wait one cycle for its bank, or two next to a PPS write, and a read of bank 0 waits as long as in_sof words follow one another, since each writes PPS word 0 into bank 0 of every display. Each wait leaves as many idle cycles inside the packet, even with credits and data at hand. At full load this costs a line packet about one cycle in five while its display is written, and nothing once the writes have ended. The credit round trip counts the wait (Mutarex-SSP integration notes, section Resets)
 
 Resets
 ------

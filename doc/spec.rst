@@ -145,7 +145,7 @@ Packetizer
 
 Each packetizer sends its display's packets in the formats of the interface specification, section Output streams. The PPS packet of a frame starts when pps_ready has been seen, the read pointer has reached the ring_words count marked with it, and no packet is open. Its 32 payload words are read from the PPS rows. Line packets follow back to back. A line packet's header carries type 2, the line number since the PPS packet modulo 256 and the length line_bytes. It is followed by 2 x line_words payload words read from the ring in order, and by the CRC word with outD_last. A line packet starts as soon as its first ring word has been written, and a payload read of ring word w is issued only when ring_words counts w. A display without slices sends nothing.
 
-A read request loads the request register (read_valid, read_bank, read_row) only with a bank that busy_banks shows free in the cycle of the read. A request is not held once loaded. A read whose bank the writer holds is not loaded until the bank is free, which takes one cycle, or two beside a PPS write, and leaves that many idle cycles in the packet. Each read delivers two 32-bit output words. Header and CRC words pass a delay that matches the read path, so words leave in order. An assertion checks for each request that both its words reach the port within five cycles.
+A read request loads the request register (read_valid, read_bank, read_row) only with a bank that busy_banks shows free in the cycle of the read. A request is not held once loaded. A read whose bank the writer holds is not loaded until the bank is free, which takes one cycle, or two beside a PPS write, and leaves that many idle cycles in the packet. While in_sof words follow one another, each makes the re-encoder write PPS word 0, which the writer places in bank 0, so a read of bank 0 is not loaded until the run of in_sof words has ended, and leaves as many idle cycles. Each read delivers two 32-bit output words. Header and CRC words pass a delay that matches the read path, so words leave in order. An assertion checks for each request that both its words reach the port within five cycles.
 
 read_valid, the read stage bits, the bank stage and the high-word flag are on the ungated clock, beside the outD_valid and outD_last flops that they feed. The other registers are gated in five groups (see Clock structure), and each group's gate opens only for the edges at which that group loads. An open packet that waits for data or credits keeps every gate closed. The output register loads only for a word that leaves, so outD_data holds its last word between words.
 
